@@ -1,0 +1,329 @@
+.. ============================================================================
+.. specification.rst                Lubango-RCU block specification
+.. ============================================================================
+
+=============================
+Lubango-RCU specification
+=============================
+
+1. Design
+=========
+
+Lubango-RCU is the uplink ranging and CINR measurement unit of a WiMAX
+base-station baseband. The baseband carries three, one per sector. The block
+is delivered as one flat hard macro on IHP SG13G2, closed at 133 MHz (7.5 ns)
+at the slow corner (1.08 V, 125 C) with 5% OCV, with hold also met at the fast
+corner. The design level and its top module are both named ``rcu``.
+
+Tagged subcarriers enter on the sample stream. Ranging subcarriers are
+written into four sample memories, one per antenna. When an opportunity is
+complete, the differential unit reads the memories and forms conjugate
+products of adjacent subcarriers. The correlation lanes add or subtract each
+product into the accumulator file, with the sign taken from the code table.
+The detector drains finished accumulators through two CORDIC engines and a
+threshold test. Pilot subcarriers go to the CINR unit, which accumulates
+per-user statistics in its own memory. The result unit converts detected
+power and CINR to 0.25 dB adjustments, and the egress sends 64-bit records on
+the result stream. Everything that is visible at the ports, with every
+number that verification needs, is defined in the Lubango-RCU interface
+document. This document gives the implementation.
+
+2. Units
+========
+
+The top module instantiates the units below, one module per file.
+
+==============  ================  ==========================================
+Instance        Module            Function
+==============  ================  ==========================================
+``u_reset``     rcu_reset_sync    two-stage reset pipeline, test bypass
+``u_ingress``   rcu_ingress       input slice, tag decode, energy squarers
+``u_csr``       rcu_csr           registers, readback, table accesses
+``u_sample``    rcu_sample_buf    opportunity assembly, four sample memories
+``u_diff``      rcu_diff          conjugate products, one complex multiplier
+``u_sign``      rcu_sign_fetch    code-table memories and sign reads
+``u_seq``       rcu_corr_seq      pass, product and entry schedule
+``u_lane``      rcu_lane          one-cycle accumulate, one per lane
+``u_file``      rcu_acc_file      16 entries of 22-bit I and Q
+``u_det``       rcu_detector      drain, two CORDIC engines, threshold
+``u_cinr``      rcu_cinr          pilot pairing, runs, statistics memory
+``u_result``    rcu_result        leading-one log, adjustments, records
+``u_egress``    rcu_egress        record arbitration, output slice
+==============  ================  ==========================================
+
+The SRAMs, the clock gates (``rcu_clock_gate`` on ``sg13g2_slgcp_1``) and the
+reset pipeline stand behind wrappers. The lane count L is the parameter
+``LANES`` of the top, with a range of 2 to 6. It is chosen after the first
+synthesis, as the count that comes nearest to the planned 31,000 cells while
+the accumulate still meets timing at placement. Each lane adds correlation
+throughput in proportion. The chosen value and the cell counts behind it are
+given in the run records.
+
+3. Clocks, modes and reset
+==========================
+
+3.1 Clock and modes
+-------------------
+
+There is one clock port, ``clk``. The constraints define two modes, as the
+table below shows.
+
+======  ===============  =========  ==============================
+Mode    Clock on clk     Period     Case analysis
+======  ===============  =========  ==============================
+func    ``core_clk``     7.5 ns     test_mode 0, scan_en 0
+shift   ``scan_clk``     40 ns      test_mode 1, scan_en 1
+======  ===============  =========  ==============================
+
+Capture in test uses the functional clock and has the same paths as func.
+Uncertainty is 0.225 ns for setup and 0.05 ns for hold in both modes, with 5%
+derates, early and late, on cells and nets.
+
+3.2 Reset
+---------
+
+``rst_n`` is driven by a register in the baseband and arrives 3.75 ns after
+the clock edge. It is sampled as data by the two flops of ``rcu_reset_sync``.
+The first stage (``rst_early_n``) is used synchronously. It forces
+``in_ready`` and ``out_valid`` to 0 and stops every memory access from the
+edge at which ``rst_n`` is first sampled 0. The second stage (``clear_n``)
+drives the asynchronous clear of every other flop through a buffered tree,
+timed as recovery and removal. The clear therefore lands one cycle after the
+ports and the memory enables have already gone quiet, so a clear that
+reaches a port flop late in the cycle changes nothing that the receiver or the
+MAC samples, and no memory enable moves in the cycle of the clear.
+
+In test mode the pipeline is bypassed, so the clear follows ``rst_n``
+directly. The scan test protocol holds ``rst_n`` at 1 in capture cycles, so
+capture at 7.5 ns has the paths of func, and faults on the clear pins are
+exercised at the shift clock, where shift mode times them.
+
+A table write is registered by the CSR one edge after it leaves the input
+slice, and the code memory's input registers are loaded one edge later.
+This fixes which table writes survive a reset, as the interface document's
+section on reset states.
+
+4. Memories
+===========
+
+Seven single-port SRAM macros of the kit are used, each behind a wrapper, as
+listed below.
+
+============================  ================================  ==========================
+Instance                      Macro                             Contents
+============================  ================================  ==========================
+``u_sample/u_ram0`` .. ``3``  RM_IHPSG13_1P_256x48_c2_bm_bist   samples of one antenna
+``u_sign/u_ram0``, ``1``      RM_IHPSG13_1P_256x64_c2_bm_bist   code table, codes 0-127
+                                                                and 128-255
+``u_cinr/u_ram``              RM_IHPSG13_1P_256x64_c2_bm_bist   per-user statistics
+============================  ================================  ==========================
+
+The 256x48 macro measures 596.5 x 118.8 um and the 256x64 macro 784.5 x
+118.8 um, so the seven take 0.563 mm2. The wrappers tie the BIST inputs
+inactive and ``A_DLY`` to 1.
+
+Word k of a sample memory holds subcarrier k of its antenna, symbol 0 in bits
+23:0 and symbol 1 in bits 47:24, I above Q. A ranging write sets one half by
+the bit mask. The write data is registered once before it fans out to the
+two halves, so that the hold fix of each data bit is made once.
+
+The code table is stored pair-major, so one read gives the sign of one pair
+for 64 codes. The code-table and statistics memories write whole words, and
+their ``A_BM`` is tied to ones.
+
+At the slow corner the macros' clock-to-output is 5.3 ns. Their input hold
+requirement reaches 1.07 ns on ``A_DIN`` and ``A_BM`` and 0.85 ns on
+``A_ADDR`` at the slow corner, and 0.53 ns on ``A_MEN`` at the fast corner.
+Every macro output is therefore captured by a register at its pins with no
+logic in between, every macro input is launched straight from a register, and
+each input is budgeted one hold delay cell in the macro's channel (about
+14,000 um2 in all).
+
+5. Correlation
+==============
+
+5.1 Schedule
+------------
+
+An opportunity gives 864 products, and the sign of a product depends only on
+its code and its pair. The 256 codes are processed in 32 passes of eight
+codes. The file is split into two banks of eight entries, and a pass
+accumulates into bank ``n mod 2`` while the detector drains the other.
+
+Within a pass the products are issued pair by pair, so that one sign read
+serves eight products. Each product is applied to the eight entries of the
+active bank. In cycle t lane l takes slot ``s = t L + l`` of the pass, which
+is entry ``s mod 8`` of product ``s / 8``. No two lanes touch one entry in one
+cycle for L up to 8, so no hazard logic is needed. The first product of a pass
+writes plus or minus the product instead of adding.
+
+Where L does not divide 8, the lanes of one cycle can straddle two products
+and two pairs. The sequencer therefore holds the current and the next product
+with their sign bytes, and each lane selects by its slot. A pass takes
+``ceil(6912 / L)`` cycles, and lanes whose slot lies beyond the pass idle in
+its last cycle, so a pass never straddles two banks.
+
+5.2 Accumulate
+--------------
+
+The accumulate is one cycle by architecture, so the lane count can change
+without hazard logic. Entry selects, products and signs arrive from
+registers. The cycle holds the 16:1 read of a 44-bit entry, the 22-bit add or
+subtract on I and Q, and the write select. Each entry is clocked through its
+own clock gate, enabled when a lane writes it, so the write select is an L:1
+mux with no hold path.
+
+5.3 Sign fetch
+--------------
+
+For pass n and pair j the sign word is word ``108 h + j`` of memory
+``n / 16``, with ``h = (n mod 16) / 8``, and the pass uses byte ``n mod 8``.
+A table write or table readback from the CSR takes the memory first, and the
+sign read is repeated in the next cycle.
+
+5.4 Start and stall
+-------------------
+
+A correlation starts when the sample memories hold a complete opportunity
+and the detector has finished the previous one. THRESHOLD, RANGING_TARGET and
+the energy E are latched at the start. A pass does not start in a bank that
+the detector has not yet released, so a full result path stalls the lanes at
+the next bank switch and no result is lost.
+
+6. Detection, CINR and results
+==============================
+
+After pass n ends, the detector reads its bank two entries a cycle through
+its own read ports and runs two iterative 16-step CORDIC engines in vectoring
+mode. Each engine takes one code at a time, so a pass drains in about 72
+cycles, far inside the next pass. The threshold product ``H`` is formed
+serially after the start of a correlation, long before the first pass ends.
+
+The CINR unit pairs pilots, forms the residual with eight 13-bit squarers of
+its own, and accumulates each run of pairs of one user in a register. It
+reads the user's word when a run starts and writes it back when the run
+ends, so a single-port memory serves a user change at every pair. A read of a
+user whose write-back is still pending takes the value from the write-back
+register. A report first writes back the open run, then sweeps all users.
+
+The result unit computes ``L(v)`` from the leading one and a 32-entry table,
+subtracts it from the target that came with the result, and packs the record.
+It serves the detector first and the CINR unit second. The egress sends a
+readback record before a result record.
+
+7. Throughput
+=============
+
+At four lanes an opportunity's correlation takes 32 x 1,728 = 55,296 cycles
+(416 us), well inside the 5 ms frame. The sustained workload of the testbench
+prints ``FIGURE opportunity_cycles N`` and ``FIGURE lanes L``, and their
+product must stay within 225,000, which leaves 3,816 lane-cycles for the
+pipeline fill and the last drain.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of 1.6:1 with the long edge west, sized so that
+standard-cell area plus macro area over core area is 52% on the scan-inserted
+netlist at the floorplan. It is set at RTL freeze and never grown. The first
+estimate was 31,000 cells of about 15 um2 (0.47 mm2) with 0.563 mm2 of macros,
+a core of about 1.99 mm2 (1,115 um by 1,785 um). The outline computed from
+the first scan-inserted netlist is given in the run records.
+
+8.2 Bands
+---------
+
+The macros leave the west side to the pins and the logic. All seven are
+horizontal strips flush with the east core edge, in facing pairs so that
+every pin edge opens onto a channel whose mouth faces west. The core is split
+into three bands, as the table below shows.
+
+======  ==================================================================
+Band    Contents, from the north
+======  ==================================================================
+north   S0 (pins south), channel A, S1 (pins north), S2 (pins south),
+        channel B, S3 (pins north); ingress and differential unit west
+middle  lanes and accumulator file at the centre, detector east of the file,
+        sequencer and sign registers beside the lanes, result unit and
+        egress south-west
+south   C0 (pins south), channel C, C1 (pins north), channel D, T0 (pins
+        north); CINR unit in channel D and west of it
+======  ==================================================================
+
+S0 to S3 are the sample memories, C0 and C1 the code-table memories and T0
+the statistics memory. Channels start at 70 um and are sized from the first
+congestion map. The capture registers and the hold delay cells of each macro
+sit in its channel. Metal5 over the macros is shared by their power straps
+and east-west signal routes.
+
+8.3 Pins
+--------
+
+The west edge carries 182 pins on Metal3 in the inner receiver's order, from
+the north end: ``in_data[95]`` down to ``in_data[0]``, ``in_tag[15:0]`` MSB
+first, ``in_valid``, ``in_ready``, ``out_valid``, ``out_ready``, ``clk``,
+``rst_n`` and ``out_data[63:0]`` MSB first. The east edge carries the 34 test
+pins within the middle band, where no macro touches it, with each
+``scan_in`` next to its ``scan_out``.
+
+9. Power grid
+=============
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The TopMetal1 straps run the full height of the block and are its
+power pins, so the chip grid on TopMetal2 can drop onto them. Metal5 straps
+cross every macro to join its Metal4 supply pins. No block shape is on
+TopMetal2, so the kit's TopMetal2 spacing rule has nothing to judge inside
+the block. Static IR drop must stay within 3% on each rail with the
+workload's activity.
+
+10. Clock tree and scan
+=======================
+
+The tree is rooted at the ``clk`` pin and built within the Liberty fanout
+limit of 8. The seven macro clock pins hang on an early branch, about 0.3 ns
+ahead of the flops, which helps both the 5.3 ns read path and the macro input
+hold. Registers on port paths are kept within the port-skew window.
+
+Every flop is a scan flop. Sixteen chains of about equal length are stitched
+by location after the first global placement, and ``scan_en`` gets its own
+buffer tree. Clock gates take ``scan_en`` on their test enable.
+
+11. Timing budget
+=================
+
+The paths that set the architecture are estimated below at the slow corner,
+against 7.5 ns less 0.225 ns uncertainty and the 5% derate. The placed timing
+in the run records replaces them.
+
+================================================  ==========  =================
+Path                                              Estimate    Note
+================================================  ==========  =================
+accumulate: file, 16:1 read, add, write select    5.5 ns      one cycle
+macro read: clock-to-output, capture register     5.9 ns      capture at pins
+input port to first register                      4.3 ns      3.0 ns outside
+last register to output port                      3.9 ns      3.4 ns outside
+CORDIC step: shift, two adds, angle add           4.5 ns      iterative
+================================================  ==========  =================
+
+12. Verification
+================
+
+The reference model follows the interface document bit for bit and writes
+the test inputs and expected records. The self-checking testbench is written
+from the interface document, independently of the RTL. Its runs cover the
+sustained workload, back-pressure on both streams, configuration and
+readback, the CINR cases, broken opportunities, the reset in mid-traffic and
+at its minimum length, and a table rewrite during correlation. A separate
+test runs the RTL against the model at every lane count from 2 to 6. The
+design review table names the test that covers each finding.
+
+13. Sign-off
+============
+
+There is one level, ``rcu``. Its limits stand in the locked limits file of
+that name, and its configuration names the modes func and shift, the clock
+port ``clk`` and the port prefixes of the interface document.
