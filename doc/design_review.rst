@@ -32,7 +32,7 @@ R2     A report misses the open run, and the      high      A report first write
 R3     Pilots 900 and -1,200 differ by 2,100,     medium    Eight 13-bit squarers in the CINR unit.    bench ``test=cinr``
        which wraps in a 12-bit squarer.                                                                (cinr_users case)
 R4     32-bit statistics fields overflow within   medium    Pair sums shifted right by 8, both fields  bench ``test=cinr``
-       one frame at full scale.                             saturate; 8,195 full-scale pairs fit.      (cinr_saturation case)
+       one frame at full scale.                             saturate; 8,196 full-scale pairs fit.      (cinr_saturation case)
 R5     Lanes straddle products, pairs and banks   medium    The sequencer holds two products and sign  lane test at L = 2 to 6
        when L does not divide 8.                            bytes, a pass is ``ceil(6912/L)`` cycles,
                                                             and the sign word is ``108h + j``.

@@ -129,7 +129,10 @@ is read, as the table below shows.
 ================  ============  =============================================
 
 Configuration packets take effect in stream order. A readback returns the
-state after every earlier transfer of the stream has taken effect. A
+state after every earlier transfer of the stream has taken effect. The bits
+of ``STATUS`` and the count ``OPPORTUNITIES`` also follow internal events (a
+correlation start, the end of a correlation or of a report), so a readback
+close to such an event may return the value before or after it. A
 statistics readback first closes the open pilot run (section 4.6), so it
 returns every pair accepted before it.
 
@@ -151,7 +154,8 @@ opportunity is complete after position 287. A start while loading begins a
 new opportunity. Any other transfer while loading breaks the opportunity,
 which is dropped with that transfer, and the assembler returns to idle. Every
 broken opportunity, and every one that a start replaces, is counted in
-``BROKEN``. After reset the assembler is idle.
+``BROKEN``. Only symbol 0 with index 0 is a start, and a transfer with an
+index above 143 matches no position. After reset the assembler is idle.
 
 While a complete opportunity waits for correlation or is being correlated,
 ranging transfers are held (``in_ready`` low at the head of the stream, section
@@ -197,7 +201,8 @@ separately for the real and imaginary parts. The sums are exact, since
 ``|C| <= 864 * 2048 < 2^21``, and fit 22 bits.
 
 Codes are correlated in 32 passes of eight codes, pass n taking codes
-8n to 8n + 7. Results leave in increasing code order.
+8n to 8n + 7. The passes run in the order 0 to 31, and results leave in
+increasing code order.
 
 4.4 Detection
 -------------
@@ -280,9 +285,9 @@ differences ``dI_a = I_a(p2) - I_a(p1)`` and ``dQ_a`` likewise (13 bits):
 
 The statistics word of user u has a 32-bit power field and a 32-bit residual
 field, and each pair adds to them with ``usat_32``. At full scale a user can
-send 8,195 pairs between reports before the residual field saturates (each
-adds at most 524,032) and 16,383 before the power field does (each adds at
-most 262,144). Consecutive pairs of one user form a run, which is kept in a
+send 8,196 pairs between reports before the residual field saturates (each
+adds at most 524,032, so the 8,197th saturates) and 16,383 before the power
+field does (each adds at most 262,144). Consecutive pairs of one user form a run, which is kept in a
 register and written back when the run ends.
 
 A write of the ``REPORT`` register starts a report. The report first writes
@@ -312,10 +317,14 @@ write accepted before the opportunity's last ranging transfer is used for it.
 A write accepted after that transfer is used for this opportunity or for the
 next one, depending on when the correlation starts.
 
-A table write while an opportunity is being correlated sets the opportunity's
-table flag, which stays set until the next correlation starts. The flag in a
-ranging record is the flag's value when the detector begins its pass (pass n
-is detected during pass n + 1). The summary record carries its final value.
+An opportunity is being correlated from its correlation start until its
+summary record is formed. Any table write applied in that time, to a used or
+an unused word, sets the opportunity's table flag, which is cleared when the
+next correlation starts. The flag in a ranging record is the flag's value
+when the detector begins its pass (pass n is detected during pass n + 1). The
+summary record carries the value that the flag has when the summary is
+formed. A table write accepted before the opportunity's last ranging transfer
+is in the memory before the first sign read of that opportunity.
 A table write or table readback that meets a sign read of the correlator is
 served first, and the sign read is repeated in the next cycle, so only the
 timing of the correlation changes.
@@ -476,13 +485,15 @@ Address  Name                Kind  Reset    Contents
 0x08     ``LONE_PILOTS``     RO    0        ``[15:0]`` lone pilots
 0x09     ``BROKEN``          RO    0        ``[15:0]`` broken opportunities
 0x0A     ``OPPORTUNITIES``   RO    0        ``[15:0]`` correlations started
-0x0B     ``STATUS``          RO    0        ``[0]`` loading, ``[1]`` complete
-                                            or correlating, ``[2]`` report
+0x0B     ``STATUS``          RO    0        ``[0]`` loading, ``[1]`` memories
+                                            held (section 4.1), ``[2]`` report
                                             running, ``[3]`` first pilot held
 =======  ==================  ====  =======  ==================================
 
 The unused upper bits of every register read 0. ``OPPORTUNITIES`` wraps
-instead of saturating.
+instead of saturating. ``STATUS[1]`` is 1 from the completion of an
+opportunity until the assembler returns to idle, so bits 0 and 1 are never
+both 1.
 
 9. Throughput
 =============
