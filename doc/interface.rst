@@ -317,10 +317,11 @@ write accepted before the opportunity's last ranging transfer is used for it.
 A write accepted after that transfer is used for this opportunity or for the
 next one, depending on when the correlation starts.
 
-An opportunity is being correlated from its correlation start until its
-summary record is formed. Any table write applied in that time, to a used or
-an unused word, sets the opportunity's table flag, which is cleared when the
-next correlation starts. The flag in a ranging record is the flag's value
+An opportunity is being correlated from its correlation start until the
+last product of its last pass has been issued to the lanes, after which the
+code table can no longer change its results. Any table write applied in that
+time, to a used or an unused word, sets the opportunity's table flag, which is
+cleared when the next correlation starts. The flag in a ranging record is the flag's value
 when the detector begins its pass (pass n is detected during pass n + 1). The
 summary record carries the value that the flag has when the summary is
 formed. A table write accepted before the opportunity's last ranging transfer

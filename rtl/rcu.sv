@@ -1,0 +1,477 @@
+// ============================================================================
+// rcu.sv                           Lubango-RCU top level
+// ============================================================================
+
+module rcu #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Sample stream
+  input  logic [95:0] in_data,
+  input  logic [15:0] in_tag,
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  // Result stream
+  output logic [63:0] out_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+
+  // Test
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // Chains are stitched in the layout
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  logic rst_early_n;
+  logic clear_n;
+
+  rcu_reset_sync u_reset (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_early_n (rst_early_n),
+    .clear_n     (clear_n)
+  );
+
+  // ==========================================================================
+  // Ingress and registers
+  // ==========================================================================
+
+  logic        clear_busy;
+  logic        readback_busy;
+  logic        table_valid;
+  logic [13:0] table_tag;
+  logic [63:0] table_data;
+  logic [95:0] stream_data;
+  logic [13:0] stream_tag;
+  logic [25:0] stream_energy;
+  logic        sample_valid;
+  logic        sample_ready;
+  logic        pilot_valid;
+  logic        pilot_ready;
+  logic        config_valid;
+  logic        config_ready;
+
+  rcu_ingress u_ingress (
+    .clk           (clk),
+    .clear_n       (clear_n),
+    .rst_early_n   (rst_early_n),
+    .scan_en       (scan_en),
+    .in_data       (in_data),
+    .in_tag        (in_tag),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .clear_busy    (clear_busy),
+    .readback_busy (readback_busy),
+    .table_valid   (table_valid),
+    .table_tag     (table_tag),
+    .table_data    (table_data),
+    .stream_data   (stream_data),
+    .stream_tag    (stream_tag),
+    .stream_energy (stream_energy),
+    .sample_valid  (sample_valid),
+    .sample_ready  (sample_ready),
+    .pilot_valid   (pilot_valid),
+    .pilot_ready   (pilot_ready),
+    .config_valid  (config_valid),
+    .config_ready  (config_ready)
+  );
+
+  logic        code_valid;
+  logic        code_write;
+  logic        code_memory;
+  logic [7:0]  code_word;
+  logic [63:0] code_data;
+  logic        code_resp_valid;
+  logic [63:0] code_resp_data;
+  logic        report_valid;
+  logic        report_ready;
+  logic [15:0] report_target;
+  logic        stat_valid;
+  logic        stat_ready;
+  logic [7:0]  stat_user;
+  logic        stat_half;
+  logic        stat_resp_valid;
+  logic [31:0] stat_resp_data;
+  logic [1:0]  lone_count;
+  logic        report_running;
+  logic        first_held;
+  logic        broken;
+  logic        status_loading;
+  logic        status_full;
+  logic        opp_start;
+  logic [15:0] threshold;
+  logic [15:0] ranging_target;
+  logic        rb_valid;
+  logic        rb_ready;
+  logic [63:0] rb_data;
+
+  rcu_csr #(
+    .LANES (LANES)
+  ) u_csr (
+    .clk             (clk),
+    .clear_n         (clear_n),
+    .scan_en         (scan_en),
+    .table_valid     (table_valid),
+    .table_tag       (table_tag),
+    .table_data      (table_data),
+    .readback_busy   (readback_busy),
+    .config_valid    (config_valid),
+    .config_ready    (config_ready),
+    .config_tag      (stream_tag),
+    .config_data     (stream_data[15:0]),
+    .code_valid      (code_valid),
+    .code_write      (code_write),
+    .code_memory     (code_memory),
+    .code_word       (code_word),
+    .code_data       (code_data),
+    .code_resp_valid (code_resp_valid),
+    .code_resp_data  (code_resp_data),
+    .report_valid    (report_valid),
+    .report_ready    (report_ready),
+    .report_target   (report_target),
+    .stat_valid      (stat_valid),
+    .stat_ready      (stat_ready),
+    .stat_user       (stat_user),
+    .stat_half       (stat_half),
+    .stat_resp_valid (stat_resp_valid),
+    .stat_resp_data  (stat_resp_data),
+    .lone_count      (lone_count),
+    .report_running  (report_running),
+    .first_held      (first_held),
+    .broken          (broken),
+    .status_loading  (status_loading),
+    .status_full     (status_full),
+    .opp_start       (opp_start),
+    .threshold       (threshold),
+    .ranging_target  (ranging_target),
+    .rb_valid        (rb_valid),
+    .rb_ready        (rb_ready),
+    .rb_data         (rb_data)
+  );
+
+  // ==========================================================================
+  // Correlation core
+  // ==========================================================================
+
+  logic                   read_valid;
+  logic [7:0]             read_address;
+  logic                   read_capture;
+  logic [3:0][47:0]       read_data;
+  logic                   samples_done;
+  logic                   opp_complete;
+  logic [33:0]            energy;
+
+  rcu_sample_buf u_sample (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .sample_valid   (sample_valid),
+    .sample_ready   (sample_ready),
+    .sample_symbol  (stream_tag[8]),
+    .sample_index   (stream_tag[7:0]),
+    .sample_data    (stream_data),
+    .sample_energy  (stream_energy),
+    .read_valid     (read_valid),
+    .read_address   (read_address),
+    .read_capture   (read_capture),
+    .read_data      (read_data),
+    .samples_done   (samples_done),
+    .opp_start      (opp_start),
+    .opp_complete   (opp_complete),
+    .opp_energy     (energy),
+    .status_loading (status_loading),
+    .status_full    (status_full),
+    .broken         (broken)
+  );
+
+  logic                   product_valid;
+  logic                   product_ready;
+  logic [11:0]            product_re;
+  logic [11:0]            product_im;
+
+  rcu_diff u_diff (
+    .clk           (clk),
+    .clear_n       (clear_n),
+    .scan_en       (scan_en),
+    .opp_start     (opp_start),
+    .read_valid    (read_valid),
+    .read_address  (read_address),
+    .read_capture  (read_capture),
+    .read_data     (read_data),
+    .samples_done  (samples_done),
+    .product_valid (product_valid),
+    .product_ready (product_ready),
+    .product_re    (product_re),
+    .product_im    (product_im)
+  );
+
+  logic                   sign_valid;
+  logic                   sign_ready;
+  logic [7:0]             sign_byte;
+
+  rcu_sign_fetch u_sign (
+    .clk             (clk),
+    .clear_n         (clear_n),
+    .rst_early_n     (rst_early_n),
+    .scan_en         (scan_en),
+    .code_valid      (code_valid),
+    .code_write      (code_write),
+    .code_memory     (code_memory),
+    .code_word       (code_word),
+    .code_data       (code_data),
+    .code_resp_valid (code_resp_valid),
+    .code_resp_data  (code_resp_data),
+    .opp_start       (opp_start),
+    .sign_valid      (sign_valid),
+    .sign_ready      (sign_ready),
+    .sign_byte       (sign_byte)
+  );
+
+  logic                   det_idle;
+  logic [15:0]            opp_threshold;
+  logic [15:0]            opp_target;
+  logic [33:0]            opp_energy;
+  logic                   opp_flag;
+  logic                   pass_valid;
+  logic                   pass_ready;
+  logic                   pass_bank;
+  logic [4:0]             pass_index;
+  logic                   pass_last;
+  logic                   bank_release;
+  logic                   release_bank;
+  logic                   lane_issue;
+  logic [LANES-1:0]       lane_valid;
+  logic [LANES-1:0][3:0]  lane_next_entry;
+  logic [LANES-1:0]       lane_first;
+  logic [LANES-1:0][12:0] lane_operand_i;
+  logic [LANES-1:0][12:0] lane_operand_q;
+
+  rcu_corr_seq #(
+    .LANES (LANES)
+  ) u_seq (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .scan_en        (scan_en),
+    .opp_complete   (opp_complete),
+    .det_idle       (det_idle),
+    .threshold      (threshold),
+    .ranging_target (ranging_target),
+    .energy         (energy),
+    .table_write    (code_write),
+    .opp_start      (opp_start),
+    .opp_threshold  (opp_threshold),
+    .opp_target     (opp_target),
+    .opp_energy     (opp_energy),
+    .opp_flag       (opp_flag),
+    .product_valid  (product_valid),
+    .product_ready  (product_ready),
+    .product_re     (product_re),
+    .product_im     (product_im),
+    .sign_valid     (sign_valid),
+    .sign_ready     (sign_ready),
+    .sign_byte      (sign_byte),
+    .pass_valid     (pass_valid),
+    .pass_ready     (pass_ready),
+    .pass_bank      (pass_bank),
+    .pass_index     (pass_index),
+    .pass_last      (pass_last),
+    .bank_release   (bank_release),
+    .release_bank   (release_bank),
+    .lane_issue     (lane_issue),
+    .lane_valid     (lane_valid),
+    .lane_entry     (lane_next_entry),
+    .lane_first     (lane_first),
+    .lane_operand_i (lane_operand_i),
+    .lane_operand_q (lane_operand_q)
+  );
+
+  logic [LANES-1:0][15:0] lane_read_select;
+  logic [LANES-1:0][15:0] lane_write_select;
+  logic [LANES-1:0][43:0] lane_write_data;
+  logic [LANES-1:0][43:0] lane_read_data;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    rcu_lane u_lane (
+      .clk            (clk),
+      .clear_n        (clear_n),
+      .scan_en        (scan_en),
+      .issue          (lane_issue),
+      .next_valid     (lane_valid[lane]),
+      .next_entry     (lane_next_entry[lane]),
+      .next_first     (lane_first[lane]),
+      .next_operand_i (lane_operand_i[lane]),
+      .next_operand_q (lane_operand_q[lane]),
+      .read_select    (lane_read_select[lane]),
+      .write_select   (lane_write_select[lane]),
+      .write_data     (lane_write_data[lane]),
+      .read_data      (lane_read_data[lane])
+    );
+  end
+
+  logic [3:0]             det_read_entry0;
+  logic [3:0]             det_read_entry1;
+  logic [43:0]            det_read_data0;
+  logic [43:0]            det_read_data1;
+
+  rcu_acc_file #(
+    .LANES (LANES)
+  ) u_file (
+    .clk               (clk),
+    .clear_n           (clear_n),
+    .scan_en           (scan_en),
+    .lane_read_select  (lane_read_select),
+    .lane_write_select (lane_write_select),
+    .lane_write_data   (lane_write_data),
+    .lane_read_data    (lane_read_data),
+    .det_read_entry0   (det_read_entry0),
+    .det_read_entry1   (det_read_entry1),
+    .det_read_data0    (det_read_data0),
+    .det_read_data1    (det_read_data1)
+  );
+
+  // ==========================================================================
+  // Detector, CINR and results
+  // ==========================================================================
+
+  logic                   det_valid;
+  logic                   det_ready;
+  logic                   det_summary;
+  logic [7:0]             det_code;
+  logic                   det_flag;
+  logic [23:0]            det_magnitude;
+  logic [15:0]            det_angle;
+  logic [15:0]            det_target;
+  logic [8:0]             det_count;
+  logic [33:0]            det_energy;
+
+  rcu_detector u_det (
+    .clk             (clk),
+    .clear_n         (clear_n),
+    .scan_en         (scan_en),
+    .opp_start       (opp_start),
+    .opp_threshold   (opp_threshold),
+    .opp_energy      (opp_energy),
+    .opp_target      (opp_target),
+    .opp_flag        (opp_flag),
+    .pass_valid      (pass_valid),
+    .pass_ready      (pass_ready),
+    .pass_bank       (pass_bank),
+    .pass_index      (pass_index),
+    .pass_last       (pass_last),
+    .bank_release    (bank_release),
+    .release_bank    (release_bank),
+    .det_idle        (det_idle),
+    .det_read_entry0 (det_read_entry0),
+    .det_read_entry1 (det_read_entry1),
+    .det_read_data0  (det_read_data0),
+    .det_read_data1  (det_read_data1),
+    .det_valid       (det_valid),
+    .det_ready       (det_ready),
+    .det_summary     (det_summary),
+    .det_code        (det_code),
+    .det_flag        (det_flag),
+    .det_magnitude   (det_magnitude),
+    .det_angle       (det_angle),
+    .det_target      (det_target),
+    .det_count       (det_count),
+    .det_energy      (det_energy)
+  );
+
+  logic                   cinr_valid;
+  logic                   cinr_ready;
+  logic [7:0]             cinr_user;
+  logic [31:0]            cinr_power;
+  logic [31:0]            cinr_residual;
+  logic [15:0]            cinr_target;
+
+  rcu_cinr u_cinr (
+    .clk             (clk),
+    .clear_n         (clear_n),
+    .rst_early_n     (rst_early_n),
+    .scan_en         (scan_en),
+    .pilot_valid     (pilot_valid),
+    .pilot_ready     (pilot_ready),
+    .pilot_user      (stream_tag[7:0]),
+    .pilot_second    (stream_tag[8]),
+    .pilot_data      (stream_data),
+    .pilot_energy    (stream_energy),
+    .report_valid    (report_valid),
+    .report_ready    (report_ready),
+    .report_target   (report_target),
+    .stat_valid      (stat_valid),
+    .stat_ready      (stat_ready),
+    .stat_user       (stat_user),
+    .stat_half       (stat_half),
+    .stat_resp_valid (stat_resp_valid),
+    .stat_resp_data  (stat_resp_data),
+    .lone_count      (lone_count),
+    .report_running  (report_running),
+    .first_held      (first_held),
+    .clear_busy      (clear_busy),
+    .cinr_valid      (cinr_valid),
+    .cinr_ready      (cinr_ready),
+    .cinr_user       (cinr_user),
+    .cinr_power      (cinr_power),
+    .cinr_residual   (cinr_residual),
+    .cinr_target     (cinr_target)
+  );
+
+  logic                   res_valid;
+  logic                   res_ready;
+  logic [63:0]            res_data;
+
+  rcu_result u_result (
+    .clk           (clk),
+    .clear_n       (clear_n),
+    .scan_en       (scan_en),
+    .det_valid     (det_valid),
+    .det_ready     (det_ready),
+    .det_summary   (det_summary),
+    .det_code      (det_code),
+    .det_flag      (det_flag),
+    .det_magnitude (det_magnitude),
+    .det_angle     (det_angle),
+    .det_target    (det_target),
+    .det_count     (det_count),
+    .det_energy    (det_energy),
+    .cinr_valid    (cinr_valid),
+    .cinr_ready    (cinr_ready),
+    .cinr_user     (cinr_user),
+    .cinr_power    (cinr_power),
+    .cinr_residual (cinr_residual),
+    .cinr_target   (cinr_target),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data)
+  );
+
+  rcu_egress u_egress (
+    .clk         (clk),
+    .clear_n     (clear_n),
+    .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
+    .rb_valid    (rb_valid),
+    .rb_ready    (rb_ready),
+    .rb_data     (rb_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready)
+  );
+
+endmodule
