@@ -1,0 +1,47 @@
+#!/bin/sh
+# ============================================================================
+# sim_fourstate.sh                 Four-state bench runs with Poppy
+# ============================================================================
+# Arguments: the bench runs (default test=reset_phase test=config). FOURSTATE_OUT
+# sets the output folder. A run passes when Poppy exits 0, the bench's last
+# line is BENCH PASS and no control output was unknown after reset.
+
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+out=${FOURSTATE_OUT:-build/fourstate}
+runs=${*:-"test=reset_phase test=config"}
+mkdir -p "$out"
+
+# Design sources, with the kit's memory and cell models
+python3 - >"$out/files.f" <<'PY'
+import json, os
+design = json.load(open("design.json"))
+kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
+listed = [os.path.expandvars(name) for name in design["files"]]
+models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x48", "256x64")]
+models += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+           f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+           f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
+for name in [m for m in models if m not in listed] + listed:
+    print(name)
+for name in design["bench"]["files"]:
+    print(name)
+PY
+
+failed=0
+for run in $runs; do
+    log="$out/$(echo "$run" | tr '=+ ' '__,').log"
+    status=0
+    poppy sim -f "$out/files.f" --top rcu_tb --seed 1 -DFUNCTIONAL -nospecify \
+        "+$run" +period_ns=7.5 >"$log" 2>&1 || status=$?
+    verdict=$(grep -v -e '^FIGURE ' -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
+    if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e "unknown at edge" -e "unknown after reset" -e "unknown while out_valid" "$log"; then
+        echo "$run: four-state run passes"
+    else
+        echo "$run: four-state run FAILS (exit $status, last line: $verdict), see $log"
+        failed=1
+    fi
+done
+exit $failed

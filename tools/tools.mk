@@ -1,0 +1,23 @@
+# ============================================================================
+# tools.mk                          Tool commands and common options
+# ============================================================================
+
+# Threads
+THREADS        := 8
+
+# Programs
+SYNTH_EXE      := gatesyn
+PNR_EXE        := laypnr
+SIM_EXE        := poppy
+EQUIV_EXE      := eqcheck
+VIEW_EXE       := openroad
+
+# Command lines
+SYNTH          := $(SYNTH_EXE)
+SYNTH_SCRIPT   := tools/synth.tcl
+PNR            := $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+VIEW           := env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit
+SIM            := $(SIM_EXE)
+EQUIV          := $(EQUIV_EXE)
+EQUIV_JOB      := tools/equiv.sh
+EQUIV_WALL_S   := 3600
