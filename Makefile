@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile                          Lubango-RCU build, tests and sign-off
+# ============================================================================
+
+SHELL          := /bin/bash
+SIGNOFF        := signoff
+CONFIG         := signoff/rcu.toml
+SIGNOFF_OUT    := build/signoff
+
+include flow/flow.mk
+
+.PHONY: all cases model-test bench lanes fourstate early ci signoff clean
+
+all: place
+
+# ============================================================================
+# Model and cases
+# ============================================================================
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-test:
+	python3 tests/model/test_model.py
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+lanes:
+	bash tests/lanes/run.sh build/lanes
+
+fourstate:
+	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+
+# ============================================================================
+# Early sign-off on the placed layout
+# ============================================================================
+
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	bash .ci/steps.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/rcu build/signoff build/lanes build/fourstate

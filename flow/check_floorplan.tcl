@@ -1,0 +1,350 @@
+# ============================================================================
+# check_floorplan.tcl               Floorplan and scan targets of a layout
+# ============================================================================
+# Reads ODB (or DEF) from the environment and exits 1 on any miss.
+
+source flow/settings.tcl
+source flow/common.tcl
+
+if {[info exists ::env(DEF)]} {
+    read_def $::env(DEF)
+    set source_file $::env(DEF)
+} else {
+    read_db $::env(ODB)
+    set source_file $::env(ODB)
+}
+
+set failures 0
+proc check {ok text} {
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+proc near {a b {tolerance 0.005}} { expr {abs($a - $b) <= $tolerance} }
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+check [near $target_utilization 0.52 1e-9]  "setting: utilization target $target_utilization is 0.52"
+check [near $die_aspect 1.6 1e-9]           "setting: die aspect $die_aspect is 1.6"
+foreach {name width} [array get channel_widths] {
+    check [expr {$width >= 70.0 && $channel_width >= 70.0}] "setting: channel $name $width um, 70 um or more"
+}
+check [expr {$scan_chains == 16}]           "setting: $scan_chains scan chains"
+set layer_names {Metal1 Metal2 Metal3 Metal4 Metal5}
+lassign [split $signal_layers -] lowest highest
+check [expr {$lowest in $layer_names && $highest in $layer_names}] "setting: signal layers $signal_layers within Metal1-Metal5"
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+set die      [[block] getDieArea]
+set core     [[block] getCoreArea]
+set die_w    [microns [$die dx]]
+set die_h    [microns [$die dy]]
+set core_lx  [microns [$core xMin]]
+set core_ly  [microns [$core yMin]]
+set core_ux  [microns [$core xMax]]
+set core_uy  [microns [$core yMax]]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+check [expr {abs($die_h / $die_w - 1.6) <= 0.005}] [format "outline: %.2f x %.2f um, ratio %.4f, long edge west" $die_w $die_h [expr {$die_h / $die_w}]]
+
+set macros     {}
+set cell_area  0.0
+set macro_area 0.0
+set placed_cells 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+        set cell_area [expr {$cell_area + $area}]
+        if {[$inst isPlaced]} { incr placed_cells }
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The outline holds 52 % of the scan-inserted netlist; after placement the
+# ties, port buffers and repairs may add up to 6 points.
+if {$placed_cells > 0} {
+    check [expr {$utilization >= 51.5 && $utilization <= 58.0}] [format "utilization: %.2f %% placed, 51.5 to 58.0 %% allowed" $utilization]
+} else {
+    check [expr {abs($utilization - 52.0) <= 0.5}] [format "utilization: %.2f %% at the floorplan, 52 +- 0.5 %% allowed" $utilization]
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+check [expr {[llength $macros] == 7}] "macros: [llength $macros] memories"
+
+# Pin edge of each strip from its signal pins
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    expr {$sum / $count > $middle ? "north" : "south"}
+}
+
+set strips {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend strips [list $inst [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [pin_edge $inst]]
+    check [near [microns [$box xMax]] $core_ux] [format "macros: %s flush east (x max %.3f, core %.3f)" [$inst getName] [microns [$box xMax]] $core_ux]
+    check [expr {[$box dx] > [$box dy]}] "macros: [$inst getName] lies as a horizontal strip ([$inst getOrient])"
+}
+set strips [lsort -real -index 2 $strips]
+
+# Every pin edge opens onto a channel of full width whose far side is a
+# macro edge or the middle band, never the core edge; back-to-back edges
+# have no pins.
+set count [llength $strips]
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $strips $i] inst lx ly ux uy edge
+    set name [$inst getName]
+    if {$edge eq "south"} {
+        set neighbour [expr {$i > 0 ? [lindex $strips [expr {$i - 1}]] : ""}]
+        set gap [expr {$neighbour eq "" ? $ly - $core_ly : $ly - [lindex $neighbour 4]}]
+    } else {
+        set neighbour [expr {$i < $count - 1 ? [lindex $strips [expr {$i + 1}]] : ""}]
+        set gap [expr {$neighbour eq "" ? $core_uy - $uy : [lindex $neighbour 2] - $uy}]
+    }
+    check [expr {$gap >= $channel_width - 0.005}] [format "macros: %s (%s) pins %s onto a channel of %.2f um" $name [$inst getOrient] $edge $gap]
+}
+for {set i 0} {$i < $count - 1} {incr i} {
+    lassign [lindex $strips $i] lower_inst - - - lower_top lower_edge
+    lassign [lindex $strips [expr {$i + 1}]] upper_inst - upper_bottom - - upper_edge
+    set gap [expr {$upper_bottom - $lower_top}]
+    if {$gap < $channel_width - 0.005} {
+        check [expr {$lower_edge eq "south" && $upper_edge eq "north" && $gap >= 2 * $macro_halo - 0.005}] \
+            [format "macros: %s and %s back to back, %.2f um apart" [$lower_inst getName] [$upper_inst getName] $gap]
+    }
+}
+
+# Keep-outs: no row and no cell within a halo of a strip
+set keepouts {}
+foreach strip $strips {
+    lassign $strip - lx ly ux uy
+    lappend keepouts [list [dbu [expr {$lx - $macro_halo + 0.001}]] [dbu [expr {$ly - $macro_halo + 0.001}]] \
+                           [dbu [expr {$ux + $macro_halo - 0.001}]] [dbu [expr {$uy + $macro_halo - 0.001}]]]
+}
+proc overlaps {box keepout} {
+    lassign $keepout kx1 ky1 kx2 ky2
+    expr {[$box xMin] < $kx2 && [$box xMax] > $kx1 && [$box yMin] < $ky2 && [$box yMax] > $ky1}
+}
+set rows_in 0
+foreach row [[block] getRows] {
+    foreach keepout $keepouts { if {[overlaps [$row getBBox] $keepout]} { incr rows_in } }
+}
+check [expr {$rows_in == 0}] "keep-outs: $rows_in rows within $macro_halo um of a macro"
+set cells_in 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    foreach keepout $keepouts { if {[overlaps [$inst getBBox] $keepout]} { incr cells_in; break } }
+}
+check [expr {$cells_in == 0}] "keep-outs: $cells_in cells within $macro_halo um of a macro"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc bus_msb_first {name width} {
+    set bits {}
+    for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} { lappend bits "${name}\[$i\]" }
+    return $bits
+}
+set west_order [concat [bus_msb_first in_data 96] [bus_msb_first in_tag 16] \
+    in_valid in_ready out_valid out_ready clk rst_n [bus_msb_first out_data 64]]
+set east_order {test_mode scan_en}
+for {set i 0} {$i < 16} {incr i} { lappend east_order "scan_in\[$i\]" "scan_out\[$i\]" }
+
+set west {}
+set east {}
+set wrong_layer {}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne $pin_layer} { lappend wrong_layer [$bterm getName] }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box xMin] <= [$die xMin]} { lappend west [list [$bterm getName] $y] }
+            if {[$box xMax] >= [$die xMax]} { lappend east [list [$bterm getName] $y] }
+        }
+    }
+}
+set west_found [lmap entry [lsort -integer -decreasing -index 1 $west] { lindex $entry 0 }]
+set east_found [lmap entry [lsort -integer -decreasing -index 1 $east] { lindex $entry 0 }]
+check [expr {[llength $wrong_layer] == 0}] "pins: all signal pins on $pin_layer ([llength $wrong_layer] elsewhere)"
+check [expr {$west_found eq $west_order}] "pins: [llength $west_found] west pins in the exact order from the north end"
+if {$west_found ne $west_order} {
+    for {set i 0} {$i < [llength $west_order]} {incr i} {
+        if {[lindex $west_found $i] ne [lindex $west_order $i]} {
+            puts "      first difference at $i: found [lindex $west_found $i], expected [lindex $west_order $i]"
+            break
+        }
+    }
+}
+check [expr {$east_found eq $east_order}] "pins: [llength $east_found] east pins, each scan_in beside its scan_out"
+
+# Middle band: between the lowest north strip and the highest south strip
+set middle_low  $core_ly
+set middle_high $core_uy
+set core_middle [expr {($core_ly + $core_uy) / 2}]
+foreach strip $strips {
+    lassign $strip - - ly - uy
+    if {$uy < $core_middle} { set middle_low  [expr {max($middle_low, $uy)}] }
+    if {$ly > $core_middle} { set middle_high [expr {min($middle_high, $ly)}] }
+}
+set outside 0
+foreach entry $east {
+    set y [microns [lindex $entry 1]]
+    if {$y <= $middle_low || $y >= $middle_high} { incr outside }
+}
+check [expr {$outside == 0}] [format "pins: test pins within the middle band %.2f .. %.2f um (%d outside)" $middle_low $middle_high $outside]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+# Routing layers as the layout stores them
+set tech   [[ord::get_db] getTech]
+set lowest_used  [$tech findRoutingLayer [[block] getMinRoutingLayer]]
+set highest_used [$tech findRoutingLayer [[block] getMaxRoutingLayer]]
+if {$lowest_used eq "NULL" || $highest_used eq "NULL"} {
+    puts "note  layers: the routing layers are not stored in a DEF; the setting above stands for them"
+} else {
+    set lowest_used  [$lowest_used getName]
+    set highest_used [$highest_used getName]
+    check [expr {$lowest_used in $layer_names && $highest_used in $layer_names}] "layers: signal routing on $lowest_used-$highest_used"
+}
+
+set top_layer_used {}
+foreach net [[block] getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer eq "TopMetal2"} { lappend top_layer_used "[$net getName] special wire" }
+        }
+    }
+}
+foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "TopMetal2"} { lappend top_layer_used "[$bterm getName] pin" }
+            if {[$bterm getSigType] ni {POWER GROUND} && $layer ni $layer_names} { lappend top_layer_used "[$bterm getName] signal pin on $layer" }
+            if {[$bterm getSigType] in {POWER GROUND} && $layer ne "TopMetal1"} { lappend top_layer_used "[$bterm getName] supply pin on $layer" }
+        }
+    }
+}
+check [expr {[llength $top_layer_used] == 0}] "layers: signals on Metal1-Metal5, supply pins on TopMetal1, TopMetal2 empty ([lrange $top_layer_used 0 4])"
+set supply_pins 0
+foreach bterm [[block] getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} { incr supply_pins } }
+check [expr {$supply_pins == 2}] "layers: $supply_pins supply ports (VDD, VSS)"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_masters {}
+foreach {plain twin} [array get scan_twin] { lappend scan_masters $twin }
+set plain_flops 0
+set scan_flops  0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists scan_twin($master)]} { incr plain_flops }
+    if {$master in $scan_masters} { incr scan_flops }
+}
+check [expr {$plain_flops == 0}] "scan: $scan_flops scan flops, $plain_flops plain flops left"
+
+# Loads of a net, looked at through buffers and inverters. Repair may put a
+# pair of inverters on a scan path; a load behind an odd number is marked
+# inverted.
+proc scan_loads {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst]
+        } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            set flip [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_loads [$out getNet] $flip] }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]] }
+    }
+    return $found
+}
+
+set lengths {}
+set inverted_links 0
+set stitched 0
+set in_chain 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [[block] findBTerm "scan_in\[$chain\]"]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set loads [scan_loads $net]
+        set flops [lsearch -all -inline -index 0 $loads flop]
+        set ports [lsearch -all -inline -index 0 $loads port]
+        foreach load $loads { if {[lindex $load 0] eq "inverted"} { incr inverted_links } }
+        if {[llength $flops] == 1} {
+            set inst [lindex $flops 0 1]
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
+            set end [lindex $ports 0 1]
+            break
+        } else {
+            break
+        }
+    }
+    if {$end eq "scan_out\[$chain\]"} { incr stitched }
+    incr in_chain $length
+    lappend lengths $length
+}
+if {$stitched == 0 && [lsort -unique $lengths] eq "0"} {
+    check 0 "scan: chains not stitched"
+} else {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    check [expr {$stitched == 16}] "scan: $stitched of 16 chains run from scan_in to scan_out"
+    check [expr {$inverted_links == 0}] "scan: $inverted_links links through an odd number of inverters"
+    check [expr {$in_chain == $scan_flops}] "scan: $in_chain of $scan_flops scan flops in the chains"
+    check [expr {$longest - $shortest <= max(2, 0.02 * $longest)}] "scan: chain lengths $shortest to $longest"
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+puts "check_floorplan: $source_file, $failures failed"
+exit [expr {$failures ? 1 : 0}]

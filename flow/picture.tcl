@@ -1,0 +1,11 @@
+# ============================================================================
+# picture.tcl                       Layout picture from a DEF
+# ============================================================================
+# The picture is drawn without a window, where the display controls cannot
+# be changed, so it shows every layer and the supply straps.
+
+source flow/settings.tcl
+source flow/common.tcl
+
+read_def $::env(DEF)
+save_image -width 1200 [file normalize $::env(PNG)]
