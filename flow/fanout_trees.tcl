@@ -64,8 +64,27 @@ proc clusters {items limit} {
 
 proc build_fanout_tree {root_name tag} {
     set root [[block] findNet $root_name]
+
+    # A net that an earlier tree's buffer removal has merged away is skipped
+    if {$root eq "NULL"} {
+        puts "fanout tree: $root_name, merged into an earlier tree"
+        return
+    }
     set old_buffers [buffers_below $root]
+
+    # Removing a buffer merges its two nets and may keep the output's, so the
+    # root is found again from its driver afterwards.
+    set driver {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+    }
     if {[llength $old_buffers]} { remove_buffers {*}$old_buffers }
+    if {[llength $driver]} {
+        set root [[[block] findInst [lindex $driver 0]] findITerm [lindex $driver 1]]
+        set root [$root getNet]
+    } else {
+        set root [[block] findNet $root_name]
+    }
 
     set loads {}
     foreach iterm [$root getITerms] {
