@@ -548,7 +548,7 @@ def write_readme(folder, rows, lanes):
 
 def main(arguments):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--out", default=CASES_FOLDER)
     options = parser.parse_args(arguments)
     began = time.monotonic()

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rcu #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
