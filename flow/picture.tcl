@@ -8,4 +8,5 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_def $::env(DEF)
-save_image -width 1200 [file normalize $::env(PNG)]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
+save_image -width $width [file normalize $::env(PNG)]

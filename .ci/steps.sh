@@ -1,0 +1,74 @@
+#!/bin/bash
+# ============================================================================
+# steps.sh                          Checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# One check: a name, then the command; its output goes to a log of its own
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 15 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run passes when its verdict line says what the run may reach
+verdict() {
+    local expected=$1
+    shift
+    "$@" | tee /dev/stderr | tail -n 1 | grep -qx "SIGNOFF $expected"
+}
+
+# Generated cases match their generator
+cases_current() {
+    python3 model/gen_cases.py --out "$log_dir/cases" && diff -r -q --exclude README.rst tests/cases "$log_dir/cases"
+}
+
+# No constraint of the flow matches nothing
+constraints_match() {
+    local logs="build/rcu/floorplan.log build/rcu/place.log"
+    for log in $logs; do
+        test -s "$log" || { echo "missing $log"; return 1; }
+    done
+    ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $logs
+}
+
+# ============================================================================
+# Model and testbench
+# ============================================================================
+
+step model          python3 tests/model/test_model.py
+step cases          cases_current
+step function       verdict PARTIAL signoff run signoff/rcu.toml --only lock,design,bench --out build/signoff/ci-function
+step lanes          bash tests/lanes/run.sh build/lanes
+step fourstate      env FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+
+# ============================================================================
+# Flow through placement
+# ============================================================================
+
+step place          make place place-timing
+step constraints    constraints_match
+step floorplan      make check-floorplan
+step equivalence    make equiv-place
+step early          verdict PARTIAL make --no-print-directory early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,34 @@
+.. ============================================================================
+.. README.rst                       Run table of the block
+.. ============================================================================
+
+=========
+Runs
+=========
+
+1. Table
+========
+
+Each run that decided something is listed below, with the stage it reached
+and its figures at the slow corner in mode func. Slack is in ns, area is the
+standard-cell area in um2 without the macros, and overflow is that of the
+trial global route at placement unless the stage is a routed one. Hold before
+the clock tree is read with ideal clocks and is repaired at the tree.
+
+=====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
+Run    Change                          Stage      WNS      TNS     Hold      Overflow  DRC    Area       Record
+=====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
+r01    first placement, four lanes     placement  -0.958   -16.9   -0.505    0         n/a    n/a        r01_first_place
+r02    flow fixes, four lanes          placement  +0.797   0.0     -0.609    0         n/a    n/a        r01_first_place
+r03    six lanes                       placement  +0.781   0.0     -0.538    0         n/a    603,337    r03_six_lanes
+=====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
+
+2. Records
+==========
+
+The records give the cause and the fix of each run. They are
+
+- ``r01_first_place.rst``: the first placements at four lanes, and the flow
+  faults behind their setup misses;
+- ``r03_six_lanes.rst``: the choice of six lanes from the synthesized cell
+  counts and the placed accumulate.
