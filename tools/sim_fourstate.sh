@@ -2,16 +2,16 @@
 # ============================================================================
 # sim_fourstate.sh                 Four-state bench runs with Poppy
 # ============================================================================
-# Arguments: the bench runs (default test=reset_phase test=config). FOURSTATE_OUT
-# sets the output folder. A run passes when Poppy exits 0, the bench's last
-# line is BENCH PASS and no control output was unknown after reset.
+# Arguments: the bench runs (default test=reset_phase test=config test=extremes).
+# FOURSTATE_OUT sets the output folder. A run passes when Poppy exits 0, the
+# bench's last line is BENCH PASS and no control output was unknown after reset.
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 out=${FOURSTATE_OUT:-build/fourstate}
-runs=${*:-"test=reset_phase test=config"}
+runs=${*:-"test=reset_phase test=config test=extremes"}
 mkdir -p "$out"
 
 # Design sources, with the kit's memory and cell models
