@@ -31,7 +31,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 lanes:
-	bash tests/lanes/run.sh build/lanes
+	LANES_OUT=build/lanes sh tests/lanes/run.sh
 
 fourstate:
 	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh

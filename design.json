@@ -29,7 +29,7 @@
     "files": ["tb/rcu_handshake_checks.sv", "tb/rcu_bench.sv", "tb/rcu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 11,
     "plusargs": [
       "+test=workload +verilator+error+limit+100",
       "+test=backpressure +seed=3 +verilator+error+limit+100",
@@ -41,7 +41,8 @@
       "+test=pass_end +verilator+error+limit+100",
       "+test=reset_ranging +seed=5 +verilator+error+limit+100",
       "+test=reset_pilots +seed=7 +verilator+error+limit+100",
-      "+test=reset_phase +verilator+error+limit+100"
+      "+test=reset_phase +verilator+error+limit+100",
+      "+test=extremes +seed=11 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",

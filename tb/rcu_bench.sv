@@ -1,0 +1,1742 @@
+// ============================================================================
+// rcu_bench.sv                     Stimulus, reference and checks for rcu
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rcu_bench #(
+  parameter int EXPECTED_LANES = 0
+) (
+  output logic         clk,
+  output logic         rst_n,
+  output logic [95:0]  in_data,
+  output logic [15:0]  in_tag,
+  output logic         in_valid,
+  input  logic         in_ready,
+  input  logic [63:0]  out_data,
+  input  logic         out_valid,
+  output logic         out_ready,
+  output logic         test_mode,
+  output logic         scan_en,
+  output logic [15:0]  scan_in,
+  input  logic [15:0]  scan_out,
+  output logic         checks_armed,
+  input  int           failures
+);
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+
+  localparam int STIM_DEPTH      = 1 << 18;
+  localparam int EXPECT_DEPTH    = 1 << 17;
+  localparam int ERROR_LIMIT     = 12;
+  localparam int PROGRESS_LIMIT  = 250000;
+  localparam int HELD_LONG       = 1000;
+
+  localparam logic [3:0] KIND_RANGING  = 4'h1;
+  localparam logic [3:0] KIND_SUMMARY  = 4'h2;
+  localparam logic [3:0] KIND_CINR     = 4'h3;
+  localparam logic [3:0] KIND_READBACK = 4'h4;
+
+  localparam logic [7:0] REG_ID             = 8'h00;
+  localparam logic [7:0] REG_THRESHOLD      = 8'h01;
+  localparam logic [7:0] REG_RANGING_TARGET = 8'h02;
+  localparam logic [7:0] REG_CINR_TARGET    = 8'h03;
+  localparam logic [7:0] REG_REPORT         = 8'h04;
+  localparam logic [7:0] REG_LONE_PILOTS    = 8'h08;
+  localparam logic [7:0] REG_BROKEN         = 8'h09;
+  localparam logic [7:0] REG_OPPORTUNITIES  = 8'h0A;
+  localparam logic [7:0] REG_STATUS         = 8'h0B;
+
+  localparam logic [1:0] SPACE_REGISTERS  = 2'b00;
+  localparam logic [1:0] SPACE_TABLE      = 2'b01;
+  localparam logic [1:0] SPACE_STATISTICS = 2'b10;
+  localparam logic [1:0] SPACE_NONE       = 2'b11;
+
+  localparam int LEVEL_TABLE [32] = '{
+      69,  204,  335,  462,  585,  705,  822,  936,
+    1048, 1156, 1262, 1365, 1466, 1565, 1662, 1757,
+    1849, 1940, 2029, 2116, 2202, 2286, 2368, 2449,
+    2528, 2606, 2683, 2758, 2832, 2905, 2977, 3048
+  };
+
+  localparam int ANGLE_TABLE [16] = '{
+    8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+  };
+
+  typedef struct {
+    logic [111:0] word;
+    bit           from_case;
+    bit           exact;
+  } transfer_t;
+
+  typedef struct {
+    logic [63:0]  value;
+    int           index;
+    int           line;
+    int           flag;
+  } expected_t;
+
+  typedef struct {
+    bit           from_case;
+    logic [63:0]  value;
+    logic [63:0]  care;
+    bit           learn_lanes;
+    int           index;
+  } readback_t;
+
+  typedef struct {
+    int           edge_number;
+    bit           memory;
+    logic [7:0]   word;
+    logic [63:0]  old_value;
+    bit           old_known;
+  } table_write_t;
+
+  typedef struct {
+    string        name;
+    int           high;
+    int           low;
+  } field_t;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string        test_name     = "workload";
+  string        cases_dir     = "tests/cases";
+  string        case_override = "";
+  real          period_ns     = 7.5;
+  int           cycle_limit   = 4000000;
+  int unsigned  edge_number   = 0;
+  int           error_count   = 0;
+  int           check_count   = 0;
+  int           reset_count   = 0;
+  int           probe_count   = 0;
+  int           records_received   = 0;
+  int           transfers_accepted = 0;
+  int           last_progress      = 0;
+  bit           armed              = 0;
+  int           table_write_edge   = 0;
+
+  // Driver controls
+  transfer_t    pending [$];
+  bit           presenting     = 0;
+  int           gap_percent    = 0;
+  int           ready_percent  = 100;
+  int           probe_percent  = 0;
+  bit           ready_hold_low = 0;
+
+  // Reset tracking
+  bit           rst_previous   = 1;
+  bit           in_reset       = 0;
+  bit           waiting_ready  = 0;
+  bit           outputs_quiet  = 0;
+  int           reset_k        = 0;
+  int           reset_r        = 0;
+  int           ready_rise     = 0;
+
+  // Case data
+  logic [111:0] stim_memory   [0:STIM_DEPTH];
+  logic [63:0]  expect_memory [0:EXPECT_DEPTH];
+  int           stim_count    = 0;
+  string        case_name     = "";
+  expected_t    expect_detector [$];
+  expected_t    expect_cinr     [$];
+  expected_t    expect_readback [$];
+  readback_t    readback_owner  [$];
+  int           bench_readbacks = 0;
+
+  // Reference state of the configuration and CINR paths
+  int           lanes = EXPECTED_LANES;
+  logic [15:0]  reg_threshold       = 16'h0400;
+  logic [15:0]  reg_ranging_target  = 16'h0000;
+  logic [15:0]  reg_cinr_target     = 16'h0000;
+  int unsigned  lone_pilots  = 0;
+  int unsigned  broken_count = 0;
+  int unsigned  completes    = 0;
+  bit           held_valid   = 0;
+  logic [7:0]   held_user    = 0;
+  logic [95:0]  held_data    = 0;
+  longint unsigned stat_power    [256];
+  longint unsigned stat_residual [256];
+  bit           stat_touched  [256];
+  logic [63:0]  table_word  [2][256];
+  bit           table_known [2][256];
+  table_write_t table_log [$];
+  bit           loading       = 0;
+  int           next_position = 0;
+  bit           ranging_reference = 0;
+  logic [95:0]  opportunity_samples [288];
+
+  // Throughput figure
+  int           complete_edges [$];
+  int           opportunity_cycles [$];
+
+  // Table flag timing
+  localparam int FLAG_MARGIN = 400;
+  int           table_write_edges [$];
+  int           table_access_edges [$];
+  int           last_summary_edge  = 0;
+  int           ready_low_edge     = 0;
+  int           flag_previous      = 0;
+  int           flag_checks        = 0;
+
+  // Held ranging transfers and result bursts
+  int           held_ranging_cycles = 0;
+  int           long_hold_releases  = 0;
+  int           burst_length        = 0;
+  bit           burst_open          = 0;
+
+  // ==========================================================================
+  // Messages and verdict
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $error("%s", text);
+  endfunction
+
+  function automatic void end_run();
+    $display("note: %0d records received, %0d checked, %0d table flags timed, %0d transfers accepted, %0d resets, %0d probes, %0d cycles",
+             records_received, check_count, flag_checks, transfers_accepted, reset_count, probe_count, edge_number);
+    if (failures != 0)
+      $display("note: %0d handshake assertions failed", failures);
+    if (error_count == 0 && failures == 0 && check_count > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count + failures);
+    $finish;
+  endfunction
+
+  function automatic string kind_name(logic [3:0] kind);
+    case (kind)
+      KIND_RANGING:  return "ranging";
+      KIND_SUMMARY:  return "summary";
+      KIND_CINR:     return "CINR";
+      KIND_READBACK: return "readback";
+      default:       return $sformatf("kind %0h", kind);
+    endcase
+  endfunction
+
+  function automatic string field_differences(logic [63:0] want, logic [63:0] got, logic [63:0] care);
+    field_t       fields [$];
+    logic [63:0]  named = '0;
+    logic [63:0]  mask;
+    string        text  = "";
+    fields.push_back('{"kind", 63, 60});
+    case (want[63:60])
+      KIND_RANGING: begin
+        fields.push_back('{"table flag", 59, 59});
+        fields.push_back('{"code", 55, 48});
+        fields.push_back('{"power adjustment", 47, 32});
+        fields.push_back('{"angle", 31, 16});
+        fields.push_back('{"magnitude", 15, 0});
+      end
+      KIND_SUMMARY: begin
+        fields.push_back('{"table flag", 59, 59});
+        fields.push_back('{"detected codes", 58, 50});
+        fields.push_back('{"energy", 33, 0});
+      end
+      KIND_CINR: begin
+        fields.push_back('{"user", 55, 48});
+        fields.push_back('{"adjustment", 47, 32});
+        fields.push_back('{"cinr", 31, 16});
+        fields.push_back('{"power level", 15, 0});
+      end
+      KIND_READBACK: begin
+        fields.push_back('{"request", 59, 48});
+        fields.push_back('{"data", 31, 0});
+      end
+      default: ;
+    endcase
+    foreach (fields[i]) begin
+      mask  = ((64'd1 << (fields[i].high - fields[i].low + 1)) - 64'd1) << fields[i].low;
+      named = named | mask;
+      if (((want ^ got) & care & mask) != 0)
+        text = {text, $sformatf("%s expected %0h got %0h; ", fields[i].name,
+                                (want & mask) >> fields[i].low, (got & mask) >> fields[i].low)};
+    end
+    if (((want ^ got) & care & ~named) != 0)
+      text = {text, "unnamed bits not 0; "};
+    return text;
+  endfunction
+
+  function automatic void compare_record(string stream, int index, int line, logic [63:0] want,
+                                         logic [63:0] got, logic [63:0] care);
+    check_count++;
+    if (((want ^ got) & care) == 0)
+      return;
+    fail($sformatf("%s record %0d of the %s stream (%s): %sexpected %016h, got %016h",
+                   kind_name(want[63:60]), index, stream,
+                   line > 0 ? $sformatf("expect line %0d of %s", line, case_name) : "bench reference",
+                   field_differences(want, got, care), want, got));
+  endfunction
+
+  // ==========================================================================
+  // Levels, energies and saturation
+  // ==========================================================================
+
+  function automatic logic [15:0] level(longint unsigned value);
+    int              n;
+    longint unsigned fraction;
+    if (value == 0)
+      return 16'd0;
+    n = 31;
+    while (value[n] == 1'b0)
+      n--;
+    fraction = ((value << 5) >> n) - 32;
+    return 16'((3083 * n + LEVEL_TABLE[int'(fraction)] + 128) >> 8);
+  endfunction
+
+  function automatic int saturate(int value, int width);
+    int limit = (1 << (width - 1)) - 1;
+    if (value > limit)
+      return limit;
+    if (value < -limit - 1)
+      return -limit - 1;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] saturate16(int value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic longint unsigned add_saturated32(longint unsigned field, longint unsigned increment);
+    longint unsigned sum = field + increment;
+    return sum > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : sum;
+  endfunction
+
+  function automatic int sample(logic [95:0] data, int antenna, bit quadrature);
+    logic signed [11:0] value;
+    value = quadrature ? data[83 - 24 * antenna -: 12] : data[95 - 24 * antenna -: 12];
+    return int'(value);
+  endfunction
+
+  function automatic longint unsigned energy(logic [95:0] data);
+    longint unsigned sum = 0;
+    for (int a = 0; a < 4; a++)
+      for (int q = 0; q < 2; q++)
+        sum += longint'(sample(data, a, q[0]) * sample(data, a, q[0]));
+    return sum;
+  endfunction
+
+  function automatic longint unsigned residual(logic [95:0] first, logic [95:0] second);
+    longint unsigned sum = 0;
+    int              difference;
+    for (int a = 0; a < 4; a++)
+      for (int q = 0; q < 2; q++) begin
+        difference = sample(second, a, q[0]) - sample(first, a, q[0]);
+        sum += longint'(difference * difference);
+      end
+    return sum;
+  endfunction
+
+  // ==========================================================================
+  // Reference of registers, table, pilots and reports
+  // ==========================================================================
+
+  function automatic void reference_reset(int edge_k);
+    table_write_t entry;
+    reg_threshold      = 16'h0400;
+    reg_ranging_target = 16'h0000;
+    reg_cinr_target    = 16'h0000;
+    lone_pilots        = 0;
+    broken_count       = 0;
+    completes          = 0;
+    held_valid         = 0;
+    loading            = 0;
+    next_position      = 0;
+    for (int u = 0; u < 256; u++) begin
+      stat_power[u]    = 0;
+      stat_residual[u] = 0;
+      stat_touched[u]  = 0;
+    end
+
+    // Table writes taken at edge k - 1 or k are discarded
+    while (table_log.size() != 0) begin
+      entry = table_log.pop_back();
+      if (entry.edge_number >= edge_k - 1) begin
+        table_word[entry.memory][entry.word]  = entry.old_value;
+        table_known[entry.memory][entry.word] = entry.old_known;
+      end
+    end
+  endfunction
+
+  function automatic void reference_report(bit from_case);
+    logic [15:0] power_level;
+    logic [15:0] residual_level;
+    logic [15:0] cinr;
+    logic [15:0] adjustment;
+    for (int u = 0; u < 256; u++) begin
+      if (stat_power[u] != 0 || stat_residual[u] != 0) begin
+        power_level    = level(stat_power[u]);
+        residual_level = level(stat_residual[u]);
+        cinr           = power_level - residual_level;
+        adjustment     = saturate16(int'($signed(reg_cinr_target)) - int'($signed(cinr)));
+        if (!from_case)
+          expect_cinr.push_back('{{KIND_CINR, 4'h0, u[7:0], adjustment, cinr, power_level}, u, 0, 0});
+        stat_power[u]    = 0;
+        stat_residual[u] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void reference_pilot(logic [15:0] tag, logic [95:0] data);
+    logic [7:0] user = tag[7:0];
+    if (!tag[8]) begin
+      if (held_valid)
+        lone_pilots++;
+      held_valid = 1;
+      held_user  = user;
+      held_data  = data;
+    end else if (held_valid && held_user == user) begin
+      stat_power[user]    = add_saturated32(stat_power[user], (energy(held_data) + energy(data)) >> 8);
+      stat_residual[user] = add_saturated32(stat_residual[user], residual(held_data, data) >> 8);
+      stat_touched[user]  = 1;
+      held_valid = 0;
+    end else begin
+      lone_pilots++;
+      if (held_valid)
+        lone_pilots++;
+      held_valid = 0;
+    end
+  endfunction
+
+  function automatic void reference_ranging(logic [15:0] tag, logic [95:0] data, int edge_now);
+    int position = tag[7:0] < 144 ? int'(tag[8]) * 144 + int'(tag[7:0]) : -1;
+    if (position == 0) begin
+      if (loading)
+        broken_count++;
+      loading       = 1;
+      next_position = 1;
+      opportunity_samples[0] = data;
+    end else if (loading && position == next_position) begin
+      opportunity_samples[position] = data;
+      next_position++;
+      if (next_position == 288) begin
+        loading = 0;
+        completes++;
+        complete_edges.push_back(edge_now);
+        if (ranging_reference)
+          reference_correlation();
+      end
+    end else if (loading) begin
+      loading = 0;
+      broken_count++;
+    end
+  endfunction
+
+  // Records of a whole opportunity, with the table and registers as they stand at its last transfer
+  function automatic void reference_correlation();
+    int              product_re [4][2][108];
+    int              product_im [4][2][108];
+    longint signed   wide_re;
+    longint signed   wide_im;
+    longint unsigned total_energy = 0;
+    longint unsigned threshold_level;
+    int              k1;
+    int              i1, q1, i2, q2;
+    int              sum_re;
+    int              sum_im;
+    int              x, y, z, x_next, y_next;
+    int              detected = 0;
+    bit              sign;
+    logic [7:0]      word;
+    logic [15:0]     adjustment;
+
+    // Differential products
+    for (int p = 0; p < 288; p++)
+      total_energy += energy(opportunity_samples[p]);
+    for (int a = 0; a < 4; a++)
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < 108; j++) begin
+          k1 = 4 * (j / 3) + j % 3;
+          i1 = sample(opportunity_samples[144 * s + k1], a, 0);
+          q1 = sample(opportunity_samples[144 * s + k1], a, 1);
+          i2 = sample(opportunity_samples[144 * s + k1 + 1], a, 0);
+          q2 = sample(opportunity_samples[144 * s + k1 + 1], a, 1);
+          wide_re = longint'(i2) * i1 + longint'(q2) * q1;
+          wide_im = longint'(q2) * i1 - longint'(i2) * q1;
+          product_re[a][s][j] = saturate(int'((wide_re + 2048) >>> 12), 12);
+          product_im[a][s][j] = saturate(int'((wide_im + 2048) >>> 12), 12);
+        end
+    threshold_level = (longint'(reg_threshold) * total_energy) >> 24;
+
+    // Correlation, vectoring and detection of every code
+    for (int c = 0; c < 256; c++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int j = 0; j < 108; j++) begin
+        word = 8'(108 * ((c % 128) / 64) + j);
+        if (!table_known[c / 128][word])
+          fail($sformatf("bench: table word %0d of memory %0d was never written", word, c / 128));
+        sign = table_word[c / 128][word][c % 64];
+        for (int a = 0; a < 4; a++)
+          for (int s = 0; s < 2; s++) begin
+            sum_re += sign ? -product_re[a][s][j] : product_re[a][s][j];
+            sum_im += sign ? -product_im[a][s][j] : product_im[a][s][j];
+          end
+      end
+      x = sum_re;
+      y = sum_im;
+      z = 0;
+      if (x < 0) begin
+        x = -x;
+        y = -y;
+        z = 32768;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (y >= 0) begin
+          x_next = x + (y >>> i);
+          y_next = y - (x >>> i);
+          z      = z + ANGLE_TABLE[i];
+        end else begin
+          x_next = x - (y >>> i);
+          y_next = y + (x >>> i);
+          z      = z - ANGLE_TABLE[i];
+        end
+        x = x_next;
+        y = y_next;
+      end
+      if (longint'(x) >= longint'(threshold_level)) begin
+        adjustment = saturate16(int'($signed(reg_ranging_target)) - 2 * int'(level(longint'(x))));
+        expect_detector.push_back('{{KIND_RANGING, 4'h0, 8'(c), adjustment, 16'(z), 16'(x >>> 8)}, c, 0, 0});
+        detected++;
+      end
+    end
+    expect_detector.push_back('{{KIND_SUMMARY, 1'b0, 9'(detected), 16'h0, 34'(total_energy)}, 256, 0, 0});
+  endfunction
+
+  function automatic void reference_config(logic [15:0] tag, logic [95:0] data, bit from_case, int edge_now);
+    case (tag[13:12])
+      2'b00: begin
+        case (tag[7:0])
+          REG_THRESHOLD:      reg_threshold      = data[15:0];
+          REG_RANGING_TARGET: reg_ranging_target = data[15:0];
+          REG_CINR_TARGET:    reg_cinr_target    = data[15:0];
+          REG_REPORT:         reference_report(from_case);
+          default: ;
+        endcase
+      end
+      2'b10: begin
+        table_log.push_back('{edge_now, tag[8], tag[7:0], table_word[tag[8]][tag[7:0]], table_known[tag[8]][tag[7:0]]});
+        if (table_log.size() > 8)
+          void'(table_log.pop_front());
+        table_word[tag[8]][tag[7:0]]  = data[63:0];
+        table_known[tag[8]][tag[7:0]] = 1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void reference_accept(transfer_t item, int edge_now);
+    logic [15:0] tag  = item.word[111:96];
+    logic [95:0] data = item.word[95:0];
+    case (tag[15:14])
+      2'b01: reference_ranging(tag, data, edge_now);
+      2'b10: reference_pilot(tag, data);
+      2'b11: reference_config(tag, data, item.from_case, edge_now);
+      default: ;
+    endcase
+  endfunction
+
+  // Status bits 1 and 2 and the opportunity count depend on timing unless the block is quiet, as
+  // after a reset with no traffic since; the specification gives no sweep time for a report
+  function automatic readback_t reference_readback(logic [15:0] tag, bit exact);
+    readback_t   result;
+    logic [31:0] value = '0;
+    logic [31:0] care  = '1;
+    logic [7:0]  address = tag[7:0];
+    result.from_case   = 0;
+    result.learn_lanes = 0;
+    case (tag[11:10])
+      SPACE_REGISTERS: begin
+        case (address)
+          REG_ID: begin
+            value = {16'h0, 8'h01, 8'(lanes)};
+            if (lanes == 0) begin
+              care               = 32'hFFFF_FF00;
+              result.learn_lanes = 1;
+            end
+          end
+          REG_THRESHOLD:      value = {16'h0, reg_threshold};
+          REG_RANGING_TARGET: value = {16'h0, reg_ranging_target};
+          REG_CINR_TARGET:    value = {16'h0, reg_cinr_target};
+          REG_LONE_PILOTS:    value = lone_pilots > 65535 ? 32'hFFFF : lone_pilots;
+          REG_BROKEN:         value = broken_count > 65535 ? 32'hFFFF : broken_count;
+          REG_OPPORTUNITIES: begin
+            value = {16'h0, completes[15:0]};
+            if (!exact)
+              care = 32'h0;
+          end
+          REG_STATUS: begin
+            value = {28'h0, held_valid, 2'b00, loading};
+            if (!exact)
+              care = 32'hFFFF_FFF9;
+          end
+          default: value = '0;
+        endcase
+      end
+      SPACE_TABLE: begin
+        if (table_known[tag[8]][address])
+          value = tag[9] ? table_word[tag[8]][address][63:32] : table_word[tag[8]][address][31:0];
+        else
+          care = '0;
+      end
+      SPACE_STATISTICS: value = tag[9] ? 32'(stat_power[address]) : 32'(stat_residual[address]);
+      default: value = '0;
+    endcase
+    result.value = {KIND_READBACK, tag[11:0], 16'h0, value};
+    result.care  = {16'hFFFF, 16'hFFFF, care};
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Clock and initial levels
+  // ==========================================================================
+
+  initial begin
+    rst_n     = 0;
+    in_valid  = 0;
+    in_tag    = '0;
+    in_data   = '0;
+    out_ready = 0;
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = '0;
+    clk       = 0;
+    checks_armed = 0;
+    for (int u = 0; u < 256; u++) begin
+      stat_power[u]    = 0;
+      stat_residual[u] = 0;
+      stat_touched[u]  = 0;
+    end
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++) begin
+        table_word[m][w]  = '0;
+        table_known[m][w] = 0;
+      end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Driver
+  // ==========================================================================
+
+  // Assertions start half a cycle after the first edge k, away from any sampling edge
+  always @(negedge clk)
+    checks_armed <= armed;
+
+  // Valid is never withdrawn before the transfer is taken, except by a flush in reset
+  always @(negedge clk) begin
+    logic planned_valid;
+    logic planned_ready;
+    if (pending.size() == 0)
+      presenting = 0;
+    if (!presenting && pending.size() != 0 && $urandom_range(99) >= gap_percent)
+      presenting = 1;
+    planned_valid = presenting;
+    if (presenting)
+      {in_tag, in_data} = pending[0].word;
+    else
+      {in_tag, in_data} = {16'($urandom), $urandom, $urandom, $urandom};
+    planned_ready = !ready_hold_low && $urandom_range(99) < ready_percent;
+    if (probe_percent != 0 && armed && !in_reset && $urandom_range(99) < probe_percent)
+      probe(planned_valid, planned_ready);
+    in_valid  = planned_valid;
+    out_ready = planned_ready;
+  end
+
+  // in_ready must not follow in_valid, nor out_valid follow out_ready, within a cycle
+  task automatic probe(logic planned_valid, logic planned_ready);
+    logic ready_before;
+    logic valid_before;
+    logic reset_before;
+    in_valid  = planned_valid;
+    out_ready = planned_ready;
+    #(period_ns / 16.0);
+    ready_before = in_ready;
+    valid_before = out_valid;
+    reset_before = rst_n;
+    in_valid  = !planned_valid;
+    out_ready = !planned_ready;
+    #(period_ns / 16.0);
+    probe_count++;
+    if (rst_n === reset_before) begin
+      assert (in_ready === ready_before)
+        else fail($sformatf("in_ready changed from %b to %b when in_valid changed within a cycle (section 2)",
+                            ready_before, in_ready));
+      assert (out_valid === valid_before)
+        else fail($sformatf("out_valid changed from %b to %b when out_ready changed within a cycle (section 2)",
+                            valid_before, out_valid));
+    end
+  endtask
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    logic sampled_reset;
+    logic sampled_in_valid;
+    logic sampled_in_ready;
+    logic sampled_out_valid;
+    logic sampled_out_ready;
+    logic [63:0] sampled_out_data;
+    sampled_reset     = rst_n;
+    sampled_in_valid  = in_valid;
+    sampled_in_ready  = in_ready;
+    sampled_out_valid = out_valid;
+    sampled_out_ready = out_ready;
+    sampled_out_data  = out_data;
+    edge_number++;
+
+    if (armed) begin
+
+      // Outputs in and after reset
+      if ($isunknown({sampled_in_ready, sampled_out_valid}))
+        fail($sformatf("in_ready %b or out_valid %b unknown at edge %0d after reset",
+                       sampled_in_ready, sampled_out_valid, edge_number));
+      if ((in_reset || edge_number <= reset_r + 1) && edge_number > reset_k) begin
+        if (sampled_in_ready !== 1'b0 || sampled_out_valid !== 1'b0)
+          fail($sformatf("in_ready %b and out_valid %b at edge k+%0d of a reset: both must be 0 from just after edge k (section 7)",
+                         sampled_in_ready, sampled_out_valid, edge_number - reset_k));
+      end else if (outputs_quiet && sampled_out_valid !== 1'b0) begin
+        fail($sformatf("out_valid rose at edge r+%0d with no transfer taken since the reset (section 7)",
+                       edge_number - reset_r));
+        outputs_quiet = 0;
+      end
+      if (waiting_ready && !in_reset && edge_number > reset_r + 1) begin
+        if (sampled_in_ready === 1'b1) begin
+          waiting_ready = 0;
+          ready_rise    = edge_number - reset_r;
+          if (reset_count == 0)
+            $display("note: in_ready rose %0d cycles after edge r", ready_rise);
+          if (ready_rise < 250)
+            fail($sformatf("in_ready rose %0d cycles after edge r, before the statistics clear of 256 cycles (sections 6.1 and 7)",
+                           ready_rise));
+        end else if (edge_number - reset_r > 301) begin
+          waiting_ready = 0;
+          fail("in_ready did not rise within 300 cycles after edge r (section 7)");
+        end
+      end
+      if (sampled_out_valid === 1'b1 && $isunknown(sampled_out_data))
+        fail($sformatf("out_data %h unknown while out_valid at edge %0d", sampled_out_data, edge_number));
+
+      // Handshakes
+      if (sampled_out_ready !== 1'b1)
+        ready_low_edge = edge_number;
+      if (sampled_out_valid === 1'b1 && sampled_out_ready === 1'b1)
+        receive_record(sampled_out_data);
+      if (sampled_in_valid === 1'b1 && sampled_in_ready === 1'b1)
+        accept_transfer();
+      else if (presenting && sampled_in_valid === 1'b1 && pending.size() != 0 && pending[0].word[111:110] == 2'b01)
+        held_ranging_cycles++;
+
+      // Bursts of records after a stall
+      if (burst_open) begin
+        if (sampled_out_valid === 1'b1 && sampled_out_ready === 1'b1)
+          burst_length++;
+        else
+          burst_open = 0;
+      end
+    end
+
+    // Reset edges
+    if (sampled_reset === 1'b0 && rst_previous === 1'b1) begin
+      reset_k = edge_number;
+      in_reset = 1;
+      if (armed)
+        reset_count++;
+      armed = 1;
+      reset_flush(edge_number);
+    end else if (sampled_reset === 1'b1 && rst_previous === 1'b0) begin
+      reset_r       = edge_number;
+      in_reset      = 0;
+      waiting_ready = 1;
+      outputs_quiet = 1;
+    end
+    rst_previous = sampled_reset;
+
+    // Watchdogs
+    if (edge_number > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed its limit of %0d cycles", test_name, cycle_limit));
+      end_run();
+    end
+    if (armed && !in_reset && edge_number - last_progress > PROGRESS_LIMIT &&
+        (pending.size() != 0 || expect_detector.size() != 0 || expect_cinr.size() != 0 || readback_owner.size() != 0)) begin
+      fail($sformatf("watchdog: no transfer or record for %0d cycles, %0d transfers and %0d records outstanding",
+                     PROGRESS_LIMIT, pending.size(), expect_detector.size() + expect_cinr.size() + readback_owner.size()));
+      end_run();
+    end
+    if (error_count + failures >= ERROR_LIMIT)
+      end_run();
+  end
+
+  function automatic void reset_flush(int edge_k);
+    pending_reset_note();
+    expect_detector.delete();
+    expect_cinr.delete();
+    expect_readback.delete();
+    readback_owner.delete();
+    complete_edges.delete();
+    table_write_edges.delete();
+    table_access_edges.delete();
+    flag_previous = 0;
+    reference_reset(edge_k);
+    held_ranging_cycles = 0;
+  endfunction
+
+  function automatic void pending_reset_note();
+    if (expect_detector.size() + expect_cinr.size() + readback_owner.size() != 0)
+      $display("note: reset at edge %0d drops %0d ranging or summary, %0d CINR and %0d readback records still due",
+               edge_number, expect_detector.size(), expect_cinr.size(), readback_owner.size());
+  endfunction
+
+  function automatic void accept_transfer();
+    transfer_t   item;
+    readback_t   owner;
+    logic [15:0] tag;
+    if (pending.size() == 0) begin
+      fail("bench: a transfer was taken while none was presented");
+      return;
+    end
+    item = pending.pop_front();
+    presenting = 0;
+    if (item.word !== {in_tag, in_data})
+      fail("bench: the presented transfer differs from the head of the queue");
+    tag = item.word[111:96];
+    transfers_accepted++;
+    last_progress    = edge_number;
+    outputs_quiet    = 0;
+    if (tag[15:14] == 2'b01 && held_ranging_cycles >= HELD_LONG)
+      long_hold_releases++;
+    held_ranging_cycles = 0;
+
+    if (tag[15:12] == 4'b1110) begin
+      table_write_edge = edge_number;
+      table_write_edges.push_back(edge_number);
+    end
+    if (tag[15:12] == 4'b1110 || tag[15:10] == 6'b110101)
+      table_access_edges.push_back(edge_number);
+
+    // Readbacks keep request order
+    if (tag[15:12] == 4'b1101) begin
+      if (item.from_case) begin
+        owner.from_case = 1;
+      end else begin
+        owner = reference_readback(tag, item.exact);
+        bench_readbacks++;
+        owner.index = bench_readbacks;
+      end
+      readback_owner.push_back(owner);
+    end
+    reference_accept(item, edge_number);
+  endfunction
+
+  // The table flag against the edges of table writes, while every pass keeps its nominal length
+  function automatic void check_flag(logic [63:0] record);
+    int  start;
+    int  begin_edge;
+    int  end_edge;
+    bit  must_set   = 0;
+    bit  must_clear = 1;
+    int  flag       = int'(record[59]);
+    bit  summary    = record[63:60] == KIND_SUMMARY;
+    if (flag < flag_previous)
+      fail($sformatf("%s record %016h: table flag fell to 0 within an opportunity (section 4.7)", kind_name(record[63:60]), record));
+    flag_previous = summary ? 0 : flag;
+    if (complete_edges.size() == 0 || lanes == 0)
+      return;
+    start = complete_edges[0];
+    if (last_summary_edge > start || ready_low_edge > start)
+      return;
+    begin_edge = summary ? start + 31 * pass_cycles() : start + (int'(record[55:48]) / 8 + 1) * pass_cycles();
+    end_edge   = summary ? edge_number : begin_edge + FLAG_MARGIN;
+
+    // Each table access that meets a sign read delays the correlation by a cycle
+    foreach (table_access_edges[i])
+      if (table_access_edges[i] >= start && table_access_edges[i] <= end_edge && !summary)
+        end_edge++;
+    foreach (table_write_edges[i]) begin
+      if (table_write_edges[i] >= start + FLAG_MARGIN && table_write_edges[i] + FLAG_MARGIN <= begin_edge)
+        must_set = 1;
+      if (table_write_edges[i] >= start && table_write_edges[i] <= end_edge)
+        must_clear = 0;
+    end
+    flag_checks++;
+    if (must_set && flag != 1)
+      fail($sformatf("%s record %016h: table flag 0, but a table write was taken while the opportunity was correlated (section 4.7)",
+                     kind_name(record[63:60]), record));
+    if (must_clear && flag != 0)
+      fail($sformatf("%s record %016h: table flag 1 with no table write during the correlation (section 4.7)",
+                     kind_name(record[63:60]), record));
+  endfunction
+
+  function automatic void receive_record(logic [63:0] record);
+    expected_t   want;
+    readback_t   owner;
+    logic [63:0] care = '1;
+    records_received++;
+    last_progress = edge_number;
+    case (record[63:60])
+      KIND_RANGING, KIND_SUMMARY: begin
+        if (expect_detector.size() == 0) begin
+          fail($sformatf("unexpected %s record %016h at edge %0d: none is due", kind_name(record[63:60]), record, edge_number));
+        end else begin
+          want = expect_detector.pop_front();
+          if (want.flag == 2)
+            care[59] = 0;
+          compare_record("ranging and summary", want.index, want.line, want.value, record, care);
+        end
+        check_flag(record);
+        if (record[63:60] == KIND_SUMMARY) begin
+          if (complete_edges.size() != 0)
+            opportunity_cycles.push_back(edge_number - complete_edges.pop_front());
+          last_summary_edge = edge_number;
+        end
+      end
+      KIND_CINR: begin
+        if (expect_cinr.size() == 0) begin
+          fail($sformatf("unexpected CINR record %016h at edge %0d: none is due", record, edge_number));
+        end else begin
+          want = expect_cinr.pop_front();
+          compare_record("CINR", want.index, want.line, want.value, record, care);
+        end
+      end
+      KIND_READBACK: begin
+        if (readback_owner.size() == 0) begin
+          fail($sformatf("unexpected readback record %016h at edge %0d: none is due", record, edge_number));
+        end else begin
+          owner = readback_owner.pop_front();
+          if (owner.from_case) begin
+            if (expect_readback.size() == 0) begin
+              fail($sformatf("readback record %016h has no expected record in %s", record, case_name));
+            end else begin
+              want = expect_readback.pop_front();
+              if (EXPECTED_LANES != 0 && want.value[59:58] == SPACE_REGISTERS && want.value[55:48] == REG_ID)
+                want.value[7:0] = 8'(EXPECTED_LANES);
+              compare_record("readback", want.index, want.line, want.value, record, care);
+            end
+          end else begin
+            compare_record("readback", owner.index, 0, owner.value, record, owner.care);
+            if (owner.learn_lanes) begin
+              if (record[7:0] < 2 || record[7:0] > 6)
+                fail($sformatf("ID register gives %0d lanes, outside 2 to 6 (section 8)", record[7:0]));
+              else
+                lanes = record[7:0];
+            end
+          end
+        end
+      end
+      default: fail($sformatf("record %016h of unknown kind at edge %0d (section 5.1)", record, edge_number));
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  function automatic bit file_exists(string path);
+    int descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  task automatic load_case(string name);
+    string     base = {cases_dir, "/", name};
+    int        count;
+    int        descriptor;
+    int        character;
+    int        flags [$];
+    int        ranging_index = 0;
+    int        stream_index [4];
+    expected_t entry;
+    case_name = name;
+    stim_count = 0;
+    if (!file_exists({base, ".stim.hex"}) || !file_exists({base, ".expect.hex"})) begin
+      fail($sformatf("case %s: %s.stim.hex or %s.expect.hex is missing", name, base, base));
+      end_run();
+    end
+    $readmemh({base, ".stim.hex"}, stim_memory);
+    $readmemh({base, ".expect.hex"}, expect_memory);
+    if (stim_memory[0] > 112'(STIM_DEPTH) || expect_memory[0] > 64'(EXPECT_DEPTH)) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      end_run();
+    end
+    stim_count = int'(stim_memory[0]);
+    count      = int'(expect_memory[0]);
+
+    // Optional flag digits, one a ranging or summary record
+    if (file_exists({base, ".flag.hex"})) begin
+      descriptor = $fopen({base, ".flag.hex"}, "r");
+      character  = $fgetc(descriptor);
+      while (character != -1) begin
+        if (character >= "0" && character <= "2")
+          flags.push_back(character - "0");
+        else if (character != " " && character != "\n" && character != "\r" && character != "\t")
+          fail($sformatf("case %s: flag file holds character %0d", name, character));
+        character = $fgetc(descriptor);
+      end
+      $fclose(descriptor);
+    end
+
+    expect_detector.delete();
+    expect_cinr.delete();
+    expect_readback.delete();
+    stream_index = '{0, 0, 0, 0};
+    for (int i = 1; i <= count; i++) begin
+      entry.value = expect_memory[i];
+      entry.line  = i + 1;
+      entry.flag  = 0;
+      case (entry.value[63:60])
+        KIND_RANGING, KIND_SUMMARY: begin
+          if (flags.size() != 0) begin
+            if (ranging_index < flags.size()) begin
+              entry.flag = flags[ranging_index];
+              if (entry.flag != 2)
+                entry.value[59] = entry.flag[0];
+            end
+            ranging_index++;
+          end
+          entry.index = stream_index[0]++;
+          if (!ranging_reference)
+            expect_detector.push_back(entry);
+        end
+        KIND_CINR: begin
+          entry.index = stream_index[1]++;
+          expect_cinr.push_back(entry);
+        end
+        KIND_READBACK: begin
+          entry.index = stream_index[2]++;
+          expect_readback.push_back(entry);
+        end
+        default: fail($sformatf("case %s: expect line %0d has unknown kind %h", name, i + 1, entry.value));
+      endcase
+    end
+    if (flags.size() != 0 && flags.size() != ranging_index)
+      fail($sformatf("case %s: %0d flag digits for %0d ranging and summary records", name, flags.size(), ranging_index));
+    $display("note: case %s: %0d transfers, %0d ranging or summary, %0d CINR and %0d readback records, %0d flag digits",
+             name, stim_count, expect_detector.size(), expect_cinr.size(), expect_readback.size(), flags.size());
+  endtask
+
+  task automatic play(int first, int last);
+    for (int i = first; i <= last && i <= stim_count; i++)
+      pending.push_back('{stim_memory[i], 1'b1, 1'b0});
+  endtask
+
+  // Stim index of position p of the first opportunity that the case sends whole
+  function automatic int opportunity_index(int position);
+    int expected = 0;
+    int start    = 0;
+    logic [15:0] tag;
+    for (int i = 1; i <= stim_count; i++) begin
+      tag = stim_memory[i][111:96];
+      if (tag[15:14] != 2'b01)
+        continue;
+      if (tag[8] == 0 && tag[7:0] == 0) begin
+        expected = 1;
+        if (position == 0)
+          return i;
+      end else if (expected != 0 && tag[7:0] < 144 && int'(tag[8]) * 144 + int'(tag[7:0]) == expected) begin
+        if (expected == position)
+          return i;
+        expected++;
+      end else begin
+        expected = 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Bench transfers
+  // ==========================================================================
+
+  function automatic logic [15:0] register_tag(logic [7:0] address);
+    return {2'b11, 2'b00, 4'h0, address};
+  endfunction
+
+  function automatic logic [15:0] readback_tag(logic [1:0] space, bit half, bit memory, logic [7:0] address);
+    return {2'b11, 2'b01, space, half, memory, address};
+  endfunction
+
+  function automatic logic [15:0] table_tag(bit memory, logic [7:0] word);
+    return {2'b11, 2'b10, 3'b000, memory, word};
+  endfunction
+
+  function automatic logic [15:0] pilot_tag(bit second, logic [7:0] user);
+    return {2'b10, 5'b00000, second, user};
+  endfunction
+
+  function automatic logic [95:0] all_samples(logic [11:0] value);
+    return {8{value}};
+  endfunction
+
+  function automatic logic [95:0] random_data();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic send(logic [15:0] tag, logic [95:0] data);
+    pending.push_back('{{tag, data}, 1'b0, 1'b0});
+  endtask
+
+  task automatic send_read(logic [15:0] tag, bit exact = 0);
+    pending.push_back('{{tag, 96'h0}, 1'b0, exact});
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value);
+    send(register_tag(address), {64'h0, value});
+  endtask
+
+  task automatic read_register(logic [7:0] address, bit exact = 0);
+    send_read(readback_tag(SPACE_REGISTERS, 0, 0, address), exact);
+  endtask
+
+  task automatic read_statistics(logic [7:0] user);
+    send_read(readback_tag(SPACE_STATISTICS, 0, 0, user));
+    send_read(readback_tag(SPACE_STATISTICS, 1, 0, user));
+  endtask
+
+  task automatic read_table(bit memory, logic [7:0] word);
+    send_read(readback_tag(SPACE_TABLE, 0, memory, word));
+    send_read(readback_tag(SPACE_TABLE, 1, memory, word));
+  endtask
+
+  task automatic send_pair(logic [7:0] user, logic [95:0] first, logic [95:0] second);
+    send(pilot_tag(0, user), first);
+    send(pilot_tag(1, user), second);
+  endtask
+
+  // Every register and a few unlisted addresses
+  task automatic read_registers(bit exact = 1);
+    logic [7:0] addresses [$] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h07, 8'h08, 8'h09,
+                                  8'h0A, 8'h0B, 8'h0C, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    foreach (addresses[i])
+      read_register(addresses[i], exact);
+    send_read(readback_tag(SPACE_NONE, 1, 1, 8'h5A));
+  endtask
+
+  // ==========================================================================
+  // Scenario steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 20.0);
+  endtask
+
+  // From just after some edge, to the given phase of the cycle after edge_target
+  task automatic at_phase(int edge_target, real phase);
+    while (edge_number < edge_target) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+    end
+    #((phase - 0.05) * period_ns);
+  endtask
+
+  function automatic bit outstanding();
+    return pending.size() != 0 || readback_owner.size() != 0 || expect_detector.size() != 0 ||
+           expect_cinr.size() != 0 || expect_readback.size() != 0;
+  endfunction
+
+  task automatic wait_sent();
+    while (pending.size() != 0)
+      @(posedge clk);
+    #(period_ns / 20.0);
+  endtask
+
+  task automatic wait_idle(string what, int limit);
+    int start = edge_number;
+    while (outstanding()) begin
+      @(posedge clk);
+      if (edge_number - start > limit) begin
+        fail($sformatf("%s: timed out after %0d cycles with %0d transfers unsent, %0d ranging or summary, %0d CINR and %0d readback records missing",
+                       what, limit, pending.size(), expect_detector.size(), expect_cinr.size(), readback_owner.size()));
+        if (expect_detector.size() != 0)
+          $display("note: next ranging or summary record due: %016h", expect_detector[0].value);
+        end_run();
+      end
+    end
+    #(period_ns / 20.0);
+  endtask
+
+  task automatic wait_ready();
+    while (in_reset || waiting_ready)
+      @(posedge clk);
+    #(period_ns / 20.0);
+  endtask
+
+  // Outputs must not move when rst_n moves between edges
+  task automatic drive_reset(logic level_value);
+    logic ready_before = in_ready;
+    logic valid_before = out_valid;
+    rst_n = level_value;
+    #(period_ns / 50.0);
+    if (in_ready !== ready_before || out_valid !== valid_before)
+      fail($sformatf("in_ready or out_valid followed rst_n between edges at %0t (section 7)", $realtime));
+  endtask
+
+  // rst_n is sampled 0 at exactly edges of the given count, from edge k on
+  task automatic hold_reset(int edges, real rise_phase, bit flush, bit settle = 1);
+    @(posedge clk);
+    #(period_ns / 20.0);
+    if (flush) begin
+      pending.delete();
+      presenting = 0;
+      in_valid   = 0;
+    end
+    repeat (edges - 1) @(posedge clk);
+    #(rise_phase * period_ns);
+    read_register(REG_ID);
+    drive_reset(1'b1);
+    if (settle)
+      wait_ready();
+  endtask
+
+  task automatic apply_reset(int edges = 2, real fall_phase = 0.3, real rise_phase = 0.3, bit flush = 1, bit settle = 1);
+    @(posedge clk);
+    #(fall_phase * period_ns);
+    drive_reset(1'b0);
+    hold_reset(edges, rise_phase, flush, settle);
+  endtask
+
+  task automatic start_run();
+    int edges = 2;
+    void'($value$plusargs("first_reset_edges=%d", edges));
+    read_register(REG_ID);
+    repeat (edges) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  task automatic run_case(string name, int limit);
+    load_case(name);
+    play(1, stim_count);
+    wait_idle({"case ", name}, limit);
+  endtask
+
+  task automatic set_traffic(int gaps, int ready, int probes);
+    gap_percent   = gaps;
+    ready_percent = ready;
+    probe_percent = probes;
+  endtask
+
+  function automatic string chosen(string default_name);
+    return case_override != "" ? case_override : default_name;
+  endfunction
+
+  function automatic int pass_cycles();
+    return lanes == 0 ? 3456 : (6912 + lanes - 1) / lanes;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    int worst = 0;
+    run_case(chosen("workload"), 3000000);
+    foreach (opportunity_cycles[i]) begin
+      $display("note: opportunity %0d: %0d cycles from position 287 to its summary record", i, opportunity_cycles[i]);
+      worst = opportunity_cycles[i] > worst ? opportunity_cycles[i] : worst;
+    end
+    if (opportunity_cycles.size() == 0)
+      fail("workload: no opportunity was timed from position 287 to its summary record");
+    else
+      $display("FIGURE opportunity_cycles %0d", worst);
+    if (lanes == 0)
+      fail("workload: the ID register gave no lane count");
+    else
+      $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // The workload, then every code of the noise opportunity, under random stalls
+  task automatic run_backpressure();
+    set_traffic(30, 50, 25);
+    run_case(chosen("workload"), 3000000);
+    if (case_override == "") begin
+      apply_reset(2, 0.3, 0.7);
+      set_traffic(20, 30, 10);
+      run_case("broken", 3000000);
+    end
+  endtask
+
+  // Registers alone, then the configuration case
+  task automatic run_config();
+    set_traffic(10, 70, 20);
+    read_registers();
+    for (int u = 0; u < 256; u += 51)
+      read_statistics(u[7:0]);
+    write_register(REG_THRESHOLD, 32'hFFFF_ABCD);
+    write_register(REG_RANGING_TARGET, 32'h1234_8001);
+    write_register(REG_CINR_TARGET, 32'h0000_7FFF);
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    write_register(REG_LONE_PILOTS, 32'h0000_0005);
+    write_register(REG_BROKEN, 32'h0000_0007);
+    write_register(REG_OPPORTUNITIES, 32'h0000_0009);
+    write_register(REG_STATUS, 32'h0000_000F);
+    write_register(8'h20, 32'hFFFF_FFFF);
+    write_register(REG_REPORT, 32'h0000_0001);
+    send(16'hF000, random_data());
+    send(16'h0000, random_data());
+    wait_idle("register writes", 2000);
+    read_registers(0);
+    wait_idle("register readback", 2000);
+    apply_reset(2, 0.7, 0.1);
+    read_registers();
+    wait_idle("reset values", 2000);
+    run_case(chosen("config"), 1000000);
+  endtask
+
+  task automatic run_cinr();
+    set_traffic(10, 60, 10);
+    run_case("cinr_users", 1000000);
+    apply_reset(2, 0.1, 0.9);
+    set_traffic(0, 100, 0);
+    run_case("cinr_saturation", 1000000);
+  endtask
+
+  // Pilot pairing, report contents and saturation against the bench reference
+  task automatic run_pilots();
+    logic [95:0] plus   = all_samples(12'h7FF);
+    logic [95:0] minus  = all_samples(12'h800);
+    logic [7:0]  user;
+    set_traffic(0, 100, 10);
+
+    // Lone pilots
+    send(pilot_tag(0, 8'd5), random_data());
+    send(pilot_tag(0, 8'd6), random_data());
+    send(pilot_tag(1, 8'd5), random_data());
+    send(pilot_tag(1, 8'd6), random_data());
+    read_register(REG_LONE_PILOTS);
+    read_register(REG_STATUS);
+    send(pilot_tag(0, 8'd5), random_data());
+    send_pair(8'd7, random_data(), random_data());
+    read_register(REG_STATUS);
+    send(pilot_tag(0, 8'd8), random_data());
+    read_register(REG_STATUS);
+    write_register(REG_REPORT, 0);
+    send(pilot_tag(1, 8'd8), random_data());
+    read_register(REG_LONE_PILOTS);
+    wait_idle("lone pilots", 5000);
+    wait_cycles(400);
+    write_register(REG_REPORT, 0);
+    wait_idle("held first pilot", 5000);
+
+    // Users A, B, A at one pilot a cycle, reported at once
+    send_pair(8'd3, random_data(), random_data());
+    send_pair(8'd4, random_data(), random_data());
+    send_pair(8'd3, random_data(), random_data());
+    write_register(REG_REPORT, 0);
+    send_pair(8'd9, random_data(), random_data());
+    send_pair(8'd9, random_data(), random_data());
+    send_pair(8'd10, random_data(), random_data());
+    send_pair(8'd9, random_data(), random_data());
+    read_statistics(8'd9);
+    send_pair(8'd9, random_data(), random_data());
+    read_statistics(8'd9);
+    read_statistics(8'd10);
+    write_register(REG_REPORT, 0);
+    wait_idle("users A, B, A", 5000);
+
+    // Full-scale pilots of opposite sign
+    for (int i = 0; i < 4; i++) begin
+      send_pair(8'd12, plus, minus);
+      send_pair(8'd13, minus, plus);
+      send_pair(8'd14, minus, minus);
+    end
+    read_statistics(8'd12);
+    read_statistics(8'd13);
+    write_register(REG_REPORT, 0);
+    wait_idle("full-scale pilots", 5000);
+
+    // Target written just behind the report, with a slow sweep
+    write_register(REG_CINR_TARGET, 32'h0000_0123);
+    for (int i = 0; i < 48; i++) begin
+      user = 8'($urandom_range(255));
+      send_pair(user, random_data(), random_data());
+    end
+    write_register(REG_REPORT, 0);
+    write_register(REG_CINR_TARGET, 32'h0000_FE80);
+    for (int i = 0; i < 8; i++)
+      send_pair(8'(i * 31), random_data(), random_data());
+    ready_percent = 8;
+    wait_idle("report under a later target", 200000);
+    ready_percent = 100;
+    read_register(REG_CINR_TARGET);
+    write_register(REG_REPORT, 0);
+    wait_idle("report under the new target", 20000);
+
+    // Statistics fields at and past the stated pair counts
+    for (int i = 0; i < 8196; i++)
+      send_pair(8'd20, plus, minus);
+    read_statistics(8'd20);
+    for (int i = 0; i < 8197; i++)
+      send_pair(8'd21, plus, minus);
+    read_statistics(8'd21);
+    for (int i = 0; i < 16383; i++)
+      send_pair(8'd22, minus, minus);
+    read_statistics(8'd22);
+    send_pair(8'd22, minus, minus);
+    read_statistics(8'd22);
+    write_register(REG_REPORT, 0);
+    wait_idle("saturation", 200000);
+  endtask
+
+  task automatic run_broken();
+    run_case(chosen("broken"), 3000000);
+  endtask
+
+  task automatic run_table_midway();
+    run_case(chosen("table_midway"), 3000000);
+  endtask
+
+  // out_ready low until the next opportunity is loaded and three passes past
+  task automatic hold_through_loading(int held_from);
+    int target = completes + 1;
+    while (completes < target && pending.size() != 0 && edge_number - held_from < 80 * pass_cycles()) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+    end
+    wait_cycles(3 * pass_cycles());
+    release_ready(held_from, completes >= target ? "across the loading of the next opportunity" : "without the next opportunity loaded");
+  endtask
+
+  task automatic release_ready(int held_from, string what);
+    int released = edge_number;
+    ready_hold_low = 0;
+    burst_length   = 0;
+    burst_open     = 1;
+    wait_cycles(2);
+    while (burst_open && edge_number - released < 1000)
+      wait_cycles(1);
+    $display("note: out_ready held low from edge %0d to %0d %0s, then %0d records in a row",
+             held_from, released, what, burst_length);
+  endtask
+
+  // out_ready low over the end of the last pass, first from pass 2 and then from the release of the next start
+  task automatic run_pass_end();
+    int seen = 0;
+    int held_from;
+    load_case(chosen("workload"));
+    play(1, stim_count);
+
+    // First boundary
+    while (completes == 0 && outstanding()) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+    end
+    wait_cycles(2 * pass_cycles());
+    ready_hold_low = 1;
+    held_from      = edge_number;
+    while (long_hold_releases == 0 && pending.size() != 0 && edge_number - held_from < 40 * pass_cycles()) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+    end
+    if (long_hold_releases == 0)
+      release_ready(held_from, "with the correlation stopped by the full result path");
+    else
+      hold_through_loading(held_from);
+    seen = long_hold_releases;
+
+    // Later boundaries
+    while (outstanding()) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+      if (long_hold_releases > seen) begin
+        seen           = long_hold_releases;
+        ready_hold_low = 1;
+        hold_through_loading(edge_number);
+      end
+    end
+    wait_idle("pass end", 3000000);
+    if (seen < 2)
+      fail("pass end: fewer than two opportunity starts were held behind a correlation");
+    $display("note: %0d starts held behind a correlation", seen);
+  endtask
+
+  // Resets in ranging traffic, then the whole case from the start
+  task automatic run_reset_ranging();
+    int position_187;
+    int position_287;
+    int remaining = 0;
+    logic [15:0] tag;
+    load_case(chosen("broken"));
+    position_187 = opportunity_index(187);
+    position_287 = opportunity_index(287);
+    if (position_187 == 0 || position_287 == 0) begin
+      fail($sformatf("case %s has no whole opportunity", case_name));
+      end_run();
+    end
+
+    // Reset while correlating, with records waiting
+    set_traffic(5, 15, 10);
+    play(1, position_287);
+    wait_sent();
+    wait_cycles($urandom_range(20 * pass_cycles(), 2 * pass_cycles()));
+    apply_reset(2, 0.9, 0.7);
+    read_registers();
+    for (int u = 0; u < 256; u += 37)
+      read_statistics(u[7:0]);
+    wait_idle("reset in correlation", 5000);
+
+    // Reset after 188 of 288 transfers, then the other 100
+    set_traffic(10, 50, 10);
+    load_case(case_name);
+    play(1, position_187);
+    wait_sent();
+    wait_cycles(3);
+    apply_reset(2, 0.1, 0.45);
+    for (int i = position_187 + 1; i <= stim_count && remaining < 100; i++) begin
+      tag = stim_memory[i][111:96];
+      if (tag[15:14] == 2'b01) begin
+        pending.push_back('{stim_memory[i], 1'b0, 1'b0});
+        remaining++;
+      end
+    end
+    read_register(REG_STATUS, 1);
+    read_register(REG_BROKEN, 1);
+    read_register(REG_OPPORTUNITIES, 1);
+    wait_idle("remaining 100 transfers", 5000);
+    wait_cycles(2 * pass_cycles());
+
+    // Whole case
+    set_traffic(0, 100, 0);
+    load_case(case_name);
+    play(1, stim_count);
+    wait_idle({"case ", case_name, " after resets"}, 3000000);
+    read_register(REG_OPPORTUNITIES, 1);
+    wait_idle("opportunity count", 2000);
+  endtask
+
+  // Resets in pilot traffic and reports, then the whole case from the start
+  task automatic run_reset_pilots();
+    int          report_index = 0;
+    logic [15:0] tag;
+    int          touched [$];
+    load_case("cinr_users");
+    for (int i = 1; i <= stim_count && report_index == 0; i++) begin
+      tag = stim_memory[i][111:96];
+      if (tag[15:12] == 4'b1100 && tag[7:0] == REG_REPORT)
+        report_index = i;
+    end
+    if (report_index < 2) begin
+      fail("case cinr_users has no pilots before a report");
+      end_run();
+    end
+
+    // Reset with a pilot run open
+    set_traffic(0, 100, 10);
+    play(1, report_index - 1);
+    wait_sent();
+    for (int u = 0; u < 256; u++)
+      if (stat_touched[u])
+        touched.push_back(u);
+    apply_reset(2, 0.3, 0.3);
+    foreach (touched[i])
+      if (i < 24)
+        read_statistics(8'(touched[i]));
+    read_register(REG_LONE_PILOTS, 1);
+    read_register(REG_STATUS, 1);
+    wait_idle("reset in a pilot run", 5000);
+
+    // Reset in a stalled report, with records waiting
+    ready_hold_low = 1;
+    load_case(case_name);
+    play(1, report_index);
+    wait_sent();
+    wait_cycles(300);
+    if (out_valid !== 1'b1)
+      $display("note: no record was waiting when the report was reset");
+    ready_hold_low = 0;
+    ready_percent  = 50;
+    apply_reset(2, 0.7, 0.9);
+    write_register(REG_REPORT, 0);
+    foreach (touched[i])
+      if (i < 24)
+        read_statistics(8'(touched[i]));
+    wait_idle("reset in a report", 5000);
+    wait_cycles(600);
+
+    // Reset at a random point of the pilot stream
+    set_traffic(0, 70, 10);
+    load_case(case_name);
+    play(1, stim_count);
+    wait_cycles($urandom_range(report_index, 2));
+    apply_reset(2, 0.45, 0.1);
+
+    // Whole case
+    set_traffic(0, 100, 0);
+    load_case(case_name);
+    play(1, stim_count);
+    wait_idle("case cinr_users after resets", 1000000);
+  endtask
+
+  // Table writes taken at edges k-3 to k, checked by readback after the reset
+  task automatic run_reset_phase();
+    real          fall_phases [4] = '{0.1, 0.3, 0.7, 0.9};
+    logic [63:0]  first_value;
+    logic [63:0]  second_value;
+    logic [7:0]   word;
+    bit           memory;
+    int           accepted;
+    set_traffic(0, 100, 20);
+    for (int d = 3; d >= 0; d--) begin
+      memory       = d[0];
+      word         = 8'(216 + 8 * d);
+      first_value  = {$urandom, $urandom};
+      second_value = {$urandom, $urandom};
+      send(table_tag(memory, word), {32'h0, first_value});
+      read_table(memory, word);
+      wait_idle("table write before the reset", 2000);
+      wait_cycles(2);
+      send(table_tag(memory, word), {32'h0, second_value});
+      if (d == 0) begin
+        @(negedge clk);
+        #(0.2 * period_ns);
+        if (in_ready !== 1'b1)
+          fail("reset phase: in_ready low in the cycle where a table write was to be taken at edge k");
+      end else begin
+        accepted = transfers_accepted;
+        while (transfers_accepted == accepted) begin
+          @(posedge clk);
+          #(period_ns / 20.0);
+        end
+        at_phase(table_write_edge + d - 1, fall_phases[d]);
+      end
+      drive_reset(1'b0);
+      hold_reset(2, fall_phases[3 - d], 1);
+      if (table_write_edge != reset_k - d)
+        fail($sformatf("reset phase: the table write was taken at edge k-%0d, not k-%0d", reset_k - table_write_edge, d));
+      read_table(memory, word);
+      wait_idle("table readback after the reset", 2000);
+    end
+
+    // Earlier words survive every reset
+    for (int d = 3; d >= 0; d--)
+      read_table(d[0], 8'(216 + 8 * d));
+    read_registers();
+    wait_idle("table after resets", 2000);
+
+    // Longer resets, and a readback taken in the first cycle after each
+    apply_reset(3, 0.45, 0.1);
+    apply_reset(6, 0.9, 0.9);
+    read_registers();
+    wait_idle("longer resets", 2000);
+
+    // A second reset during the statistics clear of the first
+    send_pair(8'd17, random_data(), random_data());
+    send(pilot_tag(0, 8'd18), random_data());
+    wait_idle("pilots before the resets", 2000);
+    apply_reset(2, 0.3, 0.3, 1, 0);
+    wait_cycles(120);
+    apply_reset(2, 0.7, 0.1);
+    read_registers();
+    read_statistics(8'd17);
+    wait_idle("reset during the clear", 2000);
+  endtask
+
+  // One whole opportunity of bench samples: 0 extremes, 1 products at the rounding step, 2 full scale, 3 random
+  task automatic send_opportunity(int pattern);
+    logic [11:0] extremes [6] = '{12'h800, 12'h7FF, 12'h801, 12'h000, 12'h001, 12'hFFF};
+    logic [11:0] steps    [5] = '{12'h020, 12'h040, 12'hFE0, 12'hFC0, 12'h000};
+    logic [11:0] value;
+    logic [95:0] data;
+    for (int p = 0; p < 288; p++) begin
+      for (int n = 0; n < 8; n++) begin
+        case (pattern)
+          0:       value = ((p % 144) / 4) % 3 == 0 ? 12'h800 : extremes[$urandom_range(5)];
+          1:       value = ((p % 144) / 4) % 4 == 0 ? 12'($urandom) : steps[$urandom_range(4)];
+          2:       value = 12'h800;
+          default: value = 12'($urandom);
+        endcase
+        data[95 - 12 * n -: 12] = value;
+      end
+      send({2'b01, 5'b00000, p >= 144, 8'(p % 144)}, data);
+    end
+  endtask
+
+  // Saturation, rounding and energy limits against the bench reference of the ranging path
+  task automatic run_extremes();
+    ranging_reference = 1;
+    set_traffic(0, 100, 0);
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++)
+        send(table_tag(m[0], 8'(w)), {32'h0, $urandom, $urandom});
+
+    // Every code reported, adjustment saturated low
+    write_register(REG_THRESHOLD, 32'h0000_0000);
+    write_register(REG_RANGING_TARGET, 32'h0000_8000);
+    send_opportunity(0);
+    wait_idle("extreme samples", 400000);
+
+    // Products on the rounding step, target at the top
+    write_register(REG_RANGING_TARGET, 32'h0000_7FFF);
+    send_opportunity(1);
+    wait_idle("rounding steps", 400000);
+
+    // Largest energy against the largest threshold
+    write_register(REG_THRESHOLD, 32'h0000_FFFF);
+    send_opportunity(2);
+    wait_idle("full scale", 400000);
+
+    // Random samples near the detection limit
+    write_register(REG_THRESHOLD, 32'h0000_0080);
+    write_register(REG_RANGING_TARGET, 32'h0000_0200);
+    send_opportunity(3);
+    wait_idle("random samples", 400000);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("case=%s", case_override));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    ranging_reference = $test$plusargs("own_ranging");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start_run();
+    case (test_name)
+      "workload":      run_workload();
+      "backpressure":  run_backpressure();
+      "config":        run_config();
+      "cinr":          run_cinr();
+      "pilots":        run_pilots();
+      "broken":        run_broken();
+      "table_midway":  run_table_midway();
+      "pass_end":      run_pass_end();
+      "reset_ranging": run_reset_ranging();
+      "reset_pilots":  run_reset_pilots();
+      "reset_phase":   run_reset_phase();
+      "extremes":      run_extremes();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    // Nothing further may arrive
+    ready_hold_low = 0;
+    ready_percent  = 100;
+    wait_cycles(300);
+    if (outstanding())
+      fail("run ended with transfers unsent or records missing");
+    end_run();
+  end
+
+endmodule

@@ -1,0 +1,79 @@
+// ============================================================================
+// rcu_lanes_tb.sv                  Testbench of rcu at a chosen lane count
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module rcu_lanes_tb #(
+  parameter int LANES = 6
+);
+
+  logic         clk;
+  logic         rst_n;
+  logic [95:0]  in_data;
+  logic [15:0]  in_tag;
+  logic         in_valid;
+  logic         in_ready;
+  logic [63:0]  out_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         armed;
+  int           assertion_failures;
+
+  rcu #(
+    .LANES (LANES)
+  ) dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_data      (in_data),
+    .in_tag       (in_tag),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  rcu_bench #(
+    .EXPECTED_LANES (LANES)
+  ) bench (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_data      (in_data),
+    .in_tag       (in_tag),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .checks_armed (armed),
+    .failures     (assertion_failures)
+  );
+
+  rcu_handshake_checks checks (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .armed        (armed),
+    .in_data      (in_data),
+    .in_tag       (in_tag),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .failures     (assertion_failures)
+  );
+
+endmodule

@@ -1,0 +1,58 @@
+#!/bin/sh
+# ============================================================================
+# run.sh                           Records against the model at 2 to 6 lanes
+# ============================================================================
+# Arguments: bench runs, each as plusargs joined by commas (default: the
+# workload and table_midway cases and the extremes run). LANES_OUT sets the
+# build folder and LANES_LIST the lane counts.
+
+set -eu
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+out=${LANES_OUT:-build/lanes}
+lanes_list=${LANES_LIST:-"2 3 4 5 6"}
+runs=${*:-"test=workload test=workload,case=table_midway test=extremes"}
+jobs=${LANES_JOBS:-4}
+mkdir -p "$out"
+
+# Design sources, with the kit's memory and cell models
+python3 - >"$out/files.f" <<'PY'
+import json, os
+design = json.load(open("design.json"))
+kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
+listed = [os.path.expandvars(name) for name in design["files"]]
+models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x48", "256x64")]
+models += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+           f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+           f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
+for name in [m for m in models if m not in listed] + listed:
+    print(name)
+for name in ("tb/rcu_handshake_checks.sv", "tb/rcu_bench.sv", "tests/lanes/rcu_lanes_tb.sv"):
+    print(name)
+PY
+
+failed=0
+for lanes in $lanes_list; do
+    build="$out/lanes$lanes"
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
+            +define+FUNCTIONAL -GLANES="$lanes" --top-module rcu_lanes_tb \
+            -Mdir "$build" -o rcu_lanes_tb -f "$out/files.f" >"$build.build.log" 2>&1; then
+        echo "lanes $lanes: build failed, see $build.build.log"
+        failed=1
+        continue
+    fi
+    for run in $runs; do
+        log="$out/lanes$lanes.$(echo "$run" | tr '=,' '_.').log"
+        "$build/rcu_lanes_tb" $(echo "+$run" | sed 's/,/ +/g') +verilator+error+limit+20 +period_ns=7.5 >"$log" 2>&1 || true
+        verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^$' "$log" | tail -n 1)
+        cycles=$(sed -n 's/^FIGURE opportunity_cycles //p' "$log")
+        if [ "$verdict" = "BENCH PASS" ]; then
+            echo "lanes $lanes: $run passes${cycles:+, worst opportunity $cycles cycles}"
+        else
+            echo "lanes $lanes: $run FAILS: $verdict, see $log"
+            failed=1
+        fi
+    done
+done
+exit $failed
