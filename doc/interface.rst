@@ -451,8 +451,8 @@ rising edge after it at which ``rst_n`` is sampled 1. Then:
 - The internal clear is asserted just after edge k + 1, and released just after
   edge r + 1.
 - A table write accepted at edge k - 2 or earlier is written, provided that
-  ``in_ready`` was 1 since its acceptance. One accepted at edge k - 1 or k is
-  discarded. Every other transfer still inside the block at edge k + 1 is
+  ``in_ready`` was 1 since its acceptance and that it was not held behind a
+  waiting ranging transfer. One accepted at edge k - 1 or k is discarded. Every other transfer still inside the block at edge k + 1 is
   discarded, and so is every record that has not been sent.
 - After the release the statistics words are cleared, which takes 256 cycles,
   and ``in_ready`` rises at most 300 cycles after edge r.

@@ -98,8 +98,18 @@ directly. The scan test protocol holds ``rst_n`` at 1 in capture cycles, so
 capture at 7.5 ns has the paths of func, and faults on the clear pins are
 exercised at the shift clock, where shift mode times them.
 
-A table write is registered by the CSR one edge after it leaves the input
-slice, and the code memory's input registers are loaded one edge later.
+Every clock gate is held open while ``rst_early_n`` is 0, through its test
+enable, so that each gated register also sees clock edges during reset. The
+clear alone sets them in silicon, but a simulation that starts with the clear
+already low has no clear edge to act on, and the gated registers would keep
+their start values.
+
+Table writes and table readbacks leave the input slice ahead of the energy
+stages, unless a ranging transfer waits in those stages, so a table write is
+registered by the CSR one edge after it leaves the slice and the code
+memory's input registers are loaded one edge later. A register readback is
+sampled one edge after the CSR takes it, which lies after the effect of
+every earlier transfer and before that of any later one.
 This fixes which table writes survive a reset, as the interface document's
 section on reset states.
 

@@ -58,6 +58,7 @@ module rcu #(
   logic [25:0] stream_energy;
   logic        sample_valid;
   logic        sample_ready;
+  logic        sample_last;
   logic        pilot_valid;
   logic        pilot_ready;
   logic        config_valid;
@@ -82,6 +83,7 @@ module rcu #(
     .stream_energy (stream_energy),
     .sample_valid  (sample_valid),
     .sample_ready  (sample_ready),
+    .sample_last   (sample_last),
     .pilot_valid   (pilot_valid),
     .pilot_ready   (pilot_ready),
     .config_valid  (config_valid),
@@ -122,6 +124,7 @@ module rcu #(
   ) u_csr (
     .clk             (clk),
     .clear_n         (clear_n),
+    .rst_early_n     (rst_early_n),
     .scan_en         (scan_en),
     .table_valid     (table_valid),
     .table_tag       (table_tag),
@@ -184,6 +187,7 @@ module rcu #(
     .sample_index   (stream_tag[7:0]),
     .sample_data    (stream_data),
     .sample_energy  (stream_energy),
+    .sample_last    (sample_last),
     .read_valid     (read_valid),
     .read_address   (read_address),
     .read_capture   (read_capture),
@@ -205,6 +209,7 @@ module rcu #(
   rcu_diff u_diff (
     .clk           (clk),
     .clear_n       (clear_n),
+    .rst_early_n   (rst_early_n),
     .scan_en       (scan_en),
     .opp_start     (opp_start),
     .read_valid    (read_valid),
@@ -264,6 +269,7 @@ module rcu #(
   ) u_seq (
     .clk            (clk),
     .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
     .scan_en        (scan_en),
     .opp_complete   (opp_complete),
     .det_idle       (det_idle),
@@ -307,6 +313,7 @@ module rcu #(
     rcu_lane u_lane (
       .clk            (clk),
       .clear_n        (clear_n),
+      .rst_early_n    (rst_early_n),
       .scan_en        (scan_en),
       .issue          (lane_issue),
       .next_valid     (lane_valid[lane]),
@@ -331,6 +338,7 @@ module rcu #(
   ) u_file (
     .clk               (clk),
     .clear_n           (clear_n),
+    .rst_early_n       (rst_early_n),
     .scan_en           (scan_en),
     .lane_read_select  (lane_read_select),
     .lane_write_select (lane_write_select),
@@ -360,6 +368,7 @@ module rcu #(
   rcu_detector u_det (
     .clk             (clk),
     .clear_n         (clear_n),
+    .rst_early_n     (rst_early_n),
     .scan_en         (scan_en),
     .opp_start       (opp_start),
     .opp_threshold   (opp_threshold),
@@ -436,6 +445,7 @@ module rcu #(
   rcu_result u_result (
     .clk           (clk),
     .clear_n       (clear_n),
+    .rst_early_n   (rst_early_n),
     .scan_en       (scan_en),
     .det_valid     (det_valid),
     .det_ready     (det_ready),

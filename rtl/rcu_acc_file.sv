@@ -7,6 +7,7 @@ module rcu_acc_file #(
 ) (
   input  logic                   clk,
   input  logic                   clear_n,
+  input  logic                   rst_early_n,
   input  logic                   scan_en,
 
   // Lane ports
@@ -50,6 +51,7 @@ module rcu_acc_file #(
       .clk         (clk),
       .enable      (write_enable),
       .test_enable (scan_en),
+      .rst_early_n (rst_early_n),
       .gated_clk   (entry_clk)
     );
 

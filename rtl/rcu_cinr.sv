@@ -164,6 +164,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (first_take),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (held_clk)
     );
 
@@ -235,6 +236,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (pair_take),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (stage1_clk)
     );
 
@@ -257,6 +259,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (stage1_valid),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (stage2_clk)
     );
 
@@ -288,6 +291,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (stage2_valid),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (stage3_clk)
     );
 
@@ -331,6 +335,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (stage3_valid),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (run_clk)
     );
 
@@ -553,6 +558,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (op_valid && op_write),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (ram_data_clk)
     );
 
@@ -580,6 +586,7 @@ module rcu_cinr (
         .clk         (clk),
         .enable      (capture_enable),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (capture_clk)
     );
 

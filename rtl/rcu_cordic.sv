@@ -5,6 +5,7 @@
 module rcu_cordic (
     input  logic        clk,
     input  logic        clear_n,
+    input  logic        rst_early_n,
     input  logic        scan_en,
     input  logic        load,
     input  logic        negate,
@@ -35,6 +36,7 @@ module rcu_cordic (
         .clk         (clk),
         .enable      (engine_enable),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (engine_clk)
     );
 

@@ -7,6 +7,7 @@ module rcu_corr_seq #(
 ) (
   input  logic                   clk,
   input  logic                   clear_n,
+  input  logic                   rst_early_n,
   input  logic                   scan_en,
 
   // Opportunity start and context
@@ -79,6 +80,7 @@ module rcu_corr_seq #(
     .clk         (clk),
     .enable      (start_now),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (context_clk)
   );
 
@@ -184,6 +186,7 @@ module rcu_corr_seq #(
     .clk         (clk),
     .enable      (consume | take_head),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (head_clk)
   );
 
@@ -213,6 +216,7 @@ module rcu_corr_seq #(
     .clk         (clk),
     .enable      (take_tail),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (tail_clk)
   );
 

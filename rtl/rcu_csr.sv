@@ -7,6 +7,7 @@ module rcu_csr #(
 ) (
   input  logic        clk,
   input  logic        clear_n,
+  input  logic        rst_early_n,
   input  logic        scan_en,
 
   // Table accesses from the slice head
@@ -61,7 +62,6 @@ module rcu_csr #(
 );
 
   localparam logic [3:0] RecordReadback = 4'b0100;
-  localparam int         SampleDelay    = 4;
 
   // ==========================================================================
   // Table requests
@@ -90,6 +90,7 @@ module rcu_csr #(
     .clk         (clk),
     .enable      (table_valid & table_write),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (data_clk)
   );
 
@@ -154,6 +155,7 @@ module rcu_csr #(
       .clk         (clk),
       .enable      (register_write[r]),
       .test_enable (scan_en),
+      .rst_early_n (rst_early_n),
       .gated_clk   (register_clk[r])
     );
   end
@@ -210,13 +212,15 @@ module rcu_csr #(
   // Readback
   // ==========================================================================
 
-  // Register readbacks are sampled a few cycles after they are taken, so
-  // that counters and status bits include every earlier transfer.
+  // Register readbacks are sampled one edge after they are taken. A transfer
+  // shows in the status bits after the edge that dispatches it and in the
+  // counters after the next one, and the transfer behind a readback is
+  // dispatched at the sampling edge at the earliest, so the record holds
+  // exactly the transfers before it.
   logic [11:0] request_tag;
   logic        wait_register;
   logic        wait_stat;
   logic        wait_table;
-  logic [2:0]  delay;
   logic [31:0] register_value;
   logic        record_now;
   logic [31:0] record_value;
@@ -254,7 +258,7 @@ module rcu_csr #(
     end
   end
 
-  assign record_now = (wait_register & (delay == 3'd0)) | (wait_stat & stat_resp_valid) | (wait_table & code_resp_valid);
+  assign record_now = wait_register | (wait_stat & stat_resp_valid) | (wait_table & code_resp_valid);
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -262,7 +266,6 @@ module rcu_csr #(
       wait_register <= 1'b0;
       wait_stat     <= 1'b0;
       wait_table    <= 1'b0;
-      delay         <= '0;
       rb_valid      <= 1'b0;
     end else begin
       if (table_read) begin
@@ -272,13 +275,10 @@ module rcu_csr #(
         request_tag   <= config_tag[11:0];
         wait_stat     <= is_stat;
         wait_register <= ~is_stat;
-        delay         <= 3'(SampleDelay - 1);
       end else if (record_now) begin
         wait_register <= 1'b0;
         wait_stat     <= 1'b0;
         wait_table    <= 1'b0;
-      end else if (delay != 3'd0) begin
-        delay <= delay - 3'd1;
       end
 
       if (record_now) begin
@@ -293,6 +293,7 @@ module rcu_csr #(
     .clk         (clk),
     .enable      (record_now),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (record_clk)
   );
 

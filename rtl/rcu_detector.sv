@@ -5,6 +5,7 @@
 module rcu_detector (
     input  logic        clk,
     input  logic        clear_n,
+    input  logic        rst_early_n,
     input  logic        scan_en,
 
     // Opportunity context
@@ -193,31 +194,33 @@ module rcu_detector (
 
     // Engines, even and odd entries
     rcu_cordic u_engine0 (
-        .clk       (clk),
-        .clear_n   (clear_n),
-        .scan_en   (scan_en),
-        .load      (state == READ),
-        .negate    (state == NEGATE),
-        .step      (state == STEP),
-        .index     (step_index),
-        .load_re   (det_read_data0[43:22]),
-        .load_im   (det_read_data0[21:0]),
-        .magnitude (magnitude0),
-        .angle     (angle0)
+        .clk         (clk),
+        .clear_n     (clear_n),
+        .rst_early_n (rst_early_n),
+        .scan_en     (scan_en),
+        .load        (state == READ),
+        .negate      (state == NEGATE),
+        .step        (state == STEP),
+        .index       (step_index),
+        .load_re     (det_read_data0[43:22]),
+        .load_im     (det_read_data0[21:0]),
+        .magnitude   (magnitude0),
+        .angle       (angle0)
     );
 
     rcu_cordic u_engine1 (
-        .clk       (clk),
-        .clear_n   (clear_n),
-        .scan_en   (scan_en),
-        .load      (state == READ),
-        .negate    (state == NEGATE),
-        .step      (state == STEP),
-        .index     (step_index),
-        .load_re   (det_read_data1[43:22]),
-        .load_im   (det_read_data1[21:0]),
-        .magnitude (magnitude1),
-        .angle     (angle1)
+        .clk         (clk),
+        .clear_n     (clear_n),
+        .rst_early_n (rst_early_n),
+        .scan_en     (scan_en),
+        .load        (state == READ),
+        .negate      (state == NEGATE),
+        .step        (state == STEP),
+        .index       (step_index),
+        .load_re     (det_read_data1[43:22]),
+        .load_im     (det_read_data1[21:0]),
+        .magnitude   (magnitude1),
+        .angle       (angle1)
     );
 
     // Detected count and idle flag

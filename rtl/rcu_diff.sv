@@ -5,6 +5,7 @@
 module rcu_diff (
   input  logic            clk,
   input  logic            clear_n,
+  input  logic            rst_early_n,
   input  logic            scan_en,
 
   input  logic            opp_start,
@@ -113,6 +114,7 @@ module rcu_diff (
     .clk         (clk),
     .enable      (read_capture),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (previous_clk)
   );
 
@@ -164,6 +166,7 @@ module rcu_diff (
     .clk         (clk),
     .enable      (go),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (pipe_clk)
   );
 

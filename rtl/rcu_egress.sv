@@ -61,6 +61,7 @@ module rcu_egress (
     .clk         (clk),
     .enable      (main_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (main_clk)
   );
 
@@ -76,6 +77,7 @@ module rcu_egress (
     .clk         (clk),
     .enable      (skid_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (skid_clk)
   );
 

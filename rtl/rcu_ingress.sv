@@ -27,6 +27,7 @@ module rcu_ingress (
   output logic [25:0] stream_energy,
   output logic        sample_valid,
   input  logic        sample_ready,
+  input  logic        sample_last,
   output logic        pilot_valid,
   input  logic        pilot_ready,
   output logic        config_valid,
@@ -79,6 +80,7 @@ module rcu_ingress (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (head_clk)
   );
 
@@ -96,6 +98,7 @@ module rcu_ingress (
     .clk         (clk),
     .enable      (skid_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (skid_clk)
   );
 
@@ -125,6 +128,9 @@ module rcu_ingress (
   logic stage1_free;
   logic stage1_readback;
   logic stage2_readback;
+  logic stage1_ranging;
+  logic stage2_ranging;
+  logic ranging_held;
 
   assign head_config      = head_tag[15:14] == KindConfig;
   assign head_drop        = (head_tag[15:14] == KindData) | (head_config & (head_tag[13:12] == 2'b11));
@@ -132,8 +138,12 @@ module rcu_ingress (
   assign head_table_read  = head_config & (head_tag[13:12] == 2'b01) & (head_tag[11:10] == 2'b01);
   assign head_fast        = head_table_write | head_table_read;
 
-  // Readbacks leave in request order
-  assign fast_free = head_table_write | ~(readback_busy | stage1_readback | stage2_readback);
+  // A table access waits behind a ranging transfer that waits for the sample
+  // memories, or that will once the transfer ahead of it completes the
+  // opportunity, since it would otherwise reach the opportunity in
+  // correlation. Readbacks leave in request order.
+  assign ranging_held = (stage2_ranging & ~sample_ready) | (stage1_ranging & (~sample_ready | (stage2_ranging & sample_last)));
+  assign fast_free    = ~ranging_held & (head_table_write | ~(readback_busy | stage1_readback | stage2_readback));
 
   assign head_pop = head_valid & (head_drop | (head_fast ? fast_free : stage1_free));
 
@@ -201,6 +211,7 @@ module rcu_ingress (
     .clk         (clk),
     .enable      (stage1_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (stage1_clk)
   );
 
@@ -231,6 +242,7 @@ module rcu_ingress (
     .clk         (clk),
     .enable      (stage2_load),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (stage2_clk)
   );
 
@@ -252,6 +264,8 @@ module rcu_ingress (
 
   assign stage1_readback = stage1_valid & (stage1_tag[15:12] == 4'b1101);
   assign stage2_readback = stage2_valid & (stage2_tag[15:12] == 4'b1101);
+  assign stage1_ranging  = stage1_valid & (stage1_tag[15:14] == KindRanging);
+  assign stage2_ranging  = stage2_valid & (stage2_tag[15:14] == KindRanging);
 
   // Data transfers and empty operations never leave the head
   always_comb begin

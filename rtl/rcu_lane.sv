@@ -5,6 +5,7 @@
 module rcu_lane (
   input  logic        clk,
   input  logic        clear_n,
+  input  logic        rst_early_n,
   input  logic        scan_en,
 
   // Next slot from the sequencer
@@ -48,6 +49,7 @@ module rcu_lane (
     .clk         (clk),
     .enable      (issue),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (operand_clk)
   );
 

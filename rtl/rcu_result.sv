@@ -5,6 +5,7 @@
 module rcu_result (
     input  logic        clk,
     input  logic        clear_n,
+    input  logic        rst_early_n,
     input  logic        scan_en,
 
     // Detector items
@@ -145,6 +146,7 @@ module rcu_result (
         .clk         (clk),
         .enable      (record_load),
         .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
         .gated_clk   (record_clk)
     );
 

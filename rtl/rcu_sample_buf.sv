@@ -15,6 +15,7 @@ module rcu_sample_buf (
   input  logic [7:0]       sample_index,
   input  logic [95:0]      sample_data,
   input  logic [25:0]      sample_energy,
+  output logic             sample_last,
 
   // Reads of the differential unit
   input  logic             read_valid,
@@ -50,8 +51,9 @@ module rcu_sample_buf (
   assign sample_ready = ~full;
   assign accept       = sample_valid & ~full;
   assign is_start     = ~sample_symbol & (sample_index == 8'd0);
-  assign in_order      = (sample_symbol == expect_symbol) & (sample_index == expect_index);
+  assign in_order     = (sample_symbol == expect_symbol) & (sample_index == expect_index);
   assign write_now    = accept & (is_start | (loading & in_order));
+  assign sample_last  = loading & in_order & expect_symbol & (expect_index == 8'd143);
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -103,6 +105,7 @@ module rcu_sample_buf (
     .clk         (clk),
     .enable      (write_now),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (energy_clk)
   );
 
@@ -144,6 +147,7 @@ module rcu_sample_buf (
     .clk         (clk),
     .enable      (write_now | read_valid),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (address_clk)
   );
 
@@ -160,6 +164,7 @@ module rcu_sample_buf (
     .clk         (clk),
     .enable      (write_now),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (data_clk)
   );
 
@@ -187,6 +192,7 @@ module rcu_sample_buf (
     .clk         (clk),
     .enable      (read_capture),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (capture_clk)
   );
 

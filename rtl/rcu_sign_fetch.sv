@@ -102,6 +102,7 @@ module rcu_sign_fetch (
     .clk         (clk),
     .enable      (code_valid | sign_issue),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (address_clk)
   );
 
@@ -117,6 +118,7 @@ module rcu_sign_fetch (
     .clk         (clk),
     .enable      (code_valid & code_write),
     .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
     .gated_clk   (data_clk)
   );
 
@@ -191,6 +193,7 @@ module rcu_sign_fetch (
       .clk         (clk),
       .enable      (stage_valid[1] & (stage_memory[1] == 1'(m))),
       .test_enable (scan_en),
+      .rst_early_n (rst_early_n),
       .gated_clk   (capture_clk[m])
     );
 
