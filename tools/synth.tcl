@@ -51,6 +51,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The accumulator file keeps its border, so its placed area can be read
+# from its cells' names; the netlist is still written flat.
+set_keep_hierarchy -in_place rcu_acc_file
+
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -64,7 +68,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 file mkdir $out_dir
 synthesize -effort medium -stages $out_dir/stages
 
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record $out_dir/$top.registers.tsv
 report_cell_usage          > $out_dir/cell_usage.rpt
 report_design_area         > $out_dir/area.rpt
