@@ -8,6 +8,8 @@ CONFIG         := signoff/rcu.toml
 SIGNOFF_OUT    := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
+include tests/scan/scan.mk
 
 .PHONY: all cases model-test bench lanes fourstate early ci signoff clean
 
@@ -58,4 +60,4 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:
-	rm -rf build/rcu build/signoff build/lanes build/fourstate
+	rm -rf build/rcu build/signoff build/lanes build/fourstate build/views build/scan

@@ -1,0 +1,88 @@
+# ============================================================================
+# views.mk                          Hand-off views of the routed block
+# ============================================================================
+# Included from the top Makefile after flow/flow.mk, whose final layout the
+# views are written from.
+
+VIEWS_DIR      := build/views
+VIEWS_SDC_DIR  := $(VIEWS_DIR)/timing_sdc
+VIEWS_SDC      := $(VIEWS_SDC_DIR)/rcu_func.sdc
+VIEWS_INPUTS   := $(FINAL_ODB) $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) tools/tools.mk
+STA            ?= sta
+TCLSH          ?= tclsh
+
+VIEW_FILES     := $(VIEWS_DIR)/rcu.lef $(VIEWS_DIR)/rcu_slow.lib $(VIEWS_DIR)/rcu_fast.lib \
+                  $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
+                  $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc \
+                  $(VIEWS_DIR)/rcu.v $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu_pins.txt
+
+.PHONY: views views-check
+
+views: views-check
+
+# ============================================================================
+# Timing views, one session a corner
+# ============================================================================
+
+# The views are timed from a copy of the functional constraints without the
+# ports' driving cell, since the drivers are the top's to model.
+$(VIEWS_SDC): constraints/rcu_func.sdc constraints/rcu_common.sdc
+	mkdir -p $(VIEWS_SDC_DIR)
+	cp constraints/rcu_func.sdc $(VIEWS_SDC_DIR)/rcu_func.sdc
+	sed '/set_driving_cell/d' constraints/rcu_common.sdc > $(VIEWS_SDC_DIR)/rcu_common.sdc
+	! grep -q set_driving_cell $(VIEWS_SDC_DIR)/rcu_common.sdc $(VIEWS_SDC_DIR)/rcu_func.sdc
+
+define view_session
+	CORNER=$(1) OUT_DIR=$(VIEWS_DIR) ODB=$(FINAL_ODB) SDC=$(VIEWS_SDC) $(TIMEOUT) 1200 \
+	    $(PNR) -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+	@grep -E "^views:" $(VIEWS_DIR)/views_$(1).log
+endef
+
+$(VIEWS_DIR)/rcu_slow.lib $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu.lef &: $(VIEWS_INPUTS)
+	$(call view_session,slow)
+
+$(VIEWS_DIR)/rcu_fast.lib $(VIEWS_DIR)/rcu_fast.spef &: $(VIEWS_INPUTS)
+	$(call view_session,fast)
+
+# ============================================================================
+# Constraints by mode
+# ============================================================================
+
+$(VIEWS_DIR)/rcu_%.sdc: constraints/rcu_%.sdc constraints/rcu_common.sdc $(FINAL_ODB) $(VIEWS_DIR)/rcu_slow.spef \
+                        flow/views_sdc.tcl $(FLOW_COMMON)
+	MODE=$* OUT_DIR=$(VIEWS_DIR) ODB=$(FINAL_ODB) SPEF=$(VIEWS_DIR)/rcu_slow.spef $(TIMEOUT) 600 \
+	    $(PNR) -log $(VIEWS_DIR)/views_$*_sdc.log flow/views_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$*_sdc.log; exit 1; }
+
+# ============================================================================
+# Netlist, GDS and pin order
+# ============================================================================
+
+$(VIEWS_DIR)/rcu.v: $(FINAL_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rcu.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/rcu_pins.txt: $(FINAL_ODB) flow/pin_order.tcl $(FLOW_COMMON)
+	mkdir -p $(VIEWS_DIR)
+	ODB=$(FINAL_ODB) PIN_ORDER=$@ $(TIMEOUT) 600 $(PNR) -log $(VIEWS_DIR)/pin_order.log flow/pin_order.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/pin_order.log; exit 1; }
+	@grep -E "^pin_order:" $(VIEWS_DIR)/pin_order.log
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+views-check: $(VIEW_FILES)
+	LEF=$(VIEWS_DIR)/rcu.lef DEF=$(FINAL_DEF) $(TIMEOUT) 600 $(VIEW) flow/check_lef.tcl \
+	    > $(VIEWS_DIR)/check_lef.log 2>&1; status=$$?; grep -E "check_lef|Error" $(VIEWS_DIR)/check_lef.log; \
+	    test $$status -eq 0 && grep -q "^check_lef: PASS" $(VIEWS_DIR)/check_lef.log
+	SLOW_LIB=$(VIEWS_DIR)/rcu_slow.lib FAST_LIB=$(VIEWS_DIR)/rcu_fast.lib WORK_DIR=$(VIEWS_DIR)/check \
+	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/check_liberty.tcl \
+	    > $(VIEWS_DIR)/check_liberty.log 2>&1; status=$$?; grep -E "check_liberty|Error" $(VIEWS_DIR)/check_liberty.log; \
+	    test $$status -eq 0 && grep -q "^check_liberty: PASS" $(VIEWS_DIR)/check_liberty.log
+	$(TIMEOUT) 60 $(TCLSH) flow/check_pin_order.tcl $(VIEWS_DIR)/rcu_pins.txt

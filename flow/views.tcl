@@ -1,0 +1,52 @@
+# ============================================================================
+# views.tcl                         Hand-off views of the routed block
+# ============================================================================
+# Each corner's views are written in a session of their own, with only that
+# corner's libraries loaded, so that no view takes another corner's delays.
+
+source flow/settings.tcl
+set corner         $::env(CORNER)
+set timing_corners $corner
+source flow/common.tcl
+
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+read_db $::env(ODB)
+
+# Constraints of the functional mode, without the ports' driving cell, so
+# that no arc of the model holds the top's drivers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+load_layer_rc
+
+# Parasitics: the platform's rules hold a single model, so both corners are
+# extracted with the same one and no minimum or maximum RC is applied.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/${design_top}_$corner.spef
+read_spef $out_dir/${design_top}_$corner.spef
+
+# Timing model
+write_timing_model -library_name ${design_top}_$cell_corner($corner) $out_dir/${design_top}_$corner.lib
+puts [format "views: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Abstract: every routing layer that the block uses is blocked over the die.
+# TopMetal1 holds only the supply straps, which stand as pins, so its
+# obstruction is taken out to leave them open to the chip grid's vias.
+if {$corner eq "slow"} {
+    set lef_file $out_dir/${design_top}.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    set pattern {\n *LAYER TopMetal1 ;\n( *RECT [^\n]*;\n)+(?= *(LAYER|END))}
+    set obs_start [string first "\n  OBS\n" $text]
+    if {$obs_start < 0} { error "views: no obstructions in $lef_file" }
+    set obstructions [string range $text $obs_start end]
+    if {![regsub $pattern $obstructions "\n" obstructions]} { error "views: no TopMetal1 obstruction in $lef_file" }
+    set channel [open $lef_file w]
+    puts -nonewline $channel "[string range $text 0 [expr {$obs_start - 1}]]$obstructions"
+    close $channel
+    puts "views: abstract $lef_file"
+}
