@@ -19,14 +19,18 @@ GDS                 the block with its cells and memories merged
 abstract LEF        outline, pins, obstructions on Metal1 to Metal5
 Liberty             one timing model each for the slow and the fast corner
 netlist             the final Verilog netlist, with the scan chains
-SPEF                the extracted parasitics of each corner
+SPEF                the extracted parasitics, one file a corner
 SDC                 the constraints of modes func and shift
 pin order           every pin with its edge, layer and position
 ==================  =========================================================
 
 The Liberty models are written one corner to a session and from constraints
 without the driving cells, so the fast model carries the fast corner's own
-clock-to-output.
+clock-to-output. The models include the clock tree's insertion delay, so
+they must be timed with a propagated clock. The flow platform's extraction
+rules hold one nominal model, so the two SPEF files are the same nominal
+extraction, and the corners differ only in the cells. The sign-off command
+extracts its own parasitics at each corner.
 
 2. Placement in the chip
 ========================

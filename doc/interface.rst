@@ -26,7 +26,7 @@ range of a ``w``-bit signed number, and ``usat_w(x)`` limits it to
 
 The ports are listed in the table below. Every port is synchronous to the
 rising edge of ``clk``. Pin order and edges are given in the Lubango-RCU
-specification, section 6.
+specification, section 8.3.
 
 ======================  =====  ===  ==========================================
 Port                    Width  Dir  Function
