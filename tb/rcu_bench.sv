@@ -170,9 +170,11 @@ module rcu_bench #(
   bit           ranging_reference = 0;
   logic [95:0]  opportunity_samples [288];
 
-  // Throughput figure
+  // Throughput figure and limit
+  localparam int THROUGHPUT_LIMIT = 225000;
   int           complete_edges [$];
   int           opportunity_cycles [$];
+  int           throughput_checks  = 0;
 
   // Table flag timing
   localparam int FLAG_MARGIN = 400;
@@ -200,8 +202,8 @@ module rcu_bench #(
   endfunction
 
   function automatic void end_run();
-    $display("note: %0d records received, %0d checked, %0d table flags timed, %0d transfers accepted, %0d resets, %0d probes, %0d cycles",
-             records_received, check_count, flag_checks, transfers_accepted, reset_count, probe_count, edge_number);
+    $display("note: %0d records received, %0d checked, %0d table flags timed, %0d opportunities held to the throughput limit, %0d transfers accepted, %0d resets, %0d probes, %0d cycles",
+             records_received, check_count, flag_checks, throughput_checks, transfers_accepted, reset_count, probe_count, edge_number);
     if (failures != 0)
       $display("note: %0d handshake assertions failed", failures);
     if (error_count == 0 && failures == 0 && check_count > 0)
@@ -882,6 +884,18 @@ module rcu_bench #(
                      kind_name(record[63:60]), record));
   endfunction
 
+  // N x L against the limit, for an opportunity timed with out_ready held 1
+  function automatic void check_throughput(int complete_edge);
+    int cycles = edge_number - complete_edge;
+    opportunity_cycles.push_back(cycles);
+    if (ready_low_edge > complete_edge || lanes == 0)
+      return;
+    throughput_checks++;
+    if (cycles * lanes > THROUGHPUT_LIMIT)
+      fail($sformatf("opportunity took %0d cycles from position 287 to its summary record at %0d lanes with out_ready held 1: N x L = %0d, over %0d (section 9)",
+                     cycles, lanes, cycles * lanes, THROUGHPUT_LIMIT));
+  endfunction
+
   function automatic void receive_record(logic [63:0] record);
     expected_t   want;
     readback_t   owner;
@@ -901,7 +915,7 @@ module rcu_bench #(
         check_flag(record);
         if (record[63:60] == KIND_SUMMARY) begin
           if (complete_edges.size() != 0)
-            opportunity_cycles.push_back(edge_number - complete_edges.pop_front());
+            check_throughput(complete_edges.pop_front());
           last_summary_edge = edge_number;
         end
       end
@@ -1253,8 +1267,8 @@ module rcu_bench #(
       $display("note: opportunity %0d: %0d cycles from position 287 to its summary record", i, opportunity_cycles[i]);
       worst = opportunity_cycles[i] > worst ? opportunity_cycles[i] : worst;
     end
-    if (opportunity_cycles.size() == 0)
-      fail("workload: no opportunity was timed from position 287 to its summary record");
+    if (throughput_checks == 0)
+      fail("workload: no opportunity was timed from position 287 to its summary record with out_ready held 1");
     else
       $display("FIGURE opportunity_cycles %0d", worst);
     if (lanes == 0)
@@ -1425,6 +1439,17 @@ module rcu_bench #(
       wait_cycles(1);
     $display("note: out_ready held low from edge %0d to %0d %0s, then %0d records in a row",
              held_from, released, what, burst_length);
+  endtask
+
+  // out_ready low from the release of the held start until that opportunity is loaded and three passes past
+  task automatic hold_next_start();
+    int seen = long_hold_releases;
+    while (long_hold_releases == seen && pending.size() != 0) begin
+      @(posedge clk);
+      #(period_ns / 20.0);
+    end
+    ready_hold_low = 1;
+    hold_through_loading(edge_number);
   endtask
 
   // out_ready low over the end of the last pass, first from pass 2 and then from the release of the next start
@@ -1647,6 +1672,48 @@ module rcu_bench #(
     read_registers();
     read_statistics(8'd17);
     wait_idle("reset during the clear", 2000);
+
+    // Test-mode reset with a record waiting, then a reset in function
+    write_register(REG_THRESHOLD, 32'h0000_1234);
+    send(pilot_tag(0, 8'd19), random_data());
+    wait_idle("registers before the test-mode reset", 2000);
+    ready_hold_low = 1;
+    read_register(REG_THRESHOLD);
+    wait_sent();
+    wait_cycles(2);
+    test_mode_reset();
+    ready_hold_low = 0;
+    apply_reset(2, 0.3, 0.3);
+    read_registers();
+    for (int d = 3; d >= 0; d--)
+      read_table(d[0], 8'(216 + 8 * d));
+    send_pair(8'd23, random_data(), random_data());
+    write_register(REG_REPORT, 0);
+    wait_idle("after the test-mode reset", 2000);
+  endtask
+
+  // With test_mode 1 the clear follows rst_n, so both outputs fall before the next edge
+  task automatic test_mode_reset();
+    @(posedge clk);
+    #(0.2 * period_ns);
+    test_mode = 1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    if (in_ready !== 1'b1 || out_valid !== 1'b1)
+      fail($sformatf("bench: in_ready %b and out_valid %b before the test-mode reset, where both should be 1", in_ready, out_valid));
+    rst_n = 0;
+    #(period_ns / 50.0);
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("test mode: in_ready %b and out_valid %b after rst_n fell between edges; the clear follows rst_n directly, so both must be 0 (section 7)",
+                     in_ready, out_valid));
+
+    // Release in test mode, then back to function once in_ready has risen
+    repeat (2) @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1;
+    wait_ready();
+    #(0.15 * period_ns);
+    test_mode = 0;
   endtask
 
   // One whole opportunity of bench samples: 0 extremes, 1 products at the rounding step, 2 full scale, 3 random
@@ -1677,10 +1744,12 @@ module rcu_bench #(
       for (int w = 0; w < 256; w++)
         send(table_tag(m[0], 8'(w)), {32'h0, $urandom, $urandom});
 
-    // Every code reported, adjustment saturated low
+    // Every code reported, adjustment saturated low, and the next start held behind the last records
     write_register(REG_THRESHOLD, 32'h0000_0000);
     write_register(REG_RANGING_TARGET, 32'h0000_8000);
     send_opportunity(0);
+    send_opportunity(3);
+    hold_next_start();
     wait_idle("extreme samples", 400000);
 
     // Products on the rounding step, target at the top
