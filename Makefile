@@ -30,7 +30,7 @@ model-test:
 # ============================================================================
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 lanes:
 	LANES_OUT=build/lanes sh tests/lanes/run.sh
