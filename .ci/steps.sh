@@ -33,7 +33,7 @@ step() {
 verdict() {
     local expected=$1
     shift
-    "$@" | tee /dev/stderr | tail -n 1 | grep -qx "SIGNOFF $expected"
+    "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF $expected "
 }
 
 # Generated cases match their generator
