@@ -9,16 +9,27 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Router options beyond OpenROAD's, from the tool layer
+source tools/layout_hooks.tcl
+
 # Physical views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $memories/lef/${sample_memory}.lef
 read_lef $memories/lef/${table_memory}.lef
 
-# Slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $memories/lib/${sample_memory}_slow_1p08V_125C.lib
-read_liberty $memories/lib/${table_memory}_slow_1p08V_125C.lib
+# Timing corners: the slow one alone, or slow and fast where a stage repairs
+# hold. The fast corner's memory views are characterized at -55 C.
+if {![info exists timing_corners]} { set timing_corners slow }
+array set cell_corner   {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+foreach corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    read_liberty {*}$scene $memories/lib/${sample_memory}_$memory_corner($corner).lib
+    read_liberty {*}$scene $memories/lib/${table_memory}_$memory_corner($corner).lib
+}
 
 proc load_layer_rc {} {
     source $::platform/setRC.tcl
@@ -45,3 +56,16 @@ proc make_routing_tracks {} {
 proc block {} { ord::get_db_block }
 proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
 proc dbu {um} { expr {round($um * [[block] getDbUnitsPerMicron])} }
+
+# Clock latency of a register pin at one corner, midway between early and
+# late arrival of the rising edge
+proc clock_latency {pin corner} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of $clock at [get_full_name $pin] ($corner)"
+    }
+    expr {($early + $late) / 2.0}
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk                           Synthesis, floorplan and placement rules
+# flow.mk                           Layout rules from synthesis to GDS
 # ============================================================================
 # Included from the top Makefile, which runs from the project's root. Each
 # stage depends on a stamp of its inputs' content (flow/stamp.sh), so a stage
@@ -11,6 +11,7 @@ BUILD_DIR      ?= build/rcu
 DESIGN_JSON    ?= design.json
 STAMP          := flow/stamp.sh
 TIMEOUT        := timeout
+PYTHON_EXE     ?= python3
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES      := constraints/rcu_func.sdc constraints/rcu_shift.sdc constraints/rcu_common.sdc
@@ -21,12 +22,32 @@ FLOORPLAN_ODB  := $(BUILD_DIR)/2_floorplan.odb
 PLACE_ODB      := $(BUILD_DIR)/3_place.odb
 PLACE_DEF      := $(BUILD_DIR)/3_place.def
 PLACE_NETLIST  := $(BUILD_DIR)/3_place.v
+CTS_ODB        := $(BUILD_DIR)/4_cts.odb
+GROUTE_ODB     := $(BUILD_DIR)/5_global_route.odb
+FINAL_ODB      := $(BUILD_DIR)/6_final.odb
+FINAL_DEF      := $(BUILD_DIR)/6_final.def
+FINAL_NETLIST  := $(BUILD_DIR)/6_final.v
+FINAL_GDS      := $(BUILD_DIR)/6_final.gds
+FINAL_PICTURE  := $(BUILD_DIR)/6_final.png
 
-FLOW_COMMON    := flow/settings.tcl flow/common.tcl
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_TCL      := flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl
+CTS_TCL        := flow/cts.tcl flow/macro_clock.tcl flow/cts_shift.tcl
+GROUTE_TCL     := flow/global_route.tcl
+ROUTE_TCL      := flow/detail_route.tcl
 
-.PHONY: synth floorplan place place-timing place-pictures check-floorplan equiv-synth equiv-place FORCE
+# Views streamed into the GDS
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES       := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+GDS_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
+GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
+
+.PHONY: synth floorplan place place-timing place-pictures cts cts-timing cts-clocks global-route route route-timing \
+        route-clocks gds final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
 FORCE:
 
 # ============================================================================
@@ -41,6 +62,15 @@ $(BUILD_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 
 $(BUILD_DIR)/place.stamp: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_ODB) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
+
+$(BUILD_DIR)/cts.stamp: $(PLACE_ODB) FORCE
+	@$(STAMP) $@ $(PLACE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) tools/tools.mk
+
+$(BUILD_DIR)/global_route.stamp: $(CTS_ODB) FORCE
+	@$(STAMP) $@ $(CTS_ODB) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) tools/tools.mk
+
+$(BUILD_DIR)/route.stamp: $(GROUTE_ODB) FORCE
+	@$(STAMP) $@ $(GROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ROUTE_TCL) tools/tools.mk
 
 # ============================================================================
 # Synthesis
@@ -86,6 +116,80 @@ place-pictures: $(PLACE_ODB)
 	DEF=$(PLACE_DEF) PNG=$(BUILD_DIR)/3_place.png $(TIMEOUT) 600 $(VIEW) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(BUILD_DIR)/cts.stamp
+	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
+	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/cts_shift.log flow/cts_shift.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/cts_shift.log; exit 1; }
+	@grep -E "^macro clock:" $(BUILD_DIR)/cts.log
+
+cts-timing: $(CTS_ODB)
+	for mode in func shift; do \
+	    STAGE=4_cts MODE=$$mode OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 600 $(PNR) flow/report_timing.tcl 2>&1 | grep -E "^$$mode:" || exit 1; \
+	done
+
+cts-clocks: $(CTS_ODB)
+	for mode in func shift; do \
+	    ODB=$(CTS_ODB) MODE=$$mode PARASITICS=placement $(TIMEOUT) 900 $(PNR) flow/report_clocks.tcl \
+	        > $(BUILD_DIR)/4_cts_clocks_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^($$mode|report_clocks)" $(BUILD_DIR)/4_cts_clocks_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+global-route: $(GROUTE_ODB)
+
+$(GROUTE_ODB): $(BUILD_DIR)/global_route.stamp
+	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route.log; exit 1; }
+	@grep -E "^global route:|GRT-9010|GRT-9011|GRT-0018" $(BUILD_DIR)/global_route.log
+
+route: $(FINAL_ODB)
+
+$(FINAL_ODB): $(BUILD_DIR)/route.stamp
+	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 5400 $(PNR) -log $(BUILD_DIR)/route.log flow/detail_route.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
+	@grep -E "^final:|Number of violations" $(BUILD_DIR)/route.log | tail -3
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
+
+route-timing: $(FINAL_ODB)
+	for mode in func shift; do \
+	    STAGE=6_final MODE=$$mode PARASITICS=extracted OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 900 $(PNR) flow/report_timing.tcl 2>&1 \
+	        | grep -E "^$$mode:" || exit 1; \
+	done
+
+route-clocks: $(FINAL_ODB)
+	for mode in func shift; do \
+	    ODB=$(FINAL_ODB) MODE=$$mode PARASITICS=extracted $(TIMEOUT) 900 $(PNR) flow/report_clocks.tcl \
+	        > $(BUILD_DIR)/6_final_clocks_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^($$mode|report_clocks)" $(BUILD_DIR)/6_final_clocks_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	DEF=$(FINAL_DEF) GDS=$@ LEF="$(GDS_LEF)" $(TIMEOUT) 1200 $(PYTHON_EXE) flow/merge_gds.py $(GDS_CELLS)
+
+final-picture: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_DEF)
+	DEF=$(FINAL_DEF) PNG=$@ $(TIMEOUT) 600 $(VIEW) flow/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -97,3 +201,9 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv-place: $(PLACE_ODB)
 	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-place $(PLACE_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+check-final: $(FINAL_ODB)
+	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl
+
+equiv-final: $(FINAL_ODB)
+	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)

@@ -34,8 +34,8 @@ write_db $out_dir/3_2_scan_stitch.odb
 # ============================================================================
 
 # Nets of many loads are kept out of the placement's repairs and get
-# cluster trees after repair_design; -case_ports there takes scan_en too,
-# which the functional constraints hold at 0.
+# cluster trees after repair_design, which here also takes scan_en, a net
+# that the functional constraints hold at 0.
 source flow/fanout_trees.tcl
 set fanout_nets [high_fanout_nets $fanout_limit]
 puts "place: [llength $fanout_nets] nets of more than $fanout_limit loads"
@@ -50,7 +50,7 @@ write_db $out_dir/3_3_global_timing.odb
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_case_ports
 set tree_index 0
 foreach name $fanout_nets {
     build_fanout_tree $name fanout_[incr tree_index]
@@ -63,7 +63,7 @@ detailed_placement
 # Setup repair on the legal placement, then slew and load once more
 estimate_parasitics -placement
 repair_timing -setup
-repair_design -case_ports
+repair_design_case_ports
 detailed_placement
 check_placement
 connect_supplies
@@ -106,7 +106,7 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $out_dir/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out_dir/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/3_place_electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $out_dir/3_place_failing.tsv
+write_path_table $out_dir/3_place_failing.tsv -max_count 200
 
 # Congestion estimate from a trial global route, not saved; the report is
 # written only where the route overflows.

@@ -90,3 +90,51 @@ set dont_use_cells {
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_sdfbbp_1 sg13g2_antennanp
 }
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer  sg13g2_buf_16
+# Liberty's fanout limit of 8 binds the clock nets too.
+set clock_cluster_size 8
+set clock_max_skew     0.1
+# Lead of the memory clock pins over the flops' mean latency at the slow
+# corner, aimed on placement estimates, which read the memories' branches
+# about 0.08 ns later than the extracted layout does; 0.3 ns is the aim there.
+set macro_clock_lead   0.22
+set macro_clock_buffer sg13g2_buf_8
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Sign-off reads the slow corner with 12 % more wire capacitance than the
+# layout's extraction rules, which cost up to 0.6 ns on paths through long
+# wires; the setup margin and the wire limit leave room for it.
+set setup_margin       0.3
+set max_wire_length    500
+# Share of the Liberty slew limit of 2.5 ns kept in hand by the repairs
+set slew_margin        60
+# The memory inputs need up to 1.07 ns of hold; a margin of 0.1 ns at the
+# repair leaves room for the extracted wires.
+set hold_margin        0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global-route capacity held back on each layer. Metal2 carries the cells'
+# pin access and Metal3 the west pins, so those two keep most room for the
+# detailed router.
+array set layer_adjustments {
+    Metal2 0.50
+    Metal3 0.40
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+# Fill cells only: the kit's decap cells break rule M1.b next to wires.
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

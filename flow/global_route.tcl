@@ -1,0 +1,65 @@
+# ============================================================================
+# global_route.tcl                  Global route, repair, antennas
+# ============================================================================
+
+source flow/settings.tcl
+set timing_corners {slow fast}
+source flow/common.tcl
+
+set in_dir     $::env(IN_DIR)
+set out_dir    $::env(OUT_DIR)
+
+read_db $in_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+load_layer_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+hold_clock_tree
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+foreach layer [array names layer_adjustments] {
+    set_global_routing_layer_adjustment $layer $layer_adjustments($layer)
+}
+file delete -force $out_dir/5_1_congestion.rpt
+global_route -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+write_db $out_dir/5_1_global_route.odb
+
+estimate_parasitics -global_routing
+puts "global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# ============================================================================
+# Repair on the global routes
+# ============================================================================
+
+# Nets from one channel to another detour round the memories, which the
+# placement's estimate did not see; the slew margin buffers them here.
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion.rpt
+estimate_parasitics -global_routing
+puts "global route: after repair, worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+connect_supplies
+check_antennas -report_file $out_dir/5_global_route_antennas.rpt
+
+# ============================================================================
+# Result
+# ============================================================================
+
+write_db $out_dir/5_global_route.odb
+write_guides $out_dir/5_global_route.guide

@@ -1,0 +1,140 @@
+# ============================================================================
+# macro_clock.tcl                   Early clock branch of the memories
+# ============================================================================
+# The tree builder balances each memory clock pin against the flops, mostly
+# through a chain of single buffers. Each pin is taken off its chain and
+# driven by a buffer of its own, hung on the free net of the tree (never one
+# behind a clock gate) that brings the pin nearest to the flops' mean
+# latency less the lead at the slow corner, with a short wire. The buffer
+# stands beside that net's driver, so the tree's other branches keep their
+# timing. The chain's buffers left without a load are removed.
+
+estimate_parasitics -placement
+
+set memories {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+
+set flop_latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend flop_latencies [clock_latency $pin slow]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
+set target    [expr {$flop_mean - $macro_clock_lead}]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Is the net reached from the clock port through buffers of the tree alone
+proc is_free_tree_net {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Free nets of the tree: {net arrival x y} at the driver's output
+set tree_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_free_tree_net $net]} continue
+    set time [clock_latency [get_pins [[$driver getInst] getName]/X] slow]
+    lappend tree_nets [list $net $time {*}[centre [$driver getBBox]]]
+}
+
+# The net with the least cost for a buffer beside its driver; one
+# picosecond from the aim weighs as much as 2 um of wire from the driver to
+# the memory pin. Nets at the fanout limit are left out.
+proc nearest_net {buffer clock_pin aim} {
+    lassign [centre [$clock_pin getBBox]] pin_x pin_y
+    set input [[$buffer findITerm A] getNet]
+    set best {}
+    foreach entry $::tree_nets {
+        lassign $entry net time x y
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$net ne $input && $loads >= $::clock_cluster_size} continue
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set cost [expr {1000.0 * abs($time - $aim) + 0.5 * $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $x $y] }
+    }
+    return [lrange $best 1 end]
+}
+
+# The memory's buffer moves to the chosen net and beside its driver
+proc hang_buffer {buffer choice} {
+    lassign $choice net x y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+set removed 0
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+foreach memory $memories {
+    set clock_pin [$memory findITerm A_CLK]
+    set old_net   [$clock_pin getNet]
+    set index     [lsearch -exact $memories $memory]
+    set buffer    [odb::dbInst_create [block] $buffer_master "memory_clock_$index"]
+    set net       [odb::dbNet_create [block] "memory_clock_${index}_net"]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm X] connect $net
+    hang_buffer $buffer [nearest_net $buffer $clock_pin $target]
+
+    # The chain's buffers left without a load
+    set net $old_net
+    while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        set found [lsearch -exact -index 0 $tree_nets $net]
+        if {$found >= 0} { set tree_nets [lreplace $tree_nets $found $found] }
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input_net
+    }
+}
+
+# The buffer and its wire take time, so each memory's aim is moved by what
+# it missed and its buffer hung again, at most three times.
+foreach memory $memories {
+    set clock_pin [$memory findITerm A_CLK]
+    set buffer    [[net_driver [$clock_pin getNet]] getInst]
+    set pin       [get_pins [$memory getName]/A_CLK]
+    set aim       $target
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set miss [expr {[clock_latency $pin slow] - $target}]
+        if {abs($miss) < 0.03} break
+        set aim [expr {$aim - $miss}]
+        hang_buffer $buffer [nearest_net $buffer $clock_pin $aim]
+    }
+}
+
+estimate_parasitics -placement
+set macro_latencies [lmap memory $memories {
+    clock_latency [get_pins [$memory getName]/A_CLK] slow
+}]
+puts [format "macro clock: flops' mean %.3f ns, aim %.3f ns, memory pins %.3f .. %.3f ns, %d buffers removed" \
+    $flop_mean $target [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies] $removed]
