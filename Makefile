@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/scan/scan.mk
 
-.PHONY: all cases model-test bench lanes fourstate early ci signoff clean
+.PHONY: all cases model-test bench lanes fourstate early ci signoff area clean
 
 all: place
 
@@ -56,8 +56,16 @@ ci:
 # Sign-off
 # ============================================================================
 
-signoff:
+# The project's own checks run first: the final layout against the floorplan
+# and scan targets, the clock report with its port window, the hand-off
+# views, the scan shift simulation and its bad-netlist check, and the areas.
+OWN_CHECKS     := check-final route-clocks views scan-sim scan-sim-faults area
+
+signoff: route gds final-picture route-timing $(OWN_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+area: $(FINAL_ODB)
+	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
 	rm -rf build/rcu build/signoff build/lanes build/fourstate build/views build/scan
