@@ -21,6 +21,9 @@ Run    Change                          Stage      WNS      TNS     Hold      Ove
 r01    first placement, four lanes     placement  -0.958   -16.9   -0.505    0         n/a    n/a        r01_first_place
 r02    flow fixes, four lanes          placement  +0.797   0.0     -0.609    0         n/a    n/a        r01_first_place
 r03    six lanes                       placement  +0.781   0.0     -0.538    0         n/a    603,337    r03_six_lanes
+r04    first clock tree and routing    sign-off   -0.115   -0.141  +0.053    0         0      n/a        r04_first_signoff
+r05    capture rows, wire repair       sign-off   +0.607   0.0     +0.064    0         0      636,735    r05_signoff_record
+r06    file border kept, final         sign-off   +0.610   0.0     +0.064    0         0      636,199    r06_signoff_pass
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -31,4 +34,14 @@ The records give the cause and the fix of each run. They are
 - ``r01_first_place.rst``: the first placements at four lanes, and the flow
   faults behind their setup misses;
 - ``r03_six_lanes.rst``: the choice of six lanes from the synthesized cell
-  counts and the placed accumulate.
+  counts and the placed accumulate;
+- ``r04_first_signoff.rst``: the first routed layout, whose sign-off found a
+  long detour and displaced capture registers;
+- ``r05_signoff_record.rst``: the sign-off after the RTL fixes, which failed
+  only on the missing run record;
+- ``r06_signoff_pass.rst``: the final layout, which passes the sign-off.
+
+From r04 on, the slack is the sign-off's own, hold is at the fast corner,
+and overflow is that of the router's global route over the real tracks.
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+from run r06, and holds the figures that later runs are compared with.

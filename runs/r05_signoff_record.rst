@@ -2,9 +2,9 @@
 .. r05_signoff_record.rst           Full sign-off after the RTL fixes
 .. ============================================================================
 
-=====================================
+======================================
 r05: full sign-off after the RTL fixes
-=====================================
+======================================
 
 1. Result
 =========
