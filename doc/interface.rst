@@ -133,7 +133,7 @@ state after every earlier transfer of the stream has taken effect. The bits
 of ``STATUS`` and the count ``OPPORTUNITIES`` also follow internal events (a
 correlation start, the end of a correlation or of a report), so a readback
 close to such an event may return the value before or after it. A
-statistics readback first closes the open pilot run (section 4.6), so it
+statistics readback includes the open pilot run (section 4.6), so it
 returns every pair accepted before it.
 
 4. Processing

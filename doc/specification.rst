@@ -212,9 +212,12 @@ serially after the start of a correlation, long before the first pass ends.
 The CINR unit pairs pilots, forms the residual with eight 13-bit squarers of
 its own, and accumulates each run of pairs of one user in a register. It
 reads the user's word when a run starts and writes it back when the run
-ends, so a single-port memory serves a user change at every pair. A read of a
-user whose write-back is still pending takes the value from the write-back
-register. A report first writes back the open run, then sweeps all users.
+ends, so a single-port memory serves a user change at every pair. A pair
+that starts a run of another user waits until no earlier pair is still in
+the sum stages, at most two cycles, so the old run is final when the new
+word is read and no read can meet a pending write-back. A statistics
+readback of the user of the open run is answered from the run register. A
+report first writes back the open run, then sweeps all users.
 
 The result unit computes ``L(v)`` from the leading one and a 32-entry table,
 subtracts it from the target that came with the result, and packs the record.

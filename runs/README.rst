@@ -44,4 +44,6 @@ The records give the cause and the fix of each run. They are
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from run r06, and holds the figures that later runs are compared with.
+from run r06, and holds the figures that later runs are compared with. The
+pictures in ``images/`` are drawn from the runs' DEF files by
+``flow/picture.tcl``.
