@@ -243,8 +243,23 @@ The outline is a rectangle of 1.6:1 with the long edge west, sized so that
 standard-cell area plus macro area over core area is 52% on the scan-inserted
 netlist at the floorplan. It is set at RTL freeze and never grown. The first
 estimate was 31,000 cells of about 15 um2 (0.47 mm2) with 0.563 mm2 of macros,
-a core of about 1.99 mm2 (1,115 um by 1,785 um). The outline computed from
-the first scan-inserted netlist is given in the run records.
+a core of about 1.99 mm2 (1,115 um by 1,785 um).
+
+The floorplan computes the outline from the scan-inserted netlist itself,
+with each flop counted at the area of its scan twin. At six lanes the cells
+take 533,337 um2 and the macros 562,941 um2, so the core must hold 2,108,227
+um2 at 52%. With margins of 10.08 um and 11.34 um between core and die
+(whole sites and rows), the core width that keeps the die at 1.6:1 is
+1,144.80 um and the height 1,840.86 um, which gives the outline below.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+die                             1164.96 x 1863.54 um
+die area                        2,170,950 um2
+core                            1144.80 x 1840.86 um
+utilization at the floorplan    52.01%
+==============================  ==========================
 
 8.2 Bands
 ---------
@@ -267,10 +282,31 @@ south   C0 (pins south), channel C, C1 (pins north), channel D, T0 (pins
 ======  ==================================================================
 
 S0 to S3 are the sample memories, C0 and C1 the code-table memories and T0
-the statistics memory. Channels start at 70 um and are sized from the first
-congestion map. The capture registers and the hold delay cells of each macro
-sit in its channel. Metal5 over the macros is shared by their power straps
-and east-west signal routes.
+the statistics memory. The kit's memories have all their signal pins on one
+long edge, south in orientation R0, so a strip with its pins north is placed
+mirrored (MX). S1 and S2 stand back to back, 10 um apart. The channels
+started at 70 um and were sized from the first congestion map, as listed
+below.
+
+=======  ========  =========  =======================================
+Channel  Width     Length     Pins that open onto it
+=======  ========  =========  =======================================
+A        70 um     596.5 um   S0 and S1
+B        70 um     596.5 um   S2 and S3
+C        84 um     784.5 um   C0 and C1
+D        70 um     784.5 um   T0
+=======  ========  =========  =======================================
+
+Channel C carries two 64-bit memories' pins, and at 70 um its trial route
+overflowed on 14 gcell edges along the pin edges and at the mouth, so it is
+84 um wide. The bands are 625.1 um (north), 705.4 um (middle) and 510.3 um
+(south). No rows lie within 5 um of a memory. The three rows next to each
+pin edge hold the capture registers, which the flow places at their pins,
+and a hard blockage over the rest of each channel keeps other logic out so
+that the routes keep room along it and at its mouth. The clock-tree stage
+takes the blockages out again, so that the hold delay cells of the memory
+inputs find room in the channels. Metal5 over the macros is shared
+by their power straps and east-west signal routes.
 
 8.3 Pins
 --------
@@ -297,9 +333,14 @@ workload's activity.
 =======================
 
 The tree is rooted at the ``clk`` pin and built within the Liberty fanout
-limit of 8. The seven macro clock pins hang on an early branch, about 0.3 ns
-ahead of the flops, which helps both the 5.3 ns read path and the macro input
-hold. Registers on port paths are kept within the port-skew window.
+limit of 8, in clusters of eight with the skew bounded at 0.1 ns. The seven
+macro clock pins hang on an early branch, about 0.3 ns ahead of the flops,
+which helps both the 5.3 ns read path and the macro input hold. Each memory
+clock pin has its own buffer beside the driver of an earlier net of the tree,
+so the upper nets carry no memory wire. Registers on port paths are kept
+within the port-skew window, which is 3% of the period or 0.5 ns, with
+macros. The routed tree measures 1.44 ns of latency and 0.19 ns of skew at
+the slow corner, with the memories 0.22 ns ahead of the flops' mean.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
 by location after the first global placement, and ``scan_en`` gets its own
