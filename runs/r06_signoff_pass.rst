@@ -61,7 +61,7 @@ three damaged chains. The accumulator file's placed area is 113,774 um2 in
 7,215 cells, all flops, clock gates and gates, with no latch (the sign-off's
 structure check) and no memory.
 
-``make signoff`` was then run in a fresh clone of commit b6198e4, which
+``make signoff`` was then run in a fresh clone of commit 537f529, which
 rebuilt everything from synthesis to GDS, ran the project's own checks and
 the whole sign-off. It ended with ``SIGNOFF PASS rcu: 30 passed``, the run
 record included, with the same setup (+0.6101 ns) and hold (+0.0639 ns)
