@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                # twice the planned 31,000 cells, as a ceiling
+cells = 31000                # planned size; synthesis may reach 1.5 times it
 
 [limits]
 ir_drop_pct = 3              # static drop on each rail
@@ -85,3 +85,9 @@ output_pct = [0, 50]
 figure = "opportunity_lane_cycles"
 value  = "bench_opportunity_cycles * bench_lanes"
 max    = 225000
+
+# Outline frozen at RTL freeze: 1164.96 x 1863.54 um, 1.6:1 at 52% starting
+# utilization of the scan-inserted netlist, never grown
+[[goal]]
+figure = "die_area_um2"
+max    = 2170950
