@@ -245,12 +245,20 @@ netlist at the floorplan. It is set at RTL freeze and never grown. The first
 estimate was 31,000 cells of about 15 um2 (0.47 mm2) with 0.563 mm2 of macros,
 a core of about 1.99 mm2 (1,115 um by 1,785 um).
 
-The floorplan computes the outline from the scan-inserted netlist itself,
+The outline was derived from the scan-inserted netlist of the RTL freeze,
 with each flop counted at the area of its scan twin. At six lanes the cells
-take 533,337 um2 and the macros 562,941 um2, so the core must hold 2,108,227
-um2 at 52%. With margins of 10.08 um and 11.34 um between core and die
-(whole sites and rows), the core width that keeps the die at 1.6:1 is
-1,144.80 um and the height 1,840.86 um, which gives the outline below.
+took 533,337 um2 and the macros 562,941 um2, so the core had to hold
+2,108,227 um2 at 52%. With margins of 10.08 um and 11.34 um between core and
+die (whole sites and rows), a core width of w keeps the die at 1.6:1 when
+w (1.6 (w + 20.16) - 22.68) equals that area. Rounded to whole sites of 0.48
+um and whole rows of 3.78 um, this gives a core of 1,144.80 um by 1,840.86 um
+and the outline below.
+
+The floorplan's settings hold these figures as fixed values, so a later
+netlist change moves neither the die nor the rows, straps, pins and supply
+sources that follow from it. The floorplan reports the utilization that the
+netlist reaches in the frozen core, and the floorplan check fails on any
+other die or core.
 
 ==============================  ==========================
 Figure                          Value

@@ -31,6 +31,8 @@ proc near {a b {tolerance 0.005}} { expr {abs($a - $b) <= $tolerance} }
 
 check [near $target_utilization 0.52 1e-9]  "setting: utilization target $target_utilization is 0.52"
 check [near $die_aspect 1.6 1e-9]           "setting: die aspect $die_aspect is 1.6"
+check [expr {[near $die_width 1164.96 1e-6] && [near $die_height 1863.54 1e-6]}] \
+    "setting: die $die_width x $die_height um is the frozen outline"
 foreach {name width} [array get channel_widths] {
     check [expr {$width >= 70.0 && $channel_width >= 70.0}] "setting: channel $name $width um, 70 um or more"
 }
@@ -52,6 +54,13 @@ set core_ly  [microns [$core yMin]]
 set core_ux  [microns [$core xMax]]
 set core_uy  [microns [$core yMax]]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+# The outline was frozen at RTL freeze and is never grown.
+set die_lx   [microns [$die xMin]]
+set die_ly   [microns [$die yMin]]
+check [expr {[near $die_lx 0.0 1e-6] && [near $die_ly 0.0 1e-6] && [near $die_w 1164.96 1e-6] && [near $die_h 1863.54 1e-6]}] \
+    [format "outline: die %.3f x %.3f um at (%.3f, %.3f), frozen at 1164.960 x 1863.540 um at the origin" $die_w $die_h $die_lx $die_ly]
+check [expr {[near $core_lx 10.08 1e-6] && [near $core_ly 11.34 1e-6] && [near $core_ux 1154.88 1e-6] && [near $core_uy 1852.20 1e-6]}] \
+    [format "outline: core (%.3f, %.3f) to (%.3f, %.3f) um, frozen at (10.080, 11.340) to (1154.880, 1852.200)" $core_lx $core_ly $core_ux $core_uy]
 check [expr {abs($die_h / $die_w - 1.6) <= 0.005}] [format "outline: %.2f x %.2f um, ratio %.4f, long edge west" $die_w $die_h [expr {$die_h / $die_w}]]
 
 set macros     {}

@@ -20,8 +20,8 @@ remove_buffers
 # Outline
 # ============================================================================
 
-# The outline is sized on the scan-inserted netlist, so each flop counts with
-# the area of its scan twin.
+# Utilization is reported on the scan-inserted netlist, so each flop counts
+# with the area of its scan twin.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -37,24 +37,16 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# Core width w from w * (1.6 (w + 2 mx) - 2 my) = area, so that the die with
-# margins mx and my keeps the 1.6 ratio; then whole sites and whole rows.
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $site_name]
     if {$site ne "NULL"} break
 }
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set mx          $core_margin_x
 set my          $core_margin_y
-set b_term      [expr {2.0 * $die_aspect * $mx - 2.0 * $my}]
-set core_width  [expr {(-$b_term + sqrt($b_term * $b_term + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {$core_target / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $mx}]
-set die_height  [expr {$core_height + 2 * $my}]
+set core_width  [expr {$die_width - 2 * $mx}]
+set core_height [expr {$die_height - 2 * $my}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -66,6 +58,9 @@ puts [format "floorplan: die_width %.2f um, die_height %.2f um, die_area_um2 %.0
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f %%" \
     $core_width $core_height $cell_area $macro_area \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: sizing target %.0f %% needs a core of %.0f um2, the frozen core has %.0f um2" \
+    [expr {100.0 * $target_utilization}] [expr {($cell_area + $macro_area) / $target_utilization}] \
+    [expr {$core_width * $core_height}]]
 write_db $out_dir/2_1_outline.odb
 
 # ============================================================================

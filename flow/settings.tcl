@@ -9,9 +9,11 @@ set sdc_file          constraints/rcu_func.sdc
 # Floorplan
 # ============================================================================
 
-# Standard cells plus macros over the core, on the scan-inserted netlist
+# Outline frozen at RTL freeze, 1.6:1 with the long edge west, sized for
+# 52 % of the scan-inserted netlist (derived in the specification)
+set die_width          1164.96
+set die_height         1863.54
 set target_utilization 0.52
-# Die height over die width, long edge west
 set die_aspect         1.6
 # Core to die edge: 21 sites across, 3 rows up and down, since the rows
 # start on whole row heights from the die's origin
