@@ -227,11 +227,136 @@ readback record before a result record.
 7. Throughput
 =============
 
-At four lanes an opportunity's correlation takes 32 x 1,728 = 55,296 cycles
-(416 us), well inside the 5 ms frame. The sustained workload of the testbench
-prints ``FIGURE opportunity_cycles N`` and ``FIGURE lanes L``, and their
-product must stay within 225,000, which leaves 3,816 lane-cycles for the
-pipeline fill and the last drain.
+7.1 Correlation time
+--------------------
+
+A pass takes ``ceil(6912 / L)`` issue cycles, so at the chosen six lanes an
+opportunity is correlated in 32 x 1,152 = 36,864 cycles (221,184
+lane-cycles, 277 us at 133 MHz), well inside the 5 ms frame. The interface
+document's section 9 counts an opportunity from its last ranging transfer to
+its summary record with ``out_ready`` held 1, and bounds N x L by 225,000,
+which leaves 3,816 lane-cycles (636 cycles at six lanes) above the
+correlation. The testbench takes N from the edge at which position 287 is
+taken at the port to the edge at which the summary record is taken. It prints
+the largest N of the workload run as ``FIGURE opportunity_cycles``, with
+``FIGURE lanes``.
+
+7.2 Cycle budget
+----------------
+
+Every cycle of N falls in one of the steps below. They are given for the
+slowest opportunity of the workload run (opportunity 2) and for opportunity A
+of the table_midway run, which 512 table writes and a table readback follow
+on the stream. The steps were derived from the RTL and confirmed cycle by
+cycle in simulation of both runs.
+
+================================================  ============  ========  ============
+Step                                              Unit          workload  table_midway
+================================================  ============  ========  ============
+input slice, energy stages 1 and 2, memory write  ingress       3         3
+pilot ahead of position 287 starting a new run    ingress       1         0
+opportunity complete, correlation start           sequencer     1         1
+start step of the differential unit               differential  1         1
+prologue, reads of subcarriers 0 and 1            differential  5         5
+operand, product, sum and rounding registers      differential  4         4
+head of the product window                        sequencer     1         1
+sign reads repeated behind table accesses         sign fetch    0         505
+issue, 32 passes of 1,152 cycles                  lanes         36,864    36,864
+last accumulate and bank hand-over                sequencer     2         2
+drain of pass 31, four pairs of 21 cycles         detector      84        84
+detected codes of pass 31, 3 cycles each          detector      3         3
+summary conversion                                result        4         4
+egress slice and port transfer                    egress        2         2
+N                                                               36,975    37,479
+N x 6                                                           221,850   224,874
+margin to 225,000 in lane-cycles                                3,150     126
+================================================  ============  ========  ============
+
+In the workload run a pilot that starts a run of another user waited one cycle
+in the second energy stage, so position 287 reached stage 1 one cycle late.
+Opportunity 0 has the same wait and no detected code in pass 31 (36,972
+cycles), and opportunity 1 has no wait and one detected code (36,974 cycles).
+
+The differential unit starts at step 21 of a tile before tile 0. Its five
+prologue steps read and capture subcarriers 0 and 1, and the first product
+then passes four registers before the window takes it. The first sign byte
+lands six cycles after the start, five cycles ahead of the first product, so
+the sign fetch is normally not on the path. In the table_midway run the 513
+accesses are served one a cycle from the third edge after position 287.
+Three are served before the sign fetch runs, and the other 510 each hold back
+the first sign read by a cycle, of which the five-cycle lead hides five.
+
+All 36,864 issue cycles follow each other without a gap, since the product
+window and the sign queue stay ahead of the lanes and the detector releases
+each bank long before the next switch. The lanes write the last slots one
+edge after their issue, and the detector takes the bank at the next edge.
+Each pair of pass 31 then takes a load cycle, the negate step, 16 CORDIC
+steps, the compare and one emit cycle for each of its two codes. A detected
+code holds its emit cycle for 3 more cycles while the result unit converts the
+record, and the summary then takes the four cycles of the result unit. The
+workload's opportunity 2 detects code 248 and table_midway's opportunity A
+code 250 in pass 31.
+
+The start never waits for the detector. From the last sample read to the
+summary the workload run and the stream of section 7.3 with all codes
+detected take 108 to 132 cycles, while the next opportunity needs at least
+288 cycles to load.
+
+7.3 Worst case
+--------------
+
+The terms of the budget that the interface document allows to vary are listed
+below with their bound per opportunity at six lanes. The remaining steps add
+up to 36,971 cycles.
+
+=================================================  =========  ==============================
+Term                                               Bound      Source of the bound
+=================================================  =========  ==============================
+pilot ahead of position 287 starting a new run     2          interface document, 6.1
+detected codes of pass 31                          24         8 codes of 3 cycles
+CINR conversion ahead of a detector item           27         9 items of 3 cycles
+readback record sent ahead of a result record      9          9 items of 1 cycle
+table accesses meeting a sign read                 unbounded  one cycle for each
+transfers held ahead of position 287               unbounded  length of the hold
+=================================================  =========  ==============================
+
+With the bounded terms at their bounds, N is at most 37,033 cycles (222,198
+lane-cycles), 467 cycles inside the limit. A stream with threshold 0, in which
+all eight codes of pass 31 are detected, measured 36,995 cycles. The CINR and
+readback bounds are derived from the result unit and the egress and were not
+simulated.
+
+A table access delays the correlation by at most one cycle for each sign read
+that it meets, and a short run of accesses costs nothing, since the sign bytes
+lead the products. The streams below were written from the reference model
+for this budget and simulated with the testbench, and are not among its test
+cases. Each follows one opportunity with one code detected in pass 31.
+
+===============================================  ========  =====  ======  ========
+Table accesses after position 287                Meeting   Added  N       N x 6
+===============================================  ========  =====  ======  ========
+512 writes and a readback (table_midway)         510       505    37,479  224,874
+530 writes at once                               527       522    37,496  224,976
+600 writes at once                               597       592    37,566  225,396
+13 writes after 10,000 idle transfers            8         0      36,974  221,844
+20 writes after 10,000 idle transfers            15        7      36,981  221,886
+runs of 5 writes and 1 idle, 40,000 transfers    8,066     0      36,974  221,844
+runs of 10 writes and 1 idle, 40,000 transfers   28,801    1,152  38,128  228,768
+===============================================  ========  =====  ======  ========
+
+The first sign read of a correlation has a lead of five cycles, and the sign
+read met within a pass had a lead of eight, so a single run of accesses costs
+its length less that lead. The interface document places no bound on table
+writes during a correlation. For this opportunity a run of more than 534
+writes directly behind position 287 exceeds the limit, and so do runs of ten
+writes between single idle transfers.
+
+Transfers held ahead of position 287 count in N as well. With a pilot between
+a ``REPORT`` write over 256 users and position 287, position 287 waited 2,050
+cycles in the input slice, and N was 39,024 (234,144 lane-cycles). The limit
+therefore holds only where the table accesses that meet a correlation and the
+waits of earlier transfers add up to no more than 467 cycles, a condition that
+the interface document's section 9 does not state.
 
 8. Floorplan
 ============
