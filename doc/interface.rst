@@ -500,7 +500,18 @@ both 1.
 =============
 
 With L correlation lanes one opportunity takes ``ceil(6912 / L)`` cycles a
-pass and 32 passes. Counted from its last ranging transfer to its summary
-record, with ``out_ready`` held 1, an opportunity takes N cycles with
-``N * L <= 225,000``. At four lanes the correlation itself is 55,296 cycles
-(416 us at 133 MHz).
+pass and 32 passes. N is counted from the acceptance of its last ranging
+transfer to the acceptance of its summary record, with ``out_ready`` held 1.
+At six lanes the correlation itself is 36,864 cycles (277 us at 133 MHz),
+and without the two causes below N is at most 37,033 cycles (222,198
+lane-cycles). ``N * L`` stays within 225,000 when the cycles that the two
+causes add come to no more than 467 in total.
+
+- A table write or table readback accepted while the correlation runs holds
+  back a sign read when it meets one, and adds up to one cycle to N.
+- A stall that holds the last ranging transfer inside the block after its
+  acceptance (section 6.1), such as a ``REPORT`` write or a pilot user change
+  just ahead of it, adds its whole length to N.
+
+A stream beyond this bound is still processed correctly, only with a longer
+N. The specification, section 7, derives these figures.

@@ -205,8 +205,8 @@ the next bank switch and no result is lost.
 
 After pass n ends, the detector reads its bank two entries a cycle through
 its own read ports and runs two iterative 16-step CORDIC engines in vectoring
-mode. Each engine takes one code at a time, so a pass drains in about 72
-cycles, far inside the next pass. The threshold product ``H`` is formed
+mode. Each engine takes one code at a time, so a pass drains in 84 cycles and 3
+more for each detected code (section 7.2), far inside the next pass. The threshold product ``H`` is formed
 serially after the start of a correlation, long before the first pass ends.
 
 The CINR unit pairs pilots, forms the residual with eight 13-bit squarers of
@@ -355,8 +355,8 @@ Transfers held ahead of position 287 count in N as well. With a pilot between
 a ``REPORT`` write over 256 users and position 287, position 287 waited 2,050
 cycles in the input slice, and N was 39,024 (234,144 lane-cycles). The limit
 therefore holds only where the table accesses that meet a correlation and the
-waits of earlier transfers add up to no more than 467 cycles, a condition that
-the interface document's section 9 does not state.
+waits of earlier transfers add up to no more than 467 cycles at six lanes.
+The interface document's section 9 states this condition for the stream.
 
 8. Floorplan
 ============
