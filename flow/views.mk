@@ -11,14 +11,40 @@ VIEWS_INPUTS   := $(FINAL_ODB) $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) tools/
 STA            ?= sta
 TCLSH          ?= tclsh
 
-VIEW_FILES     := $(VIEWS_DIR)/rcu.lef $(VIEWS_DIR)/rcu_slow.lib $(VIEWS_DIR)/rcu_fast.lib \
+SLOW_LIB       := $(VIEWS_DIR)/rcu_slow_1p08V_125C.lib
+FAST_LIB       := $(VIEWS_DIR)/rcu_fast_1p32V_m40C.lib
+NOMINAL_SPEF   := $(VIEWS_DIR)/work/rcu_nominal.spef
+PIN_ORDER      := $(VIEWS_DIR)/rcu_pin_order.txt
+
+VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_LIB) $(VIEWS_DIR)/rcu.v \
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
-                  $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc \
-                  $(VIEWS_DIR)/rcu.v $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu_pins.txt
+                  $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
 .PHONY: views views-check
 
 views: views-check
+
+# ============================================================================
+# Parasitics by corner
+# ============================================================================
+
+# The sign-off's slow and fast corners take the nominal rules' capacitance
+# times these factors, with resistance nominal, so each corner's SPEF is the
+# one nominal extraction scaled alike.
+SLOW_CAP_SCALE := 1.12
+FAST_CAP_SCALE := 0.88
+
+$(NOMINAL_SPEF): $(FINAL_ODB) flow/views_extract.tcl $(FLOW_COMMON) tools/tools.mk
+	mkdir -p $(dir $@)
+	ODB=$(FINAL_ODB) SPEF=$@ $(TIMEOUT) 1200 $(PNR) -log $(VIEWS_DIR)/views_extract.log flow/views_extract.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_extract.log; exit 1; }
+	@grep -E "^views:|RCX-0045" $(VIEWS_DIR)/views_extract.log
+
+$(VIEWS_DIR)/rcu_slow.spef: $(NOMINAL_SPEF) flow/scale_spef.py
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/scale_spef.py $< $@ $(SLOW_CAP_SCALE)
+
+$(VIEWS_DIR)/rcu_fast.spef: $(NOMINAL_SPEF) flow/scale_spef.py
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/scale_spef.py $< $@ $(FAST_CAP_SCALE)
 
 # ============================================================================
 # Timing views, one session a corner
@@ -33,16 +59,16 @@ $(VIEWS_SDC): constraints/rcu_func.sdc constraints/rcu_common.sdc
 	! grep -q set_driving_cell $(VIEWS_SDC_DIR)/rcu_common.sdc $(VIEWS_SDC_DIR)/rcu_func.sdc
 
 define view_session
-	CORNER=$(1) OUT_DIR=$(VIEWS_DIR) ODB=$(FINAL_ODB) SDC=$(VIEWS_SDC) $(TIMEOUT) 1200 \
+	CORNER=$(1) OUT_DIR=$(VIEWS_DIR) ODB=$(FINAL_ODB) SDC=$(VIEWS_SDC) SPEF=$(VIEWS_DIR)/rcu_$(1).spef $(TIMEOUT) 1200 \
 	    $(PNR) -log $(VIEWS_DIR)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 	@grep -E "^views:" $(VIEWS_DIR)/views_$(1).log
 endef
 
-$(VIEWS_DIR)/rcu_slow.lib $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu.lef &: $(VIEWS_INPUTS)
+$(SLOW_LIB) $(VIEWS_DIR)/rcu.lef &: $(VIEWS_INPUTS) $(VIEWS_DIR)/rcu_slow.spef
 	$(call view_session,slow)
 
-$(VIEWS_DIR)/rcu_fast.lib $(VIEWS_DIR)/rcu_fast.spef &: $(VIEWS_INPUTS)
+$(FAST_LIB) &: $(VIEWS_INPUTS) $(VIEWS_DIR)/rcu_fast.spef
 	$(call view_session,fast)
 
 # ============================================================================
@@ -67,7 +93,7 @@ $(VIEWS_DIR)/rcu.gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/rcu_pins.txt: $(FINAL_ODB) flow/pin_order.tcl $(FLOW_COMMON)
+$(PIN_ORDER): $(FINAL_ODB) flow/pin_order.tcl $(FLOW_COMMON)
 	mkdir -p $(VIEWS_DIR)
 	ODB=$(FINAL_ODB) PIN_ORDER=$@ $(TIMEOUT) 600 $(PNR) -log $(VIEWS_DIR)/pin_order.log flow/pin_order.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/pin_order.log; exit 1; }
@@ -81,8 +107,8 @@ views-check: $(VIEW_FILES)
 	LEF=$(VIEWS_DIR)/rcu.lef DEF=$(FINAL_DEF) $(TIMEOUT) 600 $(VIEW) flow/check_lef.tcl \
 	    > $(VIEWS_DIR)/check_lef.log 2>&1; status=$$?; grep -E "check_lef|Error" $(VIEWS_DIR)/check_lef.log; \
 	    test $$status -eq 0 && grep -q "^check_lef: PASS" $(VIEWS_DIR)/check_lef.log
-	SLOW_LIB=$(VIEWS_DIR)/rcu_slow.lib FAST_LIB=$(VIEWS_DIR)/rcu_fast.lib WORK_DIR=$(VIEWS_DIR)/check \
+	SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) WORK_DIR=$(VIEWS_DIR)/check \
 	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/check_liberty.tcl \
 	    > $(VIEWS_DIR)/check_liberty.log 2>&1; status=$$?; grep -E "check_liberty|Error" $(VIEWS_DIR)/check_liberty.log; \
 	    test $$status -eq 0 && grep -q "^check_liberty: PASS" $(VIEWS_DIR)/check_liberty.log
-	$(TIMEOUT) 60 $(TCLSH) flow/check_pin_order.tcl $(VIEWS_DIR)/rcu_pins.txt
+	$(TIMEOUT) 60 $(TCLSH) flow/check_pin_order.tcl $(PIN_ORDER)

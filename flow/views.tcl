@@ -17,17 +17,13 @@ read_db $::env(ODB)
 # that no arc of the model holds the top's drivers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-load_layer_rc
 
-# Parasitics: the platform's rules hold a single model, so both corners are
-# extracted with the same one and no minimum or maximum RC is applied.
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/${design_top}_$corner.spef
-read_spef $out_dir/${design_top}_$corner.spef
+# Parasitics of this corner, scaled from the nominal extraction
+read_spef $::env(SPEF)
 
 # Timing model
-write_timing_model -library_name ${design_top}_$cell_corner($corner) $out_dir/${design_top}_$corner.lib
+set library ${design_top}_$cell_corner($corner)
+write_timing_model -library_name $library $out_dir/$library.lib
 puts [format "views: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
