@@ -20,7 +20,7 @@ VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_L
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
                   $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
-.PHONY: views views-check
+.PHONY: views views-check views-arcs
 
 views: views-check
 
@@ -112,3 +112,16 @@ views-check: $(VIEW_FILES)
 	    > $(VIEWS_DIR)/check_liberty.log 2>&1; status=$$?; grep -E "check_liberty|Error" $(VIEWS_DIR)/check_liberty.log; \
 	    test $$status -eq 0 && grep -q "^check_liberty: PASS" $(VIEWS_DIR)/check_liberty.log
 	$(TIMEOUT) 60 $(TCLSH) flow/check_pin_order.tcl $(PIN_ORDER)
+
+# ============================================================================
+# Port arcs of the timing views
+# ============================================================================
+
+# The stream ports' setup, hold and clock-to-output of each model, as the
+# top times them, for comparison with the sign-off's timing of the block.
+views-arcs: $(SLOW_LIB) $(FAST_LIB) flow/views_arcs.tcl flow/port_arcs.tcl
+	CORNER=slow LIB=$(SLOW_LIB) CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib WORK_DIR=$(VIEWS_DIR)/check \
+	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/views_arcs.tcl > $(VIEWS_DIR)/arcs_slow.log 2>&1
+	CORNER=fast LIB=$(FAST_LIB) CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib WORK_DIR=$(VIEWS_DIR)/check \
+	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/views_arcs.tcl > $(VIEWS_DIR)/arcs_fast.log 2>&1
+	@grep -c "^port_arc:" $(VIEWS_DIR)/arcs_slow.log $(VIEWS_DIR)/arcs_fast.log

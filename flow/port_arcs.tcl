@@ -1,0 +1,42 @@
+# ============================================================================
+# port_arcs.tcl                     Stream port arcs of the current timing
+# ============================================================================
+# Prints one line a port and arc in ns: the setup and hold time of each
+# stream input and the latest and earliest clock-to-output of each stream
+# output, all at the clk pin. Input times count from the port's arrival, so
+# that the driver's own delay drops out, and the clock's uncertainty is left
+# out, since the top adds its own.
+
+proc report_port_arcs {corner period} {
+    set inputs  [get_ports {in_data* in_tag* in_valid out_ready}]
+    set outputs [get_ports {out_data* out_valid in_ready}]
+    set_clock_uncertainty 0 [all_clocks]
+
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach {side arc} {max setup min hold} {
+            set path [find_timing_paths -from $port -path_delay $side]
+            if {[llength $path] != 1} { error "port_arcs: no $side path from $name" }
+            set points [get_property $path points]
+            set start  [get_property [lindex $points 0] arrival]
+            set end    [get_property [lindex $points end] arrival]
+            set slack  [get_property $path slack]
+            if {$side eq "max"} {
+                set value [expr {($end - $start) - ($end + $slack - $period)}]
+            } else {
+                set value [expr {($end - $slack) - ($end - $start)}]
+            }
+            puts [format "port_arc: %s %-6s %-14s %8.4f" $corner $arc $name $value]
+        }
+    }
+
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach {side arc} {max output_max min output_min} {
+            set path [find_timing_paths -to $port -path_delay $side]
+            if {[llength $path] != 1} { error "port_arcs: no $side path to $name" }
+            set value [get_property [lindex [get_property $path points] end] arrival]
+            puts [format "port_arc: %s %-6s %-14s %8.4f" $corner $arc $name $value]
+        }
+    }
+}
