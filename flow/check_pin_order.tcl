@@ -1,9 +1,9 @@
 # ============================================================================
 # check_pin_order.tcl               Pin-order file against the pin plan
 # ============================================================================
-# The west edge carries the streams, clock and reset in the inner receiver's
-# order from the north end, the east edge the test pins with each scan_in
-# next to its scan_out.
+# The west edge carries the streams, clock and reset on Metal3 in the inner
+# receiver's order from the north end, the east edge the test pins with each
+# scan_in next to its scan_out.
 
 proc bus_msb_first {name width} {
     set bits {}
@@ -23,6 +23,7 @@ set channel [open $file]
 set names {}
 array set edge_pins {west {} east {} north {} south {}}
 array set edge_positions {west {} east {} north {} south {}}
+array set edge_layers {west {} east {} north {} south {}}
 while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]] || ![string is double -strict [lindex $line 4]]} {
@@ -32,6 +33,7 @@ while {[gets $channel line] >= 0} {
     if {![info exists edge_pins($edge)]} { error "check_pin_order: $name on unknown edge $edge" }
     lappend names $name
     lappend edge_pins($edge) $name
+    lappend edge_layers($edge) $layer
     lappend edge_positions($edge) [expr {$edge in {west east} ? $y : $x}]
 }
 close $channel
@@ -42,6 +44,11 @@ if {[llength [lsort -unique $names]] != [llength $names]} { lappend failures "a 
 if {$edge_pins(west) ne $west_order} { lappend failures "the west pins are not in the receiver's order" }
 if {[lsort $edge_pins(east)] ne [lsort $test_pins]} { lappend failures "the east edge does not hold the 34 test pins alone" }
 if {[llength $edge_pins(north)] || [llength $edge_pins(south)]} { lappend failures "pins on the north or south edge" }
+
+# West pins on Metal3
+foreach name $edge_pins(west) layer $edge_layers(west) {
+    if {$layer ne "Metal3"} { lappend failures "$name is on $layer, not Metal3" }
+}
 
 # Positions run down the long edges in the order listed
 foreach edge {west east} {
