@@ -92,3 +92,95 @@ tied inactive inside the wrappers and are not brought out, so memory test
 runs through the functional ports. The code table and the sample memories
 keep their contents through a reset, and the statistics memory is cleared
 after each one.
+
+6. Timing views
+===============
+
+The block has a Liberty model and a SPEF file for each of the sign-off's two
+corners. Both corners come from one extraction of the routed block with the
+kit's nominal rules and the kit's resistance on every cut layer. Each ground
+and coupling capacitance is multiplied by 1.12 for the slow corner and by
+0.88 for the fast one, and resistance is left nominal, which is how the
+sign-off builds its maximum and minimum RC corners from the kit's single
+rule set. Each model is written in a session of its own, with only its
+corner's cell and memory libraries and its own SPEF loaded. The files are
+listed below.
+
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``rcu_slow_1p08V_125C.lib``    timing model, slow cells, maximum RC
+``rcu_fast_1p32V_m40C.lib``    timing model, fast cells, minimum RC
+``rcu_slow.spef``              parasitics, capacitance 1.12 times nominal
+``rcu_fast.spef``              parasitics, capacitance 0.88 times nominal
+=============================  ===============================================
+
+6.1 Use at the top
+------------------
+
+The models hold the clock tree's insertion delay in their arcs, so ``clk``
+must be a propagated clock at the top. Setup and hold times are given at the
+``clk`` pin and already hold the block's 5% on-chip variation derates. The
+clock-to-output arcs carry no derate, so the top's 5% derates on cell and net
+delays apply to them. A derate on cell checks would count the block's
+derates twice in its setup and hold times. Clock uncertainty is left out of
+every arc.
+
+6.2 Comparison with the sign-off
+--------------------------------
+
+The models were timed in a top of their own with the block's drivers
+(``sg13g2_buf_4``), loads (0.025 pF, and 0.050 pF on ``out_data`` and
+``out_valid``), derates and a propagated clock, by ``make views-arcs``. The
+sign-off's values come from its own timing session of the routed block, of
+the run ``signoff run signoff/rcu.toml --only timing``, repeated with the
+report of ``flow/port_arcs.tcl`` added at its end. Both leave out clock
+uncertainty, and input times count from the arrival at the pin, so that the
+driver's own delay drops out. The figures were made at commit 37a9134 on the
+layout built from the sources of commit 4fb97a3, on which every check of the
+sign-off's timing group passed.
+
+The table below gives the worst bit of each bus in ns, and the difference is
+the model's value less the sign-off's. A model value below the sign-off's is
+optimistic for setup, hold and the latest clock-to-output, and one above it
+is optimistic for the earliest clock-to-output.
+
+=======================================  ======  =======  ========  ==========
+Arc                                      Corner  Liberty  Sign-off  Difference
+=======================================  ======  =======  ========  ==========
+``in_data`` setup                        slow     -0.376    -0.368      -0.008
+``in_tag`` setup                         slow     -0.532    -0.530      -0.002
+``in_valid`` setup                       slow      0.644     0.660      -0.016
+``out_ready`` setup                      slow      0.399     0.402      -0.003
+``in_data`` hold                         slow      1.013     1.008      +0.005
+``in_tag`` hold                          slow      1.011     1.002      +0.009
+``in_valid`` hold                        slow      0.777     0.772      +0.005
+``out_ready`` hold                       slow      0.889     0.889       0.000
+``out_data`` clock to output, latest     slow      2.534     2.530      +0.004
+``out_valid`` clock to output, latest    slow      3.026     3.006      +0.020
+``in_ready`` clock to output, latest     slow      2.922     2.903      +0.019
+``out_data`` clock to output, earliest   slow      1.953     1.945      +0.008
+``out_valid`` clock to output, earliest  slow      2.152     2.143      +0.009
+``in_ready`` clock to output, earliest   slow      2.050     2.037      +0.013
+``in_data`` setup                        fast     -0.190    -0.187      -0.003
+``in_tag`` setup                         fast     -0.267    -0.265      -0.002
+``in_valid`` setup                       fast      0.157     0.163      -0.006
+``out_ready`` setup                      fast      0.061     0.062      -0.001
+``in_data`` hold                         fast      0.456     0.453      +0.003
+``in_tag`` hold                          fast      0.437     0.433      +0.004
+``in_valid`` hold                        fast      0.353     0.352      +0.001
+``out_ready`` hold                       fast      0.398     0.398       0.000
+``out_data`` clock to output, latest     fast      1.049     1.048      +0.001
+``out_valid`` clock to output, latest    fast      1.226     1.220      +0.006
+``in_ready`` clock to output, latest     fast      1.183     1.177      +0.006
+``out_data`` clock to output, earliest   fast      0.833     0.830      +0.003
+``out_valid`` clock to output, earliest  fast      0.898     0.896      +0.002
+``in_ready`` clock to output, earliest   fast      0.858     0.855      +0.003
+=======================================  ======  =======  ========  ==========
+
+Every bit of the models lies within 21 ps of the sign-off. The most
+optimistic bits are the setup of ``in_data[90]`` at the slow corner, 17 ps
+below the sign-off, and the earliest clock-to-output of ``out_data[53]`` at
+the slow corner, 13 ps above it. The remaining spread comes from the
+extraction, which gives 1.8% more capacitance over all nets than the
+sign-off's own extraction of the same layout.
