@@ -28,9 +28,10 @@ The Liberty models are written one corner to a session and from constraints
 without the driving cells, so the fast model carries the fast corner's own
 clock-to-output. The models include the clock tree's insertion delay, so
 they must be timed with a propagated clock. The flow platform's extraction
-rules hold one nominal model, so the two SPEF files are the same nominal
-extraction, and the corners differ only in the cells. The sign-off command
-extracts its own parasitics at each corner.
+rules hold one nominal model. Each corner's SPEF file is that extraction with
+its capacitance scaled as the sign-off scales it at the corner (1.12 slow,
+0.88 fast, resistance nominal), and each corner's Liberty model is timed on
+its own SPEF. Section 6 compares the models with the sign-off's timing.
 
 2. Placement in the chip
 ========================

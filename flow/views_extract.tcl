@@ -8,8 +8,9 @@ source flow/common.tcl
 read_db $::env(ODB)
 
 # The technology LEF gives a resistance to contacts alone, so every cut
-# layer takes the kit's resistance per cut before extraction, as the
-# sign-off's does. Left at zero, the nets kept a quarter of their resistance.
+# layer takes the per-cut resistance of the kit's high-resistance extraction
+# corner before extraction, the values the sign-off's extraction also uses.
+# Left at zero, the nets kept a quarter of their resistance.
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
