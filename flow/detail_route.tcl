@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl                  Detailed route, fill, final database
+# detail_route.tcl                  Detailed route, fill and checks
 # ============================================================================
 
 source flow/settings.tcl
@@ -39,16 +39,7 @@ write_db $out_dir/6_2_fill.odb
 # Checks
 # ============================================================================
 
-set antenna_violations [check_antennas -report_file $out_dir/6_final_antennas.rpt]
-puts "final: $antenna_violations antenna violations"
+set antenna_violations [check_antennas -report_file $out_dir/6_2_fill_antennas.rpt]
+puts "route: $antenna_violations antenna violations"
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# ============================================================================
-# Result
-# ============================================================================
-
-# Written before any extraction, which drops the router's patches
-write_db      $out_dir/6_final.odb
-write_def     $out_dir/6_final.def
-write_verilog $out_dir/6_final.v

@@ -24,6 +24,7 @@ PLACE_DEF      := $(BUILD_DIR)/3_place.def
 PLACE_NETLIST  := $(BUILD_DIR)/3_place.v
 CTS_ODB        := $(BUILD_DIR)/4_cts.odb
 GROUTE_ODB     := $(BUILD_DIR)/5_global_route.odb
+ROUTE_ODB      := $(BUILD_DIR)/6_2_fill.odb
 FINAL_ODB      := $(BUILD_DIR)/6_final.odb
 FINAL_DEF      := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/6_final.v
@@ -36,6 +37,7 @@ PLACE_TCL      := flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/fano
 CTS_TCL        := flow/cts.tcl flow/macro_clock.tcl flow/cts_shift.tcl
 GROUTE_TCL     := flow/global_route.tcl
 ROUTE_TCL      := flow/detail_route.tcl
+ECO_TCL        := flow/eco.tcl flow/eco_check.tcl flow/extraction.tcl
 
 # Views streamed into the GDS
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -46,7 +48,7 @@ GDS_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
-.PHONY: synth floorplan place place-timing place-pictures cts cts-timing cts-clocks global-route route route-timing \
+.PHONY: synth floorplan place place-timing place-pictures cts cts-timing cts-clocks global-route route eco route-timing \
         route-clocks gds final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
 FORCE:
 
@@ -71,6 +73,9 @@ $(BUILD_DIR)/global_route.stamp: $(CTS_ODB) FORCE
 
 $(BUILD_DIR)/route.stamp: $(GROUTE_ODB) FORCE
 	@$(STAMP) $@ $(GROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ROUTE_TCL) tools/tools.mk
+
+$(BUILD_DIR)/eco.stamp: $(ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(ROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ECO_TCL) tools/tools.mk
 
 # ============================================================================
 # Synthesis
@@ -152,12 +157,35 @@ $(GROUTE_ODB): $(BUILD_DIR)/global_route.stamp
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route.log; exit 1; }
 	@grep -E "^global route:|GRT-9010|GRT-9011|GRT-0018" $(BUILD_DIR)/global_route.log
 
-route: $(FINAL_ODB)
+route: $(ROUTE_ODB)
 
-$(FINAL_ODB): $(BUILD_DIR)/route.stamp
+$(ROUTE_ODB): $(BUILD_DIR)/route.stamp
 	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 5400 $(PNR) -log $(BUILD_DIR)/route.log flow/detail_route.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
-	@grep -E "^final:|Number of violations" $(BUILD_DIR)/route.log | tail -3
+	@grep -E "^route:|Number of violations" $(BUILD_DIR)/route.log | tail -3
+
+# ECO on the extracted routes, in the functional mode and then in the shift
+# mode. The check times each mode at each corner in a session of its own, as
+# sign-off does. A database that fails it is taken away, so that the next
+# make repeats the stage.
+eco: $(FINAL_ODB)
+
+$(FINAL_ODB): $(BUILD_DIR)/eco.stamp
+	MODE=func ECO_INPUT=6_2_fill ECO_OUTPUT=6_3_eco_func IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) \
+	    $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/eco_func.log flow/eco.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/eco_func.log; exit 1; }
+	MODE=shift ECO_INPUT=6_3_eco_func ECO_OUTPUT=6_final IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) \
+	    $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/eco_shift.log flow/eco.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/eco_shift.log; exit 1; }
+	@grep -hE "^eco: [a-z]+: (slew|setup|hold|route|no change)" \
+	    $(BUILD_DIR)/eco_func.log $(BUILD_DIR)/eco_shift.log
+	@status=0; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    STAGE=6_final MODE=$$mode CORNER=$$corner OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 900 $(PNR) flow/eco_check.tcl \
+	        > $(BUILD_DIR)/eco_check_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^eco check:" $(BUILD_DIR)/eco_check_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	test $$status -eq 0 || { rm -f $@; exit 1; }
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 

@@ -138,3 +138,22 @@ set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 # Fill cells only: the kit's decap cells break rule M1.b next to wires.
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Sign-off extracts with the platform's rules and scales the wire
+# capacitance at each corner, resistance as extracted.
+array set eco_capacitance_scale {
+    slow    1.12
+    typical 1.00
+    fast    0.88
+}
+# The router's extraction reads hold up to 0.011 ns better than sign-off's
+# and setup 0.02 to 0.06 ns worse. A layout that meets these margins at the
+# extracted corners is left as it stands, and the repairs aim at them.
+set eco_setup_margin   0.05
+set eco_hold_margin    0.02
+# Share of the slew and capacitance limits kept in hand where a net breaks one
+set eco_slew_margin    10
