@@ -13,12 +13,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} { set lef_cut_resistance([$layer getName]) [$layer getResistance] }
 }
 
-# Extracts the routed wires once and reads them at each corner with the
-# capacitance scaled as sign-off scales it.
-proc read_extraction {spef_stem} {
+proc set_cut_resistance {} {
     foreach {layer ohms} [array get ::lef_cut_resistance] {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
+}
+
+# Extracts the routed wires once and reads them at each corner with the
+# capacitance scaled as sign-off scales it.
+proc read_extraction {spef_stem} {
+    set_cut_resistance
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     load_layer_rc
 

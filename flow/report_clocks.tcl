@@ -8,6 +8,7 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/common.tcl
+source flow/extraction.tcl
 
 if {[info exists ::env(DEF)]} {
     read_def $::env(DEF)
@@ -23,7 +24,7 @@ load_layer_rc
 switch $::env(PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_for_timing $platform/rcx_patterns.rules }
+    extracted      { read_extraction [file rootname $source_file]_clocks_$mode }
     default        { error "report_clocks: PARASITICS must be placement, global_routing or extracted" }
 }
 set clock  [lindex [all_clocks] 0]

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/common.tcl
+source flow/extraction.tcl
 
 set stage   $::env(STAGE)
 set mode    $::env(MODE)
@@ -17,7 +18,7 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "pl
 switch $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_for_timing $platform/rcx_patterns.rules }
+    extracted      { read_extraction $out_dir/${stage}_timing_$mode }
     default        { error "report_timing: PARASITICS must be placement, global_routing or extracted" }
 }
 
