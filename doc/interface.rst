@@ -312,10 +312,38 @@ After every reset the statistics words of all users are cleared before
 Correlation of a complete opportunity starts once the previous opportunity
 has been fully detected and its summary record converted, so that the
 detector never holds codes of two opportunities. THRESHOLD, RANGING_TARGET
-and E are latched at the start and hold for the whole opportunity. A register
-write accepted before the opportunity's last ranging transfer is used for it.
-A write accepted after that transfer is used for this opportunity or for the
-next one, depending on when the correlation starts.
+and E are latched at the start and hold for the whole opportunity.
+CINR_TARGET is latched by reports alone (section 4.6) and never changes a
+ranging record.
+
+Let A be the edge at which the opportunity's last ranging transfer is
+accepted and S the edge at which its correlation starts. When no transfer
+ahead of the last ranging transfer is held, S is the later of A + 4 and the
+edge after the previous summary record is converted. If ``out_ready`` is 1 at
+the edge T at which that summary record is sent and at the three edges before
+it, and no readback record is sent at edge T - 1, the summary record is
+converted at edge T - 2, so S is the later of A + 4 and T - 1. A register
+write accepted at edge B takes effect at edge B + 3, or later while a
+transfer ahead of it is held (section 6.1). THRESHOLD and RANGING_TARGET are
+latched at edge S from the values in effect before it.
+
+The outcome of a write accepted at edge B is given in the table below. A
+write is used for the whole opportunity or not at all. A register write
+accepted before A is used for the opportunity, and so is a table write, which
+is in the memory before the first sign read.
+
+=============================  ==============================  ==============================
+Write                          Used for this opportunity       Applied after its start
+=============================  ==============================  ==============================
+THRESHOLD, RANGING_TARGET      in effect by edge S - 1, which  in effect at edge S or later,
+                               is B <= S - 4 when not held     used from the next opportunity
+table write, not held          B <= S - 2, in the memory       B >= S - 1, applied during the
+                               before the first sign read,     correlation, flag set
+                               flag not set
+=============================  ==============================  ==============================
+
+When the previous summary record is sent at edge A + 5 or earlier, S is
+A + 4, and no register write accepted after A is used for the opportunity.
 
 An opportunity is being correlated from its correlation start until the
 last product of its last pass has been issued to the lanes, after which the
@@ -324,9 +352,7 @@ time, to a used or an unused word, sets the opportunity's table flag, which is
 cleared when the next correlation starts. The flag in a ranging record is the flag's value
 when the detector begins its pass (pass n is detected during pass n + 1). The
 summary record carries the value that the flag has when the summary is
-formed. A table write accepted before the opportunity's last ranging transfer
-is in the memory before the first sign read of that opportunity.
-A table write or table readback that meets a sign read of the correlator is
+formed. A table write or table readback that meets a sign read of the correlator is
 served first, and the sign read is repeated in the next cycle, so only the
 timing of the correlation changes.
 
