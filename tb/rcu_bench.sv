@@ -76,6 +76,7 @@ module rcu_bench #(
     int           index;
     int           line;
     int           flag;
+    int           start;
   } expected_t;
 
   typedef struct {
@@ -99,6 +100,12 @@ module rcu_bench #(
     int           high;
     int           low;
   } field_t;
+
+  typedef struct {
+    int           edge_number;
+    logic [7:0]   address;
+    logic [15:0]  value;
+  } register_write_t;
 
   // ==========================================================================
   // Run state
@@ -169,6 +176,15 @@ module rcu_bench #(
   int           next_position = 0;
   bit           ranging_reference = 0;
   logic [95:0]  opportunity_samples [288];
+
+  // Correlation start of the bench reference
+  register_write_t register_log [$];
+  bit           start_deferred     = 0;
+  int           deferred_edge      = 0;
+  logic [95:0]  deferred_samples [288];
+  int           last_complete_edge = 0;
+  int           last_readback_edge = 0;
+  int           last_start_edge    = 0;
 
   // Throughput figure and limit
   localparam int THROUGHPUT_LIMIT = 225000;
@@ -349,6 +365,8 @@ module rcu_bench #(
     reg_threshold      = 16'h0400;
     reg_ranging_target = 16'h0000;
     reg_cinr_target    = 16'h0000;
+    register_log.delete();
+    start_deferred     = 0;
     lone_pilots        = 0;
     broken_count       = 0;
     completes          = 0;
@@ -383,7 +401,7 @@ module rcu_bench #(
         cinr           = power_level - residual_level;
         adjustment     = saturate16(int'($signed(reg_cinr_target)) - int'($signed(cinr)));
         if (!from_case)
-          expect_cinr.push_back('{{KIND_CINR, 4'h0, u[7:0], adjustment, cinr, power_level}, u, 0, 0});
+          expect_cinr.push_back('{{KIND_CINR, 4'h0, u[7:0], adjustment, cinr, power_level}, u, 0, 0, 0});
         stat_power[u]    = 0;
         stat_residual[u] = 0;
       end
@@ -426,8 +444,9 @@ module rcu_bench #(
         loading = 0;
         completes++;
         complete_edges.push_back(edge_now);
+        last_complete_edge = edge_now;
         if (ranging_reference)
-          reference_correlation();
+          reference_start(edge_now);
       end
     end else if (loading) begin
       loading = 0;
@@ -435,8 +454,61 @@ module rcu_bench #(
     end
   endfunction
 
-  // Records of a whole opportunity, with the table and registers as they stand at its last transfer
-  function automatic void reference_correlation();
+  function automatic logic [15:0] register_at(logic [7:0] address, logic [15:0] reset_value, int edge_limit);
+    logic [15:0] value = reset_value;
+    foreach (register_log[i])
+      if (register_log[i].address == address && register_log[i].edge_number <= edge_limit)
+        value = register_log[i].value;
+    return value;
+  endfunction
+
+  // The correlation starts at the later of edge A + 4 and the edge after the previous summary
+  // record is converted, so while that record is due the start is found when it arrives
+  function automatic void reference_start(int edge_complete);
+    if (expect_detector.size() == 0) begin
+      reference_correlation(edge_complete + 4);
+    end else begin
+      start_deferred   = 1;
+      deferred_edge    = edge_complete;
+      deferred_samples = opportunity_samples;
+    end
+  endfunction
+
+  // With out_ready 1 at T - 3 to T and no readback record at T - 1 the start is T - 1
+  function automatic void resolve_start(int edge_summary);
+    int start = edge_summary - 1 > deferred_edge + 4 ? edge_summary - 1 : deferred_edge + 4;
+    bit known = edge_summary - 1 <= deferred_edge + 4 ||
+                (ready_low_edge < edge_summary - 3 && last_readback_edge < edge_summary - 1);
+    start_deferred = 0;
+    if (!known) begin
+      foreach (register_log[i])
+        if (register_log[i].edge_number > deferred_edge && register_log[i].edge_number <= edge_summary - 5 &&
+            (register_log[i].address == REG_THRESHOLD || register_log[i].address == REG_RANGING_TARGET))
+          fail($sformatf("bench: register write at edge %0d falls before a correlation start that the ports do not fix", register_log[i].edge_number));
+      foreach (table_write_edges[i])
+        if (table_write_edges[i] > deferred_edge + 2 && table_write_edges[i] <= edge_summary - 2)
+          fail($sformatf("bench: table write at edge %0d falls before a correlation start that the ports do not fix", table_write_edges[i]));
+    end
+    opportunity_samples = deferred_samples;
+    reference_correlation(start);
+  endfunction
+
+  // A table write from edge S - 1 on sets the flag of the opportunity that starts at S. The
+  // correlation of an opportunity is over once a later one is complete.
+  function automatic void reference_table_flag(int edge_now);
+    foreach (expect_detector[i]) begin
+      if (expect_detector[i].start == 0 || expect_detector[i].start < last_complete_edge)
+        continue;
+      if (edge_now >= expect_detector[i].start - 1 && edge_now < expect_detector[i].start + FLAG_MARGIN)
+        expect_detector[i].value[59] = 1'b1;
+      else if (edge_now >= expect_detector[i].start && edge_now < expect_detector[i].start + 32 * pass_cycles() + FLAG_MARGIN)
+        expect_detector[i].flag = 2;
+    end
+  endfunction
+
+  // Records of a whole opportunity whose correlation starts at edge start_edge, with the registers
+  // written at edge start_edge - 4 or before and the table as it stands
+  function automatic void reference_correlation(int start_edge);
     int              product_re [4][2][108];
     int              product_im [4][2][108];
     longint signed   wide_re;
@@ -452,6 +524,9 @@ module rcu_bench #(
     bit              sign;
     logic [7:0]      word;
     logic [15:0]     adjustment;
+    logic [15:0]     threshold      = register_at(REG_THRESHOLD, 16'h0400, start_edge - 4);
+    logic [15:0]     ranging_target = register_at(REG_RANGING_TARGET, 16'h0000, start_edge - 4);
+    bit              flag = 0;
 
     // Differential products
     for (int p = 0; p < 288; p++)
@@ -469,7 +544,11 @@ module rcu_bench #(
           product_re[a][s][j] = saturate(int'((wide_re + 2048) >>> 12), 12);
           product_im[a][s][j] = saturate(int'((wide_im + 2048) >>> 12), 12);
         end
-    threshold_level = (longint'(reg_threshold) * total_energy) >> 24;
+    threshold_level = (longint'(threshold) * total_energy) >> 24;
+    foreach (table_write_edges[i])
+      if (table_write_edges[i] >= start_edge - 1)
+        flag = 1;
+    last_start_edge = start_edge;
 
     // Correlation, vectoring and detection of every code
     for (int c = 0; c < 256; c++) begin
@@ -508,12 +587,12 @@ module rcu_bench #(
         y = y_next;
       end
       if (longint'(x) >= longint'(threshold_level)) begin
-        adjustment = saturate16(int'($signed(reg_ranging_target)) - 2 * int'(level(longint'(x))));
-        expect_detector.push_back('{{KIND_RANGING, 4'h0, 8'(c), adjustment, 16'(z), 16'(x >>> 8)}, c, 0, 0});
+        adjustment = saturate16(int'($signed(ranging_target)) - 2 * int'(level(longint'(x))));
+        expect_detector.push_back('{{KIND_RANGING, flag, 3'h0, 8'(c), adjustment, 16'(z), 16'(x >>> 8)}, c, 0, 0, start_edge});
         detected++;
       end
     end
-    expect_detector.push_back('{{KIND_SUMMARY, 1'b0, 9'(detected), 16'h0, 34'(total_energy)}, 256, 0, 0});
+    expect_detector.push_back('{{KIND_SUMMARY, flag, 9'(detected), 16'h0, 34'(total_energy)}, 256, 0, 0, start_edge});
   endfunction
 
   function automatic void reference_config(logic [15:0] tag, logic [95:0] data, bit from_case, int edge_now);
@@ -526,6 +605,8 @@ module rcu_bench #(
           REG_REPORT:         reference_report(from_case);
           default: ;
         endcase
+        if (tag[7:0] == REG_THRESHOLD || tag[7:0] == REG_RANGING_TARGET)
+          register_log.push_back('{edge_now, tag[7:0], data[15:0]});
       end
       2'b10: begin
         table_log.push_back('{edge_now, tag[8], tag[7:0], table_word[tag[8]][tag[7:0]], table_known[tag[8]][tag[7:0]]});
@@ -827,6 +908,8 @@ module rcu_bench #(
     if (tag[15:12] == 4'b1110) begin
       table_write_edge = edge_number;
       table_write_edges.push_back(edge_number);
+      if (ranging_reference)
+        reference_table_flag(edge_number);
     end
     if (tag[15:12] == 4'b1110 || tag[15:10] == 6'b110101)
       table_access_edges.push_back(edge_number);
@@ -917,6 +1000,8 @@ module rcu_bench #(
           if (complete_edges.size() != 0)
             check_throughput(complete_edges.pop_front());
           last_summary_edge = edge_number;
+          if (start_deferred)
+            resolve_start(edge_number);
         end
       end
       KIND_CINR: begin
@@ -928,6 +1013,7 @@ module rcu_bench #(
         end
       end
       KIND_READBACK: begin
+        last_readback_edge = edge_number;
         if (readback_owner.size() == 0) begin
           fail($sformatf("unexpected readback record %016h at edge %0d: none is due", record, edge_number));
         end else begin
@@ -1014,6 +1100,7 @@ module rcu_bench #(
       entry.value = expect_memory[i];
       entry.line  = i + 1;
       entry.flag  = 0;
+      entry.start = 0;
       case (entry.value[63:60])
         KIND_RANGING, KIND_SUMMARY: begin
           if (flags.size() != 0) begin
@@ -1408,14 +1495,90 @@ module rcu_bench #(
     read_statistics(8'd22);
     write_register(REG_REPORT, 0);
     wait_idle("saturation", 200000);
+
+    // LONE_PILOTS to 65,533 by lone second pilots, then over the top by one and by two at a time
+    for (int i = lone_pilots + (held_valid ? 1 : 0); i < 65533; i++)
+      send(pilot_tag(1, 8'(i)), random_data());
+    read_register(REG_LONE_PILOTS);
+    send(pilot_tag(1, 8'd30), random_data());
+    read_register(REG_LONE_PILOTS);
+    send(pilot_tag(0, 8'd31), random_data());
+    send(pilot_tag(1, 8'd32), random_data());
+    read_register(REG_LONE_PILOTS);
+    send(pilot_tag(1, 8'd33), random_data());
+    send(pilot_tag(0, 8'd34), random_data());
+    send(pilot_tag(0, 8'd35), random_data());
+    read_register(REG_LONE_PILOTS);
+    send(pilot_tag(1, 8'd36), random_data());
+    read_register(REG_LONE_PILOTS);
+    read_register(REG_STATUS);
+    wait_idle("lone pilot count", 100000);
+    if (lone_pilots != 65540)
+      fail($sformatf("bench: %0d lone pilots were sent, not 65,540", lone_pilots));
   endtask
 
   task automatic run_broken();
+    logic [15:0] start_tag = {2'b01, 14'h0000};
     run_case(chosen("broken"), 3000000);
+    if (case_override != "")
+      return;
+
+    // BROKEN to 65,533 by starts that replace one another, then over the top by a start and by a
+    // transfer out of order
+    set_traffic(0, 100, 0);
+    for (int i = broken_count - (loading ? 0 : 1); i < 65533; i++)
+      send(start_tag, random_data());
+    read_register(REG_BROKEN);
+    send(start_tag, random_data());
+    read_register(REG_BROKEN);
+    send({2'b01, 5'b00000, 1'b0, 8'd7}, random_data());
+    read_register(REG_BROKEN);
+    send(start_tag, random_data());
+    send(start_tag, random_data());
+    read_register(REG_BROKEN);
+    send({2'b01, 5'b00000, 1'b1, 8'd0}, random_data());
+    read_register(REG_BROKEN);
+    read_register(REG_STATUS);
+    wait_idle("broken count", 100000);
+    if (broken_count != 65537)
+      fail($sformatf("bench: %0d broken opportunities were sent, not 65,537", broken_count));
   endtask
 
   task automatic run_table_midway();
+    int target;
+    int readbacks = 0;
+    bit memory;
+    int word;
     run_case(chosen("table_midway"), 3000000);
+    if (case_override != "")
+      return;
+
+    // Table readbacks through a whole correlation, three in four of the memory that the sign reads
+    // use in the pass, against the bench reference of the ranging path
+    ranging_reference = 1;
+    set_traffic(0, 100, 0);
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++)
+        send(table_tag(m[0], 8'(w)), {32'h0, $urandom, $urandom});
+    write_register(REG_THRESHOLD, 32'h0000_0080);
+    write_register(REG_RANGING_TARGET, 32'h0000_0100);
+    target = completes + 1;
+    send_opportunity(3);
+    while (completes < target)
+      wait_cycles(1);
+    while (last_summary_edge < last_complete_edge) begin
+      if (pending.size() < 2) begin
+        memory = ((edge_number - last_complete_edge) / pass_cycles() >= 16) ^ (readbacks % 4 == 3);
+        do
+          word = $urandom_range(255);
+        while (!table_known[memory][word]);
+        send_read(readback_tag(SPACE_TABLE, readbacks[0], memory, 8'(word)));
+        readbacks++;
+      end
+      wait_cycles(1);
+    end
+    wait_idle("table readbacks in a correlation", 20000);
+    $display("note: %0d table readbacks sent during one correlation", readbacks);
   endtask
 
   // out_ready low until the next opportunity is loaded and three passes past
@@ -1491,6 +1654,85 @@ module rcu_bench #(
     if (seen < 2)
       fail("pass end: fewer than two opportunity starts were held behind a correlation");
     $display("note: %0d starts held behind a correlation", seen);
+    run_start_window();
+  endtask
+
+  // Register writes at every cycle from an opportunity's last ranging transfer past its correlation
+  // start, and one table write, while out_ready holds the previous summary record. Two trials release
+  // out_ready before the last transfer, so S = A + 4; two release it later, and the table write is
+  // placed from the delay S - R seen in the first trial.
+  task automatic run_start_window();
+    int          release_offsets [4] = '{-100, -100, 40, 41};
+    int          table_offset;
+    int          table_edge;
+    int          drain = 0;
+    int          seen;
+    int          target;
+    int          released;
+    int          window = 320;
+    logic [63:0] word;
+    ranging_reference = 1;
+    set_traffic(0, 100, 0);
+
+    // Codes 240 to 255 follow every pair, so the last two passes always have results
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 216; w++) begin
+        word = {$urandom, $urandom};
+        if (m == 1 && w >= 108)
+          word[63:48] = 16'h0;
+        send(table_tag(m[0], 8'(w)), {32'h0, word});
+      end
+    write_register(REG_THRESHOLD, 32'h0000_0100);
+    write_register(REG_RANGING_TARGET, 32'h0000_0040);
+    send_opportunity(4);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      table_offset = trial < 2 ? 2 + trial : release_offsets[trial] + drain - 1 + (trial - 2);
+      send_opportunity(4);
+      for (int q = 1; q <= window; q++) begin
+        if (q == table_offset)
+          send(table_tag(q[0], 8'(216 + 8 * trial + q % 8)), {32'h0, $urandom, $urandom});
+        else if (q % 2 == 1)
+          write_register(REG_THRESHOLD, 32'(q % 4 == 1 ? 16'h0080 + q : 16'h0200 + q));
+        else
+          write_register(REG_RANGING_TARGET, 32'(1024 * trial + q));
+      end
+
+      // Hold the previous summary from the release of the held start
+      seen = long_hold_releases;
+      while (long_hold_releases == seen && pending.size() != 0)
+        wait_cycles(1);
+      ready_hold_low = 1;
+      target = completes + 1;
+      if (release_offsets[trial] < 0) begin
+        wait_cycles(288 + release_offsets[trial]);
+      end else begin
+        while (completes < target)
+          wait_cycles(1);
+        while (edge_number < last_complete_edge + release_offsets[trial])
+          wait_cycles(1);
+      end
+      ready_hold_low = 0;
+      released = edge_number + 1;
+      while (last_summary_edge < released && edge_number - released < 5000)
+        wait_cycles(1);
+      while (completes < target && pending.size() != 0)
+        wait_cycles(1);
+      wait_cycles(2 * window);
+      if (trial == 0)
+        drain = last_summary_edge - 1 - released;
+
+      // The planned edges, against the start that the summary edge gives
+      table_edge = table_write_edges.size() != 0 ? table_write_edges[$] : 0;
+      $display("note: start window %0d: last transfer A at edge %0d, out_ready from %0d, summary at %0d, start S = A + %0d, register writes to A + %0d used, table write at S - %0d",
+               trial, last_complete_edge, released, last_summary_edge, last_start_edge - last_complete_edge,
+               last_start_edge - 4 - last_complete_edge, last_start_edge - table_edge);
+      if (trial < 2 && last_start_edge != last_complete_edge + 4)
+        fail($sformatf("bench: start window %0d: the start did not come at A + 4 with out_ready released early", trial));
+      if (table_edge != last_complete_edge + table_offset || last_start_edge - table_edge != 2 - trial % 2)
+        fail($sformatf("bench: start window %0d: the table write did not land at S - %0d", trial, 2 - trial % 2));
+    end
+    wait_idle("start window", 400000);
   endtask
 
   // Resets in ranging traffic, then the whole case from the start
@@ -1716,7 +1958,8 @@ module rcu_bench #(
     test_mode = 0;
   endtask
 
-  // One whole opportunity of bench samples: 0 extremes, 1 products at the rounding step, 2 full scale, 3 random
+  // One whole opportunity of bench samples: 0 extremes, 1 products at the rounding step, 2 full scale,
+  // 3 random, 4 a common level with noise
   task automatic send_opportunity(int pattern);
     logic [11:0] extremes [6] = '{12'h800, 12'h7FF, 12'h801, 12'h000, 12'h001, 12'hFFF};
     logic [11:0] steps    [5] = '{12'h020, 12'h040, 12'hFE0, 12'hFC0, 12'h000};
@@ -1728,6 +1971,7 @@ module rcu_bench #(
           0:       value = ((p % 144) / 4) % 3 == 0 ? 12'h800 : extremes[$urandom_range(5)];
           1:       value = ((p % 144) / 4) % 4 == 0 ? 12'($urandom) : steps[$urandom_range(4)];
           2:       value = 12'h800;
+          4:       value = 12'(704 + $urandom_range(127));
           default: value = 12'($urandom);
         endcase
         data[95 - 12 * n -: 12] = value;
