@@ -26,10 +26,14 @@ Run                      Covers
 ``test=backpressure``    sections 2 and 6.2: random gaps and ``out_ready``
 ``test=config``          sections 3.3 and 8: every register, table readback
 ``test=cinr``            section 4.6: user changes, full scale, saturation
-``test=pilots``          section 4.6: lone pilots, runs, the CINR target
-``test=broken``          section 4.1: broken and replaced opportunities
-``test=table_midway``    section 4.7: table writes during a correlation
-``test=pass_end``        sections 4.7 and 6.2: the last pass stalled
+``test=pilots``          section 4.6: lone pilots, runs, the CINR target;
+                         section 8: ``LONE_PILOTS`` past 65,535
+``test=broken``          section 4.1: broken and replaced opportunities;
+                         section 8: ``BROKEN`` past 65,535
+``test=table_midway``    section 4.7: table writes during a correlation,
+                         table readbacks that meet its sign reads
+``test=pass_end``        sections 4.7 and 6.2: the last pass stalled,
+                         writes at every edge around a correlation start
 ``test=reset_ranging``   section 7: reset while correlating, 188 of 288
 ``test=reset_pilots``    section 7: reset in a run and in a stalled report
 ``test=reset_phase``     section 7: reset by cycle phase, table writes at
@@ -42,7 +46,33 @@ Every run checks the throughput limit of section 9 for each opportunity
 measured with ``out_ready`` held at 1, and the handshake assertions (stable
 records while stalled, no unknown control output after reset). The workload
 prints ``FIGURE opportunity_cycles 36975`` and ``FIGURE lanes 6``. The
-twelve runs take about 7 s of simulation together.
+twelve runs take about 6 s of simulation together (5.99 s in the run of
+section 2).
+
+The start window of ``test=pass_end`` checks the outcome table of section
+4.7. In four trials ``out_ready`` is held at 0 from the release of a held
+start, so that the previous summary record waits, and is raised 100 cycles
+before the last ranging transfer in two trials and 40 and 41 cycles after it
+in the other two. Behind the last transfer a THRESHOLD or RANGING_TARGET
+write is accepted at every edge for 320 cycles, with one table write to an
+unused word at edge S - 2 or S - 1. Consecutive THRESHOLD writes differ by a
+factor of two or more, so each moves many codes across the threshold, and
+RANGING_TARGET shows in every ranging record. The bench takes S from the
+edge of the summary record as section 4.7 gives it, and compares every
+record of the opportunity with its own reference under the registers in
+effect at edge S - 1. The starts came at A + 4, A + 4, A + 101 and A + 102,
+so no write of the window was used in the first two trials, and those up to
+A + 97 and A + 98 in the other two.
+
+``test=pilots`` and ``test=broken`` take ``LONE_PILOTS`` and ``BROKEN`` to
+65,533 by lone second pilots and by starts that replace one another, about
+65,500 transfers at one a cycle, and then past 65,535 by one and by two at a
+time, with a readback after each step. ``test=table_midway`` sends about
+6,200 table readbacks through one correlation, each as soon as the one before
+has left, three in four of them of the memory that the sign reads use in
+that pass. Its ranging records, flags included, are compared with the bench
+reference, its readbacks with the written words, and its length with the
+limit of section 9.
 
 The lane test (``tests/lanes/``) builds the RTL at two to six lanes and
 compares every record of the workload, the table rewrite and the extremes
@@ -52,13 +82,15 @@ in a four-state simulator and fails on an unknown control output.
 2. Coverage and mutants
 =======================
 
-The figures below come from the sign-off run r06.
+The figures below come from the bench, coverage and mutant checks of the
+sign-off command (``make bench``), run on commit 00e7531. The RTL is that of
+the sign-off run r06.
 
 ==========================  =========
 Figure                      Value
 ==========================  =========
 RTL lines covered           100%
-RTL branches covered        99.0%
+RTL branches covered        99.2%
 mutants caught              29 of 30
 control mutants caught      20 of 20
 ==========================  =========
@@ -90,6 +122,16 @@ area report                 a database without the file's cells
 constraint match in CI      a warning of a port that is not found
 generated cases in CI       one expected record edited by hand
 model test                  24 wrong copies of the model, each caught
+start window                a copy of the RTL that latches the registers one
+                            edge after the start; bench copies that take the
+                            last write used at S - 3 and the first flag write
+                            at S - 2
+counter saturation          copies of the RTL in which ``LONE_PILOTS`` wraps,
+                            or saturates only from 65,535, or ``BROKEN`` wraps
+readbacks and sign reads    copies of the RTL in which a sign read no longer
+                            waits for a table access, or wins over a readback,
+                            run without the case, which hung or returned
+                            wrong readback data
 ==========================  ====================================================
 
 4. Not covered
@@ -97,13 +139,15 @@ model test                  24 wrong copies of the model, each caught
 
 These are not tested by the bench, and the reason is given with each.
 
-- Saturation of the 16-bit counters at 65,535 and the wrap of
-  ``OPPORTUNITIES``: each needs about 65,000 transfers, over the run-time
-  budget.
-- A table readback that meets a sign read: the timing of the meeting cannot
-  be seen at the ports, and the table-write case covers the same arbitration.
-- Register writes accepted after an opportunity's last transfer and before
-  its correlation starts, whose outcome the interface leaves to timing.
+- The wrap of ``OPPORTUNITIES``: it needs 65,536 correlation starts of
+  about 37,000 cycles each, about 2.4 x 10^9 cycles or three to four hours of
+  simulation, against 40 s for all runs together.
+- A correlation start delayed by a held transfer ahead of the last ranging
+  transfer, or a summary record delayed by a readback record, in the start
+  window: every trial has nothing held and no readback.
+- The meetings of table readbacks with sign reads cannot be seen at the
+  ports, and the bench does not count them. That they occur in
+  ``test=table_midway`` was shown with copies of the RTL (section 3).
 - Scan and the capture of test patterns are covered by the scan shift
   simulation alone, which checks every chain but has no fault model.
 - The equivalence of the final netlist with the RTL holds ``scan_en`` at 0.
