@@ -59,6 +59,12 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # Power
 # ============================================================================
 
+# Of the specification's 3 % static drop, the block keeps half and leaves
+# the other half to the chip grid above it, since the two drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
 # The chip grid feeds each TopMetal1 strap at its north end, 1.1 um inside
 # the die edge.
 [power]
