@@ -190,6 +190,21 @@ $(FINAL_PICTURE): $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PNG=$@ $(TIMEOUT) 600 $(VIEW) flow/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1
 
 # ============================================================================
+# Capture rows
+# ============================================================================
+
+# Foreign cells in the capture rows, detours and memory-pin paths of one
+# stage, such as make capture-report CAPTURE_STAGE=3_place
+CAPTURE_STAGE  ?= 5_global_route
+
+.PHONY: capture-report
+capture-report: $(BUILD_DIR)/$(CAPTURE_STAGE).odb
+	ODB=$(BUILD_DIR)/$(CAPTURE_STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_capture.tcl \
+	    > $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log 2>&1; status=$$?; \
+	    grep -E "^(capture|detour|paths):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
+	    test $$status -eq 0 || { tail -5 $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; exit 1; }
+
+# ============================================================================
 # Checks
 # ============================================================================
 
