@@ -4,11 +4,13 @@
 # Reads ODB from the environment. The capture rows of a memory are the rows
 # of settings.tcl's capture_rows along its pin edge, from the first row
 # beyond the halo. A cell there is foreign unless it is a capture register or
-# serves only the channel's memory pins. A detour is a net of up to nine
-# pins whose global route is at least twice the half-perimeter of its pins'
-# box and 200 um longer; a database without routes gets a trial route, which
-# is not saved. A crossing net has pins in two channels. Exits 1 where a
-# figure cannot be made.
+# serves only the channel's memory pins. A foreign cell counts under the
+# module in its name, or, where the name has none, under the one module that
+# all its loads belong to ("shared" where they differ). A detour is a net of
+# up to nine pins whose global route is at least twice the half-perimeter of
+# its pins' box and 200 um longer; a database without routes gets a trial
+# route, which is not saved. A crossing net has pins in two channels. Exits 1
+# where a figure cannot be made.
 
 source flow/settings.tcl
 set timing_corners {slow fast}
@@ -150,7 +152,52 @@ while {$changed} {
     }
 }
 
+# ============================================================================
+# Owners
+# ============================================================================
+
+# A cell without a module in its name takes the module of its loads once
+# every load has one, so that the pass goes back from the registers through
+# the logic cones. Scan inputs are left out.
+set owner [dict create]
+set pending {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[string first . $name] > 0} {
+        dict set owner $name [lindex [split $name .] 0]
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        lappend pending $inst
+    }
+}
+while {[llength $pending]} {
+    set left {}
+    foreach inst $pending {
+        set modules {}
+        set ready 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getBTerms]]} { dict set modules ports 1 }
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm || [[$load getMTerm] getName] eq "SCD"} continue
+                set load_name [[$load getInst] getName]
+                if {![dict exists $owner $load_name]} { set ready 0; break }
+                dict set modules [dict get $owner $load_name] 1
+            }
+            if {!$ready} break
+        }
+        if {!$ready} { lappend left $inst; continue }
+        dict set owner [$inst getName] [expr {[dict size $modules] == 1 ? [lindex [dict keys $modules] 0] : "shared"}]
+    }
+    # Cells on a loop of their own are left, and share no one module.
+    if {[llength $left] == [llength $pending]} {
+        foreach inst $left { dict set owner [$inst getName] shared }
+        break
+    }
+    set pending $left
+}
+
 array set foreign {}
+array set foreign_repeaters {}
 set foreign_total 0
 set serving_total 0
 foreach inst [[block] getInsts] {
@@ -164,8 +211,9 @@ foreach inst [[block] getInsts] {
         if {[dict exists $serving $name]} {
             incr serving_total
         } else {
-            set module [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "inserted"}]
+            set module [dict get $owner $name]
             incr foreign($module)
+            if {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} { incr foreign_repeaters($module) }
             incr foreign_total
         }
         break
@@ -174,7 +222,8 @@ foreach inst [[block] getInsts] {
 puts "capture: $serving_total cells serving the memory pins in the capture rows"
 puts "capture: $foreign_total foreign cells in the capture rows"
 foreach module [lsort [array names foreign]] {
-    puts [format "capture:   %-12s %5d" $module $foreign($module)]
+    set repeaters [expr {[info exists foreign_repeaters($module)] ? $foreign_repeaters($module) : 0}]
+    puts [format "capture:   %-12s %5d, %5d of them buffers or inverters" $module $foreign($module) $repeaters]
 }
 
 # ============================================================================
@@ -212,6 +261,7 @@ set detour_pins 9
 set detours {}
 set crossing 0
 set crossing_length 0.0
+array set crossing_pairs {}
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set xs {}
@@ -244,6 +294,7 @@ foreach net [[block] getNets] {
     }
     if {[dict size $channels] > 1} {
         incr crossing
+        incr crossing_pairs([join [lsort [dict keys $channels]] ""])
         set crossing_length [expr {$crossing_length + $length($name)}]
     }
 }
@@ -251,6 +302,9 @@ set excess 0.0
 foreach detour $detours { set excess [expr {$excess + [lindex $detour 1] - [lindex $detour 2]}] }
 puts [format "detour: %d nets, %.0f um over their half-perimeters" [llength $detours] $excess]
 puts [format "detour: %d nets with pins in two channels, %.0f um of route" $crossing $crossing_length]
+foreach pair [lsort [array names crossing_pairs]] {
+    puts [format "detour:   channels %-4s %5d nets" $pair $crossing_pairs($pair)]
+}
 foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
     lassign $detour name net_length hpwl channels
     puts [format "detour:   %-40s %7.1f um route, %7.1f um half-perimeter, channels %s" $name $net_length $hpwl \
