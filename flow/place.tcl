@@ -15,6 +15,98 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
 # ============================================================================
+# Differential unit
+# ============================================================================
+
+# The differential unit's antenna select joins the words captured in
+# channels A and B. Under the placer's straight-line wire model its gates
+# belong over the memories between the two channels, and the legalizer then
+# puts them into the capture rows. The unit is therefore held to a region
+# west of the sample memories, across the two channel mouths. Its cells are
+# its registers and every gate whose loads all belong to it.
+set diff_cells [dict create]
+foreach inst [[block] getInsts] {
+    if {[string match u_diff.* [$inst getName]]} { dict set diff_cells [$inst getName] $inst }
+}
+
+proc feeds_only {inst members} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { return 0 }
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            if {![dict exists $members [[$load getInst] getName]]} { return 0 }
+            incr loads
+        }
+    }
+    expr {$loads > 0}
+}
+
+set queue [dict values $diff_cells]
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set cell [$driver getInst]
+            set name [$cell getName]
+            if {[dict exists $diff_cells $name] || [string first . $name] >= 0} continue
+            if {[[$cell getMaster] getType] ne "CORE" || ![feeds_only $cell $diff_cells]} continue
+            dict set diff_cells $name $cell
+            lappend queue $cell
+        }
+    }
+}
+
+set diff_area 0
+foreach inst [dict values $diff_cells] {
+    set master [$inst getMaster]
+    incr diff_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+# The region spans from the south edge of channel B to the north edge of
+# channel A and ends a halo short of the memories, and its width holds the
+# unit's cells at diff_density. It is cut into stripes of rows with a free
+# row between, since the placer and the legalizer keep every cell outside
+# the group out of it, and the clock, tree and repair buffers of the unit
+# need sites among its cells. In one solid block those buffers stood in the
+# channel mouths, whose route then overflowed.
+set samples {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $sample_memory} { lappend samples $inst }
+}
+set row_height   [[[lindex [[block] getRows] 0] getSite] getHeight]
+set site_width   [[[lindex [[block] getRows] 0] getSite] getWidth]
+set row_origin   [[[block] getCoreArea] yMin]
+set region_east  [expr {[tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] xMin }]] - [dbu $macro_halo]}]
+set first_row    [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}]
+set last_row     [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $samples { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
+set stripes {}
+for {set row $first_row} {$row < $last_row} {incr row [expr {$diff_stripe_rows + 1}]} {
+    lappend stripes [list $row [expr {min($row + $diff_stripe_rows, $last_row)}]]
+}
+set stripe_height 0
+foreach stripe $stripes { incr stripe_height [expr {([lindex $stripe 1] - [lindex $stripe 0]) * $row_height}] }
+set region_width [expr {double($diff_area) / $diff_density / $stripe_height}]
+set region_west  [expr {$region_east - int(ceil($region_width / $site_width)) * $site_width}]
+
+set region [odb::dbRegion_create [block] diff]
+$region setRegionType INCLUSIVE
+foreach stripe $stripes {
+    lassign $stripe low high
+    odb::dbBox_create $region $region_west [expr {$row_origin + $low * $row_height}] \
+        $region_east [expr {$row_origin + $high * $row_height}]
+}
+set group [odb::dbGroup_create $region diff]
+foreach inst [dict values $diff_cells] { $group addInst $inst }
+puts [format "place: differential unit %d cells, %.0f um2, region x %.2f .. %.2f y %.2f .. %.2f in %d stripes" \
+    [dict size $diff_cells] [expr {$diff_area / pow([[block] getDbUnitsPerMicron], 2)}] \
+    [microns $region_west] [microns $region_east] [microns [expr {$row_origin + $first_row * $row_height}]] \
+    [microns [expr {$row_origin + $last_row * $row_height}]] [llength $stripes]]
+
+# ============================================================================
 # First placement
 # ============================================================================
 

@@ -85,6 +85,10 @@ set macro_strap_offset 4.0
 
 set signal_layers      Metal2-Metal5
 set place_density      0.60
+# Share of the differential unit's region that its own cells fill
+set diff_density       0.50
+# Rows of each stripe of that region, with one free row between stripes
+set diff_stripe_rows   3
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
