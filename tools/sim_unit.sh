@@ -1,0 +1,35 @@
+#!/bin/sh
+# ============================================================================
+# sim_unit.sh                      Unit bench runs with Poppy
+# ============================================================================
+# Arguments: the units (default rcu_csr), each run by tests/units/UNIT_tb.sv.
+# UNITS_OUT sets the output folder and UNITS_RTL the RTL folder. A run passes
+# when Poppy exits 0 and the bench's last line is UNIT PASS.
+
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+out=${UNITS_OUT:-build/units}
+rtl=${UNITS_RTL:-rtl}
+units=${*:-rcu_csr}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$out"
+
+failed=0
+for unit in $units; do
+    log="$out/$unit.log"
+    status=0
+    timeout 600 poppy sim --top "${unit}_tb" --seed 1 -DFUNCTIONAL -nospecify \
+        "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+        "$rtl/rcu_clock_gate.sv" "$rtl/$unit.sv" "tests/units/${unit}_tb.sv" \
+        >"$log" 2>&1 || status=$?
+    verdict=$(grep -v -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
+    if [ "$status" -eq 0 ] && [ "$verdict" = "UNIT PASS" ]; then
+        echo "$unit: unit bench passes"
+    else
+        echo "$unit: unit bench FAILS (exit $status, last line: $verdict), see $log"
+        failed=1
+    fi
+done
+exit $failed
