@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/scan/scan.mk
 
-.PHONY: all cases model-test bench lanes fourstate early ci signoff area clean
+.PHONY: all cases model-test bench lanes fourstate units early ci signoff area clean
 
 all: place
 
@@ -37,6 +37,9 @@ lanes:
 
 fourstate:
 	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+
+units:
+	UNITS_OUT=build/units sh $(SIM_UNIT)
 
 # ============================================================================
 # Early sign-off on the placed layout
@@ -68,4 +71,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf build/rcu build/signoff build/lanes build/fourstate build/views build/scan
+	rm -rf build/rcu build/signoff build/lanes build/fourstate build/units build/views build/scan

@@ -59,6 +59,7 @@ step cases          cases_current
 step function       verdict PARTIAL signoff run signoff/rcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step lanes          env LANES_OUT=build/lanes sh tests/lanes/run.sh
 step fourstate      env FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+step units          make --no-print-directory units
 
 # ============================================================================
 # Flow through placement
