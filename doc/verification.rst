@@ -79,6 +79,19 @@ compares every record of the workload, the table rewrite and the extremes
 with the model. The four-state run repeats the reset and configuration runs
 in a four-state simulator and fails on an unknown control output.
 
+The wrap of ``OPPORTUNITIES`` is tested by the unit bench of the register
+block (``tests/units/``, ``make units``), since through the block each of the
+65,536 correlation starts takes about 37,000 cycles. The bench drives the
+block's own ports, where a start is one cycle of ``opp_start``, and reads
+the counters through its readback port. ``OPPORTUNITIES`` is read after
+65,533 starts and after each single start from 65,534 to 65,539, and reads
+``0xFFFF``, ``0x0000`` and ``0x0001`` after 65,535, 65,536 and 65,537. A
+second lap of starts on consecutive edges wraps it again. ``BROKEN`` and
+``LONE_PILOTS`` are driven past 65,535 in the same run and hold at
+``0xFFFF``, and a reset with all three counters non-zero clears them to 0.
+The run takes 354,460 cycles, under 2 s with its compile, on commit
+2d9e421.
+
 2. Coverage and mutants
 =======================
 
@@ -132,6 +145,10 @@ readbacks and sign reads    copies of the RTL in which a sign read no longer
                             waits for a table access, or wins over a readback,
                             run without the case, which hung or returned
                             wrong readback data
+register block unit bench   copies of the register block in which
+                            ``OPPORTUNITIES`` saturates, wraps at 15 or 17
+                            bits, or keeps its count at reset, and in which
+                            ``BROKEN`` or ``LONE_PILOTS`` wraps
 ==========================  ====================================================
 
 4. Not covered
@@ -139,9 +156,14 @@ readbacks and sign reads    copies of the RTL in which a sign read no longer
 
 These are not tested by the bench, and the reason is given with each.
 
-- The wrap of ``OPPORTUNITIES``: it needs 65,536 correlation starts of
-  about 37,000 cycles each, about 2.4 x 10^9 cycles or three to four hours of
-  simulation, against 40 s for all runs together.
+- The count of correlation starts up to and past the wrap of
+  ``OPPORTUNITIES`` at the block's ports: 65,536 starts of about 37,000
+  cycles each take about 2.4 x 10^9 cycles or three to four hours of
+  simulation, against 40 s for all runs together. The unit bench drives
+  ``opp_start`` itself (section 1), so that the block raises it once for
+  each correlation start is shown only by the testbench, which compares
+  ``OPPORTUNITIES`` with its own count of complete opportunities at small
+  counts.
 - A correlation start delayed by a held transfer ahead of the last ranging
   transfer, or a summary record delayed by a readback record, in the start
   window: every trial has nothing held and no readback.
