@@ -207,3 +207,16 @@ check-final: $(FINAL_ODB)
 
 equiv-final: $(FINAL_ODB)
 	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# Depth, buffers and timing of the clear and scan_en trees at a saved stage
+STAGE          ?= 6_final
+
+.PHONY: fanout-trees
+fanout-trees:
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
+	for mode in func shift; do \
+	    ODB=$(BUILD_DIR)/$(STAGE).odb MODE=$$mode $(TIMEOUT) 900 $(PNR) flow/report_fanout_trees.tcl \
+	        > $(BUILD_DIR)/$(STAGE)_fanout_trees_$$mode.log 2>&1; status=$$?; \
+	    grep -E "^(fanout trees|clear|scan_en|Error)" $(BUILD_DIR)/$(STAGE)_fanout_trees_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
