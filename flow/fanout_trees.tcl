@@ -5,13 +5,17 @@
 # one long route, tens of buffers deep: the clear net from the reset
 # pipeline reached its far flops after 6 ns that way. Such nets are held out
 # of the placement's repairs and rebuilt here as trees of clusters of at
-# most eight loads, split at the median of the longer side, each cluster
-# driven from its centre. Clock nets are left to the clock tree.
+# most eight loads, split across the longer side, each cluster driven from
+# its centre. Trees into clears and scan enables are held as built. Clock
+# nets are left to the clock tree.
 
 set leaf_buffer   sg13g2_buf_4
 set tree_buffer   sg13g2_buf_8
 set tree_fanout   8
 set fanout_limit  32
+
+# Inner buffer of the held trees
+set held_tree_buffer sg13g2_buf_16
 
 # Clock nets, and constants that repair_tie_fanout serves
 proc is_left_out {net} {
@@ -52,14 +56,40 @@ proc load_place {iterm} {
     list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc clusters {items limit} {
+proc clusters {items limit full} {
     if {[llength $items] <= $limit} { return [list $items] }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] [clusters [lrange $sorted $half end] $limit]
+    # A full tree is cut where each side takes whole clusters, so that they
+    # come out nearly full: halves alone left the 4,512 loads of the clear in
+    # clusters of four or five.
+    set count [llength $sorted]
+    if {$full} {
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set half [expr {$count * ($groups / 2) / $groups}]
+    } else {
+        set half [expr {$count / 2}]
+    }
+    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $full] [clusters [lrange $sorted $half end] $limit $full]
+}
+
+# One buffer of a tree at (x, y), driven from the net above and driving the
+# given loads on a net of its own
+proc add_tree_buffer {name master above items x y} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create [block] "${name}_net"]
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $above
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    list $buffer $net
 }
 
 proc build_fanout_tree {root_name tag} {
@@ -87,39 +117,64 @@ proc build_fanout_tree {root_name tag} {
     }
 
     set loads {}
+    set source {}
     foreach iterm [$root getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [load_place $iterm] }
+        if {[$iterm isOutputSignal]} {
+            set source [lrange [load_place $iterm] 1 2]
+        } else {
+            lappend loads [load_place $iterm]
+        }
+    }
+    foreach bterm [$root getBTerms] {
+        set box [$bterm getBBox]
+        set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set sinks [llength $loads]
+
+    # The later repairs take a clear with slack to spare, or a scan enable
+    # held by case analysis, as free to strip of buffers, and chain new ones
+    # to meet the fanout limit and to cure noise on resets: the clear and
+    # scan_en trees left the placement 24 and 14 buffers deep that way. A
+    # tree into such pins is held as built from its driver on. Its inner
+    # buffers are strong, since the repairs cure no noise on it, and its top
+    # buffer stands at the driver, so that the held root net is short. Trees
+    # on data paths stay with the timing repair.
+    set control_loads 0
+    foreach item $loads {
+        if {[[[lindex $item 0] getMTerm] getName] in $::held_tree_pins} { incr control_loads }
+    }
+    set held [expr {2 * $control_loads > $sinks}]
+    if {$held} {
+        set buffers [list $::leaf_buffer $::held_tree_buffer]
+    } else {
+        set buffers [list $::leaf_buffer $::tree_buffer]
+    }
+
     set level 0
     set added 0
+    set parts {}
     while {[llength $loads] > $::tree_fanout} {
         set next {}
         set index 0
-        foreach cluster [clusters $loads $::tree_fanout] {
-            set name   "${tag}_tree_${level}_$index"
-            set master [[ord::get_db] findMaster [expr {$level ? $::tree_buffer : $::leaf_buffer}]]
-            set buffer [odb::dbInst_create [block] $master $name]
-            set net    [odb::dbNet_create [block] "${name}_net"]
-            set x 0
-            set y 0
-            foreach item $cluster {
-                lassign $item iterm item_x item_y
-                $iterm disconnect
-                $iterm connect $net
-                incr x $item_x
-                incr y $item_y
-            }
-            [$buffer findITerm X] connect $net
-            [$buffer findITerm A] connect $root
-            $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
-            $buffer setPlacementStatus PLACED
-            lappend next [load_place [$buffer findITerm A]]
+        foreach cluster [clusters $loads $::tree_fanout $held] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / [llength $cluster]}]
+            set made [add_tree_buffer "${tag}_tree_${level}_$index" [lindex $buffers [expr {$level ? 1 : 0}]] $root $cluster $x $y]
+            lappend next [load_place [[lindex $made 0] findITerm A]]
+            lappend parts {*}$made
             incr index
             incr added
         }
         set loads $next
         incr level
     }
-    puts "fanout tree: $root_name, $sinks loads, [llength $old_buffers] buffers removed, $added added in $level levels"
+    if {$held && $added && [llength $source]} {
+        lappend parts {*}[add_tree_buffer "${tag}_tree_${level}_0" $::held_tree_buffer $root $loads {*}$source] $root
+        incr added
+        incr level
+    }
+    if {$held} {
+        foreach part $parts { $part setDoNotTouch 1 }
+    }
+    puts "fanout tree: $root_name, $sinks loads, [llength $old_buffers] buffers removed, $added added in $level levels[expr {$held && $added ? ", held" : ""}]"
 }

@@ -85,6 +85,9 @@ set macro_strap_offset 4.0
 
 set signal_layers      Metal2-Metal5
 set place_density      0.60
+# Pins of asynchronous clears and scan enables, whose fanout trees are kept
+# out of the later repairs
+set held_tree_pins     {RESET_B SCE}
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
