@@ -12,7 +12,9 @@ Lubango-RCU design review
 The plan was reviewed before design work against the requirements alone.
 Each finding below comes with a concrete failing case, and the plan was fixed
 before the RTL was written. The last column names the test or run that
-covers the finding. A second reading of the plan added the cases S1 to S4.
+covers the finding. A second reading of the plan added the cases S1 to S4,
+and a reading of the first full sign-off's constraints, flow, run records and
+notes added the implementation findings C1 to C5.
 
 2. Findings of the first review
 ===============================
@@ -76,4 +78,42 @@ S3     The end of an opportunity is undefined,    medium    Start and positions 
 S4     The CINR target is latched by ranging      medium    CINR_TARGET is latched when the REPORT write    bench ``test=pilots``
        activity, and a live target changes                  takes effect and carried with each record.
        between users of one report.
+=====  =========================================  ========  ==============================================  ===============================
+
+4. Implementation findings
+==========================
+
+The table below lists the findings of the reading of the first full pass
+(run r06). Run r08 is the full sign-off of the layout with their fixes.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+C1     The clear and ``scan_en`` trees, built     medium    Trees into clears and scan enables are cut      ``make fanout-trees`` at each
+       five levels deep, left placement 24 and              into full clusters of eight with a top buffer   stage; recovery and removal in
+       14 levels deep and the final layout 25               at the driver, and are held as built through    r08
+       and 18; the clear's arrival spread 3.2               every later repair.
+       ns. Placement's setup repair restrung
+       them and its reset-noise repair added
+       399 buffers.
+C2     The differential unit's antenna-select     medium    The unit's registers and the gates that serve   ``make capture-report`` at
+       gates join words of channels A and B, so             only it are held to a striped region west of    placement and global route;
+       the placer put them over the memories'               the sample memories, with free rows for the     setup to and from the memories
+       straight line, in the capture rows (62               clock and repair buffers.                       in r08
+       gates and registers at global route),
+       with detours that the wire repair hid.
+C3     A register or table write between an       medium    The interface document gives the start edge     bench ``test=pass_end``
+       opportunity's last ranging transfer and              and the outcome of a write at each edge         (writes at every edge of the
+       its correlation start was left to                    (section 4.7). A write is used for the whole    start window)
+       timing, so the MAC could not tell which              opportunity or not at all.
+       threshold an opportunity used.
+C4     Counter saturation, the                    low       Tests by stimulus: 65,540 lone pilots, 65,537   bench ``test=pilots``,
+       ``OPPORTUNITIES`` wrap and a table                   broken opportunities and 6,169 readbacks in     ``test=broken``,
+       readback meeting a sign read were                    one correlation at the top, and 65,539 starts   ``test=table_midway``; unit
+       untested.                                            at the register block's ports.                  bench of the register block
+C5     Table accesses during a correlation hold   medium    The specification derives every cycle of N      bench ``test=workload`` and
+       back its sign reads. table_midway                    (section 7), and the interface document         ``test=table_midway`` with the
+       reached 224,874 of 225,000 lane-cycles,              states the stream conditions under which the    bench's throughput check
+       and 535 writes behind the last ranging               limit holds (section 9).
+       transfer exceed the limit.
 =====  =========================================  ========  ==============================================  ===============================
