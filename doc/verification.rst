@@ -125,12 +125,20 @@ below.
 ==========================  ====================================================
 Check                       Bad input that failed it
 ==========================  ====================================================
-floorplan and scan check    two west pins swapped and a memory turned over
+floorplan and scan check    two west pins swapped and a memory turned over;
+                            the placed layout with its die grown by 10.08 um
+                            to the east
 clock report                an ingress register clocked straight from the port
 scan shift simulation       two chains crossed and one cut, named exactly
 LEF view check              a changed outline and a removed obstruction
 Liberty view check          the two corners' files swapped, an unreadable file
-pin-order check             two west pins swapped, one pin removed
+pin-order check             two west pins swapped, one pin removed, ``clk``
+                            moved to Metal2, a position that is not a number
+fanout-tree report          a netlist copy without the clear stage's flop
+capture report              a missing database, an unknown parasitics source
+ECO check                   the routed layout built without the hold repair
+                            of the global route, which it failed at the fast
+                            corner
 area report                 a database without the file's cells
 constraint match in CI      a warning of a port that is not found
 generated cases in CI       one expected record edited by hand
