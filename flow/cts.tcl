@@ -68,6 +68,20 @@ detailed_placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size {*}[clock_tree_limits $clock_max_skew]
+
+# The tree builder may put its root buffer among the sinks and leave the
+# port to drive the wire to it (550 um and 66 fF on one layout), which
+# lengthens the insertion delay and loads the top's clock net. The root
+# buffer is moved beside the pin, so the port drives one input.
+set clock_port [[block] findBTerm clk]
+set pin_box    [$clock_port getBBox]
+set pin_y      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach iterm [[$clock_port getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [dbu $core_margin_x] $pin_y
+    puts "clock root: [$root getName] moved beside the clock pin"
+}
+detailed_placement
 source flow/macro_clock.tcl
 
 # Later repairs keep the tree as it now stands, with the memories' lead.

@@ -160,9 +160,12 @@ array set eco_capacitance_scale {
     fast    0.88
 }
 # The router's extraction reads hold up to 0.011 ns better than sign-off's
-# and setup 0.02 to 0.06 ns worse. A layout that meets these margins at the
-# extracted corners is left as it stands, and the repairs aim at them.
-set eco_setup_margin   0.05
+# and setup 0.02 to 0.06 ns worse. Setup keeps the 0.3 ns that the earlier
+# repairs aim at, since a chain of weak buffers on long wires can lose most
+# of it between the global routes and the extracted layout. A layout that
+# meets these margins at the extracted corners is left as it stands, and the
+# repairs aim at them.
+set eco_setup_margin   0.3
 set eco_hold_margin    0.02
 # Share of the slew and capacitance limits kept in hand where a net breaks one
 set eco_slew_margin    10
