@@ -14,9 +14,14 @@ proc hold_clock_tree {} {
     clock_tree_synthesis -keep_tree
 }
 
-# Extraction handed to the timer without a SPEF file
-proc extract_for_timing {rules} {
-    extract_parasitics -ext_model_file $rules -for_timing
+# Setup and hold repair that moves no placed cell and places nothing again,
+# for an ECO on a routed layout
+proc repair_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_placing_again
+}
+
+proc repair_hold_in_place {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 
 # Slew and load repair that also buffers nets under case analysis
