@@ -107,10 +107,10 @@ incr changed [repair "slew, capacitance and fanout" [expr {$electrical > 0}] "no
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $max_wire_length]
 incr changed [repair setup [expr {$setup_slack < $eco_setup_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $setup_slack $eco_setup_margin] \
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again]
+    repair_setup_in_place $eco_setup_margin]
 incr changed [repair hold [expr {$hold_slack < $eco_hold_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $hold_slack $eco_hold_margin] \
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again]
+    repair_hold_in_place $eco_hold_margin]
 
 if {$changed} {
     # Cells that the repairs left alone are locked while the new and resized
