@@ -47,7 +47,7 @@ GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
 .PHONY: synth floorplan place place-timing place-pictures cts cts-timing cts-clocks global-route route route-timing \
-        route-clocks gds final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
+        route-clocks gds gds-pictures final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
 FORCE:
 
 # ============================================================================
@@ -176,13 +176,46 @@ route-clocks: $(FINAL_ODB)
 	done
 
 # ============================================================================
-# GDS and picture
+# GDS and fill
 # ============================================================================
+
+# The merge streams the routed DEF, and the fill step writes the GDS that
+# sign-off reads. The kit's filler runs in place from the kit, without its
+# metal fill, which left Metal1 to Metal5 under their minimum density;
+# fill_gds.py frames the die for it and fills those layers after it.
+MERGED_GDS     := $(BUILD_DIR)/6_merged.gds
+FILL_DIR       := $(abspath $(BUILD_DIR))/fill
+KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_FILLER     := $(KIT_KLAYOUT)/tech/scripts/filler.py
+KIT_FILL_MACROS := $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_ActGatP.lym $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_TopMetal.lym
+
+$(BUILD_DIR)/gds.stamp: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ $(FINAL_DEF) flow/merge_gds.py $(GDS_LEF) $(GDS_CELLS)
+
+$(BUILD_DIR)/fill.stamp: $(MERGED_GDS) FORCE
+	@$(STAMP) $@ $(MERGED_GDS) flow/fill_gds.py $(KIT_FILLER) $(KIT_FILL_MACROS)
+
+$(MERGED_GDS): $(BUILD_DIR)/gds.stamp
+	DEF=$(FINAL_DEF) GDS=$@ LEF="$(GDS_LEF)" $(TIMEOUT) 1200 $(PYTHON_EXE) flow/merge_gds.py $(GDS_CELLS)
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
-	DEF=$(FINAL_DEF) GDS=$@ LEF="$(GDS_LEF)" $(TIMEOUT) 1200 $(PYTHON_EXE) flow/merge_gds.py $(GDS_CELLS)
+$(FINAL_GDS): $(BUILD_DIR)/fill.stamp
+	rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/fill_gds.py frame $(MERGED_GDS) $(FILL_DIR)/framed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(TIMEOUT) 1800 klayout -n sg13g2 -zz -r $(KIT_FILLER) \
+	    -rd output_file=$(FILL_DIR)/kit_filled.gds -rd no_metal $(FILL_DIR)/framed.gds \
+	    > $(FILL_DIR)/kit_filler.log 2>&1 || { tail -20 $(FILL_DIR)/kit_filler.log; exit 1; }
+	$(TIMEOUT) 1800 $(PYTHON_EXE) flow/fill_gds.py finish $(FILL_DIR)/kit_filled.gds $@ > $(FILL_DIR)/fill.log 2>&1 \
+	    || { tail -20 $(FILL_DIR)/fill.log; exit 1; }
+	@grep -E "^fill_gds:" $(FILL_DIR)/fill.log
+
+gds-pictures: $(FINAL_GDS)
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/picture_gds.py $(FINAL_GDS) $(BUILD_DIR)/6_final_gds.png $(BUILD_DIR)/6_final_gds_detail.png
+
+# ============================================================================
+# Picture
+# ============================================================================
 
 final-picture: $(FINAL_PICTURE)
 
