@@ -26,6 +26,9 @@ synth = "build/rcu/synth/rcu.v"
 def   = "build/rcu/6_final.def"
 gds   = "build/rcu/6_final.gds"
 
+[decks]
+density = true
+
 # The flow platform's copies of the memory Liberty give A_DOUT a
 # max_capacitance of "6.4e-14" in a library of picofarads; the kit's own
 # files give 0.064, so the kit's views are named here.
