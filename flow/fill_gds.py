@@ -95,6 +95,12 @@ for marker in markers:
         top.shapes(found).clear()
 die = top.bbox()
 
+# Nothing on TopMetal2
+for layer in top_metal:
+    found = layout.find_layer(*layer)
+    if found is not None and not top.bbox(found).empty():
+        sys.exit("fill_gds: shapes on TopMetal2 %d/%d" % layer)
+
 # ============================================================================
 # Own fill
 # ============================================================================
@@ -106,10 +112,11 @@ die = top.bbox()
 # kit's rules leave free. Metal5 has the most room, and its boxes stand
 # 1.5 um apart to keep it well under its 60% maximum. The boxes are placed
 # on the 5 nm grid, with the origin chosen for each free polygon.
-grid_um     = 0.005
-spacing_um  = {1: 0.5, 8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 1.5}
-box_sizes   = [(4.5, 4.5), (4.5, 2.0), (2.0, 4.5), (4.5, 1.0), (1.0, 4.5), (2.0, 2.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]
-inner       = db.Region(die.enlarged(-units(edge_margin_um), -units(edge_margin_um)))
+grid_um       = 0.005
+fill_space_um = 0.42
+spacing_um    = {1: 0.5, 8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 1.5}
+box_sizes     = [(4.5, 4.5), (4.5, 2.0), (2.0, 4.5), (4.5, 1.0), (1.0, 4.5), (2.0, 2.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]
+inner         = db.Region(die.enlarged(-units(edge_margin_um), -units(edge_margin_um)))
 
 
 def shapes(number, purpose, near=None):
@@ -134,10 +141,16 @@ def boxes(free, spacing):
         piece = grid.create_cell("box_%g_%g" % (width, height))
         piece.shapes(grid.layer(1, 0)).insert(box)
         left = db.Region()
-        holder.fill_region(rest, piece.cell_index(), box, db.Vector(box.width() + step, 0), db.Vector(0, box.height() + step),
-                           None, left, db.Vector(step, step), None)
+        holder.fill_region(rest.merged(True, 0), piece.cell_index(), box, db.Vector(box.width() + step, 0),
+                           db.Vector(0, box.height() + step), None, left, db.Vector(step, step), None)
         rest = left
     placed = db.Region(holder.begin_shapes_rec(grid.layer(1, 0)))
+
+    # Each free polygon takes its own origin, and boxes of two polygons
+    # that meet at a corner can stand closer than the rule allows. Both
+    # boxes of such a pair are dropped.
+    close = placed.space_check(round(fill_space_um / grid_um))
+    placed -= placed.interacting(close.polygons(1))
     return placed.scaled_and_snapped(1, scale, 1, 1, scale, 1)
 
 
@@ -169,11 +182,6 @@ for number in (8, 10, 30, 50, 67):
 # ============================================================================
 # Result
 # ============================================================================
-
-for layer in top_metal:
-    found = layout.find_layer(*layer)
-    if found is not None and not top.bbox(found).empty():
-        sys.exit("fill_gds: shapes on TopMetal2 %d/%d" % layer)
 
 layout.write(out_file)
 print("fill_gds: %s written to %s in %.0f s" % (top.name, out_file, time.time() - start))
