@@ -130,7 +130,9 @@ floorplan and scan check    two west pins swapped and a memory turned over;
                             to the east
 clock report                an ingress register clocked straight from the port
 scan shift simulation       two chains crossed and one cut, named exactly
-LEF view check              a changed outline and a removed obstruction
+LEF view check              a changed outline and a removed obstruction, a
+                            TopMetal1 obstruction with one space between
+                            straps left out
 Liberty view check          the two corners' files swapped, an unreadable file
 pin-order check             two west pins swapped, one pin removed, ``clk``
                             moved to Metal2, a position that is not a number

@@ -37,10 +37,14 @@ if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
 # Pins
 set signal_pins {}
 set supply_layers {}
+set top_spans {}
 foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
         foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] { dict set supply_layers [[$box getTechLayer] getName] 1 }
+            foreach box [$mpin getGeometry] {
+                dict set supply_layers [[$box getTechLayer] getName] 1
+                lappend top_spans [list [$box xMin] [$box xMax]]
+            }
         }
     } else {
         lappend signal_pins [$mterm getName]
@@ -52,10 +56,26 @@ if {[dict keys $supply_layers] ne "TopMetal1"} { error "check_lef: supply pins a
 
 # Obstructions
 set blocked {}
-foreach box [$master getObstructions] { dict set blocked [[$box getTechLayer] getName] 1 }
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    dict set blocked $layer 1
+    if {$layer eq "TopMetal1"} { lappend top_spans [list [$box xMin] [$box xMax]] }
+}
 puts "check_lef: obstructions on [dict keys $blocked]"
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     if {![dict exists $blocked $layer]} { error "check_lef: no obstruction on $layer" }
 }
 if {[dict exists $blocked TopMetal2]} { error "check_lef: TopMetal2 is blocked, but it is the chip's" }
+
+# The block's TopMetal1 fill lies between the straps, so the straps and the
+# obstruction together must cover the whole width.
+set covered 0
+foreach span [lsort -integer -index 0 $top_spans] {
+    lassign $span left right
+    if {$left > $covered} { break }
+    set covered [expr {max($covered, $right)}]
+}
+puts [format "check_lef: TopMetal1 straps and obstruction cover %.3f of %.3f um" \
+    [expr {double($covered) / [[ord::get_db_tech] getDbUnitsPerMicron]}] $width]
+if {$covered < [$master getWidth]} { error "check_lef: TopMetal1 is open between the straps" }
 puts "check_lef: PASS"
