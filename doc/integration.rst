@@ -9,20 +9,24 @@ Lubango-RCU integration notes
 1. Hand-off
 ===========
 
-The block is delivered as the views listed below, all made by ``make views``
-from the routed database.
+The block is delivered as the views listed below. ``make views`` writes all
+of them into ``build/views`` from the final layout, on a clean checkout.
 
-==================  =========================================================
-View                Contents
-==================  =========================================================
-GDS                 the block with its cells and memories merged
-abstract LEF        outline, pins, obstructions on Metal1 to Metal5
-Liberty             one timing model each for the slow and the fast corner
-netlist             the final Verilog netlist, with the scan chains
-SPEF                the extracted parasitics, one file a corner
-SDC                 the constraints of modes func and shift
-pin order           every pin with its edge, layer and position
-==================  =========================================================
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``rcu.gds``                    the block with its cells, memories and fill
+``rcu.lef``                    outline, pins, obstructions on Metal1 to
+                               Metal5 and between the TopMetal1 straps
+``rcu_slow_1p08V_125C.lib``    timing model at the slow corner
+``rcu_fast_1p32V_m40C.lib``    timing model at the fast corner
+``rcu.v``                      the final netlist, with the scan chains
+``rcu_slow.spef``              parasitics of the slow corner
+``rcu_fast.spef``              parasitics of the fast corner
+``rcu_func.sdc``               constraints of mode func
+``rcu_shift.sdc``              constraints of mode shift
+``rcu_pin_order.txt``          every pin with its edge, layer and position
+=============================  ===============================================
 
 The Liberty models are written one corner to a session and from constraints
 without the driving cells, so the fast model carries the fast corner's own
@@ -31,40 +35,97 @@ they must be timed with a propagated clock. The flow platform's extraction
 rules hold one nominal model. Each corner's SPEF file is that extraction with
 its capacitance scaled as the sign-off scales it at the corner (1.12 slow,
 0.88 fast, resistance nominal), and each corner's Liberty model is timed on
-its own SPEF. Section 6 compares the models with the sign-off's timing.
+its own SPEF. Section 9 compares the models with the sign-off's timing.
 
-2. Placement in the chip
-========================
+2. Outline and pins
+===================
 
-The block is a rectangle with its long edge west. Every stream pin, the clock
-and the reset are on the west edge on Metal3, in the inner receiver's order,
-and the test pins are on the east edge in the middle band. The baseband
+The block is a rectangle of 1164.96 um by 1863.54 um (2,170,950 um2) with
+its long edge west, frozen at RTL freeze. The core is inset by 10.08 um east
+and west and by 11.34 um north and south. The pins lie on the edges as
+listed below, all on Metal3, and the pin-order file gives each position.
+
+==========  ==========  =======================================================
+Edge        Pins        Contents, from the north
+==========  ==========  =======================================================
+west        182         ``in_data[95:0]``, ``in_tag[15:0]``, ``in_valid``,
+                        ``in_ready``, ``out_valid``, ``out_ready``, ``clk``,
+                        ``rst_n``, ``out_data[63:0]``, at a pitch of 9.66 um
+                        from y 1823.22 um down to y 74.76 um
+east        34          ``test_mode``, ``scan_en`` and the sixteen
+                        ``scan_in`` and ``scan_out`` pairs, at a pitch of
+                        10.08 um from y 1040.76 um down to y 708.12 um
+==========  ==========  =======================================================
+
+The west pins follow the inner receiver's order, so the sample stream and
+the result stream run straight to their neighbours at the top. The baseband
 carries three blocks, one per sector. Each needs its own sample and result
 streams, and the blocks share nothing but the clock and the reset.
 
-The supply pins are the vertical TopMetal1 straps, which run the full height
-of the block. The chip grid on TopMetal2 drops onto them by vias. The block
-has no shape on TopMetal2, so the kit's TopMetal2 spacing rule (5 um between
-lines wider than 5 um that run side by side for over 50 um) applies to the
-chip grid above the block alone, and the chip's own check covers it. The
-static IR drop inside the block is given in the sign-off report, measured
-with the supply fed at the top ends of the TopMetal1 straps. The chip's grid
-adds its own drop to it, so the chip's share of the 3% budget is what the
-block leaves.
+3. Supply and static drop
+=========================
 
-3. Clock and reset
-==================
+The supply pins are the vertical TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um, which run the full height of the block. VDD and VSS alternate, 15
+straps each. The chip grid on TopMetal2 must drop onto every strap. The
+block has no shape on TopMetal2, so the kit's TopMetal2 spacing rule (5 um
+between lines wider than 5 um that run side by side for over 50 um) applies
+to the chip grid above the block alone, and the chip's own check covers it.
 
-``clk`` is the only clock. The block's tree starts at the pin, and its
-insertion delay is given in the Liberty models and the run records. The
-memories' clock pins are fed about 0.3 ns ahead of the flops.
+The specification allows 3% of static drop on each rail, shared by the block
+and the chip, whose drops add. The block takes 1.5% and leaves 1.5% to the
+chip grid and its bumps, as the table below gives. The block's figure
+assumes that the chip feeds every strap at its north end, 1.1 um inside the
+die edge, at the workload's activity, and the sign-off holds it to the
+block's share.
+
+==================================  =============  ============================
+Share                               Limit          Measured (run r08)
+==================================  =============  ============================
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.93% (11.2 mV)
+chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
+==================================  =============  ============================
+
+A chip grid that feeds the straps at both ends, or along their length,
+lowers the block's drop below this figure.
+
+4. Clock
+========
+
+``clk`` is the only clock, at 133 MHz in mode func and at 25 MHz at most in
+mode shift. The block's tree starts at a root buffer beside the pin, so the
+pin drives one buffer input (0.019 pF in the slow model). The insertion delay
+and skew on the final layout of run r08 are listed below, from the flow's
+clock report on the layout tool's extraction. The memories' clock pins are
+fed ahead of the flops, so that their read data has more of the cycle.
+
+==================================  ==============  ==============
+Figure                              Slow corner     Fast corner
+==================================  ==============  ==============
+insertion delay to the flops, mean  1.50 ns         0.66 ns
+flops' latency range                1.36..1.60 ns   0.61..0.75 ns
+skew between flops                  0.25 ns         0.14 ns
+memories' clock pins                1.13..1.30 ns   0.51..0.58 ns
+port registers' spread on the mean  0.10 ns         0.09 ns
+==================================  ==============  ==============
+
+The top must balance its own registers that talk to the block's ports to
+these insertion delays. The Liberty models carry them in every arc.
+
+5. Reset
+========
 
 ``rst_n`` must come from a register clocked by ``clk``, with its edge at most
 3.75 ns after the clock edge. It must be held low for at least two rising
-edges. A reset acts two cycles after the pin, and the interface document
-states what it discards.
+edges of ``clk``, which is the minimum reset length. A reset acts one and two
+edges after the pin (the interface document, section 7), and after its
+release ``in_ready`` rises at most 300 cycles later, once the statistics
+memory is cleared. The clear is distributed by a tree of five buffer levels
+to the 4,512 flops with a clear. Its recovery slack is +4.81 ns at the slow
+corner and its removal slack +0.51 ns at the fast corner, by the layout
+tool's extraction of run r08.
 
-4. Test
+6. Test
 =======
 
 Every flop is a scan flop in one of sixteen chains, each running from
@@ -83,29 +144,83 @@ these rules.
   cycles, which mode shift times at 25 MHz.
 
 ``rst_n`` must not move in a capture cycle, because the clear paths in test
-mode are timed only at the shift clock.
+mode are timed only at the shift clock. In mission mode ``test_mode`` and
+``scan_en`` must be tied 0 at the top.
 
-5. Memories
-===========
+7. Memories and fill
+====================
 
-The seven memories are the kit's single-port SRAMs. Their BIST ports are
-tied inactive inside the wrappers and are not brought out, so memory test
-runs through the functional ports. The code table and the sample memories
-keep their contents through a reset, and the statistics memory is cleared
-after each one.
+The seven memories are the kit's single-port SRAMs: four of 256 x 48 bits
+for the samples, and three of 256 x 64 bits for the two code-table halves and
+the CINR statistics. Their BIST ports are tied inactive inside the wrappers
+and are not brought out, so memory test runs through the functional ports.
+The code table and the sample memories keep their contents through a reset,
+and the statistics memory is cleared after each one.
 
-6. Timing views
+The GDS carries fill on every layer that the block owns, so the chip's fill
+need not reach inside it. The kit's filler script fills Activ, GatPoly and
+TopMetal1, run in place from the kit with its metal fill left out. The flow's
+own step then fills Metal1 to Metal5 with boxes of 1 um to 4.5 um at the fill
+spacing, and tops up Activ outside the cell rows, because the kit's metal
+squares left those layers under their minimum density. Metal1 to Metal4 get
+no fill over the memories. Nothing is drawn on TopMetal2. The densities
+before and after fill are listed below, from the kit's density rules, run on
+the unfilled GDS by hand and on the filled one by the sign-off's DRC of run
+r08.
+
+==========  ==========  ==========  ================
+Layer       Before (%)  After (%)   Limits (%)
+==========  ==========  ==========  ================
+Activ       33.44       35.61       35 to 55
+GatPoly     23.52       23.80       15 or more
+Metal1      26.95       36.98       35 to 60
+Metal2      14.98       39.11       35 to 60
+Metal3      18.51       40.35       35 to 60
+Metal4      18.59       45.85       35 to 60
+Metal5      11.51       40.89       35 to 60
+TopMetal1   5.67        32.29       25 to 70
+TopMetal2   0.00        0.00        25 to 70
+==========  ==========  ==========  ================
+
+TopMetal2 is the chip's, so its global density rule (TM2.c) is met only by
+the chip grid and the chip's fill above the block, and the block's own DRC
+with the density rules lists it as open. The abstract blocks TopMetal1
+between the straps, so the chip routes no TopMetal1 over the block's fill.
+The sign-off's timing extracts the layout without the fill, so the coupling
+of the fill to the signal wires is not in the timing figures.
+
+8. Area and power
+=================
+
+The figures below come from the final layout and the sign-off of run r08.
+Power is that of the sustained workload of the testbench at the typical
+corner, with activity from a simulation without cell delays, so glitch power
+is left out.
+
+==================================  =====================================
+Figure                              Value
+==================================  =====================================
+standard cells placed               39,683 cells, 642,947 um2
+memories                            7, 562,941 um2
+utilization of the core             57.2% (cells and memories, fill
+                                    excluded)
+accumulator file, placed            7,334 cells, 115,018 um2
+power on the workload               23.6 mW, of which 5.1 mW in the clock
+                                    tree and 0.44 mW in the memories
+==================================  =====================================
+
+9. Timing views
 ===============
 
 The block has a Liberty model and a SPEF file for each of the sign-off's two
 corners. Both corners come from one extraction of the routed block with the
-kit's nominal rules and the kit's resistance on every cut layer. Each ground
-and coupling capacitance is multiplied by 1.12 for the slow corner and by
-0.88 for the fast one, and resistance is left nominal, which is how the
-sign-off builds its maximum and minimum RC corners from the kit's single
-rule set. Each model is written in a session of its own, with only its
-corner's cell and memory libraries and its own SPEF loaded. The files are
-listed below.
+flow platform's nominal rules and the technology LEF's resistance on every
+cut layer. Each ground and coupling capacitance is multiplied by 1.12 for the
+slow corner and by 0.88 for the fast one, and resistance is left nominal,
+which is how the sign-off builds its maximum and minimum RC corners from the
+kit's single rule set. Each model is written in a session of its own, with
+only its corner's cell and memory libraries and its own SPEF loaded. The
+files are listed below.
 
 =============================  ===============================================
 File                           Contents
@@ -116,7 +231,7 @@ File                           Contents
 ``rcu_fast.spef``              parasitics, capacitance 0.88 times nominal
 =============================  ===============================================
 
-6.1 Use at the top
+9.1 Use at the top
 ------------------
 
 The models hold the clock tree's insertion delay in their arcs, so ``clk``
@@ -127,7 +242,7 @@ delays apply to them. A derate on cell checks would count the block's
 derates twice in its setup and hold times. Clock uncertainty is left out of
 every arc.
 
-6.2 Comparison with the sign-off
+9.2 Comparison with the sign-off
 --------------------------------
 
 The models were timed in a top of their own with the block's drivers
@@ -137,51 +252,79 @@ sign-off's values come from its own timing session of the routed block, of
 the run ``signoff run signoff/rcu.toml --only timing``, repeated with the
 report of ``flow/port_arcs.tcl`` added at its end. Both leave out clock
 uncertainty, and input times count from the arrival at the pin, so that the
-driver's own delay drops out. The figures were made at commit 37a9134 on the
-layout built from the sources of commit 4fb97a3, on which every check of the
-sign-off's timing group passed.
-
-The table below gives the worst bit of each bus in ns, and the difference is
-the model's value less the sign-off's. A model value below the sign-off's is
-optimistic for setup, hold and the latest clock-to-output, and one above it
-is optimistic for the earliest clock-to-output.
+driver's own delay drops out. The figures were made on the layout of run r08
+(commit c4bf978), on which every check of the sign-off's timing group passed.
 
 =======================================  ======  =======  ========  ==========
 Arc                                      Corner  Liberty  Sign-off  Difference
 =======================================  ======  =======  ========  ==========
-``in_data`` setup                        slow     -0.376    -0.368      -0.008
-``in_tag`` setup                         slow     -0.532    -0.530      -0.002
-``in_valid`` setup                       slow      0.644     0.660      -0.016
-``out_ready`` setup                      slow      0.399     0.402      -0.003
-``in_data`` hold                         slow      1.013     1.008      +0.005
-``in_tag`` hold                          slow      1.011     1.002      +0.009
-``in_valid`` hold                        slow      0.777     0.772      +0.005
-``out_ready`` hold                       slow      0.889     0.889       0.000
-``out_data`` clock to output, latest     slow      2.534     2.530      +0.004
-``out_valid`` clock to output, latest    slow      3.026     3.006      +0.020
-``in_ready`` clock to output, latest     slow      2.922     2.903      +0.019
-``out_data`` clock to output, earliest   slow      1.953     1.945      +0.008
-``out_valid`` clock to output, earliest  slow      2.152     2.143      +0.009
-``in_ready`` clock to output, earliest   slow      2.050     2.037      +0.013
-``in_data`` setup                        fast     -0.190    -0.187      -0.003
-``in_tag`` setup                         fast     -0.267    -0.265      -0.002
-``in_valid`` setup                       fast      0.157     0.163      -0.006
-``out_ready`` setup                      fast      0.061     0.062      -0.001
-``in_data`` hold                         fast      0.456     0.453      +0.003
-``in_tag`` hold                          fast      0.437     0.433      +0.004
-``in_valid`` hold                        fast      0.353     0.352      +0.001
-``out_ready`` hold                       fast      0.398     0.398       0.000
-``out_data`` clock to output, latest     fast      1.049     1.048      +0.001
-``out_valid`` clock to output, latest    fast      1.226     1.220      +0.006
-``in_ready`` clock to output, latest     fast      1.183     1.177      +0.006
-``out_data`` clock to output, earliest   fast      0.833     0.830      +0.003
-``out_valid`` clock to output, earliest  fast      0.898     0.896      +0.002
-``in_ready`` clock to output, earliest   fast      0.858     0.855      +0.003
+``in_data`` setup                        slow     -0.440    -0.428      -0.012
+``in_tag`` setup                         slow     -0.610    -0.611      +0.001
+``in_valid`` setup                       slow      0.410     0.409      +0.001
+``out_ready`` setup                      slow      0.331     0.321      +0.010
+``in_data`` hold                         slow      1.069     1.067      +0.002
+``in_tag`` hold                          slow      1.082     1.075      +0.007
+``in_valid`` hold                        slow      0.823     0.823       0.000
+``out_ready`` hold                       slow      0.819     0.817      +0.002
+``out_data`` clock to output, latest     slow      2.498     2.490      +0.008
+``out_valid`` clock to output, latest    slow      3.052     3.032      +0.020
+``in_ready`` clock to output, latest     slow      2.960     2.940      +0.020
+``out_data`` clock to output, earliest   slow      1.988     1.983      +0.005
+``out_valid`` clock to output, earliest  slow      2.167     2.159      +0.008
+``in_ready`` clock to output, earliest   slow      2.054     2.042      +0.012
+``in_data`` setup                        fast     -0.252    -0.247      -0.005
+``in_tag`` setup                         fast     -0.307    -0.307       0.000
+``in_valid`` setup                       fast      0.078     0.078       0.000
+``out_ready`` setup                      fast      0.004     0.002      +0.002
+``in_data`` hold                         fast      0.482     0.480      +0.002
+``in_tag`` hold                          fast      0.483     0.481      +0.002
+``in_valid`` hold                        fast      0.410     0.410       0.000
+``out_ready`` hold                       fast      0.415     0.414      +0.001
+``out_data`` clock to output, latest     fast      1.081     1.077      +0.004
+``out_valid`` clock to output, latest    fast      1.266     1.260      +0.006
+``in_ready`` clock to output, latest     fast      1.226     1.220      +0.006
+``out_data`` clock to output, earliest   fast      0.884     0.882      +0.002
+``out_valid`` clock to output, earliest  fast      0.939     0.936      +0.003
+``in_ready`` clock to output, earliest   fast      0.894     0.891      +0.003
 =======================================  ======  =======  ========  ==========
 
-Every bit of the models lies within 21 ps of the sign-off. The most
-optimistic bits are the setup of ``in_data[90]`` at the slow corner, 17 ps
-below the sign-off, and the earliest clock-to-output of ``out_data[53]`` at
-the slow corner, 13 ps above it. The remaining spread comes from the
-extraction, which gives 1.8% more capacitance over all nets than the
-sign-off's own extraction of the same layout.
+Every bit of the models lies within 20 ps of the sign-off. The largest
+differences are the latest clock-to-output of ``out_valid`` and ``in_ready``
+at the slow corner, 20 ps above the sign-off, which is pessimistic. The most
+optimistic bits are the earliest clock-to-output of ``out_data[24]``, 15 ps
+above the sign-off at the slow corner and 5 ps above it at the fast one, and
+the setup of ``in_data[95]``, 12 ps below the sign-off at the slow corner and
+5 ps below it at the fast one. Setup and hold now differ in both directions,
+so the common offset of a late clock in the models is gone with the long wire
+from the clock pin to the root buffer. The ``clk`` pin capacitance is
+0.0185 pF in the slow model and 0.0204 pF in the fast one. When the
+sign-off's timing session reads the models' own SPEF files, it agrees with the
+models within 5 ps at the slow corner and 2 ps at the fast one. The remaining
+spread thus comes from the extraction, which gives 1.9% more capacitance over
+all nets, and 4.8% more over the clock nets, than the sign-off's own
+extraction of the same layout.
+
+10. Not checked or estimated
+============================
+
+The list below names what the hand-off does not cover or what rests on
+estimates.
+
+- The extraction rules of the flow platform and of the sign-off are nominal.
+  The corners scale capacitance by 1.12 and 0.88 and leave resistance
+  nominal, so the corner parasitics are estimates, not extracted corners.
+- Crosstalk and noise are not analysed. The layout tool flags two nets of
+  the clear tree at global route as able to move by up to 0.69 of the supply,
+  one of which crosses a code-table memory.
+- Power comes from a simulation without cell delays, so glitch power is not
+  included. Dynamic drop is not analysed.
+- The static drop assumes feeds at the north ends of the straps. The chip's
+  own grid and bumps are not modelled.
+- Hold at the fast corner has 0.04 ns of slack on the statistics memory's
+  data inputs, and the block's hold within a chip may be a few ps worse than
+  alone.
+- The memories' timing comes from the kit's Liberty views at three corners.
+  Their BIST and delay pins are not timed.
+- Antennas are checked by the layout tool and the sign-off on the block
+  alone. Nets that the top routes over the block's edge are the chip's to
+  check.
