@@ -171,13 +171,13 @@ r08.
 ==========  ==========  ==========  ================
 Layer       Before (%)  After (%)   Limits (%)
 ==========  ==========  ==========  ================
-Activ       33.44       35.61       35 to 55
-GatPoly     23.52       23.80       15 or more
-Metal1      26.95       36.98       35 to 60
-Metal2      14.98       39.11       35 to 60
-Metal3      18.51       40.35       35 to 60
-Metal4      18.59       45.85       35 to 60
-Metal5      11.51       40.89       35 to 60
+Activ       33.44       35.71       35 to 55
+GatPoly     23.52       23.82       15 or more
+Metal1      26.95       37.09       35 to 60
+Metal2      14.98       39.32       35 to 60
+Metal3      18.51       39.99       35 to 60
+Metal4      18.59       45.05       35 to 60
+Metal5      11.51       40.11       35 to 60
 TopMetal1   5.67        32.29       25 to 70
 TopMetal2   0.00        0.00        25 to 70
 ==========  ==========  ==========  ================

@@ -24,6 +24,8 @@ r03    six lanes                       placement  +0.781   0.0     -0.538    0  
 r04    first clock tree and routing    sign-off   -0.115   -0.141  +0.053    0         0      n/a        r04_first_signoff
 r05    capture rows, wire repair       sign-off   +0.607   0.0     +0.064    0         0      636,735    r05_signoff_record
 r06    file border kept, final         sign-off   +0.610   0.0     +0.064    0         0      636,199    r06_signoff_pass
+r07    ECO without hold repair         timing     +0.576   0.0     +0.019    0         n/a    n/a        r07_eco_stage
+r08    closure, fill, frozen outline   sign-off   +0.390   0.0     +0.054    0         1      639,814    r08_closure
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -39,11 +41,20 @@ The records give the cause and the fix of each run. They are
   long detour and displaced capture registers;
 - ``r05_signoff_record.rst``: the sign-off after the RTL fixes, which failed
   only on the missing run record;
-- ``r06_signoff_pass.rst``: the final layout, which passes the sign-off.
+- ``r06_signoff_pass.rst``: the first layout that passes the sign-off;
+- ``r07_eco_stage.rst``: the ECO stage, shown on a layout routed without the
+  global route's hold repair, whose hold miss it mends;
+- ``r08_closure.rst``: the layout with the fixes of the implementation
+  findings, the frozen outline and fill, whose sign-off leaves only the
+  chip's TopMetal2 density open.
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from run r06, and holds the figures that later runs are compared with. The
+from run r08, and holds the figures that later runs are compared with. The
+hold of r07 is the sign-off's after the ECO, and its DRC column is empty
+because only the timing, routing and antenna checks ran on it. The DRC
+marker of r08 is the TopMetal2 density rule, listed as open. The
 pictures in ``images/`` are drawn from the runs' DEF files by
-``flow/picture.tcl``.
+``flow/picture.tcl``, and the fill detail from the GDS by
+``flow/picture_gds.py``.
