@@ -82,7 +82,7 @@ block's share.
 ==================================  =============  ============================
 Share                               Limit          Measured (run r08)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.93% (11.2 mV)
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.90% (10.9 mV)
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -200,12 +200,12 @@ is left out.
 ==================================  =====================================
 Figure                              Value
 ==================================  =====================================
-standard cells placed               39,683 cells, 642,947 um2
+standard cells placed               39,568 cells, 639,814 um2
 memories                            7, 562,941 um2
-utilization of the core             57.2% (cells and memories, fill
+utilization of the core             57.1% (cells and memories, fill
                                     excluded)
-accumulator file, placed            7,334 cells, 115,018 um2
-power on the workload               23.6 mW, of which 5.1 mW in the clock
+accumulator file, placed            7,351 cells, 115,138 um2
+power on the workload               23.5 mW, of which 5.1 mW in the clock
                                     tree and 0.44 mW in the memories
 ==================================  =====================================
 
@@ -320,7 +320,7 @@ estimates.
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.04 ns of slack on the statistics memory's
+- Hold at the fast corner has 0.054 ns of slack, on the statistics memory's
   data inputs, and the block's hold within a chip may be a few ps worse than
   alone.
 - The memories' timing comes from the kit's Liberty views at three corners.
