@@ -465,19 +465,22 @@ workload's activity.
 10. Clock tree and scan
 =======================
 
-The tree is rooted at the ``clk`` pin and built within the Liberty fanout
-limit of 8, in clusters of eight with the skew bounded at 0.1 ns. The seven
+The tree is rooted at a buffer beside the ``clk`` pin and built within the
+Liberty fanout limit of 8, in clusters of eight with the skew bounded at
+0.1 ns. The seven
 macro clock pins hang on an early branch, about 0.3 ns ahead of the flops,
 which helps both the 5.3 ns read path and the macro input hold. Each memory
 clock pin has its own buffer beside the driver of an earlier net of the tree,
 so the upper nets carry no memory wire. Registers on port paths are kept
 within the port-skew window, which is 3% of the period or 0.5 ns, with
-macros. The routed tree measures 1.44 ns of latency and 0.19 ns of skew at
-the slow corner, with the memories 0.22 ns ahead of the flops' mean.
+macros. The routed tree of run r08 measures 1.49 ns of latency and 0.24 ns of
+skew at the slow corner in the sign-off, with the memories 0.28 ns ahead of
+the flops' mean in the flow's clock report.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
-by location after the first global placement, and ``scan_en`` gets its own
-buffer tree. Clock gates take ``scan_en`` on their test enable.
+by location after the first global placement. ``scan_en`` and the clear get
+their own buffer trees of five levels, in clusters of eight, which later
+repairs keep as built. Clock gates take ``scan_en`` on their test enable.
 
 11. Timing budget
 =================
