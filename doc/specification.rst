@@ -346,10 +346,11 @@ runs of 10 writes and 1 idle, 40,000 transfers   28,801    1,152  38,128  228,76
 
 The first sign read of a correlation has a lead of five cycles, and the sign
 read met within a pass had a lead of eight, so a single run of accesses costs
-its length less that lead. The interface document places no bound on table
-writes during a correlation. For this opportunity a run of more than 534
-writes directly behind position 287 exceeds the limit, and so do runs of ten
-writes between single idle transfers.
+its length less that lead. Table writes during a correlation are allowed
+by the interface, which bounds only the cycles that they add (the interface
+document, section 9). For this opportunity a run of more than 534 writes
+directly behind position 287 exceeds the limit, and so do runs of ten writes
+between single idle transfers.
 
 Transfers held ahead of position 287 count in N as well. With a pilot between
 a ``REPORT`` write over 256 users and position 287, position 287 waited 2,050
