@@ -26,6 +26,7 @@ r05    capture rows, wire repair       sign-off   +0.607   0.0     +0.064    0  
 r06    file border kept, final         sign-off   +0.610   0.0     +0.064    0         0      636,199    r06_signoff_pass
 r07    ECO without hold repair         timing     +0.576   0.0     +0.019    0         n/a    n/a        r07_eco_stage
 r08    closure, fill, frozen outline   sign-off   +0.390   0.0     +0.054    0         1      639,814    r08_closure
+r09    release bars on r08             release    +0.390   0.0     +0.054    0         1      639,814    r09_release
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -46,7 +47,9 @@ The records give the cause and the fix of each run. They are
   global route's hold repair, whose hold miss it mends;
 - ``r08_closure.rst``: the layout with the fixes of the implementation
   findings, the frozen outline and fill, whose sign-off leaves only the
-  chip's TopMetal2 density open.
+  chip's TopMetal2 density open;
+- ``r09_release.rst``: the release run of release 1.0 on the layout of r08,
+  which fails on that rule alone.
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.

@@ -12,9 +12,9 @@ r08: closure inside the frozen outline
 The layout of r06 was built again with the fixes of the implementation
 findings C1 and C2 (the design review, section 4), with the outline fixed
 at RTL freeze, the ECO stage, fill and the density rules. The RTL is that of
-commit 183e35f. The layout was built at commit c4bf978, and the whole
-sign-off ran on it at commit 2faabfd with ``--record``, which wrote
-``runs/signoff.csv``. It took 17 minutes, most of it in DRC with the density
+commit 183e35f. The routed layout was built at commit c4bf978 and its GDS
+filled at commit 2faabfd, where the whole sign-off ran on it with
+``--record``, which wrote ``runs/signoff.csv``. It took 17 minutes, most of it in DRC with the density
 rules.
 
 - The floorplan takes the die and core as fixed figures, and the floorplan
