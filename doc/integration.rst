@@ -164,9 +164,9 @@ own step then fills Metal1 to Metal5 with boxes of 1 um to 4.5 um at the fill
 spacing, and tops up Activ outside the cell rows, because the kit's metal
 squares left those layers under their minimum density. Metal1 to Metal4 get
 no fill over the memories. Nothing is drawn on TopMetal2. The densities
-before and after fill are listed below, from the kit's density rules, run on
-the unfilled GDS by hand and on the filled one by the sign-off's DRC of run
-r08.
+before and after fill are listed below, from the kit's density rules, run
+alone on the unfilled GDS and by the sign-off's DRC on the filled one, both
+in run r08.
 
 ==========  ==========  ==========  ================
 Layer       Before (%)  After (%)   Limits (%)
@@ -182,11 +182,16 @@ TopMetal1   5.67        32.29       25 to 70
 TopMetal2   0.00        0.00        25 to 70
 ==========  ==========  ==========  ================
 
-TopMetal2 is the chip's, so its global density rule (TM2.c) is met only by
-the chip grid and the chip's fill above the block, and the block's own DRC
-with the density rules lists it as open. The abstract blocks TopMetal1
-between the straps, so the chip routes no TopMetal1 over the block's fill.
-The sign-off's timing extracts the layout without the fill, so the coupling
+The kit's density rules are global rules, measured over a whole die, so
+the block's sign-off runs the main deck without them. The main deck checks
+the widths and spaces of the fill. The chip's density run must take the
+block with its fill, and TopMetal2 over the block is at the chip's hand
+(grid and fill). Activ is only 0.71 points over its minimum in the block, so
+the chip's fill around the block must not rely on the block to raise the
+Activ density of its windows.
+
+The abstract blocks TopMetal1 between the straps, so the chip routes no
+TopMetal1 over the block's fill. The sign-off's timing extracts the layout without the fill, so the coupling
 of the fill to the signal wires is not in the timing figures.
 
 8. Area and power

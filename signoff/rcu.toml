@@ -26,8 +26,9 @@ synth = "build/rcu/synth/rcu.v"
 def   = "build/rcu/6_final.def"
 gds   = "build/rcu/6_final.gds"
 
-[decks]
-density = true
+# The kit's density rules are measured over a whole die and need TopMetal2,
+# which is the chip's, so the block's DRC runs without them. The chip's
+# density run takes the block with its fill.
 
 # The flow platform's copies of the memory Liberty give A_DOUT a
 # max_capacitance of "6.4e-14" in a library of picofarads; the kit's own
