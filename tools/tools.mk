@@ -22,3 +22,9 @@ SIM_UNIT       := tools/sim_unit.sh
 EQUIV          := $(EQUIV_EXE)
 EQUIV_JOB      := tools/equiv.sh
 EQUIV_WALL_S   := 3600
+
+# Messages that the flow prints from the tools' logs
+SYNTH_NOTES    := FLOW-040
+GROUTE_NOTES   := GRT-9010|GRT-9011|GRT-0018
+ROUTE_NOTES    := Number of violations
+EXTRACT_NOTES  := RCX-0045
