@@ -88,7 +88,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.stamp
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	THREADS=$(THREADS) $(TIMEOUT) 1800 $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) constraints/rcu_func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@grep -E "$(SYNTH_NOTES)" $(SYNTH_DIR)/synth.log || true
 
 # ============================================================================
 # Floorplan
@@ -155,14 +155,14 @@ global-route: $(GROUTE_ODB)
 $(GROUTE_ODB): $(BUILD_DIR)/global_route.stamp
 	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route.log; exit 1; }
-	@grep -E "^global route:|GRT-9010|GRT-9011|GRT-0018" $(BUILD_DIR)/global_route.log
+	@grep -E "^global route:|$(GROUTE_NOTES)" $(BUILD_DIR)/global_route.log
 
 route: $(ROUTE_ODB)
 
 $(ROUTE_ODB): $(BUILD_DIR)/route.stamp
 	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 5400 $(PNR) -log $(BUILD_DIR)/route.log flow/detail_route.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
-	@grep -E "^route:|Number of violations" $(BUILD_DIR)/route.log | tail -3
+	@grep -E "^route:|$(ROUTE_NOTES)" $(BUILD_DIR)/route.log | tail -3
 
 # ECO on the extracted routes, in the functional mode and then in the shift
 # mode. The check times each mode at each corner in a session of its own, as

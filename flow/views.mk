@@ -38,7 +38,7 @@ $(NOMINAL_SPEF): $(FINAL_ODB) flow/views_extract.tcl $(FLOW_COMMON) tools/tools.
 	mkdir -p $(dir $@)
 	ODB=$(FINAL_ODB) SPEF=$@ $(TIMEOUT) 1200 $(PNR) -log $(VIEWS_DIR)/views_extract.log flow/views_extract.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_extract.log; exit 1; }
-	@grep -E "^views:|RCX-0045" $(VIEWS_DIR)/views_extract.log
+	@grep -E "^views:|$(EXTRACT_NOTES)" $(VIEWS_DIR)/views_extract.log
 
 $(VIEWS_DIR)/rcu_slow.spef: $(NOMINAL_SPEF) flow/scale_spef.py
 	$(TIMEOUT) 600 $(PYTHON_EXE) flow/scale_spef.py $< $@ $(SLOW_CAP_SCALE)

@@ -47,11 +47,12 @@ A variant of the current layout was routed without the global route's hold
 repair. The build folder was copied from the normal one up to the clock
 tree, and the global route ran from a copy of its script with the line
 ``repair_timing -hold`` deleted, outside the repository. Detailed routing
-and the ECO stage then ran as committed (commit 01936d0)::
+and the ECO stage then ran as committed (commit 01936d0). ``PNR`` stands for
+the layout tool's command line, as the make include in ``tools/`` sets it::
 
     sed '/^repair_timing -hold -hold_margin/d' flow/global_route.tcl > build/rcu-nohold/global_route_nohold.tcl
-    IN_DIR=build/rcu-nohold OUT_DIR=build/rcu-nohold laypnr ... build/rcu-nohold/global_route_nohold.tcl
-    IN_DIR=build/rcu-nohold OUT_DIR=build/rcu-nohold laypnr ... flow/detail_route.tcl
+    IN_DIR=build/rcu-nohold OUT_DIR=build/rcu-nohold $PNR build/rcu-nohold/global_route_nohold.tcl
+    IN_DIR=build/rcu-nohold OUT_DIR=build/rcu-nohold $PNR flow/detail_route.tcl
     make THREADS=4 BUILD_DIR=build/rcu-nohold -o build/rcu-nohold/6_2_fill.odb eco
 
 Sign-off's timing group ran on copies of ``signoff/rcu.toml`` outside the
