@@ -685,13 +685,15 @@ module rcu_bench #(
   // Clock and initial levels
   // ==========================================================================
 
+  // reset_phase powers up in test mode, where the clear is low from time zero
   initial begin
+    void'($value$plusargs("test=%s", test_name));
     rst_n     = 0;
     in_valid  = 0;
     in_tag    = '0;
     in_data   = '0;
     out_ready = 0;
-    test_mode = 0;
+    test_mode = test_name == "reset_phase";
     scan_en   = 0;
     scan_in   = '0;
     clk       = 0;
@@ -1852,7 +1854,8 @@ module rcu_bench #(
     wait_idle("case cinr_users after resets", 1000000);
   endtask
 
-  // Table writes taken at edges k-3 to k, checked by readback after the reset
+  // Capture operation after the power-up reset in test mode, then table writes taken at edges k-3
+  // to k, checked by readback after a reset in function
   task automatic run_reset_phase();
     real          fall_phases [4] = '{0.1, 0.3, 0.7, 0.9};
     logic [63:0]  first_value;
@@ -1860,6 +1863,7 @@ module rcu_bench #(
     logic [7:0]   word;
     bit           memory;
     int           accepted;
+    run_capture_start();
     set_traffic(0, 100, 20);
     for (int d = 3; d >= 0; d--) begin
       memory       = d[0];
@@ -1932,6 +1936,64 @@ module rcu_bench #(
     send_pair(8'd23, random_data(), random_data());
     write_register(REG_REPORT, 0);
     wait_idle("after the test-mode reset", 2000);
+  endtask
+
+  // The run starts in test mode with scan_en 0 and rst_n 0 from time zero. The clear then follows
+  // rst_n and is low from the start, so a two-state simulation that starts it at 0 gives it no edge,
+  // and gated registers take their reset values only from the clock edges that their gates pass
+  // during reset. Readbacks and traffic under the reset values of the registers show any register
+  // that kept its start value.
+  task automatic run_capture_start();
+    int rise_test;
+    int rise_function;
+    int touched [4] = '{3, 77, 150, 255};
+    if (test_mode !== 1'b1 || scan_en !== 1'b0)
+      fail("bench: the run did not start in capture operation");
+    rise_test = ready_rise;
+
+    // Reset values
+    set_traffic(0, 100, 20);
+    read_registers();
+    foreach (touched[i])
+      read_statistics(8'(touched[i]));
+    wait_idle("reset values after the test-mode reset", 2000);
+
+    // Pilots and a report under the reset CINR_TARGET
+    foreach (touched[i])
+      send_pair(8'(touched[i]), random_data(), random_data());
+    send(pilot_tag(0, 8'd40), random_data());
+    send(pilot_tag(1, 8'd41), random_data());
+    read_register(REG_LONE_PILOTS);
+    foreach (touched[i])
+      read_statistics(8'(touched[i]));
+    write_register(REG_REPORT, 0);
+    read_register(REG_STATUS);
+    wait_idle("pilots in capture operation", 5000);
+
+    // One opportunity under the reset THRESHOLD and RANGING_TARGET
+    ranging_reference = 1;
+    set_traffic(0, 100, 0);
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 216; w++)
+        send(table_tag(m[0], 8'(w)), {32'h0, $urandom, $urandom});
+    send_opportunity(4);
+    wait_idle("opportunity in capture operation", 400000);
+    ranging_reference = 0;
+    read_register(REG_OPPORTUNITIES, 1);
+    read_register(REG_BROKEN, 1);
+    wait_idle("counts in capture operation", 2000);
+
+    // Back to function, then a reset there released at the same phase
+    @(posedge clk);
+    #(0.5 * period_ns);
+    test_mode = 0;
+    apply_reset(2, 0.5, 0.3);
+    rise_function = ready_rise;
+    $display("note: in_ready rose %0d cycles after edge r of the test-mode reset and %0d after that of the reset in function",
+             rise_test, rise_function);
+    if (rise_test != rise_function - 2)
+      fail($sformatf("in_ready rose %0d cycles after edge r of a test-mode reset and %0d after a reset in function; with the clear released by rst_n before edge r rather than just after edge r + 1, it must rise two cycles earlier (section 7)",
+                     rise_test, rise_function));
   endtask
 
   // With test_mode 1 the clear follows rst_n, so both outputs fall before the next edge
