@@ -36,7 +36,8 @@ Run                      Covers
                          writes at every edge around a correlation start
 ``test=reset_ranging``   section 7: reset while correlating, 188 of 288
 ``test=reset_pilots``    section 7: reset in a run and in a stalled report
-``test=reset_phase``     section 7: reset by cycle phase, table writes at
+``test=reset_phase``     section 7: power-up reset and traffic in test
+                         mode, reset by cycle phase, table writes at
                          k - 3 to k, minimum length, test-mode bypass
 ``test=extremes``        sections 4.2 to 4.5: saturation and rounding steps,
                          every code detected, a start held behind results
@@ -46,7 +47,7 @@ Every run checks the throughput limit of section 9 for each opportunity
 measured with ``out_ready`` held at 1, and the handshake assertions (stable
 records while stalled, no unknown control output after reset). The workload
 prints ``FIGURE opportunity_cycles 36975`` and ``FIGURE lanes 6``. The
-twelve runs take about 6 s of simulation together (5.99 s in the run of
+twelve runs take about 10 s of simulation together (9.52 s in the run of
 section 2).
 
 The start window of ``test=pass_end`` checks the outcome table of section
@@ -96,8 +97,10 @@ The run takes 354,460 cycles, under 2 s with its compile, on commit
 =======================
 
 The figures below come from the bench, coverage and mutant checks of the
-sign-off command (``make bench``), run on commit 00e7531. The RTL is that of
-the sign-off run r06.
+sign-off command (``make bench``), run on commit 91d2398 with the command's
+own job count. The RTL is that of the sign-off run r06, and the mutant
+draw is that of the same check on commit 05e5f68, before the change to
+``test=reset_phase``, which gave the same figures.
 
 ==========================  =========
 Figure                      Value
@@ -108,13 +111,45 @@ mutants caught              29 of 30
 control mutants caught      20 of 20
 ==========================  =========
 
-The one survivor inverts the test-mode select of the first reset stage. In
-test mode the clear itself follows ``rst_n``, and every flop on a gated
-clock has that clear, so the gates that the first stage holds open during a
-test-mode reset clock only flops that are held cleared. The two flops of the
-reset pipeline have no clear, but they are clocked from ``clk`` directly.
-The mutant therefore changes no output in any mode, and no test can catch
-it. The sign-off's proof of this did not finish within its time.
+The one survivor, mutant 17, holds ``rst_n`` at 1 in the test-mode arm of
+the first reset stage, so that ``rst_early_n`` stays at 1 through a reset in
+test mode and the clock gates are not held open. It differs from the design
+only while ``test_mode`` is 1 and ``rst_n`` is 0. The clear then follows
+``rst_n`` and holds every flop but the two of the reset pipeline, which are
+clocked from ``clk`` directly, so in silicon the mutant changes nothing. In a
+two-state simulation it shows where a clear is low from time zero and so has
+no edge, because a gated register then takes its reset value only from the
+edges that its gate passes during the reset. The mutant check starts every
+run with all bits at 1. Every clear net then starts at 1 and falls at time
+zero, and the simulator clears every flop on that edge whether its gate opens
+or not. No test can catch the mutant from that start, so it stays a survivor.
+The sign-off's proof that it changes no output did not finish.
+
+``test=reset_phase`` now starts with such a reset. The sign-off allows a
+bench twelve runs, and all twelve are taken, so the reset opens this run
+rather than one of its own. ``test_mode`` is 1,
+``scan_en`` 0 and ``rst_n`` 0 from time zero, and ``rst_n`` is released in
+test mode after two edges. In this capture operation the run reads back every
+register, the counts and the statistics words of four users. It then sends
+pilot pairs, lone pilots and a report under the reset ``CINR_TARGET``, and the
+whole code table and one opportunity under the reset ``THRESHOLD`` and
+``RANGING_TARGET``. Last, it returns to function, resets there with the same
+release phase, and checks that ``in_ready`` rose two cycles earlier after the
+test-mode reset than after the reset in function (257 against 259 cycles
+after edge r). The clear is released by ``rst_n`` before edge r in test mode,
+and just after edge r + 1 in function.
+
+The runs of the bench check start from zeros, and the gate-level runs from
+random values and from all ones. With mutant 17 switched on in a build of the
+mutant check's netlist, ``test=reset_phase`` fails from zeros and from random
+values. From zeros ``THRESHOLD`` reads 0x0000 instead of 0x0400 and the
+ranging records differ. From random values the three writable registers read
+random values and the CINR records differ as well. From all ones the run
+passes, as the mutant check found. The bench before this change passed from
+all three starts. The new run also passed on the synthesized and final
+netlists of r09 from all ones and from three random starts, in a repeat of
+the gate-level runs with this bench, and in the four-state run of
+``test=reset_phase``.
 
 3. The project's own checks
 ===========================
