@@ -139,7 +139,7 @@ test-mode reset than after the reset in function (257 against 259 cycles
 after edge r). The clear is released by ``rst_n`` before edge r in test mode,
 and just after edge r + 1 in function. A copy of the RTL whose clear takes
 the second stage in test mode too failed this check, with 259 cycles after
-both resets, and passed every earlier check of the run.
+both resets, and no other check of the run.
 
 The runs of the bench check start from zeros, and the gate-level runs from
 random values and from all ones. With mutant 17 switched on in a build of the
