@@ -46,7 +46,9 @@ verification notes cover.
   1.12 and 0.88.
 - Equivalence holds ``scan_en`` at 0 and does not compare the scan outputs,
   which the scan shift simulation covers.
-- Mutant 17, the test-mode select of the first reset stage, survives and
-  changes no output in any mode.
+- Mutant 17, ``rst_n`` held at 1 in the test-mode arm of the first reset
+  stage, survives. It changes no output in silicon, but it can be caught in
+  simulation from other start values than the mutant check's (verification
+  notes, section 2, which correct the earlier description).
 - Power comes from a simulation without cell delays, so glitch power is left
   out.
