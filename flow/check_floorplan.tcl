@@ -166,6 +166,49 @@ foreach inst [[block] getInsts] {
 }
 check [expr {$cells_in == 0}] "keep-outs: $cells_in cells within $macro_halo um of a macro"
 
+# Capture registers: each load of a memory output in the capture rows of its
+# pin edge, counted from the first whole row beyond the halo, with its
+# centre along the memory, and none over a channel blockage
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set row_origin [[[block] getCoreArea] yMin]
+set hard_blockages {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} { lappend hard_blockages [list [[$blockage getBBox] xMin] [[$blockage getBBox] yMin] \
+        [[$blockage getBBox] xMax] [[$blockage getBBox] yMax]] }
+}
+set capture_count 0
+set capture_off 0
+set capture_blocked 0
+foreach memory $macros {
+    set box [$memory getBBox]
+    if {[$memory getOrient] eq "MX"} {
+        set first [expr {int(ceil(double([$box yMax] + [dbu $macro_halo] - $row_origin) / $row_height))}]
+        set y_low [expr {$row_origin + $first * $row_height}]
+    } else {
+        set first [expr {int(floor(double([$box yMin] - [dbu $macro_halo] - $row_origin) / $row_height))}]
+        set y_low [expr {$row_origin + ($first - $capture_rows) * $row_height}]
+    }
+    set y_high [expr {$y_low + $capture_rows * $row_height}]
+    foreach iterm [$memory getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $memory} continue
+            incr capture_count
+            set cell [$inst getBBox]
+            set x_centre [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            if {[$cell yMin] < $y_low || [$cell yMax] > $y_high || $x_centre < [$box xMin] || $x_centre > [$box xMax]} {
+                incr capture_off
+            }
+            foreach blockage $hard_blockages {
+                if {[overlaps $cell $blockage]} { incr capture_blocked; break }
+            }
+        }
+    }
+}
+check [expr {$capture_count > 0 && $capture_off == 0 && $capture_blocked == 0}] \
+    "capture: $capture_count capture registers, $capture_off outside the rows of their memory, $capture_blocked over a channel blockage"
+
 # ============================================================================
 # Pins
 # ============================================================================

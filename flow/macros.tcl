@@ -84,8 +84,21 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Channel keep-out: a hard blockage over the middle of each channel keeps the
 # placer's logic out, so that the routes keep room along it and at its mouth.
 # The rows next to each pin edge stay open for the capture registers, which
-# the placement puts at their pins.
-set capture_band [expr {$capture_rows * $row_height}]
+# the placement puts at their pins. A halo edge falls between two rows, so
+# the band is counted from the first whole row beyond it and the blockage
+# starts on a row edge; from the halo edge itself it covered part of the
+# third row.
+set row_origin [microns [$core yMin]]
+
+proc band_edge {y_halo direction} {
+    set rows [expr {($y_halo - $::row_origin) / $::row_height}]
+    if {$direction eq "up"} {
+        set first [expr {int(ceil($rows - 1e-6))}]
+        return [expr {$::row_origin + ($first + $::capture_rows) * $::row_height}]
+    }
+    set first [expr {int(floor($rows + 1e-6))}]
+    expr {$::row_origin + ($first - $::capture_rows) * $::row_height}
+}
 
 proc channel {name lower upper} {
     set lower_box [$lower getBBox]
@@ -93,12 +106,12 @@ proc channel {name lower upper} {
     set x_west    [microns [expr {min([$lower_box xMin], [$upper_box xMin])}]]
     set y_south   [expr {[microns [$lower_box yMax]] + $::macro_halo}]
     set y_north   [expr {[microns [$upper_box yMin]] - $::macro_halo}]
-    if {[$lower getOrient] eq "MX"} { set y_south [expr {$y_south + $::capture_band}] }
-    if {[$upper getOrient] eq "R0"} { set y_north [expr {$y_north - $::capture_band}] }
+    if {[$lower getOrient] eq "MX"} { set y_south [band_edge $y_south up] }
+    if {[$upper getOrient] eq "R0"} { set y_north [band_edge $y_north down] }
     create_blockage -region [list $x_west $y_south $::core_ux $y_north]
-    puts [format "macros: channel %s %.2f um wide, %.2f um long, %.2f um blocked" $name \
+    puts [format "macros: channel %s %.2f um wide, %.2f um long, %.2f um blocked from y %.2f" $name \
         [expr {[microns [$upper_box yMin]] - [microns [$lower_box yMax]]}] [expr {$::core_ux - $x_west}] \
-        [expr {$y_north - $y_south}]]
+        [expr {$y_north - $y_south}] $y_south]
 }
 channel A $s1 $s0
 channel B $s3 $s2

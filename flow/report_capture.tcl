@@ -1,16 +1,17 @@
 # ============================================================================
 # report_capture.tcl                Capture rows, detours and memory-pin paths
 # ============================================================================
-# Reads ODB from the environment. The capture rows of a memory are the rows
-# of settings.tcl's capture_rows along its pin edge, from the first row
-# beyond the halo. A cell there is foreign unless it is a capture register or
-# serves only the channel's memory pins. A foreign cell counts under the
-# module in its name, or, where the name has none, under the one module that
-# all its loads belong to ("shared" where they differ). A detour is a net of
-# up to nine pins whose global route is at least twice the half-perimeter of
-# its pins' box and 200 um longer; a database without routes gets a trial
-# route, which is not saved. A crossing net has pins in two channels. Exits 1
-# where a figure cannot be made.
+# Reads ODB from the environment. The capture rows of a memory are the rows of
+# settings.tcl's capture_rows along its pin edge, from the first row beyond
+# the halo. A capture register is counted where it stands outside those rows
+# or over a channel blockage. A cell there is foreign unless it is a capture
+# register or serves only the channel's memory pins. A foreign cell counts
+# under the module in its name, or, where the name has none, under the one
+# module that all its loads belong to ("shared" where they differ). A detour
+# is a net of up to nine pins whose global route is at least twice the
+# half-perimeter of its pins' box and 200 um longer; a database without routes
+# gets a trial route, which is not saved. A crossing net has pins in two
+# channels. Exits 1 where a figure cannot be made.
 
 source flow/settings.tcl
 set timing_corners {slow fast}
@@ -94,8 +95,14 @@ proc channel_at {x y} {
 # Capture registers
 # ============================================================================
 
+set hard_blockages {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} { lappend hard_blockages [$blockage getBBox] }
+}
+
 set capture {}
 set displaced 0
+set blocked 0
 foreach memory $memories {
     lassign $band([$memory getName]) x_low y_low x_high y_high
     foreach iterm [$memory getITerms] {
@@ -106,11 +113,17 @@ foreach memory $memories {
             dict set capture [$inst getName] $memory_channel([$memory getName])
             lassign [centre $inst] x y
             if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} { incr displaced }
+            set box [$inst getBBox]
+            foreach blockage $hard_blockages {
+                if {[$box xMin] < [$blockage xMax] && [$box xMax] > [$blockage xMin] \
+                    && [$box yMin] < [$blockage yMax] && [$box yMax] > [$blockage yMin]} { incr blocked; break }
+            }
         }
     }
 }
 if {[dict size $capture] == 0} { error "report_capture: no capture registers found" }
 puts "capture: [dict size $capture] capture registers, $displaced outside the rows of their memory"
+puts "capture: $blocked capture registers over a channel blockage"
 
 # ============================================================================
 # Cells in the capture rows
