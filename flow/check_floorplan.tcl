@@ -321,14 +321,35 @@ check [expr {$supply_pins == 2}] "layers: $supply_pins supply ports (VDD, VSS)"
 
 set scan_masters {}
 foreach {plain twin} [array get scan_twin] { lappend scan_masters $twin }
+# Spare flops stay off the chains, with scan enable and scan input tied low.
 set plain_flops 0
 set scan_flops  0
+set spare_flops 0
+set spare_flops_tied 0
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[info exists scan_twin($master)]} { incr plain_flops }
-    if {$master in $scan_masters} { incr scan_flops }
+    if {$master ni $scan_masters} continue
+    if {![string match spare_g* [$inst getName]]} {
+        incr scan_flops
+        continue
+    }
+    incr spare_flops
+    set tied 1
+    foreach pin {SCE SCD} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+            }
+        }
+        if {$driver ne "sg13g2_tielo"} { set tied 0 }
+    }
+    incr spare_flops_tied $tied
 }
 check [expr {$plain_flops == 0}] "scan: $scan_flops scan flops, $plain_flops plain flops left"
+check [expr {$spare_flops_tied == $spare_flops}] "scan: $spare_flops spare flops, $spare_flops_tied of them with scan enable and scan input tied low"
 
 # Loads of a net, looked at through buffers and inverters. Repair may put a
 # pair of inverters on a scan path; a load behind an odd number is marked

@@ -33,7 +33,7 @@ FINAL_PICTURE  := $(BUILD_DIR)/6_final.png
 
 FLOW_COMMON    := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
-PLACE_TCL      := flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl
+PLACE_TCL      := flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/fanout_trees.tcl
 CTS_TCL        := flow/cts.tcl flow/macro_clock.tcl flow/cts_shift.tcl
 GROUTE_TCL     := flow/global_route.tcl
 ROUTE_TCL      := flow/detail_route.tcl
@@ -264,6 +264,22 @@ capture-report: $(BUILD_DIR)/$(CAPTURE_STAGE).odb
 	    > $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log 2>&1; status=$$?; \
 	    grep -E "^(capture|detour|paths):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
 	    test $$status -eq 0 || { tail -5 $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; exit 1; }
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Count, area, wiring and reach of the spare cells at a saved stage, such as
+# make spare-report SPARE_STAGE=6_final
+SPARE_STAGE    ?= 3_place
+
+.PHONY: spare-report
+spare-report:
+	@test -f $(BUILD_DIR)/$(SPARE_STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(SPARE_STAGE).odb"; exit 1; }
+	ODB=$(BUILD_DIR)/$(SPARE_STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_spares.tcl \
+	    > $(BUILD_DIR)/$(SPARE_STAGE)_spares.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL |spares:|report_spares:)" $(BUILD_DIR)/$(SPARE_STAGE)_spares.log; \
+	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(SPARE_STAGE)_spares.log; exit 1; }
 
 # ============================================================================
 # Checks

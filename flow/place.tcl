@@ -120,6 +120,7 @@ write_db $out_dir/3_1_global.odb
 
 source flow/scan_stitch.tcl
 write_db $out_dir/3_2_scan_stitch.odb
+source flow/spare_cells.tcl
 
 # ============================================================================
 # Timing-driven placement

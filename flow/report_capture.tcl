@@ -5,13 +5,14 @@
 # settings.tcl's capture_rows along its pin edge, from the first row beyond
 # the halo. A capture register is counted where it stands outside those rows
 # or over a channel blockage. A cell there is foreign unless it is a capture
-# register or serves only the channel's memory pins. A foreign cell counts
-# under the module in its name, or, where the name has none, under the one
-# module that all its loads belong to ("shared" where they differ). A detour
-# is a net of up to nine pins whose global route is at least twice the
-# half-perimeter of its pins' box and 200 um longer; a database without routes
-# gets a trial route, which is not saved. A crossing net has pins in two
-# channels. Exits 1 where a figure cannot be made.
+# register, serves only the channel's memory pins or is a spare cell, which is
+# counted apart. A foreign cell counts under the module in its name, or, where
+# the name has none, under the one module that all its loads belong to
+# ("shared" where they differ). A detour is a net of up to nine pins whose
+# global route is at least twice the half-perimeter of its pins' box and
+# 200 um longer; a database without routes gets a trial route, which is not
+# saved. A crossing net has pins in two channels. Exits 1 where a figure
+# cannot be made.
 
 source flow/settings.tcl
 set timing_corners {slow fast}
@@ -213,6 +214,7 @@ array set foreign {}
 array set foreign_repeaters {}
 set foreign_total 0
 set serving_total 0
+set spare_total 0
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE"} continue
     set name [$inst getName]
@@ -223,6 +225,8 @@ foreach inst [[block] getInsts] {
         if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
         if {[dict exists $serving $name]} {
             incr serving_total
+        } elseif {[string match spare_g* $name]} {
+            incr spare_total
         } else {
             set module [dict get $owner $name]
             incr foreign($module)
@@ -234,6 +238,7 @@ foreach inst [[block] getInsts] {
 }
 puts "capture: $serving_total cells serving the memory pins in the capture rows"
 puts "capture: $foreign_total foreign cells in the capture rows"
+puts "capture: $spare_total spare cells in the capture rows"
 foreach module [lsort [array names foreign]] {
     set repeaters [expr {[info exists foreign_repeaters($module)] ? $foreign_repeaters($module) : 0}]
     puts [format "capture:   %-12s %5d, %5d of them buffers or inverters" $module $foreign($module) $repeaters]

@@ -101,6 +101,34 @@ set dont_use_cells {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Master and count of each cell in a spare group, tie cells aside
+set spare_group {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_a22oi_1   1
+    sg13g2_a21oi_1   1
+    sg13g2_nand2_1   1
+    sg13g2_nor2_1    1
+    sg13g2_inv_1     2
+    sg13g2_buf_2     1
+}
+set spare_tie          sg13g2_tielo
+# Liberty's fanout limit of 8 binds tie nets too.
+set spare_tie_loads    8
+# Pitch of the checkerboard lattice of groups. A whole lattice leaves no
+# point farther than one pitch from a group in Manhattan distance; the
+# pitch is kept under the reach, since groups move to free rows.
+set spare_pitch        140.0
+# Largest Manhattan distance from any point of a free row to a group centre
+set spare_reach        150.0
+# Distance within which a lattice point's group finds free rows
+set spare_search       70.0
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -26,8 +26,8 @@ if grep -q "^module sg13g2_slgcp_1\b" "$out/cells.v"; then
     exit 1
 fi
 
-# Scan flops in the netlist
-flops=$(grep -c -E '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" || true)
+# Scan flops in the netlist. Spare flops stay off the chains.
+flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -c -v -E '^ *sg13g2_sdf[a-z0-9_]* +spare_g' || true)
 if [ "$flops" -lt 16 ]; then
     echo "scan: FAIL, $flops scan flops in $netlist"
     exit 1
