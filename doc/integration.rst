@@ -21,6 +21,7 @@ File                           Contents
 ``rcu_slow_1p08V_125C.lib``    timing model at the slow corner
 ``rcu_fast_1p32V_m40C.lib``    timing model at the fast corner
 ``rcu.v``                      the final netlist, with the scan chains
+                               and the spare cells
 ``rcu_slow.spef``              parasitics of the slow corner
 ``rcu_fast.spef``              parasitics of the fast corner
 ``rcu_func.sdc``               constraints of mode func
@@ -146,6 +147,13 @@ these rules.
 ``rst_n`` must not move in a capture cycle, because the clear paths in test
 mode are timed only at the shift clock. In mission mode ``test_mode`` and
 ``scan_en`` must be tied 0 at the top.
+
+The 59 spare flops (the specification, section 8.4) are on the clock but not
+on the chains. Their clear, data, scan input and scan enable are tied low,
+so they hold 0 in every mode and need nothing from the test protocol. Their
+faults cannot be tested until a change puts them to use. A change that uses
+one and needs it tested must also join it to a chain, which takes the
+metal layers alone as well.
 
 7. Memories and fill
 ====================
@@ -328,3 +336,5 @@ estimates.
 - Antennas are checked by the layout tool and the sign-off on the block
   alone. Nets that the top routes over the block's edge are the chip's to
   check.
+- No change has yet been made with the spare cells, so the metal-only change
+  flow with them is untried on this block.

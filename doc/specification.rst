@@ -437,10 +437,13 @@ overflowed on 14 gcell edges along the pin edges and at the mouth, so it is
 (south). No rows lie within 5 um of a memory. The three rows next to each
 pin edge hold the capture registers, which the flow places at their pins,
 and a hard blockage over the rest of each channel keeps other logic out so
-that the routes keep room along it and at its mouth. The clock-tree stage
-takes the blockages out again, so that the hold delay cells of the memory
-inputs find room in the channels. Metal5 over the macros is shared
-by their power straps and east-west signal routes.
+that the routes keep room along it and at its mouth. The capture rows are
+counted from the first whole row beyond the halo, and the blockage starts on
+the far edge of the third row, so that every capture register stands legal
+in its rows from placement on. The clock-tree stage takes the blockages out
+again, so that the hold delay cells of the memory inputs find room in the
+channels. Metal5 over the macros is shared by their power straps and
+east-west signal routes.
 
 8.3 Pins
 --------
@@ -451,6 +454,52 @@ first, ``in_valid``, ``in_ready``, ``out_valid``, ``out_ready``, ``clk``,
 ``rst_n`` and ``out_data[63:0]`` MSB first. The east edge carries the 34 test
 pins within the middle band, where no macro touches it, with each
 ``scan_in`` next to its ``scan_out``.
+
+8.4 Spare cells
+---------------
+
+Spare cells allow a change after tape-out in the metal layers alone. They
+stand in 59 groups, each fixed in two adjacent rows over 23.5 um, with the
+cells listed below. The groups hold 590 gates and flops and 177 tie cells,
+10,170 um2 in all, about 2% of the 29,300 logic cells of the synthesized
+netlist.
+
+==================  =====  ===============================================
+Cell                Count  Use
+==================  =====  ===============================================
+sg13g2_sdfrbpq_1    1      scan flop with clear, as the design's flops
+sg13g2_mux2_1       1      two-input multiplexer
+sg13g2_xor2_1       1      exclusive-or
+sg13g2_a22oi_1      1      AND-OR-invert, two and two inputs
+sg13g2_a21oi_1      1      AND-OR-invert, two and one inputs
+sg13g2_nand2_1      1      two-input NAND
+sg13g2_nor2_1       1      two-input NOR
+sg13g2_inv_1        2      inverter
+sg13g2_buf_2        1      buffer
+sg13g2_tielo        3      tie cells for the inputs, eight loads at most
+==================  =====  ===============================================
+
+Every input is tied low, the outputs are open, and the layout repairs leave
+the gates, the tie cells and their nets as built. The flops are clocked by
+``clk`` with their clear, data, scan input and scan enable tied low, so they
+sit in clear, and a change needs only their data and clear wires. They stay
+off the scan chains (section 10).
+
+The groups are made after the first global placement, on a checkerboard
+lattice of 140 um, each at the nearest free spot, and groups are added where
+a row lies farther than 150 um from a group. The distance is Manhattan
+distance, the sum of the horizontal and vertical offsets, from a point on a
+row's centre line to a group's centre, the measure that suits the router's
+horizontal and vertical wires. The spare report finds it exactly for every
+row outside the channels' blocked middles, and at placement the farthest such
+point lies 145.7 um from a group.
+
+No group stands in a channel's blocked middle. The capture registers fill the
+capture rows but for one gap at each memory's control pins, and the capture
+rows of each memory hold one spare group in that gap. The far east ends of
+the capture rows are therefore up to 411 um from a group (channel D), and a
+change there takes its gates from that group or from the groups at the
+channel mouth.
 
 9. Power grid
 =============
@@ -479,9 +528,11 @@ skew at the slow corner in the sign-off, with the memories 0.28 ns ahead of
 the flops' mean in the flow's clock report.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
-by location after the first global placement. ``scan_en`` and the clear get
-their own buffer trees of five levels, in clusters of eight, which later
-repairs keep as built. Clock gates take ``scan_en`` on their test enable.
+by location after the first global placement. The 59 spare flops (section
+8.4) are made after the stitching. They are on the clock tree but stay off
+the chains, with scan enable and scan input tied low. ``scan_en`` and the
+clear get their own buffer trees of five levels, in clusters of eight, which
+later repairs keep as built. Clock gates take ``scan_en`` on their test enable.
 
 11. Timing budget
 =================

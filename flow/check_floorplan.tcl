@@ -66,6 +66,7 @@ check [expr {abs($die_h / $die_w - 1.6) <= 0.005}] [format "outline: %.2f x %.2f
 set macros     {}
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 set placed_cells 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -73,6 +74,8 @@ foreach inst [[block] getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_g* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         set cell_area [expr {$cell_area + $area}]
         if {[$inst isPlaced]} { incr placed_cells }
@@ -80,9 +83,11 @@ foreach inst [[block] getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline holds 52 % of the scan-inserted netlist; after placement the
-# ties, port buffers and repairs may add up to 6 points.
+# ties, port buffers and repairs may add up to 6 points. The spare cells
+# come on top and are counted apart.
 if {$placed_cells > 0} {
-    check [expr {$utilization >= 51.5 && $utilization <= 58.0}] [format "utilization: %.2f %% placed, 51.5 to 58.0 %% allowed" $utilization]
+    check [expr {$utilization >= 51.5 && $utilization <= 58.0}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, 51.5 to 58.0 %% allowed" \
+        $utilization [expr {100.0 * $spare_area / $core_area}]]
 } else {
     check [expr {abs($utilization - 52.0) <= 0.5}] [format "utilization: %.2f %% at the floorplan, 52 +- 0.5 %% allowed" $utilization]
 }
