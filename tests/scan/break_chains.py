@@ -32,6 +32,9 @@ def trace(instances):
     scan_loads = {}
     pass_loads = defaultdict(list)
     for index, (cell, name, pins, _) in enumerate(instances):
+        # Spare cells stay off the chains, and their outputs are open.
+        if name.startswith("spare_g"):
+            continue
         if cell.startswith("sg13g2_sdf"):
             scan_loads.setdefault(pins["SCD"], []).append(index)
         elif BUFFERS.match(cell):
