@@ -66,6 +66,7 @@ check [expr {abs($die_h / $die_w - 1.6) <= 0.005}] [format "outline: %.2f x %.2f
 set macros     {}
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 set placed_cells 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -73,6 +74,8 @@ foreach inst [[block] getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_g* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         set cell_area [expr {$cell_area + $area}]
         if {[$inst isPlaced]} { incr placed_cells }
@@ -80,9 +83,11 @@ foreach inst [[block] getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline holds 52 % of the scan-inserted netlist; after placement the
-# ties, port buffers and repairs may add up to 6 points.
+# ties, port buffers and repairs may add up to 6 points. The spare cells
+# come on top and are counted apart.
 if {$placed_cells > 0} {
-    check [expr {$utilization >= 51.5 && $utilization <= 58.0}] [format "utilization: %.2f %% placed, 51.5 to 58.0 %% allowed" $utilization]
+    check [expr {$utilization >= 51.5 && $utilization <= 58.0}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, 51.5 to 58.0 %% allowed" \
+        $utilization [expr {100.0 * $spare_area / $core_area}]]
 } else {
     check [expr {abs($utilization - 52.0) <= 0.5}] [format "utilization: %.2f %% at the floorplan, 52 +- 0.5 %% allowed" $utilization]
 }
@@ -165,6 +170,49 @@ foreach inst [[block] getInsts] {
     foreach keepout $keepouts { if {[overlaps [$inst getBBox] $keepout]} { incr cells_in; break } }
 }
 check [expr {$cells_in == 0}] "keep-outs: $cells_in cells within $macro_halo um of a macro"
+
+# Capture registers: each load of a memory output in the capture rows of its
+# pin edge, counted from the first whole row beyond the halo, with its
+# centre along the memory, and none over a channel blockage
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set row_origin [[[block] getCoreArea] yMin]
+set hard_blockages {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} { lappend hard_blockages [list [[$blockage getBBox] xMin] [[$blockage getBBox] yMin] \
+        [[$blockage getBBox] xMax] [[$blockage getBBox] yMax]] }
+}
+set capture_count 0
+set capture_off 0
+set capture_blocked 0
+foreach memory $macros {
+    set box [$memory getBBox]
+    if {[$memory getOrient] eq "MX"} {
+        set first [expr {int(ceil(double([$box yMax] + [dbu $macro_halo] - $row_origin) / $row_height))}]
+        set y_low [expr {$row_origin + $first * $row_height}]
+    } else {
+        set first [expr {int(floor(double([$box yMin] - [dbu $macro_halo] - $row_origin) / $row_height))}]
+        set y_low [expr {$row_origin + ($first - $capture_rows) * $row_height}]
+    }
+    set y_high [expr {$y_low + $capture_rows * $row_height}]
+    foreach iterm [$memory getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $memory} continue
+            incr capture_count
+            set cell [$inst getBBox]
+            set x_centre [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            if {[$cell yMin] < $y_low || [$cell yMax] > $y_high || $x_centre < [$box xMin] || $x_centre > [$box xMax]} {
+                incr capture_off
+            }
+            foreach blockage $hard_blockages {
+                if {[overlaps $cell $blockage]} { incr capture_blocked; break }
+            }
+        }
+    }
+}
+check [expr {$capture_count > 0 && $capture_off == 0 && $capture_blocked == 0}] \
+    "capture: $capture_count capture registers, $capture_off outside the rows of their memory, $capture_blocked over a channel blockage"
 
 # ============================================================================
 # Pins
@@ -278,14 +326,35 @@ check [expr {$supply_pins == 2}] "layers: $supply_pins supply ports (VDD, VSS)"
 
 set scan_masters {}
 foreach {plain twin} [array get scan_twin] { lappend scan_masters $twin }
+# Spare flops stay off the chains, with scan enable and scan input tied low.
 set plain_flops 0
 set scan_flops  0
+set spare_flops 0
+set spare_flops_tied 0
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[info exists scan_twin($master)]} { incr plain_flops }
-    if {$master in $scan_masters} { incr scan_flops }
+    if {$master ni $scan_masters} continue
+    if {![string match spare_g* [$inst getName]]} {
+        incr scan_flops
+        continue
+    }
+    incr spare_flops
+    set tied 1
+    foreach pin {SCE SCD} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+            }
+        }
+        if {$driver ne "sg13g2_tielo"} { set tied 0 }
+    }
+    incr spare_flops_tied $tied
 }
 check [expr {$plain_flops == 0}] "scan: $scan_flops scan flops, $plain_flops plain flops left"
+check [expr {$spare_flops_tied == $spare_flops}] "scan: $spare_flops spare flops, $spare_flops_tied of them with scan enable and scan input tied low"
 
 # Loads of a net, looked at through buffers and inverters. Repair may put a
 # pair of inverters on a scan path; a load behind an odd number is marked
