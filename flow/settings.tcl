@@ -127,6 +127,8 @@ set spare_pitch        140.0
 set spare_reach        150.0
 # Distance within which a lattice point's group finds free rows
 set spare_search       70.0
+# Largest step between the groups along the middle of a channel
+set spare_channel_step 250.0
 
 # ============================================================================
 # Clock tree

@@ -287,6 +287,53 @@ foreach band $bands {
 set band_groups [expr {[llength $groups] - $lattice_groups}]
 
 # ============================================================================
+# Channels
+# ============================================================================
+
+# The capture rows of a channel reach up to 600 um from its mouth, and their
+# one group stands at the control pins. Groups therefore also go along the
+# middle of each channel, at most spare_channel_step apart, each in a
+# notch cut out of the channel's blockage, so that the placer keeps the rest
+# of the middle free for the memory routes.
+set channel_blockages {}
+foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} { lappend channel_blockages $blockage }
+}
+foreach blockage $channel_blockages {
+    set box     [$blockage getBBox]
+    set length  [expr {[$box xMax] - [$box xMin]}]
+    set count   [expr {int(ceil(double($length) / [dbu $spare_channel_step]))}]
+    set centre  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y       [expr {$row_origin + int(round(double($centre - $row_origin) / $row_height)) * $row_height - $row_height}]
+    if {$y < [$box yMin] || $y + 2 * $row_height > [$box yMax]} {
+        error "spare cells: channel blockage at y [microns [$box yMin]] is under two rows high"
+    }
+    set notches {}
+    for {set k 0} {$k < $count} {incr k} {
+        set x [expr {[$box xMin] + ($k * 2 + 1) * $length / (2 * $count) - $group_width / 2}]
+        set x [expr {$site_origin + (($x - $site_origin) / $site_width) * $site_width}]
+        if {![info exists segments($y)] || ![info exists segments([expr {$y + $row_height}])]} {
+            error "spare cells: no rows under the channel blockage at y [microns $y]"
+        }
+        make_group $x $y
+        lappend notches [list $x [expr {$x + $group_width}]]
+    }
+
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+    odb::dbBlockage_destroy $blockage
+    set x_start $x_low
+    foreach notch $notches {
+        lassign $notch notch_low notch_high
+        odb::dbBlockage_create [block] $x_start $y_low $notch_low $y_high
+        odb::dbBlockage_create [block] $notch_low $y_low $notch_high $y
+        odb::dbBlockage_create [block] $notch_low [expr {$y + 2 * $row_height}] $notch_high $y_high
+        set x_start $notch_high
+    }
+    odb::dbBlockage_create [block] $x_start $y_low $x_high $y_high
+}
+set channel_groups [expr {[llength $groups] - $lattice_groups - $band_groups}]
+
+# ============================================================================
 # Gaps
 # ============================================================================
 
@@ -348,7 +395,7 @@ while {1} {
     }
 }
 
-puts [format "spare cells: %d groups of %d cells, %.1f um wide, %d on the lattice, %d in capture rows, %d in gaps" \
-    [llength $groups] [llength $group_cells] [microns $group_width] $lattice_groups $band_groups \
-    [expr {[llength $groups] - $lattice_groups - $band_groups}]]
+puts [format "spare cells: %d groups of %d cells, %.1f um wide, %d on the lattice, %d in capture rows, %d in channels, %d in gaps" \
+    [llength $groups] [llength $group_cells] [microns $group_width] $lattice_groups $band_groups $channel_groups \
+    [expr {[llength $groups] - $lattice_groups - $band_groups - $channel_groups}]]
 puts [format "spare cells: farthest sampled point outside the capture rows %.1f um from a group" [microns $worst]]
