@@ -14,8 +14,11 @@ set tree_buffer   sg13g2_buf_8
 set tree_fanout   8
 set fanout_limit  32
 
-# Inner buffer of the held trees
+# Inner buffer of the held trees, and the buffers that it drives. With
+# eight, 24 nets of the clear and scan_en trees routed at over twice their
+# half-perimeter, with four one.
 set held_tree_buffer sg13g2_buf_16
+set held_tree_fanout 4
 
 # Clock nets, and constants that repair_tie_fanout serves
 proc is_left_out {net} {
@@ -51,28 +54,70 @@ proc buffers_below {net} {
     return $found
 }
 
-proc load_place {iterm} {
-    set box [$iterm getBBox]
-    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# ============================================================================
+# Channels
+# ============================================================================
+
+# A channel is the gap between two facing memories that is narrower than
+# either memory is tall, from the mouth, where both end on the west, to the
+# east. Each is kept as {x_mouth y_south y_north} in database units.
+proc memory_channels {} {
+    set memories {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend memories [$inst getBBox] }
+    }
+    set channels {}
+    foreach lower $memories {
+        set upper {}
+        foreach other $memories {
+            if {[$other yMin] < [$lower yMax]} continue
+            if {[$other xMax] <= [$lower xMin] || [$other xMin] >= [$lower xMax]} continue
+            if {$upper eq {} || [$other yMin] < [$upper yMin]} { set upper $other }
+        }
+        if {$upper eq {}} continue
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        set height [expr {min([$lower yMax] - [$lower yMin], [$upper yMax] - [$upper yMin])}]
+        if {$gap <= 0 || $gap >= $height} continue
+        lappend channels [list [expr {max([$lower xMin], [$upper xMin])}] [$lower yMax] [$upper yMin]]
+    }
+    return $channels
 }
 
-proc clusters {items limit full} {
+# Index of the channel that holds a point, or -1 outside every channel
+proc region_at {x y} {
+    set index 0
+    foreach channel $::channels {
+        lassign $channel x_mouth y_south y_north
+        if {$x >= $x_mouth && $y > $y_south && $y < $y_north} { return $index }
+        incr index
+    }
+    return -1
+}
+
+proc load_place {iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    list $iterm $x $y [region_at $x $y]
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+proc clusters {items limit} {
     if {[llength $items] <= $limit} { return [list $items] }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    # A full tree is cut where each side takes whole clusters, so that they
-    # come out nearly full: halves alone left the 4,512 loads of the clear in
-    # clusters of four or five.
-    set count [llength $sorted]
-    if {$full} {
-        set groups [expr {($count + $limit - 1) / $limit}]
-        set half [expr {$count * ($groups / 2) / $groups}]
-    } else {
-        set half [expr {$count / 2}]
-    }
-    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $full] [clusters [lrange $sorted $half end] $limit $full]
+    # Each side takes whole clusters, so that they come out nearly full:
+    # halves alone left the 4,512 loads of the clear in clusters of four or
+    # five.
+    set count  [llength $sorted]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set half   [expr {$count * ($groups / 2) / $groups}]
+    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] [clusters [lrange $sorted $half end] $limit]
 }
 
 # One buffer of a tree at (x, y), driven from the net above and driving the
@@ -144,37 +189,67 @@ proc build_fanout_tree {root_name tag} {
         if {[[[lindex $item 0] getMTerm] getName] in $::held_tree_pins} { incr control_loads }
     }
     set held [expr {2 * $control_loads > $sinks}]
-    if {$held} {
-        set buffers [list $::leaf_buffer $::held_tree_buffer]
-    } else {
-        set buffers [list $::leaf_buffer $::tree_buffer]
-    }
+    set inner [expr {$held ? $::held_tree_buffer : $::tree_buffer}]
 
+    # Clusters are cut within a channel or outside all of them, since a net
+    # with pins in two channels detours round the memory between them. Once
+    # a channel's part of the tree fits one buffer, that buffer stands at
+    # the channel's mouth, from where the tree goes on outside the channels.
     set level 0
     set added 0
     set parts {}
-    while {[llength $loads] > $::tree_fanout} {
+    set channel_parts 0
+    set fanout $::tree_fanout
+    while {[llength $loads] > $fanout || [llength [lsearch -all -index 3 -not -exact $loads -1]]} {
+        set regions [dict create]
+        foreach item $loads { dict lappend regions [lindex $item 3] $item }
         set next {}
         set index 0
-        foreach cluster [clusters $loads $::tree_fanout $held] {
-            set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / [llength $cluster]}]
-            set made [add_tree_buffer "${tag}_tree_${level}_$index" [lindex $buffers [expr {$level ? 1 : 0}]] $root $cluster $x $y]
-            lappend next [load_place [[lindex $made 0] findITerm A]]
-            lappend parts {*}$made
-            incr index
-            incr added
+        dict for {region items} $regions {
+            set groups [clusters $items $fanout]
+            foreach cluster $groups {
+                # A lone load goes up a level as it is, but for the last of
+                # a channel
+                if {[llength $cluster] == 1 && ($region == -1 || [llength $groups] > 1)} {
+                    lappend next [lindex $cluster 0]
+                    continue
+                }
+                set master [expr {$level ? $inner : $::leaf_buffer}]
+                if {$region >= 0 && [llength $groups] == 1} {
+                    lassign [lindex $::channels $region] x_mouth y_south y_north
+                    set width [[[ord::get_db] findMaster $master] getWidth]
+                    set x [expr {$x_mouth - 2 * [dbu $::macro_halo] - $width}]
+                    set y [expr {($y_south + $y_north) / 2}]
+                    incr channel_parts
+                } else {
+                    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
+                    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / [llength $cluster]}]
+                }
+                set made [add_tree_buffer "${tag}_tree_${level}_$index" $master $root $cluster $x $y]
+                lappend next [load_place [[lindex $made 0] findITerm A]]
+                lappend parts {*}$made
+                incr index
+                incr added
+            }
+        }
+        if {[llength $next] >= [llength $loads] && !$channel_parts} {
+            error "fanout tree: $root_name, level $level leaves [llength $next] of [llength $loads] loads"
         }
         set loads $next
+        if {$held} { set fanout $::held_tree_fanout }
         incr level
     }
+
     if {$held && $added && [llength $source]} {
-        lappend parts {*}[add_tree_buffer "${tag}_tree_${level}_0" $::held_tree_buffer $root $loads {*}$source] $root
+        lappend parts {*}[add_tree_buffer "${tag}_tree_${level}_0" $inner $root $loads {*}$source] $root
         incr added
         incr level
     }
     if {$held} {
         foreach part $parts { $part setDoNotTouch 1 }
     }
-    puts "fanout tree: $root_name, $sinks loads, [llength $old_buffers] buffers removed, $added added in $level levels[expr {$held && $added ? ", held" : ""}]"
+    puts [format "fanout tree: %s, %d loads, %d buffers removed, %d added in %d levels, %d at channel mouths%s" \
+        $root_name $sinks [llength $old_buffers] $added $level $channel_parts [expr {$held && $added ? ", held" : ""}]]
 }
+
+set channels [memory_channels]

@@ -143,13 +143,70 @@ write_db $out_dir/3_3_global_timing.odb
 
 estimate_parasitics -placement
 repair_design_case_ports
+
+# The capture registers stay in the rows beside their pins, on the nearest
+# row and free site clear of the channel keep-outs, while the other cells
+# give way. Freed, the legalizer moved some to the far side of their memory,
+# and the fanout trees cut by channel then crossed the memory until the
+# clock tree stage put them back.
+set keep_outs [lmap blockage [[block] getBlockages] { $blockage getBBox }]
+proc kept_out {x_low y_low x_high y_high} {
+    foreach box $::keep_outs {
+        if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} { return 1 }
+    }
+    return 0
+}
+set rows {}
+foreach row [[block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    lappend rows [list $row_y $row_x [[$row getBBox] xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+array set taken {}
+foreach register $capture_registers {
+    lassign [$register getLocation] x y
+    set width [[$register getMaster] getWidth]
+    set candidates {}
+    foreach entry $rows {
+        lassign $entry row_y row_x row_end
+        if {$x < $row_x || $x + $width > $row_end} continue
+        lappend candidates [list [expr {abs($row_y - $y)}] {*}$entry]
+    }
+    set placed 0
+    foreach entry [lsort -integer -index 0 $candidates] {
+        lassign $entry distance row_y row_x row_end orient site
+        set free_x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+        if {![info exists taken($row_y)]} { set taken($row_y) {} }
+        foreach span [lsort -integer -index 0 $taken($row_y)] {
+            lassign $span start end
+            if {$free_x < $end && $free_x + $width > $start} { set free_x $end }
+        }
+        if {$free_x + $width > $row_end} continue
+        if {[kept_out $free_x $row_y [expr {$free_x + $width}] [expr {$row_y + $row_height}]]} continue
+        lappend taken($row_y) [list $free_x [expr {$free_x + $width}]]
+        $register setPlacementStatus PLACED
+        $register setOrient $orient
+        $register setLocation $free_x $row_y
+        $register setPlacementStatus FIRM
+        set placed 1
+        break
+    }
+    if {!$placed} { error "place: no free row for [$register getName] beside its memory pin" }
+}
+
+# The trees are cut on legal places: the global placement leaves cells over
+# the channels' keep-outs, which the legalizer then moves out of the channel.
+# The keep-outs are then taken out, as the clock tree stage does for its hold
+# cells, so that the tree buffers of the capture registers stand beside them
+# in the channel. In the full capture rows the legalizer moved them into the
+# next channel and across the memory.
+detailed_placement
+foreach blockage [[block] getBlockages] { odb::dbBlockage_destroy $blockage }
 set tree_index 0
 foreach name $fanout_nets {
     build_fanout_tree $name fanout_[incr tree_index]
 }
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
-foreach register $capture_registers { $register setPlacementStatus PLACED }
 detailed_placement
 
 # Setup repair on the legal placement, then slew and load once more
@@ -158,6 +215,7 @@ repair_timing -setup
 repair_design_case_ports
 detailed_placement
 check_placement
+foreach register $capture_registers { $register setPlacementStatus PLACED }
 connect_supplies
 write_db $out_dir/3_4_detailed.odb
 
