@@ -33,3 +33,9 @@ proc repair_design_case_ports {} {
 proc write_path_table {file args} {
     report_failing_paths -format tsv {*}$args -file $file
 }
+
+# Wire estimates of placements and global routes that follow the extraction
+# rules, and keep them through the platform's wire values
+proc estimate_by_extraction_rules {rules_file} {
+    set_extraction_rules_file -flow $rules_file
+}
