@@ -296,3 +296,17 @@ fanout-trees:
 	    grep -E "^(fanout trees|clear|scan_en|Error)" $(BUILD_DIR)/$(STAGE)_fanout_trees_$$mode.log; \
 	    test $$status -eq 0 || exit 1; \
 	done
+
+# Global-route slack against sign-off's on the worst functional setup ends at
+# the slow corner, such as make compare-slack SIGNOFF_DIR=build/signoff-timing
+SIGNOFF_DIR    ?= build/signoff-timing
+SLACK_STAGE    ?= 5_global_route
+ESTIMATE       ?= rules
+
+.PHONY: compare-slack
+compare-slack:
+	@test -f $(BUILD_DIR)/$(SLACK_STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(SLACK_STAGE).odb"; exit 1; }
+	ODB=$(BUILD_DIR)/$(SLACK_STAGE).odb SIGNOFF_TSV=$(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv ESTIMATE=$(ESTIMATE) \
+	    $(TIMEOUT) 900 $(PNR) flow/compare_slack.tcl > $(BUILD_DIR)/$(SLACK_STAGE)_compare_slack.log 2>&1; status=$$?; \
+	    grep -E "^compare slack: [0-9a-z ]+(endpoints|sign-off slack|difference)|^Error" $(BUILD_DIR)/$(SLACK_STAGE)_compare_slack.log; \
+	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(SLACK_STAGE)_compare_slack.log; exit 1; }
