@@ -315,11 +315,15 @@ foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
 # Memory-pin paths
 # ============================================================================
 
+# Global routes are estimated by the extraction rules, as their stage does.
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) \
     : ($::clock_tree_built ? "global_routing" : "placement")}]
 switch $parasitics {
     placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    global_routing {
+        estimate_by_extraction_rules $platform/rcx_patterns.rules
+        estimate_parasitics -global_routing
+    }
     extracted      { extract_for_timing $platform/rcx_patterns.rules }
     default        { error "report_capture: PARASITICS must be placement, global_routing or extracted" }
 }

@@ -3,7 +3,8 @@
 # ============================================================================
 # Reads ODB and MODE (func or shift) from the environment, with PARASITICS
 # set to placement, global_routing or extracted, or taken from the stage's
-# number. Exits 1 where a net, a load's path or a figure is missing.
+# number. Global routes are estimated by the extraction rules, as their stage
+# does. Exits 1 where a net, a load's path or a figure is missing.
 
 source flow/settings.tcl
 set timing_corners {slow fast}
@@ -28,7 +29,10 @@ if {[info exists ::env(PARASITICS)]} {
 }
 switch $parasitics {
     placement      { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    global_routing {
+        estimate_by_extraction_rules $platform/rcx_patterns.rules
+        estimate_parasitics -global_routing
+    }
     extracted      { extract_for_timing $platform/rcx_patterns.rules }
     default        { error "report_fanout_trees: PARASITICS must be placement, global_routing or extracted" }
 }
