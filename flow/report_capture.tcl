@@ -15,6 +15,7 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/common.tcl
+source flow/extraction.tcl
 
 set odb_file $::env(ODB)
 read_db $odb_file
@@ -324,7 +325,7 @@ switch $parasitics {
         estimate_by_extraction_rules $platform/rcx_patterns.rules
         estimate_parasitics -global_routing
     }
-    extracted      { extract_for_timing $platform/rcx_patterns.rules }
+    extracted      { read_extraction [file rootname $odb_file]_capture }
     default        { error "report_capture: PARASITICS must be placement, global_routing or extracted" }
 }
 puts "paths: func mode, $parasitics parasitics"

@@ -9,6 +9,7 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/common.tcl
+source flow/extraction.tcl
 
 set odb_file $::env(ODB)
 set mode     $::env(MODE)
@@ -33,7 +34,7 @@ switch $parasitics {
         estimate_by_extraction_rules $platform/rcx_patterns.rules
         estimate_parasitics -global_routing
     }
-    extracted      { extract_for_timing $platform/rcx_patterns.rules }
+    extracted      { read_extraction [file rootname $odb_file]_fanout_trees_$mode }
     default        { error "report_fanout_trees: PARASITICS must be placement, global_routing or extracted" }
 }
 puts "fanout trees: $odb_file, mode $mode, $parasitics parasitics"
