@@ -27,7 +27,6 @@ if {$estimate ni {rules plain}} { error "compare_slack: ESTIMATE must be rules o
 if {![file readable $tsv_file]} { error "compare_slack: no sign-off table $tsv_file" }
 set handle [open $tsv_file]
 array set signoff {}
-set rows 0
 while {[gets $handle line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ne "slack" || [lrange $fields 1 2] ne {max setup}} continue
@@ -38,7 +37,6 @@ while {[gets $handle line] >= 0} {
     set endpoint [lindex $fields 5]
     set slack    [lindex $fields 4]
     if {![info exists signoff($endpoint)] || $slack < $signoff($endpoint)} { set signoff($endpoint) $slack }
-    incr rows
 }
 close $handle
 if {[array size signoff] < $count} {
