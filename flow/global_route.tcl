@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 load_layer_rc
 # The wire estimates follow the extraction rules. On the platform's wire
-# values alone, the global routes of release 1.0 read the 100 worst setup
+# values alone, the global routes of run r08 read the 100 worst setup
 # ends 0.43 ns better than sign-off on average, on the rules 0.24 ns.
 estimate_by_extraction_rules $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
