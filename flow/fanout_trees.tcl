@@ -20,6 +20,26 @@ set fanout_limit  32
 set held_tree_buffer sg13g2_buf_16
 set held_tree_fanout 4
 
+# The upper nets of the held trees cross the die. The layout tool's noise
+# estimate put 0.64 of the supply on the clear tree's top net from its
+# neighbours, so nets of the held trees that span more than this get double
+# spacing.
+set held_tree_spaced_span 400.0
+set held_tree_repeat_span 800.0
+set held_tree_spaced      0
+create_ndr -name held_tree_spacing -spacing *2
+
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 # Clock nets, and constants that repair_tie_fanout serves
 proc is_left_out {net} {
     foreach iterm [$net getITerms] {
@@ -241,12 +261,37 @@ proc build_fanout_tree {root_name tag} {
     }
 
     if {$held && $added && [llength $source]} {
+        # A branch that reaches far from the driver gets a repeater halfway,
+        # since the far end of a long wire is held only through the wire.
+        lassign $source source_x source_y
+        set near {}
+        set index 0
+        foreach item $loads {
+            lassign $item iterm x y
+            if {abs($x - $source_x) + abs($y - $source_y) > [dbu $::held_tree_repeat_span]} {
+                set made [add_tree_buffer "${tag}_tree_${level}_r$index" $inner $root [list $item] \
+                    [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]]
+                lappend near [load_place [[lindex $made 0] findITerm A]]
+                lappend parts {*}$made
+                incr added
+                incr index
+            } else {
+                lappend near $item
+            }
+        }
+        set loads $near
         lappend parts {*}[add_tree_buffer "${tag}_tree_${level}_0" $inner $root $loads {*}$source] $root
         incr added
         incr level
     }
     if {$held} {
         foreach part $parts { $part setDoNotTouch 1 }
+        foreach net [lsearch -all -inline -glob [lmap part $parts { $part getName }] ${tag}_tree_*_net] {
+            if {[net_span [[block] findNet $net]] > [dbu $::held_tree_spaced_span]} {
+                assign_ndr -ndr held_tree_spacing -net $net
+                incr ::held_tree_spaced
+            }
+        }
     }
     puts [format "fanout tree: %s, %d loads, %d buffers removed, %d added in %d levels, %d at channel mouths%s" \
         $root_name $sinks [llength $old_buffers] $added $level $channel_parts [expr {$held && $added ? ", held" : ""}]]

@@ -206,6 +206,7 @@ set tree_index 0
 foreach name $fanout_nets {
     build_fanout_tree $name fanout_[incr tree_index]
 }
+puts "place: $held_tree_spaced held tree nets with double spacing"
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
