@@ -164,7 +164,14 @@ Check                       Bad input that failed it
 ==========================  ====================================================
 floorplan and scan check    two west pins swapped and a memory turned over;
                             the placed layout with its die grown by 10.08 um
-                            to the east
+                            to the east; the release 1.0 placement, with 36
+                            capture registers outside their rows
+spare-cell report           the release 1.0 placement, which has no spare
+                            cells; a copy with one spare input opened, its
+                            gate and tie net freed of dont_touch and one flop
+                            put under dont_touch (four misses)
+slack comparison            a sign-off table cut to 60 setup rows, a missing
+                            sign-off folder, a row whose slack is not a number
 clock report                an ingress register clocked straight from the port
 scan shift simulation       two chains crossed and one cut, named exactly
 LEF view check              a changed outline and a removed obstruction, a
