@@ -84,7 +84,9 @@ S4     The CINR target is latched by ranging      medium    CINR_TARGET is latch
 ==========================
 
 The table below lists the findings of the reading of the first full pass
-(run r06). Run r08 is the full sign-off of the layout with their fixes.
+(run r06), C1 to C5, and of the closure layout (run r08), D1 to D6. Run r08
+is the full sign-off of the layout with the fixes of C1 to C5, and run r10
+that with the fixes of D1 to D6.
 
 =====  =========================================  ========  ==============================================  ===============================
 No.    Failing case                               Severity  Fix                                             Covered by
@@ -116,4 +118,32 @@ C5     Table accesses during a correlation hold   medium    The specification de
        reached 224,874 of 225,000 lane-cycles,              states the stream conditions under which the    bench's throughput check
        and 535 writes behind the last ranging               limit holds (section 9).
        transfer exceed the limit.
+D1     The released layout held no spare cell,    medium    73 groups of ten gates and a scan flop with     ``make spare-report`` at
+       so no change after tape-out could be made            clear, inputs tied low through tie cells,       placement and final layout; r10
+       in the metal layers alone.                           fixed on a lattice that leaves no row point
+                                                            over 150 um from a group (specification,
+                                                            section 8.4).
+D2     The layout tool's noise estimate put up    high      Clusters are cut by memory channel, with the    the noise estimate at every
+       to 0.69 of the supply on nets of the held            last buffer of a channel's part at its mouth;   stage; ``make capture-report``
+       clear tree, whose clusters spanned                   inner buffers drive four; tree nets over 400    at global route; r10
+       channels C and D; detours at global route            um get double spacing and top branches over
+       rose from 28 (r06) to 60.                            800 um a repeater.
+D3     The channel blockage covered part of the   low       Each channel blockage starts on a row edge      ``make check-floorplan`` (fails
+       third capture row, so 36 capture                     after the third whole capture row, and          on a register off its rows);
+       registers were off their rows at                     placement puts the capture registers on free    r10
+       placement.                                           sites of their rows.
+D4     The accumulate path lost 0.54 ns from      medium    Global route estimates wires by the extraction  ``make compare-slack``; the ECO
+       global route to extraction through a                 rules. The select trees stay with the repairs,  stage's log; r10
+       read-select tree restrung into weak                  since holding them cost more than it gained.
+       buffers, and the ECO stage resized 26
+       cells on every build.
+D5     Mutant 17 (``rst_n`` held at 1 in the      low       ``test=reset_phase`` starts with a power-up     bench ``test=reset_phase``;
+       test-mode arm of the first reset stage)              reset in test mode and traffic under the reset  verification notes, section 2
+       survives, and the proof that it changes              values; it fails the mutant from zero and
+       no output did not finish.                            random starts. The mutant check's all-ones
+                                                            start clears every flop at time zero, so the
+                                                            mutant stays a survivor.
+D6     The flow's make rules named the tools'     low       The message patterns are variables of the tool  reading of ``flow/`` and
+       own message codes, and the ECO record                layer's make include, and the record names the  ``runs/``
+       named the layout tool.                               command line by its make variable.
 =====  =========================================  ========  ==============================================  ===============================

@@ -148,7 +148,7 @@ these rules.
 mode are timed only at the shift clock. In mission mode ``test_mode`` and
 ``scan_en`` must be tied 0 at the top.
 
-The 59 spare flops (the specification, section 8.4) are on the clock but not
+The 73 spare flops (the specification, section 8.4) are on the clock but not
 on the chains. Their clear, data, scan input and scan enable are tied low,
 so they hold 0 in every mode and need nothing from the test protocol. Their
 faults cannot be tested until a change puts them to use. A change that uses

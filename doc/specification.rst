@@ -459,10 +459,9 @@ pins within the middle band, where no macro touches it, with each
 ---------------
 
 Spare cells allow a change after tape-out in the metal layers alone. They
-stand in 59 groups, each fixed in two adjacent rows over 23.5 um, with the
-cells listed below. The groups hold 590 gates and flops and 177 tie cells,
-10,170 um2 in all, about 2% of the 29,300 logic cells of the synthesized
-netlist.
+stand in 73 groups, each fixed in two adjacent rows over 23.5 um, with the
+cells listed below. The groups hold 730 gates and flops and 219 tie cells,
+12,583 um2 in all, 1.8% of the other standard cells of the final layout.
 
 ==================  =====  ===============================================
 Cell                Count  Use
@@ -490,16 +489,13 @@ lattice of 140 um, each at the nearest free spot, and groups are added where
 a row lies farther than 150 um from a group. The distance is Manhattan
 distance, the sum of the horizontal and vertical offsets, from a point on a
 row's centre line to a group's centre, the measure that suits the router's
-horizontal and vertical wires. The spare report finds it exactly for every
-row outside the channels' blocked middles, and at placement the farthest such
-point lies 145.7 um from a group.
-
-No group stands in a channel's blocked middle. The capture registers fill the
-capture rows but for one gap at each memory's control pins, and the capture
-rows of each memory hold one spare group in that gap. The far east ends of
-the capture rows are therefore up to 411 um from a group (channel D), and a
-change there takes its gates from that group or from the groups at the
-channel mouth.
+horizontal and vertical wires. The capture registers fill the capture rows
+but for one gap at each memory's control pins, which takes a group. Each
+channel also holds groups along its middle, at most 250 um apart, each in a
+notch cut out of the channel's blockage. The spare report finds the distance
+exactly for every free row. In the final layout of run r10 the farthest
+point outside the channels lies 145.7 um from a group, and the farthest
+point of a channel's rows 134.1 um.
 
 9. Power grid
 =============
@@ -528,11 +524,18 @@ skew at the slow corner in the sign-off, with the memories 0.28 ns ahead of
 the flops' mean in the flow's clock report.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
-by location after the first global placement. The 59 spare flops (section
+by location after the first global placement. The 73 spare flops (section
 8.4) are made after the stitching. They are on the clock tree but stay off
 the chains, with scan enable and scan input tied low. ``scan_en`` and the
-clear get their own buffer trees of five levels, in clusters of eight, which
-later repairs keep as built. Clock gates take ``scan_en`` on their test enable.
+clear get their own buffer trees of six or seven levels, which later
+repairs keep as built. Their leaf clusters hold eight loads and their inner
+buffers drive four. No cluster takes loads from two memory channels, and the
+last buffer of a channel's part stands at its mouth, because a net with pins
+in two channels runs round the memory between them. Tree nets that span more
+than 400 um are routed at double spacing, and a top branch that reaches
+farther than 800 um from the driver gets a repeater halfway, to keep the
+crosstalk on the clears low. Clock gates take ``scan_en`` on their test
+enable.
 
 11. Timing budget
 =================
