@@ -60,10 +60,41 @@ while {[llength $queue]} {
     }
 }
 
-set diff_area 0
-foreach inst [dict values $diff_cells] {
-    set master [$inst getMaster]
-    incr diff_area [expr {[$master getWidth] * [$master getHeight]}]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set row_origin [[[block] getCoreArea] yMin]
+
+# Region of row stripes west of a memory group, with a free row between
+# stripes, sized to hold the cells at diff_density
+proc hold_in_stripes {name cells region_east first_row last_row} {
+    global row_height site_width row_origin diff_density diff_stripe_rows
+    set area 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set stripes {}
+    for {set row $first_row} {$row < $last_row} {incr row [expr {$diff_stripe_rows + 1}]} {
+        lappend stripes [list $row [expr {min($row + $diff_stripe_rows, $last_row)}]]
+    }
+    set stripe_height 0
+    foreach stripe $stripes { incr stripe_height [expr {([lindex $stripe 1] - [lindex $stripe 0]) * $row_height}] }
+    set region_width [expr {double($area) / $diff_density / $stripe_height}]
+    set region_west  [expr {$region_east - int(ceil($region_width / $site_width)) * $site_width}]
+
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    foreach stripe $stripes {
+        lassign $stripe low high
+        odb::dbBox_create $region $region_west [expr {$row_origin + $low * $row_height}] \
+            $region_east [expr {$row_origin + $high * $row_height}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells { $group addInst $inst }
+    puts [format "place: %s %d cells, %.0f um2, region x %.2f .. %.2f y %.2f .. %.2f in %d stripes" \
+        $name [llength $cells] [expr {$area / pow([[block] getDbUnitsPerMicron], 2)}] \
+        [microns $region_west] [microns $region_east] [microns [expr {$row_origin + $first_row * $row_height}]] \
+        [microns [expr {$row_origin + $last_row * $row_height}]] [llength $stripes]]
 }
 
 # The region spans from the south edge of channel B to the north edge of
@@ -77,34 +108,46 @@ set samples {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] eq $sample_memory} { lappend samples $inst }
 }
-set row_height   [[[lindex [[block] getRows] 0] getSite] getHeight]
-set site_width   [[[lindex [[block] getRows] 0] getSite] getWidth]
-set row_origin   [[[block] getCoreArea] yMin]
-set region_east  [expr {[tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] xMin }]] - [dbu $macro_halo]}]
-set first_row    [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}]
-set last_row     [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $samples { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
-set stripes {}
-for {set row $first_row} {$row < $last_row} {incr row [expr {$diff_stripe_rows + 1}]} {
-    lappend stripes [list $row [expr {min($row + $diff_stripe_rows, $last_row)}]]
-}
-set stripe_height 0
-foreach stripe $stripes { incr stripe_height [expr {([lindex $stripe 1] - [lindex $stripe 0]) * $row_height}] }
-set region_width [expr {double($diff_area) / $diff_density / $stripe_height}]
-set region_west  [expr {$region_east - int(ceil($region_width / $site_width)) * $site_width}]
+hold_in_stripes diff [dict values $diff_cells] \
+    [expr {[tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] xMin }]] - [dbu $macro_halo]}] \
+    [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $samples { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}] \
+    [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $samples { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
 
-set region [odb::dbRegion_create [block] diff]
-$region setRegionType INCLUSIVE
-foreach stripe $stripes {
-    lassign $stripe low high
-    odb::dbBox_create $region $region_west [expr {$row_origin + $low * $row_height}] \
-        $region_east [expr {$row_origin + $high * $row_height}]
+# ============================================================================
+# Sign memory inputs
+# ============================================================================
+
+# The registers that drive the sign memories' inputs serve pins in channel
+# C, but their logic lies in the middle band. Under the straight-line model
+# they and their repair buffers stood north of u_sign.u_ram0 and every net
+# went round the memory's west end, up to 2 mm for 0.3 mm of half-perimeter.
+# They are held in stripes of channel C's rows west of its mouth, so that
+# their nets and buffers run along the channel.
+set sign_memories {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_sign.* [$inst getName]]} { lappend sign_memories $inst }
 }
-set group [odb::dbGroup_create $region diff]
-foreach inst [dict values $diff_cells] { $group addInst $inst }
-puts [format "place: differential unit %d cells, %.0f um2, region x %.2f .. %.2f y %.2f .. %.2f in %d stripes" \
-    [dict size $diff_cells] [expr {$diff_area / pow([[block] getDbUnitsPerMicron], 2)}] \
-    [microns $region_west] [microns $region_east] [microns [expr {$row_origin + $first_row * $row_height}]] \
-    [microns [expr {$row_origin + $last_row * $row_height}]] [llength $stripes]]
+set sign_registers [dict create]
+foreach memory $sign_memories {
+    foreach iterm [$memory getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} continue
+        while {1} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+            }
+            if {$driver eq "" || ![string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "" && [[$driver getMaster] isSequential]} { dict set sign_registers [$driver getName] $driver }
+    }
+}
+hold_in_stripes sign_inputs [dict values $sign_registers] \
+    [expr {[tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] xMin }]] - [dbu $macro_halo]}] \
+    [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}] \
+    [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $sign_memories { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
 
 # ============================================================================
 # First placement
@@ -207,6 +250,30 @@ foreach name $fanout_nets {
     build_fanout_tree $name fanout_[incr tree_index]
 }
 puts "place: $held_tree_spaced held tree nets with double spacing"
+
+# A tree buffer whose cluster centre lies over a memory has loads on both
+# sides of it. The legalizer put one such buffer of the clear tree into
+# channel C, and its net went round the memory's west end for 1.2 mm, with
+# a noise warning. Such buffers are moved to the memory's west end, from
+# where both sides are reached without a detour.
+set memory_boxes {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend memory_boxes [$inst getBBox] }
+}
+set moved_buffers 0
+foreach inst [[block] getInsts] {
+    if {![string match fanout_*_tree_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach memory $memory_boxes {
+        if {$x <= [$memory xMin] || $x >= [$memory xMax] || $y <= [$memory yMin] || $y >= [$memory yMax]} continue
+        $inst setLocation [expr {[$memory xMin] - 2 * [dbu $macro_halo] - [$box dx]}] [$box yMin]
+        incr moved_buffers
+        break
+    }
+}
+puts "place: $moved_buffers tree buffers moved off the memories"
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement

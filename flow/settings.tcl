@@ -87,9 +87,10 @@ set macro_strap_offset 4.0
 
 set signal_layers      Metal2-Metal5
 set place_density      0.60
-# Share of the differential unit's region that its own cells fill
+# Share of the regions of the differential unit and of the sign memories'
+# input registers that their own cells fill
 set diff_density       0.50
-# Rows of each stripe of that region, with one free row between stripes
+# Rows of each stripe of those regions, with one free row between stripes
 set diff_stripe_rows   3
 # Pins of asynchronous clears and scan enables, whose fanout trees are kept
 # out of the later repairs
