@@ -56,6 +56,21 @@ foreach net [[block] getNets] {
     lappend tree_nets [list $net $time {*}[centre [$driver getBBox]]]
 }
 
+# Wire length between two points: the memories reach the east core edge,
+# so a wire past one goes round its west end.
+proc route_distance {x1 y1 x2 y2} {
+    set y_low  [expr {min($y1, $y2)}]
+    set y_high [expr {max($y1, $y2)}]
+    set x_west [expr {min($x1, $x2)}]
+    foreach memory $::memories {
+        set box [$memory getBBox]
+        if {min([$box yMax], $y_high) - max([$box yMin], $y_low) > [dbu $::macro_halo]} {
+            set x_west [expr {min($x_west, [$box xMin] - [dbu $::macro_halo])}]
+        }
+    }
+    expr {abs($x1 - $x2) + abs($y1 - $y2) + 2 * (min($x1, $x2) - $x_west)}
+}
+
 # The net with the least cost for a buffer beside its driver; one
 # picosecond from the aim weighs as much as 2 um of wire from the driver to
 # the memory pin. Nets at the fanout limit are left out.
@@ -67,7 +82,7 @@ proc nearest_net {buffer clock_pin aim} {
         lassign $entry net time x y
         set loads [expr {[llength [$net getITerms]] - 1}]
         if {$net ne $input && $loads >= $::clock_cluster_size} continue
-        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set distance [microns [route_distance $x $y $pin_x $pin_y]]
         set cost [expr {1000.0 * abs($time - $aim) + 0.5 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $x $y] }
     }
