@@ -445,6 +445,16 @@ again, so that the hold delay cells of the memory inputs find room in the
 channels. Metal5 over the macros is shared by their power straps and
 east-west signal routes.
 
+Two groups of cells are held in row stripes west of the macros, each stripe
+three rows high with a free row between for their buffers. The differential
+unit stands west of S0 to S3, across the mouths of channels A and B. The
+registers that drive the inputs of C0 and C1 stand west of channel C, in its
+rows. Placed by their logic in the middle band, these registers and their
+buffers stood north of C0, and each input net went round the west end of C0,
+up to 2 mm for 0.3 mm of half-perimeter. A tree buffer whose cluster centre
+falls on a memory is moved to the memory's west end, from where it reaches
+loads on both sides without a detour.
+
 8.3 Pins
 --------
 
@@ -517,7 +527,9 @@ Liberty fanout limit of 8, in clusters of eight with the skew bounded at
 macro clock pins hang on an early branch, about 0.3 ns ahead of the flops,
 which helps both the 5.3 ns read path and the macro input hold. Each memory
 clock pin has its own buffer beside the driver of an earlier net of the tree,
-so the upper nets carry no memory wire. Registers on port paths are kept
+so the upper nets carry no memory wire. The net is chosen with its wire
+measured round the west end of any memory in the way, so that no memory
+clock wire runs round a memory. Registers on port paths are kept
 within the port-skew window, which is 3% of the period or 0.5 ns, with
 macros. The routed tree of run r08 measures 1.49 ns of latency and 0.24 ns of
 skew at the slow corner in the sign-off, with the memories 0.28 ns ahead of
