@@ -124,10 +124,14 @@ D1     The released layout held no spare cell,    medium    73 groups of ten gat
                                                             over 150 um from a group (specification,
                                                             section 8.4).
 D2     The layout tool's noise estimate put up    high      Clusters are cut by memory channel, with the    the noise estimate at every
-       to 0.69 of the supply on nets of the held            last buffer of a channel's part at its mouth;   stage; ``make capture-report``
-       clear tree, whose clusters spanned                   inner buffers drive four; tree nets over 400    at global route; r10
-       channels C and D; detours at global route            um get double spacing and top branches over
-       rose from 28 (r06) to 60.                            800 um a repeater.
+       to 0.69 of the supply on nets of the held            last buffer of a channel's part at its mouth,   stage; ``make capture-report``
+       clear tree, whose clusters spanned                   and inner buffers drive four. Tree nets over    at global route; r10
+       channels C and D; detours at global route            400 um get double spacing and top branches
+       rose from 28 (r06) to 60.                            over 800 um a repeater. The code-table
+                                                            memories' input registers are held at channel
+                                                            C's mouth, tree buffers are kept off the
+                                                            memories, and memory clock taps are chosen by
+                                                            routed length.
 D3     The channel blockage covered part of the   low       Each channel blockage starts on a row edge      ``make check-floorplan`` (fails
        third capture row, so 36 capture                     after the third whole capture row, and          on a register off its rows);
        registers were off their rows at                     placement puts the capture registers on free    r10
@@ -147,3 +151,10 @@ D6     The flow's make rules named the tools'     low       The message patterns
        own message codes, and the ECO record                layer's make include, and the record names the  ``runs/``
        named the layout tool.                               command line by its make variable.
 =====  =========================================  ========  ==============================================  ===============================
+
+The figures of D1 to D4 before and after are listed in the record of run
+r10. D4 stays partly open there: the worst path of r10 still runs through a
+read-select tree that placement's repair restrings into a chain of seven
+buffers and inverters (2.29 ns), with +0.776 ns of setup slack, and the
+global route reads the 100 worst ends 0.31 ns better than the sign-off on
+average.

@@ -81,9 +81,9 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (run r08)
+Share                               Limit          Measured (run r10)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.90% (10.9 mV)
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.99% (11.9 mV)
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -96,18 +96,18 @@ lowers the block's drop below this figure.
 ``clk`` is the only clock, at 133 MHz in mode func and at 25 MHz at most in
 mode shift. The block's tree starts at a root buffer beside the pin, so the
 pin drives one buffer input (0.019 pF in the slow model). The insertion delay
-and skew on the final layout of run r08 are listed below, from the flow's
+and skew on the final layout of run r10 are listed below, from the flow's
 clock report on the layout tool's extraction. The memories' clock pins are
 fed ahead of the flops, so that their read data has more of the cycle.
 
 ==================================  ==============  ==============
 Figure                              Slow corner     Fast corner
 ==================================  ==============  ==============
-insertion delay to the flops, mean  1.50 ns         0.66 ns
-flops' latency range                1.36..1.60 ns   0.61..0.75 ns
-skew between flops                  0.25 ns         0.14 ns
-memories' clock pins                1.13..1.30 ns   0.51..0.58 ns
-port registers' spread on the mean  0.10 ns         0.09 ns
+insertion delay to the flops, mean  1.58 ns         0.67 ns
+flops' latency range                1.46..1.67 ns   0.62..0.73 ns
+skew between flops                  0.21 ns         0.11 ns
+memories' clock pins                1.16..1.47 ns   0.49..0.61 ns
+port registers' spread on the mean  0.08 ns         0.05 ns
 ==================================  ==============  ==============
 
 The top must balance its own registers that talk to the block's ports to
@@ -121,10 +121,10 @@ these insertion delays. The Liberty models carry them in every arc.
 edges of ``clk``, which is the minimum reset length. A reset acts one and two
 edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
-memory is cleared. The clear is distributed by a tree of five buffer levels
-to the 4,512 flops with a clear. Its recovery slack is +4.81 ns at the slow
-corner and its removal slack +0.51 ns at the fast corner, by the layout
-tool's extraction of run r08.
+memory is cleared. The clear is distributed by a tree of six or seven buffer
+levels to the 4,512 flops with a clear. Its recovery slack is +4.81 ns at the
+slow corner and its removal slack +0.61 ns at the fast corner, by the layout
+tool's extraction of run r10.
 
 6. Test
 =======
@@ -205,7 +205,7 @@ of the fill to the signal wires is not in the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layout and the sign-off of run r08.
+The figures below come from the final layout and the sign-off of run r10.
 Power is that of the sustained workload of the testbench at the typical
 corner, with activity from a simulation without cell delays, so glitch power
 is left out.
@@ -213,12 +213,13 @@ is left out.
 ==================================  =====================================
 Figure                              Value
 ==================================  =====================================
-standard cells placed               39,568 cells, 639,814 um2
+standard cells placed               40,785 cells, 665,707 um2, with
+                                    949 spare and tie cells of 12,583 um2
 memories                            7, 562,941 um2
-utilization of the core             57.1% (cells and memories, fill
+utilization of the core             58.3% (cells and memories, fill
                                     excluded)
-accumulator file, placed            7,351 cells, 115,138 um2
-power on the workload               23.5 mW, of which 5.1 mW in the clock
+accumulator file, placed            7,310 cells, 114,795 um2
+power on the workload               25.2 mW, of which 6.0 mW in the clock
                                     tree and 0.44 mW in the memories
 ==================================  =====================================
 
@@ -267,6 +268,8 @@ report of ``flow/port_arcs.tcl`` added at its end. Both leave out clock
 uncertainty, and input times count from the arrival at the pin, so that the
 driver's own delay drops out. The figures were made on the layout of run r08
 (commit c4bf978), on which every check of the sign-off's timing group passed.
+The comparison was not repeated on the layout of run r10, whose views
+``make views`` writes in the same way.
 
 =======================================  ======  =======  ========  ==========
 Arc                                      Corner  Liberty  Sign-off  Difference
@@ -326,16 +329,17 @@ estimates.
 - The extraction rules of the flow platform and of the sign-off are nominal.
   The corners scale capacitance by 1.12 and 0.88 and leave resistance
   nominal, so the corner parasitics are estimates, not extracted corners.
-- Crosstalk and noise are not analysed. The layout tool flags two nets of
-  the clear tree at global route as able to move by up to 0.69 of the supply,
-  one of which crosses a code-table memory.
+- Crosstalk is not analysed by the sign-off. The layout tool's noise
+  estimate flags no net at any stage of run r10, where in run r08 it put up
+  to 0.73 of the supply on nets of the clear tree. The estimate's threshold
+  is not documented, so the margin below it is not known.
 - Power comes from a simulation without cell delays, so glitch power is not
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.054 ns of slack, on the statistics memory's
-  data inputs, and the block's hold within a chip may be a few ps worse than
-  alone.
+- Hold at the fast corner has 0.031 ns of slack in run r10, on the data
+  inputs of a code-table memory (``u_sign.u_ram0``, ``A_DIN[38]``), and the
+  block's hold within a chip may be a few ps worse than alone.
 - The memories' timing comes from the kit's Liberty views at three corners.
   Their BIST and delay pins are not timed.
 - Antennas are checked by the layout tool and the sign-off on the block

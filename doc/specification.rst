@@ -524,15 +524,15 @@ workload's activity.
 The tree is rooted at a buffer beside the ``clk`` pin and built within the
 Liberty fanout limit of 8, in clusters of eight with the skew bounded at
 0.1 ns. The seven
-macro clock pins hang on an early branch, about 0.3 ns ahead of the flops,
+macro clock pins hang on an early branch, 0.2 to 0.3 ns ahead of the flops,
 which helps both the 5.3 ns read path and the macro input hold. Each memory
 clock pin has its own buffer beside the driver of an earlier net of the tree,
 so the upper nets carry no memory wire. The net is chosen with its wire
 measured round the west end of any memory in the way, so that no memory
 clock wire runs round a memory. Registers on port paths are kept
 within the port-skew window, which is 3% of the period or 0.5 ns, with
-macros. The routed tree of run r08 measures 1.49 ns of latency and 0.24 ns of
-skew at the slow corner in the sign-off, with the memories 0.28 ns ahead of
+macros. The routed tree of run r10 measures 1.57 ns of latency and 0.21 ns of
+skew at the slow corner in the sign-off, with the memories 0.22 ns ahead of
 the flops' mean in the flow's clock report.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
