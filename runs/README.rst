@@ -27,6 +27,8 @@ r06    file border kept, final         sign-off   +0.610   0.0     +0.064    0  
 r07    ECO without hold repair         timing     +0.576   0.0     +0.019    0         n/a    n/a        r07_eco_stage
 r08    closure, fill, frozen outline   sign-off   +0.390   0.0     +0.054    0         1      639,814    r08_closure
 r09    release bars on r08             release    +0.390   0.0     +0.054    0         1      639,814    r09_release
+r10    findings D1 to D6, no density   sign-off   +0.776   0.0     +0.031    0         0      665,707    r10_release_signoff
+r11    release bars on r10             release    +0.776   0.0     +0.031    0         0      665,707    r10_release_signoff
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -48,16 +50,20 @@ The records give the cause and the fix of each run. They are
 - ``r08_closure.rst``: the layout with the fixes of the implementation
   findings, the frozen outline and fill, whose sign-off leaves only the
   chip's TopMetal2 density open;
-- ``r09_release.rst``: the release run of release 1.0 on the layout of r08,
-  which fails on that rule alone.
+- ``r09_release.rst``: the release run on the layout of r08, which fails on
+  that rule alone;
+- ``r10_release_signoff.rst``: the layout with the fixes of the findings D1
+  to D6 of the closure layout, its sign-off with ``--record`` (r10), its
+  release run (r11) and ``make signoff`` in a fresh clone.
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-from run r08, and holds the figures that later runs are compared with. The
+in run r10, and holds the figures that later runs are compared with. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
 because only the timing, routing and antenna checks ran on it. The DRC
-marker of r08 is the TopMetal2 density rule, listed as open. The
+marker of r08 and r09 is the TopMetal2 density rule, which the block's
+sign-off no longer runs from r10 on. The
 pictures in ``images/`` are drawn from the runs' DEF files by
 ``flow/picture.tcl``, and the fill detail from the GDS by
 ``flow/picture_gds.py``.
