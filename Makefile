@@ -4,9 +4,9 @@
 
 SHELL          := /bin/bash
 SIGNOFF        := signoff
-CONFIG         := signoff/rcu.toml
-SIGNOFF_OUT    := build/signoff
 
+# Speed grade: GRADE=133 (release default) or GRADE=160
+include flow/grades.mk
 include flow/flow.mk
 include flow/views.mk
 include tests/scan/scan.mk
@@ -71,4 +71,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf build/rcu build/signoff build/lanes build/fourstate build/units build/views build/scan
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units

@@ -1,10 +1,15 @@
 # ============================================================================
-# rcu_func.sdc                      Functional mode at 133 MHz
+# rcu_func.sdc                      Functional mode of each speed grade
 # ============================================================================
 
-# Core clock
+# Core clock. The period is the speed grade's (7.5 ns at 133 MHz, 6.25 ns at
+# 160 MHz): the sign-off configuration of the grade gives it as the mode's
+# variable FUNC_PERIOD, and make as the grade's setting (flow/grades.mk).
+if {![info exists ::env(FUNC_PERIOD)]} {
+    error "rcu_func.sdc: FUNC_PERIOD, the speed grade's func period in ns, is not set"
+}
 set clock_name   core_clk
-set clock_period 7.5
+set clock_period $::env(FUNC_PERIOD)
 create_clock -name $clock_name -period $clock_period [get_ports clk]
 
 # Functional mode: test controls held inactive, so the reset pipeline and the

@@ -56,26 +56,26 @@ FORCE:
 # Stamps
 # ============================================================================
 
-$(BUILD_DIR)/synth.stamp: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD_DIR)/synth.stamp: $(GRADE_FILE) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 
-$(BUILD_DIR)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/tools.mk
+$(BUILD_DIR)/floorplan.stamp: $(GRADE_FILE) $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/tools.mk
 
-$(BUILD_DIR)/place.stamp: $(FLOORPLAN_ODB) FORCE
-	@$(STAMP) $@ $(FLOORPLAN_ODB) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
+$(BUILD_DIR)/place.stamp: $(GRADE_FILE) $(FLOORPLAN_ODB) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(FLOORPLAN_ODB) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
 
-$(BUILD_DIR)/cts.stamp: $(PLACE_ODB) FORCE
-	@$(STAMP) $@ $(PLACE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) tools/tools.mk
+$(BUILD_DIR)/cts.stamp: $(GRADE_FILE) $(PLACE_ODB) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(PLACE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) tools/tools.mk
 
-$(BUILD_DIR)/global_route.stamp: $(CTS_ODB) FORCE
-	@$(STAMP) $@ $(CTS_ODB) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) tools/tools.mk
+$(BUILD_DIR)/global_route.stamp: $(GRADE_FILE) $(CTS_ODB) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(CTS_ODB) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) tools/tools.mk
 
-$(BUILD_DIR)/route.stamp: $(GROUTE_ODB) FORCE
-	@$(STAMP) $@ $(GROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ROUTE_TCL) tools/tools.mk
+$(BUILD_DIR)/route.stamp: $(GRADE_FILE) $(GROUTE_ODB) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(GROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ROUTE_TCL) tools/tools.mk
 
-$(BUILD_DIR)/eco.stamp: $(ROUTE_ODB) FORCE
-	@$(STAMP) $@ $(ROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ECO_TCL) tools/tools.mk
+$(BUILD_DIR)/eco.stamp: $(GRADE_FILE) $(ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(ROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ECO_TCL) tools/tools.mk
 
 # ============================================================================
 # Synthesis

@@ -5,6 +5,13 @@
 set design_top        rcu
 set sdc_file          constraints/rcu_func.sdc
 
+# Speed grade: make passes the grade's func period (flow/grades.mk), which
+# the func constraints read from the environment too.
+if {![info exists ::env(FUNC_PERIOD)]} {
+    error "settings.tcl: FUNC_PERIOD is not set; run the flow through make, which sets it by GRADE"
+}
+set func_period       $::env(FUNC_PERIOD)
+
 # ============================================================================
 # Floorplan
 # ============================================================================

@@ -4,7 +4,6 @@
 # Included from the top Makefile after flow/flow.mk, whose final layout the
 # views are written from.
 
-VIEWS_DIR      := build/views
 VIEWS_SDC_DIR  := $(VIEWS_DIR)/timing_sdc
 VIEWS_SDC      := $(VIEWS_SDC_DIR)/rcu_func.sdc
 VIEWS_INPUTS   := $(FINAL_ODB) $(VIEWS_SDC) flow/views.tcl $(FLOW_COMMON) tools/tools.mk

@@ -3,7 +3,6 @@
 # ============================================================================
 # Included from the top Makefile after flow/flow.mk.
 
-SCAN_DIR       := build/scan
 SCAN_FILES     := tests/scan/run.sh tests/scan/scan_tb.sv tests/scan/sg13g2_slgcp_1.v
 
 .PHONY: scan-sim scan-sim-place scan-sim-faults

@@ -1,0 +1,38 @@
+# ============================================================================
+# grades.mk                         Speed grades of the block
+# ============================================================================
+# Included first from the top Makefile. One RTL and one flow serve both
+# grades; the grade picks the func period, the build folders, the sign-off
+# configuration and, through that configuration's name, the rows of the
+# sign-off record. make GRADE=160 builds and signs off the 160 MHz grade.
+
+GRADE          ?= 133
+
+ifeq ($(GRADE),133)
+FUNC_PERIOD    := 7.5
+GRADE_NAME     := rcu
+else ifeq ($(GRADE),160)
+FUNC_PERIOD    := 6.25
+GRADE_NAME     := rcu_160
+else
+$(error grades.mk: GRADE is 133 or 160, not "$(GRADE)")
+endif
+
+BUILD_DIR      ?= build/$(GRADE_NAME)
+VIEWS_DIR      ?= build/views/$(GRADE_NAME)
+SCAN_DIR       ?= build/scan/$(GRADE_NAME)
+SIGNOFF_OUT    ?= build/signoff/$(GRADE_NAME)
+CONFIG         := signoff/$(GRADE_NAME).toml
+
+# The func constraints read the period from the environment.
+export FUNC_PERIOD
+
+# The grade's settings that the stages read besides their files, kept as a
+# file whose content changes only with them, so that a stage's stamp
+# follows a change of period.
+GRADE_FILE     := $(BUILD_DIR)/grade.txt
+
+$(GRADE_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@printf 'GRADE=%s\nFUNC_PERIOD=%s\n' '$(GRADE)' '$(FUNC_PERIOD)' > $@.new
+	@if [ -f $@ ] && cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi

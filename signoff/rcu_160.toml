@@ -1,0 +1,36 @@
+# ============================================================================
+# rcu_160.toml                      Sign-off configuration of the 160 MHz grade
+# ============================================================================
+
+include = ["signoff/rcu_160.limits.toml", "signoff/rcu_block.toml"]
+
+# Layout of the grade, built by make GRADE=160
+[vars]
+build = "build/rcu_160"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The func constraints take the grade's period from FUNC_PERIOD.
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcu_func.sdc"]
+vars = { FUNC_PERIOD = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcu_shift.sdc"]
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+[files]
+synth = "$build/synth/rcu.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# The kit's density rules are measured over a whole die and need TopMetal2,
+# which is the chip's, so the block's DRC runs without them. The chip's
+# density run takes the block with its fill.

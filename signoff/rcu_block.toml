@@ -1,0 +1,91 @@
+# ============================================================================
+# rcu_block.toml                    Sign-off settings shared by the speed grades
+# ============================================================================
+# Included by the configuration of each grade (rcu.toml at 133 MHz,
+# rcu_160.toml at 160 MHz), which adds its limits, its func period and its
+# build folder. The grades share the RTL, the flow, the memories, the scan
+# insertion and the power grid.
+
+design = "design.json"
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# The flow platform's copies of the memory Liberty give A_DOUT a
+# max_capacitance of "6.4e-14" in a library of picofarads; the kit's own
+# files give 0.064, so the kit's views are named here.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Of the specification's 3 % static drop, the block keeps half and leaves
+# the other half to the chip grid above it, since the two drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+# The chip grid feeds each TopMetal1 strap at its north end, 1.1 um inside
+# the die edge.
+[power]
+workload = "test=workload,verilator+error+limit+100"
+sources.VDD = [
+    ["TopMetal1",    61.48, 1862.44],
+    ["TopMetal1",   137.08, 1862.44],
+    ["TopMetal1",   212.68, 1862.44],
+    ["TopMetal1",   288.28, 1862.44],
+    ["TopMetal1",   363.88, 1862.44],
+    ["TopMetal1",   439.48, 1862.44],
+    ["TopMetal1",   515.08, 1862.44],
+    ["TopMetal1",   590.68, 1862.44],
+    ["TopMetal1",   666.28, 1862.44],
+    ["TopMetal1",   741.88, 1862.44],
+    ["TopMetal1",   817.48, 1862.44],
+    ["TopMetal1",   893.08, 1862.44],
+    ["TopMetal1",   968.68, 1862.44],
+    ["TopMetal1",  1044.28, 1862.44],
+    ["TopMetal1",  1119.88, 1862.44],
+]
+sources.VSS = [
+    ["TopMetal1",    23.68, 1862.44],
+    ["TopMetal1",    99.28, 1862.44],
+    ["TopMetal1",   174.88, 1862.44],
+    ["TopMetal1",   250.48, 1862.44],
+    ["TopMetal1",   326.08, 1862.44],
+    ["TopMetal1",   401.68, 1862.44],
+    ["TopMetal1",   477.28, 1862.44],
+    ["TopMetal1",   552.88, 1862.44],
+    ["TopMetal1",   628.48, 1862.44],
+    ["TopMetal1",   704.08, 1862.44],
+    ["TopMetal1",   779.68, 1862.44],
+    ["TopMetal1",   855.28, 1862.44],
+    ["TopMetal1",   930.88, 1862.44],
+    ["TopMetal1",  1006.48, 1862.44],
+    ["TopMetal1",  1082.08, 1862.44],
+]
