@@ -149,8 +149,11 @@ set clock_cluster_size 8
 set clock_max_skew     0.1
 # Lead of the memory clock pins over the flops' mean latency at the slow
 # corner, aimed on placement estimates, which read the memories' branches
-# about 0.08 ns later than the extracted layout does; 0.3 ns is the aim there.
-set macro_clock_lead   0.22
+# about 0.08 ns later than the extracted layout does. The memories' read
+# data binds setup at 6.25 ns and their inputs bind hold, while their inputs
+# keep over 2 ns of setup, so the memories are clocked 0.45 ns ahead here,
+# about 0.5 ns once extracted.
+set macro_clock_lead   0.45
 set macro_clock_buffer sg13g2_buf_8
 
 # ============================================================================
@@ -204,6 +207,11 @@ array set eco_capacitance_scale {
 # meets these margins at the extracted corners is left as it stands, and the
 # repairs aim at them.
 set eco_setup_margin   0.3
-set eco_hold_margin    0.02
+# The global route's wire estimate follows the extraction rules and reads
+# the sign memories' input nets up to half again heavier than routed, so
+# hold that the global route repaired to 0.1 ns came out at 0.035 ns once
+# extracted. The ECO repairs hold to 0.065 ns, which leaves sign-off at
+# least 0.05 ns.
+set eco_hold_margin    0.065
 # Share of the slew and capacitance limits kept in hand where a net breaks one
 set eco_slew_margin    10
