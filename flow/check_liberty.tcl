@@ -26,7 +26,8 @@ read_verilog $netlist
 link_design view_top
 
 # Clock and the result stream's load
-create_clock -name core_clk -period 7.5 [get_ports clk]
+set period $::env(FUNC_PERIOD)
+create_clock -name core_clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks core_clk]
 set_output_delay 0.0 -clock core_clk [get_ports out_valid]
 set_load 0.050 [get_ports out_valid]

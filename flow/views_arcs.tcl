@@ -40,7 +40,8 @@ read_verilog $netlist
 link_design view_top
 
 # Clock, drivers, loads and derates as in the block's constraints
-create_clock -name core_clk -period 7.5 [get_ports clk]
+set period $::env(FUNC_PERIOD)
+create_clock -name core_clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks core_clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.025 [all_outputs]
@@ -53,4 +54,4 @@ set_input_delay  0.0 -clock core_clk [get_ports {in_data* in_tag* in_valid out_r
 set_output_delay 0.0 -clock core_clk [get_ports {out_data* out_valid in_ready}]
 
 source flow/port_arcs.tcl
-report_port_arcs $corner 7.5
+report_port_arcs $corner $period
