@@ -39,4 +39,7 @@ proc report_port_arcs {corner period} {
             puts [format "port_arc: %s %-6s %-14s %8.4f" $corner $arc $name $value]
         }
     }
+
+    # Counts, which the comparison matches against the lines above
+    puts [format "port_arcs: %s corner, %d inputs, %d outputs" $corner [llength $inputs] [llength $outputs]]
 }

@@ -19,9 +19,9 @@ VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_L
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
                   $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
-.PHONY: views views-check views-arcs
+.PHONY: views views-check views-arcs views-compare
 
-views: views-check
+views: views-check views-compare
 
 # ============================================================================
 # Parasitics by corner
@@ -113,14 +113,59 @@ views-check: $(VIEW_FILES)
 	$(TIMEOUT) 60 $(TCLSH) flow/check_pin_order.tcl $(PIN_ORDER)
 
 # ============================================================================
-# Port arcs of the timing views
+# Port arcs of the timing views against the routed block
 # ============================================================================
 
-# The stream ports' setup, hold and clock-to-output of each model, as the
-# top times them, for comparison with the sign-off's timing of the block.
-views-arcs: $(SLOW_LIB) $(FAST_LIB) flow/views_arcs.tcl flow/port_arcs.tcl
-	CORNER=slow LIB=$(SLOW_LIB) CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib WORK_DIR=$(VIEWS_DIR)/check \
-	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/views_arcs.tcl > $(VIEWS_DIR)/arcs_slow.log 2>&1
-	CORNER=fast LIB=$(FAST_LIB) CELL_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib WORK_DIR=$(VIEWS_DIR)/check \
-	    $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit flow/views_arcs.tcl > $(VIEWS_DIR)/arcs_fast.log 2>&1
-	@grep -c "^port_arc:" $(VIEWS_DIR)/arcs_slow.log $(VIEWS_DIR)/arcs_fast.log
+# Each corner's model is timed in a top of its own, as a top would time it,
+# and the routed block flat with the sign-off's functional constraints and
+# the SPEF that the model was written from. Both print every stream port's
+# setup, hold and clock-to-output at the clk pin.
+ARCS_DIR       := $(VIEWS_DIR)/arcs
+ARCS_TABLE     := $(ARCS_DIR)/compare.rst
+ARCS_SCRIPTS   := flow/views_arcs.tcl flow/port_arcs.tcl
+BLOCK_SCRIPTS  := flow/views_block_arcs.tcl flow/port_arcs.tcl $(SDC_FILES) $(FLOW_COMMON)
+SLOW_CELL_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_CELL_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Model and block read the same SPEF, so only the model's abstraction sets
+# them apart, which moved no arc of run r10 by more than 4 ps. A tolerance
+# of 10 ps leaves room for another layout and still finds a model of the
+# wrong corner or with a table off by a buffer's delay.
+ARCS_TOLERANCE := 0.010
+
+# The arc lines are taken from a session's log only when it ends with its
+# count line, so that a failed session leaves no arc file behind.
+define model_arcs
+	mkdir -p $(ARCS_DIR)
+	CORNER=$(1) LIB=$(2) CELL_LIB=$(3) WORK_DIR=$(ARCS_DIR) $(TIMEOUT) 600 $(STA) -no_init -no_splash -exit \
+	    flow/views_arcs.tcl > $(ARCS_DIR)/model_$(1).log 2>&1 || { tail -20 $(ARCS_DIR)/model_$(1).log; exit 1; }
+	grep -q "^port_arcs:" $(ARCS_DIR)/model_$(1).log || { tail -20 $(ARCS_DIR)/model_$(1).log; exit 1; }
+	grep -E "^port_arcs?:" $(ARCS_DIR)/model_$(1).log > $@
+endef
+
+define block_arcs
+	mkdir -p $(dir $@)
+	CORNER=$(1) ODB=$(FINAL_ODB) SPEF=$(2) $(TIMEOUT) 1200 \
+	    $(PNR) -log $(@:.arcs=.log) flow/views_block_arcs.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@:.arcs=.log); exit 1; }
+	grep -q "^port_arcs:" $(@:.arcs=.log) || { tail -20 $(@:.arcs=.log); exit 1; }
+	grep -E "^port_arcs?:" $(@:.arcs=.log) > $@
+endef
+
+$(ARCS_DIR)/model_slow.arcs: $(SLOW_LIB) $(ARCS_SCRIPTS)
+	$(call model_arcs,slow,$(SLOW_LIB),$(SLOW_CELL_LIB))
+
+$(ARCS_DIR)/model_fast.arcs: $(FAST_LIB) $(ARCS_SCRIPTS)
+	$(call model_arcs,fast,$(FAST_LIB),$(FAST_CELL_LIB))
+
+$(ARCS_DIR)/block_%.arcs: $(FINAL_ODB) $(VIEWS_DIR)/rcu_%.spef $(BLOCK_SCRIPTS)
+	$(call block_arcs,$*,$(VIEWS_DIR)/rcu_$*.spef)
+
+ARCS_FILES     := $(foreach corner,slow fast,$(ARCS_DIR)/model_$(corner).arcs $(ARCS_DIR)/block_$(corner).arcs)
+
+views-arcs: $(ARCS_FILES)
+
+views-compare: $(ARCS_FILES) flow/compare_arcs.py
+	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(ARCS_TABLE) \
+	    slow $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/block_slow.arcs \
+	    fast $(ARCS_DIR)/model_fast.arcs $(ARCS_DIR)/block_fast.arcs
