@@ -19,7 +19,7 @@ VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_L
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
                   $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
-.PHONY: views views-check views-arcs views-compare
+.PHONY: views views-check views-arcs views-compare views-compare-fault
 
 views: views-check views-compare
 
@@ -169,3 +169,47 @@ views-compare: $(ARCS_FILES) flow/compare_arcs.py
 	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(ARCS_TABLE) \
 	    slow $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/block_slow.arcs \
 	    fast $(ARCS_DIR)/model_fast.arcs $(ARCS_DIR)/block_fast.arcs
+
+# ============================================================================
+# Comparison on bad inputs
+# ============================================================================
+
+# The comparison must fail, and name the arcs, on a slow model with two
+# ports' arcs shifted by 30 ps, on the slow model timed as the fast one, and
+# on arc files without their count line, without one arc or port, or with a
+# value that can't be read.
+FAULT_DIR      := $(ARCS_DIR)/fault
+FAULT_SHIFT    := 0.030
+FAULT_PINS     := 'in_data[7]' out_valid
+COMPARE_ARCS   := $(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(FAULT_DIR)/compare.rst
+
+views-compare-fault: $(ARCS_FILES) $(SLOW_LIB) flow/compare_arcs.py flow/shift_liberty.py $(ARCS_SCRIPTS)
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	$(TIMEOUT) 60 $(PYTHON_EXE) flow/shift_liberty.py $(SLOW_LIB) $(FAULT_DIR)/shifted.lib $(FAULT_SHIFT) $(FAULT_PINS)
+	CORNER=slow LIB=$(FAULT_DIR)/shifted.lib CELL_LIB=$(SLOW_CELL_LIB) WORK_DIR=$(FAULT_DIR) $(TIMEOUT) 600 $(STA) \
+	    -no_init -no_splash -exit flow/views_arcs.tcl 2>&1 | grep -E "^port_arcs?:" > $(FAULT_DIR)/shifted.arcs
+	! $(COMPARE_ARCS) slow $(FAULT_DIR)/shifted.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/shifted.log 2>&1
+	grep -E "beyond|FAIL" $(FAULT_DIR)/shifted.log
+	test $$(grep -c "beyond" $(FAULT_DIR)/shifted.log) -eq 4
+	for arc in "setup in_data\[7\]" "hold in_data\[7\]" "output_max out_valid" "output_min out_valid"; do \
+	    grep -q "beyond .* slow $$arc:" $(FAULT_DIR)/shifted.log || exit 1; \
+	done
+	CORNER=fast LIB=$(SLOW_LIB) CELL_LIB=$(FAST_CELL_LIB) WORK_DIR=$(FAULT_DIR) $(TIMEOUT) 600 $(STA) \
+	    -no_init -no_splash -exit flow/views_arcs.tcl 2>&1 | grep -E "^port_arcs?:" > $(FAULT_DIR)/slow_as_fast.arcs
+	! $(COMPARE_ARCS) fast $(FAULT_DIR)/slow_as_fast.arcs $(ARCS_DIR)/block_fast.arcs > $(FAULT_DIR)/slow_as_fast.log 2>&1
+	grep -E "FAIL" $(FAULT_DIR)/slow_as_fast.log
+	grep -q "beyond .* fast output_max out_valid:" $(FAULT_DIR)/slow_as_fast.log
+	grep -v "^port_arcs:" $(ARCS_DIR)/model_slow.arcs > $(FAULT_DIR)/no_count.arcs
+	! $(COMPARE_ARCS) slow $(FAULT_DIR)/no_count.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/no_count.log 2>&1
+	grep -E "FAIL, .*0 count lines" $(FAULT_DIR)/no_count.log
+	sed '/ hold .*in_data\[7\] /d' $(ARCS_DIR)/model_slow.arcs > $(FAULT_DIR)/no_arc.arcs
+	! $(COMPARE_ARCS) slow $(FAULT_DIR)/no_arc.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/no_arc.log 2>&1
+	grep -E "FAIL, .*in_data\[7\] has the arcs setup" $(FAULT_DIR)/no_arc.log
+	awk '/ in_data\[7\] /{ next } /^port_arcs:/{ $$4 = $$4 - 1 } { print }' $(ARCS_DIR)/model_slow.arcs > $(FAULT_DIR)/no_port.arcs
+	! $(COMPARE_ARCS) slow $(FAULT_DIR)/no_port.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/no_port.log 2>&1
+	grep -E "alone|FAIL" $(FAULT_DIR)/no_port.log
+	grep -q "in_data\[7\] is timed in the block alone" $(FAULT_DIR)/no_port.log
+	sed '/ setup .*in_data\[7\] /s/ -\?[0-9.]*$$/ nan/' $(ARCS_DIR)/model_slow.arcs > $(FAULT_DIR)/unread.arcs
+	! $(COMPARE_ARCS) slow $(FAULT_DIR)/unread.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/unread.log 2>&1
+	grep -E "FAIL, .*unparsed line" $(FAULT_DIR)/unread.log
+	@echo "views-compare-fault: PASS, the comparison failed on every bad input"
