@@ -19,7 +19,7 @@ VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_L
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
                   $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
-.PHONY: views views-check views-arcs views-compare views-compare-fault
+.PHONY: views views-check views-arcs views-compare views-compare-signoff views-compare-fault
 
 views: views-check views-compare
 
@@ -169,6 +169,27 @@ views-compare: $(ARCS_FILES) flow/compare_arcs.py
 	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(ARCS_TABLE) \
 	    slow $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/block_slow.arcs \
 	    fast $(ARCS_DIR)/model_fast.arcs $(ARCS_DIR)/block_fast.arcs
+
+# The models can also be compared with the routed block on the sign-off's
+# own extraction, taken from a sign-off run of the same layout, such as
+# make views-compare-signoff SIGNOFF_DIR=build/signoff/rcu/full. The two
+# extractions differ by about 2 % of capacitance, which moved arcs by up to
+# 20 ps on run r10, so this comparison is left out of make views.
+SIGNOFF_ARCS   := $(ARCS_DIR)/signoff
+SIGNOFF_LIMIT  := 0.020
+CORNER_slow    := slow_1p08V_125C
+CORNER_fast    := fast_1p32V_m40C
+
+$(SIGNOFF_ARCS)/block_%.arcs: $(FINAL_ODB) $(BLOCK_SCRIPTS) FORCE
+	grep -q "$$(sha256sum < $(FINAL_DEF) | cut -d ' ' -f 1)" $(SIGNOFF_DIR)/report.json \
+	    || { echo "views.mk: $(SIGNOFF_DIR) is not a sign-off run of $(FINAL_DEF)"; exit 1; }
+	$(call block_arcs,$*,$(SIGNOFF_DIR)/parasitics/$(CORNER_$*).spef)
+
+views-compare-signoff: $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/model_fast.arcs \
+                       $(SIGNOFF_ARCS)/block_slow.arcs $(SIGNOFF_ARCS)/block_fast.arcs flow/compare_arcs.py
+	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(SIGNOFF_LIMIT) $(SIGNOFF_ARCS)/compare.rst \
+	    slow $(ARCS_DIR)/model_slow.arcs $(SIGNOFF_ARCS)/block_slow.arcs \
+	    fast $(ARCS_DIR)/model_fast.arcs $(SIGNOFF_ARCS)/block_fast.arcs
 
 # ============================================================================
 # Comparison on bad inputs
