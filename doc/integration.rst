@@ -256,69 +256,95 @@ delays apply to them. A derate on cell checks would count the block's
 derates twice in its setup and hold times. Clock uncertainty is left out of
 every arc.
 
-9.2 Comparison with the sign-off
---------------------------------
+9.2 Comparison with the routed block
+------------------------------------
 
-The models were timed in a top of their own with the block's drivers
-(``sg13g2_buf_4``), loads (0.025 pF, and 0.050 pF on ``out_data`` and
-``out_valid``), derates and a propagated clock, by ``make views-arcs``. The
-sign-off's values come from its own timing session of the routed block, of
-the run ``signoff run signoff/rcu.toml --only timing``, repeated with the
-report of ``flow/port_arcs.tcl`` added at its end. Both leave out clock
-uncertainty, and input times count from the arrival at the pin, so that the
-driver's own delay drops out. The figures were made on the layout of run r08
-(commit c4bf978), on which every check of the sign-off's timing group passed.
-The comparison was not repeated on the layout of run r10, whose views
-``make views`` writes in the same way.
+``make views`` compares each model with the routed block that it was written
+from, on whatever layout it writes the views from, and fails when the
+comparison fails. At each corner the routed block is timed flat, in a
+session of its own, with the functional constraints as the sign-off reads
+them at the grade's period, a propagated clock, the corner's cell and memory
+libraries and the corner's SPEF file of the views. The model is timed in a
+top of its own with the block's drivers (``sg13g2_buf_4``), loads
+(0.025 pF, and 0.050 pF on ``out_data`` and ``out_valid``), derates and a
+propagated clock. Both leave out clock uncertainty, and input times count
+from the arrival at the pin, so that the driver's own delay drops out.
 
-=======================================  ======  =======  ========  ==========
-Arc                                      Corner  Liberty  Sign-off  Difference
-=======================================  ======  =======  ========  ==========
-``in_data`` setup                        slow     -0.440    -0.428      -0.012
-``in_tag`` setup                         slow     -0.610    -0.611      +0.001
-``in_valid`` setup                       slow      0.410     0.409      +0.001
-``out_ready`` setup                      slow      0.331     0.321      +0.010
-``in_data`` hold                         slow      1.069     1.067      +0.002
-``in_tag`` hold                          slow      1.082     1.075      +0.007
-``in_valid`` hold                        slow      0.823     0.823       0.000
-``out_ready`` hold                       slow      0.819     0.817      +0.002
-``out_data`` clock to output, latest     slow      2.498     2.490      +0.008
-``out_valid`` clock to output, latest    slow      3.052     3.032      +0.020
-``in_ready`` clock to output, latest     slow      2.960     2.940      +0.020
-``out_data`` clock to output, earliest   slow      1.988     1.983      +0.005
-``out_valid`` clock to output, earliest  slow      2.167     2.159      +0.008
-``in_ready`` clock to output, earliest   slow      2.054     2.042      +0.012
-``in_data`` setup                        fast     -0.252    -0.247      -0.005
-``in_tag`` setup                         fast     -0.307    -0.307       0.000
-``in_valid`` setup                       fast      0.078     0.078       0.000
-``out_ready`` setup                      fast      0.004     0.002      +0.002
-``in_data`` hold                         fast      0.482     0.480      +0.002
-``in_tag`` hold                          fast      0.483     0.481      +0.002
-``in_valid`` hold                        fast      0.410     0.410       0.000
-``out_ready`` hold                       fast      0.415     0.414      +0.001
-``out_data`` clock to output, latest     fast      1.081     1.077      +0.004
-``out_valid`` clock to output, latest    fast      1.266     1.260      +0.006
-``in_ready`` clock to output, latest     fast      1.226     1.220      +0.006
-``out_data`` clock to output, earliest   fast      0.884     0.882      +0.002
-``out_valid`` clock to output, earliest  fast      0.939     0.936      +0.003
-``in_ready`` clock to output, earliest   fast      0.894     0.891      +0.003
-=======================================  ======  =======  ========  ==========
+The setup and hold time of every bit of the stream inputs and the latest and
+earliest clock-to-output of every bit of the stream outputs are compared.
+The comparison fails where an arc of the model differs from that of the
+routed block by more than 10 ps, where a port or an arc is missing on either
+side, and where a line of either timing can't be read. The model and the
+block read the same SPEF file, so only the model's abstraction sets them
+apart. The tolerance of 10 ps leaves room for that on another layout, and
+still finds a model of the wrong corner or a table that is off by a gate
+delay. ``make views-compare-fault`` shows the comparison failing, with the
+arcs named, on a slow model whose arcs of ``in_data[7]`` and ``out_valid``
+were shifted by 30 ps and on the slow model timed as the fast one.
 
-Every bit of the models lies within 20 ps of the sign-off. The largest
-differences are the latest clock-to-output of ``out_valid`` and ``in_ready``
-at the slow corner, 20 ps above the sign-off, which is pessimistic. The most
-optimistic bits are the earliest clock-to-output of ``out_data[24]``, 15 ps
-above the sign-off at the slow corner and 5 ps above it at the fast one, and
-the setup of ``in_data[95]``, 12 ps below the sign-off at the slow corner and
-5 ps below it at the fast one. Setup and hold now differ in both directions,
-so the common offset of a late clock in the models is gone with the long wire
-from the clock pin to the root buffer. The ``clk`` pin capacitance is
-0.0185 pF in the slow model and 0.0204 pF in the fast one. When the
-sign-off's timing session reads the models' own SPEF files, it agrees with the
-models within 5 ps at the slow corner and 2 ps at the fast one. The remaining
-spread thus comes from the extraction, which gives 1.9% more capacitance over
-all nets, and 4.8% more over the clock nets, than the sign-off's own
-extraction of the same layout.
+The table below gives the comparison on the layout of run r10 (133 MHz), as
+``make views`` wrote it (``build/views/rcu/arcs/compare.rst``). For each bus it lists the worst value over the bits
+in the model and in the routed block, in ns, and the bit whose difference,
+model minus block, is largest.
+
+=======================================  ======  ======  ======  ==========  ================
+Arc                                      Corner   Model  Layout  Difference  Bit
+=======================================  ======  ======  ======  ==========  ================
+``in_data`` setup                        slow    -0.440  -0.443      +0.003  ``in_data[17]``
+``in_tag`` setup                         slow    -0.610  -0.612      +0.003  ``in_tag[15]``
+``in_valid`` setup                       slow     0.410   0.407      +0.003  ``in_valid``
+``out_ready`` setup                      slow     0.331   0.328      +0.003  ``out_ready``
+``in_data`` hold                         slow     1.069   1.071      -0.003  ``in_data[22]``
+``in_tag`` hold                          slow     1.082   1.084      -0.002  ``in_tag[6]``
+``in_valid`` hold                        slow     0.823   0.825      -0.002  ``in_valid``
+``out_ready`` hold                       slow     0.819   0.821      -0.002  ``out_ready``
+``out_data`` clock to output, latest     slow     2.498   2.497      +0.004  ``out_data[53]``
+``out_valid`` clock to output, latest    slow     3.052   3.049      +0.004  ``out_valid``
+``in_ready`` clock to output, latest     slow     2.960   2.958      +0.002  ``in_ready``
+``out_data`` clock to output, earliest   slow     1.988   1.987      +0.001  ``out_data[45]``
+``out_valid`` clock to output, earliest  slow     2.167   2.166      +0.001  ``out_valid``
+``in_ready`` clock to output, earliest   slow     2.054   2.053      +0.001  ``in_ready``
+``in_data`` setup                        fast    -0.252  -0.253      +0.001  ``in_data[17]``
+``in_tag`` setup                         fast    -0.307  -0.308      +0.001  ``in_tag[5]``
+``in_valid`` setup                       fast     0.078   0.077      +0.001  ``in_valid``
+``out_ready`` setup                      fast     0.004   0.003      +0.001  ``out_ready``
+``in_data`` hold                         fast     0.482   0.482      -0.001  ``in_data[52]``
+``in_tag`` hold                          fast     0.483   0.484      -0.001  ``in_tag[15]``
+``in_valid`` hold                        fast     0.410   0.411      -0.001  ``in_valid``
+``out_ready`` hold                       fast     0.415   0.416      -0.001  ``out_ready``
+``out_data`` clock to output, latest     fast     1.081   1.079      +0.001  ``out_data[47]``
+``out_valid`` clock to output, latest    fast     1.266   1.265      +0.001  ``out_valid``
+``in_ready`` clock to output, latest     fast     1.226   1.225      +0.001  ``in_ready``
+``out_data`` clock to output, earliest   fast     0.884   0.884      +0.001  ``out_data[63]``
+``out_valid`` clock to output, earliest  fast     0.939   0.938       0.000  ``out_valid``
+``in_ready`` clock to output, earliest   fast     0.894   0.894      +0.001  ``in_ready``
+=======================================  ======  ======  ======  ==========  ================
+
+Every bit lies within 3.7 ps of the routed block at the slow corner and
+within 1.2 ps at the fast one. The largest difference is the latest
+clock-to-output of ``out_valid`` at the slow corner, 3.7 ps above the block,
+which is pessimistic. The most optimistic bits are the hold of
+``in_data[22]``, 3.2 ps below the block, and the latest clock-to-output of
+``out_data[63]``, 1.8 ps below it, both at the slow corner. The comparison
+on the layout of run r08 was made by hand against the sign-off's timing
+session and is replaced by this one.
+
+The figures of the 160 MHz grade will be given here once its layout is
+routed and ``make GRADE=160 views`` has compared its models at 6.25 ns.
+
+``make views-compare-signoff`` compares the models in the same way with the
+routed block on the sign-off's own extraction, taken from the folder of a
+sign-off run of the same layout (``SIGNOFF_DIR``), within 20 ps. This
+comparison is not part of ``make views``. On the layout of run r10, with
+the parasitics of ``signoff run signoff/rcu.toml --only parasitics``, every
+bit lies within 19.7 ps of the block at the slow corner and within 6.6 ps at
+the fast one. The views' extraction gives 1.9% more wire capacitance than
+the sign-off's (459.0 pF against 450.6 pF at the slow corner), so the
+models' latest clock-to-output is up to 19.7 ps later than the sign-off's
+timing, on ``out_valid`` and ``in_ready`` at the slow corner. The most
+optimistic bits there are the earliest clock-to-output of ``out_data[24]``,
+14.8 ps late, the setup of ``in_data[95]``, 8.5 ps short, and the hold of
+``in_data[26]``, 7.5 ps short.
 
 10. Not checked or estimated
 ============================
