@@ -8,7 +8,6 @@
 # reStructuredText table with each bus's worst arc and largest difference,
 # and the same name with .tsv every bit's figures.
 
-import math
 import re
 import sys
 
@@ -45,10 +44,7 @@ def read_arcs(path, corner):
                 fail("%s:%d: corner %s, expected %s" % (path, number, line_corner, corner))
             if (arc, port) in arcs:
                 fail("%s:%d: %s of %s given twice" % (path, number, arc, port))
-            value = float(value)
-            if not math.isfinite(value):
-                fail("%s:%d: %s of %s is not a number" % (path, number, arc, port))
-            arcs[(arc, port)] = value
+            arcs[(arc, port)] = float(value)
         elif line.startswith("port_arcs:"):
             match = COUNT_LINE.match(line)
             if not match or match.group(1) != corner:
