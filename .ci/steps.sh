@@ -71,5 +71,12 @@ step floorplan      make check-floorplan
 step equivalence    make equiv-place
 step early          verdict PARTIAL make --no-print-directory early
 
+# ============================================================================
+# 160 MHz grade through placement
+# ============================================================================
+
+step place-160      make GRADE=160 place place-timing
+step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
