@@ -313,6 +313,16 @@ fanout-trees:
 	    test $$status -eq 0 || exit 1; \
 	done
 
+# Depth, buffers and delay of the lane read-select trees at a saved stage,
+# such as make select-trees STAGE=3_place
+.PHONY: select-trees
+select-trees:
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
+	ODB=$(BUILD_DIR)/$(STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_select_trees.tcl \
+	    > $(BUILD_DIR)/$(STAGE)_select_trees.log 2>&1; status=$$?; \
+	    grep -E "^(select trees|Error)" $(BUILD_DIR)/$(STAGE)_select_trees.log; \
+	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(STAGE)_select_trees.log; exit 1; }
+
 # Global-route slack against sign-off's on the worst functional setup ends at
 # the slow corner, such as make compare-slack SIGNOFF_DIR=build/signoff-timing
 SIGNOFF_DIR    ?= build/signoff-timing
