@@ -304,13 +304,19 @@ module rcu #(
     .lane_operand_q (lane_operand_q)
   );
 
-  logic [LANES-1:0][15:0] lane_read_select;
-  logic [LANES-1:0][15:0] lane_write_select;
-  logic [LANES-1:0][43:0] lane_write_data;
-  logic [LANES-1:0][43:0] lane_read_data;
+  // Copies of each lane's read select, three for I and three for Q, so
+  // that each copy drives at most eight columns, the cells' fanout limit
+  localparam int SELECT_COPIES = 6;
+
+  logic [LANES-1:0][SELECT_COPIES-1:0][15:0] lane_read_select;
+  logic [LANES-1:0][15:0]                    lane_write_select;
+  logic [LANES-1:0][43:0]                    lane_write_data;
+  logic [LANES-1:0][43:0]                    lane_read_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    rcu_lane u_lane (
+    rcu_lane #(
+      .SELECT_COPIES (SELECT_COPIES)
+    ) u_lane (
       .clk            (clk),
       .clear_n        (clear_n),
       .rst_early_n    (rst_early_n),
@@ -334,7 +340,8 @@ module rcu #(
   logic [43:0]            det_read_data1;
 
   rcu_acc_file #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .SELECT_COPIES (SELECT_COPIES)
   ) u_file (
     .clk               (clk),
     .clear_n           (clear_n),

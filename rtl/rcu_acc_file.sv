@@ -3,27 +3,29 @@
 // ============================================================================
 
 module rcu_acc_file #(
-  parameter int LANES = 4
+  parameter int LANES         = 4,
+  parameter int SELECT_COPIES = 6
 ) (
-  input  logic                   clk,
-  input  logic                   clear_n,
-  input  logic                   rst_early_n,
-  input  logic                   scan_en,
+  input  logic                                     clk,
+  input  logic                                     clear_n,
+  input  logic                                     rst_early_n,
+  input  logic                                     scan_en,
 
   // Lane ports
-  input  logic [LANES-1:0][15:0] lane_read_select,
-  input  logic [LANES-1:0][15:0] lane_write_select,
-  input  logic [LANES-1:0][43:0] lane_write_data,
-  output logic [LANES-1:0][43:0] lane_read_data,
+  input  logic [LANES-1:0][SELECT_COPIES-1:0][15:0] lane_read_select,
+  input  logic [LANES-1:0][15:0]                   lane_write_select,
+  input  logic [LANES-1:0][43:0]                   lane_write_data,
+  output logic [LANES-1:0][43:0]                   lane_read_data,
 
   // Detector ports
-  input  logic [3:0]             det_read_entry0,
-  input  logic [3:0]             det_read_entry1,
-  output logic [43:0]            det_read_data0,
-  output logic [43:0]            det_read_data1
+  input  logic [3:0]                               det_read_entry0,
+  input  logic [3:0]                               det_read_entry1,
+  output logic [43:0]                              det_read_data0,
+  output logic [43:0]                              det_read_data1
 );
 
   logic [15:0][43:0] entry;
+  logic [43:0][15:0] column;
 
   // Entries, each on its own gated clock
   for (genvar e = 0; e < 16; e++) begin : g_entry
@@ -66,13 +68,23 @@ module rcu_acc_file #(
     assign entry[e] = value;
   end
 
-  // Lane read ports, by one-hot select
+  // Columns, one bit of every entry
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_read_data[l] = '0;
+    for (int b = 0; b < 44; b++) begin
       for (int e = 0; e < 16; e++) begin
-        lane_read_data[l] = lane_read_data[l] | ({44{lane_read_select[l][e]}} & entry[e]);
+        column[b][e] = entry[e][b];
       end
+    end
+  end
+
+  // Lane read ports, by one-hot select. I and Q are each cut into
+  // SELECT_COPIES / 2 groups of adjacent columns, and each group takes its
+  // own copy of the lane's select.
+  for (genvar l = 0; l < LANES; l++) begin : g_read
+    for (genvar b = 0; b < 44; b++) begin : g_column
+      localparam int COPY = (b / 22) * (SELECT_COPIES / 2) + (b % 22) * (SELECT_COPIES / 2) / 22;
+
+      assign lane_read_data[l][b] = |(lane_read_select[l][COPY] & column[b]);
     end
   end
 

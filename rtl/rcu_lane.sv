@@ -2,28 +2,31 @@
 // rcu_lane.sv                      One correlation lane
 // ============================================================================
 
-module rcu_lane (
-  input  logic        clk,
-  input  logic        clear_n,
-  input  logic        rst_early_n,
-  input  logic        scan_en,
+module rcu_lane #(
+  parameter int SELECT_COPIES = 6
+) (
+  input  logic                           clk,
+  input  logic                           clear_n,
+  input  logic                           rst_early_n,
+  input  logic                           scan_en,
 
   // Next slot from the sequencer
-  input  logic        issue,
-  input  logic        next_valid,
-  input  logic [3:0]  next_entry,
-  input  logic        next_first,
-  input  logic [12:0] next_operand_i,
-  input  logic [12:0] next_operand_q,
+  input  logic                           issue,
+  input  logic                           next_valid,
+  input  logic [3:0]                     next_entry,
+  input  logic                           next_first,
+  input  logic [12:0]                    next_operand_i,
+  input  logic [12:0]                    next_operand_q,
 
   // File port
-  output logic [15:0] read_select,
-  output logic [15:0] write_select,
-  output logic [43:0] write_data,
-  input  logic [43:0] read_data
+  output logic [SELECT_COPIES-1:0][15:0] read_select,
+  output logic [15:0]                    write_select,
+  output logic [43:0]                    write_data,
+  input  logic [43:0]                    read_data
 );
 
   logic [15:0] entry_onehot;
+  logic [15:0] read_next;
   logic        operand_clk;
   logic [12:0] operand_i;
   logic [12:0] operand_q;
@@ -33,13 +36,17 @@ module rcu_lane (
   // Entry selects are registered one-hot, so the file read is an AND-OR.
   // The first product of a pass reads no entry and so adds to zero.
   assign entry_onehot = 16'd1 << next_entry;
+  assign read_next    = (issue & next_valid & ~next_first) ? entry_onehot : 16'd0;
 
+  // The read select is registered in equal copies, each driving one column
+  // group of the file. A single register into all 44 columns needed a
+  // buffer tree of about 2.3 ns at 160 MHz in the release 1.0 layout.
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       read_select  <= '0;
       write_select <= '0;
     end else begin
-      read_select  <= (issue & next_valid & ~next_first) ? entry_onehot : 16'd0;
+      read_select  <= {SELECT_COPIES{read_next}};
       write_select <= (issue & next_valid) ? entry_onehot : 16'd0;
     end
   end
