@@ -75,6 +75,7 @@ module rcu_detector (
     logic [33:0] product;
     logic [34:0] product_sum;
     logic [3:0]  product_bit;
+    logic [15:0] multiplier;
     logic        product_busy;
     logic [25:0] threshold;
 
@@ -82,21 +83,26 @@ module rcu_detector (
     // The product is formed one multiplier bit a cycle, least significant
     // first, keeping only bits 49:16. The first step is taken in the cycle
     // after opp_start, so the context may be latched at that edge.
-    assign product_sum = {1'b0, product} + (opp_threshold[product_bit] ? {1'b0, opp_energy} : 35'd0);
+    // THRESHOLD is copied into a shift register at opp_start, so that the
+    // adder's select comes from a flop rather than a 16:1 mux.
+    assign product_sum = {1'b0, product} + (multiplier[0] ? {1'b0, opp_energy} : 35'd0);
     assign threshold   = product[33:8];
 
     always_ff @(posedge clk or negedge clear_n) begin
         if (!clear_n) begin
             product      <= '0;
             product_bit  <= '0;
+            multiplier   <= '0;
             product_busy <= 1'b0;
         end else if (opp_start) begin
             product      <= '0;
             product_bit  <= '0;
+            multiplier   <= opp_threshold;
             product_busy <= 1'b1;
         end else if (product_busy) begin
             product     <= 34'(product_sum >> 1);
             product_bit <= product_bit + 4'd1;
+            multiplier  <= multiplier >> 1;
             if (product_bit == 4'd15) begin
                 product_busy <= 1'b0;
             end
