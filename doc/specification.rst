@@ -183,6 +183,28 @@ subtract on I and Q, and the write select. Each entry is clocked through its
 own clock gate, enabled when a lane writes it, so the write select is an L:1
 mux with no hold path.
 
+The file read is an AND-OR in which each gate takes two entries of one
+column, so a lane's select bit drives one gate input in each of the 44
+columns. A single select register is thus far above the cells' fanout limit
+of 8, and in the layout of run r10 placement's repair strung it into a tree
+of up to seven buffers and inverters in series, 2.29 ns from the register to
+the first read-mux gate. Each lane therefore registers its read select in
+six equal copies, one for each group of adjacent columns, as listed below.
+Every copy drives seven or eight gate inputs, within the fanout limit. The
+copies add 80 flops to each lane, and synthesis keeps each under its own
+name.
+
+=====  =================  =============
+Copy   Columns            Gate inputs
+=====  =================  =============
+0      Q bits 7:0         8
+1      Q bits 14:8        7
+2      Q bits 21:15       7
+3      I bits 7:0         8
+4      I bits 14:8        7
+5      I bits 21:15       7
+=====  =================  =============
+
 5.3 Sign fetch
 --------------
 
@@ -208,6 +230,10 @@ its own read ports and runs two iterative 16-step CORDIC engines in vectoring
 mode. Each engine takes one code at a time, so a pass drains in 84 cycles and 3
 more for each detected code (section 7.2), far inside the next pass. The threshold product ``H`` is formed
 serially after the start of a correlation, long before the first pass ends.
+THRESHOLD is loaded into a 16-bit shift register at the start, and each of
+the 16 steps adds E when the register's lowest bit is set and then shifts it
+right. The adder's select thus comes from a flop rather than through a 16:1
+mux on the step count, at the same cycle count.
 
 The CINR unit pairs pilots, forms the residual with eight 13-bit squarers of
 its own, and accumulates each run of pairs of one user in a register. It
