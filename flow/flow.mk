@@ -313,6 +313,16 @@ fanout-trees:
 	    test $$status -eq 0 || exit 1; \
 	done
 
+# Clock tree levels and latency by sink class at a saved stage, such as
+# make clock-levels STAGE=4_cts
+.PHONY: clock-levels
+clock-levels:
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
+	ODB=$(BUILD_DIR)/$(STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_clock_levels.tcl \
+	    > $(BUILD_DIR)/$(STAGE)_clock_levels.log 2>&1; status=$$?; \
+	    grep -E "^(clock levels|class|plain|gated|memories|spare|  )|^Error" $(BUILD_DIR)/$(STAGE)_clock_levels.log; \
+	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(STAGE)_clock_levels.log; exit 1; }
+
 # Global-route slack against sign-off's on the worst functional setup ends at
 # the slow corner, such as make compare-slack SIGNOFF_DIR=build/signoff-timing
 SIGNOFF_DIR    ?= build/signoff-timing
