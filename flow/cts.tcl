@@ -60,6 +60,80 @@ foreach register $capture_registers {
     $register setLocation $x $row_y
     $register setPlacementStatus FIRM
 }
+
+# ============================================================================
+# Spare flop clock gates
+# ============================================================================
+
+# The spare flops hang on clock gates that stay shut, so that their branches
+# of the tree never switch. Each gate serves the spare flops of one patch
+# and a flop of its own, held in clear, whose output drives the gate's
+# enable. The timer can't see that flop's value, so it times the spare flops
+# as clocked, as they will be once a metal change ties an enable high.
+set spare_flops {}
+foreach inst [[block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} { lappend spare_flops $inst }
+}
+
+# Patches by halving the flops across the wider side, as many patches as
+# the gate's loads require
+proc split_patch {flops count} {
+    if {$count == 1} { return [list $flops] }
+    set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $flops { lindex [$inst getLocation] 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] [lmap inst $flops { list {*}[$inst getLocation] $inst }]]
+    set sorted [lmap entry $sorted { lindex $entry 2 }]
+    set low_count [expr {$count / 2}]
+    set low_size  [expr {round(double([llength $flops]) * $low_count / $count)}]
+    concat [split_patch [lrange $sorted 0 [expr {$low_size - 1}]] $low_count] \
+        [split_patch [lrange $sorted $low_size end] [expr {$count - $low_count}]]
+}
+
+set patch_size [expr {$spare_gate_loads - 1}]
+set patches    [split_patch $spare_flops [expr {([llength $spare_flops] + $patch_size - 1) / $patch_size}]]
+set gate_master [[ord::get_db] findMaster $spare_clock_gate]
+set flop_master [[ord::get_db] findMaster [lindex $spare_group 0]]
+set tie_master  [[ord::get_db] findMaster $spare_tie]
+set index 0
+foreach patch $patches {
+    if {[llength $patch] > $patch_size} { error "spare clock gates: a patch of [llength $patch] flops" }
+    set prefix    [format spare_gate%02d $index]
+    set gate      [odb::dbInst_create [block] $gate_master $prefix]
+    set hold      [odb::dbInst_create [block] $flop_master ${prefix}_hold]
+    set tie       [odb::dbInst_create [block] $tie_master ${prefix}_tie]
+    set gated_net [odb::dbNet_create [block] ${prefix}_clk]
+    set hold_net  [odb::dbNet_create [block] ${prefix}_enable]
+    set low_net   [odb::dbNet_create [block] ${prefix}_low]
+    $gated_net setSigType CLOCK
+
+    [$gate findITerm CLK]  connect [[[block] findBTerm clk] getNet]
+    [$gate findITerm GATE] connect $hold_net
+    [$gate findITerm SCE]  connect $low_net
+    [$gate findITerm GCLK] connect $gated_net
+    [$hold findITerm Q]    connect $hold_net
+    [$hold findITerm CLK]  connect $gated_net
+    foreach pin {D SCD SCE RESET_B} { [$hold findITerm $pin] connect $low_net }
+    [$tie findITerm L_LO]  connect $low_net
+    foreach flop $patch {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $gated_net
+    }
+
+    # The new cells start at the patch's centre and the legalizer finds
+    # them room.
+    set x [expr {round([tcl::mathop::+ {*}[lmap flop $patch { lindex [$flop getLocation] 0 }]] / double([llength $patch]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap flop $patch { lindex [$flop getLocation] 1 }]] / double([llength $patch]))}]
+    foreach inst [list $gate $hold $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set_dont_touch [get_cells [$tie getName]]
+    set_dont_touch [get_nets [$low_net getName]]
+    incr index
+}
+puts "spare clock gates: [llength $patches] gates for [llength $spare_flops] spare flops"
 detailed_placement
 
 # ============================================================================

@@ -137,6 +137,10 @@ set spare_reach        150.0
 set spare_search       70.0
 # Largest step between the groups along the middle of a channel
 set spare_channel_step 250.0
+# Clock gate held shut ahead of the spare flops, and its loads: seven
+# spare flops and the flop that holds its enable low
+set spare_clock_gate   sg13g2_slgcp_1
+set spare_gate_loads   8
 
 # ============================================================================
 # Clock tree
