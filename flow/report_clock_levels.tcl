@@ -238,5 +238,14 @@ puts "clock levels: [llength $buffers] buffers, by level [join $counts { }]"
 puts "clock levels: [llength $mixed] buffers drive both sinks and buffers"
 foreach line $mixed { puts "  $line" }
 
+# A buffer with no sink below it switches for nothing.
+foreach entry $buffers {
+    lassign $entry inst level below
+    if {![llength $below]} {
+        puts "clock levels: FAIL [$inst getName] at level $level drives no sink"
+        incr failures
+    }
+}
+
 puts "clock levels: $failures failed"
 exit [expr {$failures ? 1 : 0}]
