@@ -89,19 +89,40 @@ proc nearest_net {buffer clock_pin aim} {
     return [lrange $best 1 end]
 }
 
-# The memory's buffer moves to the chosen net and beside its driver
+# Buffers above a net that no longer has a load
+set removed 0
+proc remove_idle_chain {net} {
+    while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        set found [lsearch -exact -index 0 $::tree_nets $net]
+        if {$found >= 0} { set ::tree_nets [lreplace $::tree_nets $found $found] }
+        odb::dbNet_destroy $net
+        incr ::removed
+        set net $input_net
+    }
+}
+
+# The memory's buffer moves to the chosen net and beside its driver. A
+# buffer first hung on a memory's old chain leaves that chain without a
+# load when it moves, and the chain goes too, or it stays in the tree and
+# switches for nothing.
 proc hang_buffer {buffer choice} {
     lassign $choice net x y
     set input [$buffer findITerm A]
-    if {[$input getNet] ne $net} {
-        if {[$input getNet] ne "NULL"} { $input disconnect }
+    set old_net [$input getNet]
+    if {$old_net ne $net} {
+        if {$old_net ne "NULL"} { $input disconnect }
         $input connect $net
+        if {$old_net ne "NULL"} { remove_idle_chain $old_net }
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
 
-set removed 0
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach memory $memories {
     set clock_pin [$memory findITerm A_CLK]
@@ -114,21 +135,7 @@ foreach memory $memories {
     $clock_pin connect $net
     [$buffer findITerm X] connect $net
     hang_buffer $buffer [nearest_net $buffer $clock_pin $target]
-
-    # The chain's buffers left without a load
-    set net $old_net
-    while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set input_net [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        set found [lsearch -exact -index 0 $tree_nets $net]
-        if {$found >= 0} { set tree_nets [lreplace $tree_nets $found $found] }
-        odb::dbNet_destroy $net
-        incr removed
-        set net $input_net
-    }
+    remove_idle_chain $old_net
 }
 
 # The buffer and its wire take time, so each memory's aim is moved by what
