@@ -489,10 +489,11 @@ sg13g2_tielo        3      tie cells for the inputs, eight loads at most
 ==================  =====  ===============================================
 
 Every input is tied low, the outputs are open, and the layout repairs leave
-the gates, the tie cells and their nets as built. The flops are clocked by
-``clk`` with their clear, data, scan input and scan enable tied low, so they
-sit in clear, and a change needs only their data and clear wires. They stay
-off the scan chains (section 10).
+the gates, the tie cells and their nets as built. The flops have their
+clear, data, scan input and scan enable tied low, so they sit in clear. They
+take ``clk`` through spare clock gates that stay shut, as described below,
+and a change needs their data and clear wires and the gate's enable. They
+stay off the scan chains (section 10).
 
 The groups are made after the first global placement, on a checkerboard
 lattice of 140 um, each at the nearest free spot, and groups are added where
@@ -506,6 +507,61 @@ notch cut out of the channel's blockage. The spare report finds the distance
 exactly for every free row. In the final layout of run r10 the farthest
 point outside the channels lies 145.7 um from a group, and the farthest
 point of a channel's rows 134.1 um.
+
+The clock tree stage puts the 73 spare flops behind eleven clock gates
+(``sg13g2_slgcp_1``). The flops are split into patches by halving them
+across the wider side of their spread until no patch holds more than seven.
+Each patch gets a gate, a flop of the spare kind held in clear whose output
+drives the gate's enable, and a tie cell for their other inputs. These cells
+start at the centre of the patch and are legalized before the tree is
+built. The gates stay shut, so the spare branches of the tree never switch.
+The timer does not know the value of the enable flop, so it times the spare
+flops as clocked, and the sign-off's setup, hold and clock-pin slew checks
+hold for them as for any register. A change that uses a spare flop cuts its
+gate's test enable (``SCE``) from the tie net and joins it to the output of
+a spare inverter nearby, whose input is tied low.
+
+Tying the clocks off more simply fails the sign-off. A flop whose clock pin
+is tied low has no clock, and a gate whose enable is tied low passes the
+constant to its output. In either case ``check_setup`` reports the 73 clock
+pins as unclocked, as it did on the final layout of run r10 with the pins
+tied in place, and the sign-off requires a clean ``check_setup``. Left on
+the tree, as in run r10, the spare flops are clocked on every cycle. On the
+placement of run r10 the tree holds 27 buffers that serve spare flops alone,
+and a tree built there without the spare flops has 847 buffers and 168.8 mm
+of wire against 872 and 181.4 mm. Their cost is therefore mostly the wire
+and the flops' own clock pins rather than buffers.
+
+The choice was made on one trial. The trial layout repeats the placement of
+run r10 exactly, with the spare gates as the only change, and was routed,
+repaired and signed off for timing and power. Its figures are compared with
+those of run r10 below. Power is taken on the workload at the typical corner,
+latency and skew at the slow corner, and clock slew at the typical corner.
+The tree figures come from ``make clock-levels`` at the clock tree stage.
+
+=====================================  ===========  ===========
+Figure                                 run r10      trial
+=====================================  ===========  ===========
+power on the workload (mW)             25.23        24.43
+clock tree power (mW)                  5.99         5.60
+sequential power (mW)                  10.65        10.24
+tree buffers                           872          923
+buffers serving spare flops alone      27           59
+clock latency (ns)                     1.572        1.569
+clock skew (ns)                        0.212        0.146
+clock slew at typical (ps)             63.2         52.6
+setup, func, slow corner (ns)          +0.776       +0.686
+hold, func, fast corner (ns)           +0.031       +0.032
+=====================================  ===========  ===========
+
+The spare gates are kept. They save 0.80 mW on the workload, 3.2% of the
+block's power, and every timing check of the sign-off passes. The tree grows
+by 51 buffers, which stand on branches that do not switch. The setup slack
+of the trial is 0.09 ns lower on a read-select path into the accumulator
+file, which is within the spread that the tree builder gives between
+layouts (section 10). At 160 MHz, trial layouts with and without the spare
+gates meet setup by 0.255 and 0.227 ns and hold by 0.043 and 0.037 ns at the
+sign-off.
 
 9. Power grid
 =============
@@ -523,22 +579,83 @@ workload's activity.
 
 The tree is rooted at a buffer beside the ``clk`` pin and built within the
 Liberty fanout limit of 8, in clusters of eight with the skew bounded at
-0.1 ns. The seven
-macro clock pins hang on an early branch, 0.2 to 0.3 ns ahead of the flops,
-which helps both the 5.3 ns read path and the macro input hold. Each memory
-clock pin has its own buffer beside the driver of an earlier net of the tree,
-so the upper nets carry no memory wire. The net is chosen with its wire
-measured round the west end of any memory in the way, so that no memory
-clock wire runs round a memory. Registers on port paths are kept
-within the port-skew window, which is 3% of the period or 0.5 ns, with
-macros. The routed tree of run r10 measures 1.57 ns of latency and 0.21 ns of
-skew at the slow corner in the sign-off, with the memories 0.22 ns ahead of
-the flops' mean in the flow's clock report.
+0.1 ns. The seven macro clock pins hang on an early branch, 0.2 to 0.3 ns
+ahead of the flops, which helps both the 5.3 ns read path and the macro
+input hold. Each memory clock pin has its own buffer beside the driver of an
+earlier net of the tree, so the upper nets carry no memory wire. The net is
+chosen with its wire measured round the west end of any memory in the way,
+so that no memory clock wire runs round a memory. The buffers that fed the
+pin before are removed, and so is any chain that a memory buffer leaves
+without a load when it moves to a better net. One such chain stayed in the
+tree of run r10 (``clkbuf_leaf_24_clk``), driving no sink. Registers on port
+paths are kept within the port-skew window, which is 3% of the period or
+0.5 ns, with macros. The routed tree of run r10 measures 1.57 ns of latency
+and 0.21 ns of skew at the slow corner in the sign-off, with the memories
+0.22 ns ahead of the flops' mean in the flow's clock report.
+
+The tree is deeper than its 4,594 sinks need, because the builder balances
+the 3,889 registers behind the 56 functional clock gates against the sinks
+without a gate. The widest gates, such as the capture gate of the sample
+memories with 192 registers, take up to 0.87 ns from their clock input to
+their registers, and the earliest gate is reached 0.76 ns after the port, so
+the other sinks must wait about 1.6 ns as well. The builder makes that wait
+out of depth. It builds a second tree for the sinks without a gate and hangs
+it below leaf buffers of the gates' tree, which is why a leaf buffer drives
+buffers of an upper level (``clkbuf_leaf_0_clk`` drives
+``clkbuf_4_1__f_clk`` in run r10). This is the builder's balancing and not
+a fault of the tree's construction. On the placement of run r10, a tree
+built without the gates' insertion delay gives the registers without a gate
+five levels and 0.87 to 0.96 ns, but those behind the gates 1.27 to 1.88 ns,
+a skew of 1.0 ns.
+
+The clock levels report (``make clock-levels``) traces the tree from the
+port and gives, for each class of sink, the buffers between the port and
+the pin and the latency at the slow corner. Clock gates are not counted as
+buffers. The report fails where the tree can't be traced, a class has no
+sinks or a buffer drives no sink. The table below gives the routed layouts
+of run r10 and of the present flow at 133 MHz, with extracted wires. The
+present layout is the spare-gate trial of section 8.4 with the dead chains
+removed, and its spare flops include the eleven flops that hold the spare
+gates shut.
+
+================  =======  =====  ==================  ==========  ==========
+Class             Layout   Sinks  Buffers (min,       Latency     Latency
+                                  mean, max)          mean (ns)   max (ns)
+================  =======  =====  ==================  ==========  ==========
+plain registers   r10      625    8, 8.98, 9          1.552       1.673
+gated registers   r10      3,889  7, 7.70, 8          1.580       1.650
+memories          r10      7      7, 7.71, 8          1.353       1.468
+spare flops       r10      73     8, 8.90, 9          1.543       1.633
+plain registers   present  625    9, 9.00, 9          1.561       1.592
+gated registers   present  3,889  7, 8.04, 9          1.569       1.641
+memories          present  7      7, 8.86, 10         1.489       1.674
+spare flops       present  84     7, 7.90, 8          1.572       1.623
+================  =======  =====  ==================  ==========  ==========
+
+The registers' skew in this report is 0.213 ns in run r10 and 0.132 ns in
+the present layout, and the trees hold 872 and 920 buffers. The sign-off
+measures 1.564 ns of latency and 0.135 ns of skew on the present layout,
+with 0.635 ns of setup slack at the slow corner and 0.020 ns of hold slack
+at the fast corner. Three sample memories lead the registers' mean by less
+than their aim there, because the nets of the new tree near their pins
+arrive late and the branch choice weighs 1 ps against 2 um of wire. The
+memories' mean lead is 0.08 ns, against 0.22 ns in run r10.
+
+The builder's result moves with small changes. Taking the 73 spare flops off
+the tree on the placement of run r10 moved the registers' mean latency at the
+clock tree stage from 1.60 to 1.47 ns. Four of the builder's settings were
+tried on that placement: a skew limit of 0.15 ns, a slew aim of 0.15 ns,
+``sg13g2_buf_16`` for the inner buffers and a buffer spacing of 500 um. They
+moved the mean latency between 1.44 and 1.60 ns and the skew between 0.11
+and 0.23 ns. With the spare flops off the tree, the skew limit and the slew
+aim moved the latency the other way, and ``sg13g2_buf_16`` lowered it both
+times but raised the skew by 0.07 to 0.09 ns both times. None is kept.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
 by location after the first global placement. The 73 spare flops (section
-8.4) are made after the stitching. They are on the clock tree but stay off
-the chains, with scan enable and scan input tied low. ``scan_en`` and the
+8.4) are made after the stitching. They and the flops that hold the spare
+gates shut are on the clock tree, behind those gates, but stay off the
+chains, with scan enable and scan input tied low. ``scan_en`` and the
 clear get their own buffer trees of six or seven levels, which later
 repairs keep as built. Their leaf clusters hold eight loads and their inner
 buffers drive four. No cluster takes loads from two memory channels, and the
