@@ -34,3 +34,12 @@ gds   = "$build/6_final.gds"
 # The kit's density rules are measured over a whole die and need TopMetal2,
 # which is the chip's, so the block's DRC runs without them. The chip's
 # density run takes the block with its fill.
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs the clock at the grade's func period (the testbench's
+# period_ns argument); the feed points are shared.
+[power]
+workload = "+test=workload +period_ns=6.25 +verilator+error+limit+100"

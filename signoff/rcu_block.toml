@@ -54,7 +54,6 @@ max    = 1.5
 # The chip grid feeds each TopMetal1 strap at its north end, 1.1 um inside
 # the die edge.
 [power]
-workload = "test=workload,verilator+error+limit+100"
 sources.VDD = [
     ["TopMetal1",    61.48, 1862.44],
     ["TopMetal1",   137.08, 1862.44],
