@@ -4,7 +4,7 @@
 
 module rcu_acc_file #(
   parameter int LANES         = 4,
-  parameter int SELECT_COPIES = 6
+  parameter int SELECT_COPIES = 4
 ) (
   input  logic                                     clk,
   input  logic                                     clear_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rcu_lane #(
-  parameter int SELECT_COPIES = 6
+  parameter int SELECT_COPIES = 4
 ) (
   input  logic                           clk,
   input  logic                           clear_n,
@@ -40,7 +40,7 @@ module rcu_lane #(
 
   // The read select is registered in equal copies, each driving one column
   // group of the file. A single register into all 44 columns needed a
-  // buffer tree of about 2.3 ns at 160 MHz in the release 1.0 layout.
+  // buffer tree of about 2.3 ns in the release 1.0 layout.
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       read_select  <= '0;
