@@ -84,9 +84,10 @@ S4     The CINR target is latched by ranging      medium    CINR_TARGET is latch
 ==========================
 
 The table below lists the findings of the reading of the first full pass
-(run r06), C1 to C5, and of the closure layout (run r08), D1 to D6. Run r08
-is the full sign-off of the layout with the fixes of C1 to C5, and run r10
-that with the fixes of D1 to D6.
+(run r06), C1 to C5, of the closure layout (run r08), D1 to D6, and of
+release 1.0 (run r10), E1 to E5. Run r08 is the full sign-off of the layout
+with the fixes of C1 to C5, run r10 that with the fixes of D1 to D6, and
+runs r13 (133 MHz) and r14 (160 MHz) those with the fixes of E1 to E5.
 
 =====  =========================================  ========  ==============================================  ===============================
 No.    Failing case                               Severity  Fix                                             Covered by
@@ -150,6 +151,37 @@ D5     Mutant 17 (``rst_n`` held at 1 in the      low       ``test=reset_phase``
 D6     The flow's make rules named the tools'     low       The message patterns are variables of the tool  reading of ``flow/`` and
        own message codes, and the ECO record                layer's make include, and the record names the  ``runs/``
        named the layout tool.                               command line by its make variable.
+E1     The hand-off views were compared with      medium    ``make views`` times each corner's model in a   ``make views`` on every layout;
+       the sign-off's timing by hand, on the                top of its own and the routed block flat on     ``make views-compare-fault``;
+       layout of run r08 only, so the Liberty               the same SPEF, and fails where any stream port  r13, r14
+       and LEF of release 1.0 (r10) were never              arc differs by more than 10 ps.
+       compared with its layout.
+E2     The worst path of r10 spent 2.29 ns in     high      Each lane registers its read select in six      ``make select-trees``; r13, r14
+       seven buffers and inverters between a                copies, one for each group of seven or eight
+       lane's read-select register and the                  file columns, so that no copy drives more than
+       file's read gates, a tree that placement             the fanout limit of 8. The detector's
+       built for a fanout of 211; at 6.25 ns                multiplier bit comes from a shift register
+       275 ends failed. The detector's threshold            loaded with the threshold.
+       product failed by 0.169 ns through a
+       16-to-1 multiplexer ahead of its adder.
+E3     The 73 spare flops were clocked on every   low       Each group of at most seven spare flops is      ``make clock-levels``; the
+       cycle, so the tree served sinks that                 clocked through a clock gate whose enable       sign-off's power check; r13,
+       never need a clock and the workload's                comes from a flop held in clear, so their       r14
+       power rose to 25.2 mW.                               branches never switch and the timer still
+                                                            times them as clocked (specification,
+                                                            section 8.4).
+E4     Hold at the fast corner fell to 31 ps at   medium    The ECO stage repairs hold to 0.065 ns on the   the ECO stage's log; hold in
+       ``u_sign.u_ram0/A_DIN[38]``. The global              extracted layout, and the memories are          r13, r14
+       route's wire estimate, which follows the             clocked 0.45 ns ahead of the flops' mean.
+       extraction rules, read its data net 53%
+       heavier than routed (0.118 against 0.077
+       pF) and so its hold 90 ps better.
+E5     The registers on the worst path sat nine   low       None to the construction. The tree's depth      ``make clock-levels`` at the
+       buffers below the clock port, and a leaf             comes from the builder balancing the 705 sinks  clock tree and final stages;
+       buffer drove an upper level of the tree.             without a gate against the 3,889 behind the     r13, r14
+                                                            56 clock gates, which take up to 0.87 ns. One
+                                                            memory chain left without a load, a fault of
+                                                            the memory branch step, is now removed.
 =====  =========================================  ========  ==============================================  ===============================
 
 The figures of D1 to D4 before and after are listed in the record of run

@@ -9,8 +9,13 @@ Lubango-RCU integration notes
 1. Hand-off
 ===========
 
-The block is delivered as the views listed below. ``make views`` writes all
-of them into ``build/views`` from the final layout, on a clean checkout.
+The block comes in two speed grades, 133 MHz and 160 MHz, with the same
+function, outline, pins, memories and supply. Each grade has its own layout
+and views, so the top level takes the views of the grade that it is built
+for. The views are listed below. ``make views`` writes the 133 MHz grade's
+into ``build/views/rcu`` from its final layout, on a clean checkout, and
+``make GRADE=160 views`` writes the 160 MHz grade's into
+``build/views/rcu_160``. Section 11 lists what differs between the grades.
 
 =============================  ===============================================
 File                           Contents
@@ -148,12 +153,15 @@ these rules.
 mode are timed only at the shift clock. In mission mode ``test_mode`` and
 ``scan_en`` must be tied 0 at the top.
 
-The 73 spare flops (the specification, section 8.4) are on the clock but not
-on the chains. Their clear, data, scan input and scan enable are tied low,
-so they hold 0 in every mode and need nothing from the test protocol. Their
-faults cannot be tested until a change puts them to use. A change that uses
-one and needs it tested must also join it to a chain, which takes the
-metal layers alone as well.
+The 73 spare flops (the specification, section 8.4) are not on the chains.
+They are clocked through eleven spare clock gates, each held shut by a flop
+in clear, so their clock never switches, in mission mode or in test. Their
+clear, data, scan input and scan enable are tied low, and the gates' test
+enable is tied low too, so the spare flops and the eleven holding flops
+need nothing from the test protocol. Their faults cannot be tested until a
+change puts them to use. A change that uses one opens its gate in the metal
+layers (the test enable is joined to a spare inverter whose input is tied
+low) and, if it needs the flop tested, joins it to a chain as well.
 
 7. Memories and fill
 ====================

@@ -31,7 +31,8 @@ specification, section 8.3.
 ======================  =====  ===  ==========================================
 Port                    Width  Dir  Function
 ======================  =====  ===  ==========================================
-``clk``                 1      in   core clock, 133 MHz (7.5 ns)
+``clk``                 1      in   core clock, 133 MHz (7.5 ns) or 160 MHz
+                                    (6.25 ns) by speed grade
 ``rst_n``               1      in   reset, active low, sampled by ``clk``
 ``in_data``             96     in   sample stream data (section 3)
 ``in_tag``              16     in   sample stream tag (section 3)
@@ -528,7 +529,8 @@ both 1.
 With L correlation lanes one opportunity takes ``ceil(6912 / L)`` cycles a
 pass and 32 passes. N is counted from the acceptance of its last ranging
 transfer to the acceptance of its summary record, with ``out_ready`` held 1.
-At six lanes the correlation itself is 36,864 cycles (277 us at 133 MHz),
+At six lanes the correlation itself is 36,864 cycles (277 us at 133 MHz,
+230 us at 160 MHz),
 and without the two causes below N is at most 37,033 cycles (222,198
 lane-cycles). ``N * L`` stays within 225,000 when the cycles that the two
 causes add come to no more than 467 in total.

@@ -11,9 +11,10 @@ Lubango-RCU specification
 
 Lubango-RCU is the uplink ranging and CINR measurement unit of a WiMAX
 base-station baseband. The baseband carries three, one per sector. The block
-is delivered as one flat hard macro on IHP SG13G2, closed at 133 MHz (7.5 ns)
-at the slow corner (1.08 V, 125 C) with 5% OCV, with hold also met at the fast
-corner. The design level and its top module are both named ``rcu``.
+is delivered as one flat hard macro on IHP SG13G2 in two speed grades of one
+RTL, outline and pin list, closed at 133 MHz (7.5 ns) and at 160 MHz
+(6.25 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, with hold also met
+at the fast corner. The design level and its top module are both named ``rcu``.
 
 Tagged subcarriers enter on the sample stream. Ranging subcarriers are
 written into four sample memories, one per antenna. When an opportunity is
@@ -68,13 +69,19 @@ given in the run records.
 There is one clock port, ``clk``. The constraints define two modes, as the
 table below shows.
 
-======  ===============  =========  ==============================
-Mode    Clock on clk     Period     Case analysis
-======  ===============  =========  ==============================
-func    ``core_clk``     7.5 ns     test_mode 0, scan_en 0
-shift   ``scan_clk``     40 ns      test_mode 1, scan_en 1
-======  ===============  =========  ==============================
+======  ===============  ==================  ==============================
+Mode    Clock on clk     Period              Case analysis
+======  ===============  ==================  ==============================
+func    ``core_clk``     7.5 ns or 6.25 ns   test_mode 0, scan_en 0
+shift   ``scan_clk``     40 ns               test_mode 1, scan_en 1
+======  ===============  ==================  ==============================
 
+The func period is that of the speed grade, 7.5 ns at 133 MHz and 6.25 ns at
+160 MHz. Both grades share one set of constraints, which reads the period
+from the variable ``FUNC_PERIOD``. The sign-off configuration of each grade
+sets it for mode func, and ``make GRADE=133`` or ``make GRADE=160`` sets it
+for the flow, with a build folder of the grade's own. The port budgets stay
+in ns at both periods, since they come from the distance to the neighbours.
 Capture in test uses the functional clock and has the same paths as func.
 Uncertainty is 0.225 ns for setup and 0.05 ns for hold in both modes, with 5%
 derates, early and late, on cells and nets.
@@ -95,7 +102,7 @@ MAC samples, and no memory enable moves in the cycle of the clear.
 
 In test mode the pipeline is bypassed, so the clear follows ``rst_n``
 directly. The scan test protocol holds ``rst_n`` at 1 in capture cycles, so
-capture at 7.5 ns has the paths of func, and faults on the clear pins are
+capture at the func period has the paths of func, and faults on the clear pins are
 exercised at the shift clock, where shift mode times them.
 
 Every clock gate is held open while ``rst_early_n`` is 0, through its test
@@ -189,21 +196,40 @@ columns. A single select register is thus far above the cells' fanout limit
 of 8, and in the layout of run r10 placement's repair strung it into a tree
 of up to seven buffers and inverters in series, 2.29 ns from the register to
 the first read-mux gate. Each lane therefore registers its read select in
-six equal copies, one for each group of adjacent columns, as listed below.
-Every copy drives seven or eight gate inputs, within the fanout limit. The
-copies add 80 flops to each lane, and synthesis keeps each under its own
-name.
+four equal copies, one for each half of I and of Q, as listed below. Every
+copy drives eleven gate inputs, so the repairs give it a small tree of its
+own. The copies add 48 flops to each lane, and synthesis keeps each under
+its own name.
 
 =====  =================  =============
 Copy   Columns            Gate inputs
 =====  =================  =============
-0      Q bits 7:0         8
-1      Q bits 14:8        7
-2      Q bits 21:15       7
-3      I bits 7:0         8
-4      I bits 14:8        7
-5      I bits 21:15       7
+0      Q bits 10:0        11
+1      Q bits 21:11       11
+2      I bits 10:0        11
+3      I bits 21:11       11
 =====  =================  =============
+
+The number of copies was chosen on layouts of the 160 MHz grade, taken to
+global route with two, four and six copies and otherwise alike. Their
+select trees are compared below, from ``make select-trees``, with the
+delay from a copy's output to its latest read-mux input at the slow corner
+and the block's worst setup slack at global route.
+
+======  ============  =======  ==========  ==============  ============
+Copies  Select flops  Buffers  Depth,      Delay, max and  Worst setup
+                               max, mean   mean (ns)       slack (ns)
+======  ============  =======  ==========  ==============  ============
+2       192           852      6, 3.53     1.46, 1.04      +0.500
+4       384           692      3, 1.71     0.80, 0.50      +0.483
+6       576           698      3, 1.19     0.59, 0.33      +0.391
+======  ============  =======  ==========  ==============  ============
+
+Two copies still leave trees six deep. Six copies, each within the fanout
+limit, still get buffers for their wires and shorten the trees by less than
+0.2 ns on average, which no path needs, while each copy costs about 6.7 uW
+of clock and data power at 133 MHz on the workload, so 1.3 mW more than
+four copies.
 
 5.3 Sign fetch
 --------------
@@ -258,7 +284,8 @@ readback record before a result record.
 
 A pass takes ``ceil(6912 / L)`` issue cycles, so at the chosen six lanes an
 opportunity is correlated in 32 x 1,152 = 36,864 cycles (221,184
-lane-cycles, 277 us at 133 MHz), well inside the 5 ms frame. The interface
+lane-cycles, 277 us at 133 MHz and 230 us at 160 MHz), well inside the 5 ms
+frame. The interface
 document's section 9 counts an opportunity from its last ranging transfer to
 its summary record with ``out_ready`` held 1, and bounds N x L by 225,000,
 which leaves 3,816 lane-cycles (636 cycles at six lanes) above the
@@ -696,7 +723,8 @@ enable.
 =================
 
 The paths that set the architecture are estimated below at the slow corner,
-against 7.5 ns less 0.225 ns uncertainty and the 5% derate. The placed timing
+against 7.5 ns less 0.225 ns uncertainty and the 5% derate. At 6.25 ns each
+has 1.25 ns less. The placed timing
 in the run records replaces them.
 
 ================================================  ==========  =================
@@ -724,6 +752,10 @@ design review table names the test that covers each finding.
 13. Sign-off
 ============
 
-There is one level, ``rcu``. Its limits stand in the locked limits file of
-that name, and its configuration names the modes func and shift, the clock
-port ``clk`` and the port prefixes of the interface document.
+There is one level, ``rcu``, signed off once for each speed grade. The
+configurations ``rcu`` (133 MHz) and ``rcu_160`` (160 MHz) each include the
+locked limits file of their name, which differ only in the func period, and
+a common part with the memories' views, the scan insertion and the supply
+feed points. Each names the modes func and shift, the clock port ``clk``, the
+port prefixes of the interface document, its grade's layout and a workload
+at its grade's period. The sign-off record holds the figures of both.
