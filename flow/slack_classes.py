@@ -10,6 +10,7 @@ below the bound (default 0.2 ns). A class is the start and end register
 names with bit and instance indices replaced by '*'."""
 
 import re
+import signal
 import sys
 from collections import defaultdict
 
@@ -23,6 +24,7 @@ def register(pin):
 
 
 def main():
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     args = sys.argv[1:]
     at = None
     if "--at" in args:
@@ -47,7 +49,10 @@ def main():
             if len(fields) < 7:
                 sys.exit(f"slack_classes: unparsed line: {line.strip()}")
             setup_rows += 1
-            slack = float(fields[4]) + shift
+            try:
+                slack = float(fields[4]) + shift
+            except ValueError:
+                sys.exit(f"slack_classes: unparsed slack: {line.strip()}")
             if slack < bound:
                 key = (register(fields[6]), register(fields[5]))
                 classes[key].append(slack)
