@@ -190,3 +190,15 @@ read-select tree that placement's repair restrings into a chain of seven
 buffers and inverters (2.29 ns), with +0.776 ns of setup slack, and the
 global route reads the 100 worst ends 0.31 ns better than the sign-off on
 average.
+
+The figures of E1 to E5 before and after are listed in the record of runs
+r13 to r16, and they close the part of D4 that stayed open. The select
+copies of E2 leave at most one buffer on the worst select path (0.28 ns at
+160 MHz against 2.29 ns in r10), and the global route reads the 100 worst
+ends 0.12 ns (133 MHz) and 0.21 ns (160 MHz) better than the sign-off on
+average. The copies cost 1.97 mW on the workload at 133 MHz, more than the
+0.80 mW that E3 saves, so release 1.1 takes 1.46 mW more than release 1.0
+at that grade. E5 is closed as a report: the tree's depth is the builder's
+balancing, and the one fault found, a memory chain left without a load, is
+fixed. The mutant of D5 was drawn again for the RTL of release 1.1, and the
+sign-off's proof then found it equivalent.

@@ -86,9 +86,10 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (run r10)
+Share                               Limit          Measured (runs r13, r14)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.99% (11.9 mV)
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   1.07% (12.9 mV) at 133 MHz,
+                                                   1.29% (15.5 mV) at 160 MHz
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -98,25 +99,28 @@ lowers the block's drop below this figure.
 4. Clock
 ========
 
-``clk`` is the only clock, at 133 MHz in mode func and at 25 MHz at most in
-mode shift. The block's tree starts at a root buffer beside the pin, so the
-pin drives one buffer input (0.019 pF in the slow model). The insertion delay
-and skew on the final layout of run r10 are listed below, from the flow's
-clock report on the layout tool's extraction. The memories' clock pins are
-fed ahead of the flops, so that their read data has more of the cycle.
+``clk`` is the only clock, at the grade's frequency (133 MHz or 160 MHz) in
+mode func and at 25 MHz at most in mode shift. The block's tree starts at a
+root buffer beside the pin, so the pin drives one buffer input (0.019 pF in
+the slow model). The insertion delay and skew on the final layouts of
+release 1.1 are listed below, from the flow's clock report on the layout
+tool's extraction (runs r13 and r14). The memories' clock pins are fed
+about 0.5 ns ahead of the flops at the slow corner, so that their read data
+has more of the cycle.
 
-==================================  ==============  ==============
-Figure                              Slow corner     Fast corner
-==================================  ==============  ==============
-insertion delay to the flops, mean  1.58 ns         0.67 ns
-flops' latency range                1.46..1.67 ns   0.62..0.73 ns
-skew between flops                  0.21 ns         0.11 ns
-memories' clock pins                1.16..1.47 ns   0.49..0.61 ns
-port registers' spread on the mean  0.08 ns         0.05 ns
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============  ==============
+Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
+==================================  ==============  ==============  ==============  ==============
+insertion delay to the flops, mean  1.46 ns         0.66 ns         1.71 ns         0.72 ns
+flops' latency range                1.33..1.59 ns   0.58..0.73 ns   1.51..1.76 ns   0.66..0.75 ns
+skew between flops                  0.26 ns         0.15 ns         0.25 ns         0.09 ns
+memories' clock pins                0.80..1.07 ns   0.36..0.50 ns   1.05..1.29 ns   0.45..0.55 ns
+port registers' spread on the mean  0.13 ns         0.07 ns         0.08 ns         0.02 ns
+==================================  ==============  ==============  ==============  ==============
 
 The top must balance its own registers that talk to the block's ports to
-these insertion delays. The Liberty models carry them in every arc.
+the insertion delay of the grade that it takes. The Liberty models carry it
+in every arc.
 
 5. Reset
 ========
@@ -127,9 +131,10 @@ edges of ``clk``, which is the minimum reset length. A reset acts one and two
 edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
 memory is cleared. The clear is distributed by a tree of six or seven buffer
-levels to the 4,512 flops with a clear. Its recovery slack is +4.81 ns at the
-slow corner and its removal slack +0.61 ns at the fast corner, by the layout
-tool's extraction of run r10.
+levels to 4,816 clear pins. Its recovery slack at the slow
+corner is +4.85 ns at 133 MHz and +3.48 ns at 160 MHz, and its removal slack
+at the fast corner +0.64 ns and +0.57 ns, by the layout tool's extraction
+of runs r13 and r14.
 
 6. Test
 =======
@@ -213,23 +218,26 @@ of the fill to the signal wires is not in the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layout and the sign-off of run r10.
-Power is that of the sustained workload of the testbench at the typical
-corner, with activity from a simulation without cell delays, so glitch power
-is left out.
+The figures below come from the final layouts and the sign-offs of runs r13
+(133 MHz) and r14 (160 MHz). Power is that of the sustained workload of the
+testbench at the typical corner, with the clock at the grade's period and
+activity from a simulation without cell delays, so glitch power is left
+out.
 
-==================================  =====================================
-Figure                              Value
-==================================  =====================================
-standard cells placed               40,785 cells, 665,707 um2, with
-                                    949 spare and tie cells of 12,583 um2
-memories                            7, 562,941 um2
-utilization of the core             58.3% (cells and memories, fill
-                                    excluded)
-accumulator file, placed            7,310 cells, 114,795 um2
-power on the workload               25.2 mW, of which 6.0 mW in the clock
-                                    tree and 0.44 mW in the memories
-==================================  =====================================
+==================================  ===========================  ===========================
+Figure                              133 MHz                      160 MHz
+==================================  ===========================  ===========================
+standard cells placed               41,640 cells, 687,834 um2    41,334 cells, 686,801 um2
+spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
+memories                            7, 562,941 um2               7, 562,941 um2
+utilization of the core             59.4% (cells and memories,   59.3%
+                                    fill excluded)
+accumulator file, placed            7,475 cells, 116,568 um2     7,415 cells, 115,828 um2
+power on the workload               26.7 mW                      32.4 mW
+clock tree power                    5.9 mW                       7.6 mW
+memory power                        0.44 mW                      0.53 mW
+energy of the workload              22.6 uJ                      22.9 uJ
+==================================  ===========================  ===========================
 
 9. Timing views
 ===============
@@ -290,60 +298,37 @@ delay. ``make views-compare-fault`` shows the comparison failing, with the
 arcs named, on a slow model whose arcs of ``in_data[7]`` and ``out_valid``
 were shifted by 30 ps and on the slow model timed as the fast one.
 
-The table below gives the comparison on the layout of run r10 (133 MHz), as
-``make views`` wrote it (``build/views/rcu/arcs/compare.rst``). For each bus it lists the worst value over the bits
-in the model and in the routed block, in ns, and the bit whose difference,
-model minus block, is largest.
+The table below gives the largest difference, model minus routed block, for
+each kind of arc and corner, in ps, on the layout of release 1.0 (run r10)
+and on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at
+160 MHz), as ``make views`` printed them. ``make views`` writes the full
+table of each grade, with the worst bit of every bus, into
+``build/views/GRADE/arcs/compare.rst``.
 
-=======================================  ======  ======  ======  ==========  ================
-Arc                                      Corner   Model  Layout  Difference  Bit
-=======================================  ======  ======  ======  ==========  ================
-``in_data`` setup                        slow    -0.440  -0.443      +0.003  ``in_data[17]``
-``in_tag`` setup                         slow    -0.610  -0.612      +0.003  ``in_tag[15]``
-``in_valid`` setup                       slow     0.410   0.407      +0.003  ``in_valid``
-``out_ready`` setup                      slow     0.331   0.328      +0.003  ``out_ready``
-``in_data`` hold                         slow     1.069   1.071      -0.003  ``in_data[22]``
-``in_tag`` hold                          slow     1.082   1.084      -0.002  ``in_tag[6]``
-``in_valid`` hold                        slow     0.823   0.825      -0.002  ``in_valid``
-``out_ready`` hold                       slow     0.819   0.821      -0.002  ``out_ready``
-``out_data`` clock to output, latest     slow     2.498   2.497      +0.004  ``out_data[53]``
-``out_valid`` clock to output, latest    slow     3.052   3.049      +0.004  ``out_valid``
-``in_ready`` clock to output, latest     slow     2.960   2.958      +0.002  ``in_ready``
-``out_data`` clock to output, earliest   slow     1.988   1.987      +0.001  ``out_data[45]``
-``out_valid`` clock to output, earliest  slow     2.167   2.166      +0.001  ``out_valid``
-``in_ready`` clock to output, earliest   slow     2.054   2.053      +0.001  ``in_ready``
-``in_data`` setup                        fast    -0.252  -0.253      +0.001  ``in_data[17]``
-``in_tag`` setup                         fast    -0.307  -0.308      +0.001  ``in_tag[5]``
-``in_valid`` setup                       fast     0.078   0.077      +0.001  ``in_valid``
-``out_ready`` setup                      fast     0.004   0.003      +0.001  ``out_ready``
-``in_data`` hold                         fast     0.482   0.482      -0.001  ``in_data[52]``
-``in_tag`` hold                          fast     0.483   0.484      -0.001  ``in_tag[15]``
-``in_valid`` hold                        fast     0.410   0.411      -0.001  ``in_valid``
-``out_ready`` hold                       fast     0.415   0.416      -0.001  ``out_ready``
-``out_data`` clock to output, latest     fast     1.081   1.079      +0.001  ``out_data[47]``
-``out_valid`` clock to output, latest    fast     1.266   1.265      +0.001  ``out_valid``
-``in_ready`` clock to output, latest     fast     1.226   1.225      +0.001  ``in_ready``
-``out_data`` clock to output, earliest   fast     0.884   0.884      +0.001  ``out_data[63]``
-``out_valid`` clock to output, earliest  fast     0.939   0.938       0.000  ``out_valid``
-``in_ready`` clock to output, earliest   fast     0.894   0.894      +0.001  ``in_ready``
-=======================================  ======  ======  ======  ==========  ================
+=================================  ======  ===========  ===========  ===========
+Arc                                Corner  r10          r13          r14
+=================================  ======  ===========  ===========  ===========
+setup of the stream inputs         slow    +3.2         +4.5         +2.9
+hold of the stream inputs          slow    -3.2         -3.8         -2.9
+clock to output, latest            slow    +3.7         +3.6         +3.8
+clock to output, earliest          slow    +1.4         +1.4         +1.3
+setup of the stream inputs         fast    +1.2         +1.5         +1.1
+hold of the stream inputs          fast    -1.0         -1.2         -1.0
+clock to output, latest            fast    +1.1         +2.0         +2.0
+clock to output, earliest          fast    +0.6         +0.7         +0.7
+=================================  ======  ===========  ===========  ===========
 
-Every bit lies within 3.7 ps of the routed block at the slow corner and
-within 1.2 ps at the fast one. The largest difference is the latest
-clock-to-output of ``out_valid`` at the slow corner, 3.7 ps above the block,
-which is pessimistic. The most optimistic bits are the hold of
-``in_data[22]``, 3.2 ps below the block, and the latest clock-to-output of
-``out_data[63]``, 1.8 ps below it, both at the slow corner. The comparison
-on the layout of run r08 was made by hand against the sign-off's timing
-session and is replaced by this one.
-
-The figures of the 160 MHz grade will be given here once its layout is
-routed and ``make GRADE=160 views`` has compared its models at 6.25 ns.
+Every bit lies within 4.5 ps of the routed block on all three layouts. The
+models are pessimistic on setup and clock-to-output and optimistic by at
+most 3.8 ps on hold, at the slow corner, where the hold times exceed 0.8 ns.
+The comparison on the layout of run r08 was made by hand against the
+sign-off's timing session and is replaced by this one.
 
 ``make views-compare-signoff`` compares the models in the same way with the
 routed block on the sign-off's own extraction, taken from the folder of a
 sign-off run of the same layout (``SIGNOFF_DIR``), within 20 ps. This
-comparison is not part of ``make views``. On the layout of run r10, with
+comparison is not part of ``make views``, and it was run on the layout of
+run r10 alone. There, with
 the parasitics of ``signoff run signoff/rcu.toml --only parasitics``, every
 bit lies within 19.7 ps of the block at the slow corner and within 6.6 ps at
 the fast one. The views' extraction gives 1.9% more wire capacitance than
@@ -364,20 +349,58 @@ estimates.
   The corners scale capacitance by 1.12 and 0.88 and leave resistance
   nominal, so the corner parasitics are estimates, not extracted corners.
 - Crosstalk is not analysed by the sign-off. The layout tool's noise
-  estimate flags no net at any stage of run r10, where in run r08 it put up
-  to 0.73 of the supply on nets of the clear tree. The estimate's threshold
+  estimate flagged no net at any stage of run r10, where in run r08 it put
+  up to 0.73 of the supply on nets of the clear tree; its counts were not
+  taken again on the layouts of release 1.1. The estimate's threshold
   is not documented, so the margin below it is not known.
 - Power comes from a simulation without cell delays, so glitch power is not
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.031 ns of slack in run r10, on the data
-  inputs of a code-table memory (``u_sign.u_ram0``, ``A_DIN[38]``), and the
-  block's hold within a chip may be a few ps worse than alone.
+- Hold at the fast corner has 0.070 ns of slack at 133 MHz and 0.073 ns at
+  160 MHz (runs r13 and r14), on the data inputs of a sample memory and of
+  the statistics memory, and the block's hold within a chip may be a few ps
+  worse than alone.
 - The memories' timing comes from the kit's Liberty views at three corners.
   Their BIST and delay pins are not timed.
 - Antennas are checked by the layout tool and the sign-off on the block
   alone. Nets that the top routes over the block's edge are the chip's to
   check.
 - No change has yet been made with the spare cells, so the metal-only change
-  flow with them is untried on this block.
+  flow with them, and the opening of a spare clock gate, are untried on this
+  block.
+- The views' comparison with the sign-off's own extraction was run on the
+  layout of run r10 alone; ``make views`` compares each grade's models with
+  its routed block on the views' own SPEF files.
+
+11. Speed grades
+================
+
+The two grades share the RTL, the outline, the pins and their order, the
+memories, the supply grid and feed points, the port budgets in ns, the test
+protocol and the spare cells. They differ in the layout, which each grade
+builds and closes at its own period, and so in the views. The differences
+that the top level sees are listed below, at the slow corner unless named,
+from runs r13 and r14 and the grades' models.
+
+=========================================  ==============  ==============
+Figure                                     133 MHz         160 MHz
+=========================================  ==============  ==============
+func period                                7.5 ns          6.25 ns
+insertion delay to the flops, mean         1.46 ns         1.71 ns
+``out_valid`` clock to output, latest      3.21 ns         3.57 ns
+``in_ready`` clock to output, latest       3.15 ns         3.46 ns
+``in_tag`` setup, worst bit                -0.49 ns        -0.30 ns
+``in_data`` hold, worst bit                0.95 ns         1.21 ns
+power on the workload (typical corner)     26.7 mW         32.4 mW
+static IR drop, worst rail                 1.07%           1.29%
+=========================================  ==============  ==============
+
+A top built for one grade must take that grade's Liberty models and SPEF
+files, and its own registers at the block's ports must follow that grade's
+insertion delay. The LEF, the pin-order file and the GDS outline are the
+same for both grades, but the GDS and the netlist differ in their cells and
+wires. A 160 MHz block also meets timing in a 133 MHz top, since its
+constraints at 6.25 ns are tighter in every mode, but its power is then
+that of its own cells at the lower rate, and the 133 MHz models no longer
+describe it.

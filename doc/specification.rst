@@ -445,7 +445,9 @@ Figure                          Value
 die                             1164.96 x 1863.54 um
 die area                        2,170,950 um2
 core                            1144.80 x 1840.86 um
-utilization at the floorplan    52.01%
+utilization at the floorplan    52.01% (release 1.0),
+                                53.14% and 53.24% (release
+                                1.1, 133 and 160 MHz)
 ==============================  ==========================
 
 8.2 Bands
@@ -632,9 +634,12 @@ workload's activity.
 
 The tree is rooted at a buffer beside the ``clk`` pin and built within the
 Liberty fanout limit of 8, in clusters of eight with the skew bounded at
-0.1 ns. The seven macro clock pins hang on an early branch, 0.2 to 0.3 ns
-ahead of the flops, which helps both the 5.3 ns read path and the macro
-input hold. Each memory clock pin has its own buffer beside the driver of an
+0.1 ns. The seven macro clock pins hang on an early branch, about 0.5 ns
+ahead of the flops' mean at the slow corner (0.45 ns aimed on placement
+estimates), which helps both the memories' read path and their input hold.
+At 6.25 ns the read data into the capture registers binds setup, while the
+memory inputs keep over 2 ns of setup, so the lead was raised from the
+0.22 ns of release 1.0. Each memory clock pin has its own buffer beside the driver of an
 earlier net of the tree, so the upper nets carry no memory wire. The net is
 chosen with its wire measured round the west end of any memory in the way,
 so that no memory clock wire runs round a memory. The buffers that fed the
@@ -642,9 +647,9 @@ pin before are removed, and so is any chain that a memory buffer leaves
 without a load when it moves to a better net. One such chain stayed in the
 tree of run r10 (``clkbuf_leaf_24_clk``), driving no sink. Registers on port
 paths are kept within the port-skew window, which is 3% of the period or
-0.5 ns, with macros. The routed tree of run r10 measures 1.57 ns of latency
-and 0.21 ns of skew at the slow corner in the sign-off, with the memories
-0.22 ns ahead of the flops' mean in the flow's clock report.
+0.5 ns, with macros. The routed trees of release 1.1 measure 1.46 ns of
+latency and 0.26 ns of skew at 133 MHz (run r13) and 1.70 ns and 0.25 ns at
+160 MHz (run r14) at the slow corner in the sign-off.
 
 The tree is deeper than its 4,594 sinks need, because the builder balances
 the 3,889 registers behind the 56 functional clock gates against the sinks
@@ -666,10 +671,10 @@ port and gives, for each class of sink, the buffers between the port and
 the pin and the latency at the slow corner. Clock gates are not counted as
 buffers. The report fails where the tree can't be traced, a class has no
 sinks or a buffer drives no sink. The table below gives the routed layouts
-of run r10 and of the present flow at 133 MHz, with extracted wires. The
-present layout is the spare-gate trial of section 8.4 with the dead chains
-removed, and its spare flops include the eleven flops that hold the spare
-gates shut.
+of run r10 and of release 1.1 at both grades (runs r13 and r14), with
+extracted wires. In release 1.1 the spare flops include the eleven flops
+that hold the spare gates shut, and the plain registers include the lanes'
+read-select copies.
 
 ================  =======  =====  ==================  ==========  ==========
 Class             Layout   Sinks  Buffers (min,       Latency     Latency
@@ -679,20 +684,24 @@ plain registers   r10      625    8, 8.98, 9          1.552       1.673
 gated registers   r10      3,889  7, 7.70, 8          1.580       1.650
 memories          r10      7      7, 7.71, 8          1.353       1.468
 spare flops       r10      73     8, 8.90, 9          1.543       1.633
-plain registers   present  625    9, 9.00, 9          1.561       1.592
-gated registers   present  3,889  7, 8.04, 9          1.569       1.641
-memories          present  7      7, 8.86, 10         1.489       1.674
-spare flops       present  84     7, 7.90, 8          1.572       1.623
+plain registers   r13      929    7, 7.97, 8          1.462       1.584
+gated registers   r13      3,889  6, 6.64, 7          1.464       1.591
+memories          r13      7      4, 5.00, 6          0.938       1.072
+spare flops       r13      84     6, 6.90, 8          1.469       1.545
+plain registers   r14      929    10, 10.26, 11       1.706       1.727
+gated registers   r14      3,889  8, 8.89, 10         1.706       1.758
+memories          r14      7      6, 7.29, 9          1.191       1.290
+spare flops       r14      84     8, 9.11, 10         1.693       1.748
 ================  =======  =====  ==================  ==========  ==========
 
-The registers' skew in this report is 0.213 ns in run r10 and 0.132 ns in
-the present layout, and the trees hold 872 and 920 buffers. The sign-off
-measures 1.564 ns of latency and 0.135 ns of skew on the present layout,
-with 0.635 ns of setup slack at the slow corner and 0.020 ns of hold slack
-at the fast corner. Three sample memories lead the registers' mean by less
-than their aim there, because the nets of the new tree near their pins
-arrive late and the branch choice weighs 1 ps against 2 um of wire. The
-memories' mean lead is 0.08 ns, against 0.22 ns in run r10.
+The registers' skew in this report is 0.213 ns in run r10, 0.263 ns in r13
+and 0.249 ns in r14, and the trees hold 872, 916 and 967 buffers. The
+memories lead the registers' mean by 0.53 and 0.52 ns, for the aim of
+0.45 ns on placement estimates. At 160 MHz the builder made the tree two to
+three levels deeper than at 133 MHz on the same settings and a placement of
+the same netlist, and its latency is 0.24 ns longer. The spare-gate trial on
+the placement of run r10 measured 1.564 ns of latency and 0.135 ns of skew
+at the sign-off.
 
 The builder's result moves with small changes. Taking the 73 spare flops off
 the tree on the placement of run r10 moved the registers' mean latency at the

@@ -153,6 +153,26 @@ netlists of r09 from all ones and from three random starts, in a repeat of
 the gate-level runs with this bench, and in the four-state run of
 ``test=reset_phase``.
 
+The RTL of release 1.1 (commit 145c8c8) adds the read-select copies and
+the detector's multiplier register, so the mutant check draws afresh. Its
+figures in the sign-off runs r13 and r14 (commit 456c34d) are listed below.
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+RTL lines covered           100% (1,072 of 1,072)
+RTL branches covered        99.2% (491 of 495)
+mutants caught              30 of 30, 2 more proved equivalent
+control mutants caught      20 of 20, 1 more proved equivalent, 1 set aside
+==========================  ================================================
+
+Mutant 17 is drawn again, the same change as above, and this time the
+sign-off's proof finished and found it equivalent, as the argument above
+holds. The other two proved equivalent are a CINR user register that is
+never reset and an inverted ``stat_ready`` in the pilot path's ready, and
+the one set aside keeps the sign memories' address gate open. The bench,
+which is locked for the 160 MHz work, passed all twelve runs unchanged.
+
 3. The project's own checks
 ===========================
 
@@ -203,6 +223,19 @@ register block unit bench   copies of the register block in which
                             ``OPPORTUNITIES`` saturates, wraps at 15 or 17
                             bits, or keeps its count at reset, and in which
                             ``BROKEN`` or ``LONE_PILOTS`` wraps
+views comparison            a slow model with the arcs of ``in_data[7]`` and
+                            ``out_valid`` shifted by 30 ps (four arcs named),
+                            the slow model timed as the fast one (360 arcs),
+                            arc files without their count line, with one
+                            arc or one port missing, or with a value that
+                            is not a number (``make views-compare-fault``)
+select-tree report          a copy of a placement with the select flops
+                            renamed, which has no select register
+clock-level report          a placed database without a tree, and the clock
+                            tree stage of run r10, whose dead memory chain
+                            it names
+slack classes               a table without setup rows, a row cut short and
+                            a slack that is not a number
 ==========================  ====================================================
 
 4. Not covered
