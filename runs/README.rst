@@ -29,6 +29,11 @@ r08    closure, fill, frozen outline   sign-off   +0.390   0.0     +0.054    0  
 r09    release bars on r08             release    +0.390   0.0     +0.054    0         1      639,814    r09_release
 r10    findings D1 to D6, no density   sign-off   +0.776   0.0     +0.031    0         0      665,707    r10_release_signoff
 r11    release bars on r10             release    +0.776   0.0     +0.031    0         0      665,707    r10_release_signoff
+r12    r10's layout timed at 6.25 ns   timing     -0.474   -56.8   +0.031    n/a       n/a    665,707    r12_trial_160
+r13    release 1.1, 133 MHz            sign-off   +0.671   0.0     +0.070    0         0      687,834    r13_release_1_1
+r14    release 1.1, 160 MHz            sign-off   +0.324   0.0     +0.073    0         0      686,801    r13_release_1_1
+r15    release bars on r13             release    +0.671   0.0     +0.070    0         0      687,834    r13_release_1_1
+r16    release bars on r14             release    +0.324   0.0     +0.073    0         0      686,801    r13_release_1_1
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -54,12 +59,20 @@ The records give the cause and the fix of each run. They are
   that rule alone;
 - ``r10_release_signoff.rst``: the layout with the fixes of the findings D1
   to D6 of the closure layout, its sign-off with ``--record`` (r10), its
-  release run (r11) and ``make signoff`` in a fresh clone.
+  release run (r11) and ``make signoff`` in a fresh clone;
+- ``r12_trial_160.rst``: the layout of r10 timed at 6.25 ns, with its setup
+  ends grouped by class;
+- ``r13_release_1_1.rst``: the layouts of both grades with the fixes of the
+  findings E1 to E5, their sign-offs with ``--record`` (r13 at 133 MHz, r14
+  at 160 MHz), their release runs (r15, r16) and ``make signoff`` in fresh
+  clones.
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
+The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in run r10, and holds the figures that later runs are compared with. The
+in runs r13 (rows ``rcu``) and r14 (rows ``rcu_160``), and holds the
+figures that later runs are compared with. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
 because only the timing, routing and antenna checks ran on it. The DRC
 marker of r08 and r09 is the TopMetal2 density rule, which the block's

@@ -1,0 +1,216 @@
+.. ============================================================================
+.. r13_release_1_1.rst              Both speed grades, release 1.1
+.. ============================================================================
+
+===================================================
+r13 to r16: the 133 MHz and 160 MHz grades, release
+===================================================
+
+1. Change
+=========
+
+Release 1.1 adds a 160 MHz grade (6.25 ns) of the same function, pins,
+memories, lane count and outline, and fixes the findings E1 to E5 of the
+reading of release 1.0 (the design review, section 4). One RTL and one flow
+serve both grades. ``make GRADE=160`` picks the func period (the
+constraints read ``FUNC_PERIOD``), the build folders and the sign-off
+configuration ``rcu_160``. Both layouts are built by commit 456c34d from the
+RTL of commit 145c8c8, on 8 threads.
+
+- E2: each lane registers its read select in four copies of eleven file
+  columns, and the detector takes its multiplier bit from a shift register.
+  Two, four and six copies were laid out at 6.25 ns to global route, and
+  four were kept (the specification, section 5.2).
+- E3: the 73 spare flops are clocked through eleven clock gates held shut by
+  a flop in clear (the specification, section 8.4). The choice rests on one
+  trial on the placement of r10.
+- E4: the ECO stage repairs hold to 0.065 ns, and the memories are clocked
+  0.45 ns ahead of the flops' mean (was 0.22 ns), since their read data
+  binds setup at 6.25 ns while their inputs keep over 2 ns.
+- E5: the memory branch step removes a chain that a memory buffer leaves
+  without a load, and ``make clock-levels`` reports the tree by sink class.
+- E1: ``make views`` compares every stream-port arc of each corner's model
+  with the routed block and fails beyond 10 ps.
+
+Runs r13 (``signoff run signoff/rcu.toml --record``) and r14 (the same with
+``signoff/rcu_160.toml``) are the full sign-offs of the two layouts, which
+wrote both grades' rows of ``runs/signoff.csv`` (commit 4e08b65). Runs r15
+and r16 are their release runs (``--release``) on commit 4e08b65.
+
+2. Result
+=========
+
+Runs r13 and r14 both ended with ``SIGNOFF PASS``, 29 checks passed. Their
+closing lines are these.
+
+::
+
+    SIGNOFF PASS rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rcu_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The flow's own stage lines read as follows, 133 MHz first.
+
+::
+
+    global route: after repair, worst setup slack 0.861 ns, hold 0.100 ns
+    eco: func: setup: worst slack 0.692 ns against a margin of 0.300 ns, no repair
+    eco: func: hold: worst slack 0.072 ns against a margin of 0.065 ns, no repair
+
+    global route: after repair, worst setup slack 0.483 ns, hold 0.100 ns
+    eco: func: extracted, worst setup slack 0.159 ns, hold 0.056 ns
+    eco: func: setup: 0 cells added, 0 removed, 5 resized
+    eco: func: hold: 1 cells added, 0 removed, 1 resized
+    eco check: func slow: worst setup slack 0.296 ns, hold 0.258 ns
+
+At 133 MHz the ECO stage changes nothing. At 160 MHz it acts on two causes.
+The worst extracted path, from ``u_cinr.capture[30]`` to
+``u_cinr.ram_write``, ended in two ``sg13g2_and2_1`` gates driving 0.10 pF
+and 0.07 pF of routed wire (1.27 ns between them), which the global route's
+estimate had read at +0.48 ns. The stage resized five such cells, to +0.296
+ns, a little short of its 0.3 ns aim. Two memory inputs had 56 ps of hold at
+the fast corner, under the stage's 65 ps, and took one hold buffer and one
+resized cell. The main figures of the sign-off are listed below, against
+those of release 1.0 (r10).
+
+=====================================  ============  ============  ============
+Figure                                 r10           r13, 133 MHz  r14, 160 MHz
+=====================================  ============  ============  ============
+func period (ns)                       7.5           7.5           6.25
+synthesized cells                      32,141        32,659        32,880
+setup, func, slow corner (ns)          +0.776        +0.671        +0.324
+setup, func, fast corner (ns)          +2.788        +2.785        +1.562
+hold, func, fast corner (ns)           +0.031        +0.070        +0.073
+hold, func, slow corner (ns)           +0.208        +0.231        +0.245
+setup, shift, slow corner (ns)         +15.232       +15.046       +15.142
+clock latency, slow corner (ns)        1.572         1.459         1.701
+clock skew (ns)                        0.212         0.259         0.252
+port skew (ns)                         0.114         0.135         0.196
+clock slew at typical (ps)             63.2          60.9          61.0
+power on the workload (mW)             25.23         26.69         32.39
+clock tree power (mW)                  5.99          5.92          7.57
+sequential power (mW)                  10.65         12.27         14.74
+workload energy (uJ)                   21.40         22.64         22.90
+IR drop, worst rail                    0.99%         1.07%         1.29%
+router violations, DRC markers         0, 0          0, 0          0, 0
+cells placed                           40,785        41,640        41,334
+cell area (um2)                        665,707       687,834       686,801
+utilization                            58.30%        59.35%        59.30%
+wire (m), vias                         2.55, 334,782 2.65, 341,238 2.53, 332,863
+flops in the scan chains               4,514         4,818         4,818
+=====================================  ============  ============  ============
+
+The 133 MHz grade lost 0.105 ns of setup against r10. Its worst path now
+runs from the detector's ``pair`` register into the CORDIC engine, not
+through the accumulator file. Power rose by 1.46 mW at 133 MHz, 1.62 mW of
+it in the flops, most of them the 288 added select copies (2.64 mW in the 384
+copies against 0.67 mW in the 96 select flops of r10), against 0.07 mW saved
+in the clock tree. At 160 MHz the workload takes 1.2 times less time for
+about the same energy.
+
+The setup ends of r14 below +0.4 ns are grouped below by class
+(``flow/slack_classes.py``). None fails.
+
+====================================  =================================  ======  ====
+Start                                 End                                Worst   Ends
+====================================  =================================  ======  ====
+``g_lane[*].u_lane.read_select[*]``   ``u_file.g_entry[*].value[*]``     +0.324  23
+``u_cinr.capture[*]``                 ``u_result.u_log_a.fraction_q[*]`` +0.332  5
+``u_cinr.capture[*]``                 ``u_cinr.ram_write``               +0.335  1
+``u_sign.stage_memory[*]``            ``u_sign.queue_tail[*]``           +0.341  1
+``u_file.g_entry[*].value[*]``        ``u_file.g_entry[*].value[*]``     +0.351  7
+``u_sign.stage_memory[*]``            ``u_sign.queue_head[*]``           +0.369  1
+====================================  =================================  ======  ====
+
+The worst path of r14 runs from ``g_lane[4].u_lane.read_select[38]``
+through one buffer (0.28 ns from the copy's output to the read gate), the
+read, the 22-bit add and the write select into the file. Against the r12
+classes, the read-select class moved from -0.474 ns to +0.324 ns and the
+threshold product from -0.169 ns to over +0.4 ns. Every class that r12 put
+within 0.2 ns of failing is above +0.33 ns.
+
+3. Findings E1 to E5
+====================
+
+The figures below come from ``make views``, ``make select-trees``,
+``make clock-levels``, ``make compare-slack`` and the sign-off, on the
+layout of r10 and on the two of release 1.1. The r10 views comparison was
+made by ``make views`` on a copy of the r10 build.
+
+=========================================  ================  ================  ================
+Figure                                     r10               r13, 133 MHz      r14, 160 MHz
+=========================================  ================  ================  ================
+E1: views against the routed block, worst  3.7, 1.2 (by      4.5, 2.0          3.8, 2.0
+arc difference slow and fast (ps)          ``make views``)
+E2: select flops, buffers on their nets    96, 953           384, 754          384, 692
+E2: select tree depth, max and mean        13, 6.58          4, 1.89           3, 1.71
+E2: register to latest read gate, max and  2.856, 2.210      1.048, 0.617      0.880, 0.541
+mean, slow corner (ns)
+E2: worst path's buffers in series, delay  7, 2.291 ns       0, 0.003 ns       1, 0.280 ns
+E3: power on the workload (mW)             25.23             26.69             32.39
+E3: clock tree power (mW)                  5.99              5.92              7.57
+E4: hold at the fast corner (ns)           +0.031            +0.070            +0.073
+E4: memories ahead of the flops' mean,     0.22              0.53              0.52
+slow corner (ns)
+E5: buffers above plain registers, min,    8, 8.98, 9        7, 7.97, 8        10, 10.26, 11
+mean, max
+E5: clock latency mean, skew, slow (ns)    1.552, 0.213      1.462, 0.263      1.706, 0.249
+global route less sign-off on the 100      +0.307, +0.435    +0.122, +0.667    +0.210, +0.385
+worst func ends, mean and worst (ns)
+cells that the ECO stage changed           none              none              5 resized, 1 hold
+                                                                               buffer, 1 resized
+=========================================  ================  ================  ================
+
+- E1: the comparison runs in every ``make views``, and
+  ``make views-compare-fault`` shows it failing on a slow model with two
+  ports' arcs shifted by 30 ps (four arcs named) and on the slow model timed
+  as the fast one (all 360 arcs).
+- E2: the r10 column is the released layout; a layout of the release RTL at
+  6.25 ns (r12's trial, build ``rcu_160c``) had 1,213 buffers, depth 12 and
+  eight buffers in series on its worst select path (2.02 ns).
+- E3: the spare gates saved 0.80 mW on the trial of the specification's
+  section 8.4. The release figures also carry the 288 added select copies,
+  which cost more than that.
+- E4: the one endpoint of r10 at 31 ps (``u_sign.u_ram0/A_DIN[38]``) is at
+  +0.208 ns at 133 MHz. The worst hold ends are now the sample and CINR
+  memories' data inputs, at 70 and 73 ps.
+- E5: the tree is not deeper through a fault of its construction (the
+  specification, section 10). At 160 MHz the builder made the plain
+  registers' branch ten to eleven buffers deep, against eight at 133 MHz,
+  on the same settings, and its latency is 0.24 ns longer.
+- The global route's estimate reads the 100 worst ends 0.12 ns (133 MHz)
+  and 0.21 ns (160 MHz) better than the sign-off on average, against
+  0.31 ns on r10. The largest single difference at 133 MHz, 0.67 ns on the
+  worst path from ``u_det.pair[1]`` to ``u_det.u_engine0.x[7]``, is spread
+  over the path: the launch clock arrives 0.12 ns later once extracted, a
+  repeater on a long net and the gate after it take 0.27 ns more, and each
+  of the other 14 stages a little more. That path reads the file through the
+  detector's port, whose decoded entry select fans out to 171 loads through
+  a chain of three ``sg13g2_buf_1`` (1.47 ns), the cause of E2 on a port
+  that still has 0.67 ns of slack.
+
+4. Release and fresh clone
+==========================
+
+Runs r15 and r16 and ``make signoff`` in fresh clones are recorded in
+section 4 of this record once they end.
+
+5. Not checked or open
+======================
+
+- Power rose by 1.46 mW at 133 MHz against release 1.0; the select copies
+  cost 1.97 mW more than the single select registers.
+- The detector's read port of the file still takes its entry select through
+  a fanout tree that the repairs string into ``sg13g2_buf_1`` chains (three
+  in series on the worst path of r13). It meets timing in both grades
+  (+0.671 ns at 133 MHz, over +0.4 ns at 160 MHz) and is left as it is.
+- The clock tree at 160 MHz is deeper than at 133 MHz (latency 1.70 ns
+  against 1.46 ns), on the same builder settings, which the builder's
+  spread between layouts explains but no setting was found to reduce.
+- The ECO stage's setup repair ended at +0.296 ns at 160 MHz, 4 ps short
+  of its aim, and the sign-off measured +0.324 ns.
+- The views comparison against the sign-off's own extraction
+  (``make views-compare-signoff``) was run on r10 only.
+- The spare report does not count the eleven spare gates, their holding
+  flops and tie cells among its groups.
+- Equivalence holds ``scan_en`` at 0, and the rtl check rests on random
+  cycles for 297 compare points of the CINR squarer.
