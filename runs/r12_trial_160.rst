@@ -89,3 +89,38 @@ RTL's structure, and the closure of the 160 MHz grade fixes them there
 The near-failing classes were laid out at 6.25 ns before any RTL change was
 judged for them, since the repairs of r10 aimed at 0.3 ns of margin at
 7.5 ns and had not acted on ends with more than 0.3 ns at 7.5 ns.
+
+4. The release RTL laid out at 6.25 ns
+======================================
+
+The RTL of release 1.0 was then laid out at 6.25 ns with ``make GRADE=160``
+(commit 9814517) and timed by the sign-off's timing group. The repairs
+closed every class, the read-select class included, but the ECO stage had
+to resize 247 cells, and hold stayed at 37 ps. A second layout with the
+memories clocked 0.45 ns ahead of the flops (was 0.22 ns) and the ECO's
+hold repair raised to 0.065 ns gained on both. The table below gives the
+figures of both, at the slow corner for setup and the fast one for hold.
+
+=========================================  ================  ================
+Figure                                     memories 0.22 ns  memories 0.45 ns
+                                           ahead             ahead, ECO hold
+                                                             0.065 ns
+=========================================  ================  ================
+setup at global route after repair (ns)    +0.240            +0.470
+cells that the ECO stage changed           247 resized       179 resized,
+                                                             1 hold buffer
+sign-off setup, func, slow corner (ns)     +0.227            +0.291
+sign-off hold, func, fast corner (ns)      +0.037            +0.069
+worst class                                sample memory     write select
+                                           reads, +0.227     into a file
+                                                             clock gate, +0.291
+read-select class (ns)                     +0.258            +0.333
+select trees: buffers, depth, worst path   not taken         1,213, 12, eight
+                                                             in series, 2.02 ns
+=========================================  ================  ================
+
+So the release RTL meets 6.25 ns once laid out for it, through a
+select tree that the repairs still string eight buffers deep, and an ECO
+that resizes some two hundred cells. The RTL fixes of E2 (run r13) remove
+that tree at its cause.
+

@@ -107,6 +107,13 @@ copies against 0.67 mW in the 96 select flops of r10), against 0.07 mW saved
 in the clock tree. At 160 MHz the workload takes 1.2 times less time for
 about the same energy.
 
+The picture below shows the final layout of r14 (160 MHz), drawn from its
+DEF by ``flow/picture.tcl``. The 133 MHz layout of r13 is drawn in
+``images/r13_final.png``.
+
+.. image:: images/r14_final.png
+   :width: 420
+
 The setup ends of r14 below +0.4 ns are grouped below by class
 (``flow/slack_classes.py``). None fails.
 
