@@ -177,8 +177,14 @@ cells that the ECO stage changed           none              none              5
 - E3: the spare gates saved 0.80 mW on the trial of the specification's
   section 8.4. The release figures also carry the 288 added select copies,
   which cost more than that.
-- E4: the one endpoint of r10 at 31 ps (``u_sign.u_ram0/A_DIN[38]``) is at
-  +0.208 ns at 133 MHz. The worst hold ends are now the sample and CINR
+- E4: on r10 that endpoint lost its margin between global route and
+  routing because the global route's estimate, which follows the extraction
+  rules, read its data net at 0.118 pF against 0.077 pF once routed, so the
+  register's clock-to-output was 71 ps slower there and the hold repair saw
+  +0.125 ns where the routed layout has +0.035 ns. The ECO stage now repairs
+  hold to 0.065 ns on the extracted layout, which also leaves the sign-off
+  over 50 ps. The one endpoint of r10 at 31 ps (``u_sign.u_ram0/A_DIN[38]``)
+  is at +0.208 ns at 133 MHz. The worst hold ends are now the sample and CINR
   memories' data inputs, at 70 and 73 ps.
 - E5: the tree is not deeper through a fault of its construction (the
   specification, section 10). At 160 MHz the builder made the plain
