@@ -204,8 +204,47 @@ cells that the ECO stage changed           none              none              5
 4. Release and fresh clone
 ==========================
 
-Runs r15 and r16 and ``make signoff`` in fresh clones are recorded in
-section 4 of this record once they end.
+Runs r15 (``signoff run signoff/rcu.toml --release``) and r16 (the same
+with ``signoff/rcu_160.toml``) on commit 4e08b65 both ended with ``SIGNOFF
+PASS``, 30 checks passed, the run record among them. A release leaves out
+the kit's extra DRC rules for a design of over 10,000 cells; runs r13 and
+r14 ran them on the same GDS files.
+
+::
+
+    PASS  drc          3 of 3 items passed, 783 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 757 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rcu_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` and ``make GRADE=160 signoff`` ran in two fresh clones of
+commit 4e08b65, each with ``build`` linked to an empty folder under
+``/var/cache`` and an empty home folder, side by side on 8 threads each.
+Each rebuilt everything from synthesis to the filled GDS, ran the project's
+own checks and the full sign-off, in 40 minutes. Both final DEF files equal
+those of r13 and r14. Every own check passed (floorplan, clocks, views with
+their comparison, scan shift, the scan simulation's bad netlist, areas), and
+the sign-offs ended as follows.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1230 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1212 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rcu_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The continuous integration (``.ci/run`` in a clean clone of commit
+bc9cbf5, with an empty home folder) passed its 13 steps in 7 minutes,
+among them the placement and early sign-off of the 160 MHz grade.
 
 5. Not checked or open
 ======================
