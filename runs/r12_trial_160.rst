@@ -66,8 +66,8 @@ Start                                      End                                 W
 ``u_diff.i1[*]``                           ``u_diff.part_qi[*]``               +0.140  3      0
 ``u_diff.q1[*]``                           ``u_diff.part_qq[*]``               +0.152  1      0
 ``u_det.step_index[*]``                    ``u_det.u_engine1.x[*]``            +0.154  1      0
-``u_cinr.stage2_square[*]``                ``u_cinr.stage3_residual[*]``      +0.176  1      0
-``u_cinr.stage1_difference[*]``            ``u_cinr.stage2_square[*]``        +0.176  2      0
+``u_cinr.stage2_square[*]``                ``u_cinr.stage3_residual[*]``       +0.176  1      0
+``u_cinr.stage1_difference[*]``            ``u_cinr.stage2_square[*]``         +0.176  2      0
 ``u_sample.u_ram2.u_macro`` (``A_DOUT``)   ``u_sample.read_data[*]``           +0.190  12     0
 ``u_sample.u_ram3.u_macro`` (``A_DOUT``)   ``u_sample.read_data[*]``           +0.193  11     0
 ``u_diff.q1[*]``                           ``u_diff.part_iq[*]``               +0.195  1      0

@@ -72,32 +72,32 @@ the fast corner, under the stage's 65 ps, and took one hold buffer and one
 resized cell. The main figures of the sign-off are listed below, against
 those of release 1.0 (r10).
 
-=====================================  ============  ============  ============
-Figure                                 r10           r13, 133 MHz  r14, 160 MHz
-=====================================  ============  ============  ============
-func period (ns)                       7.5           7.5           6.25
-synthesized cells                      32,141        32,659        32,880
-setup, func, slow corner (ns)          +0.776        +0.671        +0.324
-setup, func, fast corner (ns)          +2.788        +2.785        +1.562
-hold, func, fast corner (ns)           +0.031        +0.070        +0.073
-hold, func, slow corner (ns)           +0.208        +0.231        +0.245
-setup, shift, slow corner (ns)         +15.232       +15.046       +15.142
-clock latency, slow corner (ns)        1.572         1.459         1.701
-clock skew (ns)                        0.212         0.259         0.252
-port skew (ns)                         0.114         0.135         0.196
-clock slew at typical (ps)             63.2          60.9          61.0
-power on the workload (mW)             25.23         26.69         32.39
-clock tree power (mW)                  5.99          5.92          7.57
-sequential power (mW)                  10.65         12.27         14.74
-workload energy (uJ)                   21.40         22.64         22.90
-IR drop, worst rail                    0.99%         1.07%         1.29%
-router violations, DRC markers         0, 0          0, 0          0, 0
-cells placed                           40,785        41,640        41,334
-cell area (um2)                        665,707       687,834       686,801
-utilization                            58.30%        59.35%        59.30%
-wire (m), vias                         2.55, 334,782 2.65, 341,238 2.53, 332,863
-flops in the scan chains               4,514         4,818         4,818
-=====================================  ============  ============  ============
+=====================================  ==============  ==============  ==============
+Figure                                 r10             r13, 133 MHz    r14, 160 MHz
+=====================================  ==============  ==============  ==============
+func period (ns)                       7.5             7.5             6.25
+synthesized cells                      32,141          32,659          32,880
+setup, func, slow corner (ns)          +0.776          +0.671          +0.324
+setup, func, fast corner (ns)          +2.788          +2.785          +1.562
+hold, func, fast corner (ns)           +0.031          +0.070          +0.073
+hold, func, slow corner (ns)           +0.208          +0.231          +0.245
+setup, shift, slow corner (ns)         +15.232         +15.046         +15.142
+clock latency, slow corner (ns)        1.572           1.459           1.701
+clock skew (ns)                        0.212           0.259           0.252
+port skew (ns)                         0.114           0.135           0.196
+clock slew at typical (ps)             63.2            60.9            61.0
+power on the workload (mW)             25.23           26.69           32.39
+clock tree power (mW)                  5.99            5.92            7.57
+sequential power (mW)                  10.65           12.27           14.74
+workload energy (uJ)                   21.40           22.64           22.90
+IR drop, worst rail                    0.99%           1.07%           1.29%
+router violations, DRC markers         0, 0            0, 0            0, 0
+cells placed                           40,785          41,640          41,334
+cell area (um2)                        665,707         687,834         686,801
+utilization                            58.30%          59.35%          59.30%
+wire (m), vias                         2.55, 334,782   2.65, 341,238   2.53, 332,863
+flops in the scan chains               4,514           4,818           4,818
+=====================================  ==============  ==============  ==============
 
 The 133 MHz grade lost 0.105 ns of setup against r10. Its worst path now
 runs from the detector's ``pair`` register into the CORDIC engine, not
@@ -117,16 +117,16 @@ DEF by ``flow/picture.tcl``. The 133 MHz layout of r13 is drawn in
 The setup ends of r14 below +0.4 ns are grouped below by class
 (``flow/slack_classes.py``). None fails.
 
-====================================  =================================  ======  ====
-Start                                 End                                Worst   Ends
-====================================  =================================  ======  ====
-``g_lane[*].u_lane.read_select[*]``   ``u_file.g_entry[*].value[*]``     +0.324  23
-``u_cinr.capture[*]``                 ``u_result.u_log_a.fraction_q[*]`` +0.332  5
-``u_cinr.capture[*]``                 ``u_cinr.ram_write``               +0.335  1
-``u_sign.stage_memory[*]``            ``u_sign.queue_tail[*]``           +0.341  1
-``u_file.g_entry[*].value[*]``        ``u_file.g_entry[*].value[*]``     +0.351  7
-``u_sign.stage_memory[*]``            ``u_sign.queue_head[*]``           +0.369  1
-====================================  =================================  ======  ====
+====================================  ==================================  ======  ====
+Start                                 End                                 Worst   Ends
+====================================  ==================================  ======  ====
+``g_lane[*].u_lane.read_select[*]``   ``u_file.g_entry[*].value[*]``      +0.324  23
+``u_cinr.capture[*]``                 ``u_result.u_log_a.fraction_q[*]``  +0.332  5
+``u_cinr.capture[*]``                 ``u_cinr.ram_write``                +0.335  1
+``u_sign.stage_memory[*]``            ``u_sign.queue_tail[*]``            +0.341  1
+``u_file.g_entry[*].value[*]``        ``u_file.g_entry[*].value[*]``      +0.351  7
+``u_sign.stage_memory[*]``            ``u_sign.queue_head[*]``            +0.369  1
+====================================  ==================================  ======  ====
 
 The worst path of r14 runs from ``g_lane[4].u_lane.read_select[38]``
 through one buffer (0.28 ns from the copy's output to the read gate), the
