@@ -83,8 +83,8 @@ foreach inst [[block] getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline was sized for 52 % of the scan-inserted netlist at RTL freeze.
-# The read-select copies and the detector's multiplier register add 1.2
-# points in the frozen outline (53.1 to 53.3 % at the floorplan); after
+# The read-select copies and the detector's multiplier register add 1.1 to
+# 1.2 points in the frozen outline (53.1 to 53.3 % at the floorplan). After
 # placement the ties, port buffers and repairs may add up to 6 points. The spare cells come on top and are
 # counted apart.
 if {$placed_cells > 0} {

@@ -1,10 +1,6 @@
 # ============================================================================
 # grades.mk                         Speed grades of the block
 # ============================================================================
-# Included first from the top Makefile. One RTL and one flow serve both
-# grades; the grade picks the func period, the build folders, the sign-off
-# configuration and, through that configuration's name, the rows of the
-# sign-off record. make GRADE=160 builds and signs off the 160 MHz grade.
 
 GRADE          ?= 133
 

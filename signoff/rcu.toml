@@ -39,7 +39,7 @@ gds   = "$build/6_final.gds"
 # Power
 # ============================================================================
 
-# The workload runs the clock at the grade's func period (the testbench's
-# default of 7.5 ns); the feed points are shared.
+# The workload runs the clock at the grade's func period, the testbench's
+# default of 7.5 ns.
 [power]
 workload = "test=workload,verilator+error+limit+100"

@@ -39,7 +39,7 @@ gds   = "$build/6_final.gds"
 # Power
 # ============================================================================
 
-# The workload runs the clock at the grade's func period (the testbench's
-# period_ns argument); the feed points are shared.
+# The workload runs the clock at the grade's func period, set by the
+# testbench's period_ns argument.
 [power]
 workload = "+test=workload +period_ns=6.25 +verilator+error+limit+100"

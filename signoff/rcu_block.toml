@@ -1,10 +1,6 @@
 # ============================================================================
 # rcu_block.toml                    Sign-off settings shared by the speed grades
 # ============================================================================
-# Included by the configuration of each grade (rcu.toml at 133 MHz,
-# rcu_160.toml at 160 MHz), which adds its limits, its func period and its
-# build folder. The grades share the RTL, the flow, the memories, the scan
-# insertion and the power grid.
 
 design = "design.json"
 
