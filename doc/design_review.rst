@@ -125,11 +125,11 @@ D1     The released layout held no spare cell,    medium    73 groups of ten gat
                                                             over 150 um from a group (specification,
                                                             section 8.4).
 D2     The layout tool's noise estimate put up    high      Clusters are cut by memory channel, with the    the noise estimate at every
-       to 0.69 of the supply on nets of the held            last buffer of a channel's part at its mouth,   stage; ``make capture-report``
-       clear tree, whose clusters spanned                   and inner buffers drive four. Tree nets over    at global route; r10
-       channels C and D; detours at global route            400 um get double spacing and top branches
-       rose from 28 (r06) to 60.                            over 800 um a repeater. The code-table
-                                                            memories' input registers are held at channel
+       to 0.69 of the supply at global route                last buffer of a channel's part at its mouth,   stage; ``make capture-report``
+       (0.73 at its worst stage) on nets of the             and inner buffers drive four. Tree nets over    at global route; r10
+       held clear tree, whose clusters spanned              400 um get double spacing and top branches
+       channels C and D; detours at global route            over 800 um a repeater. The code-table
+       rose from 28 (r06) to 60.                            memories' input registers are held at channel
                                                             C's mouth, tree buffers are kept off the
                                                             memories, and memory clock taps are chosen by
                                                             routed length.
@@ -156,15 +156,15 @@ E1     The hand-off views were compared with      medium    ``make views`` times
        layout of run r08 only, so the Liberty               the same SPEF, and fails where any stream port  r13, r14
        and LEF of release 1.0 (r10) were never              arc differs by more than 10 ps.
        compared with its layout.
-E2     The worst path of r10 spent 2.29 ns in     high      Each lane registers its read select in six      ``make select-trees``; r13, r14
-       seven buffers and inverters between a                copies, one for each group of seven or eight
-       lane's read-select register and the                  file columns, so that no copy drives more than
-       file's read gates, a tree that placement             the fanout limit of 8. The detector's
+E2     The worst path of r10 spent 2.29 ns in     high      Each lane registers its read select in four     ``make select-trees``; r13, r14
+       seven buffers and inverters between a                copies, one for each half of I and of Q, each
+       lane's read-select register and the                  driving eleven read-gate inputs (the
+       file's read gates, a tree that placement             specification, section 5.2). The detector's
        built for a fanout of 211; at 6.25 ns                multiplier bit comes from a shift register
        275 ends failed. The detector's threshold            loaded with the threshold.
        product failed by 0.169 ns through a
        16-to-1 multiplexer ahead of its adder.
-E3     The 73 spare flops were clocked on every   low       Each group of at most seven spare flops is      ``make clock-levels``; the
+E3     The 73 spare flops were clocked on every   low       Each patch of at most seven spare flops is      ``make clock-levels``; the
        cycle, so the tree served sinks that                 clocked through a clock gate whose enable       sign-off's power check; r13,
        never need a clock and the workload's                comes from a flop held in clear, so their       r14
        power rose to 25.2 mW.                               branches never switch and the timer still
@@ -177,7 +177,7 @@ E4     Hold at the fast corner fell to 31 ps at   medium    The ECO stage repair
        heavier than routed (0.118 against 0.077
        pF) and so its hold 90 ps better.
 E5     The registers on the worst path sat nine   low       None to the construction. The tree's depth      ``make clock-levels`` at the
-       buffers below the clock port, and a leaf             comes from the builder balancing the 705 sinks  clock tree and final stages;
+       buffers below the clock port, and a leaf             comes from the builder balancing the sinks      clock tree and final stages;
        buffer drove an upper level of the tree.             without a gate against the 3,889 behind the     r13, r14
                                                             56 clock gates, which take up to 0.87 ns. One
                                                             memory chain left without a load, a fault of
@@ -196,9 +196,11 @@ r13 to r16, and they close the part of D4 that stayed open. The select
 copies of E2 leave at most one buffer on the worst select path (0.28 ns at
 160 MHz against 2.29 ns in r10), and the global route reads the 100 worst
 ends 0.12 ns (133 MHz) and 0.21 ns (160 MHz) better than the sign-off on
-average. The copies cost 1.97 mW on the workload at 133 MHz, more than the
-0.80 mW that E3 saves, so release 1.1 takes 1.46 mW more than release 1.0
-at that grade. E5 is closed as a report: the tree's depth is the builder's
+average. The copies take 1.97 mW more on the workload at 133 MHz than the
+single select registers of r10, and the spare gates of E3 saved 0.80 mW on
+their trial. Release 1.1 takes 1.46 mW more than release 1.0 at that grade,
+with sequential power 1.62 mW higher and the clock tree and the logic
+0.06 mW and 0.10 mW lower. E5 is closed as a report: the tree's depth is the builder's
 balancing, and the one fault found, a memory chain left without a load, is
 fixed. The mutant of D5 was drawn again for the RTL of release 1.1, and the
 sign-off's proof then found it equivalent.

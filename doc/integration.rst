@@ -187,7 +187,9 @@ squares left those layers under their minimum density. Metal1 to Metal4 get
 no fill over the memories. Nothing is drawn on TopMetal2. The densities
 before and after fill are listed below, from the kit's density rules, run
 alone on the unfilled GDS and by the sign-off's DRC on the filled one, both
-in run r08.
+in run r08. The same fill steps run on the layouts of release 1.1, whose
+densities were not measured, since the sign-off no longer runs the density
+rules.
 
 ==========  ==========  ==========  ================
 Layer       Before (%)  After (%)   Limits (%)
@@ -212,8 +214,9 @@ the chip's fill around the block must not rely on the block to raise the
 Activ density of its windows.
 
 The abstract blocks TopMetal1 between the straps, so the chip routes no
-TopMetal1 over the block's fill. The sign-off's timing extracts the layout without the fill, so the coupling
-of the fill to the signal wires is not in the timing figures.
+TopMetal1 over the block's fill. The sign-off's timing extracts the layout
+without the fill, so the coupling of the fill to the signal wires is not in
+the timing figures.
 
 8. Area and power
 =================
@@ -350,17 +353,17 @@ estimates.
   nominal, so the corner parasitics are estimates, not extracted corners.
 - Crosstalk is not analysed by the sign-off. The layout tool's noise
   estimate flagged no net at any stage of run r10, where in run r08 it put
-  up to 0.73 of the supply on nets of the clear tree; its counts were not
-  taken again on the layouts of release 1.1. The estimate's threshold
-  is not documented, so the margin below it is not known.
+  up to 0.73 of the supply on nets of the clear tree. Its counts were not
+  taken again on the layouts of release 1.1. The estimate's threshold is
+  not documented, so the margin below it is not known.
 - Power comes from a simulation without cell delays, so glitch power is not
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
 - Hold at the fast corner has 0.070 ns of slack at 133 MHz and 0.073 ns at
-  160 MHz (runs r13 and r14), on the data inputs of a sample memory and of
-  the statistics memory, and the block's hold within a chip may be a few ps
-  worse than alone.
+  160 MHz (runs r13 and r14), on the data inputs of the statistics memory
+  at 133 MHz and of a sample memory at 160 MHz, and the block's hold within
+  a chip may be a few ps worse than alone.
 - The memories' timing comes from the kit's Liberty views at three corners.
   Their BIST and delay pins are not timed.
 - Antennas are checked by the layout tool and the sign-off on the block
@@ -370,8 +373,9 @@ estimates.
   flow with them, and the opening of a spare clock gate, are untried on this
   block.
 - The views' comparison with the sign-off's own extraction was run on the
-  layout of run r10 alone; ``make views`` compares each grade's models with
+  layout of run r10 alone. ``make views`` compares each grade's models with
   its routed block on the views' own SPEF files.
+- The densities of the filled GDS of release 1.1 were not measured.
 
 11. Speed grades
 ================
@@ -401,6 +405,6 @@ files, and its own registers at the block's ports must follow that grade's
 insertion delay. The LEF, the pin-order file and the GDS outline are the
 same for both grades, but the GDS and the netlist differ in their cells and
 wires. A 160 MHz block also meets timing in a 133 MHz top, since its
-constraints at 6.25 ns are tighter in every mode, but its power is then
-that of its own cells at the lower rate, and the 133 MHz models no longer
-describe it.
+constraints at 6.25 ns are tighter in mode func and the same in mode shift,
+but the top must then take the 160 MHz views, and the block's power is that
+of its own cells at the lower rate.

@@ -102,10 +102,10 @@ MAC samples, and no memory enable moves in the cycle of the clear.
 
 In test mode the pipeline is bypassed, so the clear follows ``rst_n``
 directly. The scan test protocol holds ``rst_n`` at 1 in capture cycles, so
-capture at the func period has the paths of func, and faults on the clear pins are
-exercised at the shift clock, where shift mode times them.
+capture at the func period has the paths of func, and faults on the clear
+pins are exercised at the shift clock, where shift mode times them.
 
-Every clock gate is held open while ``rst_early_n`` is 0, through its test
+Every functional clock gate is held open while ``rst_early_n`` is 0, through its test
 enable, so that each gated register also sees clock edges during reset. The
 clear alone sets them in silicon, but a simulation that starts with the clear
 already low has no clear edge to act on, and the gated registers would keep
@@ -211,7 +211,8 @@ Copy   Columns            Gate inputs
 =====  =================  =============
 
 The number of copies was chosen on layouts of the 160 MHz grade, taken to
-global route with two, four and six copies and otherwise alike. Their
+global route with two, four and six copies and otherwise alike (trial runs
+r13a to r13c, in the record of runs r13 to r16). Their
 select trees are compared below, from ``make select-trees``, with the
 delay from a copy's output to its latest read-mux input at the slow corner
 and the block's worst setup slack at global route.
@@ -227,7 +228,7 @@ Copies  Select flops  Buffers  Depth,      Delay, max and  Worst setup
 
 Two copies still leave trees six deep. Six copies, each within the fanout
 limit, still get buffers for their wires and shorten the trees by less than
-0.2 ns on average, which no path needs, while each copy costs about 6.7 uW
+0.2 ns on average, which no path needs, while each copy costs about 6.9 uW
 of clock and data power at 133 MHz on the workload, so 1.3 mW more than
 four copies.
 
@@ -254,8 +255,9 @@ the next bank switch and no result is lost.
 After pass n ends, the detector reads its bank two entries a cycle through
 its own read ports and runs two iterative 16-step CORDIC engines in vectoring
 mode. Each engine takes one code at a time, so a pass drains in 84 cycles and 3
-more for each detected code (section 7.2), far inside the next pass. The threshold product ``H`` is formed
-serially after the start of a correlation, long before the first pass ends.
+more for each detected code (section 7.2), far inside the next pass. The
+threshold product ``H`` is formed serially after the start of a correlation,
+long before the first pass ends.
 THRESHOLD is loaded into a 16-bit shift register at the start, and each of
 the 16 steps adds E when the register's lowest bit is set and then shifts it
 right. The adder's select thus comes from a flop rather than through a 16:1
@@ -437,7 +439,7 @@ The floorplan's settings hold these figures as fixed values, so a later
 netlist change moves neither the die nor the rows, straps, pins and supply
 sources that follow from it. The floorplan reports the utilization that the
 netlist reaches in the frozen core, and the floorplan check fails on any
-other die or core.
+other die or core. The outline's figures are listed below.
 
 ==============================  ==========================
 Figure                          Value
@@ -559,9 +561,9 @@ horizontal and vertical wires. The capture registers fill the capture rows
 but for one gap at each memory's control pins, which takes a group. Each
 channel also holds groups along its middle, at most 250 um apart, each in a
 notch cut out of the channel's blockage. The spare report finds the distance
-exactly for every free row. In the final layout of run r10 the farthest
-point outside the channels lies 145.7 um from a group, and the farthest
-point of a channel's rows 134.1 um.
+exactly for every free row. In the final layouts of runs r10, r13 and r14
+the farthest point outside the channels lies 145.7 um from a group, and the
+farthest point of a channel's rows 134.1 um.
 
 The clock tree stage puts the 73 spare flops behind eleven clock gates
 (``sg13g2_slgcp_1``). The flops are split into patches by halving them
@@ -614,9 +616,7 @@ block's power, and every timing check of the sign-off passes. The tree grows
 by 51 buffers, which stand on branches that do not switch. The setup slack
 of the trial is 0.09 ns lower on a read-select path into the accumulator
 file, which is within the spread that the tree builder gives between
-layouts (section 10). At 160 MHz, trial layouts with and without the spare
-gates meet setup by 0.255 and 0.227 ns and hold by 0.043 and 0.037 ns at the
-sign-off.
+layouts (section 10).
 
 9. Power grid
 =============
@@ -639,8 +639,9 @@ ahead of the flops' mean at the slow corner (0.45 ns aimed on placement
 estimates), which helps both the memories' read path and their input hold.
 At 6.25 ns the read data into the capture registers binds setup, while the
 memory inputs keep over 2 ns of setup, so the lead was raised from the
-0.22 ns of release 1.0. Each memory clock pin has its own buffer beside the driver of an
-earlier net of the tree, so the upper nets carry no memory wire. The net is
+0.22 ns of release 1.0. Each memory clock pin has its own buffer beside the
+driver of an earlier net of the tree, so the upper nets carry no memory
+wire. The net is
 chosen with its wire measured round the west end of any memory in the way,
 so that no memory clock wire runs round a memory. The buffers that fed the
 pin before are removed, and so is any chain that a memory buffer leaves
@@ -651,9 +652,10 @@ paths are kept within the port-skew window, which is 3% of the period or
 latency and 0.26 ns of skew at 133 MHz (run r13) and 1.70 ns and 0.25 ns at
 160 MHz (run r14) at the slow corner in the sign-off.
 
-The tree is deeper than its 4,594 sinks need, because the builder balances
-the 3,889 registers behind the 56 functional clock gates against the sinks
-without a gate. The widest gates, such as the capture gate of the sample
+The tree is deeper than its sinks need (4,594 in run r10 and 4,909 in
+release 1.1), because the builder balances the 3,889 registers behind the
+56 functional clock gates against the sinks without a gate. The widest
+gates, such as the capture gate of the sample
 memories with 192 registers, take up to 0.87 ns from their clock input to
 their registers, and the earliest gate is reached 0.76 ns after the port, so
 the other sinks must wait about 1.6 ns as well. The builder makes that wait
@@ -699,8 +701,8 @@ and 0.249 ns in r14, and the trees hold 872, 916 and 967 buffers. The
 memories lead the registers' mean by 0.53 and 0.52 ns, for the aim of
 0.45 ns on placement estimates. At 160 MHz the builder made the tree two to
 three levels deeper than at 133 MHz on the same settings and a placement of
-the same netlist, and its latency is 0.24 ns longer. The spare-gate trial on
-the placement of run r10 measured 1.564 ns of latency and 0.135 ns of skew
+the same RTL, and its latency is 0.24 ns longer. The spare-gate trial on
+the placement of run r10 measured 1.569 ns of latency and 0.146 ns of skew
 at the sign-off.
 
 The builder's result moves with small changes. Taking the 73 spare flops off
@@ -718,7 +720,7 @@ by location after the first global placement. The 73 spare flops (section
 8.4) are made after the stitching. They and the flops that hold the spare
 gates shut are on the clock tree, behind those gates, but stay off the
 chains, with scan enable and scan input tied low. ``scan_en`` and the
-clear get their own buffer trees of six or seven levels, which later
+clear get their own buffer trees of six to eight levels, which later
 repairs keep as built. Their leaf clusters hold eight loads and their inner
 buffers drive four. No cluster takes loads from two memory channels, and the
 last buffer of a channel's part stands at its mouth, because a net with pins
@@ -733,8 +735,7 @@ enable.
 
 The paths that set the architecture are estimated below at the slow corner,
 against 7.5 ns less 0.225 ns uncertainty and the 5% derate. At 6.25 ns each
-has 1.25 ns less. The placed timing
-in the run records replaces them.
+has 1.25 ns less. The placed timing in the run records replaces them.
 
 ================================================  ==========  =================
 Path                                              Estimate    Note

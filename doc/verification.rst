@@ -236,6 +236,9 @@ clock-level report          a placed database without a tree, and the clock
                             it names
 slack classes               a table without setup rows, a row cut short and
                             a slack that is not a number
+grade setting               ``GRADE=150``, which make refuses; the flow's
+                            settings and the func constraints read without
+                            ``FUNC_PERIOD``, which both stop with an error
 ==========================  ====================================================
 
 4. Not covered
