@@ -36,9 +36,10 @@ them depends on the func period.
             to u_file.g_entry[12].value[21]$_DFF_PN0_/D; 279 of 9747 endpoints miss, by 56.84 ns in all
     figures: period_ns=6.25 setup_slack_ns=-0.47364 hold_slack_ns=0.030807 timed_endpoints=28626
 
-Of 9,829 setup ends, 490 have less than 0.2 ns of slack at 6.25 ns. Their
-classes are listed below, worst first. No output port is among them, since
-the port budgets are fixed in ns and not in parts of the period.
+Of 9,829 setup ends (9,747 register ends and 82 output ports), 490 have
+less than 0.2 ns of slack at 6.25 ns. Their classes are listed below, worst
+first. No output port is among them, since the port budgets are fixed in ns
+and not in parts of the period.
 
 =========================================  ==================================  ======  =====  =======
 Start                                      End                                 Worst   Ends   Failing
@@ -79,12 +80,12 @@ Start                                      End                                 W
 Two classes fail. The accumulate reads the file through a one-hot select,
 and each lane's select bit drives the AND-OR read gates of every column of
 one entry. Placement's repair built that fanout of 211 into a tree, and the
-worst path spends 2.28 ns between the select register's output (2.04 ns)
+worst path spends 2.29 ns between the select register's output (2.04 ns)
 and the first read gate (4.33 ns), in seven buffers and inverters in series.
 The detector's threshold product picks the multiplier bit of the threshold
 through a 16-to-1 multiplexer ahead of a 34-bit add. Both causes lie in the
 RTL's structure, and the closure of the 160 MHz grade fixes them there
-(run r13).
+(runs r13 and r14).
 
 The near-failing classes were laid out at 6.25 ns before any RTL change was
 judged for them, since the repairs of r10 aimed at 0.3 ns of margin at
@@ -121,6 +122,6 @@ select trees: buffers, depth, worst path   not taken         1,213, 12, eight
 
 So the release RTL meets 6.25 ns once laid out for it, through a
 select tree that the repairs still string eight buffers deep, and an ECO
-that resizes some two hundred cells. The RTL fixes of E2 (run r13) remove
+that resizes some two hundred cells. The RTL fixes of E2 (runs r13 and r14) remove
 that tree at its cause.
 

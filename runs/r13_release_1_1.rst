@@ -19,8 +19,9 @@ RTL of commit 145c8c8, on 8 threads.
 
 - E2: each lane registers its read select in four copies of eleven file
   columns, and the detector takes its multiplier bit from a shift register.
-  Two, four and six copies were laid out at 6.25 ns to global route, and
-  four were kept (the specification, section 5.2).
+  Two, four and six copies were laid out at 6.25 ns to global route (trial
+  runs r13a to r13c below), and four were kept (the specification, section
+  5.2).
 - E3: the 73 spare flops are clocked through eleven clock gates held shut by
   a flop in clear (the specification, section 8.4). The choice rests on one
   trial on the placement of r10.
@@ -31,6 +32,21 @@ RTL of commit 145c8c8, on 8 threads.
   without a load, and ``make clock-levels`` reports the tree by sink class.
 - E1: ``make views`` compares every stream-port arc of each corner's model
   with the routed block and fails beyond 10 ps.
+
+The trials r13a to r13c took the 160 MHz grade to global route on 7
+threads, r13c at commit ada8b91 (six copies) and r13a and r13b on copies of
+it with ``SELECT_COPIES`` set to 2 and 4, which commit 145c8c8 then made
+the RTL's. Their figures come from ``make select-trees`` and the global
+route's log, as listed below.
+
+=====  ======  ============  =======  ==========  ==============  ============
+Run    Copies  Select flops  Buffers  Depth,      Delay, max and  Worst setup
+                                      max, mean   mean (ns)       slack (ns)
+=====  ======  ============  =======  ==========  ==============  ============
+r13a   2       192           852      6, 3.53     1.46, 1.04      +0.500
+r13b   4       384           692      3, 1.71     0.80, 0.50      +0.483
+r13c   6       576           698      3, 1.19     0.59, 0.33      +0.391
+=====  ======  ============  =======  ==========  ==============  ============
 
 Runs r13 (``signoff run signoff/rcu.toml --record``) and r14 (the same with
 ``signoff/rcu_160.toml``) are the full sign-offs of the two layouts, which
@@ -101,11 +117,12 @@ flops in the scan chains               4,514           4,818           4,818
 
 The 133 MHz grade lost 0.105 ns of setup against r10. Its worst path now
 runs from the detector's ``pair`` register into the CORDIC engine, not
-through the accumulator file. Power rose by 1.46 mW at 133 MHz, 1.62 mW of
-it in the flops, most of them the 288 added select copies (2.64 mW in the 384
-copies against 0.67 mW in the 96 select flops of r10), against 0.07 mW saved
-in the clock tree. At 160 MHz the workload takes 1.2 times less time for
-about the same energy.
+through the accumulator file. Power rose by 1.46 mW at 133 MHz. Sequential
+power rose by 1.62 mW, since the 384 select copies take 2.64 mW against
+0.67 mW in the 96 select flops of r10 and the other flops 0.35 mW less.
+Clock-tree power fell by 0.06 mW and the logic's by 0.10 mW. At 160 MHz the
+workload takes 17% less time (707 against 848 us) for about the same
+energy.
 
 The picture below shows the final layout of r14 (160 MHz), drawn from its
 DEF by ``flow/picture.tcl``. The 133 MHz layout of r13 is drawn in
@@ -160,7 +177,8 @@ E4: memories ahead of the flops' mean,     0.22              0.53              0
 slow corner (ns)
 E5: buffers above plain registers, min,    8, 8.98, 9        7, 7.97, 8        10, 10.26, 11
 mean, max
-E5: clock latency mean, skew, slow (ns)    1.552, 0.213      1.462, 0.263      1.706, 0.249
+E5: registers' latency mean and skew,      1.575, 0.213      1.464, 0.263      1.706, 0.249
+slow corner (ns)
 global route less sign-off on the 100      +0.307, +0.435    +0.122, +0.667    +0.210, +0.385
 worst func ends, mean and worst (ns)
 cells that the ECO stage changed           none              none              5 resized, 1 hold
@@ -171,9 +189,10 @@ cells that the ECO stage changed           none              none              5
   ``make views-compare-fault`` shows it failing on a slow model with two
   ports' arcs shifted by 30 ps (four arcs named) and on the slow model timed
   as the fast one (all 360 arcs).
-- E2: the r10 column is the released layout; a layout of the release RTL at
-  6.25 ns (r12's trial, build ``rcu_160c``) had 1,213 buffers, depth 12 and
-  eight buffers in series on its worst select path (2.02 ns).
+- E2: the r10 column is the released layout. The layout of the release RTL
+  at 6.25 ns with the memories 0.45 ns ahead (the record of r12, section 4)
+  had 1,213 buffers, depth 12 and eight buffers in series on its worst
+  select path (2.02 ns).
 - E3: the spare gates saved 0.80 mW on the trial of the specification's
   section 8.4. The release figures also carry the 288 added select copies,
   which cost more than that.
@@ -184,12 +203,14 @@ cells that the ECO stage changed           none              none              5
   +0.125 ns where the routed layout has +0.035 ns. The ECO stage now repairs
   hold to 0.065 ns on the extracted layout, which also leaves the sign-off
   over 50 ps. The one endpoint of r10 at 31 ps (``u_sign.u_ram0/A_DIN[38]``)
-  is at +0.208 ns at 133 MHz. The worst hold ends are now the sample and CINR
-  memories' data inputs, at 70 and 73 ps.
+  is at +0.208 ns at 133 MHz. The worst hold ends are now the data inputs
+  of the statistics memory at 133 MHz (``u_cinr.u_ram/A_DIN[15]``, 70 ps)
+  and of a sample memory at 160 MHz (``u_sample.u_ram2/A_DIN[21]``,
+  73 ps).
 - E5: the tree is not deeper through a fault of its construction (the
   specification, section 10). At 160 MHz the builder made the plain
-  registers' branch ten to eleven buffers deep, against eight at 133 MHz,
-  on the same settings, and its latency is 0.24 ns longer.
+  registers' branch ten to eleven buffers deep, against seven to eight at
+  133 MHz, on the same settings, and its latency is 0.24 ns longer.
 - The global route's estimate reads the 100 worst ends 0.12 ns (133 MHz)
   and 0.21 ns (160 MHz) better than the sign-off on average, against
   0.31 ns on r10. The largest single difference at 133 MHz, 0.67 ns on the
@@ -249,15 +270,16 @@ among them the placement and early sign-off of the 160 MHz grade.
 5. Not checked or open
 ======================
 
-- Power rose by 1.46 mW at 133 MHz against release 1.0; the select copies
-  cost 1.97 mW more than the single select registers.
+- Power rose by 1.46 mW at 133 MHz against release 1.0. The select copies
+  take 1.97 mW more than the single select registers.
 - The detector's read port of the file still takes its entry select through
   a fanout tree that the repairs string into ``sg13g2_buf_1`` chains (three
   in series on the worst path of r13). It meets timing in both grades
   (+0.671 ns at 133 MHz, over +0.4 ns at 160 MHz) and is left as it is.
 - The clock tree at 160 MHz is deeper than at 133 MHz (latency 1.70 ns
-  against 1.46 ns), on the same builder settings, which the builder's
-  spread between layouts explains but no setting was found to reduce.
+  against 1.46 ns), on the same builder settings. The builder's settings
+  were tried on the placement of r10 at 133 MHz only (the specification,
+  section 10), and none at 160 MHz.
 - The ECO stage's setup repair ended at +0.296 ns at 160 MHz, 4 ps short
   of its aim, and the sign-off measured +0.324 ns.
 - The views comparison against the sign-off's own extraction
@@ -265,4 +287,10 @@ among them the placement and early sign-off of the 160 MHz grade.
 - The spare report does not count the eleven spare gates, their holding
   flops and tie cells among its groups.
 - Equivalence holds ``scan_en`` at 0, and the rtl check rests on random
-  cycles for 297 compare points of the CINR squarer.
+  cycles for 297 (r13) and 299 (r14) compare points of the CINR squarer.
+- The sign-off's DRC ran without the density rules, so the densities of
+  the release 1.1 GDS files were not measured. The integration notes give
+  those of r08. The memories are black boxes in DRC and LVS, the router's
+  checker leaves out some of the LEF's enclosure rules, the nets with a
+  double-spacing rule are held to the LEF's spacing only, and the
+  crossings check does not search mode shift, as the sign-off's notes say.
