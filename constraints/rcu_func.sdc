@@ -2,9 +2,9 @@
 # rcu_func.sdc                      Functional mode of each speed grade
 # ============================================================================
 
-# Core clock. The period is the speed grade's (7.5 ns at 133 MHz, 6.25 ns at
-# 160 MHz): the sign-off configuration of the grade gives it as the mode's
-# variable FUNC_PERIOD, and make as the grade's setting (flow/grades.mk).
+# Core clock. The period is the speed grade's, 7.5 ns at 133 MHz and 6.25 ns
+# at 160 MHz. The sign-off configuration of each grade gives it as the
+# mode's variable FUNC_PERIOD, and make sets it from GRADE (flow/grades.mk).
 if {![info exists ::env(FUNC_PERIOD)]} {
     error "rcu_func.sdc: FUNC_PERIOD, the speed grade's func period in ns, is not set"
 }

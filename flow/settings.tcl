@@ -204,8 +204,9 @@ array set eco_capacitance_scale {
     typical 1.00
     fast    0.88
 }
-# The router's extraction reads hold up to 0.011 ns better than sign-off's
-# and setup 0.02 to 0.06 ns worse. Setup keeps the 0.3 ns that the earlier
+# The router's extraction read hold up to 0.011 ns better than sign-off's,
+# and setup from 0.06 ns worse to 0.02 ns better, on the layouts from run
+# r07 to run r13. Setup keeps the 0.3 ns that the earlier
 # repairs aim at, since a chain of weak buffers on long wires can lose most
 # of it between the global routes and the extracted layout. A layout that
 # meets these margins at the extracted corners is left as it stands, and the
