@@ -4,9 +4,10 @@
 # The layout scripts call these procs where laypnr takes options or commands
 # that OpenROAD lacks. Another router needs its own copy of this file.
 
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
-proc clock_tree_limits {max_skew} {
-    list -max_skew $max_skew
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# and aims its leaves at the libraries' own slew unless -max_slew sets one.
+proc clock_tree_limits {max_skew max_slew} {
+    list -max_skew $max_skew -max_slew $max_slew
 }
 
 # Keeps the standing tree through later repairs and propagates the clocks.
