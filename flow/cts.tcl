@@ -141,7 +141,7 @@ detailed_placement
 # ============================================================================
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size {*}[clock_tree_limits $clock_max_skew]
+    -sink_clustering_size $clock_cluster_size {*}[clock_tree_limits $clock_max_skew $clock_max_slew]
 
 # The tree builder may put its root buffer among the sinks and leave the
 # port to drive the wire to it (550 um and 66 fF on one layout), which

@@ -151,6 +151,13 @@ set clock_root_buffer  sg13g2_buf_16
 # Liberty's fanout limit of 8 binds the clock nets too.
 set clock_cluster_size 8
 set clock_max_skew     0.1
+# Slew aim at the register clock pins, slow corner. With the libraries' own
+# aim of 84 ps the builder's depth moved with the period alone: the same
+# placement took 7 to 9 levels at 6.6 to 7.5 ns and 9 to 11 at 6.2 to
+# 6.4 ns. At 150 ps the registers sit 5 to 8 buffers deep at both periods,
+# and their clock pins see about 90 ps at the typical corner, where the
+# sign-off allows 150 ps.
+set clock_max_slew     0.15
 # Lead of the memory clock pins over the flops' mean latency at the slow
 # corner, aimed on placement estimates, which read the memories' branches
 # about 0.08 ns later than the extracted layout does. The memories' read
