@@ -269,17 +269,59 @@ capture-report: $(BUILD_DIR)/$(CAPTURE_STAGE).odb
 # Spare cells
 # ============================================================================
 
-# Count, area, wiring and reach of the spare cells at a saved stage, such as
-# make spare-report SPARE_STAGE=6_final
+# Count, area, wiring and reach of the spare cells and their clock gates at a
+# saved stage, such as make spare-report SPARE_STAGE=6_final. The gates are
+# made by the clock tree stage, so stages 2 and 3 must have none.
 SPARE_STAGE    ?= 3_place
+SPARE_GATES    := $(if $(filter 2_% 3_%,$(SPARE_STAGE)),0,1)
 
-.PHONY: spare-report
+.PHONY: spare-report spare-report-fault
 spare-report:
 	@test -f $(BUILD_DIR)/$(SPARE_STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(SPARE_STAGE).odb"; exit 1; }
-	ODB=$(BUILD_DIR)/$(SPARE_STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_spares.tcl \
+	ODB=$(BUILD_DIR)/$(SPARE_STAGE).odb SPARE_GATES=$(SPARE_GATES) $(TIMEOUT) 900 $(PNR) flow/report_spares.tcl \
 	    > $(BUILD_DIR)/$(SPARE_STAGE)_spares.log 2>&1; status=$$?; \
 	    grep -E "^(FAIL |spares:|report_spares:)" $(BUILD_DIR)/$(SPARE_STAGE)_spares.log; \
 	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(SPARE_STAGE)_spares.log; exit 1; }
+
+# The report must fail, and name the miss, on copies of the final layout
+# with no spare cell, with one group input opened, that gate and its tie
+# net freed of dont_touch and the group's flop put under dont_touch (four
+# misses), with a spare clock gate removed, with a holding flop's clear
+# opened, and with a gate's tie cell removed.
+SPARE_FAULT_DIR := $(BUILD_DIR)/spare_fault
+
+define spare_fault
+	FAULT=$(1) ODB=$(FINAL_ODB) OUT=$(SPARE_FAULT_DIR)/$(1).odb $(TIMEOUT) 900 $(PNR) flow/break_spares.tcl \
+	    > $(SPARE_FAULT_DIR)/break_$(1).log 2>&1 || { tail -5 $(SPARE_FAULT_DIR)/break_$(1).log; exit 1; }
+	! ODB=$(SPARE_FAULT_DIR)/$(1).odb SPARE_GATES=1 $(TIMEOUT) 900 $(PNR) flow/report_spares.tcl \
+	    > $(SPARE_FAULT_DIR)/$(1).log 2>&1
+	rm -f $(SPARE_FAULT_DIR)/$(1).odb
+	grep -E "^FAIL " $(SPARE_FAULT_DIR)/$(1).log | head -3
+endef
+
+spare-report-fault: $(FINAL_ODB) flow/break_spares.tcl flow/report_spares.tcl
+	rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	$(call spare_fault,none)
+	grep -q "^FAIL  spares: no spare cells in" $(SPARE_FAULT_DIR)/none.log
+	$(call spare_fault,group)
+	for miss in "spare_g00_nand2_1_0/A is open" "spare_g00_nand2_1_0 is not under dont_touch" \
+	            "tie net spare_g00_tielo_[0-9]_low is not under dont_touch" "spare_g00_sdfrbpq_1_0 is a flop under dont_touch"; do \
+	    grep -q "^FAIL  spares: $$miss" $(SPARE_FAULT_DIR)/group.log || exit 1; \
+	done
+	test $$(grep -c "^FAIL " $(SPARE_FAULT_DIR)/group.log) -eq 4
+	$(call spare_fault,gate)
+	for miss in "spare_gate03 is missing" "spare_g[0-9]*_sdfrbpq_1_0/CLK is driven by nothing, not by a spare clock gate" \
+	            "spare_gate03_hold/CLK is driven by nothing"; do \
+	    grep -q "^FAIL  spares: $$miss" $(SPARE_FAULT_DIR)/gate.log || exit 1; \
+	done
+	$(call spare_fault,hold)
+	grep -q "^FAIL  spares: spare_gate05_hold/RESET_B is open" $(SPARE_FAULT_DIR)/hold.log
+	$(call spare_fault,tie)
+	for miss in "spare_gate07_tie is missing" "spare_gate07/SCE is driven by nothing" \
+	            "spare_gate07_hold/RESET_B is driven by nothing"; do \
+	    grep -q "^FAIL  spares: $$miss" $(SPARE_FAULT_DIR)/tie.log || exit 1; \
+	done
+	@echo "spare-report-fault: PASS, the report failed on every bad input"
 
 # ============================================================================
 # Checks

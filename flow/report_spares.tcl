@@ -1,11 +1,11 @@
 # ============================================================================
-# report_spares.tcl                 Spare cell count, wiring and reach
+# report_spares.tcl                 Spare cells, clock gates, wiring and reach
 # ============================================================================
-# Reads ODB from the environment and exits 1 on any miss. The reach of a
-# row is the largest Manhattan distance from a point on its centre line to
-# the centre of the nearest group, found exactly for every row stretch
-# outside the hard blockages. The channels between the memories are
-# reported apart.
+# Reads ODB and SPARE_GATES (1 where the clock tree is built) from the
+# environment and exits 1 on any miss. The reach of a row is the largest
+# Manhattan distance from a point on its centre line to the centre of the
+# nearest group, found exactly for every row stretch outside the hard
+# blockages. The channels between the memories are reported apart.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -37,6 +37,7 @@ set other_cells 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
+    if {[regexp {^spare_gate[0-9]+(_hold|_tie)?$} [$inst getName]]} continue
     if {![regexp {^(spare_g[0-9]+)_} [$inst getName] - group]} {
         incr other_cells
         continue
@@ -129,6 +130,167 @@ foreach inst $spares {
     }
 }
 puts "spares: $used spare outputs in use"
+
+# ============================================================================
+# Spare clock gates
+# ============================================================================
+
+# From the clock tree on, each spare flop takes its clock from a gate held
+# shut by a flop in clear, and the gate's test enable and the holding
+# flop's inputs hang on a tie cell of the gate's own. The repairs may put
+# buffers on the enable and the tree builds branches under the gate, so a
+# pin's driver is found through buffers.
+set buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
+
+proc is_buffer {master} {
+    foreach pattern $::buffer_masters {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    return 0
+}
+
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![is_buffer [[$inst getMaster] getName]]} { return $driver }
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    if {$iterm eq ""} { return "nothing" }
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set gates_expected [expr {$::env(SPARE_GATES) ? 1 : 0}]
+set gate_master $spare_clock_gate
+set hold_master [lindex $spare_group 0]
+set gate_indices {}
+foreach inst [[block] getInsts] {
+    if {[regexp {^spare_gate([0-9]+)(_hold|_tie)?$} [$inst getName] - index]} { lappend gate_indices $index }
+}
+set gate_indices [lsort -unique $gate_indices]
+
+# Groups behind each gate
+array set gate_groups {}
+set spare_flops 0
+foreach inst $spares {
+    if {![[$inst getMaster] isSequential]} continue
+    incr spare_flops
+    regexp {^(spare_g[0-9]+)_} [$inst getName] - group
+    set driver [driver_of [$inst findITerm CLK]]
+    if {$driver ne "" && [regexp {^spare_gate([0-9]+)$} [[$driver getInst] getName] - index]
+        && [[$driver getMTerm] getName] eq "GCLK"} {
+        lappend gate_groups($index) $group
+    } elseif {$gates_expected} {
+        fail "[$inst getName]/CLK is driven by [pin_name $driver], not by a spare clock gate"
+    }
+}
+
+if {!$gates_expected} {
+    if {[llength $gate_indices]} { fail "spare clock gates found ahead of the clock tree" }
+    puts "spares: no spare clock gates expected at this stage"
+} else {
+    set expected [expr {($spare_flops + $spare_gate_loads - 2) / ($spare_gate_loads - 1)}]
+    if {[llength $gate_indices] != $expected} {
+        fail "[llength $gate_indices] spare clock gates for $spare_flops spare flops, $expected expected"
+    }
+    set gate_area 0.0
+    set gate_cells 0
+    array set role_count {gate 0 hold 0 tie 0}
+    array set role_area {gate 0.0 hold 0.0 tie 0.0}
+    foreach index $gate_indices {
+        set prefix spare_gate$index
+        set cells {}
+        set area 0.0
+        foreach suffix {"" _hold _tie} role {gate hold tie} master [list $gate_master $hold_master $spare_tie] {
+            set inst [[block] findInst $prefix$suffix]
+            if {$inst eq "NULL"} {
+                fail "$prefix$suffix is missing"
+                lappend cells ""
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master} {
+                fail "$prefix$suffix is a [[$inst getMaster] getName], not a $master"
+            }
+            if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+                fail "$prefix$suffix is [$inst getPlacementStatus]"
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                    fail "$prefix$suffix/[[$iterm getMTerm] getName] has no supply"
+                }
+            }
+            set cell_area [expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+            set area [expr {$area + $cell_area}]
+            incr role_count($role)
+            set role_area($role) [expr {$role_area($role) + $cell_area}]
+            incr gate_cells
+            lappend cells $inst
+        }
+        lassign $cells gate hold tie
+
+        # Wiring: the tie feeds the gate's test enable and the holding
+        # flop's inputs, the holding flop the gate's enable, and the gate
+        # the holding flop's clock and the patch's flops.
+        set wanted {}
+        if {$tie ne ""} {
+            if {![$tie isDoNotTouch]} { fail "${prefix}_tie is not under dont_touch" }
+            set low [[$tie findITerm L_LO] getNet]
+            if {$low eq "NULL"} {
+                fail "${prefix}_tie/L_LO is open"
+            } elseif {![$low isDoNotTouch]} {
+                fail "tie net [$low getName] is not under dont_touch"
+            }
+        }
+        if {$gate ne ""} {
+            lappend wanted $gate SCE ${prefix}_tie L_LO $gate GATE ${prefix}_hold Q
+            if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+                fail "$prefix/CLK is open"
+            } elseif {![llength [get_property [get_pins $prefix/CLK] clocks]]} {
+                fail "$prefix/CLK has no clock"
+            }
+        }
+        if {$hold ne ""} {
+            foreach pin {D SCD SCE RESET_B} { lappend wanted $hold $pin ${prefix}_tie L_LO }
+            lappend wanted $hold CLK $prefix GCLK
+        }
+        foreach {inst pin source source_pin} $wanted {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] eq "NULL"} { fail "[$inst getName]/$pin is open"; continue }
+            set driver [driver_of $iterm]
+            if {[pin_name $driver] ne "$source/$source_pin"} {
+                fail "[$inst getName]/$pin is driven by [pin_name $driver], not by $source/$source_pin"
+            }
+        }
+
+        set groups [expr {[info exists gate_groups($index)] ? [lsort $gate_groups($index)] : {}}]
+        if {![llength $groups]} { fail "$prefix clocks no spare flop" }
+        if {[llength $groups] > $spare_gate_loads - 1} {
+            fail "$prefix clocks [llength $groups] spare flops, over [expr {$spare_gate_loads - 1}]"
+        }
+        puts [format "spares: %-12s %d cells %6.1f um2, %d groups: %s" $prefix [llength [lsearch -all -not $cells ""]] \
+            $area [llength $groups] [join $groups " "]]
+        set gate_area [expr {$gate_area + $area}]
+    }
+    foreach role {gate hold tie} label {"clock gates" "holding flops" "tie cells"} master [list $gate_master $hold_master $spare_tie] {
+        puts [format "spares: %-14s %-18s %3d cells %7.1f um2" $label $master $role_count($role) $role_area($role)]
+    }
+    puts [format "spares: %d spare clock gates for %d spare flops, %d cells, %.1f um2" \
+        [llength $gate_indices] $spare_flops $gate_cells $gate_area]
+    puts [format "spares: groups and clock gates %d cells, %.1f um2 in all" \
+        [expr {[llength $spares] + $gate_cells}] [expr {$total_area + $gate_area}]]
+}
 
 # ============================================================================
 # Reach
