@@ -170,11 +170,12 @@ views-compare: $(ARCS_FILES) flow/compare_arcs.py
 	    slow $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/block_slow.arcs \
 	    fast $(ARCS_DIR)/model_fast.arcs $(ARCS_DIR)/block_fast.arcs
 
-# The models can also be compared with the routed block on the sign-off's
-# own extraction, taken from a sign-off run of the same layout, such as
-# make views-compare-signoff SIGNOFF_DIR=build/signoff/rcu/full. The two
-# extractions differ by about 2 % of capacitance, which moved arcs by up to
-# 20 ps on run r10, so this comparison is left out of make views.
+# The models are compared again with the routed block on the sign-off's own
+# extraction, taken from a sign-off run of the same layout, such as
+# make views-compare-signoff SIGNOFF_DIR=build/signoff/rcu/full, which make
+# signoff runs after its sign-off run. The views' extraction gives 1.6 to
+# 1.9 % more wire capacitance than the sign-off's, which moved arcs by up to
+# 19.7 ps on runs r10, r13 and r14, so the limit here is 20 ps.
 SIGNOFF_ARCS   := $(ARCS_DIR)/signoff
 SIGNOFF_LIMIT  := 0.020
 CORNER_slow    := slow_1p08V_125C
