@@ -19,9 +19,10 @@ VIEW_FILES     := $(VIEWS_DIR)/rcu.gds $(VIEWS_DIR)/rcu.lef $(SLOW_LIB) $(FAST_L
                   $(VIEWS_DIR)/rcu_slow.spef $(VIEWS_DIR)/rcu_fast.spef \
                   $(VIEWS_DIR)/rcu_func.sdc $(VIEWS_DIR)/rcu_shift.sdc $(PIN_ORDER)
 
-.PHONY: views views-check views-arcs views-compare views-compare-signoff views-compare-fault
+.PHONY: views views-check views-arcs views-compare views-compare-signoff views-compare-fault views-density \
+        views-density-fault
 
-views: views-check views-compare
+views: views-check views-compare views-density
 
 # ============================================================================
 # Parasitics by corner
@@ -235,3 +236,36 @@ views-compare-fault: $(ARCS_FILES) $(SLOW_LIB) flow/compare_arcs.py flow/shift_l
 	! $(COMPARE_ARCS) slow $(FAULT_DIR)/unread.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/unread.log 2>&1
 	grep -E "FAIL, .*unparsed line" $(FAULT_DIR)/unread.log
 	@echo "views-compare-fault: PASS, the comparison failed on every bad input"
+
+# ============================================================================
+# Densities of the filled GDS
+# ============================================================================
+
+# Each layer's density over the block and over the windows of the kit's
+# density deck, against the deck's limits
+DENSITY_DIR    := $(VIEWS_DIR)/density
+DENSITY        := THREADS=$(THREADS) $(TIMEOUT) 900 $(PYTHON_EXE) flow/density_gds.py
+
+views-density: $(VIEWS_DIR)/rcu.gds flow/density_gds.py
+	mkdir -p $(DENSITY_DIR)
+	$(DENSITY) $(VIEWS_DIR)/rcu.gds $(DENSITY_DIR)/density.rst > $(DENSITY_DIR)/density.log 2>&1; status=$$?; \
+	    grep -E "^density_gds:" $(DENSITY_DIR)/density.log; \
+	    test $$status -eq 0 && grep -q "^density_gds: PASS" $(DENSITY_DIR)/density.log
+
+# The measurement must fail on the GDS with Metal3 taken out, drawn shapes
+# and fill, and with the Metal2 fill taken out, which leaves Metal2 under
+# its global minimum.
+DENSITY_FAULT_DIR := $(DENSITY_DIR)/fault
+
+views-density-fault: $(VIEWS_DIR)/rcu.gds flow/density_gds.py flow/strip_gds.py
+	rm -rf $(DENSITY_FAULT_DIR) && mkdir -p $(DENSITY_FAULT_DIR)
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/strip_gds.py $(VIEWS_DIR)/rcu.gds $(DENSITY_FAULT_DIR)/no_metal3.gds 30/0 30/22
+	! $(DENSITY) $(DENSITY_FAULT_DIR)/no_metal3.gds $(DENSITY_FAULT_DIR)/no_metal3.rst > $(DENSITY_FAULT_DIR)/no_metal3.log 2>&1
+	grep -E "miss|FAIL" $(DENSITY_FAULT_DIR)/no_metal3.log
+	grep -q "^density_gds: miss: Metal3 has no shapes" $(DENSITY_FAULT_DIR)/no_metal3.log
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/strip_gds.py $(VIEWS_DIR)/rcu.gds $(DENSITY_FAULT_DIR)/thin_metal2.gds 10/22
+	! $(DENSITY) $(DENSITY_FAULT_DIR)/thin_metal2.gds $(DENSITY_FAULT_DIR)/thin_metal2.rst > $(DENSITY_FAULT_DIR)/thin_metal2.log 2>&1
+	grep -E "miss|FAIL" $(DENSITY_FAULT_DIR)/thin_metal2.log
+	grep -q "^density_gds: miss: Metal2 global density .*, rule M2.j at least 35.00%" $(DENSITY_FAULT_DIR)/thin_metal2.log
+	rm -f $(DENSITY_FAULT_DIR)/*.gds
+	@echo "views-density-fault: PASS, the measurement failed on both bad inputs"
