@@ -184,34 +184,55 @@ TopMetal1, run in place from the kit with its metal fill left out. The flow's
 own step then fills Metal1 to Metal5 with boxes of 1 um to 4.5 um at the fill
 spacing, and tops up Activ outside the cell rows, because the kit's metal
 squares left those layers under their minimum density. Metal1 to Metal4 get
-no fill over the memories. Nothing is drawn on TopMetal2. The densities
-before and after fill are listed below, from the kit's density rules, run
-alone on the unfilled GDS and by the sign-off's DRC on the filled one, both
-in run r08. The same fill steps run on the layouts of release 1.1, whose
-densities were not measured, since the sign-off no longer runs the density
-rules.
+no fill over the memories. Nothing is drawn on TopMetal2.
 
-==========  ==========  ==========  ================
-Layer       Before (%)  After (%)   Limits (%)
-==========  ==========  ==========  ================
-Activ       33.44       35.71       35 to 55
-GatPoly     23.52       23.82       15 or more
-Metal1      26.95       37.09       35 to 60
-Metal2      14.98       39.32       35 to 60
-Metal3      18.51       39.99       35 to 60
-Metal4      18.59       45.05       35 to 60
-Metal5      11.51       40.11       35 to 60
-TopMetal1   5.67        32.29       25 to 70
-TopMetal2   0.00        0.00        25 to 70
-==========  ==========  ==========  ================
+``make views`` measures the density of every layer of the filled GDS against
+the limits of the kit's density rule deck, whose values it reads from the
+kit's rule files, and fails where a layer breaks a limit or is missing from
+the GDS. A layer counts its drawn shapes and its fill, less its slits, as
+the deck counts them. The global density is taken over the whole block,
+1164.96 um by 1863.54 um. The window density is taken in the deck's windows
+of 800 um by 800 um, stepped by 400 um from the block's lower left corner.
+Where the steps fall short of the top or east edge, one more row or column
+of windows is set to end on that edge, as the deck does at the edge of a
+die. Every window thus lies wholly inside the block and every point of the
+block lies in a window, eight windows in all, two across and four up.
+``make views`` writes each grade's table into
+``build/views/GRADE/density/density.rst``, with every window's figures
+beside it. The table below gives the densities of the filled GDS of the release 1.1
+layouts, runs r13 (133 MHz) and r14 (160 MHz), in percent, with the names
+of the kit's rules. GatPoly and the two top metals have global limits
+alone.
 
-The kit's density rules are global rules, measured over a whole die, so
-the block's sign-off runs the main deck without them. The main deck checks
-the widths and spaces of the fill. The chip's density run must take the
-block with its fill, and TopMetal2 over the block is at the chip's hand
-(grid and fill). Activ is only 0.71 points over its minimum in the block, so
-the chip's fill around the block must not rely on the block to raise the
-Activ density of its windows.
+=========  ==========================  ===========================  ==========  ==============  ==========  ==============
+Layer      Global limit (%)            Window limit (%)             r13 global  r13 windows     r14 global  r14 windows
+=========  ==========================  ===========================  ==========  ==============  ==========  ==============
+Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  36.06       35.53 to 37.56  36.07       35.72 to 37.53
+GatPoly    15 or more (GFil.g)         none                         23.38       22.00 to 23.63  23.41       22.01 to 23.74
+Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.81       31.89 to 38.83  36.55       31.74 to 37.89
+Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  37.93       28.87 to 39.82  37.67       28.90 to 38.27
+Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  39.30       30.99 to 40.75  38.99       31.37 to 39.08
+Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  44.30       32.79 to 48.56  44.27       33.55 to 47.08
+Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  39.85       34.99 to 42.24  40.43       35.94 to 41.95
+TopMetal1  25 to 70 (TM1.c, TM1.d)     none                         32.29       31.99 to 33.32  32.29       31.99 to 33.32
+TopMetal2  25 to 70 (TM2.c, TM2.d)     none                         0.00        0.00            0.00        0.00
+=========  ==========================  ===========================  ==========  ==============  ==========  ==============
+
+Every layer that the block owns meets the deck's limits in both grades. The
+leanest windows of Metal1 to Metal4 are the western ones between 400 um and
+1600 um up. The kit's own density deck, run alone on the two GDS files, gave
+the same global densities and marked no rule but TM2.c. The block's
+sign-off runs the kit's main deck, which checks the widths and spaces of
+the fill, without the density rules, since TopMetal2 belongs to the chip.
+
+TopMetal2 carries the chip's grid and fill over the block, and the block has
+no shape on it, so rules TM2.c and TM2.d are the chip's to meet. The chip's
+density run must take the block with its fill. Its windows that straddle
+the block's edge hold part of the block and part of the chip around it, and
+only the chip's run measures them. Activ is only about one point over its
+global minimum in the block, and the leanest Metal2 window holds 28.9%
+against a minimum of 25%, so the chip's fill around the block must not rely
+on the block to raise the density of its windows on those layers.
 
 The abstract blocks TopMetal1 between the straps, so the chip routes no
 TopMetal1 over the block's fill. The sign-off's timing extracts the layout
@@ -329,18 +350,40 @@ sign-off's timing session and is replaced by this one.
 
 ``make views-compare-signoff`` compares the models in the same way with the
 routed block on the sign-off's own extraction, taken from the folder of a
-sign-off run of the same layout (``SIGNOFF_DIR``), within 20 ps. This
-comparison is not part of ``make views``, and it was run on the layout of
-run r10 alone. There, with
-the parasitics of ``signoff run signoff/rcu.toml --only parasitics``, every
-bit lies within 19.7 ps of the block at the slow corner and within 6.6 ps at
-the fast one. The views' extraction gives 1.9% more wire capacitance than
-the sign-off's (459.0 pF against 450.6 pF at the slow corner), so the
-models' latest clock-to-output is up to 19.7 ps later than the sign-off's
-timing, on ``out_valid`` and ``in_ready`` at the slow corner. The most
-optimistic bits there are the earliest clock-to-output of ``out_data[24]``,
-14.8 ps late, the setup of ``in_data[95]``, 8.5 ps short, and the hold of
-``in_data[26]``, 7.5 ps short.
+sign-off run of the same layout (``SIGNOFF_DIR``), and fails where an arc
+differs by more than 20 ps. ``make signoff`` runs it after its sign-off run,
+on that run's extraction, and fails when it fails. The sign-off's verdict
+line stands as the sign-off command prints it. The views' extraction gives
+more wire capacitance than the sign-off's, 1.9% on the layout of run r10,
+1.6% on that of r13 (486.5 pF against 478.9 pF at the slow corner) and 1.8%
+on that of r14 (456.8 pF against 448.8 pF). The table below gives the
+largest difference for each kind of arc and corner, model minus routed
+block, in ps, on the two layouts of release 1.1 with the parasitics of the
+sign-off runs r13 and r14.
+
+=================================  ======  ===========  ===========
+Arc                                Corner  r13          r14
+=================================  ======  ===========  ===========
+setup of the stream inputs         slow    +13.0        +18.7
+hold of the stream inputs          slow    -9.9         +9.9
+clock to output, latest            slow    +19.6        +18.1
+clock to output, earliest          slow    +16.3        +13.8
+setup of the stream inputs         fast    +3.9         +5.4
+hold of the stream inputs          fast    -3.0         +3.3
+clock to output, latest            fast    +6.3         +5.7
+clock to output, earliest          fast    +5.0         +4.3
+=================================  ======  ===========  ===========
+
+Every bit lies within 19.6 ps of the sign-off's timing at 133 MHz and
+within 18.7 ps at 160 MHz, on ``out_data[31]`` and ``in_valid`` at the slow
+corner, against 19.7 ps on the layout of run r10 with the parasitics of
+``signoff run signoff/rcu.toml --only parasitics``. The margin to the limit
+is thus under 2 ps on all three layouts. The most optimistic bits at the
+slow corner are the earliest clock-to-output of ``out_data[25]``, 16.3 ps
+late at 133 MHz, and of ``out_data[63]``, 13.8 ps late at 160 MHz, and the
+hold of ``out_ready``, 9.9 ps short at 133 MHz, and of ``in_data[22]``,
+8.9 ps short at 160 MHz. At the fast corner, where the block's hold binds,
+no bit is more than 5.0 ps optimistic.
 
 10. Not checked or estimated
 ============================
@@ -372,10 +415,12 @@ estimates.
 - No change has yet been made with the spare cells, so the metal-only change
   flow with them, and the opening of a spare clock gate, are untried on this
   block.
-- The views' comparison with the sign-off's own extraction was run on the
-  layout of run r10 alone. ``make views`` compares each grade's models with
-  its routed block on the views' own SPEF files.
-- The densities of the filled GDS of release 1.1 were not measured.
+- The views' comparison with the sign-off's own extraction has less than
+  2 ps of margin to its 20 ps limit on every layout measured, so a layout
+  with slightly more wire can fail ``make signoff`` on it while its models
+  stay as close to the views' own SPEF files as before.
+- The block's densities are measured in windows that lie inside the block.
+  The chip's windows across the block's edge are not measured here.
 
 11. Speed grades
 ================
