@@ -253,8 +253,8 @@ views-density: $(VIEWS_DIR)/rcu.gds flow/density_gds.py
 	    test $$status -eq 0 && grep -q "^density_gds: PASS" $(DENSITY_DIR)/density.log
 
 # The measurement must fail on the GDS with Metal3 taken out, drawn shapes
-# and fill, and with the Metal2 fill taken out, which leaves Metal2 under
-# its global minimum.
+# and fill, with the Metal2 fill taken out, which leaves Metal2 under its
+# global minimum, and with the TopMetal1 straps copied onto TopMetal2.
 DENSITY_FAULT_DIR := $(DENSITY_DIR)/fault
 
 views-density-fault: $(VIEWS_DIR)/rcu.gds flow/density_gds.py flow/strip_gds.py
@@ -267,5 +267,9 @@ views-density-fault: $(VIEWS_DIR)/rcu.gds flow/density_gds.py flow/strip_gds.py
 	! $(DENSITY) $(DENSITY_FAULT_DIR)/thin_metal2.gds $(DENSITY_FAULT_DIR)/thin_metal2.rst > $(DENSITY_FAULT_DIR)/thin_metal2.log 2>&1
 	grep -E "miss|FAIL" $(DENSITY_FAULT_DIR)/thin_metal2.log
 	grep -q "^density_gds: miss: Metal2 global density .*, rule M2.j at least 35.00%" $(DENSITY_FAULT_DIR)/thin_metal2.log
+	$(TIMEOUT) 600 $(PYTHON_EXE) flow/strip_gds.py $(VIEWS_DIR)/rcu.gds $(DENSITY_FAULT_DIR)/top_metal2.gds 126/0=134/0
+	! $(DENSITY) $(DENSITY_FAULT_DIR)/top_metal2.gds $(DENSITY_FAULT_DIR)/top_metal2.rst > $(DENSITY_FAULT_DIR)/top_metal2.log 2>&1
+	grep -E "miss|FAIL" $(DENSITY_FAULT_DIR)/top_metal2.log
+	grep -q "^density_gds: miss: TopMetal2 holds shapes" $(DENSITY_FAULT_DIR)/top_metal2.log
 	rm -f $(DENSITY_FAULT_DIR)/*.gds
-	@echo "views-density-fault: PASS, the measurement failed on both bad inputs"
+	@echo "views-density-fault: PASS, the measurement failed on every bad input"
