@@ -107,6 +107,8 @@ module rcu_cinr (
     logic               writeback_now;
 
     logic               stat_take;
+    logic               stat_step;
+    logic               stat_clk;
     logic               stat_busy;
     logic [1:0]         stat_phase;
     logic [7:0]         stat_user_q;
@@ -115,16 +117,21 @@ module rcu_cinr (
 
     report_state_t      report_state;
     logic               report_take;
+    logic               report_step;
+    logic               report_clk;
     logic [7:0]         sweep_user;
     logic [15:0]        report_target_q;
     logic               capture_zero;
 
+    logic               clear_clk;
     logic [7:0]         clear_user;
 
     logic               op_valid;
     logic               op_write;
     logic               op_zero;
     logic [7:0]         op_address;
+    logic               launch_step;
+    logic               launch_clk;
     logic               ram_enable;
     logic               ram_write;
     logic [7:0]         ram_address;
@@ -205,12 +212,18 @@ module rcu_cinr (
     always_ff @(posedge clk or negedge clear_n) begin
         if (!clear_n) begin
             front_open <= 1'b0;
-            front_user <= '0;
         end else if (pair_take) begin
             front_open <= 1'b1;
-            front_user <= pilot_user;
         end else if (report_state == REPORT_CLOSE) begin
             front_open <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge stage1_clk or negedge clear_n) begin
+        if (!clear_n) begin
+            front_user <= '0;
+        end else begin
+            front_user <= pilot_user;
         end
     end
 
@@ -375,34 +388,47 @@ module rcu_cinr (
     assign stat_take  = stat_valid && stat_ready;
 
     assign stat_run_hit = run_open && (run_user == stat_user_q);
+    assign stat_step    = stat_take || stat_busy;
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    rcu_clock_gate u_stat_gate (
+        .clk         (clk),
+        .enable      (stat_step),
+        .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
+        .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge clear_n) begin
         if (!clear_n) begin
-            stat_busy       <= 1'b0;
-            stat_phase      <= '0;
-            stat_user_q     <= '0;
-            stat_half_q     <= 1'b0;
-            stat_resp_valid <= 1'b0;
-            stat_resp_data  <= '0;
+            stat_busy      <= 1'b0;
+            stat_phase     <= '0;
+            stat_user_q    <= '0;
+            stat_half_q    <= 1'b0;
+            stat_resp_data <= '0;
+        end else if (stat_take) begin
+            stat_busy   <= 1'b1;
+            stat_phase  <= 2'd1;
+            stat_user_q <= stat_user;
+            stat_half_q <= stat_half;
         end else begin
-            stat_resp_valid <= 1'b0;
-            if (stat_take) begin
-                stat_busy   <= 1'b1;
-                stat_phase  <= 2'd1;
-                stat_user_q <= stat_user;
-                stat_half_q <= stat_half;
-            end else if (stat_busy) begin
-                stat_phase <= stat_phase + 2'd1;
-                if (stat_phase == 2'd3) begin
-                    stat_busy       <= 1'b0;
-                    stat_resp_valid <= 1'b1;
-                    if (stat_run_hit) begin
-                        stat_resp_data <= stat_half_q ? run_power : run_residual;
-                    end else begin
-                        stat_resp_data <= stat_half_q ? capture[63:32] : capture[31:0];
-                    end
+            stat_phase <= stat_phase + 2'd1;
+            if (stat_phase == 2'd3) begin
+                stat_busy <= 1'b0;
+                if (stat_run_hit) begin
+                    stat_resp_data <= stat_half_q ? run_power : run_residual;
+                end else begin
+                    stat_resp_data <= stat_half_q ? capture[63:32] : capture[31:0];
                 end
             end
+        end
+    end
+
+    // A request is never taken while one is busy
+    always_ff @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            stat_resp_valid <= 1'b0;
+        end else begin
+            stat_resp_valid <= stat_busy && (stat_phase == 2'd3);
         end
     end
 
@@ -412,9 +438,18 @@ module rcu_cinr (
 
     assign report_ready = !clear_busy && !report_running && !stat_busy;
     assign report_take  = report_valid && report_ready;
+    assign report_step  = report_take || (report_state != REPORT_IDLE);
     assign capture_zero = (capture == 64'd0);
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    rcu_clock_gate u_report_gate (
+        .clk         (clk),
+        .enable      (report_step),
+        .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
+        .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge report_clk or negedge clear_n) begin
         if (!clear_n) begin
             report_state    <= REPORT_IDLE;
             report_running  <= 1'b0;
@@ -422,13 +457,12 @@ module rcu_cinr (
             sweep_user      <= '0;
         end else begin
             case (report_state)
+                // The gate passes an edge in IDLE only for a taken report
                 REPORT_IDLE: begin
-                    if (report_take) begin
-                        report_state    <= REPORT_DRAIN;
-                        report_running  <= 1'b1;
-                        report_target_q <= report_target;
-                        sweep_user      <= '0;
-                    end
+                    report_state    <= REPORT_DRAIN;
+                    report_running  <= 1'b1;
+                    report_target_q <= report_target;
+                    sweep_user      <= '0;
                 end
                 REPORT_DRAIN: begin
                     if (!stage1_valid && !stage2_valid && !stage3_valid) begin
@@ -484,11 +518,19 @@ module rcu_cinr (
     // Clear sweep after reset
     // ========================================================================
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    rcu_clock_gate u_clear_gate (
+        .clk         (clk),
+        .enable      (clear_busy),
+        .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
+        .gated_clk   (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk or negedge clear_n) begin
         if (!clear_n) begin
             clear_busy <= 1'b1;
             clear_user <= '0;
-        end else if (clear_busy) begin
+        end else begin
             clear_user <= clear_user + 8'd1;
             if (clear_user == 8'd255) begin
                 clear_busy <= 1'b0;
@@ -538,7 +580,19 @@ module rcu_cinr (
     end
 
     // Launch registers
-    always_ff @(posedge clk or negedge clear_n) begin
+    // The enables clear on the edge after the last operation, so the gate
+    // stays open while one of them is set.
+    assign launch_step = op_valid || ram_enable || capture_enable;
+
+    rcu_clock_gate u_launch_gate (
+        .clk         (clk),
+        .enable      (launch_step),
+        .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
+        .gated_clk   (launch_clk)
+    );
+
+    always_ff @(posedge launch_clk or negedge clear_n) begin
         if (!clear_n) begin
             ram_enable     <= 1'b0;
             ram_write      <= 1'b0;

@@ -147,6 +147,7 @@ module rcu_corr_seq #(
   logic        take_tail;
   logic        head_clk;
   logic        tail_clk;
+  logic        fill_clk;
   logic [1:0]  bank_done;
   logic [1:0]  bank_handed;
 
@@ -239,28 +240,39 @@ module rcu_corr_seq #(
   // Fill position
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
+      fill_step <= '0;
+    end else if (start_now) begin
+      fill_step <= '0;
+    end else if (take) begin
+      fill_step <= fill_step + 3'd1;
+    end
+  end
+
+  rcu_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (start_now | (take & (fill_step == 3'd7))),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge clear_n) begin
+    if (!clear_n) begin
       fill_active <= 1'b0;
-      fill_step   <= '0;
       fill_pair   <= '0;
       fill_pass   <= '0;
     end else if (start_now) begin
       fill_active <= 1'b1;
-      fill_step   <= '0;
       fill_pair   <= '0;
       fill_pass   <= '0;
-    end else if (take) begin
-      fill_step <= fill_step + 3'd1;
-      if (fill_step == 3'd7) begin
-        if (fill_pair == 7'd107) begin
-          fill_pair <= '0;
-          fill_pass <= fill_pass + 5'd1;
-          if (fill_pass == 5'd31) begin
-            fill_active <= 1'b0;
-          end
-        end else begin
-          fill_pair <= fill_pair + 7'd1;
-        end
+    end else if (fill_pair == 7'd107) begin
+      fill_pair <= '0;
+      fill_pass <= fill_pass + 5'd1;
+      if (fill_pass == 5'd31) begin
+        fill_active <= 1'b0;
       end
+    end else begin
+      fill_pair <= fill_pair + 7'd1;
     end
   end
 
@@ -295,17 +307,12 @@ module rcu_corr_seq #(
 
   assign lane_issue = can_issue;
 
-  // Slot offset and pass count
+  // Slot offset
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
-      offset     <= '0;
-      issue_pass <= '0;
-    end else if (start_now) begin
-      offset     <= '0;
-      issue_pass <= '0;
-    end else if (pass_end) begin
-      offset     <= '0;
-      issue_pass <= issue_pass + 5'd1;
+      offset <= '0;
+    end else if (start_now || pass_end) begin
+      offset <= '0;
     end else if (can_issue) begin
       offset <= span[2:0];
     end
@@ -319,6 +326,8 @@ module rcu_corr_seq #(
   logic       last_bank;
   logic [4:0] handover_pass;
   logic       handover;
+  logic       pass_step;
+  logic       pass_clk;
 
   // The lanes write the last slots one edge after they are issued
   always_ff @(posedge clk or negedge clear_n) begin
@@ -337,7 +346,28 @@ module rcu_corr_seq #(
   assign pass_last  = handover_pass == 5'd31;
   assign handover   = pass_valid & pass_ready;
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // Pass counts and bank states
+  assign pass_step = start_now | pass_end | last_write | handover | bank_release;
+
+  rcu_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_step),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      issue_pass <= '0;
+    end else if (start_now) begin
+      issue_pass <= '0;
+    end else if (pass_end) begin
+      issue_pass <= issue_pass + 5'd1;
+    end
+  end
+
+  always_ff @(posedge pass_clk or negedge clear_n) begin
     if (!clear_n) begin
       bank_done     <= '0;
       bank_handed   <= '0;

@@ -68,21 +68,34 @@ module rcu_csr #(
   // ==========================================================================
 
   logic table_write;
+  logic code_clk;
   logic data_clk;
 
   assign table_write = table_tag[13:12] == 2'b10;
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // The word and memory are read only with code_valid, so they load with
+  // the request alone.
+  rcu_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (table_valid | code_valid),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge clear_n) begin
     if (!clear_n) begin
       code_valid  <= 1'b0;
       code_write  <= 1'b0;
       code_memory <= 1'b0;
       code_word   <= '0;
     end else begin
-      code_valid  <= table_valid;
-      code_write  <= table_valid & table_write;
-      code_memory <= table_tag[8];
-      code_word   <= table_tag[7:0];
+      code_valid <= table_valid;
+      code_write <= table_valid & table_write;
+      if (table_valid) begin
+        code_memory <= table_tag[8];
+        code_word   <= table_tag[7:0];
+      end
     end
   end
 
@@ -189,10 +202,19 @@ module rcu_csr #(
   logic [15:0] broken_count;
   logic [15:0] opportunities;
   logic [16:0] lone_sum;
+  logic        count_clk;
 
   assign lone_sum = {1'b0, lone_pilots} + 17'(lone_count);
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  rcu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (broken | opp_start | (lone_count != 2'd0)),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge clear_n) begin
     if (!clear_n) begin
       lone_pilots   <= '0;
       broken_count  <= '0;
@@ -225,6 +247,8 @@ module rcu_csr #(
   logic        record_now;
   logic [31:0] record_value;
   logic        table_read;
+  logic        request_step;
+  logic        request_clk;
   logic        record_clk;
 
   assign table_read = table_valid & ~table_write;
@@ -260,7 +284,18 @@ module rcu_csr #(
 
   assign record_now = wait_register | (wait_stat & stat_resp_valid) | (wait_table & code_resp_valid);
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // Request registers
+  assign request_step = table_read | (config_take & is_readback) | record_now | rb_valid;
+
+  rcu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_step),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge clear_n) begin
     if (!clear_n) begin
       request_tag   <= '0;
       wait_register <= 1'b0;

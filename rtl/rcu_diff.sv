@@ -46,6 +46,7 @@ module rcu_diff (
   logic        last_tile;
   logic        step_valid;
   logic        read_late;
+  logic        tile_clk;
 
   // Steps without a product go on while the output waits, so the two idle
   // steps of a tile are hidden behind a stall.
@@ -72,33 +73,48 @@ module rcu_diff (
   // The first tile of an opportunity starts at step 21 of a tile before it
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
-      running  <= 1'b0;
-      prologue <= 1'b0;
-      step     <= '0;
-      tile     <= '0;
-      pass     <= '0;
+      running <= 1'b0;
+      step    <= '0;
     end else if (opp_start) begin
-      running  <= 1'b1;
-      prologue <= 1'b1;
-      step     <= 5'd21;
-      tile     <= 6'd35;
-      pass     <= 5'd31;
+      running <= 1'b1;
+      step    <= 5'd21;
     end else if (advance) begin
       if (step == 5'd25) begin
-        step     <= '0;
-        tile     <= next_tile;
-        prologue <= 1'b0;
-        if (!prologue && tile == 6'd35) begin
-          pass <= pass + 5'd1;
-        end else if (prologue) begin
-          pass <= '0;
-        end
+        step <= '0;
       end else begin
         step <= step + 5'd1;
       end
 
       if (last_tile && step == 5'd23) begin
         running <= 1'b0;
+      end
+    end
+  end
+
+  rcu_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (opp_start | (advance & (step == 5'd25))),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      prologue <= 1'b0;
+      tile     <= '0;
+      pass     <= '0;
+    end else if (opp_start) begin
+      prologue <= 1'b1;
+      tile     <= 6'd35;
+      pass     <= 5'd31;
+    end else begin
+      tile     <= next_tile;
+      prologue <= 1'b0;
+      if (!prologue && tile == 6'd35) begin
+        pass <= pass + 5'd1;
+      end else if (prologue) begin
+        pass <= '0;
       end
     end
   end

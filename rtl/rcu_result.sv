@@ -45,6 +45,7 @@ module rcu_result (
     logic         source_cinr;
     logic         record_load;
     logic         record_clk;
+    logic         level_clk;
     logic [31:0]  value_a;
     logic [8:0]   level_a;
     logic [8:0]   level_b;
@@ -93,17 +94,27 @@ module rcu_result (
     end
 
     // Levels of M, or of P and R
+    // The level units are clocked in the two cycles that form a level. The
+    // item holds until it is taken, so each level holds through PACK.
     assign value_a = source_cinr ? cinr_power : {8'd0, det_magnitude};
 
+    rcu_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      ((state == NORMALIZE) || (state == LEVEL)),
+        .test_enable (scan_en),
+        .rst_early_n (rst_early_n),
+        .gated_clk   (level_clk)
+    );
+
     rcu_log u_log_a (
-        .clk     (clk),
+        .clk     (level_clk),
         .clear_n (clear_n),
         .value   (value_a),
         .level   (level_a)
     );
 
     rcu_log u_log_b (
-        .clk     (clk),
+        .clk     (level_clk),
         .clear_n (clear_n),
         .value   (cinr_residual),
         .level   (level_b)

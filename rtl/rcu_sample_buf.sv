@@ -46,6 +46,8 @@ module rcu_sample_buf (
   logic       is_start;
   logic       in_order;
   logic       write_now;
+  logic       assembly_step;
+  logic       assembly_clk;
   logic       energy_clk;
 
   assign sample_ready = ~full;
@@ -55,7 +57,18 @@ module rcu_sample_buf (
   assign write_now    = accept & (is_start | (loading & in_order));
   assign sample_last  = loading & in_order & expect_symbol & (expect_index == 8'd143);
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // The broken pulse clears on the edge after it is set
+  assign assembly_step = accept | opp_start | samples_done | broken;
+
+  rcu_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (assembly_step),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk or negedge clear_n) begin
     if (!clear_n) begin
       loading       <= 1'b0;
       full          <= 1'b0;

@@ -35,13 +35,22 @@ module rcu_sign_fetch (
   logic       sign_issue;
   logic       sign_pop;
   logic [7:0] sign_word;
+  logic       order_clk;
 
   // Word 108 h + j of memory n / 16, with h = (n mod 16) / 8
   assign sign_issue = running & ~code_valid & (outstanding < 2'd2);
   assign sign_word  = pass[3] ? {1'b0, pair} + 8'd108 : {1'b0, pair};
   assign sign_pop   = sign_valid & sign_ready;
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  rcu_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (opp_start | sign_issue),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge clear_n) begin
     if (!clear_n) begin
       running <= 1'b0;
       pass    <= '0;
@@ -50,16 +59,14 @@ module rcu_sign_fetch (
       running <= 1'b1;
       pass    <= '0;
       pair    <= '0;
-    end else if (sign_issue) begin
-      if (pair == 7'd107) begin
-        pair <= '0;
-        pass <= pass + 5'd1;
-        if (pass == 5'd31) begin
-          running <= 1'b0;
-        end
-      end else begin
-        pair <= pair + 7'd1;
+    end else if (pair == 7'd107) begin
+      pair <= '0;
+      pass <= pass + 5'd1;
+      if (pass == 5'd31) begin
+        running <= 1'b0;
       end
+    end else begin
+      pair <= pair + 7'd1;
     end
   end
 
@@ -140,8 +147,18 @@ module rcu_sign_fetch (
   logic [2:0]       stage_table;
   logic [2:0]       stage_memory;
   logic [2:0][2:0]  stage_byte;
+  logic             stage_clk;
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // The memory and byte of a stage are read only while it is valid
+  rcu_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (code_valid | sign_issue | (stage_valid != 3'd0) | (stage_table != 3'd0)),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge clear_n) begin
     if (!clear_n) begin
       stage_valid  <= '0;
       stage_table  <= '0;
@@ -223,11 +240,20 @@ module rcu_sign_fetch (
   logic [1:0] queue_count;
   logic [7:0] queue_head;
   logic [7:0] queue_tail;
+  logic       queue_clk;
 
   assign push      = stage_valid[2] & ~stage_table[2];
   assign push_byte = landed[8 * stage_byte[2] +: 8];
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  rcu_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push | sign_pop),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge clear_n) begin
     if (!clear_n) begin
       queue_count <= '0;
       queue_head  <= '0;
