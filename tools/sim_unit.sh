@@ -2,7 +2,8 @@
 # ============================================================================
 # sim_unit.sh                      Unit bench runs with Poppy
 # ============================================================================
-# Arguments: the units (default rcu_csr), each run by tests/units/UNIT_tb.sv.
+# Arguments: the units (default every bench in tests/units), each run by
+# tests/units/UNIT_tb.sv with the memory wrappers and the kit's memory models.
 # UNITS_OUT sets the output folder and UNITS_RTL the RTL folder. A run passes
 # when Poppy exits 0 and the bench's last line is UNIT PASS.
 
@@ -12,8 +13,9 @@ cd "$root"
 
 out=${UNITS_OUT:-build/units}
 rtl=${UNITS_RTL:-rtl}
-units=${*:-rcu_csr}
+units=${*:-$(cd tests/units && ls *_tb.sv | sed 's/_tb\.sv$//')}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 failed=0
@@ -22,7 +24,10 @@ for unit in $units; do
     status=0
     timeout 600 poppy sim --top "${unit}_tb" --seed 1 -DFUNCTIONAL -nospecify \
         "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-        "$rtl/rcu_clock_gate.sv" "$rtl/$unit.sv" "tests/units/${unit}_tb.sv" \
+        "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+        "$rtl/rcu_clock_gate.sv" "$rtl/rcu_sram_256x48.sv" "$rtl/rcu_sram_256x64.sv" \
+        "$rtl/$unit.sv" "tests/units/${unit}_tb.sv" \
         >"$log" 2>&1 || status=$?
     verdict=$(grep -v -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$verdict" = "UNIT PASS" ]; then
