@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/scan/scan.mk
 
-.PHONY: all cases model-test bench lanes fourstate units early ci signoff area clean
+.PHONY: all cases model-test bench lanes fourstate units units-fault early ci signoff area clean
 
 all: place
 
@@ -40,6 +40,9 @@ fourstate:
 
 units:
 	UNITS_OUT=build/units sh $(SIM_UNIT)
+
+units-fault:
+	UNITS_OUT=build/units sh tests/units/faults.sh
 
 # ============================================================================
 # Early sign-off on the placed layout
