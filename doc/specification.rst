@@ -120,6 +120,81 @@ every earlier transfer and before that of any later one.
 This fixes which table writes survive a reset, as the interface document's
 section on reset states.
 
+3.3 Clock gating of release 1.2
+-------------------------------
+
+Release 1.2 clocks the holding registers of the control and result units
+through clock gates of their own, where release 1.1 clocked them on every
+edge and held them by an enable. Each new gate is an ``rcu_clock_gate``
+with ``scan_en`` on its test enable, held open during reset as section 3.2
+describes. Its enable is the OR of every condition under which one of its
+registers changes, so that a register with a synchronous clear or a reload
+keeps its behaviour exactly. The 15 gates are listed below with the
+registers that each one clocks and the share of the workload's 113,117
+cycles in which its enable is set. The shares were counted in a simulation
+of the RTL workload on commit 95e40fc, with a counter on the enable of every
+gate.
+
+============================  ==================================  =====  ==================================  =======
+Instance                      Registers                           Flops  Enable                              Duty
+============================  ==================================  =====  ==================================  =======
+``u_cinr/u_stat_gate``        stat_busy, stat_phase,              44     stat_take or stat_busy              0.011%
+                              stat_user_q, stat_half_q,
+                              stat_resp_data
+``u_cinr/u_report_gate``      report_state, report_running,       28     report_take or a state other than   0.89%
+                              report_target_q, sweep_user                REPORT_IDLE
+``u_cinr/u_clear_gate``       clear_busy, clear_user              9      clear_busy                          0.23%
+``u_cinr/u_launch_gate``      ram_enable, ram_write,              11     op_valid, ram_enable or             1.20%
+                              capture_enable, ram_address                capture_enable
+``u_csr/u_code_gate``         code_valid, code_write,             11     table_valid or code_valid           0.46%
+                              code_memory, code_word
+``u_csr/u_count_gate``        lone_pilots, broken_count,          48     broken, opp_start or a non-zero     0.004%
+                              opportunities                              lone_count
+``u_csr/u_request_gate``      request_tag, wait_register,         16     a table readback, a register or     0.029%
+                              wait_stat, wait_table, rb_valid            statistics readback taken,
+                                                                         record_now or rb_valid
+``u_sign/u_order_gate``       running, pass, pair                 13     opp_start or sign_issue             9.17%
+``u_sign/u_stage_gate``       stage_valid, stage_table,           18     code_valid, sign_issue, or a stage  37.11%
+                              stage_memory, stage_byte                   that is valid or holds a table
+                                                                         access
+``u_sign/u_queue_gate``       queue_count, queue_head,            18     push or sign_pop                    18.33%
+                              queue_tail
+``u_seq/u_fill_gate``         fill_active, fill_pair, fill_pass   13     start_now, or take at fill step 7   9.17%
+``u_seq/u_pass_gate``         issue_pass, handover_pass,          14     start_now, pass_end, last_write,    0.34%
+                              bank_done, bank_handed                     handover or bank_release
+``u_sample/u_assembly_gate``  loading, full, started,             13     accept, opp_start, samples_done or  0.77%
+                              expect_symbol, expect_index,               broken
+                              broken
+``u_diff/u_tile_gate``        prologue, tile, pass                12     opp_start, or advance at step 25    3.06%
+``u_result/u_level_gate``     position_q, fraction_q, zero_q and  40     state NORMALIZE or LEVEL            0.11%
+                              level of u_log_a and u_log_b
+============================  ==================================  =====  ==================================  =======
+
+The 316 flops took 1.64 mW on the workload in the sign-off of run r13, 5.2
+uW each, while their values changed in a few cycles only. A gate costs
+about 3.7 uW, so a group is gated where its flops hold in far more than
+that share of the cycles. The pipeline registers of the differential unit
+and the sequencer's product window load in 70 to 79% of the cycles and
+stay behind the gates of release 1.1 (``u_diff/u_pipe_gate``,
+``u_seq/u_head_gate`` and ``u_seq/u_tail_gate``).
+
+The CINR unit's ``front_user`` moves onto the gate of the first pair-sum
+stage (``u_cinr/u_stage1_gate``), which opens at each ``pair_take``, the
+register's only load, so it needs no gate of its own. The ready pulse of a
+statistics readback (``stat_resp_valid``) stays on the free-running clock,
+since it must fall on the edge after it rises.
+
+Three groups of registers hold values that differ from release 1.1 in
+cycles where nothing reads them, as listed below.
+
+- ``code_word`` and ``code_memory`` load with a table access only, since
+  the sign fetch reads them only with ``code_valid``.
+- ``stage_memory`` and ``stage_byte`` of a sign-read stage that holds no
+  read keep their last values, since they are read only in a valid stage.
+- The level units of the result unit take their item in NORMALIZE and
+  LEVEL only and hold their levels through PACK. The item holds on its
+  inputs until it is taken, so the record is the same.
+
 4. Memories
 ===========
 

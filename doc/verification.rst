@@ -173,6 +173,54 @@ never reset and an inverted ``stat_ready`` in the pilot path's ready, and
 the one set aside keeps the sign memories' address gate open. The bench,
 which is locked for the 160 MHz work, passed all twelve runs unchanged.
 
+2.1 Clock gating of release 1.2
+-------------------------------
+
+The clock gates of release 1.2 (the specification, section 3.3) change the
+RTL of seven units, so the mutant check draws afresh. The bench, coverage
+and mutant checks of the sign-off command ran on commit 95e40fc with four
+cores, and the bench passed all twelve runs unchanged. Their figures are
+listed below.
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+RTL lines covered           100% (1,083 of 1,083)
+RTL branches covered        99.2% (496 of 500)
+mutants caught              29 of 30, 1 more proved equivalent
+control mutants caught      16 of 20, 2 more proved equivalent, 1 set aside
+==========================  ================================================
+
+Of the 50 mutants of the default draw, 15 lie in the registers that the new
+gates clock or in the gates' enables, and the bench catches 11 of them (6,
+7, 9, 10, 18, 91, 95, 96, 99, 100 and 112). Mutant 17 is the change of section 2 again, and the sign-off's
+proof did not finish this time. The four control survivors are these:
+
+- 93 drops the reset of ``u_diff.prologue``. The register is read only while
+  ``running`` is set, and ``opp_start`` loads it at the edge at which
+  ``running`` rises, so its reset value reaches no output of the unit.
+- 94 holds the table term of the sign-read stage gate's enable at 1, so
+  the gate opens in every cycle. The other terms keep it open until every
+  stage holds the memory and byte of the current pass, which the extra
+  edges load again, so no register of the unit changes.
+- 102 holds ``u_sample.started`` at 0, so ``opp_complete`` stays set after
+  the start. The sequencer's ``correlating`` and the detector's idle flag
+  block a second start until ``samples_done`` has cleared the memories, so
+  the block's outputs do not change.
+- 103 keeps ``fill_active`` set after the last pass. No product is offered
+  after the last pass, so the block's outputs do not change.
+
+Mutants 102 and 103 change the outputs of their units, and the unit benches
+of the sample buffer and the sequencer catch them (``tests/units``). The
+sign-off runs only benches of the whole block, so it still counts both as
+survivors. ``make units-fault`` runs these benches on five faulty copies of
+their units, the two mutants among them, and each bench fails. No test was
+written for 93 and 94, since neither changes an output of its unit.
+
+``make units``, ``make fourstate``, ``make lanes`` (all five lane counts)
+and ``make equiv-place`` at 133 MHz passed on the same commit. The
+gate-level runs of the sign-off were not made.
+
 3. The project's own checks
 ===========================
 
