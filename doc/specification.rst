@@ -178,6 +178,11 @@ and the sequencer's product window load in 70 to 79% of the cycles and
 stay behind the gates of release 1.1 (``u_diff/u_pipe_gate``,
 ``u_seq/u_head_gate`` and ``u_seq/u_tail_gate``).
 
+Trial layouts of commit 95e40fc, built through the ECO stage of each grade,
+took 25.05 mW on the workload at 133 MHz and 30.15 mW at 160 MHz in the
+sign-off's power check, against 26.69 mW in run r13 and 32.39 mW in run
+r14. At 133 MHz the flops took 10.71 mW against 12.27 mW.
+
 The CINR unit's ``front_user`` moves onto the gate of the first pair-sum
 stage (``u_cinr/u_stage1_gate``), which opens at each ``pair_take``, the
 register's only load, so it needs no gate of its own. The ready pulse of a
