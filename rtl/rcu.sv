@@ -306,56 +306,63 @@ module rcu #(
 
   // Copies of each lane's read select, two for I and two for Q, so that
   // each copy drives eleven columns. Six copies of seven or eight columns
-  // left trees of the same depth in the layout and cost 1.3 mW more.
+  // left trees of the same depth in the layout and cost 1.3 mW more. The
+  // detector's entry selects take the same column groups.
   localparam int SELECT_COPIES = 4;
 
-  logic [LANES-1:0][SELECT_COPIES-1:0][15:0] lane_read_select;
-  logic [LANES-1:0][15:0]                    lane_write_select;
-  logic [LANES-1:0][43:0]                    lane_write_data;
-  logic [LANES-1:0][43:0]                    lane_read_data;
+  logic [LANES-1:0][SELECT_COPIES-1:0][3:0] lane_read_select_low;
+  logic [LANES-1:0][SELECT_COPIES-1:0][3:0] lane_read_select_high;
+  logic [LANES-1:0]                         lane_write_valid;
+  logic [LANES-1:0][3:0]                    lane_write_entry;
+  logic [LANES-1:0][43:0]                   lane_write_data;
+  logic [LANES-1:0][43:0]                   lane_read_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rcu_lane #(
       .SELECT_COPIES (SELECT_COPIES)
     ) u_lane (
-      .clk            (clk),
-      .clear_n        (clear_n),
-      .rst_early_n    (rst_early_n),
-      .scan_en        (scan_en),
-      .issue          (lane_issue),
-      .next_valid     (lane_valid[lane]),
-      .next_entry     (lane_next_entry[lane]),
-      .next_first     (lane_first[lane]),
-      .next_operand_i (lane_operand_i[lane]),
-      .next_operand_q (lane_operand_q[lane]),
-      .read_select    (lane_read_select[lane]),
-      .write_select   (lane_write_select[lane]),
-      .write_data     (lane_write_data[lane]),
-      .read_data      (lane_read_data[lane])
+      .clk              (clk),
+      .clear_n          (clear_n),
+      .rst_early_n      (rst_early_n),
+      .scan_en          (scan_en),
+      .issue            (lane_issue),
+      .next_valid       (lane_valid[lane]),
+      .next_entry       (lane_next_entry[lane]),
+      .next_first       (lane_first[lane]),
+      .next_operand_i   (lane_operand_i[lane]),
+      .next_operand_q   (lane_operand_q[lane]),
+      .read_select_low  (lane_read_select_low[lane]),
+      .read_select_high (lane_read_select_high[lane]),
+      .write_valid      (lane_write_valid[lane]),
+      .write_entry      (lane_write_entry[lane]),
+      .write_data       (lane_write_data[lane]),
+      .read_data        (lane_read_data[lane])
     );
   end
 
-  logic [3:0]             det_read_entry0;
-  logic [3:0]             det_read_entry1;
-  logic [43:0]            det_read_data0;
-  logic [43:0]            det_read_data1;
+  logic [SELECT_COPIES-1:0][7:0]            det_read_select0;
+  logic [SELECT_COPIES-1:0][7:0]            det_read_select1;
+  logic [43:0]                              det_read_data0;
+  logic [43:0]                              det_read_data1;
 
   rcu_acc_file #(
     .LANES         (LANES),
     .SELECT_COPIES (SELECT_COPIES)
   ) u_file (
-    .clk               (clk),
-    .clear_n           (clear_n),
-    .rst_early_n       (rst_early_n),
-    .scan_en           (scan_en),
-    .lane_read_select  (lane_read_select),
-    .lane_write_select (lane_write_select),
-    .lane_write_data   (lane_write_data),
-    .lane_read_data    (lane_read_data),
-    .det_read_entry0   (det_read_entry0),
-    .det_read_entry1   (det_read_entry1),
-    .det_read_data0    (det_read_data0),
-    .det_read_data1    (det_read_data1)
+    .clk                   (clk),
+    .clear_n               (clear_n),
+    .rst_early_n           (rst_early_n),
+    .scan_en               (scan_en),
+    .lane_read_select_low  (lane_read_select_low),
+    .lane_read_select_high (lane_read_select_high),
+    .lane_write_valid      (lane_write_valid),
+    .lane_write_entry      (lane_write_entry),
+    .lane_write_data       (lane_write_data),
+    .lane_read_data        (lane_read_data),
+    .det_read_select0      (det_read_select0),
+    .det_read_select1      (det_read_select1),
+    .det_read_data0        (det_read_data0),
+    .det_read_data1        (det_read_data1)
   );
 
   // ==========================================================================
@@ -373,38 +380,40 @@ module rcu #(
   logic [8:0]             det_count;
   logic [33:0]            det_energy;
 
-  rcu_detector u_det (
-    .clk             (clk),
-    .clear_n         (clear_n),
-    .rst_early_n     (rst_early_n),
-    .scan_en         (scan_en),
-    .opp_start       (opp_start),
-    .opp_threshold   (opp_threshold),
-    .opp_energy      (opp_energy),
-    .opp_target      (opp_target),
-    .opp_flag        (opp_flag),
-    .pass_valid      (pass_valid),
-    .pass_ready      (pass_ready),
-    .pass_bank       (pass_bank),
-    .pass_index      (pass_index),
-    .pass_last       (pass_last),
-    .bank_release    (bank_release),
-    .release_bank    (release_bank),
-    .det_idle        (det_idle),
-    .det_read_entry0 (det_read_entry0),
-    .det_read_entry1 (det_read_entry1),
-    .det_read_data0  (det_read_data0),
-    .det_read_data1  (det_read_data1),
-    .det_valid       (det_valid),
-    .det_ready       (det_ready),
-    .det_summary     (det_summary),
-    .det_code        (det_code),
-    .det_flag        (det_flag),
-    .det_magnitude   (det_magnitude),
-    .det_angle       (det_angle),
-    .det_target      (det_target),
-    .det_count       (det_count),
-    .det_energy      (det_energy)
+  rcu_detector #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_det (
+    .clk              (clk),
+    .clear_n          (clear_n),
+    .rst_early_n      (rst_early_n),
+    .scan_en          (scan_en),
+    .opp_start        (opp_start),
+    .opp_threshold    (opp_threshold),
+    .opp_energy       (opp_energy),
+    .opp_target       (opp_target),
+    .opp_flag         (opp_flag),
+    .pass_valid       (pass_valid),
+    .pass_ready       (pass_ready),
+    .pass_bank        (pass_bank),
+    .pass_index       (pass_index),
+    .pass_last        (pass_last),
+    .bank_release     (bank_release),
+    .release_bank     (release_bank),
+    .det_idle         (det_idle),
+    .det_read_select0 (det_read_select0),
+    .det_read_select1 (det_read_select1),
+    .det_read_data0   (det_read_data0),
+    .det_read_data1   (det_read_data1),
+    .det_valid        (det_valid),
+    .det_ready        (det_ready),
+    .det_summary      (det_summary),
+    .det_code         (det_code),
+    .det_flag         (det_flag),
+    .det_magnitude    (det_magnitude),
+    .det_angle        (det_angle),
+    .det_target       (det_target),
+    .det_count        (det_count),
+    .det_energy       (det_energy)
   );
 
   logic                   cinr_valid;
