@@ -313,8 +313,8 @@ fanout-trees:
 	    test $$status -eq 0 || exit 1; \
 	done
 
-# Depth, buffers and delay of the lane read-select trees at a saved stage,
-# such as make select-trees STAGE=3_place
+# Depth, buffers and delay of the read-select trees of the lanes and the
+# detector at a saved stage, such as make select-trees STAGE=3_place
 .PHONY: select-trees
 select-trees:
 	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
@@ -322,6 +322,21 @@ select-trees:
 	    > $(BUILD_DIR)/$(STAGE)_select_trees.log 2>&1; status=$$?; \
 	    grep -E "^(select trees|Error)" $(BUILD_DIR)/$(STAGE)_select_trees.log; \
 	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(STAGE)_select_trees.log; exit 1; }
+
+# The select-tree report shown failing on a copy of the stage whose detector
+# select flops are renamed, which leaves it no detector select register
+SELECT_FAULT   := $(BUILD_DIR)/select_trees_fault
+
+.PHONY: select-trees-fault
+select-trees-fault:
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
+	rm -rf $(SELECT_FAULT) && mkdir -p $(SELECT_FAULT)
+	ODB=$(BUILD_DIR)/$(STAGE).odb FAULT_ODB=$(SELECT_FAULT)/$(STAGE).odb $(TIMEOUT) 600 $(PNR) flow/select_trees_fault.tcl \
+	    > $(SELECT_FAULT)/rename.log 2>&1 || { tail -3 $(SELECT_FAULT)/rename.log; exit 1; }
+	@grep -E "^select trees fault:" $(SELECT_FAULT)/rename.log
+	! ODB=$(SELECT_FAULT)/$(STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_select_trees.tcl > $(SELECT_FAULT)/report.log 2>&1
+	grep -E "report_select_trees: no detector read-select registers" $(SELECT_FAULT)/report.log
+	@echo "select-trees-fault: PASS, the report failed on the renamed copy"
 
 # Clock tree levels and latency by sink class at a saved stage, such as
 # make clock-levels STAGE=4_cts
