@@ -186,36 +186,55 @@ its last cycle, so a pass never straddles two banks.
 The accumulate is one cycle by architecture, so the lane count can change
 without hazard logic. Entry selects, products and signs arrive from
 registers. The cycle holds the 16:1 read of a 44-bit entry, the 22-bit add or
-subtract on I and Q, and the write select. Each entry is clocked through its
-own clock gate, enabled when a lane writes it, so the write select is an L:1
-mux with no hold path.
+subtract on I and Q, and the write select.
+
+Each lane registers the entry that it writes as a 4-bit number and a valid
+bit, and the file decodes them beside each entry. The decode enables the
+entry's own clock gate and picks the lane's sum in an L:1 AND-OR, so the
+write select has no hold path. The sums arrive late in the cycle, and the
+decode starts from registers. At global route the trial layouts of commit
+9d01ea2 give the paths from these flops +1.329 ns of setup slack at
+133 MHz, into an entry's clock gate, and +0.548 ns at 160 MHz, into an
+entry through the AND-OR, against +2.053 and +1.133 ns from the one-hot
+write selects of release 1.1. Each decoded select drives about 45 loads,
+and at 160 MHz placement's repair strung the worst of them into eight
+``sg13g2_buf_1`` in series (3.24 ns), so this path is second only to the
+read select there.
 
 The file read is an AND-OR in which each gate takes two entries of one
-column, so a lane's select bit drives one gate input in each of the 44
-columns. A single select register is thus far above the cells' fanout limit
-of 8, and in the layout of run r10 placement's repair strung it into a tree
-of up to seven buffers and inverters in series, 2.29 ns from the register to
-the first read-mux gate. Each lane therefore registers its read select in
-four equal copies, one for each half of I and of Q, as listed below. Every
-copy drives eleven gate inputs, so the repairs give it a small tree of its
-own. The copies add 48 flops to each lane, and synthesis keeps each under
-its own name.
+column, so an entry's read select drives one gate input in each of the 44
+columns, far above the cells' fanout limit of 8. In the layout of run r10
+placement's repair strung a single select register into a tree of up to
+seven buffers and inverters in series, 2.29 ns from the register to the
+first read-mux gate. Each lane therefore registers its read select in four
+copies, one for each half of I and of Q, as listed below. A copy is held
+as two one-hot groups of four flops, one for entry bits 1:0 (low) and one
+for bits 3:2 (high). Beside the copy's columns the file forms each entry's
+select as the AND of one bit of each group, and each of these 16 gates
+drives eleven read-gate inputs. A lane that reads nothing, in an idle slot
+or on the first product of a pass, clears its low group, so every select
+of the lane is 0 and the sum is the product alone.
 
-=====  =================  =============
-Copy   Columns            Gate inputs
-=====  =================  =============
-0      Q bits 10:0        11
-1      Q bits 21:11       11
-2      I bits 10:0        11
-3      I bits 21:11       11
-=====  =================  =============
+=====  =================  ============  ===================
+Copy   Columns            Decode gates  Gate inputs of each
+=====  =================  ============  ===================
+0      Q bits 10:0        16            11
+1      Q bits 21:11       16            11
+2      I bits 10:0        16            11
+3      I bits 21:11       16            11
+=====  =================  ============  ===================
 
-The number of copies was chosen on layouts of the 160 MHz grade, taken to
+A lane thus holds 37 select flops, 32 for its read copies and 5 for its
+write entry, where release 1.1 held 64 and 16. Synthesis keeps each flop
+under its own name.
+
+The number of copies was chosen on layouts of release 1.1 at 160 MHz, in
+which each copy was a one-hot register of 16 flops. They were taken to
 global route with two, four and six copies and otherwise alike (trial runs
-r13a to r13c, in the record of runs r13 to r16). Their
-select trees are compared below, from ``make select-trees``, with the
-delay from a copy's output to its latest read-mux input at the slow corner
-and the block's worst setup slack at global route.
+r13a to r13c, in the record of runs r13 to r16). Their select trees are
+compared below, from ``make select-trees``, with the delay from a copy's
+output to its latest read-mux input at the slow corner and the block's
+worst setup slack at global route.
 
 ======  ============  =======  ==========  ==============  ============
 Copies  Select flops  Buffers  Depth,      Delay, max and  Worst setup
@@ -231,6 +250,65 @@ limit, still get buffers for their wires and shorten the trees by less than
 0.2 ns on average, which no path needs, while each copy costs about 6.9 uW
 of clock and data power at 133 MHz on the workload, so 1.3 mW more than
 four copies.
+
+The split into two groups halves the read-select flops, which hold their
+clock load in every cycle. Its trees are compared below with those of
+release 1.1 at global route in both grades, from ``make select-trees``, on
+the release layouts of runs r13 and r14 and on trial layouts of commit
+9d01ea2. The delay runs from a flop's output to its latest read-mux input
+and so includes the decode gate, and the last two columns give the worst
+setup path from the select flops and the block's worst setup slack. All
+four layouts were timed afresh on their saved databases, which on the layout
+of run r14 reads 0.05 ns below the +0.483 ns of its global route's own log.
+
+=========  =======  ======  =======  ======  ==========  ==============  ==========  ===========
+Layout     Grade    Select  Buffers  Decode  Depth,      Delay, max and  Select      Worst setup
+                    flops            gates   max, mean   mean (ns)       path (ns)   slack (ns)
+=========  =======  ======  =======  ======  ==========  ==============  ==========  ===========
+r13        133 MHz  384     754      none    4, 1.89     0.98, 0.58      +0.887      +0.858
+trial      133 MHz  192     643      402     3, 1.65     1.19, 0.70      +1.064      +1.064
+r14        160 MHz  384     692      none    3, 1.71     0.80, 0.50      +0.433      +0.433
+trial      160 MHz  192     479      469     3, 1.63     1.06, 0.77      +0.489      +0.489
+=========  =======  ======  =======  ======  ==========  ==============  ==========  ===========
+
+The decode gate takes the place of the first buffer level on the worst
+select path. At 160 MHz that path passes two buffers in 0.50 ns in release
+1.1 and one decode gate in 0.31 ns in the trial, and the trial's worst path
+of the block is 0.06 ns better. Averaged over the flops the decode adds
+0.13 ns at 133 MHz and 0.28 ns at 160 MHz. Repair copies some decode gates,
+so each layout has more than the 384 of the netlist.
+
+The power of the trial layouts was estimated at global route, since they
+were not signed off. The simulator ran the workload on each layout's netlist
+at its grade's period, with cell models made from the Liberty functions, and
+the layout tool's power report took that activity at the typical corner
+with the global route's wire estimate. On the release layouts the estimate
+reads 0.844 of the sign-off's power at both grades (22.53 against 26.69 mW
+and 27.33 against 32.39 mW). Its figures are listed below by group, in mW.
+The detector's registers are those outside its engines, with their clock
+gates (section 6).
+
+=================================  =======  =========  =======  =========
+Group                              r13      trial,     r14      trial,
+                                            133 MHz             160 MHz
+=================================  =======  =========  =======  =========
+lane read-select flops             1.563    1.228      1.877    1.437
+lane write-select flops            0.385    0.165      0.472    0.192
+detector's registers               0.244    0.048      0.293    0.056
+clock tree buffers                 5.739    5.170      7.360    6.843
+file's logic                       1.490    1.621      1.659    1.829
+rest of the block                  13.107   12.778     15.673   15.373
+total                              22.528   21.010     27.334   25.730
+=================================  =======  =========  =======  =========
+
+The change saves 1.52 mW of the estimate at 133 MHz and 1.60 mW at 160 MHz,
+6.7% and 5.9%. Scaled by the ratio of the release layouts, that is about
+24.9 mW at 133 MHz and 30.5 mW at 160 MHz on the sign-off's terms. The read
+select saves less than its halved flop count suggests, since each flop of a
+low group changes in every issue cycle and drives four decode gates. The
+clock tree takes 0.57 and 0.52 mW less for 194 fewer flops, with about as
+many buffers as before (909 against 909 at 133 MHz, 952 against 960 at
+160 MHz).
 
 5.3 Sign fetch
 --------------
@@ -262,6 +340,47 @@ THRESHOLD is loaded into a 16-bit shift register at the start, and each of
 the 16 steps adds E when the register's lowest bit is set and then shifts it
 right. The adder's select thus comes from a flop rather than through a 16:1
 mux on the step count, at the same cycle count.
+
+Port 0 reads the even entries and port 1 the odd entries, so each port
+chooses among eight entries by bank and pair. The detector registers each
+port's select one-hot over these eight, in four copies for the column groups
+of section 5.2, so every select bit drives eleven gate inputs of the file's
+AND-OR. The 64 flops are set at the edge that enters state READ with the new
+bank and pair and cleared at the edge that leaves it, and a clock gate opens
+for them at those two edges alone. The engines load only in READ, and at all
+other times both ports read 0, so their gates stay quiet while the lanes
+write. Release 1.1 decoded the entry number from the pair register into a
+16:1 mux, whose select reached 171 loads through chains of
+``sg13g2_buf_1`` (three in series and 1.47 ns on the worst path of run r13)
+and whose lower levels switched with the lanes' writes. At global route the
+trial layouts of commit 9d01ea2 take these selects through two buffers at
+most, 0.76 ns at most from a flop to its latest gate input at 133 MHz and
+0.71 ns at 160 MHz, and the worst path from the pair register gains 2.7 ns
+at 133 MHz (+3.940 against +1.263 ns) and 1.8 ns at 160 MHz (+2.517 against
++0.751 ns).
+
+The detector's registers that hold through most of a correlation are
+clocked through gates of their own, listed below. The state register and
+the bank-release flop take the free clock.
+
+=====================  ==============================================  =====  ==========================================
+Clock gate             Registers                                       Flops  Open
+=====================  ==============================================  =====  ==========================================
+``u_product_gate``     threshold product, multiplier, its step count   55     at the start and for the 16 product steps
+``u_context_gate``     pass bank, index, last flag and flag, pair      10     when a pass is taken and when a pair's
+                                                                              second item is done
+``u_step_gate``        CORDIC step count, the two compare results      6      in NEGATE, STEP and COMPARE
+``u_count_gate``       detected count, idle flag                       10     at the start and when an item is taken
+``u_select_gate``      port selects                                    64     at the edges into and out of READ
+``u_engine0.u_gate``   x, y and z of the even engine                   64     in READ, NEGATE and STEP
+``u_engine1.u_gate``   x, y and z of the odd engine                    64     in READ, NEGATE and STEP
+=====================  ==============================================  =====  ==========================================
+
+Each gate is an ``rcu_clock_gate``, open while the reset pipeline holds the
+design (section 3.2). The enables are formed from the detector's state and
+its handshakes with the sequencer and the result unit, and at global route
+the trial layouts give them at least 3.0 ns of setup slack at 133 MHz and
+2.2 ns at 160 MHz.
 
 The CINR unit pairs pilots, forms the residual with eight 13-bit squarers of
 its own, and accumulates each run of pairs of one user in a register. It

@@ -173,6 +173,64 @@ never reset and an inverted ``stat_ready`` in the pilot path's ready, and
 the one set aside keeps the sign memories' address gate open. The bench,
 which is locked for the 160 MHz work, passed all twelve runs unchanged.
 
+2.1 Select paths of release 1.2
+-------------------------------
+
+The RTL of commit 9d01ea2 registers the lanes' read selects as two one-hot
+groups per copy and their write selects as entry numbers, registers the
+detector's port selects one-hot, and adds five clock gates to the detector
+(the specification, sections 5.2 and 6). The checks listed below were run
+on that commit. The testbench is unchanged.
+
+==============================  ============================================
+Check                           Result
+==============================  ============================================
+bench, coverage and mutants of  all twelve runs pass, with
+the sign-off command            ``FIGURE opportunity_cycles 36975``, lines
+                                100% (1,094 of 1,094) and branches 99.2%
+                                (501 of 505) covered, 29 of 30 mutants and
+                                19 of 20 control mutants caught
+lane test, ``make lanes``       all 15 runs pass at two to six lanes, with
+                                the cycle counts of the RTL before the
+                                change (36,975 and 37,479 at six lanes)
+four-state run,                 ``test=reset_phase``, ``test=config`` and
+``make fourstate``              ``test=extremes`` pass
+unit benches, ``make units``    the register block's bench passes, and the
+                                changed modules have none
+equivalence at placement,       the placed netlist of the 133 MHz grade
+``make equiv-place``            equals the RTL (the 160 MHz grade was not
+                                compared)
+select-tree report,             fails on a stage copy whose detector select
+``make select-trees-fault``     flops are renamed, as no detector select
+                                register is found
+==============================  ============================================
+
+The bench, coverage and mutant figures come from one run of the sign-off
+command with ``--only lock,design,bench,coverage,mutants``. Besides the
+figures above, the CINR user register that is never reset and the inverted
+``stat_ready`` were proved equivalent and the sign memories' address gate
+was set aside, as in runs r13 and r14. The default
+draw puts ten mutants into the lanes, the file, the detector and the CORDIC
+engines, and the bench catches nine of them.
+Survivor 103 holds the step gate's enable at 1 through the term of state
+COMPARE, so that the gate of the step count and the compare results never
+closes. The step count then also advances outside the CORDIC steps, but it
+is set to 0 in state NEGATE before every run of steps and read in state STEP
+alone, and the compare results load only in COMPARE. No output differs, so
+no test at the block's or the detector's ports can catch it, and it only
+costs clock power. The sign-off's proof did not decide it in its time, and
+it stands as a survivor. Mutant 17 of the reset pipeline is drawn again.
+Its proof, which found it equivalent in runs r13 and r14, did not finish in
+this run, so it is the other survivor.
+
+The bench checks the function of the new clock gates, but not that they
+close. That the detector's selects are 0 outside state READ was seen once,
+in a simulation of the workload with a monitor that is not part of the
+repository. Both ports' selects were 0 in every cycle outside the 384 READ
+cycles, and the ports' data changed only at the edges into and out of
+READ. The power that the change saves was estimated on the trial layouts
+(the specification, section 5.2) and is not checked.
+
 3. The project's own checks
 ===========================
 
