@@ -192,14 +192,8 @@ Each lane registers the entry that it writes as a 4-bit number and a valid
 bit, and the file decodes them beside each entry. The decode enables the
 entry's own clock gate and picks the lane's sum in an L:1 AND-OR, so the
 write select has no hold path. The sums arrive late in the cycle, and the
-decode starts from registers. At global route the trial layouts of commit
-9d01ea2 give the paths from these flops +1.329 ns of setup slack at
-133 MHz, into an entry's clock gate, and +0.548 ns at 160 MHz, into an
-entry through the AND-OR, against +2.053 and +1.133 ns from the one-hot
-write selects of release 1.1. Each decoded select drives about 45 loads,
-and at 160 MHz placement's repair strung the worst of them into eight
-``sg13g2_buf_1`` in series (3.24 ns), so this path is second only to the
-read select there.
+decode starts from registers. Its paths bind setup in both grades of the
+trial layouts, as the end of this section gives.
 
 The file read is an AND-OR in which each gate takes two entries of one
 column, so an entry's read select drives one gate input in each of the 44
@@ -278,37 +272,59 @@ of the block is 0.06 ns better. Averaged over the flops the decode adds
 0.13 ns at 133 MHz and 0.28 ns at 160 MHz. Repair copies some decode gates,
 so each layout has more than the 384 of the netlist.
 
-The power of the trial layouts was estimated at global route, since they
-were not signed off. The simulator ran the workload on each layout's netlist
-at its grade's period, with cell models made from the Liberty functions, and
-the layout tool's power report took that activity at the typical corner
-with the global route's wire estimate. On the release layouts the estimate
-reads 0.844 of the sign-off's power at both grades (22.53 against 26.69 mW
-and 27.33 against 32.39 mW). Its figures are listed below by group, in mW.
-The detector's registers are those outside its engines, with their clock
-gates (section 6).
+The trial layouts were then routed and taken through the ECO stage, and
+the sign-off command's slack and power checks alone were run on them
+(``--only power,slack``). Their figures are compared below with the
+sign-off runs r13 and r14. Power is taken on the workload at the typical
+corner, setup at the slow corner and hold at the fast one.
+
+=====================================  =======  =========  =======  =========
+Figure                                 r13      trial,     r14      trial,
+                                                133 MHz             160 MHz
+=====================================  =======  =========  =======  =========
+setup, func, slow corner (ns)          +0.671   +0.841     +0.324   +0.338
+hold, func, fast corner (ns)           +0.070   +0.065     +0.073   +0.079
+power on the workload (mW)             26.69    24.25      32.39    29.66
+clock tree power (mW)                  5.92     5.39       7.57     7.11
+sequential power (mW)                  12.27    10.61      14.74    12.66
+workload energy (uJ)                   22.64    20.57      22.90    20.97
+cells that the ECO stage changed       none     none       7        57
+=====================================  =======  =========  =======  =========
+
+The sign-off's power of each instance is summed by group below, in mW. The
+detector's registers are those outside its engines, with their clock gates
+(section 6).
 
 =================================  =======  =========  =======  =========
 Group                              r13      trial,     r14      trial,
                                             133 MHz             160 MHz
 =================================  =======  =========  =======  =========
-lane read-select flops             1.563    1.228      1.877    1.437
-lane write-select flops            0.385    0.165      0.472    0.192
-detector's registers               0.244    0.048      0.293    0.056
-clock tree buffers                 5.739    5.170      7.360    6.843
-file's logic                       1.490    1.621      1.659    1.829
-rest of the block                  13.107   12.778     15.673   15.373
-total                              22.528   21.010     27.334   25.730
+lane read-select flops             2.639    1.738      3.173    2.048
+lane write-select flops            0.654    0.241      0.797    0.285
+detector's registers               0.451    0.062      0.541    0.072
+clock tree buffers                 5.541    5.017      7.121    6.660
+file's logic                       1.500    1.628      1.674    1.840
+rest of the block                  15.906   15.559     19.080   18.756
+total                              26.692   24.245     32.387   29.662
 =================================  =======  =========  =======  =========
 
-The change saves 1.52 mW of the estimate at 133 MHz and 1.60 mW at 160 MHz,
-6.7% and 5.9%. Scaled by the ratio of the release layouts, that is about
-24.9 mW at 133 MHz and 30.5 mW at 160 MHz on the sign-off's terms. The read
-select saves less than its halved flop count suggests, since each flop of a
-low group changes in every issue cycle and drives four decode gates. The
-clock tree takes 0.57 and 0.52 mW less for 194 fewer flops, with about as
+The change saves 2.45 mW at 133 MHz and 2.73 mW at 160 MHz, 9.2% and 8.4%.
+The read select saves 0.90 and 1.13 mW, less than its halved flop count
+suggests, since each flop of a low group changes in every issue cycle and
+drives four decode gates, whose own power shows in the file's logic. The
+clock tree takes 0.52 and 0.46 mW less for 194 fewer flops, with about as
 many buffers as before (909 against 909 at 133 MHz, 952 against 960 at
 160 MHz).
+
+The write decode now binds setup in both grades. At 133 MHz the worst path
+of the trial runs from a write-entry flop into an entry's clock gate
+(+0.841 ns). At 160 MHz it runs from a write-entry flop through the decode
+into an entry (+0.338 ns, 29 ends), ahead of the read select's high groups
+(+0.370 ns) and low groups (+0.424 ns). On that path placement's repair
+strung the decoded select, which drives about 45 loads, into seven
+``sg13g2_buf_1`` in series (3.55 ns). The ECO stage of the 160 MHz trial
+resized 51 cells and added 6 hold buffers, where that of r14 resized 6 and
+added 1.
 
 5.3 Sign fetch
 --------------
@@ -357,7 +373,9 @@ trial layouts of commit 9d01ea2 take these selects through two buffers at
 most, 0.76 ns at most from a flop to its latest gate input at 133 MHz and
 0.71 ns at 160 MHz, and the worst path from the pair register gains 2.7 ns
 at 133 MHz (+3.940 against +1.263 ns) and 1.8 ns at 160 MHz (+2.517 against
-+0.751 ns).
++0.751 ns). In the sign-off's timing of the routed trials (section 5.2) no
+setup end of the detector lies below +1.0 ns at 133 MHz, and at 160 MHz
+none below +0.44 ns, where the CORDIC step and the threshold product bind.
 
 The detector's registers that hold through most of a correlation are
 clocked through gates of their own, listed below. The state register and

@@ -228,8 +228,9 @@ close. That the detector's selects are 0 outside state READ was seen once,
 in a simulation of the workload with a monitor that is not part of the
 repository. Both ports' selects were 0 in every cycle outside the 384 READ
 cycles, and the ports' data changed only at the edges into and out of
-READ. The power that the change saves was estimated on the trial layouts
-(the specification, section 5.2) and is not checked.
+READ. The power that the change saves was measured by the sign-off's
+power check on routed trial layouts (the specification, section 5.2). No
+check of the project bounds it.
 
 3. The project's own checks
 ===========================
