@@ -197,16 +197,20 @@ four-state run,                 ``test=reset_phase``, ``test=config`` and
 ``make fourstate``              ``test=extremes`` pass
 unit benches, ``make units``    the register block's bench passes, and the
                                 changed modules have none
-equivalence at placement,       the placed netlist of the 133 MHz grade
-``make equiv-place``            equals the RTL (the 160 MHz grade was not
-                                compared)
+equivalence,                    the placed and the final netlists of both
+``make equiv-place`` and        grades' trial layouts equal the RTL
+``make equiv-final``
+gate-level runs of the          all twelve runs pass on the synthesized and
+sign-off command (gatesim)      final netlists of both grades' trials, from
+                                three random starts and from all ones
 select-tree report,             fails on a stage copy whose detector select
 ``make select-trees-fault``     flops are renamed, as no detector select
                                 register is found
 ==============================  ============================================
 
 The bench, coverage and mutant figures come from one run of the sign-off
-command with ``--only lock,design,bench,coverage,mutants``. Besides the
+command with ``--only lock,design,bench,coverage,mutants``, and the
+gate-level runs from one with ``--only gatesim`` for each grade. Besides the
 figures above, the CINR user register that is never reset and the inverted
 ``stat_ready`` were proved equivalent and the sign memories' address gate
 was set aside, as in runs r13 and r14. The default
