@@ -9,6 +9,7 @@ SIGNOFF        := signoff
 include flow/grades.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/power.mk
 include tests/scan/scan.mk
 
 .PHONY: all cases model-test bench lanes fourstate units early ci signoff area clean
