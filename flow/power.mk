@@ -101,27 +101,28 @@ gating-report: $(POWER_TABLE) flow/power_gating.py flow/power_report.py $(POWER_
 # Reports on bad inputs
 # ============================================================================
 
-# The report must fail on an activity file whose scope names no instance of
-# the block, on one whose clock never toggles, and on an instance table in
-# which no cell belongs to u_csr. The bad files are timed on placement
-# estimates, which leave the activity checks as they are.
+# The report must fail on an activity file without the block's scope, on
+# one that holds the scope but no net, on one whose clock never toggles, and
+# on an instance table in which no cell belongs to u_csr. The bad files are
+# timed on placement estimates, which leave the activity checks as they are.
 POWER_FAULT    := $(POWER_DIR)/fault
 POWER_REPORT   := $(TIMEOUT) 300 $(PYTHON_EXE) flow/power_report.py
 
-define power_fault_session
-	mkdir -p $(POWER_FAULT)/$(1)
-	ODB=$(POWER_ODB) SAIF=$(POWER_FAULT)/$(1).saif OUT_DIR=$(POWER_FAULT)/$(1) PARASITICS=placement \
-	    $(TIMEOUT) 1200 $(PNR) -log $(POWER_FAULT)/$(1)/power.log flow/power.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(POWER_FAULT)/$(1)/power.log; exit 1; }
-endef
+power_fault_session = ODB=$(POWER_ODB) SAIF=$(POWER_FAULT)/$(1).saif OUT_DIR=$(POWER_FAULT)/$(1) PARASITICS=placement \
+    $(TIMEOUT) 1200 $(PNR) -log $(POWER_FAULT)/$(1).log flow/power.tcl > /dev/null 2>&1
 
 power-report-fault: $(POWER_TABLE) $(POWER_ACTIVITY) flow/power_report.py
 	rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
 	sed 's/^(INSTANCE dut$$/(INSTANCE elsewhere/' $(POWER_ACTIVITY) > $(POWER_FAULT)/scope.saif
 	! cmp -s $(POWER_ACTIVITY) $(POWER_FAULT)/scope.saif
-	$(call power_fault_session,scope)
-	! $(POWER_REPORT) $(POWER_FAULT)/scope --saif $(POWER_FAULT)/scope.saif > $(POWER_FAULT)/scope.log 2>&1
-	grep -E "FAIL, no activity: [0-9]+ of [0-9]+ pins annotated" $(POWER_FAULT)/scope.log
+	! $(call power_fault_session,scope)
+	grep -E "no instance rcu_tb/dut" $(POWER_FAULT)/scope.log
+	test ! -f $(POWER_FAULT)/scope/instances.tsv
+	awk '{ print } /^\(INSTANCE dut$$/ { print ")"; print ")"; print ")"; exit }' $(POWER_ACTIVITY) > $(POWER_FAULT)/empty.saif
+	! grep -q "^(NET" $(POWER_FAULT)/empty.saif
+	$(call power_fault_session,empty) || { tail -20 $(POWER_FAULT)/empty.log; exit 1; }
+	! $(POWER_REPORT) $(POWER_FAULT)/empty --saif $(POWER_ACTIVITY) > $(POWER_FAULT)/empty_report.log 2>&1
+	grep -E "FAIL, no activity: [0-9]+ of [0-9]+ pins annotated" $(POWER_FAULT)/empty_report.log
 	awk '/^\(INSTANCE dut$$/ { inside = 1 } inside && /^\(clk / { sub(/\(TC [0-9]+\)/, "(TC 0)"); inside = 0 } { print }' \
 	    $(POWER_ACTIVITY) > $(POWER_FAULT)/still.saif
 	! cmp -s $(POWER_ACTIVITY) $(POWER_FAULT)/still.saif
