@@ -769,3 +769,256 @@ a common part with the memories' views, the scan insertion and the supply
 feed points. Each names the modes func and shift, the clock port ``clk``, the
 port prefixes of the interface document, its grade's layout and a workload
 at its grade's period. The sign-off record holds the figures of both.
+
+14. Power
+=========
+
+14.1 Measurement
+----------------
+
+The block's power is measured on the workload run of the testbench
+(``test=workload``), three back-to-back opportunities in 113,117 cycles,
+with the clock at the grade's func period. ``make power-report`` takes the
+netlist of a saved layout stage and runs the workload on it at gate level
+from reset, with the cells' functions from their Liberty views, and writes
+the activity of every cell pin. The stage is then timed at the typical
+corner (1.20 V, 25 C) with the func constraints, propagated clocks and the
+parasitics of its stage: extracted wires for a routed layout, the global
+route's estimate at global route, and the placement estimate before. The
+memory pins, for which the simulation writes no activity of their own,
+take that of their nets. Every instance's power is computed from that
+activity, and each report fails where no pin is annotated or fewer than
+99% are, where the clock does not toggle, or where a unit of section 2 has
+no cell. ``make power-report-fault`` shows each of these failures on a bad
+input.
+
+The workload's run takes about 4.8 minutes on four threads with 1.5 GB of
+memory, on the final and on the global route stages alike, and the timing
+and power session 5 to 8 s with 0.3 to 0.6 GB. Glitches are not simulated,
+since the cells have no delay in the simulation, as in the sign-off.
+
+14.2 Attribution and classes
+----------------------------
+
+Each cell counts in one line of the unit table by the rules below, applied
+in this order.
+
+- The spare cells, their clock gates and the flops that hold those gates
+  shut, whose names begin with ``spare_g``, make the spare line.
+- The other buffers, inverters and clock gates reached from ``clk`` make
+  the clock tree line, each with the net that it drives.
+- A cell whose name begins with a unit's instance, such as
+  ``u_file.g_entry[3].value[5]`` or ``u_file._12345_``, belongs to that unit.
+  The lanes are ``g_lane[0]`` to ``g_lane[5]``.
+- Any other cell takes the unit most common among the cells that it
+  drives, where an unnamed load counts with the unit that it took in turn
+  and a stream output port with the unit that drives it (``out_*`` the
+  egress, ``in_ready`` the ingress).
+- A cell that still has no unit, such as a buffer ahead of a scan output,
+  takes the unit most common among its drivers, traced back alike. The
+  stream inputs count with the ingress and the egress, and ``rst_n`` and
+  ``test_mode`` with ``u_reset``.
+
+Ties go to the earlier line of the unit table. Each cell's power is also
+split into the classes below, which add up to the total.
+
+====================  ========================================================
+Class                 Contents
+====================  ========================================================
+clock tree            internal and switching power of the clock buffers and
+                      clock gates, the switching power including the clock
+                      pins that their nets load
+register clock pins   the flops' internal power computed again with every
+                      pin but the clock pin held still at its own duty
+register data         the rest of the flops' internal power, and the
+                      switching power of the nets that they drive
+logic                 internal and switching power of all other cells
+memories              internal and switching power of the seven memories
+leakage               leakage of every cell
+====================  ========================================================
+
+14.3 Power by unit
+------------------
+
+The table below gives the power of each line on the final layouts of runs
+r13 (133 MHz) and r14 (160 MHz), with the part in the flops' clock pins.
+
+=============  =====  ========  ==============  ========  ==============
+Line           Flops  r13 (mW)  r13 clock pins  r14 (mW)  r14 clock pins
+=============  =====  ========  ==============  ========  ==============
+``u_reset``    2      0.006     0.006           0.007     0.007
+``u_ingress``  759    0.343     0.038           0.401     0.046
+``u_csr``      251    0.257     0.214           0.305     0.257
+``u_sample``   347    0.719     0.116           0.867     0.140
+``u_diff``     410    2.971     0.571           3.597     0.689
+``u_sign``     254    0.300     0.175           0.363     0.210
+``u_seq``      174    0.500     0.256           0.588     0.307
+lane 0         106    0.641     0.300           0.778     0.361
+lane 1         106    0.646     0.300           0.787     0.361
+lane 2         106    0.628     0.300           0.775     0.361
+lane 3         106    0.627     0.300           0.756     0.361
+lane 4         106    0.625     0.300           0.756     0.361
+lane 5         106    0.616     0.300           0.740     0.361
+``u_file``     704    6.792     0.741           7.980     0.890
+``u_det``      213    0.356     0.265           0.426     0.318
+``u_cinr``     830    0.373     0.315           0.459     0.378
+``u_result``   108    0.138     0.126           0.166     0.151
+``u_egress``   130    0.006     0.006           0.007     0.007
+clock tree     0      5.956     0.000           7.616     0.000
+spare cells    84     0.022     0.000           0.027     0.000
+total          4,902  22.522    4.630           27.400    5.566
+=============  =====  ========  ==============  ========  ==============
+
+The accumulator file takes the largest share, most of it in its logic
+(5.32 mW at 133 MHz), which holds the lanes' 16:1 reads and the write
+selects. The clock tree comes second. Nearly half of each lane's power lies
+in its flops' clock pins, most of that in the free-running read-select
+copies.
+
+14.4 Power by class
+-------------------
+
+The classes are listed below in mW for the final layouts and for the
+global route stages of the same runs. The global route's estimate comes
+within 0.3% of the final layout's total in both grades.
+
+===================  =========  ================  =========  ================
+Class                r13 final  r13 global route  r14 final  r14 global route
+===================  =========  ================  =========  ================
+clock tree           5.977      6.113             7.642      7.802
+register clock pins  4.630      4.630             5.566      5.566
+register data        3.394      3.372             4.070      4.042
+logic                8.067      7.960             9.580      9.383
+memories             0.443      0.443             0.532      0.531
+leakage              0.010      0.010             0.010      0.010
+total                22.522     22.529            27.400     27.335
+===================  =========  ================  =========  ================
+
+14.5 Register groups
+--------------------
+
+A register group is a register's name with its indices taken out, so that
+one group holds the same register of every lane or entry. The groups with
+the highest power on the final layouts are listed below.
+
+====================================  =====  =====  ===================  ==============  ==============
+Group                                 Flops  Clock  r13 clock pins (mW)  r13 total (mW)  r14 total (mW)
+====================================  =====  =====  ===================  ==============  ==============
+``g_lane[*].u_lane.read_select[*]``   384    free   1.090                1.565           1.884
+``u_file.g_entry[*].value[*]``        704    gated  0.741                1.472           1.746
+``g_lane[*].u_lane.operand_i[*]``     78     gated  0.219                0.568           0.680
+``g_lane[*].u_lane.operand_q[*]``     78     gated  0.220                0.556           0.690
+``g_lane[*].u_lane.write_select[*]``  96     free   0.273                0.386           0.475
+``u_sample.read_data[*]``             192    gated  0.068                0.202           0.246
+``u_diff.previous[*]``                192    gated  0.067                0.171           0.197
+``u_diff.part_ii[*]``                 24     gated  0.054                0.124           0.149
+``u_diff.part_iq[*]``                 24     gated  0.054                0.122           0.152
+``u_diff.part_qq[*]``                 24     gated  0.054                0.122           0.144
+====================================  =====  =====  ===================  ==============  ==============
+
+14.6 Clock gating
+-----------------
+
+``make gating-report`` traces the clock from ``clk`` and gives each
+register the clock gate nearest above it. Of the 4,902 flops, 3,889 stand
+behind the 56 functional gates, 84 behind the 11 spare gates and 929 on the
+free-running clock, in both grades. Their split by unit is given below.
+
+=============  =============  ============
+Line           Behind a gate  Free-running
+=============  =============  ============
+``u_reset``    0              2
+``u_ingress``  754            5
+``u_csr``      176            75
+``u_sample``   332            15
+``u_diff``     392            18
+``u_sign``     200            54
+``u_seq``      134            40
+lane 0         26             80
+lane 1         26             80
+lane 2         26             80
+lane 3         26             80
+lane 4         26             80
+lane 5         26             80
+``u_file``     704            0
+``u_det``      128            85
+``u_cinr``     721            109
+``u_result``   64             44
+``u_egress``   128            2
+spare cells    84             0
+total          3,973          929
+=============  =============  ============
+
+Every group of free-running registers matches a pattern of the table
+``flow/power_free_running.tsv``, which gives its reason and the most flops
+that the pattern may hold, and the report fails on a group that matches
+none or holds more. The largest groups are listed below with their clock
+pins' power on the final layout of run r13.
+
+====================================  =====  ===============  =========================================================================
+Group                                 Flops  Clock pins (mW)  Reason
+====================================  =====  ===============  =========================================================================
+``g_lane[*].u_lane.read_select[*]``   384    1.090            read select of the accumulate, loads in every cycle of a correlation
+``g_lane[*].u_lane.write_select[*]``  96     0.273            write select of the accumulate, loads in every cycle of a correlation
+``u_det.product[*]``                  34     0.097            serial threshold product, held through a multiplexer outside its 16 steps
+``u_cinr.stat_resp_data[*]``          32     0.091            statistics readback data, held through a multiplexer on its enable
+``u_cinr.report_target_q[*]``         16     0.045            report target, held through a multiplexer on its enable
+``u_csr.broken_count[*]``             16     0.045            event counter, held through a multiplexer on its enable
+``u_csr.lone_pilots[*]``              16     0.045            event counter, held through a multiplexer on its enable
+``u_csr.opportunities[*]``            16     0.045            event counter, held through a multiplexer on its enable
+``u_det.multiplier[*]``               16     0.045            serial threshold product, held through a multiplexer outside its 16 steps
+``u_csr.request_tag[*]``              12     0.034            control of register and table accesses and readback requests
+====================================  =====  ===============  =========================================================================
+
+The share of the workload's cycles in which a gate is enabled is the
+toggle rate of its output against that of the clock. The shares below are
+the same on both final layouts. The lanes' gates are open in nearly every
+cycle of the workload, so their registers gain little from them, while
+the file's entries are clocked in about a third of the cycles.
+
+=========================================  =====  ==============  ============
+Gates                                      Count  Registers each  Enabled (%)
+=========================================  =====  ==============  ============
+``g_lane[0..5].u_lane.u_gate``             6      26              97.77
+``u_diff.u_pipe_gate``                     1      200             78.61
+``u_seq.u_head_gate``                      1      34              73.33
+``u_seq.u_tail_gate``                      1      34              70.27
+``u_file.g_entry[0..15].u_gate``           16     44              36.66
+``u_sample.u_address_gate``                1      8               12.99
+``u_sample.u_capture_gate``                1      192             12.22
+``u_diff.u_previous_gate``                 1      192             12.22
+``u_sign.u_address_gate``                  1      8               9.62
+``u_det.u_engine0.u_gate``, ``u_engine1``  2      64              6.11
+``u_sign.g_capture[0..1].u_gate``          2      64              4.58, 4.59
+``u_ingress.u_head_gate``                  1      112             1.65
+``u_ingress.u_stage1_gate``, ``stage2``    2      392, 138        1.19
+``u_sample.u_data_gate``, ``energy``       2      98, 34          0.77
+``u_csr.u_data_gate``, ``u_sign``          2      64              0.45
+the seven gates of ``u_cinr``              7      47 to 220       0.21 to 0.35
+the other eight functional gates           8      16 to 112       0.07 at most
+``spare_gate00`` to ``spare_gate10``       11     7 or 8          0.00
+=========================================  =====  ==============  ============
+
+14.7 Comparison with the sign-off
+---------------------------------
+
+Given the sign-off's report of the same layout (``SIGNOFF_REPORT``), the
+power report checks that the report was made from the layout's DEF, by its
+SHA-256, and compares the totals. A difference of more than 2% fails the
+report unless the sign-off's own table of instances shows where it lies,
+and the report then prints that cause. The totals are compared below.
+
+============  ================  =============  ==========  ===================================
+Layout        This report (mW)  Sign-off (mW)  Difference  Flops, internal, sign-off less this
+============  ================  =============  ==========  ===================================
+r13, 133 MHz  22.522            26.692         -15.6 %     4.250 mW, 102 % of it
+r14, 160 MHz  27.400            32.387         -15.4 %     5.106 mW, 102 % of it
+============  ================  =============  ==========  ===================================
+
+Both differences lie in the flops' internal power, on the same instances
+and the same activity. The sign-off's power engine takes about twice the
+clock-pin power of this report on the free-running flops whose data pins
+stay still, where this report takes one rising and one falling energy of
+the cell's Liberty table per cycle. No other part differs by more than
+0.09 mW. Figures of this report are therefore compared with figures of
+this report, and the sign-off's power stays the figure of record.
