@@ -1005,8 +1005,10 @@ the other eight functional gates           8      16 to 112       0.07 at most
 Given the sign-off's report of the same layout (``SIGNOFF_REPORT``), the
 power report checks that the report was made from the layout's DEF, by its
 SHA-256, and compares the totals. A difference of more than 2% fails the
-report unless the sign-off's own table of instances shows where it lies,
-and the report then prints that cause. The totals are compared below.
+report unless the sign-off's own table of instances, matched to this
+report's instance by instance, puts at least 80% of it in one part (such
+as internal power) of one kind of cell, and the report then prints that
+cause. The totals are compared below.
 
 ============  ================  =============  ==========  ===================================
 Layout        This report (mW)  Sign-off (mW)  Difference  Flops, internal, sign-off less this

@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -232,7 +233,7 @@ def compare(cells, total, report_path, def_path):
     if not os.path.isfile(report_path):
         fail(f"no sign-off report {report_path}")
     report = json.load(open(report_path))
-    digest = os.popen(f"sha256sum '{def_path}'").read().split()[0] if os.path.isfile(def_path) else ""
+    digest = hashlib.sha256(open(def_path, "rb").read()).hexdigest() if os.path.isfile(def_path) else ""
     if not digest or digest not in report.get("inputs", {}).values():
         fail(f"{report_path} is not a sign-off run of {def_path}")
     signoff = report.get("figures", {}).get("power_mw")
