@@ -60,6 +60,7 @@ step function       verdict PARTIAL signoff run signoff/rcu.toml --only lock,des
 step lanes          env LANES_OUT=build/lanes sh tests/lanes/run.sh
 step fourstate      env FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
 step units          make --no-print-directory units
+step units-fault    make --no-print-directory units-fault
 
 # ============================================================================
 # Flow through placement
@@ -68,6 +69,7 @@ step units          make --no-print-directory units
 step place          make place place-timing
 step constraints    constraints_match
 step floorplan      make check-floorplan
+step select-trees   make --no-print-directory select-trees select-trees-fault STAGE=3_place
 step equivalence    make equiv-place
 step early          verdict PARTIAL make --no-print-directory early
 
