@@ -34,10 +34,10 @@ views: views-check views-compare views-density
 SLOW_CAP_SCALE := 1.12
 FAST_CAP_SCALE := 0.88
 
-$(NOMINAL_SPEF): $(FINAL_ODB) flow/views_extract.tcl $(FLOW_COMMON) tools/tools.mk
+$(NOMINAL_SPEF): $(FINAL_DEF) flow/views_extract.tcl tools/tools.mk
 	mkdir -p $(dir $@)
-	ODB=$(FINAL_ODB) SPEF=$@ $(TIMEOUT) 1200 $(PNR) -log $(VIEWS_DIR)/views_extract.log flow/views_extract.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_extract.log; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$@ MEMORIES="$(MEMORIES)" $(TIMEOUT) 1200 $(VIEW) -log $(VIEWS_DIR)/views_extract.log \
+	    flow/views_extract.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views_extract.log; exit 1; }
 	@grep -E "^views:|$(EXTRACT_NOTES)" $(VIEWS_DIR)/views_extract.log
 
 $(VIEWS_DIR)/rcu_slow.spef: $(NOMINAL_SPEF) flow/scale_spef.py
@@ -174,9 +174,11 @@ views-compare: $(ARCS_FILES) flow/compare_arcs.py
 # The models are compared again with the routed block on the sign-off's own
 # extraction, taken from a sign-off run of the same layout, such as
 # make views-compare-signoff SIGNOFF_DIR=build/signoff/rcu/full, which make
-# signoff runs after its sign-off run. The views' extraction gives 1.6 to
-# 1.9 % more wire capacitance than the sign-off's, which moved arcs by up to
-# 19.7 ps on runs r10, r13 and r14, so the limit here is 20 ps.
+# signoff runs after its sign-off run. Both extractions come from OpenROAD
+# with the same rules, so only the views' abstraction and the sign-off's
+# timer set them apart (3.8 ps at most on runs r19 and r20). The router's
+# own extraction had moved arcs by up to 25 ps against this, and the limit
+# of 20 ps still finds a model written from it.
 SIGNOFF_ARCS   := $(ARCS_DIR)/signoff
 SIGNOFF_LIMIT  := 0.020
 CORNER_slow    := slow_1p08V_125C
