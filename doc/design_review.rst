@@ -85,9 +85,11 @@ S4     The CINR target is latched by ranging      medium    CINR_TARGET is latch
 
 The table below lists the findings of the reading of the first full pass
 (run r06), C1 to C5, of the closure layout (run r08), D1 to D6, and of
-release 1.0 (run r10), E1 to E5. Run r08 is the full sign-off of the layout
-with the fixes of C1 to C5, run r10 that with the fixes of D1 to D6, and
-runs r13 (133 MHz) and r14 (160 MHz) those with the fixes of E1 to E5.
+release 1.0 (run r10), E1 to E5, and of release 1.1 (runs r13 and r14), G1
+to G5. Run r08 is the full sign-off of the layout with the fixes of C1 to
+C5, run r10 that with the fixes of D1 to D6, runs r13 (133 MHz) and r14
+(160 MHz) those with the fixes of E1 to E5, and runs r19 (133 MHz) and r20
+(160 MHz) those with the fixes of G1 to G5.
 
 =====  =========================================  ========  ==============================================  ===============================
 No.    Failing case                               Severity  Fix                                             Covered by
@@ -182,6 +184,33 @@ E5     The registers on the worst path sat nine   low       None to the construc
                                                             56 clock gates, which take up to 0.87 ns. One
                                                             memory chain left without a load, a fault of
                                                             the memory branch step, is now removed.
+G1     On the same builder settings the 160 MHz   medium    The builder aims its leaves at a slew of 150    ``make clock-levels`` at the
+       tree was two to three levels deeper than             ps at the slow corner (about 90 ps at the       clock tree and final stages;
+       the 133 MHz one (plain registers 10 to 11            typical corner, where the sign-off allows 150   trials r18a to r18c; r19, r20
+       buffers against 7 to 8, latency 1.71                 ps). At the libraries' own aim of 84 ps the
+       against 1.46 ns) and took 7.57 mW,                   builder's depth moved with the period alone:
+       against 7.10 mW for the 133 MHz tree                 the placement of r14 took 7 to 9 levels at 6.6
+       scaled by frequency.                                 to 7.5 ns and 9 to 11 at 6.2 to 6.4 ns, and
+                                                            the builder's skew and timing options did not
+                                                            change that.
+G2     The detector's entry select reached the    medium    The detector registers the select of each of    ``make select-trees`` with the
+       file's two detector ports through trees              its two ports one-hot in four copies, each      detector ports; ``make
+       that the repairs strung into                         driving one column group, loaded as the drain   select-trees-fault``; ``make
+       ``sg13g2_buf_1`` chains (fanout 171,                 enters its read state and zero outside it,      compare-slack``; r19, r20
+       three in series on the worst path of                 behind a clock gate (the specification,
+       r13), and the global route read that path            section 6).
+       0.67 ns better than the sign-off.
+G3     The timing views were compared with the    low       ``make signoff`` compares them with the routed  ``make signoff``; r19, r20 and
+       routed block on the sign-off's own                   block on its sign-off run's extraction, after   the fresh clones
+       extraction on r10 only.                              that run, and fails beyond 20 ps.
+G4     The spare report did not count the 11      low       The report counts each gate with its holding    ``make spare-report``; ``make
+       spare clock gates, their holding flops               flop and tie cell by the groups that it         spare-report-fault``; r19, r20
+       and tie cells.                                       clocks, with their area, and fails where one
+                                                            is missing or wired otherwise.
+G5     The densities of the filled GDS of         low       ``make views`` measures every layer of the      ``make views``; ``make views-
+       release 1.1 were not measured, and the               filled GDS over the block and over the kit's    density-fault``; r19, r20
+       integration notes gave those of r08.                 800 um windows, stepped by 400 um, against the
+                                                            kit's density rules.
 =====  =========================================  ========  ==============================================  ===============================
 
 The figures of D1 to D4 before and after are listed in the record of run
@@ -204,3 +233,18 @@ with sequential power 1.62 mW higher and the clock tree and the logic
 balancing, and the one fault found, a memory chain left without a load, is
 fixed. The mutant of D5 was drawn again for the RTL of release 1.1, and the
 sign-off's proof then found it equivalent.
+
+The figures of G1 to G5 before and after are listed in the record of runs
+r17 to r24. The slew aim of G1 takes the 160 MHz tree from 9 to 11 levels
+to 7 above the plain registers and its latency from 1.71 to 1.38 ns, and
+the clock tree's power on the workload falls from 7.57 to 4.82 mW at
+160 MHz and from 5.92 to 4.50 mW at 133 MHz, with the fewer free-running
+sinks of the power changes. The detector's port paths of G2 now have over
++2.3 ns of slack in both grades, where r13's worst path ran through them
+at +0.671 ns. At 133 MHz the global route still reads the 100 worst ends
+0.25 ns better than the sign-off on average, now on the file's
+entry-to-entry paths. The views of G3 took the layout tool's extraction up
+to release 1.1, and on the first layouts of release 1.2 they differed by up
+to 24.9 ps from the block on the sign-off's extraction, so ``make views``
+now extracts with OpenROAD, which gives the sign-off's wire capacitance,
+and the worst arc differs by 3.8 ps.
