@@ -38,8 +38,9 @@ The Liberty models are written one corner to a session and from constraints
 without the driving cells, so the fast model carries the fast corner's own
 clock-to-output. The models include the clock tree's insertion delay, so
 they must be timed with a propagated clock. The flow platform's extraction
-rules hold one nominal model. Each corner's SPEF file is that extraction with
-its capacitance scaled as the sign-off scales it at the corner (1.12 slow,
+rules hold one nominal model, and the views take OpenROAD's extraction of the
+final DEF with them, as the sign-off does. Each corner's SPEF file is that
+extraction with its capacitance scaled as the sign-off scales it at the corner (1.12 slow,
 0.88 fast, resistance nominal), and each corner's Liberty model is timed on
 its own SPEF. Section 9 compares the models with the sign-off's timing.
 
@@ -86,10 +87,10 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (runs r13, r14)
+Share                               Limit          Measured (runs r19, r20)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   1.07% (12.9 mV) at 133 MHz,
-                                                   1.29% (15.5 mV) at 160 MHz
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.82% (9.8 mV) at 133 MHz,
+                                                   1.00% (12.0 mV) at 160 MHz
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -103,23 +104,26 @@ lowers the block's drop below this figure.
 mode func and at 25 MHz at most in mode shift. The block's tree starts at a
 root buffer beside the pin, so the pin drives one buffer input (0.019 pF in
 the slow model). The insertion delay and skew on the final layouts of
-release 1.1 are listed below, from the flow's clock report on the layout
-tool's extraction (runs r13 and r14). The memories' clock pins are fed
+release 1.2 are listed below, from the flow's clock report on the layout
+tool's extraction (runs r19 and r20). The memories' clock pins are fed
 about 0.5 ns ahead of the flops at the slow corner, so that their read data
 has more of the cycle.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay to the flops, mean  1.46 ns         0.66 ns         1.71 ns         0.72 ns
-flops' latency range                1.33..1.59 ns   0.58..0.73 ns   1.51..1.76 ns   0.66..0.75 ns
-skew between flops                  0.26 ns         0.15 ns         0.25 ns         0.09 ns
-memories' clock pins                0.80..1.07 ns   0.36..0.50 ns   1.05..1.29 ns   0.45..0.55 ns
-port registers' spread on the mean  0.13 ns         0.07 ns         0.08 ns         0.02 ns
+insertion delay to the flops, mean  1.48 ns         0.67 ns         1.38 ns         0.61 ns
+flops' latency range                1.36..1.61 ns   0.60..0.73 ns   1.23..1.49 ns   0.56..0.69 ns
+skew between flops                  0.25 ns         0.13 ns         0.27 ns         0.13 ns
+memories' clock pins                0.91..1.09 ns   0.42..0.54 ns   0.76..1.14 ns   0.35..0.50 ns
+port registers' spread on the mean  0.13 ns         0.06 ns         0.12 ns         0.08 ns
 ==================================  ==============  ==============  ==============  ==============
 
-The top must balance its own registers that talk to the block's ports to
-the insertion delay of the grade that it takes. The Liberty models carry it
+Release 1.2 builds the tree with a slew aim of 0.15 ns at the register
+clock pins, so the 160 MHz tree's insertion delay fell by 0.33 ns against
+release 1.1 (1.71 ns), and the 133 MHz tree's rose by 0.02 ns. The top must
+balance its own registers that talk to the block's ports to the insertion
+delay of the grade that it takes. The Liberty models carry it
 in every arc.
 
 5. Reset
@@ -131,10 +135,10 @@ edges of ``clk``, which is the minimum reset length. A reset acts one and two
 edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
 memory is cleared. The clear is distributed by a tree of six or seven buffer
-levels to 4,816 clear pins. Its recovery slack at the slow
-corner is +4.85 ns at 133 MHz and +3.48 ns at 160 MHz, and its removal slack
-at the fast corner +0.64 ns and +0.57 ns, by the layout tool's extraction
-of runs r13 and r14.
+levels to the clear pin of every functional flop. Its recovery slack at the
+slow corner is +4.80 ns at 133 MHz and +3.70 ns at 160 MHz, and its removal
+slack at the fast corner +0.53 ns and +0.51 ns, by the layout tool's
+extraction of runs r19 and r20.
 
 6. Test
 =======
@@ -199,29 +203,32 @@ die. Every window thus lies wholly inside the block and every point of the
 block lies in a window, eight windows in all, two across and four up.
 ``make views`` writes each grade's table into
 ``build/views/GRADE/density/density.rst``, with every window's figures
-beside it. The table below gives the densities of the filled GDS of the release 1.1
-layouts, runs r13 (133 MHz) and r14 (160 MHz), in percent, with the names
-of the kit's rules. GatPoly and the two top metals have global limits
+beside it. The table below gives the densities of the filled GDS of the
+release 1.2 layouts, runs r19 (133 MHz) and r20 (160 MHz), in percent, with
+the names of the kit's rules. GatPoly and the two top metals have global limits
 alone.
 
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Layer      Global limit (%)            Window limit (%)             r13 global  r13 windows     r14 global  r14 windows
+Layer      Global limit (%)            Window limit (%)             r19 global  r19 windows     r20 global  r20 windows
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  36.06       35.53 to 37.56  36.07       35.72 to 37.53
-GatPoly    15 or more (GFil.g)         none                         23.38       22.00 to 23.63  23.41       22.01 to 23.74
-Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.81       31.89 to 38.83  36.55       31.74 to 37.89
-Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  37.93       28.87 to 39.82  37.67       28.90 to 38.27
-Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  39.30       30.99 to 40.75  38.99       31.37 to 39.08
-Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  44.30       32.79 to 48.56  44.27       33.55 to 47.08
-Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  39.85       34.99 to 42.24  40.43       35.94 to 41.95
+Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  35.84       35.55 to 37.36  35.86       35.44 to 37.22
+GatPoly    15 or more (GFil.g)         none                         23.63       22.07 to 24.12  23.60       22.23 to 24.23
+Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.45       31.71 to 38.22  36.57       31.34 to 38.36
+Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  38.66       29.53 to 40.32  38.56       29.81 to 40.13
+Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  39.48       30.91 to 39.84  40.10       32.18 to 40.98
+Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  44.29       32.56 to 48.57  44.71       33.77 to 47.93
+Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  39.56       35.32 to 40.83  40.26       35.87 to 42.55
 TopMetal1  25 to 70 (TM1.c, TM1.d)     none                         32.29       31.99 to 33.32  32.29       31.99 to 33.32
 TopMetal2  25 to 70 (TM2.c, TM2.d)     none                         0.00        0.00            0.00        0.00
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
 
-Every layer that the block owns meets the deck's limits in both grades. The
-leanest windows of Metal1 to Metal4 are the western ones between 400 um and
-1600 um up. The kit's own density deck, run alone on the two GDS files, gave
-the same global densities and marked no rule but TM2.c. The block's
+Every layer that the block owns meets the deck's limits in both grades, as
+it did on the release 1.1 layouts (runs r13 and r14, Activ 36.06% and
+36.07% global, the leanest Metal2 window 28.87%). The leanest windows of
+Metal1 to Metal4 are the western ones between 400 um and 1600 um up. The
+kit's own density deck, run alone on the two GDS files of release 1.1, gave
+the same global densities and marked no rule but TM2.c. It was not run on
+those of release 1.2. The block's
 sign-off runs the kit's main deck, which checks the widths and spaces of
 the fill, without the density rules, since TopMetal2 belongs to the chip.
 
@@ -230,8 +237,8 @@ no shape on it, so rules TM2.c and TM2.d are the chip's to meet. The chip's
 density run must take the block with its fill. Its windows that straddle
 the block's edge hold part of the block and part of the chip around it, and
 only the chip's run measures them. Activ is only about one point over its
-global minimum in the block, and the leanest Metal2 window holds 28.9%
-against a minimum of 25%, so the chip's fill around the block must not rely
+global minimum in the block (35.84% at 133 MHz), and the leanest Metal2
+window holds 29.5% against a minimum of 25%, so the chip's fill around the block must not rely
 on the block to raise the density of its windows on those layers.
 
 The abstract blocks TopMetal1 between the straps, so the chip routes no
@@ -242,8 +249,8 @@ the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layouts and the sign-offs of runs r13
-(133 MHz) and r14 (160 MHz). Power is that of the sustained workload of the
+The figures below come from the final layouts and the sign-offs of runs r19
+(133 MHz) and r20 (160 MHz) of release 1.2. Power is that of the sustained workload of the
 testbench at the typical corner, with the clock at the grade's period and
 activity from a simulation without cell delays, so glitch power is left
 out.
@@ -251,25 +258,37 @@ out.
 ==================================  ===========================  ===========================
 Figure                              133 MHz                      160 MHz
 ==================================  ===========================  ===========================
-standard cells placed               41,640 cells, 687,834 um2    41,334 cells, 686,801 um2
+standard cells placed               40,116 cells, 659,700 um2    40,853 cells, 664,206 um2
 spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
+spare clock gates, holding flops    33 cells, 1,118 um2          33 cells, 1,118 um2
+and ties
 memories                            7, 562,941 um2               7, 562,941 um2
-utilization of the core             59.4% (cells and memories,   59.3%
+utilization of the core             58.0% (cells and memories,   58.2%
                                     fill excluded)
-accumulator file, placed            7,475 cells, 116,568 um2     7,415 cells, 115,828 um2
-power on the workload               26.7 mW                      32.4 mW
-clock tree power                    5.9 mW                       7.6 mW
+accumulator file, placed            7,567 cells, 115,889 um2     7,646 cells, 115,906 um2
+power on the workload               21.6 mW (26.7 mW in          25.5 mW (32.4 mW in
+                                    release 1.1)                 release 1.1)
+clock tree power                    4.5 mW (5.9 mW)              4.8 mW (7.6 mW)
 memory power                        0.44 mW                      0.53 mW
-energy of the workload              22.6 uJ                      22.9 uJ
+energy of the workload              18.3 uJ                      18.1 uJ
 ==================================  ===========================  ===========================
+
+Release 1.2 takes 5.1 mW less than release 1.1 at 133 MHz and 6.8 mW less
+at 160 MHz on the workload. Its changes lie inside the block and leave every
+port, latency and budget as it was. The top sees them as a lower current on
+the straps (section 3) and as the new insertion delays of section 4.
+``make power-report`` gives the power of a layout by unit and by class, and
+``make gating-report`` the registers behind each clock gate (the
+specification, section 14).
 
 9. Timing views
 ===============
 
 The block has a Liberty model and a SPEF file for each of the sign-off's two
-corners. Both corners come from one extraction of the routed block with the
-flow platform's nominal rules and the technology LEF's resistance on every
-cut layer. Each ground and coupling capacitance is multiplied by 1.12 for the
+corners. Both corners come from one extraction of the routed block, made by
+OpenROAD from the final DEF with the flow platform's nominal rules and the
+technology LEF's resistance on every cut layer, which is the sign-off's own
+extraction. Each ground and coupling capacitance is multiplied by 1.12 for the
 slow corner and by 0.88 for the fast one, and resistance is left nominal,
 which is how the sign-off builds its maximum and minimum RC corners from the
 kit's single rule set. Each model is written in a session of its own, with
@@ -323,26 +342,27 @@ arcs named, on a slow model whose arcs of ``in_data[7]`` and ``out_valid``
 were shifted by 30 ps and on the slow model timed as the fast one.
 
 The table below gives the largest difference, model minus routed block, for
-each kind of arc and corner, in ps, on the layout of release 1.0 (run r10)
-and on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at
-160 MHz), as ``make views`` printed them. ``make views`` writes the full
+each kind of arc and corner, in ps, on the layout of release 1.0 (run r10),
+on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at 160 MHz)
+and on those of release 1.2 (runs r19 and r20), as ``make views`` printed
+them. ``make views`` writes the full
 table of each grade, with the worst bit of every bus, into
 ``build/views/GRADE/arcs/compare.rst``.
 
-=================================  ======  ===========  ===========  ===========
-Arc                                Corner  r10          r13          r14
-=================================  ======  ===========  ===========  ===========
-setup of the stream inputs         slow    +3.2         +4.5         +2.9
-hold of the stream inputs          slow    -3.2         -3.8         -2.9
-clock to output, latest            slow    +3.7         +3.6         +3.8
-clock to output, earliest          slow    +1.4         +1.4         +1.3
-setup of the stream inputs         fast    +1.2         +1.5         +1.1
-hold of the stream inputs          fast    -1.0         -1.2         -1.0
-clock to output, latest            fast    +1.1         +2.0         +2.0
-clock to output, earliest          fast    +0.6         +0.7         +0.7
-=================================  ======  ===========  ===========  ===========
+=================================  ======  ======  ======  ======  ======  ======
+Arc                                Corner  r10     r13     r14     r19     r20
+=================================  ======  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +3.2    +4.5    +2.9    +3.2    +3.4
+hold of the stream inputs          slow    -3.2    -3.8    -2.9    -2.5    -3.3
+clock to output, latest            slow    +3.7    +3.6    +3.8    +3.8    +3.8
+clock to output, earliest          slow    +1.4    +1.4    +1.3    +1.4    +1.4
+setup of the stream inputs         fast    +1.2    +1.5    +1.1    +1.3    +1.2
+hold of the stream inputs          fast    -1.0    -1.2    -1.0    -1.0    -0.9
+clock to output, latest            fast    +1.1    +2.0    +2.0    +2.1    +1.1
+clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======  ======
 
-Every bit lies within 4.5 ps of the routed block on all three layouts. The
+Every bit lies within 4.5 ps of the routed block on all five layouts. The
 models are pessimistic on setup and clock-to-output and optimistic by at
 most 3.8 ps on hold, at the slow corner, where the hold times exceed 0.8 ns.
 The comparison on the layout of run r08 was made by hand against the
@@ -353,37 +373,38 @@ routed block on the sign-off's own extraction, taken from the folder of a
 sign-off run of the same layout (``SIGNOFF_DIR``), and fails where an arc
 differs by more than 20 ps. ``make signoff`` runs it after its sign-off run,
 on that run's extraction, and fails when it fails. The sign-off's verdict
-line stands as the sign-off command prints it. The views' extraction gives
-more wire capacitance than the sign-off's, 1.9% on the layout of run r10,
-1.6% on that of r13 (486.5 pF against 478.9 pF at the slow corner) and 1.8%
-on that of r14 (456.8 pF against 448.8 pF). The table below gives the
-largest difference for each kind of arc and corner, model minus routed
-block, in ps, on the two layouts of release 1.1 with the parasitics of the
-sign-off runs r13 and r14.
+line stands as the sign-off command prints it. Up to release 1.1 the views
+took the layout tool's own extraction, which gave more wire capacitance
+than the sign-off's, 1.9% on the layout of run r10, 1.6% on that of r13
+(486.5 pF against 478.9 pF at the slow corner) and 1.8% on that of r14
+(456.8 pF against 448.8 pF), and the arcs of r13 and r14 came within 19.6
+and 18.7 ps of the sign-off's timing. On the layouts of release 1.2 that
+extraction moved up to ten arcs beyond 20 ps (24.9 ps on the latest
+clock-to-output of ``out_valid`` at 133 MHz, 24.4 ps on the setup of
+``in_data[91]`` at 160 MHz), and ``make views`` now extracts with OpenROAD
+from the final DEF, which gives the sign-off's total wire capacitance
+(390.0 pF nominal on the 133 MHz layout, where the layout tool gave
+397.7 pF). The table below gives the largest difference for each kind of
+arc and corner, model minus routed block, in ps, with the parasitics of the
+sign-off runs of each layout.
 
-=================================  ======  ===========  ===========
-Arc                                Corner  r13          r14
-=================================  ======  ===========  ===========
-setup of the stream inputs         slow    +13.0        +18.7
-hold of the stream inputs          slow    -9.9         +9.9
-clock to output, latest            slow    +19.6        +18.1
-clock to output, earliest          slow    +16.3        +13.8
-setup of the stream inputs         fast    +3.9         +5.4
-hold of the stream inputs          fast    -3.0         +3.3
-clock to output, latest            fast    +6.3         +5.7
-clock to output, earliest          fast    +5.0         +4.3
-=================================  ======  ===========  ===========
+=================================  ======  ======  ======  ======  ======
+Arc                                Corner  r13     r14     r19     r20
+=================================  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +13.0   +18.7   +3.2    +3.4
+hold of the stream inputs          slow    -9.9    +9.9    -2.5    -3.3
+clock to output, latest            slow    +19.6   +18.1   +3.8    +3.8
+clock to output, earliest          slow    +16.3   +13.8   +1.4    +1.4
+setup of the stream inputs         fast    +3.9    +5.4    +1.3    +1.2
+hold of the stream inputs          fast    -3.0    +3.3    -1.0    -0.9
+clock to output, latest            fast    +6.3    +5.7    +2.1    +1.1
+clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======
 
-Every bit lies within 19.6 ps of the sign-off's timing at 133 MHz and
-within 18.7 ps at 160 MHz, on ``out_data[31]`` and ``in_valid`` at the slow
-corner, against 19.7 ps on the layout of run r10 with the parasitics of
-``signoff run signoff/rcu.toml --only parasitics``. The margin to the limit
-is thus under 2 ps on all three layouts. The most optimistic bits at the
-slow corner are the earliest clock-to-output of ``out_data[25]``, 16.3 ps
-late at 133 MHz, and of ``out_data[63]``, 13.8 ps late at 160 MHz, and the
-hold of ``out_ready``, 9.9 ps short at 133 MHz, and of ``in_data[22]``,
-8.9 ps short at 160 MHz. At the fast corner, where the block's hold binds,
-no bit is more than 5.0 ps optimistic.
+On the release 1.2 layouts the figures equal those of ``make views``, since
+the views and the sign-off read the same extraction, and every bit lies
+within 3.8 ps of the sign-off's timing. The release 1.1 figures are those
+of the views of release 1.1 with the layout tool's extraction.
 
 10. Not checked or estimated
 ============================
@@ -397,15 +418,14 @@ estimates.
 - Crosstalk is not analysed by the sign-off. The layout tool's noise
   estimate flagged no net at any stage of run r10, where in run r08 it put
   up to 0.73 of the supply on nets of the clear tree. Its counts were not
-  taken again on the layouts of release 1.1. The estimate's threshold is
+  taken again on the layouts of release 1.1 and 1.2. The estimate's threshold is
   not documented, so the margin below it is not known.
 - Power comes from a simulation without cell delays, so glitch power is not
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.070 ns of slack at 133 MHz and 0.073 ns at
-  160 MHz (runs r13 and r14), on the data inputs of the statistics memory
-  at 133 MHz and of a sample memory at 160 MHz, and the block's hold within
+- Hold at the fast corner has 0.060 ns of slack at 133 MHz and 0.067 ns at
+  160 MHz (runs r19 and r20), and the block's hold within
   a chip may be a few ps worse than alone.
 - The memories' timing comes from the kit's Liberty views at three corners.
   Their BIST and delay pins are not timed.
@@ -415,10 +435,6 @@ estimates.
 - No change has yet been made with the spare cells, so the metal-only change
   flow with them, and the opening of a spare clock gate, are untried on this
   block.
-- The views' comparison with the sign-off's own extraction has less than
-  2 ps of margin to its 20 ps limit on every layout measured, so a layout
-  with slightly more wire can fail ``make signoff`` on it while its models
-  stay as close to the views' own SPEF files as before.
 - The block's densities are measured in windows that lie inside the block.
   The chip's windows across the block's edge are not measured here.
 
@@ -430,19 +446,19 @@ memories, the supply grid and feed points, the port budgets in ns, the test
 protocol and the spare cells. They differ in the layout, which each grade
 builds and closes at its own period, and so in the views. The differences
 that the top level sees are listed below, at the slow corner unless named,
-from runs r13 and r14 and the grades' models.
+from runs r19 and r20 and the grades' models of release 1.2.
 
 =========================================  ==============  ==============
 Figure                                     133 MHz         160 MHz
 =========================================  ==============  ==============
 func period                                7.5 ns          6.25 ns
-insertion delay to the flops, mean         1.46 ns         1.71 ns
-``out_valid`` clock to output, latest      3.21 ns         3.57 ns
-``in_ready`` clock to output, latest       3.15 ns         3.46 ns
-``in_tag`` setup, worst bit                -0.49 ns        -0.30 ns
-``in_data`` hold, worst bit                0.95 ns         1.21 ns
-power on the workload (typical corner)     26.7 mW         32.4 mW
-static IR drop, worst rail                 1.07%           1.29%
+insertion delay to the flops, mean         1.48 ns         1.38 ns
+``out_valid`` clock to output, latest      3.42 ns         2.95 ns
+``in_ready`` clock to output, latest       3.28 ns         2.82 ns
+``in_tag`` setup, worst bit                -0.56 ns        -0.38 ns
+``in_data`` hold, worst bit                0.97 ns         0.92 ns
+power on the workload (typical corner)     21.6 mW         25.5 mW
+static IR drop, worst rail                 0.82%           1.00%
 =========================================  ==============  ==============
 
 A top built for one grade must take that grade's Liberty models and SPEF

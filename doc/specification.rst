@@ -666,7 +666,9 @@ die area                        2,170,950 um2
 core                            1144.80 x 1840.86 um
 utilization at the floorplan    52.01% (release 1.0),
                                 53.14% and 53.24% (release
-                                1.1, 133 and 160 MHz)
+                                1.1, 133 and 160 MHz),
+                                52.56% and 52.64% (release
+                                1.2)
 ==============================  ==========================
 
 8.2 Bands
@@ -851,7 +853,8 @@ workload's activity.
 
 The tree is rooted at a buffer beside the ``clk`` pin and built within the
 Liberty fanout limit of 8, in clusters of eight with the skew bounded at
-0.1 ns. The seven macro clock pins hang on an early branch, about 0.5 ns
+0.1 ns and the slew at the register clock pins aimed at 0.15 ns at the slow
+corner. The seven macro clock pins hang on an early branch, about 0.5 ns
 ahead of the flops' mean at the slow corner (0.45 ns aimed on placement
 estimates), which helps both the memories' read path and their input hold.
 At 6.25 ns the read data into the capture registers binds setup, while the
@@ -865,13 +868,16 @@ pin before are removed, and so is any chain that a memory buffer leaves
 without a load when it moves to a better net. One such chain stayed in the
 tree of run r10 (``clkbuf_leaf_24_clk``), driving no sink. Registers on port
 paths are kept within the port-skew window, which is 3% of the period or
-0.5 ns, with macros. The routed trees of release 1.1 measure 1.46 ns of
-latency and 0.26 ns of skew at 133 MHz (run r13) and 1.70 ns and 0.25 ns at
-160 MHz (run r14) at the slow corner in the sign-off.
+0.5 ns, with macros. The routed trees of release 1.2 measure 1.47 ns of
+latency and 0.26 ns of skew at 133 MHz (run r19) and 1.37 ns and 0.27 ns at
+160 MHz (run r20) at the slow corner in the sign-off, with 94 and 92 ps of
+slew at the register clock pins at the typical corner, where the sign-off
+allows 150 ps.
 
-The tree is deeper than its sinks need (4,594 in run r10 and 4,909 in
-release 1.1), because the builder balances the 3,889 registers behind the
-56 functional clock gates against the sinks without a gate. The widest
+The tree is deeper than its sinks need (4,594 in run r10, 4,909 in release
+1.1 and 4,715 in release 1.2), because the builder balances the registers
+behind the functional clock gates (3,889 behind 56 gates in release 1.1,
+4,350 behind 76 in release 1.2) against the sinks without a gate. The widest
 gates, such as the capture gate of the sample
 memories with 192 registers, take up to 0.87 ns from their clock input to
 their registers, and the earliest gate is reached 0.76 ns after the port, so
@@ -890,10 +896,10 @@ port and gives, for each class of sink, the buffers between the port and
 the pin and the latency at the slow corner. Clock gates are not counted as
 buffers. The report fails where the tree can't be traced, a class has no
 sinks or a buffer drives no sink. The table below gives the routed layouts
-of run r10 and of release 1.1 at both grades (runs r13 and r14), with
-extracted wires. In release 1.1 the spare flops include the eleven flops
-that hold the spare gates shut, and the plain registers include the lanes'
-read-select copies.
+of run r10, of release 1.1 (runs r13 and r14) and of release 1.2 (runs r19
+and r20), with extracted wires. From release 1.1 on, the spare flops
+include the eleven flops that hold the spare gates shut, and the plain
+registers include the lanes' read selects.
 
 ================  =======  =====  ==================  ==========  ==========
 Class             Layout   Sinks  Buffers (min,       Latency     Latency
@@ -911,16 +917,47 @@ plain registers   r14      929    10, 10.26, 11       1.706       1.727
 gated registers   r14      3,889  8, 8.89, 10         1.706       1.758
 memories          r14      7      6, 7.29, 9          1.191       1.290
 spare flops       r14      84     8, 9.11, 10         1.693       1.748
+plain registers   r19      274    7, 7.76, 8          1.442       1.473
+gated registers   r19      4,350  6, 6.43, 7          1.477       1.611
+memories          r19      7      5, 5.29, 6          1.027       1.090
+spare flops       r19      84     6, 6.38, 8          1.463       1.541
+plain registers   r20      274    7, 7.00, 7          1.370       1.474
+gated registers   r20      4,350  5, 5.97, 7          1.377       1.492
+memories          r20      7      4, 4.57, 6          0.886       1.137
+spare flops       r20      84     6, 6.00, 6          1.378       1.414
 ================  =======  =====  ==================  ==========  ==========
 
-The registers' skew in this report is 0.213 ns in run r10, 0.263 ns in r13
-and 0.249 ns in r14, and the trees hold 872, 916 and 967 buffers. The
-memories lead the registers' mean by 0.53 and 0.52 ns, for the aim of
-0.45 ns on placement estimates. At 160 MHz the builder made the tree two to
-three levels deeper than at 133 MHz on the same settings and a placement of
-the same RTL, and its latency is 0.24 ns longer. The spare-gate trial on
+The registers' skew in this report is 0.213 ns in run r10, 0.263 ns in
+r13, 0.249 ns in r14, 0.249 ns in r19 and 0.267 ns in r20, and the trees
+hold 872, 916, 967, 973 and 925 buffers. The memories lead the registers'
+mean by 0.53 and 0.52 ns in r13 and r14 and by 0.45 and 0.49 ns in r19 and
+r20, for the aim of 0.45 ns on placement estimates. The spare-gate trial on
 the placement of run r10 measured 1.569 ns of latency and 0.146 ns of skew
 at the sign-off.
+
+In release 1.1 the builder, at the libraries' own slew aim of 84 ps, made
+the 160 MHz tree two to three levels deeper than the 133 MHz one on the
+same settings, with 0.24 ns more latency, and the two trees took 7.57 and
+5.92 mW on the workload in the sign-off. Its depth moves with the period
+alone. On the placement of run r14, with nothing else changed, it built 7
+to 9 levels at 6.6 to 7.5 ns, 9 to 11 at 6.2 to 6.4 ns and 8 to 10 at
+6.0 ns, and its skew and timing options did not change the tree at
+6.25 ns. A slew aim of 0.15 ns lets each leaf buffer drive its eight pins
+with a smaller cell and fewer levels. Aims of 0.12, 0.15 and 0.20 ns were
+laid out through the ECO stage on the release 1.1 RTL in both grades
+(trials r18a to r18c, in the record of runs r17 to r24), and 0.15 ns took
+the least power at 160 MHz and within 0.05 mW of the least at 133 MHz, as
+listed below with the sign-off's power check.
+
+=========  ==========  =============  ==========  =============
+Slew aim   133 MHz     133 MHz clock  160 MHz     160 MHz clock
+           total (mW)  tree (mW)      total (mW)  tree (mW)
+=========  ==========  =============  ==========  =============
+84 ps      26.69       5.92           32.39       7.57
+0.12 ns    26.23       5.45           31.41       6.61
+0.15 ns    26.01       5.19           30.58       5.91
+0.20 ns    25.96       5.15           30.99       6.26
+=========  ==========  =============  ==========  =============
 
 The builder's result moves with small changes. Taking the 73 spare flops off
 the tree on the placement of run r10 moved the registers' mean latency at the
@@ -930,7 +967,9 @@ tried on that placement: a skew limit of 0.15 ns, a slew aim of 0.15 ns,
 moved the mean latency between 1.44 and 1.60 ns and the skew between 0.11
 and 0.23 ns. With the spare flops off the tree, the skew limit and the slew
 aim moved the latency the other way, and ``sg13g2_buf_16`` lowered it both
-times but raised the skew by 0.07 to 0.09 ns both times. None is kept.
+times but raised the skew by 0.07 to 0.09 ns both times. None was kept for
+release 1.1, and the slew aim was taken up for release 1.2 by its power,
+as above.
 
 Every flop is a scan flop. Sixteen chains of about equal length are stitched
 by location after the first global placement. The 73 spare flops (section
@@ -1241,3 +1280,56 @@ stay still, where this report takes one rising and one falling energy of
 the cell's Liberty table per cycle. No other part differs by more than
 0.09 mW. Figures of this report are therefore compared with figures of
 this report, and the sign-off's power stays the figure of record.
+
+14.8 Release 1.2
+----------------
+
+Release 1.2 takes its changes from the reports of runs r13 and r14 above.
+Each change is listed below with the figure of r13 that it answers and the
+same figure on the final layout of run r19, both from this report. The
+clock tree line also gives r14 and r20.
+
+==================================  ======================================  ======================  ======================
+Change                              Figure of the report                    Release 1.1             Release 1.2
+==================================  ======================================  ======================  ======================
+lanes' read select predecoded, two  read-select flops, total power (14.5)   384 flops, 1.565 mW     192 flops, 1.177 mW
+groups of four a copy (5.2)
+lanes' write select as an entry     write-select flops, total power (14.5)  96 flops, 0.386 mW      30 flops, 0.169 mW
+number (5.2)
+detector's holding registers and    free-running flops of ``u_det`` (14.6)  85 flops, 0.244 mW;     4 flops, 0.012 mW;
+port selects gated (6)              and the unit's power (14.3)             unit 0.356 mW           unit 0.167 mW
+holding registers of the control    free-running flops of ``u_csr``,        337 flops, 1.014 mW     33 flops, 0.126 mW
+and result units gated (3.3)        ``u_cinr``, ``u_sign``, ``u_seq``,
+                                    ``u_sample`` and ``u_result`` (14.6)
+clock tree slew aim of 150 ps (10)  clock tree class (14.4)                 5.977 mW (r13), 7.642   4.531 mW (r19), 4.858
+                                                                            mW (r14)                mW (r20)
+==================================  ======================================  ======================  ======================
+
+The powers of flops in this table are their total power, clock pins and
+data. The detector's new port selects (64 flops behind their own gate) take
+0.042 mW in r19.
+
+The classes of the release 1.2 layouts are listed below in mW, beside those
+of release 1.1.
+
+===================  =====  =====  =====  =====
+Class                r13    r19    r14    r20
+===================  =====  =====  =====  =====
+clock tree           5.977  4.531  7.642  4.858
+register clock pins  4.630  2.791  5.566  3.346
+register data        3.394  3.561  4.070  4.267
+logic                8.067  7.731  9.580  9.492
+memories             0.443  0.443  0.532  0.532
+leakage              0.010  0.010  0.010  0.010
+total                22.52  19.07  27.40  22.51
+===================  =====  =====  =====  =====
+
+Of the 4,708 flops of release 1.2, 4,434 stand behind the 76 functional
+gates and the 11 spare gates, and 274 run free, in both grades: the
+lanes' predecoded read selects and write entries (222) and single-bit
+state, handshake and schedule flops of the other units. The new gates are
+enabled in under 10% of the workload's cycles, except those of the sign
+fetch's read stages (37%) and queue (18%). The sign-off's power of the same
+layouts is 21.60 mW (r19) and 25.54 mW (r20), 11.7% and 11.9% above this
+report, and 103% of each difference again lies in the flops' internal
+power.

@@ -284,6 +284,34 @@ READ. The power that the change saves was measured by the sign-off's
 power check on routed trial layouts (the specification, section 5.2). No
 check of the project bounds it.
 
+2.3 Release 1.2
+---------------
+
+The RTL of release 1.2 holds both changes above (commit be33257). Its full
+sign-offs, runs r19 (133 MHz) and r20 (160 MHz), ran every check of the
+function on it, with the figures below, the same in both grades.
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+bench runs passed           12 of 12, unchanged, and 3 more of the sign-off
+RTL lines covered           100% (1,105 of 1,105)
+RTL branches covered        99.2% (506 of 510)
+mutants caught              29 of 30, 1 more proved equivalent
+control mutants caught      15 of 20, 2 more proved equivalent, 1 set aside
+gate-level runs             24 of 24, synthesized and final netlists
+==========================  ================================================
+
+The survivors are mutant 17 of section 2, whose proof did not finish, and
+the control mutants 93, 94, 102 and 103 of section 2.1 and 109 (110 in the
+160 MHz run, the same change as survivor 103 of section 2.2). The unit
+benches catch 102 and 103. The others change no output of their units, as
+sections 2.1 and 2.2 argue, and stand as survivors. Of the draw, 13
+mutants lie on lines that release 1.2 changed against the RTL of release
+1.1 (commit 145c8c8), and the bench catches 8 of them. The other five are
+the control survivors above. The control bar of 14 of 20 is met with one
+mutant to spare.
+
 3. The project's own checks
 ===========================
 
@@ -350,6 +378,28 @@ slack classes               a table without setup rows, a row cut short and
 grade setting               ``GRADE=150``, which make refuses; the flow's
                             settings and the func constraints read without
                             ``FUNC_PERIOD``, which both stop with an error
+power report                an activity file without the block's scope, one
+                            with the scope but no net, a clock that never
+                            toggles, an instance table without a cell of
+                            ``u_csr`` (``make power-report-fault``)
+clock-gating report         a table of free-running groups without the
+                            release 1.2 select registers, and one with
+                            patterns that match no group
+spare-cell report, gates    copies of the final layout without spare cells,
+                            with four misses, without ``spare_gate03``, with
+                            a holding flop's clear opened and without a
+                            gate's tie cell (``make spare-report-fault``)
+density measurement         the filled GDS without Metal3, without the
+                            Metal2 fill, and with TopMetal1 copied onto
+                            TopMetal2 (``make views-density-fault``)
+detector select trees       a stage copy with the detector's select flops
+                            renamed (``make select-trees-fault``)
+new unit benches            five faulty copies of the sample buffer, the
+                            sequencer and the sign fetch, mutants 102 and
+                            103 among them (``make units-fault``)
+views against sign-off      the views of the release 1.2 layouts written
+                            from the layout tool's extraction, ten arcs
+                            beyond 20 ps at 133 MHz and one at 160 MHz
 ==========================  ====================================================
 
 4. Not covered
