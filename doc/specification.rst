@@ -178,8 +178,8 @@ and the sequencer's product window load in 70 to 79% of the cycles and
 stay behind the gates of release 1.1 (``u_diff/u_pipe_gate``,
 ``u_seq/u_head_gate`` and ``u_seq/u_tail_gate``).
 
-Trial layouts of commit 95e40fc, built through the ECO stage of each grade,
-took 25.05 mW on the workload at 133 MHz and 30.15 mW at 160 MHz in the
+Trial layouts of commit 95e40fc (trial r18d), built through the ECO stage
+of each grade, took 25.05 mW on the workload at 133 MHz and 30.15 mW at 160 MHz in the
 sign-off's power check, against 26.69 mW in run r13 and 32.39 mW in run
 r14. At 133 MHz the flops took 10.71 mW against 12.27 mW.
 
@@ -329,7 +329,7 @@ The split into two groups halves the read-select flops, which hold their
 clock load in every cycle. Its trees are compared below with those of
 release 1.1 at global route in both grades, from ``make select-trees``, on
 the release layouts of runs r13 and r14 and on trial layouts of commit
-9d01ea2. The delay runs from a flop's output to its latest read-mux input
+9d01ea2 (trial r18e). The delay runs from a flop's output to its latest read-mux input
 and so includes the decode gate, and the last two columns give the worst
 setup path from the select flops and the block's worst setup slack. All
 four layouts were timed afresh on their saved databases, which on the layout

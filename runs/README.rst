@@ -34,6 +34,11 @@ r13    release 1.1, 133 MHz            sign-off   +0.671   0.0     +0.070    0  
 r14    release 1.1, 160 MHz            sign-off   +0.324   0.0     +0.073    0         0      686,801    r13_release_1_1
 r15    release bars on r13             release    +0.671   0.0     +0.070    0         0      687,834    r13_release_1_1
 r16    release bars on r14             release    +0.324   0.0     +0.073    0         0      686,801    r13_release_1_1
+r17    power reports on r13 and r14    report     n/a      n/a     n/a       n/a       n/a    n/a        r17_release_1_2
+r19    release 1.2, 133 MHz            sign-off   +0.575   0.0     +0.060    0         0      659,700    r17_release_1_2
+r20    release 1.2, 160 MHz            sign-off   +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
+r21    release bars on r19             release    +0.575   0.0     +0.060    0         0      659,700    r17_release_1_2
+r22    release bars on r20             release    +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -65,14 +70,20 @@ The records give the cause and the fix of each run. They are
 - ``r13_release_1_1.rst``: the layouts of both grades with the fixes of the
   findings E1 to E5, their sign-offs with ``--record`` (r13 at 133 MHz, r14
   at 160 MHz), their release runs (r15, r16) and ``make signoff`` in fresh
-  clones.
+  clones;
+- ``r17_release_1_2.rst``: the power and clock-gating reports of release
+  1.1 (r17), the trial layouts r18a to r18f, the layouts of both grades with
+  the power changes and the fixes of the findings G1 to G5, their sign-offs
+  with ``--record`` (r19 at 133 MHz, r20 at 160 MHz), their release runs
+  (r21, r22) and ``make signoff`` in fresh clones (r23, r24).
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in runs r13 (rows ``rcu``) and r14 (rows ``rcu_160``), and holds the
-figures that later runs are compared with. The
+in runs r19 (rows ``rcu``) and r20 (rows ``rcu_160``), and holds the
+figures that later runs are compared with. The trials r13a to r13c and
+r18a to r18f are listed in their records only. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
 because only the timing, routing and antenna checks ran on it. The DRC
 marker of r08 and r09 is the TopMetal2 density rule, which the block's
