@@ -287,7 +287,7 @@ check of the project bounds it.
 2.3 Release 1.2
 ---------------
 
-The RTL of release 1.2 holds both changes above (commit be33257). Its full
+The RTL of release 1.2 holds both changes above (commit 89e5f97). Its full
 sign-offs, runs r19 (133 MHz) and r20 (160 MHz), ran every check of the
 function on it, with the figures below, the same in both grades.
 

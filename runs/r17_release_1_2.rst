@@ -13,8 +13,8 @@ Release 1.2 lowers the workload's power of both grades in the frozen
 outline, with the function, pins, lane count, cycle counts and port
 latencies of release 1.1, and fixes the findings G1 to G5 of the reading of
 release 1.1 (the design review, section 4). Its layouts are built by commit
-be33257, on 7 threads. Later commits change the views' extraction (commit
-6f69226), documents, run records, CI and the clock-gating report's table of
+89e5f97, on 7 threads. Later commits change the views' extraction (commit
+829fbc7), documents, run records, CI and the clock-gating report's table of
 free-running groups, which leave the final DEF files as they are.
 
 - r17 is the power analysis of release 1.1: ``make power-report`` and
@@ -26,7 +26,7 @@ free-running groups, which leave the final DEF files as they are.
   route with ``make power-report``.
 - r19 (``signoff run signoff/rcu.toml --record``) and r20 (the same with
   ``signoff/rcu_160.toml``) are the full sign-offs of release 1.2, which
-  wrote both grades' rows of ``runs/signoff.csv`` (commit 4ce9c4f). r21 and
+  wrote both grades' rows of ``runs/signoff.csv`` (commit 359a9c5). r21 and
   r22 are their release runs (``--release``), and r23 and r24 are
   ``make signoff`` and ``make GRADE=160 signoff`` in fresh clones.
 
@@ -76,7 +76,7 @@ r18d   clock gates, commit 95e40fc      25.05         30.15         +0.467,     
                                                                     +0.067        +0.074
 r18e   select paths, commit 9d01ea2     24.25         29.66         +0.841,       +0.338,       21.01, 25.73
                                                                     +0.065        +0.079
-r18f   r18b and r18d, commit ab2dd1b    23.64         28.52         +0.618,       +0.307,       n/a
+r18f   r18b and r18d, commit 052b91a    23.64         28.52         +0.618,       +0.307,       n/a
                                                                     +0.073        +0.081
 r19    release 1.2 (r19, r20)           21.60         25.54         +0.524,       +0.266,       18.97, 22.41
                                                                     +0.066        +0.066
@@ -113,7 +113,7 @@ closing lines are these.
     SIGNOFF PASS rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS rcu_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release runs r21 and r22 (``--release``, commit 4ce9c4f) ended as
+The release runs r21 and r22 (``--release``, commit 359a9c5) ended as
 below, with the run record's 17 figures of each grade within their bars.
 The release skips the kit's extra DRC rules for a design of over 10,000
 cells, which r19 and r20 ran.
