@@ -39,6 +39,8 @@ r19    release 1.2, 133 MHz            sign-off   +0.575   0.0     +0.060    0  
 r20    release 1.2, 160 MHz            sign-off   +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
 r21    release bars on r19             release    +0.575   0.0     +0.060    0         0      659,700    r17_release_1_2
 r22    release bars on r20             release    +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
+r23    make signoff, fresh clone       sign-off   +0.575   0.0     +0.060    0         0      659,700    r17_release_1_2
+r24    the same at 160 MHz             sign-off   +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records

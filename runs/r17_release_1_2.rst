@@ -123,6 +123,16 @@ cells, which r19 and r20 ran.
     SIGNOFF PASS rcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS rcu_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Runs r23 and r24 are ``make signoff`` and ``make GRADE=160 signoff`` in
+fresh clones of commit 33b0daa, each with its build folder linked under
+``/var/cache`` and an empty home, on 4 threads side by side. Each rebuilt
+its grade from synthesis in about 40 minutes, with a final DEF file equal
+to that of r19 or r20, passed the project's own checks and the views'
+comparison with its sign-off run's extraction (3.8 ps at most), and ended
+with ``SIGNOFF PASS``, 30 checks passed, with the figures of r19 and r20.
+A first attempt stopped in the scan simulation's build when the machine's
+disk filled, and was repeated.
+
 The flow's own stage lines read as follows, 133 MHz first.
 
 ::
