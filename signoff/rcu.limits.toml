@@ -76,6 +76,14 @@ modes      = ["func", "shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
+# Memory test ports, east edge beside the scan ports: the memory self-test
+# runs at the func clock, so its start and status are timed in both modes
+[[timing.port]]
+name       = ["mbist_*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
 # ============================================================================
 # Goals
 # ============================================================================
