@@ -45,6 +45,9 @@ Port                    Width  Dir  Function
 ``scan_en``             1      in   scan shift enable
 ``scan_in``             16     in   scan chain inputs
 ``scan_out``            16     out  scan chain outputs
+``mbist_start``         1      in   memory self-test start (section 10)
+``mbist_done``          1      out  memory self-test finished
+``mbist_fail``          1      out  memory self-test found a fault
 ======================  =====  ===  ==========================================
 
 Both streams use the usual valid/ready handshake. A transfer takes place at a
@@ -55,7 +58,9 @@ depend on ``out_ready`` in the same cycle. ``out_data`` is undefined while
 ``out_valid`` is 0.
 
 In function ``test_mode`` and ``scan_en`` are held at 0. ``scan_out`` is
-undefined in function.
+undefined in function. ``mbist_start`` is held at 0 in function unless a
+memory self-test is wanted, and ``mbist_done`` and ``mbist_fail`` are 0 from
+reset until the first test ends.
 
 3. Sample stream
 ================
@@ -457,6 +462,8 @@ order, so a transfer that must wait holds every transfer behind it.
 - A ``REPORT`` write while a report runs.
 - A readback while an earlier readback record is still waiting to leave, and a
   statistics readback while a report runs or a run is being written back.
+- In the cycle after a memory self-test start request, and from the start
+  of a memory self-test until ``mbist_done`` rises (section 10).
 - The input slice is full because of one of the cases above.
 
 6.2 Result stream
@@ -491,6 +498,13 @@ assembler to idle, and no pilot is held. No memory enable changes in the cycle
 in which the clear is asserted, because every memory access is stopped from
 edge k on.
 
+A reset during a memory self-test stops it. The test's memory accesses stop
+from edge k on, like every other memory access, the clear of edge k + 1
+sets ``mbist_done``, ``mbist_fail`` and every self-test register to 0, and
+the statistics words are cleared after the release as after every reset.
+The memories' contents are then undefined, so the code table must be written
+again (section 10.4).
+
 In test mode (``test_mode`` = 1) the reset pipeline is bypassed, so the clear
 follows ``rst_n`` directly. The scan test protocol holds ``rst_n`` at 1 in
 capture cycles.
@@ -502,21 +516,39 @@ The registers are listed below. Addresses are ``tag[7:0]`` of a register write
 or readback. Writes to read-only registers and to unlisted addresses are
 ignored, and unlisted addresses read 0. Counters saturate at their maximum.
 
-=======  ==================  ====  =======  ==================================
-Address  Name                Kind  Reset    Contents
-=======  ==================  ====  =======  ==================================
-0x00     ``ID``              RO    see      ``[15:8]`` 0x01, ``[7:0]`` lanes
-0x01     ``THRESHOLD``       RW    0x0400   ``[15:0]`` unsigned (section 4.4)
-0x02     ``RANGING_TARGET``  RW    0x0000   ``[15:0]`` signed, 0.25 dB
-0x03     ``CINR_TARGET``     RW    0x0000   ``[15:0]`` signed, 0.25 dB
-0x04     ``REPORT``          WO    0        a write starts a report; reads 0
-0x08     ``LONE_PILOTS``     RO    0        ``[15:0]`` lone pilots
-0x09     ``BROKEN``          RO    0        ``[15:0]`` broken opportunities
-0x0A     ``OPPORTUNITIES``   RO    0        ``[15:0]`` correlations started
-0x0B     ``STATUS``          RO    0        ``[0]`` loading, ``[1]`` memories
-                                            held (section 4.1), ``[2]`` report
-                                            running, ``[3]`` first pilot held
-=======  ==================  ====  =======  ==================================
+=======  ======================  ====  =======  ==================================
+Address  Name                    Kind  Reset    Contents
+=======  ======================  ====  =======  ==================================
+0x00     ``ID``                  RO    see      ``[15:8]`` 0x01, ``[7:0]`` lanes
+0x01     ``THRESHOLD``           RW    0x0400   ``[15:0]`` unsigned (section 4.4)
+0x02     ``RANGING_TARGET``      RW    0x0000   ``[15:0]`` signed, 0.25 dB
+0x03     ``CINR_TARGET``         RW    0x0000   ``[15:0]`` signed, 0.25 dB
+0x04     ``REPORT``              WO    0        a write starts a report; reads 0
+0x08     ``LONE_PILOTS``         RO    0        ``[15:0]`` lone pilots
+0x09     ``BROKEN``              RO    0        ``[15:0]`` broken opportunities
+0x0A     ``OPPORTUNITIES``       RO    0        ``[15:0]`` correlations started
+0x0B     ``STATUS``              RO    0        ``[0]`` loading, ``[1]`` memories
+                                                held (section 4.1), ``[2]`` report
+                                                running, ``[3]`` first pilot held
+0x11     ``MBIST_STATUS``        RO    0        ``[0]`` running, ``[1]`` done,
+                                                ``[2]`` fail, ``[14:8]`` fail of
+                                                memory 0 to 6 (section 10.5)
+0x12     ``MBIST_FAIL_AT``       RO    0        ``[7:0]`` address, ``[11:8]``
+                                                element, ``[14:12]`` memory of the
+                                                first failing read
+0x13     ``MBIST_FAIL_OP``       RO    0        ``[12:0]`` operation number of the
+                                                first failing read
+0x14     ``MBIST_WORD0``         RO    0        ``[15:0]`` bits 15:0 of the word
+                                                that the first failing read
+                                                returned
+0x15     ``MBIST_WORD1``         RO    0        ``[15:0]`` bits 31:16 of that word
+0x16     ``MBIST_WORD2``         RO    0        ``[15:0]`` bits 47:32 of that word
+0x17     ``MBIST_WORD3``         RO    0        ``[15:0]`` bits 63:48 of that word
+0x18     ``MBIST_INJECT``        RW    0x0000   ``[7:0]`` address, ``[11:8]``
+                                                element, ``[14:12]`` memory,
+                                                ``[15]`` enable (section 10.6)
+0x19     ``MBIST_INJECT_BIT``    RW    0x0000   ``[5:0]`` bit
+=======  ======================  ====  =======  ==================================
 
 The unused upper bits of every register read 0. ``OPPORTUNITIES`` wraps
 instead of saturating. ``STATUS[1]`` is 1 from the completion of an
@@ -543,3 +575,157 @@ causes add come to no more than 467 in total.
 
 A stream beyond this bound is still processed correctly, only with a longer
 N. The specification, section 7, derives these figures.
+
+10. Memory self-test
+====================
+
+10.1 Overview
+-------------
+
+The memory self-test writes and reads every word of the seven memories at
+the speed of ``clk``, through the same memory inputs and capture registers
+as the function. It is started from the port ``mbist_start``, shows its end
+and verdict on ``mbist_done`` and ``mbist_fail``, and leaves its diagnosis
+in the registers of section 8. All seven memories are tested side by side
+in one pass, since they all hold 256 words. The memories are numbered as
+the table below shows.
+
+======  ===============================  =====  ==========================
+Memory  Contents                         Width  Write mask
+======  ===============================  =====  ==========================
+0 to 3  samples of antenna 0 to 3        48     upper and lower 24 bits
+4, 5    code table, memory 0 and 1       64     none
+6       statistics words                 64     none
+======  ===============================  =====  ==========================
+
+10.2 Start and end
+------------------
+
+``mbist_start`` is sampled at every rising edge of ``clk``. A start request
+is an edge s at which ``mbist_start`` is sampled 1 after being sampled 0 at
+the edge before. ``in_ready`` is 0 from just after edge s. If the block is
+idle at edge s + 1, the test starts at that edge, and otherwise the request
+is dropped and ``in_ready`` follows section 6.1 again from just after edge
+s + 1. The block is idle when every condition below holds.
+
+- The opportunity assembler is idle, no opportunity is held or being
+  correlated, and the detector has sent the summary of the last one
+  (``STATUS[1:0]`` = 0).
+- No report runs, no pilot is held and no pilot run is open or being
+  written back (``STATUS[3:2]`` = 0).
+- No transfer is inside the input slice, no table access or readback is
+  waiting, and no record is waiting to leave (``out_valid`` = 0).
+- The statistics words have been cleared after reset.
+- No test runs.
+
+A start request while the block is not idle therefore changes nothing but
+``in_ready`` for one cycle. A request while a test runs is dropped, and so
+is a request while ``mbist_start`` is held 1, since it needs a 0 first. A
+request after a test has ended, with the block idle, starts the test again.
+
+When the test starts at edge s + 1, ``mbist_done``, ``mbist_fail`` and the
+registers ``MBIST_STATUS`` to ``MBIST_WORD3`` are set to 0 and
+``MBIST_STATUS[0]`` to 1. The test then runs the operations of section 10.3,
+one a cycle, and checks every read. While elements 12 to 14 run, the
+statistics words are cleared as after reset. Operation j is made by the
+memories at edge s + 3 + j, so the last one at edge s + 6,658, and its read
+is checked two edges later. ``mbist_done`` rises just after edge s + 1 + T,
+with T = 6,660 cycles (49.9 us at 133 MHz and 41.6 us at 160 MHz),
+together with ``MBIST_STATUS[1]``, and ``mbist_fail`` and
+``MBIST_STATUS[2]`` rise with it if any read failed. ``MBIST_STATUS[0]``
+falls at the same edge. ``mbist_done`` and ``mbist_fail`` then hold until a
+reset or the next test start, and ``mbist_fail`` is 0 whenever
+``mbist_done`` is 0. From edge s + 1 until ``mbist_done`` rises,
+``in_ready`` is 0, so no transfer enters the block, and no record leaves it.
+``in_ready`` follows section 6.1 again from just after the edge at which
+``mbist_done`` rises.
+
+The test runs in function, with ``test_mode`` and ``scan_en`` at 0. While
+``scan_en`` is 1 the test makes no memory access of its own.
+
+10.3 Operations
+---------------
+
+The test is a March C- run with a solid and with a checkerboard data
+background, followed by three elements that write through the write mask of
+the sample memories. Its 6,656 operations are numbered from 0 in the order
+that the table below gives. Each element takes every address in the order
+shown (up from 0 to 255, or down from 255 to 0) and, at each address, its
+operations from left to right, one operation a cycle. In each operation the
+seven memories do the same thing at the same address, except in elements 12
+to 14, in which memories 4 to 6 are not accessed.
+
+=======  =====  ==============================  ========  ==============
+Element  Order  Operations at each address      First op  Operations
+=======  =====  ==============================  ========  ==============
+0        up     write 0                         0         256
+1        up     read 0, write 1                 256       512
+2        up     read 1, write 0                 768       512
+3        down   read 0, write 1                 1,280     512
+4        down   read 1, write 0                 1,792     512
+5        up     read 0                          2,304     256
+6        up     write C                         2,560     256
+7        up     read C, write ~C                2,816     512
+8        up     read ~C, write C                3,328     512
+9        down   read C, write ~C                3,840     512
+10       down   read ~C, write C                4,352     512
+11       up     read C                          4,864     256
+12       up     write ~C upper, read ~C/C       5,120     512
+13       up     write C lower, read ~C/C        5,632     512
+14       up     write ~C lower, read ~C         6,144     512
+=======  =====  ==============================  ========  ==============
+
+In the table 0 and 1 stand for words of all zeros and all ones. C is the
+checkerboard word of the address: bit i of C at address a is ``i[0] XOR
+a[0]``, so adjacent bits of a word always differ and every bit alternates
+between adjacent addresses. ~C is its complement. A write "upper" writes
+bits 47:24 alone and a write "lower" bits 23:0 alone, through the write
+mask, with the given word on all 48 data bits. ~C/C is the word whose bits
+47:24 are those of ~C and whose bits 23:0 are those of C.
+
+For the operation numbers: in element e with first operation F, the
+operation at position n of the address sequence (n from 0 to 255) and at
+place p within the element (0 or 1) has the number F + n * k + p, with k
+the operations at each address. At address a, n is a in an up element and
+255 - a in a down element.
+
+10.4 Contents after a test
+--------------------------
+
+After a test the contents of memories 0 to 5 are undefined. The code table
+must be written again before the next correlation (every word of both
+memories that section 4.3 reads), and an opportunity held before the test
+is lost, which the idle rule excludes. The sample memories need nothing,
+since every opportunity writes the words that it reads. The statistics
+words are cleared during the test, before ``mbist_done`` rises, so a
+statistics readback returns 0 and the next report sends no CINR record
+until pairs are accepted again. The registers of section 8 other than the
+self-test's keep their values, and so does every counter.
+
+10.5 Verdict and diagnosis
+--------------------------
+
+A read fails when the word that a memory returns differs from the word that
+section 10.3 gives in any bit. ``MBIST_STATUS[8 + m]`` is set when a read of
+memory m fails. The first failing read of the test is recorded in
+``MBIST_FAIL_AT`` (its memory, element and address), ``MBIST_FAIL_OP`` (its
+operation number) and ``MBIST_WORD0`` to ``MBIST_WORD3`` (the word that it
+returned, with bits 63:48 0 for a sample memory). When reads of several
+memories fail in the same operation, the memory with the lowest number is
+recorded. These registers read 0 while no read has failed and hold their
+values after the test until a reset or the next start. ``mbist_fail`` is 1
+after a test in which any read failed.
+
+10.6 Aimed inversion
+--------------------
+
+A fault-free memory never fails, so the test's checks can be seen to work
+only with a failure made on purpose. While ``MBIST_INJECT[15]`` is 1, the
+read of memory ``MBIST_INJECT[14:12]`` in element ``MBIST_INJECT[11:8]`` at
+address ``MBIST_INJECT[7:0]`` expects bit ``MBIST_INJECT_BIT[5:0]`` inverted,
+so exactly that read fails, and it is recorded as in section 10.5 with the
+word that the memory returned. Nothing is inverted when the element has no
+read, when memories 4 to 6 are named in elements 12 to 14, or when the bit
+or the memory number lies beyond the memory. The two registers are written
+by register writes, keep their values through a test and are cleared by
+reset.
