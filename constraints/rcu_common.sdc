@@ -34,3 +34,11 @@ set_input_delay  {*}$outside -max [expr {0.5 * $clock_period}] $scan_inputs
 set_input_delay  {*}$outside -min 0.0                          $scan_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $clock_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0                          $scan_outputs
+
+# Memory self-test ports, timed at the clock of each mode as the scan ports
+set test_inputs  [get_ports mbist_start]
+set test_outputs [get_ports {mbist_done mbist_fail}]
+set_input_delay  {*}$outside -max [expr {0.5 * $clock_period}] $test_inputs
+set_input_delay  {*}$outside -min 0.0                          $test_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $clock_period}] $test_outputs
+set_output_delay {*}$outside -min 0.0                          $test_outputs

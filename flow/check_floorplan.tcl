@@ -229,6 +229,7 @@ set west_order [concat [bus_msb_first in_data 96] [bus_msb_first in_tag 16] \
     in_valid in_ready out_valid out_ready clk rst_n [bus_msb_first out_data 64]]
 set east_order {test_mode scan_en}
 for {set i 0} {$i < 16} {incr i} { lappend east_order "scan_in\[$i\]" "scan_out\[$i\]" }
+lappend east_order mbist_start mbist_done mbist_fail
 
 set west {}
 set east {}
@@ -258,7 +259,7 @@ if {$west_found ne $west_order} {
         }
     }
 }
-check [expr {$east_found eq $east_order}] "pins: [llength $east_found] east pins, each scan_in beside its scan_out"
+check [expr {$east_found eq $east_order}] "pins: [llength $east_found] east pins, each scan_in beside its scan_out, the memory self-test pins below"
 
 # Middle band: between the lowest north strip and the highest south strip
 set middle_low  $core_ly

@@ -3,7 +3,7 @@
 # ============================================================================
 # The west edge carries the streams, clock and reset on Metal3 in the inner
 # receiver's order from the north end, the east edge the test pins with each
-# scan_in next to its scan_out.
+# scan_in next to its scan_out and the memory self-test pins below them.
 
 proc bus_msb_first {name width} {
     set bits {}
@@ -17,6 +17,7 @@ set west_order [concat \
     [bus_msb_first out_data 64]]
 set test_pins {test_mode scan_en}
 for {set i 0} {$i < 16} {incr i} { lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]" }
+lappend test_pins mbist_start mbist_done mbist_fail
 
 set file [lindex $argv 0]
 set channel [open $file]
@@ -39,10 +40,10 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 set failures {}
-if {[llength $names] != 216} { lappend failures "[llength $names] pins, not 216" }
+if {[llength $names] != 219} { lappend failures "[llength $names] pins, not 219" }
 if {[llength [lsort -unique $names]] != [llength $names]} { lappend failures "a pin is listed twice" }
 if {$edge_pins(west) ne $west_order} { lappend failures "the west pins are not in the receiver's order" }
-if {[lsort $edge_pins(east)] ne [lsort $test_pins]} { lappend failures "the east edge does not hold the 34 test pins alone" }
+if {[lsort $edge_pins(east)] ne [lsort $test_pins]} { lappend failures "the east edge does not hold the 37 test pins alone" }
 if {[llength $edge_pins(north)] || [llength $edge_pins(south)]} { lappend failures "pins on the north or south edge" }
 
 # West pins on Metal3
@@ -64,6 +65,9 @@ for {set i 0} {$i < 16} {incr i} {
     set out [lsearch -exact $edge_pins(east) "scan_out\[$i\]"]
     if {$at < 0 || $out < 0 || abs($at - $out) != 1} { lappend failures "scan_in\[$i\] is not beside scan_out\[$i\]" }
 }
+
+# Scan pins keep their order, and the memory self-test pins follow them
+if {$edge_pins(east) ne $test_pins} { lappend failures "the east pins are not in the planned order" }
 
 puts "check_pin_order: [llength $names] pins, [llength $edge_pins(west)] west, [llength $edge_pins(east)] east"
 if {[llength $failures]} {

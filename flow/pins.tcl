@@ -30,13 +30,15 @@ foreach name $west_pins {
 puts [format "pins: %d on the west edge at a pitch of %.2f um" [llength $west_pins] $west_pitch]
 
 # East edge: test controls, then each scan_in next to its scan_out, centred
-# on the middle band, where no macro touches the edge.
+# on the middle band, where no macro touches the edge. The memory self-test
+# pins follow below the scan pins, so that those keep their places.
 set east_pins {test_mode scan_en}
 for {set i 0} {$i < $scan_chains} {incr i} {
     lappend east_pins "scan_in\[$i\]" "scan_out\[$i\]"
 }
 set band_middle [expr {($s3_bottom + $c0_top) / 2}]
 set y [expr {round(($band_middle + ([llength $east_pins] - 1) * $test_pin_pitch / 2) / $track) * $track}]
+lappend east_pins mbist_start mbist_done mbist_fail
 foreach name $east_pins {
     place_pin -pin_name $name -layer $pin_layer -location [list $die_ux $y] -force_to_die_boundary
     set y [expr {$y - $test_pin_pitch}]
