@@ -1333,3 +1333,109 @@ fetch's read stages (37%) and queue (18%). The sign-off's power of the same
 layouts is 21.60 mW (r19) and 25.54 mW (r20), 11.7% and 11.9% above this
 report, and 103% of each difference again lies in the flops' internal
 power.
+
+15. Memory self-test
+====================
+
+15.1 Structure
+--------------
+
+The memory self-test of release 1.3 tests the seven memories at the func
+clock through their functional inputs and capture registers, as the
+interface document's section on the memory self-test defines it at the
+ports. The kit's memories have a port group of their own for a self-test,
+but the kit's Liberty times ``A_DOUT`` from ``A_CLK`` alone and has no check
+on ``A_BIST_EN``, so a test clocked through that group could not be timed.
+It would also add about 860 nets at the memories' pin edges, where both
+macro bands are already full. The wrappers therefore keep that group tied
+off, and the test uses the paths that the func mode already times.
+
+The self-test consists of one controller (``u_mbist``, rcu_mbist) and one
+test port for each memory group at its channel, as the table below shows.
+
+==========  ===========  ==========================  =========================
+Port        Channel      Memories                    Capture registers read
+==========  ===========  ==========================  =========================
+A           A            S0, S1 (memories 0, 1)      ``u_sample.read_data``
+B           B            S2, S3 (memories 2, 3)      ``u_sample.read_data``
+C           C            C0, C1 (memories 4, 5)      ``u_sign`` capture words
+D           D            T0 (memory 6)               ``u_cinr.capture``
+==========  ===========  ==========================  =========================
+
+The controller steps through the operations, one a cycle, and presents each
+one to the launch registers of every memory input through a select ahead of
+their D inputs. Nothing is added between a launch register and a macro pin,
+or between a macro pin and its capture register, so the memory input and
+read-data paths of release 1.2 stay as they are. Each test port carries the
+expected word of each read along a three-stage pipeline of its own, compares
+its capture registers with it, registers one mismatch bit per memory and
+keeps the word of its first failing read. The controller gathers the
+mismatch bits into the verdict and the diagnosis registers.
+
+In function the test's flops are behind clock gates that open only while a
+test runs, one for the controller's sequencer and one for each test port,
+and each port's word register behind one that opens only to load it. The
+test's flops join the scan chains.
+
+15.2 Algorithm
+--------------
+
+The test runs March C- with two data backgrounds and adds three elements for
+the write mask of the sample memories, 26 operations a word and 6,656 in
+all. What each part detects is listed below.
+
+============================  ===========================================
+Elements                      Faults detected
+============================  ===========================================
+0 to 5, solid background      stuck-at faults and transition faults of every
+                              cell in both directions, address-decoder
+                              faults (an address reaching no word, several
+                              words or another word), by the rising and
+                              falling address orders, and inversion, idempotent
+                              and state coupling faults between words
+6 to 11, checkerboard         the same faults again with adjacent bits of a
+background                    word holding opposite values, which adds
+                              state and transition coupling faults between
+                              adjacent bits of a word and shorts between
+                              adjacent bit lines
+12 to 14, write mask          a masked half that is written anyway and an
+                              unmasked half that is not written, for each
+                              half of the sample memories
+============================  ===========================================
+
+Each read is checked against the expected word in all bits, in the cycle
+after its capture, so a fault is also caught when it shows only at the
+func clock. The code-table and statistics memories have no write mask, so
+the wrappers tie it open and elements 12 to 14 leave them out.
+
+The test takes T = 6,660 cycles from its start to ``mbist_done``, the 6,656
+operations and the pipeline of four stages, which is 49.9 us at 133 MHz and
+41.6 us at 160 MHz. The statistics memory is cleared by the CINR unit's own
+clear sweep during elements 12 to 14, in 256 of their 1,536 cycles, so the
+clear adds nothing to the test time.
+
+15.3 Size estimate
+------------------
+
+The controller's size was estimated before its RTL was written, as the
+table below shows. Each flop is counted at the area of its scan twin.
+
+==============================  =====  ===========  ============
+Part                            Flops  Other cells  Area (um2)
+==============================  =====  ===========  ============
+sequencer, start, verdict       120    300          10,100
+read-tag pipeline and record
+test ports' pipelines and       80     630          10,100
+compares (4)
+word registers (48, 48, 64,     224    220          16,000
+64 bits)
+aimed-inversion registers       22     40           1,700
+selects at the launch           0      260          2,300
+registers
+readback of the test registers  0      150          1,400
+total                           446    1,600        about 41,600
+==============================  =====  ===========  ============
+
+The estimate is 6.3% of release 1.2's 659,700 um2 of standard cells, which
+would raise the utilization at the floorplan from 52.6% to about 54.6%.
+The counts after synthesis are given in section 15.4.
