@@ -3,7 +3,8 @@
 # sim_unit.sh                      Unit bench runs with Poppy
 # ============================================================================
 # Arguments: the units (default every bench in tests/units), each run by
-# tests/units/UNIT_tb.sv with the memory wrappers and the kit's memory models.
+# tests/units/UNIT_tb.sv with every file of the RTL folder, so that a unit's
+# own submodules are found, and the kit's cell and memory models.
 # UNITS_OUT sets the output folder and UNITS_RTL the RTL folder. A run passes
 # when Poppy exits 0 and the bench's last line is UNIT PASS.
 
@@ -22,18 +23,19 @@ failed=0
 for unit in $units; do
     log="$out/$unit.log"
     status=0
+    begin=$(date +%s)
     timeout 600 poppy sim --top "${unit}_tb" --seed 1 -DFUNCTIONAL -nospecify \
         "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
         "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-        "$rtl/rcu_clock_gate.sv" "$rtl/rcu_sram_256x48.sv" "$rtl/rcu_sram_256x64.sv" \
-        "$rtl/$unit.sv" "tests/units/${unit}_tb.sv" \
+        "$rtl"/*.sv "tests/units/${unit}_tb.sv" \
         >"$log" 2>&1 || status=$?
+    seconds=$(($(date +%s) - begin))
     verdict=$(grep -v -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$verdict" = "UNIT PASS" ]; then
-        echo "$unit: unit bench passes"
+        echo "$unit: unit bench passes in $seconds s"
     else
-        echo "$unit: unit bench FAILS (exit $status, last line: $verdict), see $log"
+        echo "$unit: unit bench FAILS in $seconds s (exit $status, last line: $verdict), see $log"
         failed=1
     fi
 done
