@@ -7,6 +7,7 @@
 module rcu_corr_seq_tb;
 
   localparam real PERIOD_NS        = 7.5;
+  localparam int  ERRORS_SHOWN     = 20;
   localparam int  LANES            = 6;
   localparam int  PASSES           = 32;
   localparam int  PAIRS            = 108;
@@ -108,12 +109,14 @@ module rcu_corr_seq_tb;
   function automatic void fail(string text);
     if (error_count == 0)
       first_error = text;
+    if (error_count < ERRORS_SHOWN)
+      $error("%s", text);
     error_count++;
-    $error("%s", text);
   endfunction
 
   function automatic void end_run();
     $display("note: %0d opportunities, %0d cycles", opportunities, cycle_count);
+    check_gates_seen();
     if (error_count == 0 && opportunities == 2)
       $display("UNIT PASS");
     else
@@ -149,6 +152,46 @@ module rcu_corr_seq_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Clock gates closed while idle
+  // ==========================================================================
+
+  // The sequencer is idle between opportunities, from reset and from the
+  // release of the last pass's bank until opp_complete is raised, while
+  // products and sign bytes are still offered.
+  typedef enum int {FILL_GATE, PASS_GATE, GATES} gate_kind;
+
+  logic between_opportunities;
+  int   idle_edges [GATES];
+
+  always @(posedge clk) begin
+    if (clear_n === 1'b1 && rst_early_n === 1'b1 && between_opportunities && opp_complete === 1'b0) begin
+      idle_edges[FILL_GATE]++;
+      fill_gate_closed: assert (dut.u_fill_gate.enable === 1'b0)
+        else fail($sformatf("fill_gate_closed: u_fill_gate enable %b at cycle %0d, between opportunities",
+                            dut.u_fill_gate.enable, cycle_count));
+      idle_edges[PASS_GATE]++;
+      pass_gate_closed: assert (dut.u_pass_gate.enable === 1'b0)
+        else fail($sformatf("pass_gate_closed: u_pass_gate enable %b at cycle %0d, between opportunities",
+                            dut.u_pass_gate.enable, cycle_count));
+    end
+
+    if (clear_n !== 1'b1 || (bank_release === 1'b1 && passes_handed == PASSES))
+      between_opportunities = 1'b1;
+    if (opp_complete === 1'b1)
+      between_opportunities = 1'b0;
+  end
+
+  // A check that never ran is a failure
+  function automatic void check_gates_seen();
+    string names [GATES] = '{"fill_gate_closed", "pass_gate_closed"};
+    for (int g = 0; g < GATES; g++) begin
+      $display("note: %s checked at %0d idle edges", names[g], idle_edges[g]);
+      if (idle_edges[g] == 0)
+        fail($sformatf("%s: no idle edge was checked", names[g]));
+    end
+  endfunction
 
   // ==========================================================================
   // Neighbours
@@ -229,6 +272,7 @@ module rcu_corr_seq_tb;
 
   initial begin
     reset_unit();
+    repeat (20) @(negedge clk);
     run_opportunity();
     run_opportunity();
     end_run();

@@ -7,6 +7,7 @@
 module rcu_csr_tb;
 
   localparam real         PERIOD_NS          = 7.5;
+  localparam int          ERRORS_SHOWN       = 20;
   localparam int          LANES              = 6;
   localparam int          RECORD_WAIT        = 16;
   localparam int          WATCHDOG_CYCLES    = 1_000_000;
@@ -14,6 +15,7 @@ module rcu_csr_tb;
   localparam logic [7:0]  REG_LONE_PILOTS    = 8'h08;
   localparam logic [7:0]  REG_BROKEN         = 8'h09;
   localparam logic [7:0]  REG_OPPORTUNITIES  = 8'h0A;
+  localparam int          TABLE_LATENCY      = 3;
 
   // Events that the counters take
   typedef enum int {START, BROKEN, LONE} event_kind;
@@ -31,10 +33,15 @@ module rcu_csr_tb;
   logic        rb_valid;
   logic        rb_ready = 1'b1;
   logic [63:0] rb_data;
-
-  // Outputs this bench does not read
+  logic        table_valid = 1'b0;
+  logic [13:0] table_tag = '0;
+  logic [63:0] table_data = '0;
   logic        readback_busy;
   logic        code_valid;
+  logic        code_resp_valid = 1'b0;
+  logic [63:0] code_resp_data = '0;
+
+  // Outputs this bench does not read
   logic        code_write;
   logic        code_memory;
   logic [7:0]  code_word;
@@ -54,9 +61,9 @@ module rcu_csr_tb;
     .clear_n         (clear_n),
     .rst_early_n     (rst_early_n),
     .scan_en         (1'b0),
-    .table_valid     (1'b0),
-    .table_tag       (14'd0),
-    .table_data      (64'd0),
+    .table_valid     (table_valid),
+    .table_tag       (table_tag),
+    .table_data      (table_data),
     .readback_busy   (readback_busy),
     .config_valid    (config_valid),
     .config_ready    (config_ready),
@@ -67,8 +74,8 @@ module rcu_csr_tb;
     .code_memory     (code_memory),
     .code_word       (code_word),
     .code_data       (code_data),
-    .code_resp_valid (1'b0),
-    .code_resp_data  (64'd0),
+    .code_resp_valid (code_resp_valid),
+    .code_resp_data  (code_resp_data),
     .report_valid    (report_valid),
     .report_ready    (1'b1),
     .report_target   (report_target),
@@ -113,12 +120,14 @@ module rcu_csr_tb;
   function automatic void fail(string text);
     if (error_count == 0)
       first_error = text;
+    if (error_count < ERRORS_SHOWN)
+      $error("%s", text);
     error_count++;
-    $error("%s", text);
   endfunction
 
   function automatic void end_run();
     $display("note: %0d readbacks, %0d starts, %0d cycles", readback_count, starts_total, cycle_count);
+    check_gates_seen();
     if (error_count == 0 && readback_count > 0)
       $display("UNIT PASS");
     else
@@ -131,6 +140,51 @@ module rcu_csr_tb;
     fail($sformatf("watchdog: %0d cycles passed", WATCHDOG_CYCLES));
     end_run();
   end
+
+  // ==========================================================================
+  // Clock gates closed while idle
+  // ==========================================================================
+
+  // Each group is idle at every edge without its own events: the table path
+  // without a table access at the slice head or at the code-table port, the
+  // counters without a start, broken opportunity or lone pilot, and the
+  // readback path without a request offered or waiting (readback_busy low).
+  typedef enum int {CODE_GATE, COUNT_GATE, REQUEST_GATE, GATES} gate_kind;
+
+  int idle_edges [GATES];
+
+  always @(posedge clk) begin
+    if (clear_n === 1'b1 && rst_early_n === 1'b1) begin
+      if (table_valid === 1'b0 && code_valid === 1'b0) begin
+        idle_edges[CODE_GATE]++;
+        code_gate_closed: assert (dut.u_code_gate.enable === 1'b0)
+          else fail($sformatf("code_gate_closed: u_code_gate enable %b at cycle %0d, no table access",
+                              dut.u_code_gate.enable, cycle_count));
+      end
+      if (opp_start === 1'b0 && broken === 1'b0 && lone_count === 2'd0) begin
+        idle_edges[COUNT_GATE]++;
+        count_gate_closed: assert (dut.u_count_gate.enable === 1'b0)
+          else fail($sformatf("count_gate_closed: u_count_gate enable %b at cycle %0d, no counter event",
+                              dut.u_count_gate.enable, cycle_count));
+      end
+      if (table_valid === 1'b0 && config_valid === 1'b0 && readback_busy === 1'b0) begin
+        idle_edges[REQUEST_GATE]++;
+        request_gate_closed: assert (dut.u_request_gate.enable === 1'b0)
+          else fail($sformatf("request_gate_closed: u_request_gate enable %b at cycle %0d, no readback",
+                              dut.u_request_gate.enable, cycle_count));
+      end
+    end
+  end
+
+  // A check that never ran is a failure
+  function automatic void check_gates_seen();
+    string names [GATES] = '{"code_gate_closed", "count_gate_closed", "request_gate_closed"};
+    for (int g = 0; g < GATES; g++) begin
+      $display("note: %s checked at %0d idle edges", names[g], idle_edges[g]);
+      if (idle_edges[g] == 0)
+        fail($sformatf("%s: no idle edge was checked", names[g]));
+    end
+  endfunction
 
   // ==========================================================================
   // Stimulus at the unit's ports
@@ -220,6 +274,49 @@ module rcu_csr_tb;
     value = rb_data[31:0];
   endtask
 
+  // Table write and table readback from the slice head; the bench answers
+  // the readback at the code-table port as the sign fetch does
+  task automatic table_access(logic [13:0] tag, logic [63:0] data);
+    @(negedge clk);
+    table_valid = 1'b1;
+    table_tag   = tag;
+    table_data  = data;
+    @(negedge clk);
+    table_valid = 1'b0;
+    table_data  = '0;
+    if (code_valid !== 1'b1 || code_write !== (tag[13:12] == 2'b10) || code_memory !== tag[8]
+        || code_word !== tag[7:0] || (tag[13:12] == 2'b10 && code_data !== data))
+      fail($sformatf("table access 0x%04h passed on as valid %b, write %b, memory %b, word %0d",
+                     tag, code_valid, code_write, code_memory, code_word));
+  endtask
+
+  task automatic read_table(logic [7:0] word, logic memory, logic half, logic [63:0] answer);
+    logic [13:0] tag;
+    int          waited;
+    tag = {2'b01, 2'b01, half, memory, word};
+    table_access(tag, '0);
+    repeat (TABLE_LATENCY - 1) @(negedge clk);
+    code_resp_valid = 1'b1;
+    code_resp_data  = answer;
+    @(negedge clk);
+    code_resp_valid = 1'b0;
+    code_resp_data  = '0;
+    waited = 0;
+    while (rb_valid !== 1'b1 && waited < RECORD_WAIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= RECORD_WAIT) begin
+      fail($sformatf("no readback record of table word %0d", word));
+      return;
+    end
+    readback_count++;
+    if (rb_data[63:60] !== KIND_READBACK || rb_data[59:48] !== tag[11:0]
+        || rb_data[31:0] !== (half ? answer[63:32] : answer[31:0]))
+      fail($sformatf("table readback of word %0d returned 0x%016h", word, rb_data));
+    @(negedge clk);
+  endtask
+
   function automatic logic [31:0] saturated(longint count);
     return (count > 65535) ? 32'hffff : 32'(count);
   endfunction
@@ -249,7 +346,15 @@ module rcu_csr_tb;
 
   initial begin
     reset_unit();
+    repeat (20) @(negedge clk);
     check_counters("reset");
+
+    // Table accesses pass through, and a table readback returns its half
+    table_access({2'b10, 2'b00, 1'b0, 1'b1, 8'd7}, 64'h0123_4567_89ab_cdef);
+    repeat (10) @(negedge clk);
+    read_table(8'd7, 1'b1, 1'b1, 64'h0123_4567_89ab_cdef);
+    read_table(8'd200, 1'b0, 1'b0, 64'hfedc_ba98_7654_3210);
+    repeat (10) @(negedge clk);
 
     // Starts to the wrap, one step at a time around it
     send(START, 65533, 1);

@@ -7,6 +7,7 @@
 module rcu_sample_buf_tb;
 
   localparam real PERIOD_NS        = 7.5;
+  localparam int  ERRORS_SHOWN     = 20;
   localparam int  SUBCARRIERS      = 144;
   localparam int  BROKEN_AFTER     = 10;
   localparam int  RECORD_WAIT      = 16;
@@ -80,12 +81,14 @@ module rcu_sample_buf_tb;
   function automatic void fail(string text);
     if (error_count == 0)
       first_error = text;
+    if (error_count < ERRORS_SHOWN)
+      $error("%s", text);
     error_count++;
-    $error("%s", text);
   endfunction
 
   function automatic void end_run();
     $display("note: %0d broken, %0d words read, %0d cycles", broken_count, words_read, cycle_count);
+    check_gates_seen();
     if (error_count == 0 && words_read == SUBCARRIERS)
       $display("UNIT PASS");
     else
@@ -98,6 +101,32 @@ module rcu_sample_buf_tb;
     fail($sformatf("watchdog: %0d cycles passed", WATCHDOG_CYCLES));
     end_run();
   end
+
+  // ==========================================================================
+  // Clock gates closed while idle
+  // ==========================================================================
+
+  // The assembler holds its state at every edge without a transfer taken, a
+  // start, samples_done or a broken pulse: idle with nothing offered, full
+  // with a transfer refused, and started while the differential unit reads.
+  int idle_edges;
+
+  always @(posedge clk) begin
+    if (clear_n === 1'b1 && rst_early_n === 1'b1 && !(sample_valid && sample_ready === 1'b1)
+        && opp_start === 1'b0 && samples_done === 1'b0 && broken === 1'b0) begin
+      idle_edges++;
+      assembly_gate_closed: assert (dut.u_assembly_gate.enable === 1'b0)
+        else fail($sformatf("assembly_gate_closed: u_assembly_gate enable %b at cycle %0d, full %b, loading %b",
+                            dut.u_assembly_gate.enable, cycle_count, status_full, status_loading));
+    end
+  end
+
+  // A check that never ran is a failure
+  function automatic void check_gates_seen();
+    $display("note: assembly_gate_closed checked at %0d idle edges", idle_edges);
+    if (idle_edges == 0)
+      fail("assembly_gate_closed: no idle edge was checked");
+  endfunction
 
   // ==========================================================================
   // Stimulus at the unit's ports
@@ -178,6 +207,7 @@ module rcu_sample_buf_tb;
     logic        taken;
     logic [33:0] energy_sum;
     reset_unit();
+    repeat (20) @(negedge clk);
 
     // A start that a second start breaks
     for (int k = 0; k < BROKEN_AFTER; k++)

@@ -7,6 +7,7 @@
 module rcu_sign_fetch_tb;
 
   localparam real PERIOD_NS        = 7.5;
+  localparam int  ERRORS_SHOWN     = 20;
   localparam int  PASSES           = 32;
   localparam int  PAIRS            = 108;
   localparam int  WORDS            = 216;
@@ -61,12 +62,14 @@ module rcu_sign_fetch_tb;
   function automatic void fail(string text);
     if (error_count == 0)
       first_error = text;
+    if (error_count < ERRORS_SHOWN)
+      $error("%s", text);
     error_count++;
-    $error("%s", text);
   endfunction
 
   function automatic void end_run();
     $display("note: %0d readbacks, %0d sign bytes, %0d cycles", responses, signs_taken, cycle_count);
+    check_gates_seen();
     if (error_count == 0 && signs_taken == PASSES * PAIRS)
       $display("UNIT PASS");
     else
@@ -91,6 +94,63 @@ module rcu_sign_fetch_tb;
     logic [63:0] word;
     word = table_word(n / 16, 108 * ((n % 16) / 8) + j);
     return word[8 * (n % 8) +: 8];
+  endfunction
+
+  // ==========================================================================
+  // Clock gates closed while idle
+  // ==========================================================================
+
+  // The unit is idle outside an opportunity, from reset to opp_start and
+  // from the last sign byte taken to the next opp_start. A table access
+  // opens the stage gate for the access's edge and the three stages behind
+  // it, the address gate for its own edge, and neither of the others.
+  typedef enum int {ORDER_GATE, STAGE_GATE, QUEUE_GATE, ADDRESS_GATE, GATES} gate_kind;
+
+  logic       in_opportunity;
+  logic [2:0] table_history;
+  int         idle_edges [GATES];
+
+  always @(posedge clk) begin
+    if (clear_n === 1'b1 && rst_early_n === 1'b1) begin
+      if (!in_opportunity && opp_start === 1'b0) begin
+        idle_edges[ORDER_GATE]++;
+        order_gate_closed: assert (dut.u_order_gate.enable === 1'b0)
+          else fail($sformatf("order_gate_closed: u_order_gate enable %b at cycle %0d, outside an opportunity",
+                              dut.u_order_gate.enable, cycle_count));
+        idle_edges[QUEUE_GATE]++;
+        queue_gate_closed: assert (dut.u_queue_gate.enable === 1'b0)
+          else fail($sformatf("queue_gate_closed: u_queue_gate enable %b at cycle %0d, outside an opportunity",
+                              dut.u_queue_gate.enable, cycle_count));
+        if (code_valid === 1'b0) begin
+          idle_edges[ADDRESS_GATE]++;
+          address_gate_closed: assert (dut.u_address_gate.enable === 1'b0)
+            else fail($sformatf("address_gate_closed: u_address_gate enable %b at cycle %0d, no table access",
+                                dut.u_address_gate.enable, cycle_count));
+        end
+        if (code_valid === 1'b0 && table_history == 3'b000) begin
+          idle_edges[STAGE_GATE]++;
+          stage_gate_closed: assert (dut.u_stage_gate.enable === 1'b0)
+            else fail($sformatf("stage_gate_closed: u_stage_gate enable %b at cycle %0d, no table access in four edges",
+                                dut.u_stage_gate.enable, cycle_count));
+        end
+      end
+    end
+
+    table_history = {table_history[1:0], code_valid === 1'b1};
+    if (clear_n !== 1'b1 || signs_taken == PASSES * PAIRS)
+      in_opportunity = 1'b0;
+    if (clear_n === 1'b1 && opp_start === 1'b1)
+      in_opportunity = 1'b1;
+  end
+
+  // A check that never ran is a failure
+  function automatic void check_gates_seen();
+    string names [GATES] = '{"order_gate_closed", "stage_gate_closed", "queue_gate_closed", "address_gate_closed"};
+    for (int g = 0; g < GATES; g++) begin
+      $display("note: %s checked at %0d idle edges", names[g], idle_edges[g]);
+      if (idle_edges[g] == 0)
+        fail($sformatf("%s: no idle edge was checked", names[g]));
+    end
   endfunction
 
   // ==========================================================================
@@ -169,6 +229,7 @@ module rcu_sign_fetch_tb;
 
   initial begin
     reset_unit();
+    repeat (20) @(negedge clk);
 
     for (int m = 0; m < 2; m++)
       for (int w = 0; w < WORDS; w++)
