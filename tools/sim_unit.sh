@@ -3,10 +3,11 @@
 # sim_unit.sh                      Unit bench runs with Poppy
 # ============================================================================
 # Arguments: the units (default every bench in tests/units), each run by
-# tests/units/UNIT_tb.sv with every file of the RTL folder, so that a unit's
+# its bench UNIT_tb.sv with every file of the RTL folder, so that a unit's
 # own submodules are found, and the kit's cell and memory models.
-# UNITS_OUT sets the output folder and UNITS_RTL the RTL folder. A run passes
-# when Poppy exits 0 and the bench's last line is UNIT PASS.
+# UNITS_OUT sets the output folder, UNITS_RTL the RTL folder and UNITS_BENCH
+# the bench folder. A run passes when Poppy exits 0 and the bench's last
+# line is UNIT PASS.
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,7 +15,8 @@ cd "$root"
 
 out=${UNITS_OUT:-build/units}
 rtl=${UNITS_RTL:-rtl}
-units=${*:-$(cd tests/units && ls *_tb.sv | sed 's/_tb\.sv$//')}
+bench=${UNITS_BENCH:-tests/units}
+units=${*:-$(cd "$bench" && ls *_tb.sv | sed 's/_tb\.sv$//')}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -28,7 +30,7 @@ for unit in $units; do
         "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
         "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-        "$rtl"/*.sv "tests/units/${unit}_tb.sv" \
+        "$rtl"/*.sv "$bench/${unit}_tb.sv" \
         >"$log" 2>&1 || status=$?
     seconds=$(($(date +%s) - begin))
     verdict=$(grep -v -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
