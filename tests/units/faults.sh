@@ -11,46 +11,166 @@ out=${UNITS_OUT:-build/units}/faults
 rm -rf "$out"
 mkdir -p "$out"
 
-# Each fault: a name, the unit, and the text that it replaces and its new text
+# Each fault: a name, the unit, the text that it replaces and its new text,
+# and the text that the bench's first error must hold. A fault changes the
+# unit's own RTL file unless the table of files below names another.
 python3 - "$out" <<'PY'
 import pathlib, shutil, sys
 
 out = pathlib.Path(sys.argv[1])
 faults = [
+    # Function
     ("started_stuck", "rcu_sample_buf",
-     "        started <= 1'b1;\n", "        started <= 1'b0;\n"),
+     "        started <= 1'b1;\n", "        started <= 1'b0;\n",
+     "after the start complete"),
     ("broken_held", "rcu_sample_buf",
-     "accept | opp_start | samples_done | broken;", "accept | opp_start | samples_done;"),
+     "accept | opp_start | samples_done | broken;", "accept | opp_start | samples_done;",
+     "broken pulses"),
     ("fill_kept", "rcu_corr_seq",
      "      if (fill_pass == 5'd31) begin\n        fill_active <= 1'b0;\n",
-     "      if (fill_pass == 5'd31) begin\n        fill_active <= 1'b1;\n"),
+     "      if (fill_pass == 5'd31) begin\n        fill_active <= 1'b1;\n",
+     "products taken"),
     ("fill_gate_late", "rcu_corr_seq",
-     "(take & (fill_step == 3'd7))", "(take & (fill_step == 3'd6))"),
+     "(take & (fill_step == 3'd7))", "(take & (fill_step == 3'd6))",
+     "products taken"),
     ("order_gate_start", "rcu_sign_fetch",
-     ".enable      (opp_start | sign_issue),", ".enable      (sign_issue),"),
+     ".enable      (opp_start | sign_issue),", ".enable      (sign_issue),",
+     "sign bytes"),
+    ("detect_strict", "rcu_detector",
+     "hit0 <= {2'b00, magnitude0} >= threshold;", "hit0 <= {2'b00, magnitude0} > threshold;",
+     "item of code"),
+    ("select_bank_swapped", "rcu_detector",
+     "8'd1 << {select_bank, select_pair}", "8'd1 << {~select_bank, select_pair}",
+     "select_onehot:"),
+    ("selects_kept", "rcu_detector",
+     "assign select_enable  = read_next || (state == READ);", "assign select_enable  = read_next;",
+     "selects_zero:"),
+    ("rounding_dropped", "rcu_diff",
+     "assign scaled_re = raw_re[13:1] + 13'(raw_re[0]);", "assign scaled_re = raw_re[13:1];",
+     "product"),
+    ("priority_swapped", "rcu_result",
+     "                    if (det_valid) begin", "                    if (det_valid && !cinr_valid) begin",
+     "CINR item taken before"),
+    ("writeback_dropped", "rcu_cinr",
+     "assign writeback_now = stage1_valid && stage1_new_run && run_open;",
+     "assign writeback_now = stage1_valid && stage1_new_run && 1'b0;",
+     "residual read"),
+
+    # Gates held open in idle states
+    ("stage_table_held", "rcu_sign_fetch",
+     " | (stage_table != 3'd0)),", " | 1'b1),",
+     "stage_gate_closed:"),
+    ("order_gate_open", "rcu_sign_fetch",
+     ".enable      (opp_start | sign_issue),", ".enable      (opp_start | 1'b1),",
+     "order_gate_closed:"),
+    ("queue_gate_open", "rcu_sign_fetch",
+     ".enable      (push | sign_pop),", ".enable      (push | 1'b1),",
+     "queue_gate_closed:"),
+    ("address_gate_open", "rcu_sign_fetch",
+     ".enable      (code_valid | sign_issue),", ".enable      (1'b1),",
+     "address_gate_closed:"),
+    ("fill_gate_open", "rcu_corr_seq",
+     "(start_now | (take & (fill_step == 3'd7)))", "(start_now | 1'b1)",
+     "fill_gate_closed:"),
+    ("pass_gate_open", "rcu_corr_seq",
+     "| handover | bank_release;", "| handover | 1'b1;",
+     "pass_gate_closed:"),
+    ("assembly_gate_open", "rcu_sample_buf",
+     "accept | opp_start | samples_done | broken;", "accept | opp_start | samples_done | 1'b1;",
+     "assembly_gate_closed:"),
+    ("code_gate_open", "rcu_csr",
+     ".enable      (table_valid | code_valid),", ".enable      (table_valid | 1'b1),",
+     "code_gate_closed:"),
+    ("count_gate_open", "rcu_csr",
+     "(broken | opp_start | (lone_count != 2'd0))", "(broken | opp_start | 1'b1)",
+     "count_gate_closed:"),
+    ("request_gate_open", "rcu_csr",
+     "| record_now | rb_valid;", "| record_now | 1'b1;",
+     "request_gate_closed:"),
+    ("step_compare_held", "rcu_detector",
+     "|| (state == COMPARE);", "|| 1'b1;",
+     "step_gate_closed:"),
+    ("product_gate_open", "rcu_detector",
+     "assign product_enable = opp_start | product_busy;", "assign product_enable = opp_start | 1'b1;",
+     "product_gate_closed:"),
+    ("context_gate_open", "rcu_detector",
+     "assign context_enable = pass_take || pair_done;", "assign context_enable = pass_take || 1'b1;",
+     "context_gate_closed:"),
+    ("det_count_gate_open", "rcu_detector",
+     "assign count_enable = opp_start || item_take;", "assign count_enable = opp_start || 1'b1;",
+     "count_gate_closed:"),
+    ("select_gate_open", "rcu_detector",
+     "assign select_enable  = read_next || (state == READ);", "assign select_enable  = read_next || 1'b1;",
+     "select_gate_closed:"),
+    ("engine_gate_open", "rcu_detector",
+     "assign engine_enable = load | negate | step;", "assign engine_enable = load | negate | 1'b1;",
+     "engine0_gate_closed:"),
+    ("tile_gate_open", "rcu_diff",
+     "(opp_start | (advance & (step == 5'd25)))", "(opp_start | 1'b1)",
+     "tile_gate_closed:"),
+    ("level_gate_open", "rcu_result",
+     "((state == NORMALIZE) || (state == LEVEL))", "((state == NORMALIZE) || 1'b1)",
+     "level_gate_closed:"),
+    ("stat_gate_open", "rcu_cinr",
+     "assign stat_step    = stat_take || stat_busy;", "assign stat_step    = stat_take || 1'b1;",
+     "stat_gate_closed:"),
+    ("report_gate_open", "rcu_cinr",
+     "assign report_step  = report_take || (report_state != REPORT_IDLE);",
+     "assign report_step  = report_take || 1'b1;",
+     "report_gate_closed:"),
+    ("clear_gate_open", "rcu_cinr",
+     ".enable      (clear_busy),", ".enable      (1'b1),",
+     "clear_gate_closed:"),
+    ("launch_gate_open", "rcu_cinr",
+     "assign launch_step = op_valid || ram_enable || capture_enable;",
+     "assign launch_step = op_valid || ram_enable || 1'b1;",
+     "launch_gate_closed:"),
+
+    # A bench whose idle state never occurs
+    ("idle_never_seen", "rcu_result",
+     "!(dut.state inside {NORMALIZE, LEVEL})", "1'b0",
+     "level_gate_closed: no idle edge was checked"),
 ]
+
+# The engines' gate sits in the CORDIC module, which the detector bench runs
+files = {
+    "engine_gate_open": "rtl/rcu_cordic.sv",
+    "idle_never_seen": "tests/units/rcu_result_tb.sv",
+}
+
 with open(out / "list.txt", "w") as listing:
-    for name, unit, old, new in faults:
-        rtl = out / name / "rtl"
-        shutil.copytree("rtl", rtl)
-        source = rtl / f"{unit}.sv"
+    for name, unit, old, new, expect in faults:
+        shutil.copytree("rtl", out / name / "rtl")
+        shutil.copytree("tests/units", out / name / "bench")
+        changed = files.get(name, f"rtl/{unit}.sv")
+        source = out / name / changed.replace("tests/units", "bench")
         text = source.read_text()
         if text.count(old) != 1:
-            sys.exit(f"faults.sh: {name}: the text to replace is not found once in {unit}.sv")
+            sys.exit(f"faults.sh: {name}: the text to replace is not found once in {changed}")
         source.write_text(text.replace(old, new))
-        listing.write(f"{name} {unit}\n")
+        listing.write(f"{name} {unit} {expect}\n")
 PY
 
 failed=0
-while read -r name unit; do
-    if UNITS_RTL="$out/$name/rtl" UNITS_OUT="$out/$name" sh tools/sim_unit.sh "$unit" >"$out/$name.log" 2>&1; then
+count=0
+while read -r name unit expect; do
+    count=$((count + 1))
+    if UNITS_RTL="$out/$name/rtl" UNITS_BENCH="$out/$name/bench" UNITS_OUT="$out/$name" \
+        sh tools/sim_unit.sh "$unit" >"$out/$name.log" 2>&1; then
         echo "$name: $unit bench passes on the faulty copy"
         failed=1
-    elif grep -q "unit bench FAILS" "$out/$name.log"; then
-        echo "$name: $unit bench fails, as it should: $(grep -h '^UNIT FAIL' "$out/$name/$unit.log" | head -n 1)"
-    else
+        continue
+    fi
+    first=$(grep -h '^UNIT FAIL' "$out/$name/$unit.log" 2>/dev/null | head -n 1 || true)
+    if ! grep -q "unit bench FAILS" "$out/$name.log" || [ -z "$first" ]; then
         echo "$name: no verdict, see $out/$name.log"
+        failed=1
+    elif printf '%s\n' "$first" | grep -qF -- "$expect"; then
+        echo "$name: $unit bench fails, as it should: $first"
+    else
+        echo "$name: $unit bench fails, but its first error is not \"$expect\": $first"
         failed=1
     fi
 done <"$out/list.txt"
+echo "faults: $count faulty copies run"
 exit $failed
