@@ -113,6 +113,8 @@ module rcu_detector_tb;
     $display("note: %0d opportunities, %0d items, %0d READ cycles, %0d cycles",
              opportunities, items_taken, read_cycles, cycle_count);
     check_gates_seen();
+    if (read_cycles != 4 * PASSES * opportunities)
+      fail($sformatf("%0d READ cycles, expected four a pass", read_cycles));
     if (error_count == 0 && opportunities == 3)
       $display("UNIT PASS");
     else
