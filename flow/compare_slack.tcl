@@ -4,20 +4,23 @@
 # Reads ODB, the database of a stage with global routes, and SIGNOFF_TSV, the
 # sign-off's table of the functional mode at the slow corner, from the
 # environment, with COUNT endpoints (100 unless given). The wires are
-# estimated as the global route stage does, by the extraction rules, or with
-# ESTIMATE=plain by the platform's wire values alone, as layouts before the
-# rules did. Exits 1 where the table is missing or short, a line is unparsed,
-# or an endpoint has no slack.
+# estimated as the global route stage reports them, by the extraction rules
+# at the slow corner's capacitance, with ESTIMATE=rules by the rules at
+# nominal capacitance, as release 1.2 did, or with ESTIMATE=plain by the
+# platform's wire values alone, as layouts before the rules did. Exits 1
+# where the table is missing or short, a line is unparsed, or an endpoint
+# has no slack.
 
 source flow/settings.tcl
 set timing_corners slow
 source flow/common.tcl
+source flow/extraction.tcl
 
 set odb_file  $::env(ODB)
 set tsv_file  $::env(SIGNOFF_TSV)
 set count     [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 100}]
-set estimate  [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "rules"}]
-if {$estimate ni {rules plain}} { error "compare_slack: ESTIMATE must be rules or plain" }
+set estimate  [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "corner"}]
+if {$estimate ni {corner rules plain}} { error "compare_slack: ESTIMATE must be corner, rules or plain" }
 
 # ============================================================================
 # Sign-off slacks
@@ -52,7 +55,10 @@ read_db $odb_file
 set ::clock_tree_built 1
 read_sdc constraints/rcu_func.sdc
 load_layer_rc
-if {$estimate eq "rules"} { estimate_by_extraction_rules $platform/rcx_patterns.rules }
+switch $estimate {
+    corner { estimate_by_extraction_rules [corner_rules slow [file dirname $odb_file]] }
+    rules  { estimate_by_extraction_rules $platform/rcx_patterns.rules }
+}
 estimate_parasitics -global_routing
 
 set differences  {}

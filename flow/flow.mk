@@ -394,7 +394,7 @@ clock-levels:
 # the slow corner, such as make compare-slack SIGNOFF_DIR=build/signoff-timing
 SIGNOFF_DIR    ?= build/signoff-timing
 SLACK_STAGE    ?= 5_global_route
-ESTIMATE       ?= rules
+ESTIMATE       ?= corner
 
 .PHONY: compare-slack
 compare-slack:

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/common.tcl
+source flow/extraction.tcl
 
 set in_dir     $::env(IN_DIR)
 set out_dir    $::env(OUT_DIR)
@@ -13,10 +14,14 @@ read_db $in_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 load_layer_rc
-# The wire estimates follow the extraction rules. On the platform's wire
-# values alone, the global routes of run r08 read the 100 worst setup
-# ends 0.43 ns better than sign-off on average, on the rules 0.24 ns.
-estimate_by_extraction_rules $platform/rcx_patterns.rules
+# The wire estimates follow the extraction rules, at the capacitance of the
+# corner that binds each repair: the slow one for slew and setup, the fast
+# one for hold. On the platform's wire values alone, the global routes of
+# run r08 read the 100 worst setup ends 0.43 ns better than sign-off on
+# average, on the nominal rules 0.24 ns.
+set setup_rules [corner_rules slow $out_dir]
+set hold_rules  [corner_rules fast $out_dir]
+estimate_by_extraction_rules $setup_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 hold_clock_tree
@@ -32,8 +37,17 @@ file delete -force $out_dir/5_1_congestion.rpt
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 write_db $out_dir/5_1_global_route.odb
 
-estimate_parasitics -global_routing
-puts "global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+# Setup is read on the slow corner's wires, hold on the fast corner's.
+proc report_slack {when} {
+    estimate_by_extraction_rules $::hold_rules
+    estimate_parasitics -global_routing
+    set hold [sta::worst_slack -min]
+    estimate_by_extraction_rules $::setup_rules
+    estimate_parasitics -global_routing
+    puts "global route: ${when}worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f $hold] ns"
+}
+
+report_slack ""
 
 # ============================================================================
 # Repair on the global routes
@@ -43,13 +57,15 @@ puts "global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns, 
 # placement's estimate did not see; the slew margin buffers them here.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
+estimate_by_extraction_rules $hold_rules
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+estimate_by_extraction_rules $setup_rules
 detailed_placement
 check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion.rpt
-estimate_parasitics -global_routing
-puts "global route: after repair, worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+report_slack "after repair, "
 
 # ============================================================================
 # Antennas

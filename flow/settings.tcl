@@ -168,12 +168,27 @@ set macro_clock_lead   0.45
 set macro_clock_buffer sg13g2_buf_8
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off extracts with the platform's rules and scales the wire
+# capacitance at each corner, resistance as extracted. The extracted layout
+# and the global route's estimates are read at these scales.
+array set corner_capacitance_scale {
+    slow    1.12
+    typical 1.00
+    fast    0.88
+}
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
-# Sign-off reads the slow corner with 12 % more wire capacitance than the
-# layout's extraction rules, which cost up to 0.6 ns on paths through long
-# wires; the setup margin and the wire limit leave room for it.
+# Placement and the clock tree stage estimate the wires at nominal
+# capacitance, and sign-off reads the slow corner with 12 % more, which cost
+# up to 0.6 ns on paths through long wires; the setup margin and the wire
+# limit leave room for it. The global route's repairs see each corner's
+# capacitance.
 set setup_margin       0.3
 set max_wire_length    500
 # Share of the Liberty slew limit of 2.5 ns kept in hand by the repairs
@@ -204,13 +219,6 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # ============================================================================
 
-# Sign-off extracts with the platform's rules and scales the wire
-# capacitance at each corner, resistance as extracted.
-array set eco_capacitance_scale {
-    slow    1.12
-    typical 1.00
-    fast    0.88
-}
 # The router's extraction read hold up to 0.011 ns better than sign-off's,
 # and setup from 0.06 ns worse to 0.02 ns better, on the layouts from run
 # r07 to run r13. Setup keeps the 0.3 ns that the earlier
