@@ -355,8 +355,9 @@ fanout-trees:
 	    test $$status -eq 0 || exit 1; \
 	done
 
-# Depth, buffers and delay of the read-select trees of the lanes and the
-# detector at a saved stage, such as make select-trees STAGE=3_place
+# Depth, buffers and delay of the lanes' read- and write-select trees and
+# the detector's read-select trees at a saved stage, such as
+# make select-trees STAGE=3_place
 .PHONY: select-trees
 select-trees:
 	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
@@ -365,20 +366,27 @@ select-trees:
 	    grep -E "^(select trees|Error)" $(BUILD_DIR)/$(STAGE)_select_trees.log; \
 	    test $$status -eq 0 || { tail -3 $(BUILD_DIR)/$(STAGE)_select_trees.log; exit 1; }
 
-# The select-tree report shown failing on a copy of the stage whose detector
-# select flops are renamed, which leaves it no detector select register
+# The select-tree report shown failing on copies of the stage whose detector
+# select flops, or whose lanes' write-entry and write-valid flops, are
+# renamed, which leaves it no register of that kind
 SELECT_FAULT   := $(BUILD_DIR)/select_trees_fault
+
+define select_fault
+	FAULT=$(1) ODB=$(BUILD_DIR)/$(STAGE).odb FAULT_ODB=$(SELECT_FAULT)/$(1).odb $(TIMEOUT) 600 $(PNR) flow/select_trees_fault.tcl \
+	    > $(SELECT_FAULT)/rename_$(1).log 2>&1 || { tail -3 $(SELECT_FAULT)/rename_$(1).log; exit 1; }
+	@grep -E "^select trees fault:" $(SELECT_FAULT)/rename_$(1).log
+	! ODB=$(SELECT_FAULT)/$(1).odb $(TIMEOUT) 900 $(PNR) flow/report_select_trees.tcl > $(SELECT_FAULT)/report_$(1).log 2>&1
+	rm -f $(SELECT_FAULT)/$(1).odb
+	grep -E "report_select_trees: $(2)" $(SELECT_FAULT)/report_$(1).log
+endef
 
 .PHONY: select-trees-fault
 select-trees-fault:
 	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "flow.mk: no $(BUILD_DIR)/$(STAGE).odb"; exit 1; }
 	rm -rf $(SELECT_FAULT) && mkdir -p $(SELECT_FAULT)
-	ODB=$(BUILD_DIR)/$(STAGE).odb FAULT_ODB=$(SELECT_FAULT)/$(STAGE).odb $(TIMEOUT) 600 $(PNR) flow/select_trees_fault.tcl \
-	    > $(SELECT_FAULT)/rename.log 2>&1 || { tail -3 $(SELECT_FAULT)/rename.log; exit 1; }
-	@grep -E "^select trees fault:" $(SELECT_FAULT)/rename.log
-	! ODB=$(SELECT_FAULT)/$(STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_select_trees.tcl > $(SELECT_FAULT)/report.log 2>&1
-	grep -E "report_select_trees: no detector read-select registers" $(SELECT_FAULT)/report.log
-	@echo "select-trees-fault: PASS, the report failed on the renamed copy"
+	$(call select_fault,detector,no detector read-select registers)
+	$(call select_fault,write,no lane write-select registers)
+	@echo "select-trees-fault: PASS, the report failed on both renamed copies"
 
 # Clock tree levels and latency by sink class at a saved stage, such as
 # make clock-levels STAGE=4_cts

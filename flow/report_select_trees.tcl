@@ -1,5 +1,5 @@
 # ============================================================================
-# report_select_trees.tcl           Read-select trees of the lanes and detector
+# report_select_trees.tcl           Select trees of the lanes and detector
 # ============================================================================
 # Reads ODB from the environment, with PARASITICS set to placement,
 # global_routing or extracted, or taken from the stage's number. Times the
@@ -28,7 +28,7 @@ if {[info exists ::env(PARASITICS)]} {
 switch $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing {
-        estimate_by_extraction_rules $platform/rcx_patterns.rules
+        estimate_by_extraction_rules [corner_rules slow [file dirname $odb_file]]
         estimate_parasitics -global_routing
     }
     extracted      { read_extraction [file rootname $odb_file]_select_trees }
@@ -44,6 +44,8 @@ set lane_registers [get_cells -quiet -hierarchical {*u_lane.read_select*}]
 if {![llength $lane_registers]} { error "report_select_trees: no lane read-select registers in $odb_file" }
 set detector_registers [get_cells -quiet -hierarchical {*u_det.read_select*}]
 if {![llength $detector_registers]} { error "report_select_trees: no detector read-select registers in $odb_file" }
+set write_registers [get_cells -quiet -hierarchical {*u_lane.write_valid* *u_lane.write_entry*}]
+if {![llength $write_registers]} { error "report_select_trees: no lane write-select registers in $odb_file" }
 
 # ============================================================================
 # Trees
@@ -76,16 +78,24 @@ proc source_cell {pin} {
     return $cell
 }
 
-# A decode gate combines select registers alone, as the AND of a lane's two
-# one-hot groups does. The trees are followed through it to the read muxes.
+# A decode gate combines select registers and other decode gates alone, as
+# the AND of a lane's two one-hot groups does, or the compare of a lane's
+# write entry with an entry's number. The trees are followed through it to
+# the muxes and clock gates.
 array set decode {}
 proc is_decode {cell} {
     set name [get_full_name $cell]
     if {[info exists ::decode($name)]} { return $::decode($name) }
+    set ::decode($name) 0
+    if {[get_property [library_cell $cell] is_sequential]} { return 0 }
     set found 1
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         set source [source_cell $pin]
-        if {$source eq "" || ![info exists ::select_register([get_full_name $source])]} {
+        if {$source eq ""} {
+            set found 0
+            break
+        }
+        if {![info exists ::select_register([get_full_name $source])] && ![is_decode $source]} {
             set found 0
             break
         }
@@ -96,7 +106,8 @@ proc is_decode {cell} {
 
 # Loads below a net through buffers, inverters and decode gates, each with
 # the number of buffers and inverters passed on the way. Scan inputs of the
-# next flop on a chain are counted apart from the read-mux gates.
+# next flop on a chain are counted apart from the mux gates and clock-gate
+# enables.
 proc walk_tree {net depth} {
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] ne "input"} continue
@@ -107,7 +118,7 @@ proc walk_tree {net depth} {
             set output [get_pins -of_objects $cell -filter "direction == output"]
             set below [get_nets -quiet -of_objects $output]
             if {[llength $below]} { walk_tree $below [expr {$depth + 1}] }
-        } elseif {[get_property [library_cell $cell] is_sequential]} {
+        } elseif {[get_property [library_cell $cell] is_sequential] && [get_property $pin lib_pin_name] eq "SCD"} {
             incr ::tree_scan_loads
         } elseif {[is_decode $cell]} {
             set ::tree_decode($name) 1
@@ -153,7 +164,7 @@ proc report_group {label unit_word unit_pattern registers} {
         array set ::tree_decode {}
         set ::tree_scan_loads 0
         walk_tree $net 0
-        if {![llength $::tree_loads]} { error "report_select_trees: $name reaches no read-mux gate" }
+        if {![llength $::tree_loads]} { error "report_select_trees: $name reaches no mux gate" }
 
         set start [get_property $output arrival_max]
         if {![string is double -strict $start] || abs($start) > 1e6} { error "report_select_trees: no arrival at $name" }
@@ -189,19 +200,19 @@ proc report_group {label unit_word unit_pattern registers} {
     # Report
     set count [llength $registers]
     set loads [array size group_loads]
-    puts [format "select trees: %s%d registers in %d %ss, %d read-mux inputs, %.1f each, %d scan inputs" \
+    puts [format "select trees: %s%d registers in %d %ss, %d mux and enable inputs, %.1f each, %d scan inputs" \
         $label $count [array size unit_registers] $unit_word $loads [expr {double($loads) / $count}] $total_scan]
     puts [format "select trees: %s%d buffers and inverters, depth %d max, %.2f mean" \
         $label [array size group_buffers] $depth_max [expr {double($depth_sum) / $count}]]
     if {[array size group_decode]} {
-        puts [format "select trees: %s%d decode gates, %.1f read-mux inputs each" \
+        puts [format "select trees: %s%d decode gates, %.1f mux and enable inputs each" \
             $label [array size group_decode] [expr {double($loads) / [array size group_decode]}]]
     }
     foreach unit [lsort -integer [array names unit_registers]] {
         puts [format "select trees: %s%s %d, %d registers, %d buffers and inverters" \
             $label $unit_word $unit $unit_registers($unit) [llength [array names unit_buffers $unit,*]]]
     }
-    puts [format "select trees: %sdelay from register output to latest read-mux input, slow corner, %.3f ns max, %.3f ns mean" \
+    puts [format "select trees: %sdelay from register output to latest mux or enable input, slow corner, %.3f ns max, %.3f ns mean" \
         $label $worst_delay [expr {[tcl::mathop::+ {*}$delays] / $count}]]
     puts "select trees: ${label}latest behind $worst_name"
 
@@ -244,3 +255,4 @@ proc report_group {label unit_word unit_pattern registers} {
 
 report_group "" lane {g_lane\[(\d+)\]} $lane_registers
 report_group "detector, " port {u_det\.read_select(\d)} $detector_registers
+report_group "write, " lane {g_lane\[(\d+)\]} $write_registers
