@@ -41,7 +41,16 @@ module rcu_cinr (
     output logic [7:0]  cinr_user,
     output logic [31:0] cinr_power,
     output logic [31:0] cinr_residual,
-    output logic [15:0] cinr_target
+    output logic [15:0] cinr_target,
+
+    // Memory self-test
+    output logic        pilots_busy,
+    input  logic        test_select,
+    input  logic        test_write,
+    input  logic [7:0]  test_address,
+    input  logic [1:0]  test_pattern,
+    input  logic        stat_clear,
+    output logic [63:0] capture_data
 );
 
     typedef enum logic [2:0] {
@@ -377,6 +386,8 @@ module rcu_cinr (
     // Write-back one cycle after a new run's pair is accepted
     assign writeback_now = stage1_valid && stage1_new_run && run_open;
 
+    assign pilots_busy = run_open || stage1_valid || stage2_valid || stage3_valid;
+
     // ========================================================================
     // Statistics readback
     // ========================================================================
@@ -515,12 +526,12 @@ module rcu_cinr (
     assign cinr_target   = report_target_q;
 
     // ========================================================================
-    // Clear sweep after reset
+    // Clear sweep after reset and in the self-test
     // ========================================================================
 
     rcu_clock_gate u_clear_gate (
         .clk         (clk),
-        .enable      (clear_busy),
+        .enable      (clear_busy || stat_clear),
         .test_enable (scan_en),
         .rst_early_n (rst_early_n),
         .gated_clk   (clear_clk)
@@ -528,6 +539,9 @@ module rcu_cinr (
 
     always_ff @(posedge clear_clk or negedge clear_n) begin
         if (!clear_n) begin
+            clear_busy <= 1'b1;
+            clear_user <= '0;
+        end else if (stat_clear) begin
             clear_busy <= 1'b1;
             clear_user <= '0;
         end else begin
@@ -581,8 +595,9 @@ module rcu_cinr (
 
     // Launch registers
     // The enables clear on the edge after the last operation, so the gate
-    // stays open while one of them is set.
-    assign launch_step = op_valid || ram_enable || capture_enable;
+    // stays open while one of them is set. A self-test read sets
+    // capture_enable like any other read, which opens the capture gate.
+    assign launch_step = op_valid || ram_enable || capture_enable || test_select;
 
     rcu_clock_gate u_launch_gate (
         .clk         (clk),
@@ -599,10 +614,12 @@ module rcu_cinr (
             ram_address    <= '0;
             capture_enable <= 1'b0;
         end else begin
-            ram_enable     <= rst_early_n && op_valid;
-            ram_write      <= rst_early_n && op_valid && op_write;
+            ram_enable     <= rst_early_n && (op_valid || test_select);
+            ram_write      <= rst_early_n && ((op_valid && op_write) || test_write);
             capture_enable <= ram_enable && !ram_write;
-            if (op_valid) begin
+            if (test_select) begin
+                ram_address <= test_address;
+            end else if (op_valid) begin
                 ram_address <= op_address;
             end
         end
@@ -610,7 +627,7 @@ module rcu_cinr (
 
     rcu_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (op_valid && op_write),
+        .enable      ((op_valid && op_write) || test_write),
         .test_enable (scan_en),
         .rst_early_n (rst_early_n),
         .gated_clk   (ram_data_clk)
@@ -619,6 +636,8 @@ module rcu_cinr (
     always_ff @(posedge ram_data_clk or negedge clear_n) begin
         if (!clear_n) begin
             ram_write_data <= '0;
+        end else if (test_select) begin
+            ram_write_data <= {32{test_pattern}};
         end else if (op_zero) begin
             ram_write_data <= '0;
         end else begin
@@ -651,5 +670,7 @@ module rcu_cinr (
             capture <= read_data;
         end
     end
+
+    assign capture_data = capture;
 
 endmodule

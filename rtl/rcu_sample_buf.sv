@@ -30,7 +30,16 @@ module rcu_sample_buf (
   output logic [33:0]      opp_energy,
   output logic             status_loading,
   output logic             status_full,
-  output logic             broken
+  output logic             broken,
+
+  // Memory self-test
+  input  logic             test_select,
+  input  logic             test_write,
+  input  logic [7:0]       test_address,
+  input  logic [1:0]       test_pattern,
+  input  logic             test_mask_high,
+  input  logic             test_mask_low,
+  input  logic             test_capture
 );
 
   // ==========================================================================
@@ -151,14 +160,14 @@ module rcu_sample_buf (
       memory_enable <= 1'b0;
       memory_write  <= 1'b0;
     end else begin
-      memory_enable <= rst_early_n & (write_now | read_valid);
-      memory_write  <= rst_early_n & write_now;
+      memory_enable <= rst_early_n & (write_now | read_valid | test_select);
+      memory_write  <= rst_early_n & (write_now | test_write);
     end
   end
 
   rcu_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (write_now | read_valid),
+    .enable      (write_now | read_valid | test_select),
     .test_enable (scan_en),
     .rst_early_n (rst_early_n),
     .gated_clk   (address_clk)
@@ -167,15 +176,19 @@ module rcu_sample_buf (
   always_ff @(posedge address_clk or negedge clear_n) begin
     if (!clear_n) begin
       memory_address <= '0;
+    end else if (test_select) begin
+      memory_address <= test_address;
     end else begin
       memory_address <= write_now ? sample_index : read_address;
     end
   end
 
-  // Write data is registered once and feeds both symbol halves
+  // Write data is registered once and feeds both symbol halves. The
+  // self-test's patterns have a period of two bits, so the two copies of a
+  // half make up its whole word.
   rcu_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (write_now),
+    .enable      (write_now | test_write),
     .test_enable (scan_en),
     .rst_early_n (rst_early_n),
     .gated_clk   (data_clk)
@@ -186,6 +199,10 @@ module rcu_sample_buf (
       mask_high   <= 1'b0;
       mask_low    <= 1'b0;
       memory_data <= '0;
+    end else if (test_select) begin
+      mask_high   <= test_mask_high;
+      mask_low    <= test_mask_low;
+      memory_data <= {48{test_pattern}};
     end else begin
       mask_high <= sample_symbol;
       mask_low  <= ~sample_symbol;
@@ -203,7 +220,7 @@ module rcu_sample_buf (
 
   rcu_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_capture),
+    .enable      (read_capture | test_capture),
     .test_enable (scan_en),
     .rst_early_n (rst_early_n),
     .gated_clk   (capture_clk)

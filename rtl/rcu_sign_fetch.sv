@@ -3,25 +3,33 @@
 // ============================================================================
 
 module rcu_sign_fetch (
-  input  logic        clk,
-  input  logic        clear_n,
-  input  logic        rst_early_n,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             clear_n,
+  input  logic             rst_early_n,
+  input  logic             scan_en,
 
   // Table accesses, served first
-  input  logic        code_valid,
-  input  logic        code_write,
-  input  logic        code_memory,
-  input  logic [7:0]  code_word,
-  input  logic [63:0] code_data,
-  output logic        code_resp_valid,
-  output logic [63:0] code_resp_data,
+  input  logic             code_valid,
+  input  logic             code_write,
+  input  logic             code_memory,
+  input  logic [7:0]       code_word,
+  input  logic [63:0]      code_data,
+  output logic             code_resp_valid,
+  output logic [63:0]      code_resp_data,
 
   // Sign bytes, one per pair and pass
-  input  logic        opp_start,
-  output logic        sign_valid,
-  input  logic        sign_ready,
-  output logic [7:0]  sign_byte
+  input  logic             opp_start,
+  output logic             sign_valid,
+  input  logic             sign_ready,
+  output logic [7:0]       sign_byte,
+
+  // Memory self-test
+  input  logic             test_select,
+  input  logic             test_write,
+  input  logic [7:0]       test_address,
+  input  logic [1:0]       test_pattern,
+  input  logic             test_capture,
+  output logic [1:0][63:0] capture_data
 );
 
   // ==========================================================================
@@ -99,15 +107,15 @@ module rcu_sign_fetch (
       memory_enable <= '0;
       memory_write  <= 1'b0;
     end else begin
-      memory_enable[0] <= rst_early_n & (code_valid | sign_issue) & ~access_memory;
-      memory_enable[1] <= rst_early_n & (code_valid | sign_issue) & access_memory;
-      memory_write     <= rst_early_n & code_valid & code_write;
+      memory_enable[0] <= rst_early_n & (((code_valid | sign_issue) & ~access_memory) | test_select);
+      memory_enable[1] <= rst_early_n & (((code_valid | sign_issue) & access_memory) | test_select);
+      memory_write     <= rst_early_n & ((code_valid & code_write) | test_write);
     end
   end
 
   rcu_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (code_valid | sign_issue),
+    .enable      (code_valid | sign_issue | test_select),
     .test_enable (scan_en),
     .rst_early_n (rst_early_n),
     .gated_clk   (address_clk)
@@ -116,6 +124,8 @@ module rcu_sign_fetch (
   always_ff @(posedge address_clk or negedge clear_n) begin
     if (!clear_n) begin
       memory_address <= '0;
+    end else if (test_select) begin
+      memory_address <= test_address;
     end else begin
       memory_address <= code_valid ? code_word : sign_word;
     end
@@ -123,7 +133,7 @@ module rcu_sign_fetch (
 
   rcu_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (code_valid & code_write),
+    .enable      ((code_valid & code_write) | test_write),
     .test_enable (scan_en),
     .rst_early_n (rst_early_n),
     .gated_clk   (data_clk)
@@ -132,6 +142,8 @@ module rcu_sign_fetch (
   always_ff @(posedge data_clk or negedge clear_n) begin
     if (!clear_n) begin
       memory_data <= '0;
+    end else if (test_select) begin
+      memory_data <= {32{test_pattern}};
     end else begin
       memory_data <= code_data;
     end
@@ -208,7 +220,7 @@ module rcu_sign_fetch (
 
     rcu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_valid[1] & (stage_memory[1] == 1'(m))),
+      .enable      ((stage_valid[1] & (stage_memory[1] == 1'(m))) | test_capture),
       .test_enable (scan_en),
       .rst_early_n (rst_early_n),
       .gated_clk   (capture_clk[m])
@@ -225,7 +237,8 @@ module rcu_sign_fetch (
     assign captured[m] = word;
   end
 
-  assign landed = captured[stage_memory[2]];
+  assign landed       = captured[stage_memory[2]];
+  assign capture_data = captured;
 
   // Table readback
   assign code_resp_valid = stage_valid[2] & stage_table[2];

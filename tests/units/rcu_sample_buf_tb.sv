@@ -56,7 +56,14 @@ module rcu_sample_buf_tb;
     .opp_energy     (opp_energy),
     .status_loading (status_loading),
     .status_full    (status_full),
-    .broken         (broken)
+    .broken         (broken),
+    .test_select    (1'b0),
+    .test_write     (1'b0),
+    .test_address   (8'd0),
+    .test_pattern   (2'd0),
+    .test_mask_high (1'b0),
+    .test_mask_low  (1'b0),
+    .test_capture   (1'b0)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;

@@ -43,7 +43,12 @@ module rcu_sign_fetch_tb;
     .opp_start       (opp_start),
     .sign_valid      (sign_valid),
     .sign_ready      (sign_ready),
-    .sign_byte       (sign_byte)
+    .sign_byte       (sign_byte),
+    .test_select     (1'b0),
+    .test_write      (1'b0),
+    .test_address    (8'd0),
+    .test_pattern    (2'd0),
+    .test_capture    (1'b0)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
