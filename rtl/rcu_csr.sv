@@ -55,6 +55,14 @@ module rcu_csr #(
   output logic [15:0] threshold,
   output logic [15:0] ranging_target,
 
+  // Memory self-test registers
+  input  logic [15:0] mbist_status,
+  input  logic [15:0] mbist_fail_at,
+  input  logic [15:0] mbist_fail_op,
+  input  logic [63:0] mbist_word,
+  output logic [15:0] mbist_inject,
+  output logic [5:0]  mbist_inject_bit,
+
   // Readback records
   output logic        rb_valid,
   input  logic        rb_ready,
@@ -197,6 +205,47 @@ module rcu_csr #(
     end
   end
 
+  // Self-test aim
+  logic inject_write;
+  logic inject_bit_write;
+  logic inject_clk;
+  logic inject_bit_clk;
+
+  assign inject_write     = config_take & is_write & (address == 8'h18);
+  assign inject_bit_write = config_take & is_write & (address == 8'h19);
+
+  rcu_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_write),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      mbist_inject <= '0;
+    end else begin
+      mbist_inject <= config_data[15:0];
+    end
+  end
+
+  rcu_clock_gate u_inject_bit_gate (
+    .clk         (clk),
+    .enable      (inject_bit_write),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (inject_bit_clk)
+  );
+
+  always_ff @(posedge inject_bit_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      mbist_inject_bit <= '0;
+    end else begin
+      mbist_inject_bit <= config_data[5:0];
+    end
+  end
+
   // Counters
   logic [15:0] lone_pilots;
   logic [15:0] broken_count;
@@ -266,6 +315,15 @@ module rcu_csr #(
       8'h09:   register_value = {16'd0, broken_count};
       8'h0a:   register_value = {16'd0, opportunities};
       8'h0b:   register_value = {28'd0, first_held, report_running, status_full, status_loading};
+      8'h11:   register_value = {16'd0, mbist_status};
+      8'h12:   register_value = {16'd0, mbist_fail_at};
+      8'h13:   register_value = {16'd0, mbist_fail_op};
+      8'h14:   register_value = {16'd0, mbist_word[15:0]};
+      8'h15:   register_value = {16'd0, mbist_word[31:16]};
+      8'h16:   register_value = {16'd0, mbist_word[47:32]};
+      8'h17:   register_value = {16'd0, mbist_word[63:48]};
+      8'h18:   register_value = {16'd0, mbist_inject};
+      8'h19:   register_value = {26'd0, mbist_inject_bit};
       default: register_value = '0;
     endcase
   end

@@ -31,7 +31,11 @@ module rcu_ingress (
   output logic        pilot_valid,
   input  logic        pilot_ready,
   output logic        config_valid,
-  input  logic        config_ready
+  input  logic        config_ready,
+
+  // Memory self-test
+  input  logic        stream_hold,
+  output logic        slice_busy
 );
 
   localparam logic [1:0] KindData    = 2'b00;
@@ -58,7 +62,7 @@ module rcu_ingress (
   logic        head_clk;
   logic        skid_clk;
 
-  assign in_ready  = ready_reg & rst_early_n;
+  assign in_ready  = ready_reg & rst_early_n & ~stream_hold;
   assign accept    = in_valid & in_ready;
   assign head_load = skid_valid ? (head_pop | ~head_valid) : (accept & (head_pop | ~head_valid));
   assign skid_load = ~skid_valid & accept & head_valid & ~head_pop;
@@ -281,5 +285,7 @@ module rcu_ingress (
   assign sample_valid = stage2_valid & (stage2_tag[15:14] == KindRanging);
   assign pilot_valid  = stage2_valid & (stage2_tag[15:14] == KindPilot);
   assign config_valid = stage2_valid & (stage2_tag[15:14] == KindConfig);
+
+  assign slice_busy = head_valid | skid_valid | stage1_valid | stage2_valid;
 
 endmodule

@@ -31,7 +31,8 @@ module rcu_result (
     // Records
     output logic        res_valid,
     input  logic        res_ready,
-    output logic [63:0] res_data
+    output logic [63:0] res_data,
+    output logic        result_busy
 );
 
     typedef enum logic [1:0] {
@@ -168,6 +169,8 @@ module rcu_result (
             res_data <= record;
         end
     end
+
+    assign result_busy = (state != IDLE) || res_valid;
 
     always_ff @(posedge clk or negedge clear_n) begin
         if (!clear_n) begin

@@ -89,7 +89,11 @@ module rcu_csr_tb;
     .ranging_target  (ranging_target),
     .rb_valid        (rb_valid),
     .rb_ready        (rb_ready),
-    .rb_data         (rb_data)
+    .rb_data         (rb_data),
+    .mbist_status    (16'd0),
+    .mbist_fail_at   (16'd0),
+    .mbist_fail_op   (16'd0),
+    .mbist_word      (64'd0)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
