@@ -14,9 +14,11 @@ out=${FOURSTATE_OUT:-build/fourstate}
 runs=${*:-"test=reset_phase test=config test=extremes"}
 mkdir -p "$out"
 
-# Design sources, with the kit's memory and cell models
-python3 - >"$out/files.f" <<'PY'
-import json, os
+# Design sources, with the kit's memory and cell models. A bench that leaves
+# the self-test ports out is run from a copy that holds mbist_start at 0.
+python3 - "$out" >"$out/files.f" <<'PY'
+import json, os, sys
+out = sys.argv[1]
 design = json.load(open("design.json"))
 kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
 listed = [os.path.expandvars(name) for name in design["files"]]
@@ -27,6 +29,14 @@ models += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 for name in [m for m in models if m not in listed] + listed:
     print(name)
 for name in design["bench"]["files"]:
+    text = open(name).read()
+    if "rcu dut (" in text and "mbist_start" not in text:
+        last = "    .scan_out     (scan_out)\n  );"
+        if text.count(last) != 1:
+            sys.exit(f"sim_fourstate.sh: {name}: the end of the rcu instance is not found once")
+        text = text.replace(last, "    .scan_out     (scan_out),\n    .mbist_start  (1'b0),\n    .mbist_done   (),\n    .mbist_fail   ()\n  );")
+        name = os.path.join(out, os.path.basename(name))
+        open(name, "w").write(text)
     print(name)
 PY
 
