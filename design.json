@@ -19,6 +19,8 @@
     "rtl/rcu_log.sv",
     "rtl/rcu_result.sv",
     "rtl/rcu_egress.sv",
+    "rtl/rcu_mbist_port.sv",
+    "rtl/rcu_mbist.sv",
     "rtl/rcu.sv"
   ],
   "inc": [],

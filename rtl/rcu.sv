@@ -23,7 +23,12 @@ module rcu #(
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  output logic [15:0] scan_out,
+
+  // Memory self-test
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic        mbist_fail
 );
 
   // Chains are stitched in the layout
@@ -45,9 +50,40 @@ module rcu #(
   );
 
   // ==========================================================================
+  // Memory self-test operations
+  // ==========================================================================
+
+  // Driven by the self-test controller at the end of this file
+  logic        stream_hold;
+  logic        test_step;
+  logic        test_start;
+  logic        sample_select;
+  logic        sample_write;
+  logic        sample_read;
+  logic        table_select;
+  logic        table_write;
+  logic        table_read;
+  logic [7:0]  test_address;
+  logic [1:0]  pattern_low;
+  logic [1:0]  pattern_high;
+  logic        test_mask_high;
+  logic        test_mask_low;
+  logic        inject_hit;
+  logic        stat_clear;
+  logic        sample_capture;
+  logic        table_capture;
+  logic [15:0] mbist_status;
+  logic [15:0] mbist_fail_at;
+  logic [15:0] mbist_fail_op;
+  logic [63:0] mbist_word;
+
+  // ==========================================================================
   // Ingress and registers
   // ==========================================================================
 
+  logic        slice_busy;
+  logic [15:0] mbist_inject;
+  logic [5:0]  mbist_inject_bit;
   logic        clear_busy;
   logic        readback_busy;
   logic        table_valid;
@@ -87,7 +123,9 @@ module rcu #(
     .pilot_valid   (pilot_valid),
     .pilot_ready   (pilot_ready),
     .config_valid  (config_valid),
-    .config_ready  (config_ready)
+    .config_ready  (config_ready),
+    .stream_hold   (stream_hold),
+    .slice_busy    (slice_busy)
   );
 
   logic        code_valid;
@@ -122,46 +160,52 @@ module rcu #(
   rcu_csr #(
     .LANES (LANES)
   ) u_csr (
-    .clk             (clk),
-    .clear_n         (clear_n),
-    .rst_early_n     (rst_early_n),
-    .scan_en         (scan_en),
-    .table_valid     (table_valid),
-    .table_tag       (table_tag),
-    .table_data      (table_data),
-    .readback_busy   (readback_busy),
-    .config_valid    (config_valid),
-    .config_ready    (config_ready),
-    .config_tag      (stream_tag),
-    .config_data     (stream_data[15:0]),
-    .code_valid      (code_valid),
-    .code_write      (code_write),
-    .code_memory     (code_memory),
-    .code_word       (code_word),
-    .code_data       (code_data),
-    .code_resp_valid (code_resp_valid),
-    .code_resp_data  (code_resp_data),
-    .report_valid    (report_valid),
-    .report_ready    (report_ready),
-    .report_target   (report_target),
-    .stat_valid      (stat_valid),
-    .stat_ready      (stat_ready),
-    .stat_user       (stat_user),
-    .stat_half       (stat_half),
-    .stat_resp_valid (stat_resp_valid),
-    .stat_resp_data  (stat_resp_data),
-    .lone_count      (lone_count),
-    .report_running  (report_running),
-    .first_held      (first_held),
-    .broken          (broken),
-    .status_loading  (status_loading),
-    .status_full     (status_full),
-    .opp_start       (opp_start),
-    .threshold       (threshold),
-    .ranging_target  (ranging_target),
-    .rb_valid        (rb_valid),
-    .rb_ready        (rb_ready),
-    .rb_data         (rb_data)
+    .clk              (clk),
+    .clear_n          (clear_n),
+    .rst_early_n      (rst_early_n),
+    .scan_en          (scan_en),
+    .table_valid      (table_valid),
+    .table_tag        (table_tag),
+    .table_data       (table_data),
+    .readback_busy    (readback_busy),
+    .config_valid     (config_valid),
+    .config_ready     (config_ready),
+    .config_tag       (stream_tag),
+    .config_data      (stream_data[15:0]),
+    .code_valid       (code_valid),
+    .code_write       (code_write),
+    .code_memory      (code_memory),
+    .code_word        (code_word),
+    .code_data        (code_data),
+    .code_resp_valid  (code_resp_valid),
+    .code_resp_data   (code_resp_data),
+    .report_valid     (report_valid),
+    .report_ready     (report_ready),
+    .report_target    (report_target),
+    .stat_valid       (stat_valid),
+    .stat_ready       (stat_ready),
+    .stat_user        (stat_user),
+    .stat_half        (stat_half),
+    .stat_resp_valid  (stat_resp_valid),
+    .stat_resp_data   (stat_resp_data),
+    .lone_count       (lone_count),
+    .report_running   (report_running),
+    .first_held       (first_held),
+    .broken           (broken),
+    .status_loading   (status_loading),
+    .status_full      (status_full),
+    .opp_start        (opp_start),
+    .threshold        (threshold),
+    .ranging_target   (ranging_target),
+    .mbist_status     (mbist_status),
+    .mbist_fail_at    (mbist_fail_at),
+    .mbist_fail_op    (mbist_fail_op),
+    .mbist_word       (mbist_word),
+    .mbist_inject     (mbist_inject),
+    .mbist_inject_bit (mbist_inject_bit),
+    .rb_valid         (rb_valid),
+    .rb_ready         (rb_ready),
+    .rb_data          (rb_data)
   );
 
   // ==========================================================================
@@ -198,7 +242,14 @@ module rcu #(
     .opp_energy     (energy),
     .status_loading (status_loading),
     .status_full    (status_full),
-    .broken         (broken)
+    .broken         (broken),
+    .test_select    (sample_select),
+    .test_write     (sample_write),
+    .test_address   (test_address),
+    .test_pattern   (pattern_low),
+    .test_mask_high (test_mask_high),
+    .test_mask_low  (test_mask_low),
+    .test_capture   (sample_capture)
   );
 
   logic                   product_valid;
@@ -226,6 +277,7 @@ module rcu #(
   logic                   sign_valid;
   logic                   sign_ready;
   logic [7:0]             sign_byte;
+  logic [1:0][63:0]       code_capture;
 
   rcu_sign_fetch u_sign (
     .clk             (clk),
@@ -242,7 +294,13 @@ module rcu #(
     .opp_start       (opp_start),
     .sign_valid      (sign_valid),
     .sign_ready      (sign_ready),
-    .sign_byte       (sign_byte)
+    .sign_byte       (sign_byte),
+    .test_select     (table_select),
+    .test_write      (table_write),
+    .test_address    (test_address),
+    .test_pattern    (pattern_low),
+    .test_capture    (table_capture),
+    .capture_data    (code_capture)
   );
 
   logic                   det_idle;
@@ -422,6 +480,8 @@ module rcu #(
   logic [31:0]            cinr_power;
   logic [31:0]            cinr_residual;
   logic [15:0]            cinr_target;
+  logic                   pilots_busy;
+  logic [63:0]            stat_capture;
 
   rcu_cinr u_cinr (
     .clk             (clk),
@@ -452,12 +512,20 @@ module rcu #(
     .cinr_user       (cinr_user),
     .cinr_power      (cinr_power),
     .cinr_residual   (cinr_residual),
-    .cinr_target     (cinr_target)
+    .cinr_target     (cinr_target),
+    .pilots_busy     (pilots_busy),
+    .test_select     (table_select),
+    .test_write      (table_write),
+    .test_address    (test_address),
+    .test_pattern    (pattern_low),
+    .stat_clear      (stat_clear),
+    .capture_data    (stat_capture)
   );
 
   logic                   res_valid;
   logic                   res_ready;
   logic [63:0]            res_data;
+  logic                   result_busy;
 
   rcu_result u_result (
     .clk           (clk),
@@ -482,7 +550,8 @@ module rcu #(
     .cinr_target   (cinr_target),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
-    .res_data      (res_data)
+    .res_data      (res_data),
+    .result_busy   (result_busy)
   );
 
   rcu_egress u_egress (
@@ -499,6 +568,162 @@ module rcu #(
     .out_data    (out_data),
     .out_valid   (out_valid),
     .out_ready   (out_ready)
+  );
+
+  // ==========================================================================
+  // Memory self-test
+  // ==========================================================================
+
+  logic [6:0]  mismatch;
+  logic [47:0] word_a;
+  logic [47:0] word_b;
+  logic [63:0] word_c;
+  logic [63:0] word_d;
+
+  rcu_mbist u_mbist (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .status_loading (status_loading),
+    .status_full    (status_full),
+    .det_idle       (det_idle),
+    .report_running (report_running),
+    .first_held     (first_held),
+    .pilots_busy    (pilots_busy),
+    .clear_busy     (clear_busy),
+    .slice_busy     (slice_busy),
+    .readback_busy  (readback_busy),
+    .code_valid     (code_valid),
+    .result_busy    (result_busy),
+    .out_valid      (out_valid),
+    .stream_hold    (stream_hold),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .sample_select  (sample_select),
+    .sample_write   (sample_write),
+    .sample_read    (sample_read),
+    .table_select   (table_select),
+    .table_write    (table_write),
+    .table_read     (table_read),
+    .test_address   (test_address),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .mask_high      (test_mask_high),
+    .mask_low       (test_mask_low),
+    .inject_hit     (inject_hit),
+    .stat_clear     (stat_clear),
+    .mismatch       (mismatch),
+    .word_a         (word_a),
+    .word_b         (word_b),
+    .word_c         (word_c),
+    .word_d         (word_d),
+    .mbist_inject   (mbist_inject),
+    .mbist_status   (mbist_status),
+    .mbist_fail_at  (mbist_fail_at),
+    .mbist_fail_op  (mbist_fail_op),
+    .mbist_word     (mbist_word)
+  );
+
+  // Channel A, S0 and S1. Both sample groups read together, so this port
+  // alone opens the sample capture gate.
+  rcu_mbist_port #(
+    .WIDTH    (48),
+    .MEMORIES (2),
+    .FIRST    (0)
+  ) u_mbist_a (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .read           (sample_read),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .inject_hit     (inject_hit),
+    .inject_memory  (mbist_inject[14:12]),
+    .inject_bit     (mbist_inject_bit),
+    .capture        (read_data[1:0]),
+    .capture_strobe (sample_capture),
+    .mismatch       (mismatch[1:0]),
+    .word           (word_a)
+  );
+
+  // Channel B, S2 and S3
+  rcu_mbist_port #(
+    .WIDTH    (48),
+    .MEMORIES (2),
+    .FIRST    (2)
+  ) u_mbist_b (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .read           (sample_read),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .inject_hit     (inject_hit),
+    .inject_memory  (mbist_inject[14:12]),
+    .inject_bit     (mbist_inject_bit),
+    .capture        (read_data[3:2]),
+    .capture_strobe (),
+    .mismatch       (mismatch[3:2]),
+    .word           (word_b)
+  );
+
+  // Channel C, C0 and C1
+  rcu_mbist_port #(
+    .WIDTH    (64),
+    .MEMORIES (2),
+    .FIRST    (4)
+  ) u_mbist_c (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .read           (table_read),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .inject_hit     (inject_hit),
+    .inject_memory  (mbist_inject[14:12]),
+    .inject_bit     (mbist_inject_bit),
+    .capture        (code_capture),
+    .capture_strobe (table_capture),
+    .mismatch       (mismatch[5:4]),
+    .word           (word_c)
+  );
+
+  // Channel D, T0. Its reads open the capture gate through the CINR
+  // unit's own capture enable.
+  rcu_mbist_port #(
+    .WIDTH    (64),
+    .MEMORIES (1),
+    .FIRST    (6)
+  ) u_mbist_d (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .read           (table_read),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .inject_hit     (inject_hit),
+    .inject_memory  (mbist_inject[14:12]),
+    .inject_bit     (mbist_inject_bit),
+    .capture        (stat_capture),
+    .capture_strobe (),
+    .mismatch       (mismatch[6]),
+    .word           (word_d)
   );
 
 endmodule

@@ -39,7 +39,10 @@ module rcu_lanes_tb #(
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_out     (scan_out),
+    .mbist_start  (1'b0),
+    .mbist_done   (),
+    .mbist_fail   ()
   );
 
   rcu_bench #(

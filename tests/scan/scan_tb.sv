@@ -21,19 +21,22 @@ module scan_tb;
     wire  [63:0] out_data;
 
     rcu dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_data   (96'd0),
-        .in_tag    (16'd0),
-        .in_valid  (1'b0),
-        .in_ready  (in_ready),
-        .out_data  (out_data),
-        .out_valid (out_valid),
-        .out_ready (1'b0),
-        .test_mode (test_mode),
-        .scan_en   (scan_en),
-        .scan_in   (scan_in),
-        .scan_out  (scan_out)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_data     (96'd0),
+        .in_tag      (16'd0),
+        .in_valid    (1'b0),
+        .in_ready    (in_ready),
+        .out_data    (out_data),
+        .out_valid   (out_valid),
+        .out_ready   (1'b0),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out),
+        .mbist_start (1'b0),
+        .mbist_done  (),
+        .mbist_fail  ()
     );
 
     always #(HALF_NS) clk = ~clk;
