@@ -556,7 +556,8 @@ module rcu_cinr (
     // Statistics memory
     // ========================================================================
 
-    // Memory operations, one per cycle
+    // Memory operations, one per cycle. The self-test's operations come
+    // last, since the unit is quiet while they run.
     always_comb begin
         op_valid   = 1'b0;
         op_write   = 1'b0;
@@ -590,6 +591,10 @@ module rcu_cinr (
         end else if (writeback_now) begin
             op_valid   = 1'b1;
             op_write   = 1'b1;
+        end else if (test_select) begin
+            op_valid   = 1'b1;
+            op_write   = test_write;
+            op_address = test_address;
         end
     end
 
@@ -597,7 +602,7 @@ module rcu_cinr (
     // The enables clear on the edge after the last operation, so the gate
     // stays open while one of them is set. A self-test read sets
     // capture_enable like any other read, which opens the capture gate.
-    assign launch_step = op_valid || ram_enable || capture_enable || test_select;
+    assign launch_step = op_valid || ram_enable || capture_enable;
 
     rcu_clock_gate u_launch_gate (
         .clk         (clk),
@@ -614,12 +619,10 @@ module rcu_cinr (
             ram_address    <= '0;
             capture_enable <= 1'b0;
         end else begin
-            ram_enable     <= rst_early_n && (op_valid || test_select);
-            ram_write      <= rst_early_n && ((op_valid && op_write) || test_write);
+            ram_enable     <= rst_early_n && op_valid;
+            ram_write      <= rst_early_n && op_valid && op_write;
             capture_enable <= ram_enable && !ram_write;
-            if (test_select) begin
-                ram_address <= test_address;
-            end else if (op_valid) begin
+            if (op_valid) begin
                 ram_address <= op_address;
             end
         end
@@ -627,7 +630,7 @@ module rcu_cinr (
 
     rcu_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      ((op_valid && op_write) || test_write),
+        .enable      (op_valid && op_write),
         .test_enable (scan_en),
         .rst_early_n (rst_early_n),
         .gated_clk   (ram_data_clk)
@@ -636,10 +639,10 @@ module rcu_cinr (
     always_ff @(posedge ram_data_clk or negedge clear_n) begin
         if (!clear_n) begin
             ram_write_data <= '0;
-        end else if (test_select) begin
-            ram_write_data <= {32{test_pattern}};
         end else if (op_zero) begin
             ram_write_data <= '0;
+        end else if (test_select) begin
+            ram_write_data <= {32{test_pattern}};
         end else begin
             ram_write_data <= {run_power, run_residual};
         end

@@ -106,10 +106,12 @@ module rcu_mbist (
   // Sequencer
   // ==========================================================================
 
+  // The sequencer runs one operation ahead of the operation registers, so
+  // that each operation is decoded from registers alone. A start loads
+  // operation 0 into the operation registers and operation 1 here.
   logic [3:0]  element;
   logic [7:0]  address;
   logic        place;
-  logic [12:0] count;
   logic [3:0]  next_element;
   logic [7:0]  next_address;
   logic        next_place;
@@ -130,7 +132,7 @@ module rcu_mbist (
     next_place   = place;
     if (test_start) begin
       next_element = 4'd0;
-      next_address = 8'd0;
+      next_address = 8'd1;
       next_place   = 1'b0;
     end else if (element == ElementNone) begin
       next_place = 1'b0;
@@ -149,43 +151,41 @@ module rcu_mbist (
     end
   end
 
-  // Operation decode of the next position
-  logic       next_valid;
-  logic       next_read;
-  logic       next_checker;
+  // Operation decode
+  logic       valid;
+  logic       read;
+  logic       checkerboard;
   logic       invert_low;
   logic       invert_high;
-  logic [1:0] next_pattern_low;
-  logic [1:0] next_pattern_high;
-  logic       next_mask_high;
-  logic       next_mask_low;
+  logic [1:0] value_low;
+  logic [1:0] value_high;
 
   always_comb begin
-    next_valid = next_element != ElementNone;
+    valid = element != ElementNone;
 
-    case (next_element)
-      4'd1, 4'd2, 4'd3, 4'd4, 4'd7, 4'd8, 4'd9, 4'd10: next_read = ~next_place;
-      4'd5, 4'd11:                                     next_read = 1'b1;
-      4'd12, 4'd13, 4'd14:                             next_read = next_place;
-      default:                                         next_read = 1'b0;
+    case (element)
+      4'd1, 4'd2, 4'd3, 4'd4, 4'd7, 4'd8, 4'd9, 4'd10: read = ~place;
+      4'd5, 4'd11:                                     read = 1'b1;
+      4'd12, 4'd13, 4'd14:                             read = place;
+      default:                                         read = 1'b0;
     endcase
 
-    case (next_element)
+    case (element)
       4'd1, 4'd3, 4'd7, 4'd9: begin
-        invert_low  = next_place;
-        invert_high = next_place;
+        invert_low  = place;
+        invert_high = place;
       end
       4'd2, 4'd4, 4'd8, 4'd10: begin
-        invert_low  = ~next_place;
-        invert_high = ~next_place;
+        invert_low  = ~place;
+        invert_high = ~place;
       end
       4'd12: begin
-        invert_low  = ~next_place;
+        invert_low  = ~place;
         invert_high = 1'b1;
       end
       4'd13: begin
         invert_low  = 1'b0;
-        invert_high = next_place;
+        invert_high = place;
       end
       4'd14: begin
         invert_low  = 1'b1;
@@ -199,12 +199,9 @@ module rcu_mbist (
 
     // Values {odd, even} of the bits of each half, with bit i of C at
     // address a equal to i[0] XOR a[0]
-    next_checker      = next_element >= 4'd6;
-    next_pattern_low  = {invert_low ^ (next_checker & ~next_address[0]), invert_low ^ (next_checker & next_address[0])};
-    next_pattern_high = {invert_high ^ (next_checker & ~next_address[0]), invert_high ^ (next_checker & next_address[0])};
-
-    next_mask_high = next_element != 4'd13 && next_element != 4'd14;
-    next_mask_low  = next_element != 4'd12;
+    checkerboard = element >= 4'd6;
+    value_low    = {invert_low ^ (checkerboard & ~address[0]), invert_low ^ (checkerboard & address[0])};
+    value_high   = {invert_high ^ (checkerboard & ~address[0]), invert_high ^ (checkerboard & address[0])};
   end
 
   rcu_clock_gate u_sequence_gate (
@@ -215,60 +212,68 @@ module rcu_mbist (
     .gated_clk   (sequence_clk)
   );
 
-  logic       operation_sample;
-  logic       operation_table;
-  logic       operation_write;
-  logic       operation_inject;
+  logic            operation_sample;
+  logic            operation_table;
+  logic            operation_write;
+  logic            operation_inject;
+  logic [3:0]      operation_element;
+  logic [7:0]      operation_address;
   logic [3:0][3:0] tag_element;
   logic [3:0][7:0] tag_address;
 
   always_ff @(posedge sequence_clk or negedge clear_n) begin
     if (!clear_n) begin
-      running          <= 1'b0;
-      count            <= '0;
-      element          <= ElementNone;
-      address          <= '0;
-      place            <= 1'b0;
-      operation_sample <= 1'b0;
-      operation_table  <= 1'b0;
-      operation_write  <= 1'b0;
-      operation_inject <= 1'b0;
-      pattern_low      <= '0;
-      pattern_high     <= '0;
-      mask_high        <= 1'b0;
-      mask_low         <= 1'b0;
-      stat_clear       <= 1'b0;
-      tag_element      <= '0;
-      tag_address      <= '0;
+      element           <= ElementNone;
+      address           <= '0;
+      place             <= 1'b0;
+      operation_sample  <= 1'b0;
+      operation_table   <= 1'b0;
+      operation_write   <= 1'b0;
+      operation_inject  <= 1'b0;
+      operation_element <= '0;
+      operation_address <= '0;
+      pattern_low       <= '0;
+      pattern_high      <= '0;
+      mask_high         <= 1'b0;
+      mask_low          <= 1'b0;
+      stat_clear        <= 1'b0;
+      tag_element       <= '0;
+      tag_address       <= '0;
     end else begin
-      if (test_start) begin
-        running <= 1'b1;
-        count   <= '0;
-      end else begin
-        count <= count + 13'd1;
-        if (count == LastCount) begin
-          running <= 1'b0;
-        end
-      end
-
       element <= next_element;
       address <= next_address;
       place   <= next_place;
 
       // Operation as the launch registers take it at the next edge
-      operation_sample <= next_valid;
-      operation_table  <= next_valid & (next_element < 4'd12);
-      operation_write  <= next_valid & ~next_read;
-      operation_inject <= next_valid & next_read & mbist_inject[15] & (next_element == mbist_inject[11:8]) & (next_address == mbist_inject[7:0]);
-      pattern_low      <= next_pattern_low;
-      pattern_high     <= next_pattern_high;
-      mask_high        <= next_mask_high;
-      mask_low         <= next_mask_low;
-      stat_clear       <= (next_element == 4'd12) & (next_address == 8'd0) & ~next_place;
+      if (test_start) begin
+        operation_sample  <= 1'b1;
+        operation_table   <= 1'b1;
+        operation_write   <= 1'b1;
+        operation_inject  <= 1'b0;
+        operation_element <= 4'd0;
+        operation_address <= 8'd0;
+        pattern_low       <= 2'b00;
+        pattern_high      <= 2'b00;
+        mask_high         <= 1'b1;
+        mask_low          <= 1'b1;
+        stat_clear        <= 1'b0;
+      end else begin
+        operation_sample  <= valid;
+        operation_table   <= valid & (element < 4'd12);
+        operation_write   <= valid & ~read;
+        operation_inject  <= valid & read & mbist_inject[15] & (element == mbist_inject[11:8]) & (address == mbist_inject[7:0]);
+        operation_element <= element;
+        operation_address <= address;
+        pattern_low       <= value_low;
+        pattern_high      <= value_high;
+        mask_high         <= (element != 4'd13) & (element != 4'd14);
+        mask_low          <= element != 4'd12;
+        stat_clear        <= (element == 4'd12) & (address == 8'd0) & ~place;
+      end
 
       // Element and address of each read, up to its compare result
-      tag_element[0] <= element;
-      tag_address[0] <= address;
+      tag_element[0] <= operation_element;
+      tag_address[0] <= operation_address;
       for (int n = 1; n < 4; n++) begin
         tag_element[n] <= tag_element[n - 1];
         tag_address[n] <= tag_address[n - 1];
@@ -286,13 +291,14 @@ module rcu_mbist (
   assign table_select  = operation_table & access;
   assign table_write   = operation_table & operation_write & access;
   assign table_read    = operation_table & ~operation_write & access;
-  assign test_address  = address;
+  assign test_address  = operation_address;
   assign inject_hit    = operation_inject;
 
   // ==========================================================================
-  // Verdict and first failing read
+  // Test time, verdict and first failing read
   // ==========================================================================
 
+  logic [12:0] count;
   logic        done;
   logic        fail;
   logic [6:0]  fail_memories;
@@ -327,6 +333,8 @@ module rcu_mbist (
   // The compare of operation j is seen while count is j + 4
   always_ff @(posedge record_clk or negedge clear_n) begin
     if (!clear_n) begin
+      running        <= 1'b0;
+      count          <= '0;
       done           <= 1'b0;
       fail           <= 1'b0;
       fail_memories  <= '0;
@@ -336,6 +344,8 @@ module rcu_mbist (
       record_address <= '0;
       record_op      <= '0;
     end else if (test_start) begin
+      running        <= 1'b1;
+      count          <= '0;
       done           <= 1'b0;
       fail           <= 1'b0;
       fail_memories  <= '0;
@@ -345,11 +355,13 @@ module rcu_mbist (
       record_address <= '0;
       record_op      <= '0;
     end else begin
+      count         <= count + 13'd1;
       fail_memories <= fail_memories | mismatch;
 
       if (count == LastCount) begin
-        done <= 1'b1;
-        fail <= (fail_memories | mismatch) != 7'd0;
+        running <= 1'b0;
+        done    <= 1'b1;
+        fail    <= (fail_memories | mismatch) != 7'd0;
       end
 
       if (any_mismatch && !recorded) begin

@@ -176,10 +176,10 @@ module rcu_sample_buf (
   always_ff @(posedge address_clk or negedge clear_n) begin
     if (!clear_n) begin
       memory_address <= '0;
-    end else if (test_select) begin
-      memory_address <= test_address;
+    end else if (write_now) begin
+      memory_address <= sample_index;
     end else begin
-      memory_address <= write_now ? sample_index : read_address;
+      memory_address <= test_select ? test_address : read_address;
     end
   end
 
