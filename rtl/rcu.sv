@@ -75,7 +75,8 @@ module rcu #(
   logic [15:0] mbist_status;
   logic [15:0] mbist_fail_at;
   logic [15:0] mbist_fail_op;
-  logic [63:0] mbist_word;
+  logic [15:0] mbist_word;
+  logic [1:0]  mbist_word_select;
 
   // ==========================================================================
   // Ingress and registers
@@ -201,6 +202,7 @@ module rcu #(
     .mbist_fail_at    (mbist_fail_at),
     .mbist_fail_op    (mbist_fail_op),
     .mbist_word       (mbist_word),
+    .mbist_word_select (mbist_word_select),
     .mbist_inject     (mbist_inject),
     .mbist_inject_bit (mbist_inject_bit),
     .rb_valid         (rb_valid),
@@ -575,10 +577,10 @@ module rcu #(
   // ==========================================================================
 
   logic [6:0]  mismatch;
-  logic [47:0] word_a;
-  logic [47:0] word_b;
-  logic [63:0] word_c;
-  logic [63:0] word_d;
+  logic [15:0] word_a;
+  logic [15:0] word_b;
+  logic [15:0] word_c;
+  logic [15:0] word_d;
 
   rcu_mbist u_mbist (
     .clk            (clk),
@@ -650,7 +652,8 @@ module rcu #(
     .capture        (read_data[1:0]),
     .capture_strobe (sample_capture),
     .mismatch       (mismatch[1:0]),
-    .word           (word_a)
+    .word_select    (mbist_word_select),
+    .word_slice     (word_a)
   );
 
   // Channel B, S2 and S3
@@ -674,7 +677,8 @@ module rcu #(
     .capture        (read_data[3:2]),
     .capture_strobe (),
     .mismatch       (mismatch[3:2]),
-    .word           (word_b)
+    .word_select    (mbist_word_select),
+    .word_slice     (word_b)
   );
 
   // Channel C, C0 and C1
@@ -698,7 +702,8 @@ module rcu #(
     .capture        (code_capture),
     .capture_strobe (table_capture),
     .mismatch       (mismatch[5:4]),
-    .word           (word_c)
+    .word_select    (mbist_word_select),
+    .word_slice     (word_c)
   );
 
   // Channel D, T0. Its reads open the capture gate through the CINR
@@ -723,7 +728,8 @@ module rcu #(
     .capture        (stat_capture),
     .capture_strobe (),
     .mismatch       (mismatch[6]),
-    .word           (word_d)
+    .word_select    (mbist_word_select),
+    .word_slice     (word_d)
   );
 
 endmodule

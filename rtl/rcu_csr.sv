@@ -59,7 +59,8 @@ module rcu_csr #(
   input  logic [15:0] mbist_status,
   input  logic [15:0] mbist_fail_at,
   input  logic [15:0] mbist_fail_op,
-  input  logic [63:0] mbist_word,
+  input  logic [15:0] mbist_word,
+  output logic [1:0]  mbist_word_select,
   output logic [15:0] mbist_inject,
   output logic [5:0]  mbist_inject_bit,
 
@@ -305,6 +306,9 @@ module rcu_csr #(
 
   assign readback_busy = busy;
 
+  // Slice of the self-test's failing word, bits 16 k + 15 to 16 k at 0x14 + k
+  assign mbist_word_select = request_tag[1:0];
+
   always_comb begin
     case (request_tag[7:0])
       8'h00:   register_value = {16'd0, 8'h01, 8'(LANES)};
@@ -318,10 +322,10 @@ module rcu_csr #(
       8'h11:   register_value = {16'd0, mbist_status};
       8'h12:   register_value = {16'd0, mbist_fail_at};
       8'h13:   register_value = {16'd0, mbist_fail_op};
-      8'h14:   register_value = {16'd0, mbist_word[15:0]};
-      8'h15:   register_value = {16'd0, mbist_word[31:16]};
-      8'h16:   register_value = {16'd0, mbist_word[47:32]};
-      8'h17:   register_value = {16'd0, mbist_word[63:48]};
+      8'h14,
+      8'h15,
+      8'h16,
+      8'h17:   register_value = {16'd0, mbist_word};
       8'h18:   register_value = {16'd0, mbist_inject};
       8'h19:   register_value = {26'd0, mbist_inject_bit};
       default: register_value = '0;

@@ -47,17 +47,17 @@ module rcu_mbist (
 
   // Compare results of the ports
   input  logic [6:0]  mismatch,
-  input  logic [47:0] word_a,
-  input  logic [47:0] word_b,
-  input  logic [63:0] word_c,
-  input  logic [63:0] word_d,
+  input  logic [15:0] word_a,
+  input  logic [15:0] word_b,
+  input  logic [15:0] word_c,
+  input  logic [15:0] word_d,
 
   // Register values
   input  logic [15:0] mbist_inject,
   output logic [15:0] mbist_status,
   output logic [15:0] mbist_fail_at,
   output logic [15:0] mbist_fail_op,
-  output logic [63:0] mbist_word
+  output logic [15:0] mbist_word
 );
 
   // Operations 0 to 6655 are presented after edges s + 1 to s + 6656, and
@@ -381,12 +381,12 @@ module rcu_mbist (
   // Register values
   // ==========================================================================
 
-  logic [63:0] word;
+  logic [15:0] word;
 
   always_comb begin
     case (record_memory[2:1])
-      2'd0:    word = {16'd0, word_a};
-      2'd1:    word = {16'd0, word_b};
+      2'd0:    word = word_a;
+      2'd1:    word = word_b;
       2'd2:    word = word_c;
       default: word = word_d;
     endcase
@@ -395,6 +395,6 @@ module rcu_mbist (
   assign mbist_status  = {1'b0, fail_memories, 5'd0, fail, done, running};
   assign mbist_fail_at = {1'b0, record_memory, record_element, record_address};
   assign mbist_fail_op = {3'd0, record_op};
-  assign mbist_word    = recorded ? word : 64'd0;
+  assign mbist_word    = recorded ? word : 16'd0;
 
 endmodule

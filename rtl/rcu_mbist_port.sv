@@ -28,7 +28,8 @@ module rcu_mbist_port #(
 
   // Results
   output logic [MEMORIES-1:0]            mismatch,
-  output logic [WIDTH-1:0]               word
+  input  logic [1:0]                     word_select,
+  output logic [15:0]                    word_slice
 );
 
   // ==========================================================================
@@ -122,7 +123,9 @@ module rcu_mbist_port #(
   // Word of the first failing read
   // ==========================================================================
 
-  logic word_clk;
+  logic [WIDTH-1:0] word;
+  logic [63:0]      word_wide;
+  logic             word_clk;
 
   rcu_clock_gate u_word_gate (
     .clk         (clk),
@@ -139,5 +142,10 @@ module rcu_mbist_port #(
       word <= failing_word;
     end
   end
+
+  // The readback takes one 16-bit slice at a time, so that only 16 wires
+  // leave the channel.
+  assign word_wide  = 64'(word);
+  assign word_slice = word_wide[16 * word_select +: 16];
 
 endmodule

@@ -100,7 +100,7 @@ module rcu_csr_tb;
     .mbist_status    (16'd0),
     .mbist_fail_at   (16'd0),
     .mbist_fail_op   (16'd0),
-    .mbist_word      (64'd0)
+    .mbist_word      (16'd0)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
