@@ -24,11 +24,6 @@ set_routing_layers -signal $signal_layers
 # puts them into the capture rows. The unit is therefore held to a region
 # west of the sample memories, across the two channel mouths. Its cells are
 # its registers and every gate whose loads all belong to it.
-set diff_cells [dict create]
-foreach inst [[block] getInsts] {
-    if {[string match u_diff.* [$inst getName]]} { dict set diff_cells [$inst getName] $inst }
-}
-
 proc feeds_only {inst members} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -43,22 +38,39 @@ proc feeds_only {inst members} {
     expr {$loads > 0}
 }
 
-set queue [dict values $diff_cells]
-while {[llength $queue]} {
-    set queue [lassign $queue inst]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach driver [[$iterm getNet] getITerms] {
-            if {![$driver isOutputSignal]} continue
-            set cell [$driver getInst]
-            set name [$cell getName]
-            if {[dict exists $diff_cells $name] || [string first . $name] >= 0} continue
-            if {[[$cell getMaster] getType] ne "CORE" || ![feeds_only $cell $diff_cells]} continue
-            dict set diff_cells $name $cell
-            lappend queue $cell
+# Registers whose names match the patterns, and every gate whose loads all
+# belong to them
+proc unit_cells {patterns} {
+    set members [dict create]
+    foreach inst [[block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} { dict set members [$inst getName] $inst }
         }
     }
+    set queue [dict values $members]
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set cell [$driver getInst]
+                set name [$cell getName]
+                if {[dict exists $members $name] || [string first . $name] >= 0} continue
+                if {[[$cell getMaster] getType] ne "CORE" || ![feeds_only $cell $members]} continue
+                dict set members $name $cell
+                lappend queue $cell
+            }
+        }
+    }
+    return $members
 }
+
+# The memory self-test's ports A and B compare the same capture registers
+# and join the unit's region. Placed by their wires alone, the ports stood
+# in the middle band, 200 to 800 um from the capture registers, and their
+# compares then ran through long repair chains.
+set diff_cells [unit_cells {u_diff.* u_mbist_a.* u_mbist_b.*}]
 
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
@@ -148,6 +160,32 @@ hold_in_stripes sign_inputs [dict values $sign_registers] \
     [expr {[tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] xMin }]] - [dbu $macro_halo]}] \
     [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}] \
     [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $sign_memories { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
+
+# ============================================================================
+# Self-test ports of the code-table and statistics memories
+# ============================================================================
+
+# Port C compares channel C's capture registers. The rows of channel C west
+# of its mouth hold the sign memories' input registers, so the port is held
+# in stripes of the rows beside u_sign.u_ram0, just north of the mouth.
+set table_upper [lindex [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $sign_memories] 0]
+hold_in_stripes table_port [dict values [unit_cells u_mbist_c.*]] \
+    [expr {[[$table_upper getBBox] xMin] - [dbu $macro_halo]}] \
+    [expr {int(ceil(double([[$table_upper getBBox] yMin] - $row_origin) / $row_height))}] \
+    [expr {int(floor(double([[$table_upper getBBox] yMax] - $row_origin) / $row_height))}]
+
+# Port D compares the statistics memory's capture registers, which face
+# channel D, and is held in stripes of that channel's rows west of its mouth.
+set statistics_memory [[block] findInst u_cinr.u_ram.u_macro]
+set above_statistics {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || $inst eq $statistics_memory} continue
+    if {[[$inst getBBox] yMin] >= [[$statistics_memory getBBox] yMax]} { lappend above_statistics [[$inst getBBox] yMin] }
+}
+hold_in_stripes statistics_port [dict values [unit_cells u_mbist_d.*]] \
+    [expr {[[$statistics_memory getBBox] xMin] - [dbu $macro_halo]}] \
+    [expr {int(ceil(double([[$statistics_memory getBBox] yMax] + [dbu $macro_halo] - $row_origin) / $row_height))}] \
+    [expr {int(floor(double([tcl::mathfunc::min {*}$above_statistics] - [dbu $macro_halo] - $row_origin) / $row_height))}]
 
 # ============================================================================
 # First placement
