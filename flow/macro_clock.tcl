@@ -71,22 +71,25 @@ proc route_distance {x1 y1 x2 y2} {
     expr {abs($x1 - $x2) + abs($y1 - $y2) + 2 * (min($x1, $x2) - $x_west)}
 }
 
-# The net with the least cost for a buffer beside its driver; one
+# Nets for a buffer beside their driver, by least cost first; one
 # picosecond from the aim weighs as much as 2 um of wire from the driver to
 # the memory pin. Nets at the fanout limit are left out.
-proc nearest_net {buffer clock_pin aim} {
+proc nearest_nets {buffer clock_pin aim count} {
     lassign [centre [$clock_pin getBBox]] pin_x pin_y
     set input [[$buffer findITerm A] getNet]
-    set best {}
+    set ranked {}
     foreach entry $::tree_nets {
         lassign $entry net time x y
         set loads [expr {[llength [$net getITerms]] - 1}]
         if {$net ne $input && $loads >= $::clock_cluster_size} continue
         set distance [microns [route_distance $x $y $pin_x $pin_y]]
-        set cost [expr {1000.0 * abs($time - $aim) + 0.5 * $distance}]
-        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $x $y] }
+        lappend ranked [list [expr {1000.0 * abs($time - $aim) + 0.5 * $distance}] $net $x $y]
     }
-    return [lrange $best 1 end]
+    lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] { lrange $entry 1 end }
+}
+
+proc nearest_net {buffer clock_pin aim} {
+    lindex [nearest_nets $buffer $clock_pin $aim 1] 0
 }
 
 # Buffers above a net that no longer has a load
@@ -138,20 +141,22 @@ foreach memory $memories {
     remove_idle_chain $old_net
 }
 
-# The buffer and its wire take time, so each memory's aim is moved by what
-# it missed and its buffer hung again, at most three times.
+# The buffer and its wire take time, and the cost above weighs a long wire
+# lightly: a net far from the pin came out up to 0.6 ns late. Each memory's
+# buffer is therefore hung on each of the nets of least cost in turn and
+# stays on the one whose pin latency comes nearest the aim.
 foreach memory $memories {
     set clock_pin [$memory findITerm A_CLK]
     set buffer    [[net_driver [$clock_pin getNet]] getInst]
     set pin       [get_pins [$memory getName]/A_CLK]
-    set aim       $target
-    for {set round 0} {$round < 3} {incr round} {
+    set best      {}
+    foreach choice [nearest_nets $buffer $clock_pin $target $macro_clock_candidates] {
+        hang_buffer $buffer $choice
         estimate_parasitics -placement
-        set miss [expr {[clock_latency $pin slow] - $target}]
-        if {abs($miss) < 0.03} break
-        set aim [expr {$aim - $miss}]
-        hang_buffer $buffer [nearest_net $buffer $clock_pin $aim]
+        set miss [expr {abs([clock_latency $pin slow] - $target)}]
+        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $choice] }
     }
+    hang_buffer $buffer [lindex $best 1]
 }
 
 estimate_parasitics -placement

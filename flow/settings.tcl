@@ -167,6 +167,9 @@ set clock_max_slew     0.15
 set macro_clock_lead   0.45
 set macro_clock_buffer sg13g2_buf_8
 
+# Nets of least cost on which each memory's clock buffer is tried
+set macro_clock_candidates 12
+
 # ============================================================================
 # Parasitics
 # ============================================================================
