@@ -19,6 +19,7 @@ PNR            := $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 VIEW           := env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit
 SIM            := $(SIM_EXE)
 SIM_UNIT       := tools/sim_unit.sh
+SIM_MBIST      := tools/sim_mbist.sh
 EQUIV          := $(EQUIV_EXE)
 EQUIV_JOB      := tools/equiv.sh
 EQUIV_WALL_S   := 3600
