@@ -12,7 +12,7 @@ include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
 
-.PHONY: all cases model-test bench lanes fourstate units units-fault early ci signoff area clean
+.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults early ci signoff area clean
 
 all: place
 
@@ -44,6 +44,9 @@ units:
 
 units-fault:
 	UNITS_OUT=build/units sh tests/units/faults.sh
+
+mbist-faults:
+	MBIST_OUT=build/mbist sh $(SIM_MBIST)
 
 # ============================================================================
 # Early sign-off on the placed layout
@@ -79,4 +82,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units build/mbist

@@ -61,6 +61,7 @@ step lanes          env LANES_OUT=build/lanes sh tests/lanes/run.sh
 step fourstate      env FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
 step units          make --no-print-directory units
 step units-fault    make --no-print-directory units-fault
+step mbist-faults   make --no-print-directory mbist-faults
 
 # ============================================================================
 # Flow through placement
