@@ -12,7 +12,7 @@ include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
 
-.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults early ci signoff area clean
+.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
 
 all: place
 
@@ -47,6 +47,9 @@ units-fault:
 
 mbist-faults:
 	MBIST_OUT=build/mbist sh $(SIM_MBIST)
+
+mbist-faults-fault:
+	MBIST_OUT=build/mbist sh tests/mbist/faults.sh
 
 # ============================================================================
 # Early sign-off on the placed layout

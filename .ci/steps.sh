@@ -62,6 +62,7 @@ step fourstate      env FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
 step units          make --no-print-directory units
 step units-fault    make --no-print-directory units-fault
 step mbist-faults   make --no-print-directory mbist-faults
+step mbist-fault    make --no-print-directory mbist-faults-fault
 
 # ============================================================================
 # Flow through placement
