@@ -20,6 +20,9 @@ module rcu_bench #(
   output logic         scan_en,
   output logic [15:0]  scan_in,
   input  logic [15:0]  scan_out,
+  output logic         mbist_start,
+  input  logic         mbist_done,
+  input  logic         mbist_fail,
   output logic         checks_armed,
   input  int           failures
 );
@@ -49,6 +52,16 @@ module rcu_bench #(
   localparam logic [7:0] REG_OPPORTUNITIES  = 8'h0A;
   localparam logic [7:0] REG_STATUS         = 8'h0B;
 
+  localparam logic [7:0] REG_MBIST_STATUS     = 8'h11;
+  localparam logic [7:0] REG_MBIST_FAIL_AT    = 8'h12;
+  localparam logic [7:0] REG_MBIST_FAIL_OP    = 8'h13;
+  localparam logic [7:0] REG_MBIST_WORD0      = 8'h14;
+  localparam logic [7:0] REG_MBIST_WORD1      = 8'h15;
+  localparam logic [7:0] REG_MBIST_WORD2      = 8'h16;
+  localparam logic [7:0] REG_MBIST_WORD3      = 8'h17;
+  localparam logic [7:0] REG_MBIST_INJECT     = 8'h18;
+  localparam logic [7:0] REG_MBIST_INJECT_BIT = 8'h19;
+
   localparam logic [1:0] SPACE_REGISTERS  = 2'b00;
   localparam logic [1:0] SPACE_TABLE      = 2'b01;
   localparam logic [1:0] SPACE_STATISTICS = 2'b10;
@@ -64,6 +77,11 @@ module rcu_bench #(
   localparam int ANGLE_TABLE [16] = '{
     8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
   };
+
+  // Self-test length T and the elements' operations at each address and order (section 10.3)
+  localparam int MBIST_LENGTH = 6660;
+  localparam int MBIST_STEPS [15] = '{1, 2, 2, 2, 2, 1, 1, 2, 2, 2, 2, 1, 2, 2, 2};
+  localparam bit MBIST_DOWN  [15] = '{0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0};
 
   typedef struct {
     logic [111:0] word;
@@ -207,6 +225,39 @@ module rcu_bench #(
   int           burst_length        = 0;
   bit           burst_open          = 0;
 
+  // Memory self-test: the outputs due at the next edge, and the bench reference of its registers
+  bit           mbist_start_previous = 0;
+  bit           mbist_known          = 0;
+  bit           mbist_running        = 0;
+  bit           mbist_done_due       = 0;
+  bit           mbist_fail_due       = 0;
+  bit           mbist_plan_start     = 0;
+  bit           mbist_plan_exact     = 0;
+  bit           mbist_drop_exact     = 0;
+  bit           mbist_end_ready      = 0;
+  logic [2:0]   mbist_ready_history  = '0;
+  int           mbist_request_edge   = -10;
+  int           mbist_test_edge      = 0;
+  int           mbist_start_edge     = 0;
+  int           mbist_end_edge       = 0;
+  int           mbist_planned_edge   = 0;
+  int           mbist_started        = 0;
+  int           mbist_dropped        = 0;
+  int           mbist_cycles         = 0;
+  bit           mbist_result_fail    = 0;
+  logic [15:0]  mbist_result_status  = '0;
+  logic [14:0]  mbist_result_at      = '0;
+  logic [12:0]  mbist_result_op      = '0;
+  logic [63:0]  mbist_result_word    = '0;
+  logic [15:0]  mbist_status         = '0;
+  logic [14:0]  mbist_fail_at        = '0;
+  logic [12:0]  mbist_fail_op        = '0;
+  logic [63:0]  mbist_word           = '0;
+  logic [15:0]  reg_mbist_inject     = '0;
+  logic [5:0]   reg_mbist_inject_bit = '0;
+  bit           run_open             = 0;
+  logic [63:0]  last_readback        = '0;
+
   // ==========================================================================
   // Messages and verdict
   // ==========================================================================
@@ -220,6 +271,9 @@ module rcu_bench #(
   function automatic void end_run();
     $display("note: %0d records received, %0d checked, %0d table flags timed, %0d opportunities held to the throughput limit, %0d transfers accepted, %0d resets, %0d probes, %0d cycles",
              records_received, check_count, flag_checks, throughput_checks, transfers_accepted, reset_count, probe_count, edge_number);
+    if (mbist_started + mbist_dropped != 0)
+      $display("note: %0d memory self-tests started and %0d start requests dropped, %0d cycles from request to mbist_done",
+               mbist_started, mbist_dropped, mbist_cycles);
     if (failures != 0)
       $display("note: %0d handshake assertions failed", failures);
     if (error_count == 0 && failures == 0 && check_count > 0)
@@ -373,6 +427,13 @@ module rcu_bench #(
     held_valid         = 0;
     loading            = 0;
     next_position      = 0;
+    run_open           = 0;
+
+    // Self-test registers
+    reg_mbist_inject     = '0;
+    reg_mbist_inject_bit = '0;
+    clear_self_test_reference();
+
     for (int u = 0; u < 256; u++) begin
       stat_power[u]    = 0;
       stat_residual[u] = 0;
@@ -394,6 +455,7 @@ module rcu_bench #(
     logic [15:0] residual_level;
     logic [15:0] cinr;
     logic [15:0] adjustment;
+    run_open = 0;
     for (int u = 0; u < 256; u++) begin
       if (stat_power[u] != 0 || stat_residual[u] != 0) begin
         power_level    = level(stat_power[u]);
@@ -420,6 +482,7 @@ module rcu_bench #(
       stat_power[user]    = add_saturated32(stat_power[user], (energy(held_data) + energy(data)) >> 8);
       stat_residual[user] = add_saturated32(stat_residual[user], residual(held_data, data) >> 8);
       stat_touched[user]  = 1;
+      run_open            = 1;
       held_valid = 0;
     end else begin
       lone_pilots++;
@@ -603,6 +666,8 @@ module rcu_bench #(
           REG_RANGING_TARGET: reg_ranging_target = data[15:0];
           REG_CINR_TARGET:    reg_cinr_target    = data[15:0];
           REG_REPORT:         reference_report(from_case);
+          REG_MBIST_INJECT:     reg_mbist_inject     = data[15:0];
+          REG_MBIST_INJECT_BIT: reg_mbist_inject_bit = data[5:0];
           default: ;
         endcase
         if (tag[7:0] == REG_THRESHOLD || tag[7:0] == REG_RANGING_TARGET)
@@ -664,6 +729,15 @@ module rcu_bench #(
             if (!exact)
               care = 32'hFFFF_FFF9;
           end
+          REG_MBIST_STATUS:     value = {16'h0, mbist_status};
+          REG_MBIST_FAIL_AT:    value = {17'h0, mbist_fail_at};
+          REG_MBIST_FAIL_OP:    value = {19'h0, mbist_fail_op};
+          REG_MBIST_WORD0:      value = {16'h0, mbist_word[15:0]};
+          REG_MBIST_WORD1:      value = {16'h0, mbist_word[31:16]};
+          REG_MBIST_WORD2:      value = {16'h0, mbist_word[47:32]};
+          REG_MBIST_WORD3:      value = {16'h0, mbist_word[63:48]};
+          REG_MBIST_INJECT:     value = {16'h0, reg_mbist_inject};
+          REG_MBIST_INJECT_BIT: value = {26'h0, reg_mbist_inject_bit};
           default: value = '0;
         endcase
       end
@@ -682,6 +756,86 @@ module rcu_bench #(
   endfunction
 
   // ==========================================================================
+  // Memory self-test reference
+  // ==========================================================================
+
+  function automatic int mbist_first_operation(int element);
+    int first = 0;
+    for (int e = 0; e < element; e++)
+      first += 256 * MBIST_STEPS[e];
+    return first;
+  endfunction
+
+  // The word that a fault-free memory returns to the read of an element at an address
+  function automatic logic [63:0] mbist_read_word(int element, logic [7:0] address, int memory);
+    int          width = memory < 4 ? 48 : 64;
+    logic [63:0] ones  = '0;
+    logic [63:0] board = '0;
+    for (int i = 0; i < width; i++) begin
+      ones[i]  = 1'b1;
+      board[i] = i[0] ^ address[0];
+    end
+    case (element)
+      2, 4:      return ones;
+      7, 9, 11:  return board;
+      8, 10, 14: return ~board & ones;
+      12, 13:    return {16'h0, ~board[47:24], board[23:0]};
+      default:   return '0;
+    endcase
+  endfunction
+
+  // Verdict and diagnosis of a test under the aimed inversion (sections 10.3, 10.5 and 10.6)
+  function automatic void mbist_expect(logic [15:0] inject, logic [5:0] bit_index);
+    int memory  = int'(inject[14:12]);
+    int element = int'(inject[11:8]);
+    int address = int'(inject[7:0]);
+    int position;
+    bit aimed   = inject[15] && memory <= 6 && element <= 14 && element != 0 && element != 6 &&
+                  !(memory >= 4 && element >= 12) && !(memory < 4 && bit_index >= 48);
+    mbist_result_fail   = aimed;
+    mbist_result_status = 16'h0002;
+    mbist_result_at     = '0;
+    mbist_result_op     = '0;
+    mbist_result_word   = '0;
+    if (!aimed)
+      return;
+    position = MBIST_DOWN[element] ? 255 - address : address;
+    mbist_result_status = 16'h0006 | (16'h0100 << memory);
+    mbist_result_at     = inject[14:0];
+    mbist_result_op     = 13'(mbist_first_operation(element) + position * MBIST_STEPS[element] + (element >= 12 ? 1 : 0));
+    mbist_result_word   = mbist_read_word(element, inject[7:0], memory);
+  endfunction
+
+  function automatic void clear_self_test_reference();
+    mbist_status  = '0;
+    mbist_fail_at = '0;
+    mbist_fail_op = '0;
+    mbist_word    = '0;
+  endfunction
+
+  // A test leaves the code table undefined and the statistics cleared (section 10.4)
+  function automatic void reference_self_test_start();
+    clear_self_test_reference();
+    mbist_status = 16'h0001;
+    table_log.delete();
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++)
+        table_known[m][w] = 0;
+    for (int u = 0; u < 256; u++) begin
+      stat_power[u]    = 0;
+      stat_residual[u] = 0;
+      stat_touched[u]  = 0;
+    end
+  endfunction
+
+  function automatic void reference_self_test_end();
+    mbist_status  = mbist_result_status;
+    mbist_fail_at = mbist_result_at;
+    mbist_fail_op = mbist_result_op;
+    mbist_word    = mbist_result_word;
+  endfunction
+
+  // ==========================================================================
   // Clock and initial levels
   // ==========================================================================
 
@@ -697,6 +851,7 @@ module rcu_bench #(
     scan_en   = 0;
     scan_in   = '0;
     clk       = 0;
+    mbist_start = 0;
     checks_armed = 0;
     for (int u = 0; u < 256; u++) begin
       stat_power[u]    = 0;
@@ -766,6 +921,17 @@ module rcu_bench #(
     end
   endtask
 
+  // A start request planned at an edge, for a step that goes on with other traffic meanwhile
+  always @(posedge clk) begin
+    #(0.3 * period_ns);
+    if (mbist_planned_edge != 0 && int'(edge_number) + 1 == mbist_planned_edge) begin
+      mbist_start = 1;
+    end else if (mbist_planned_edge != 0 && int'(edge_number) == mbist_planned_edge) begin
+      mbist_start        = 0;
+      mbist_planned_edge = 0;
+    end
+  end
+
   // ==========================================================================
   // Monitor
   // ==========================================================================
@@ -777,12 +943,18 @@ module rcu_bench #(
     logic sampled_out_valid;
     logic sampled_out_ready;
     logic [63:0] sampled_out_data;
+    logic sampled_mbist_start;
+    logic sampled_mbist_done;
+    logic sampled_mbist_fail;
     sampled_reset     = rst_n;
     sampled_in_valid  = in_valid;
     sampled_in_ready  = in_ready;
     sampled_out_valid = out_valid;
     sampled_out_ready = out_ready;
     sampled_out_data  = out_data;
+    sampled_mbist_start = mbist_start;
+    sampled_mbist_done  = mbist_done;
+    sampled_mbist_fail  = mbist_fail;
     edge_number++;
 
     if (armed) begin
@@ -851,6 +1023,7 @@ module rcu_bench #(
       outputs_quiet = 1;
     end
     rst_previous = sampled_reset;
+    monitor_self_test(sampled_mbist_start, sampled_mbist_done, sampled_mbist_fail, sampled_in_ready, sampled_out_valid);
 
     // Watchdogs
     if (edge_number > cycle_limit) begin
@@ -885,6 +1058,97 @@ module rcu_bench #(
     if (expect_detector.size() + expect_cinr.size() + readback_owner.size() != 0)
       $display("note: reset at edge %0d drops %0d ranging or summary, %0d CINR and %0d readback records still due",
                edge_number, expect_detector.size(), expect_cinr.size(), readback_owner.size());
+  endfunction
+
+  // Self-test outputs, in_ready and out_valid at each edge against the start rule, the test
+  // length and the clear (sections 7 and 10.2)
+  function automatic void monitor_self_test(logic start, logic done, logic fail_out, logic ready, logic valid);
+    bit request  = start === 1'b1 && !mbist_start_previous;
+    int edge_now = int'(edge_number);
+    int offset   = edge_now - mbist_test_edge;
+    mbist_start_previous = start === 1'b1;
+    mbist_ready_history  = {mbist_ready_history[1:0], ready === 1'b1};
+
+    // Checks against the levels due after the previous edge
+    if (armed && mbist_known) begin
+      if (done !== mbist_done_due || fail_out !== mbist_fail_due)
+        fail($sformatf("mbist_done %b and mbist_fail %b at edge %0d (s+%0d of the last test, k+%0d of the last reset), where %b and %b are due (sections 7 and 10.2)",
+                       done, fail_out, edge_now, offset, edge_now - reset_k, mbist_done_due, mbist_fail_due));
+      if (mbist_running && ready !== 1'b0)
+        fail($sformatf("in_ready %b at edge s+%0d of a self-test: 0 from just after edge s until mbist_done rises (section 10.2)",
+                       ready, offset));
+      if (mbist_running && valid !== 1'b0)
+        fail($sformatf("out_valid %b at edge s+%0d of a self-test: no record leaves during a test (section 10.2)",
+                       valid, offset));
+      if (edge_now == mbist_request_edge + 1 && ready !== 1'b0)
+        fail($sformatf("in_ready %b just after the start request at edge %0d: 0 in the cycle after a request (sections 6.1 and 10.2)",
+                       ready, mbist_request_edge));
+      if (mbist_end_ready && edge_now == mbist_end_edge + 1 && !in_reset && ready !== 1'b1)
+        fail($sformatf("in_ready %b just after mbist_done rose at edge s+%0d with the block idle: in_ready follows section 6.1 again from there (section 10.2)",
+                       ready, mbist_end_edge - mbist_test_edge));
+      if (mbist_drop_exact && edge_now == mbist_request_edge + 2 && mbist_ready_history != 3'b101)
+        fail($sformatf("in_ready %b, %b, %b at edges s to s+2 of the start request at edge %0d with the block busy: 0 for the cycle after the request alone (section 10.2)",
+                       mbist_ready_history[2], mbist_ready_history[1], mbist_ready_history[0], mbist_request_edge));
+    end
+
+    // Clear from just after edge k + 1 until just after edge r + 1
+    if (armed && edge_now > reset_k && (in_reset || edge_now <= reset_r + 1)) begin
+      if (mbist_running)
+        $display("note: the reset at edge %0d stops the self-test requested at edge %0d, at s+%0d",
+                 reset_k, mbist_test_edge, reset_k - mbist_test_edge);
+      if (request) begin
+        mbist_request_edge = edge_now;
+        mbist_dropped++;
+      end
+      mbist_known      = 1;
+      mbist_running    = 0;
+      mbist_done_due   = 0;
+      mbist_fail_due   = 0;
+      mbist_end_ready  = 0;
+      mbist_start_edge = 0;
+      mbist_plan_start = 0;
+      clear_self_test_reference();
+      return;
+    end
+
+    // Requests
+    if (request) begin
+      mbist_request_edge = edge_now;
+      mbist_drop_exact   = mbist_plan_exact;
+      if (armed && !mbist_running && mbist_plan_start) begin
+        mbist_start_edge = edge_now + 1;
+        mbist_test_edge  = edge_now;
+      end else begin
+        mbist_dropped++;
+        $display("note: start request at edge %0d dropped%s", edge_now,
+                 mbist_running ? $sformatf(", at s+%0d of a running test", offset) : ", with the block busy");
+      end
+      mbist_plan_start = 0;
+      mbist_plan_exact = 0;
+    end
+
+    // Start at edge s + 1, mbist_done just after edge s + 1 + T
+    if (mbist_start_edge != 0 && edge_now == mbist_start_edge) begin
+      mbist_start_edge = 0;
+      mbist_running    = 1;
+      mbist_done_due   = 0;
+      mbist_fail_due   = 0;
+      mbist_end_ready  = 0;
+      mbist_end_edge   = edge_now + MBIST_LENGTH;
+      mbist_started++;
+      mbist_expect(reg_mbist_inject, reg_mbist_inject_bit);
+      reference_self_test_start();
+    end else if (mbist_running && edge_now == mbist_end_edge) begin
+      mbist_running   = 0;
+      mbist_done_due  = 1;
+      mbist_fail_due  = mbist_result_fail;
+      mbist_end_ready = 1;
+      mbist_cycles   += mbist_end_edge + 1 - mbist_test_edge;
+      reference_self_test_end();
+      $display("note: self-test requested at edge %0d: mbist_done due just after edge s+%0d, mbist_fail %b, MBIST_STATUS %04h, FAIL_AT %04h, FAIL_OP %0d, word %016h",
+               mbist_test_edge, mbist_end_edge - mbist_test_edge, mbist_result_fail, mbist_result_status,
+               mbist_result_at, mbist_result_op, mbist_result_word);
+    end
   endfunction
 
   function automatic void accept_transfer();
@@ -1016,6 +1280,7 @@ module rcu_bench #(
       end
       KIND_READBACK: begin
         last_readback_edge = edge_number;
+        last_readback = record;
         if (readback_owner.size() == 0) begin
           fail($sformatf("unexpected readback record %016h at edge %0d: none is due", record, edge_number));
         end else begin
@@ -1344,6 +1609,134 @@ module rcu_bench #(
   function automatic int pass_cycles();
     return lanes == 0 ? 3456 : (6912 + lanes - 1) / lanes;
   endfunction
+
+  // ==========================================================================
+  // Memory self-test steps
+  // ==========================================================================
+
+  function automatic logic [15:0] inject_at(int memory, int element, int address);
+    return {1'b1, 3'(memory), 4'(element), 8'(address)};
+  endfunction
+
+  // MBIST_STATUS to MBIST_INJECT_BIT and the unlisted address after them
+  task automatic read_self_test_registers();
+    for (int address = 8'h11; address <= 8'h1A; address++)
+      read_register(8'(address), 1);
+  endtask
+
+  // Idle as section 10.2 defines it, with an open pilot run closed by a report first
+  task automatic wait_block_idle(string what);
+    if (run_open)
+      write_register(REG_REPORT, 0);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(REG_STATUS);
+      wait_idle(what, 20000);
+      if (last_readback[3:0] == 4'h0)
+        return;
+      wait_cycles(100);
+    end
+    fail($sformatf("%s: STATUS still %h after 20 readbacks, so the block never became idle", what, last_readback[15:0]));
+  endtask
+
+  // mbist_start rises 0.3 of a cycle after an edge, so the next edge is the request
+  task automatic raise_start(bit expect_start, bit exact = 0);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    mbist_plan_start = expect_start;
+    mbist_plan_exact = exact;
+    mbist_start      = 1;
+  endtask
+
+  task automatic lower_start(int edge_after);
+    at_phase(edge_after, 0.3);
+    mbist_start = 0;
+  endtask
+
+  task automatic write_inject(logic [15:0] inject, logic [5:0] bit_index);
+    write_register(REG_MBIST_INJECT, {16'h5A5A, inject});
+    write_register(REG_MBIST_INJECT_BIT, {26'h3FF_FFFF, bit_index});
+  endtask
+
+  // A test from idle to its end under an inversion, then its registers
+  task automatic self_test(string what, logic [15:0] inject, logic [5:0] bit_index);
+    int request;
+    write_inject(inject, bit_index);
+    wait_block_idle(what);
+    raise_start(1);
+    request = edge_number + 1;
+    lower_start(request + 1);
+    at_phase(request + 2 + MBIST_LENGTH, 0.3);
+    read_self_test_registers();
+    wait_idle(what, 20000);
+  endtask
+
+  // A request that the block drops, checked in the monitor
+  task automatic self_test_drop(string what, bit exact);
+    int request;
+    raise_start(0, exact);
+    request = edge_number + 1;
+    $display("note: start request at edge %0d %s", request, what);
+    lower_start(request);
+    at_phase(request + 2, 0.3);
+  endtask
+
+  task automatic plan_drop(int edge_planned, string what);
+    $display("note: start request planned at edge %0d %s", edge_planned, what);
+    mbist_plan_start   = 0;
+    mbist_plan_exact   = 1;
+    mbist_planned_edge = edge_planned;
+  endtask
+
+  // A test stopped by a reset whose edge k is s + offset
+  task automatic self_test_reset(string what, logic [15:0] inject, logic [5:0] bit_index, int offset,
+                                 real fall_phase, real rise_phase);
+    int request;
+    write_inject(inject, bit_index);
+    wait_block_idle(what);
+    raise_start(1);
+    request = edge_number + 1;
+    lower_start(request + 1);
+    at_phase(request + offset - 2, 0.5);
+    apply_reset(2, fall_phase, rise_phase);
+    if (reset_k != request + offset)
+      fail($sformatf("bench: %s: the reset came at edge s+%0d, not s+%0d", what, reset_k - request, offset));
+    read_self_test_registers();
+    wait_idle(what, 20000);
+  endtask
+
+  // Statistics cleared by a test, and a report with nothing to send (section 10.4)
+  task automatic check_contents_after_test(string what);
+    int users [4] = '{0, 85, 170, 255};
+    foreach (users[i])
+      read_statistics(8'(users[i]));
+    write_register(REG_REPORT, 0);
+    wait_block_idle(what);
+  endtask
+
+  // A request while a test runs and a start held 1 over its end start nothing, and a request
+  // once mbist_start has been 0 starts the test again (section 10.2)
+  task automatic self_test_held();
+    int request;
+    write_inject(inject_at(0, 11, 254), 6'd47);
+    wait_block_idle("start held over the end of a test");
+    raise_start(1);
+    request = edge_number + 1;
+    lower_start(request + 10);
+    at_phase(request + 3000, 0.3);
+    mbist_start = 1;
+    at_phase(request + 2 + MBIST_LENGTH + 20, 0.3);
+    read_self_test_registers();
+    write_inject(inject_at(1, 2, 7), 6'd48);
+    wait_block_idle("start held over the end of a test");
+    lower_start(edge_number + 1);
+    wait_cycles(2);
+    raise_start(1);
+    request = edge_number + 1;
+    lower_start(request + 1);
+    at_phase(request + 2 + MBIST_LENGTH, 0.3);
+    read_self_test_registers();
+    wait_idle("restart after a held start", 20000);
+  endtask
 
   // ==========================================================================
   // Runs

@@ -15,6 +15,8 @@ module rcu_handshake_checks (
   input  logic [63:0]  out_data,
   input  logic         out_valid,
   input  logic         out_ready,
+  input  logic         mbist_done,
+  input  logic         mbist_fail,
   output int           failures
 );
 
@@ -53,6 +55,28 @@ module rcu_handshake_checks (
   ) else begin
     failures++;
     $error("bench: in_valid or the transfer changed before it was taken");
+  end
+
+  // Self-test outputs from the edge after the first clear, which comes just after edge k + 1
+  logic settled = 1'b0;
+
+  always @(negedge clk)
+    settled <= armed;
+
+  self_test_known: assert property (
+    @(posedge clk) disable iff (!settled)
+      !$isunknown({mbist_done, mbist_fail})
+  ) else begin
+    failures++;
+    $error("mbist_done or mbist_fail unknown after reset");
+  end
+
+  fail_needs_done: assert property (
+    @(posedge clk) disable iff (!settled)
+      mbist_fail |-> mbist_done
+  ) else begin
+    failures++;
+    $error("mbist_fail 1 while mbist_done is 0 (section 10.2)");
   end
 
 endmodule

@@ -19,6 +19,9 @@ module rcu_tb;
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic         mbist_fail;
   logic         armed;
   int           assertion_failures;
 
@@ -35,7 +38,10 @@ module rcu_tb;
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_out     (scan_out),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
   );
 
   rcu_bench bench (
@@ -52,6 +58,9 @@ module rcu_tb;
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
     .checks_armed (armed),
     .failures     (assertion_failures)
   );
@@ -67,6 +76,8 @@ module rcu_tb;
     .out_data     (out_data),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
     .failures     (assertion_failures)
   );
 

@@ -21,6 +21,9 @@ module rcu_lanes_tb #(
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic         mbist_fail;
   logic         armed;
   int           assertion_failures;
 
@@ -39,7 +42,10 @@ module rcu_lanes_tb #(
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
-    .scan_out     (scan_out)
+    .scan_out     (scan_out),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
   );
 
   rcu_bench #(
@@ -58,6 +64,9 @@ module rcu_lanes_tb #(
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
     .checks_armed (armed),
     .failures     (assertion_failures)
   );
@@ -73,6 +82,8 @@ module rcu_lanes_tb #(
     .out_data     (out_data),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail),
     .failures     (assertion_failures)
   );
 
