@@ -1768,6 +1768,18 @@ module rcu_bench #(
       set_traffic(20, 30, 10);
       run_case("broken", 3000000);
     end
+
+    // A request with a record waiting, then memory 3 failing at the last operation and memory 5
+    // in element 8, under the same stalls
+    ready_hold_low = 1;
+    read_register(REG_ID);
+    wait_sent();
+    wait_cycles(20);
+    self_test_drop("with a record waiting", 1);
+    ready_hold_low = 0;
+    wait_idle("record after the request", 5000);
+    self_test("memory 3 at the last operation", inject_at(3, 14, 255), 6'd0);
+    self_test("memory 5 in element 8", inject_at(5, 8, 99), 6'd1);
   endtask
 
   // Registers alone, then the configuration case
@@ -1795,6 +1807,24 @@ module rcu_bench #(
     read_registers();
     wait_idle("reset values", 2000);
     run_case(chosen("config"), 1000000);
+
+    // Fault-free test with the inversion's fields set but not enabled, then the registers and
+    // contents that it leaves
+    self_test("fault-free test", 16'h352A, 6'd9);
+    read_registers();
+    check_contents_after_test("contents after the fault-free test");
+
+    // Self-test registers after reset, writes that only the inject registers keep, and a request
+    // in the statistics clear
+    apply_reset(2, 0.3, 0.3, 1, 0);
+    wait_cycles(100);
+    self_test_drop("in the statistics clear after reset", 0);
+    wait_ready();
+    read_self_test_registers();
+    for (int address = 8'h11; address <= 8'h19; address++)
+      write_register(8'(address), 32'hFFFF_FFFF);
+    read_self_test_registers();
+    wait_idle("self-test register writes", 2000);
   endtask
 
   task automatic run_cinr();
@@ -1803,6 +1833,11 @@ module rcu_bench #(
     apply_reset(2, 0.1, 0.9);
     set_traffic(0, 100, 0);
     run_case("cinr_saturation", 1000000);
+
+    // Memory 6 failing in element 9, then memory 4 named in element 13, which inverts nothing
+    self_test("memory 6 in element 9", inject_at(6, 9, 77), 6'd17);
+    check_contents_after_test("contents after a failing test");
+    self_test("memory 4 in element 13", inject_at(4, 13, 5), 6'd3);
   endtask
 
   // Pilot pairing, report contents and saturation against the bench reference
@@ -1910,10 +1945,35 @@ module rcu_bench #(
     wait_idle("lone pilot count", 100000);
     if (lone_pilots != 65540)
       fail($sformatf("bench: %0d lone pilots were sent, not 65,540", lone_pilots));
+
+    // Requests with a first pilot held and with a pilot run open
+    send(pilot_tag(0, 8'd60), random_data());
+    wait_idle("first pilot before a request", 2000);
+    wait_cycles(4);
+    self_test_drop("with a first pilot held", 1);
+    send(pilot_tag(1, 8'd60), random_data());
+    wait_idle("pair before a request", 2000);
+    wait_cycles(4);
+    self_test_drop("with a pilot run open", 1);
+    write_register(REG_REPORT, 0);
+    wait_idle("report after the requests", 5000);
+
+    // Memory 4 failing in element 7, then element 0, which has no read, and the saturated
+    // LONE_PILOTS kept through both
+    self_test("memory 4 in element 7", inject_at(4, 7, 128), 6'd63);
+    self_test("element 0", inject_at(0, 0, 10), 6'd4);
+    read_registers();
+    wait_idle("registers after the tests", 2000);
   endtask
 
   task automatic run_broken();
     logic [15:0] start_tag = {2'b01, 14'h0000};
+
+    // Memory 5 failing in element 4 and memory 7, which inverts nothing, then the contents that
+    // the tests leave and the whole case, which writes the code table again
+    self_test("memory 5 in element 4", inject_at(5, 4, 0), 6'd32);
+    self_test("memory 7", inject_at(7, 1, 0), 6'd0);
+    check_contents_after_test("contents after the tests");
     run_case(chosen("broken"), 3000000);
     if (case_override != "")
       return;
@@ -1974,6 +2034,10 @@ module rcu_bench #(
     end
     wait_idle("table readbacks in a correlation", 20000);
     $display("note: %0d table readbacks sent during one correlation", readbacks);
+
+    // Memory 2 failing in element 10, then memory 6 in element 1
+    self_test("memory 2 in element 10", inject_at(2, 10, 3), 6'd5);
+    self_test("memory 6 in element 1", inject_at(6, 1, 0), 6'd63);
   endtask
 
   // out_ready low until the next opportunity is loaded and three passes past
@@ -2148,6 +2212,7 @@ module rcu_bench #(
     set_traffic(5, 15, 10);
     play(1, position_287);
     wait_sent();
+    plan_drop(edge_number + 500, "during a correlation");
     wait_cycles($urandom_range(20 * pass_cycles(), 2 * pass_cycles()));
     apply_reset(2, 0.9, 0.7);
     read_registers();
@@ -2174,6 +2239,10 @@ module rcu_bench #(
     read_register(REG_OPPORTUNITIES, 1);
     wait_idle("remaining 100 transfers", 5000);
     wait_cycles(2 * pass_cycles());
+
+    // Reset in a self-test after its failing read, then the whole case, which writes the code
+    // table again
+    self_test_reset("reset in a self-test", inject_at(1, 1, 3), 6'd40, 2000, 0.7, 0.2);
 
     // Whole case
     set_traffic(0, 100, 0);
@@ -2220,6 +2289,7 @@ module rcu_bench #(
     load_case(case_name);
     play(1, report_index);
     wait_sent();
+    plan_drop(edge_number + 100, "during a stalled report");
     wait_cycles(300);
     if (out_valid !== 1'b1)
       $display("note: no record was waiting when the report was reset");
@@ -2239,6 +2309,13 @@ module rcu_bench #(
     play(1, stim_count);
     wait_cycles($urandom_range(report_index, 2));
     apply_reset(2, 0.45, 0.1);
+
+    // A failing test and the clear of its outputs just after edge k + 1, then a test stopped by a
+    // reset one edge before its last read is checked
+    self_test("memory 0 in element 12", inject_at(0, 12, 44), 6'd30);
+    apply_reset(2, 0.6, 0.4);
+    read_self_test_registers();
+    self_test_reset("reset at edge s + T - 1", inject_at(3, 14, 255), 6'd0, MBIST_LENGTH - 1, 0.4, 0.6);
 
     // Whole case
     set_traffic(0, 100, 0);
@@ -2329,6 +2406,10 @@ module rcu_bench #(
     send_pair(8'd23, random_data(), random_data());
     write_register(REG_REPORT, 0);
     wait_idle("after the test-mode reset", 2000);
+
+    // Memory 1 failing in element 3, then memory 2 in element 13
+    self_test("memory 1 in element 3", inject_at(1, 3, 200), 6'd47);
+    self_test("memory 2 in element 13", inject_at(2, 13, 1), 6'd23);
   endtask
 
   // The run starts in test mode with scan_en 0 and rst_n 0 from time zero. The clear then follows
@@ -2466,6 +2547,9 @@ module rcu_bench #(
     write_register(REG_RANGING_TARGET, 32'h0000_0200);
     send_opportunity(3);
     wait_idle("random samples", 400000);
+
+    // Memory 0 failing in element 11 under a second request and a held start, then a restart
+    self_test_held();
   endtask
 
   // ==========================================================================
