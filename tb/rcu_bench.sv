@@ -1680,6 +1680,20 @@ module rcu_bench #(
     at_phase(request + 2, 0.3);
   endtask
 
+  // A request at the edge that takes a transfer presented just behind mbist_start
+  task automatic self_test_drop_behind(string what, logic [15:0] tag, logic [95:0] data);
+    int request;
+    int accepted = transfers_accepted;
+    raise_start(0, 1);
+    send(tag, data);
+    request = edge_number + 1;
+    $display("note: start request at edge %0d %s", request, what);
+    lower_start(request);
+    if (transfers_accepted != accepted + 1 || last_progress != request)
+      fail($sformatf("bench: %s: the transfer was not taken at the request edge %0d", what, request));
+    at_phase(request + 2, 0.3);
+  endtask
+
   task automatic plan_drop(int edge_planned, string what);
     $display("note: start request planned at edge %0d %s", edge_planned, what);
     mbist_plan_start   = 0;
@@ -1997,6 +2011,17 @@ module rcu_bench #(
     wait_idle("broken count", 100000);
     if (broken_count != 65537)
       fail($sformatf("bench: %0d broken opportunities were sent, not 65,537", broken_count));
+
+    // Requests with the assembler loading and with a transfer taken at the request edge
+    send(start_tag, random_data());
+    wait_idle("start before a request", 2000);
+    wait_cycles(4);
+    self_test_drop("with the assembler loading", 1);
+    send({2'b01, 5'b00000, 1'b1, 8'd0}, random_data());
+    read_register(REG_STATUS);
+    wait_idle("opportunity broken after the request", 2000);
+    wait_cycles(4);
+    self_test_drop_behind("with a transfer in the input slice", 16'h0000, random_data());
   endtask
 
   task automatic run_table_midway();
