@@ -2432,9 +2432,11 @@ module rcu_bench #(
     write_register(REG_REPORT, 0);
     wait_idle("after the test-mode reset", 2000);
 
-    // Memory 1 failing in element 3, then memory 2 in element 13
+    // Memory 1 failing in element 3, memory 2 in element 13, then bit 63 of memory 3, which lies
+    // beyond the memory and inverts nothing
     self_test("memory 1 in element 3", inject_at(1, 3, 200), 6'd47);
     self_test("memory 2 in element 13", inject_at(2, 13, 1), 6'd23);
+    self_test("bit 63 of memory 3", inject_at(3, 7, 20), 6'd63);
   endtask
 
   // The run starts in test mode with scan_en 0 and rst_n 0 from time zero. The clear then follows
