@@ -202,7 +202,8 @@ proc build_fanout_tree {root_name tag} {
     # scan_en trees left the placement 24 and 14 buffers deep that way. A
     # tree into such pins is held as built from its driver on. Its inner
     # buffers are strong, since the repairs cure no noise on it, and its top
-    # buffer stands at the driver, so that the held root net is short.
+    # buffer stands at the driver, so that the held root net is short. Trees
+    # on data paths stay with the timing repair.
     set control_loads 0
     foreach item $loads {
         if {[[[lindex $item 0] getMTerm] getName] in $::held_tree_pins} { incr control_loads }
@@ -282,16 +283,6 @@ proc build_fanout_tree {root_name tag} {
         lappend parts {*}[add_tree_buffer "${tag}_tree_${level}_0" $inner $root $loads {*}$source] $root
         incr added
         incr level
-    }
-    # Trees on data paths keep their nets as built, while the repairs size
-    # their buffers. Placement's first setup repair sizes and buffers every
-    # net for area where its path meets: it took the lanes' write-select
-    # trees apart and drove their loads through chains of up to seven
-    # sg13g2_buf_1 (3.5 ns), which lost 0.7 ns more than estimated once
-    # routed.
-    if {!$held} {
-        $root setDoNotTouch 1
-        foreach {buffer net} $parts { $net setDoNotTouch 1 }
     }
     if {$held} {
         foreach part $parts { $part setDoNotTouch 1 }
