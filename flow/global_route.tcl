@@ -57,6 +57,10 @@ report_slack ""
 # placement's estimate did not see; the slew margin buffers them here.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
+
+# Slack beyond the margin is given back as smaller cells, on the slow
+# corner's wires, ahead of the hold repair.
+repair_timing -recover_power $recover_power -setup_margin $setup_margin
 estimate_by_extraction_rules $hold_rules
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin

@@ -199,6 +199,11 @@ set slew_margin        60
 # The memory inputs need up to 1.07 ns of hold; a margin of 0.1 ns at the
 # repair leaves room for the extracted wires.
 set hold_margin        0.1
+# Share of the paths with slack beyond the setup margin whose cells the
+# global route's repair sizes down for power. The scaled wire estimate of
+# run r25 made the repairs size up and buffer more, which cost 0.43 mW at
+# 133 MHz and 0.55 mW at 160 MHz on the workload.
+set recover_power      100
 
 # ============================================================================
 # Routing
