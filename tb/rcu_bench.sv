@@ -1823,7 +1823,11 @@ module rcu_bench #(
     run_case(chosen("config"), 1000000);
 
     // Fault-free test with the inversion's fields set but not enabled, then the registers and
-    // contents that it leaves
+    // contents that it leaves. Word 0 of the code table holds ones first, so the test passes
+    // only if its first operation writes zeros there.
+    send(table_tag(0, 8'd0), {32'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+    send(table_tag(1, 8'd0), {32'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+    wait_idle("table word 0 written", 2000);
     self_test("fault-free test", 16'h352A, 6'd9);
     read_registers();
     check_contents_after_test("contents after the fault-free test");
