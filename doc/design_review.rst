@@ -211,6 +211,28 @@ G5     The densities of the filled GDS of         low       ``make views`` measu
        release 1.1 were not measured, and the               filled GDS over the block and over the kit's    density-fault``; r19, r20
        integration notes gave those of r08.                 800 um windows, stepped by 400 um, against the
                                                             kit's density rules.
+H1     Scan covered the flops alone, and of the   high      A memory self-test at the func clock through    ``make mbist-faults`` and
+       seven memories only the code table could             the launch and capture registers (the           ``make mbist-faults-fault``;
+       be written and read back from the ports.             specification, section 15): March C- with two   the bench's self-test checks;
+       The sample memories (4 x 12,288 bits)                backgrounds and three write-mask elements,      r26 to r31
+       could not be read at all.                            started from ``mbist_start``.
+H2     The routed 160 MHz layout missed setup by  medium    The data-path fanout trees' nets are held as    ``make select-trees`` with the
+       3 ps before the ECO stage, which resized             built, so that placement's first setup repair   write selects; ``make
+       96 cells, because placement's first                  sizes their buffers but no longer restrings     select-trees-fault``; r25, r27,
+       setup repair restrung the lanes' write-              them.                                           r28
+       select trees into ``sg13g2_buf_1``
+       chains, seven in series.
+H3     At 133 MHz the global route read the 100   medium    The global route estimates wires from the       ``make compare-slack``; r25,
+       worst func ends 0.25 ns better than the              extraction rules scaled to each corner (1.12    r27, r28
+       sign-off on average and 0.67 ns on the               slow, 0.88 fast), as the sign-off scales its
+       worst, because its estimate took the                 extraction.
+       nominal capacitance where the sign-off
+       scales it by 1.12 at the slow corner.
+H4     That the detector's port selects are 0     medium    The unit benches assert that each gate of       ``make units`` and ``make
+       outside READ rested on a monitor outside             release 1.2 is closed in its unit's idle        units-fault``
+       the repository, and gates held open                  states and that the selects are 0 outside
+       (control mutants 94 and 109/110) were                READ.
+       seen by no committed test.
 =====  =========================================  ========  ==============================================  ===============================
 
 The figures of D1 to D4 before and after are listed in the record of run
@@ -248,3 +270,42 @@ to release 1.1, and on the first layouts of release 1.2 they differed by up
 to 24.9 ps from the block on the sign-off's extraction, so ``make views``
 now extracts with OpenROAD, which gives the sign-off's wire capacitance,
 and the worst arc differs by 3.8 ps.
+
+The figures of H1 to H4 before and after are listed in the records of runs
+r25 to r31.
+
+5. Review of the memory self-test plan
+======================================
+
+The plan of the memory self-test was read before its RTL was written. The
+findings are listed below, each with the test or run that covers it.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+T1     A test through the macros' own BIST port   high      The self-test enters the existing launch        the sign-off's func slack of
+       group cannot be timed: the kit's Liberty             registers through a select and compares the     the memory input and read-data
+       times ``A_DOUT`` from ``A_CLK`` alone and            existing capture registers. The BIST port       paths in both grades (r27,
+       has no check on ``A_BIST_EN``, so the                group stays tied off.                           r28), with the select's cost in
+       sample memories' read data would miss by                                                             the specification, section 15
+       about 0.23 ns at 160 MHz unseen.
+T2     A reset during the test would drop the     high      The test's memory accesses stop from edge k     bench: reset during the test;
+       test's enables with the clear, mid-                  of a reset like the functional ones, and none   scan shift simulation and
+       cycle, and in shift the controller's                 is made while ``scan_en`` is 1. The interface   four-state run
+       flops follow scan data.                              document gives the reset edge by edge.
+T3     A mutant that reverses an address order    high      An aimed inversion names a memory, element,     the sign-off's mutants at
+       or fixes the background changes the                  address and bit; the bench checks the           release 1.2's figures or better
+       write and the expected data alike, so a              recorded memory, element, address, operation
+       fault-free test still passes.                        number and word and the test's exact length.
+                                                            ``mbist_fail`` is 0 until done, and every
+                                                            diagnosis register is reset.
+T4     The BIST port group would add about 860    medium    Fixed by T1: no macro pin is added. The test    global route overflow and
+       nets at the memories' pin edges, where               ports stand in stripes west of their            ``make capture-report``
+       both macro bands are full.                           channels' mouths, and each sends 16 wires of
+                                                            its failing word out of its channel.
+T5     One gate over the controller's flops       medium    Two gates for the controller (84 and 52         ``make clock-levels`` before
+       would deepen the clock tree: the widest              registers), one for each test port (20 or 21)   routing; the sign-off's clock
+       gate of release 1.2 (192 registers)                  at its channel, and one for each port's word    tree power (r27, r28)
+       already sets its depth.                              register.
+=====  =========================================  ========  ==============================================  ===============================
+

@@ -59,9 +59,10 @@ west        182         ``in_data[95:0]``, ``in_tag[15:0]``, ``in_valid``,
                         ``in_ready``, ``out_valid``, ``out_ready``, ``clk``,
                         ``rst_n``, ``out_data[63:0]``, at a pitch of 9.66 um
                         from y 1823.22 um down to y 74.76 um
-east        34          ``test_mode``, ``scan_en`` and the sixteen
-                        ``scan_in`` and ``scan_out`` pairs, at a pitch of
-                        10.08 um from y 1040.76 um down to y 708.12 um
+east        37          ``test_mode``, ``scan_en``, the sixteen ``scan_in``
+                        and ``scan_out`` pairs, then ``mbist_start``,
+                        ``mbist_done`` and ``mbist_fail``, at a pitch of
+                        10.08 um from y 1040.76 um down to y 677.88 um
 ==========  ==========  =======================================================
 
 The west pins follow the inner receiver's order, so the sample stream and
@@ -172,15 +173,44 @@ change puts them to use. A change that uses one opens its gate in the metal
 layers (the test enable is joined to a spare inverter whose input is tied
 low) and, if it needs the flop tested, joins it to a chain as well.
 
+6.1 Memory self-test
+--------------------
+
+The memory self-test tests all seven memories at the func clock, in mission
+mode, with ``test_mode`` and ``scan_en`` at 0. The top level runs it as
+follows.
+
+1. Reset the block and wait for ``in_ready``, or let any traffic drain so
+   that the block is idle (the interface document, section 10.2).
+2. Drive ``mbist_start`` from 0 to 1 for at least one clock edge and keep
+   ``in_valid`` at 0.
+3. Wait for ``mbist_done``, which rises 6,661 edges after the first edge at
+   which ``mbist_start`` is sampled 1: 49.9 us at 133 MHz and 41.6 us at
+   160 MHz.
+4. Read ``mbist_fail``: 0 passes, 1 fails. For diagnosis, read the
+   registers ``MBIST_STATUS`` to ``MBIST_WORD3`` by register readback, which
+   name each failing memory and the first failing read.
+5. Write the code table again before the next opportunity. The sample
+   memories need nothing, and the statistics memory is cleared by the test.
+
+A start while the block is busy is dropped, so a wafer-sort pattern starts
+the test from reset. ``mbist_start``, ``mbist_done`` and ``mbist_fail`` are
+timed at half the period in both modes, like the scan ports, and the views
+carry their arcs. A reset during the test stops it, and the code table must
+then be written again. At the top, ``mbist_start`` can be driven by a pad, a
+test controller or a register of the baseband, and tied 0 where no test is
+wanted.
+
 7. Memories and fill
 ====================
 
 The seven memories are the kit's single-port SRAMs: four of 256 x 48 bits
 for the samples, and three of 256 x 64 bits for the two code-table halves and
 the CINR statistics. Their BIST ports are tied inactive inside the wrappers
-and are not brought out, so memory test runs through the functional ports.
-The code table and the sample memories keep their contents through a reset,
-and the statistics memory is cleared after each one.
+and are not brought out. The memories are tested by the block's own memory
+self-test (section 6.1), through their functional inputs and capture
+registers. The code table and the sample memories keep their contents
+through a reset, and the statistics memory is cleared after each one.
 
 The GDS carries fill on every layer that the block owns, so the chip's fill
 need not reach inside it. The kit's filler script fills Activ, GatPoly and

@@ -312,6 +312,112 @@ mutants lie on lines that release 1.2 changed against the RTL of release
 the control survivors above. The control bar of 14 of 20 is met with one
 mutant to spare.
 
+2.4 Memory self-test
+--------------------
+
+Release 1.3 adds the memory self-test of the interface document's section
+10. The testbench is not locked for this release, and the self-test is
+checked from the ports within the twelve runs, folded into the ten that
+start from reset. The workload and ``test=pass_end`` are not changed. Every
+run asserts in every cycle that ``mbist_fail`` is 1 only with
+``mbist_done`` and that both are known from the edge after the first clear.
+The bench keeps a reference of the self-test from the document (the start
+rule edge by edge, T, each element's operations and address order, the
+backgrounds and the numbering rule) and compares ``in_ready``,
+``out_valid``, ``mbist_done``, ``mbist_fail`` and the registers 0x11 to
+0x19 with it. The table below lists the self-test checks of each run.
+
+=======================  ===================================================
+Run                      Self-test checks
+=======================  ===================================================
+``test=config``          a fault-free test with the inversion's fields set
+                         but not enabled, registers kept, statistics read 0
+                         and a report sends nothing after it; a request
+                         during the statistics clear after reset dropped;
+                         writes to 0x11 to 0x19
+``test=backpressure``    a request with a record waiting dropped; memory 3
+                         in element 14 at address 255 (operation 6,655);
+                         memory 5 in element 8
+``test=cinr``            memory 6 in element 9; the contents after the
+                         test; memory 4 in element 13, which inverts nothing
+``test=pilots``          requests with a first pilot held and with a pilot
+                         run open dropped; memory 4 in element 7; element 0,
+                         which has no read
+``test=broken``          memory 5 in element 4; memory 7, which inverts
+                         nothing; the whole case after the tests, with the
+                         table written again, against the model; requests
+                         while loading and with a transfer taken at the
+                         request edge dropped
+``test=table_midway``    memory 2 in element 10; memory 6 in element 1
+``test=reset_ranging``   a request during a correlation dropped; a reset
+                         2,000 cycles into a test, then the whole case
+``test=reset_pilots``    a request during a stalled report dropped; memory 0
+                         in element 12, then a reset; a reset at s + T - 1,
+                         so that ``mbist_done`` never rises
+``test=reset_phase``     memory 1 in element 3; memory 2 in element 13; bit
+                         63 of memory 3, which inverts nothing
+``test=extremes``        memory 0 in element 11 with a second request during
+                         the test and ``mbist_start`` held 1 past its end;
+                         a restart with bit 48 of memory 1 named
+=======================  ===================================================
+
+Each memory's fail bit is seen to rise under the aimed inversion and to
+clear in a later test without it. The inversions cover elements 1, 3, 4 and
+7 to 14, rising and falling address orders, and expected words of 0, 1, C,
+~C and ~C/C, and each checks the recorded memory, element, address,
+operation number and word, with the test's exact length. The self-tests add
+128,562 cycles to the ten runs, and the twelve runs took 18.0 s of
+simulation in the sign-off's bench check, against 12.8 s on the RTL of
+release 1.2.
+
+The bench's diff against commit 89e5f97 adds 552 lines and changes two, as
+the table below lists. No line is removed.
+
+=======================  =====  ============================================
+Part                     Lines  Content
+=======================  =====  ============================================
+``rcu_tb.sv``, lane      2      changed: the ``scan_out`` connection gains a
+testbench                       comma, since the self-test ports follow it
+``rcu_tb.sv``, lane      24     added: the three self-test nets and their
+testbench                       connections
+``rcu_handshake_``       24     added: two ports and the assertions
+``checks.sv``                   ``self_test_known`` and ``fail_needs_done``
+``rcu_bench.sv``         504    added: ports, register addresses, T and the
+                                element table, the self-test's reference
+                                and monitor, its steps, and the additions to
+                                ten runs listed above
+=======================  =====  ============================================
+
+``make mbist-faults`` runs the block top with the kit's behavioural memory
+models and writes faults into a model's storage array right after each edge
+at which the model writes, so that each acts as a faulty cell. Its 23 cases
+are the fault-free test and, on all seven memories, stuck-at 0 and 1, both
+transition faults, two addresses reaching one word, an address reaching
+none, coupling between adjacent bits of a word and between words, both
+write-mask faults, and three cases of two faulty memories. Each sets
+exactly the faulty memories' fail bits and records the first failing read
+that a reference run of section 10.3 predicts, and every memory access is
+checked against the element table at edge s + 3 + j.
+``make mbist-faults-fault`` shows the bench failing on three copies of the
+sequencer: without element 5 (five cases recorded at the wrong operation),
+without element 14 (a held-mask fault of memory 0 missed) and ending one
+edge early. Faults of retention, read disturb, address-decoder delay and
+coupling between bits of equal parity in one word lie outside what the
+test detects, and the fault bench does not drive the aimed inversion.
+
+The unit benches (``tests/units``) assert that the enable of every clock
+gate of release 1.2 is 0 in the idle states of its unit, and the
+detector's bench that both ports' four select copies are 0 outside READ
+and one-hot during it, which replaces the monitor of section 2.2. A check
+that saw no idle edge fails its bench. ``make units-fault`` runs the
+benches on 34 faulty copies, each of which must fail with its named check.
+Control mutant 94 of the release 1.2 draw fails ``stage_gate_closed`` and
+control mutant 109 (110 at 160 MHz) fails ``step_gate_closed``. Control
+mutant 93 passes the differential unit's bench, since before the first
+start the tile gate's enable is 0 whatever ``prologue`` holds. The checks
+do not cover holding states inside a correlation, test mode, or that a
+gate opens when it must.
+
 3. The project's own checks
 ===========================
 
@@ -400,6 +506,18 @@ new unit benches            five faulty copies of the sample buffer, the
 views against sign-off      the views of the release 1.2 layouts written
                             from the layout tool's extraction, ten arcs
                             beyond 20 ps at 133 MHz and one at 160 MHz
+write select trees          a stage copy with the lanes' write-entry and
+                            write-valid flops renamed (``make
+                            select-trees-fault``)
+gate checks of the unit     34 faulty copies, one held-open fault for each
+benches                     gate, the selects kept outside READ, and a copy
+                            whose idle state never occurs (``make
+                            units-fault``)
+memory self-test fault      copies of the sequencer without element 5,
+bench                       without element 14 and ending one edge early
+                            (``make mbist-faults-fault``)
+four-state run              a testbench whose ``rcu`` instance was altered,
+                            so that ``mbist_start`` could not be tied
 ==========================  ====================================================
 
 4. Not covered
