@@ -72,10 +72,11 @@ ci:
 # The project's own checks run first: the final layout against the floorplan
 # and scan targets, the clock report with its port window, the hand-off
 # views with their densities, the scan shift simulation and its bad-netlist
-# check, and the areas. After the sign-off run the timing views are
-# compared with the routed block on that run's own extraction, within
-# 20 ps, and make fails when they differ by more.
-OWN_CHECKS     := check-final route-clocks views scan-sim scan-sim-faults area
+# check, the areas, and the memory self-test against injected faults. After
+# the sign-off run the timing views are compared with the routed block on
+# that run's own extraction, within 20 ps, and make fails when they differ
+# by more.
+OWN_CHECKS     := check-final route-clocks views scan-sim scan-sim-faults area mbist-faults
 
 signoff: route gds final-picture route-timing $(OWN_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full

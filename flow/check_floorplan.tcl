@@ -84,14 +84,15 @@ foreach inst [[block] getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline was sized for 52 % of the scan-inserted netlist at RTL freeze.
 # The read-select copies and the detector's multiplier register add 1.1 to
-# 1.2 points in the frozen outline (53.1 to 53.3 % at the floorplan). After
-# placement the ties, port buffers and repairs may add up to 6 points. The spare cells come on top and are
+# 1.2 points in the frozen outline, and the memory self-test 2.7 points more
+# (55.3 % at the floorplan). After placement the ties, port buffers and
+# repairs may add up to 6 points. The spare cells come on top and are
 # counted apart.
 if {$placed_cells > 0} {
-    check [expr {$utilization >= 51.5 && $utilization <= 59.6}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, 51.5 to 59.6 %% allowed" \
+    check [expr {$utilization >= 51.5 && $utilization <= 62.0}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, 51.5 to 62.0 %% allowed" \
         $utilization [expr {100.0 * $spare_area / $core_area}]]
 } else {
-    check [expr {$utilization >= 51.5 && $utilization <= 54.0}] [format "utilization: %.2f %% at the floorplan, 51.5 to 54.0 %% allowed" $utilization]
+    check [expr {$utilization >= 51.5 && $utilization <= 56.0}] [format "utilization: %.2f %% at the floorplan, 51.5 to 56.0 %% allowed" $utilization]
 }
 
 # ============================================================================

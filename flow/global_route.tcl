@@ -56,11 +56,15 @@ report_slack ""
 # Nets from one channel to another detour round the memories, which the
 # placement's estimate did not see; the slew margin buffers them here.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
 
-# Slack beyond the margin is given back as smaller cells, on the slow
-# corner's wires, ahead of the hold repair.
-repair_timing -recover_power $recover_power -setup_margin $setup_margin
+# Only a few ends miss the margin on the global routes. Left to size every
+# cell together, the repair resized 3,810 cells (2,698 up) for eight ends
+# at 160 MHz; here it changes the cells of the failing paths alone.
+repair_timing -setup -setup_margin $setup_margin -few_cells
+
+# Slack beyond the recovery margin is given back as smaller cells, on the
+# slow corner's wires, ahead of the hold repair.
+repair_timing -recover_power $recover_power -setup_margin $recover_margin
 estimate_by_extraction_rules $hold_rules
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin

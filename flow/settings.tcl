@@ -204,6 +204,10 @@ set hold_margin        0.1
 # run r25 made the repairs size up and buffer more, which cost 0.43 mW at
 # 133 MHz and 0.55 mW at 160 MHz on the workload.
 set recover_power      100
+# Slack that the recovery keeps. The ECO stage restores the setup margin
+# where routing takes more. At 160 MHz the recovery takes back every move,
+# at this margin as at the setup margin (runs r26e and r26i).
+set recover_margin     0.2
 
 # ============================================================================
 # Routing
