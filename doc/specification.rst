@@ -1372,9 +1372,17 @@ its capture registers with it, registers one mismatch bit per memory and
 keeps the word of its first failing read. The controller gathers the
 mismatch bits into the verdict and the diagnosis registers.
 
+Each port reads its word back one 16-bit slice at a time, chosen by the
+readback's address, so that 16 wires leave its channel. The ports are held
+in row stripes west of their channels' mouths: A and B with the
+differential unit, which reads the same capture registers, C in the rows
+beside ``u_sign.u_ram0`` just north of channel C's mouth, and D in channel
+D's rows west of its mouth.
+
 In function the test's flops are behind clock gates that open only while a
-test runs, one for the controller's sequencer and one for each test port,
-and each port's word register behind one that opens only to load it. The
+test runs: two for the controller (its sequencer with 84 registers and its
+record with 52), one for each test port (20 or 21 registers) and one for
+each port's word register (48 or 64), which opens only to load it. The
 test's flops join the scan chains.
 
 15.2 Algorithm

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r25_flow_h2_h3.rst               Draft: global-route estimate, write selects
+.. r25_flow_h2_h3.rst               Global-route estimate, write-select trees
 .. ============================================================================
 
-===========================================================
-r25: global-route estimate and write-select trees (draft)
-===========================================================
+===================================================
+r25: global-route estimate and write-select trees
+===================================================
 
 1. Change
 =========
@@ -196,3 +196,9 @@ it as on the copy without detector selects.
   global route still estimate at nominal capacitance.
 - Held tree nets take no hold buffer on their own pins. No hold repair
   needed one in r25a or r25b.
+- The sign-off's power check ran on r25b after this record was first
+  written: 22.03 mW at 133 MHz and 26.09 mW at 160 MHz on the workload,
+  0.43 and 0.55 mW above r19 and r20. On the 160 MHz layout the held data
+  trees' buffers took 1.32 mW against 0.81 mW in r20, so the hold of the
+  data trees was taken out again in release 1.3 (trial r26f in the record
+  of r26 to r32), and H2 stays open there with its figures.
