@@ -14,12 +14,14 @@ from collections import defaultdict
 
 UNITS = ["u_reset", "u_ingress", "u_csr", "u_sample", "u_diff", "u_sign", "u_seq"] \
     + [f"g_lane[{lane}]" for lane in range(6)] \
-    + ["u_file", "u_det", "u_cinr", "u_result", "u_egress"]
+    + ["u_file", "u_det", "u_cinr", "u_result", "u_egress"] \
+    + ["u_mbist", "u_mbist_a", "u_mbist_b", "u_mbist_c", "u_mbist_d"]
 CLOCK_LINE = "clock tree"
 SPARE_LINE = "spare cells"
 LINES = UNITS + [CLOCK_LINE, SPARE_LINE]
 CLASSES = ["clock tree", "register clock pins", "register data", "logic", "memories", "leakage"]
-PORT_UNITS = [("out_", "u_egress"), ("in_", "u_ingress"), ("rst_n", "u_reset"), ("test_mode", "u_reset")]
+PORT_UNITS = [("out_", "u_egress"), ("in_", "u_ingress"), ("rst_n", "u_reset"), ("test_mode", "u_reset"),
+              ("mbist_", "u_mbist")]
 COMPARE_LIMIT = 2.0
 
 
