@@ -1447,3 +1447,59 @@ total                           446    1,600        about 41,600
 The estimate is 6.3% of release 1.2's 659,700 um2 of standard cells, which
 would raise the utilization at the floorplan from 52.6% to about 54.6%.
 The counts after synthesis are given in section 15.4.
+
+15.4 Size after synthesis
+-------------------------
+
+The RTL of release 1.3 was synthesized at 133 MHz with the self-test's
+modules kept whole, beside the RTL of release 1.2 synthesized the same way.
+The table below gives the counts, with each flop at its scan twin's area.
+
+==============================  =====  ===========  ============
+Part                            Flops  Other cells  Area (um2)
+==============================  =====  ===========  ============
+controller (``u_mbist``)        138    436          12,715
+test port A                     69     579          10,527
+test port B                     69     620          10,784
+test port C                     85     742          13,303
+test port D                     84     340          9,000
+selects, inversion registers,   22     677          6,005
+readback and idle rule
+total                           467    3,394        62,334
+==============================  =====  ===========  ============
+
+The block grows from 32,299 to 36,160 cells. The self-test takes 21 flops,
+1,794 other cells and 20,700 um2 more than the estimate, most of it in the
+test ports' compares and word selects. The utilization at the floorplan is
+55.29% at 133 MHz and 55.31% at 160 MHz, against 52.56% and 52.64% in
+release 1.2, in the frozen outline.
+
+15.5 Timing
+-----------
+
+The self-test's select lies ahead of the launch registers, so the paths
+from the launch registers to the memory pins and from the memory pins to
+the capture registers have no new logic. The table below gives the
+sign-off's setup slack of each group of paths at the slow corner in runs
+r19 and r20 (release 1.2) and r27 and r28 (release 1.3).
+
+==================================  =======  =======  =======  =======
+Paths into                          r19      r27      r20      r28
+==================================  =======  =======  =======  =======
+memory pins                         +3.271   +2.754   +1.958   +1.886
+capture registers (read data)       +1.678   +1.684   +0.259   +0.532
+launch registers (the select)       +1.665   +0.427   +1.123   +0.772
+self-test controller                n/a      +1.471   n/a      +1.355
+self-test ports                     n/a      +0.318   n/a      +0.284
+==================================  =======  =======  =======  =======
+
+The launch registers lose 0.42 ns (133 MHz) and 0.65 ns (160 MHz) to the
+select on trial r26d, before any slack was given back for power. On the
+release layouts the global route's power recovery (the record of runs r26
+to r32, section 3) takes them nearer the setup margin, at 133 MHz to
++0.427 ns. The worst path of
+both grades is now a test port's word gate enable, from a capture register
+through the compare to the gate (+0.318 and +0.284 ns). The memory pins'
+paths move with the clock tree alone. The capture report names no cell of
+the self-test in the capture rows at the global route of r27, and the
+foreign cells there are 281 (release 1.2: 370).
