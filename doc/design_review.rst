@@ -214,14 +214,15 @@ G5     The densities of the filled GDS of         low       ``make views`` measu
 H1     Scan covered the flops alone, and of the   high      A memory self-test at the func clock through    ``make mbist-faults`` and
        seven memories only the code table could             the launch and capture registers (the           ``make mbist-faults-fault``;
        be written and read back from the ports.             specification, section 15): March C- with two   the bench's self-test checks;
-       The sample memories (4 x 12,288 bits)                backgrounds and three write-mask elements,      r26 to r31
+       The sample memories (4 x 12,288 bits)                backgrounds and three write-mask elements,      r26 to r32
        could not be read at all.                            started from ``mbist_start``.
-H2     The routed 160 MHz layout missed setup by  medium    The data-path fanout trees' nets are held as    ``make select-trees`` with the
-       3 ps before the ECO stage, which resized             built, so that placement's first setup repair   write selects; ``make
-       96 cells, because placement's first                  sizes their buffers but no longer restrings     select-trees-fault``; r25, r27,
-       setup repair restrung the lanes' write-              them.                                           r28
-       select trees into ``sg13g2_buf_1``
-       chains, seven in series.
+H2     The routed 160 MHz layout missed setup by  medium    Holding the data-path fanout trees' nets as     ``make select-trees`` with the
+       3 ps before the ECO stage, which resized             built stopped the restringing (r25) but took    write selects; ``make
+       96 cells, because placement's first                  0.58 mW at 160 MHz, so it was taken out. The    select-trees-fault``; r25,
+       setup repair restrung the lanes' write-              global route's estimate at the corner and its   r26f, r28; open in part
+       select trees into ``sg13g2_buf_1``                   repair of failing paths alone leave the 160
+       chains, seven in series.                             MHz layout met before the ECO stage, which
+                                                            resizes 4 cells.
 H3     At 133 MHz the global route read the 100   medium    The global route estimates wires from the       ``make compare-slack``; r25,
        worst func ends 0.25 ns better than the              extraction rules scaled to each corner (1.12    r27, r28
        sign-off on average and 0.67 ns on the               slow, 0.88 fast), as the sign-off scales its
@@ -272,7 +273,14 @@ now extracts with OpenROAD, which gives the sign-off's wire capacitance,
 and the worst arc differs by 3.8 ps.
 
 The figures of H1 to H4 before and after are listed in the records of runs
-r25 to r31.
+r25 and of runs r26 to r32. H1, H3 and H4 are closed. H2 stays open in
+part: the write selects' trees are again strung by placement's repair
+(depth 10 and 9 at global route), but both grades meet setup before the ECO
+stage, which resizes 37 cells at 133 MHz and 4 at 160 MHz (96 in release
+1.2). The self-test of T1 to T5 is covered by runs r27 and r28, whose
+memory input, read-data and self-test paths all meet setup, and the 160 MHz
+clock tree came out one level deeper than in release 1.2 in spite of T5's
+fix (5.07 mW against 4.82 mW).
 
 5. Review of the memory self-test plan
 ======================================

@@ -88,10 +88,10 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (runs r19, r20)
+Share                               Limit          Measured (runs r27, r28)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.82% (9.8 mV) at 133 MHz,
-                                                   1.00% (12.0 mV) at 160 MHz
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.81% (9.8 mV) at 133 MHz,
+                                                   0.96% (11.5 mV) at 160 MHz
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -105,24 +105,25 @@ lowers the block's drop below this figure.
 mode func and at 25 MHz at most in mode shift. The block's tree starts at a
 root buffer beside the pin, so the pin drives one buffer input (0.019 pF in
 the slow model). The insertion delay and skew on the final layouts of
-release 1.2 are listed below, from the flow's clock report on the layout
-tool's extraction (runs r19 and r20). The memories' clock pins are fed
-about 0.5 ns ahead of the flops at the slow corner, so that their read data
-has more of the cycle.
+release 1.3 are listed below, from the flow's clock report on the layout
+tool's extraction (runs r27 and r28). The memories' clock pins are fed
+about 0.4 to 0.5 ns ahead of the flops at the slow corner, so that their
+read data has more of the cycle.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay to the flops, mean  1.48 ns         0.67 ns         1.38 ns         0.61 ns
-flops' latency range                1.36..1.61 ns   0.60..0.73 ns   1.23..1.49 ns   0.56..0.69 ns
-skew between flops                  0.25 ns         0.13 ns         0.27 ns         0.13 ns
-memories' clock pins                0.91..1.09 ns   0.42..0.54 ns   0.76..1.14 ns   0.35..0.50 ns
-port registers' spread on the mean  0.13 ns         0.06 ns         0.12 ns         0.08 ns
+insertion delay to the flops, mean  1.39 ns         0.61 ns         1.56 ns         0.71 ns
+flops' latency range                1.27..1.48 ns   0.55..0.66 ns   1.39..1.62 ns   0.65..0.75 ns
+skew between flops                  0.21 ns         0.11 ns         0.24 ns         0.10 ns
+memories' clock pins                0.83..1.02 ns   0.37..0.46 ns   1.02..1.18 ns   0.49..0.58 ns
+port registers' spread on the mean  0.10 ns         0.06 ns         0.08 ns         0.06 ns
 ==================================  ==============  ==============  ==============  ==============
 
-Release 1.2 builds the tree with a slew aim of 0.15 ns at the register
-clock pins, so the 160 MHz tree's insertion delay fell by 0.33 ns against
-release 1.1 (1.71 ns), and the 133 MHz tree's rose by 0.02 ns. The top must
+The tree is built with a slew aim of 0.15 ns at the register clock pins.
+Against release 1.2 the 133 MHz tree's insertion delay fell by 0.09 ns and
+the 160 MHz tree's rose by 0.18 ns, since the 160 MHz tree came out one
+level deeper with the self-test's registers. The top must
 balance its own registers that talk to the block's ports to the insertion
 delay of the grade that it takes. The Liberty models carry it
 in every arc.
@@ -137,9 +138,9 @@ edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
 memory is cleared. The clear is distributed by a tree of six or seven buffer
 levels to the clear pin of every functional flop. Its recovery slack at the
-slow corner is +4.80 ns at 133 MHz and +3.70 ns at 160 MHz, and its removal
-slack at the fast corner +0.53 ns and +0.51 ns, by the layout tool's
-extraction of runs r19 and r20.
+slow corner is +4.64 ns at 133 MHz and +3.43 ns at 160 MHz, and its removal
+slack at the fast corner +0.55 ns and +0.55 ns, by the sign-off's
+extraction of runs r27 and r28.
 
 6. Test
 =======
@@ -279,37 +280,38 @@ the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layouts and the sign-offs of runs r19
-(133 MHz) and r20 (160 MHz) of release 1.2. Power is that of the sustained workload of the
-testbench at the typical corner, with the clock at the grade's period and
-activity from a simulation without cell delays, so glitch power is left
-out.
+The figures below come from the final layouts and the sign-offs of runs r27
+(133 MHz) and r28 (160 MHz) of release 1.3. Power is that of the sustained
+workload of the testbench at the typical corner, with the clock at the
+grade's period and activity from a simulation without cell delays, so
+glitch power is left out.
 
 ==================================  ===========================  ===========================
 Figure                              133 MHz                      160 MHz
 ==================================  ===========================  ===========================
-standard cells placed               40,116 cells, 659,700 um2    40,853 cells, 664,206 um2
+standard cells placed               44,497 cells, 729,968 um2    45,178 cells, 737,162 um2
 spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
 spare clock gates, holding flops    33 cells, 1,118 um2          33 cells, 1,118 um2
 and ties
 memories                            7, 562,941 um2               7, 562,941 um2
-utilization of the core             58.0% (cells and memories,   58.2%
+utilization of the core             61.4% (cells and memories,   61.7%
                                     fill excluded)
-accumulator file, placed            7,567 cells, 115,889 um2     7,646 cells, 115,906 um2
-power on the workload               21.6 mW (26.7 mW in          25.5 mW (32.4 mW in
-                                    release 1.1)                 release 1.1)
-clock tree power                    4.5 mW (5.9 mW)              4.8 mW (7.6 mW)
+accumulator file, placed            7,652 cells, 116,472 um2     7,626 cells, 116,230 um2
+power on the workload               21.8 mW (21.6 mW in          26.2 mW (25.5 mW in
+                                    release 1.2)                 release 1.2)
+clock tree power                    4.3 mW (4.5 mW)              5.1 mW (4.8 mW)
 memory power                        0.44 mW                      0.53 mW
-energy of the workload              18.3 uJ                      18.1 uJ
+energy of the workload              18.5 uJ                      18.5 uJ
 ==================================  ===========================  ===========================
 
-Release 1.2 takes 5.1 mW less than release 1.1 at 133 MHz and 6.8 mW less
-at 160 MHz on the workload. Its changes lie inside the block and leave every
-port, latency and budget as it was. The top sees them as a lower current on
-the straps (section 3) and as the new insertion delays of section 4.
-``make power-report`` gives the power of a layout by unit and by class, and
-``make gating-report`` the registers behind each clock gate (the
-specification, section 14).
+Release 1.3 takes 0.19 mW more than release 1.2 at 133 MHz and 0.68 mW more
+at 160 MHz on the workload, with the memory self-test idle. The self-test's
+controller and ports take 0.12 mW and 0.14 mW of it in ``make
+power-report``. The top sees the change as a slightly higher current on the
+straps (section 3) and as the new insertion delays of section 4. ``make
+power-report`` gives the power of a layout by unit and by class, and ``make
+gating-report`` the registers behind each clock gate (the specification,
+section 14).
 
 9. Timing views
 ===============

@@ -668,7 +668,8 @@ utilization at the floorplan    52.01% (release 1.0),
                                 53.14% and 53.24% (release
                                 1.1, 133 and 160 MHz),
                                 52.56% and 52.64% (release
-                                1.2)
+                                1.2), 55.29% and 55.31%
+                                (release 1.3)
 ==============================  ==========================
 
 8.2 Bands
@@ -737,9 +738,11 @@ loads on both sides without a detour.
 The west edge carries 182 pins on Metal3 in the inner receiver's order, from
 the north end: ``in_data[95]`` down to ``in_data[0]``, ``in_tag[15:0]`` MSB
 first, ``in_valid``, ``in_ready``, ``out_valid``, ``out_ready``, ``clk``,
-``rst_n`` and ``out_data[63:0]`` MSB first. The east edge carries the 34 test
-pins within the middle band, where no macro touches it, with each
-``scan_in`` next to its ``scan_out``.
+``rst_n`` and ``out_data[63:0]`` MSB first. The east edge carries the 37 test
+pins within the middle band, where no macro touches it: ``test_mode``,
+``scan_en``, each ``scan_in`` next to its ``scan_out``, and below them
+``mbist_start``, ``mbist_done`` and ``mbist_fail``, which release 1.3 adds
+without moving the others.
 
 8.4 Spare cells
 ---------------

@@ -418,6 +418,40 @@ start the tile gate's enable is 0 whatever ``prologue`` holds. The checks
 do not cover holding states inside a correlation, test mode, or that a
 gate opens when it must.
 
+2.5 Release 1.3
+---------------
+
+The full sign-offs of release 1.3, runs r27 (133 MHz) and r28 (160 MHz),
+ran every check of the function on the RTL and bench of commit d1c32fc,
+with the figures below, the same in both grades.
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+bench runs passed           12 of 12, and 3 more of the sign-off
+RTL lines covered           100%
+RTL branches covered        99.3%, the four branches of release 1.2 not
+                            reached
+mutants caught              28 of 30, 1 more proved equivalent
+control mutants caught      15 of 20, 3 more proved equivalent
+gate-level runs             24 of 24, synthesized and final netlists
+==========================  ================================================
+
+The control survivors are those of release 1.2 (93, 94, 102, 103 and 109
+there, 93, 98, 103, 104 and 110 in this draw), and survivor 19 is release
+1.2's mutant 17. The new survivor, mutant 22, holds the operation registers'
+element at its old value when a test starts, so that operation 0 carries
+the element of the end of the previous test. Operation 0 is a write, and
+only the element of a failing read is ever recorded, so the mutant changes
+no output. This is argued, not proved: the sign-off's proof did not decide
+it within its time. Of the mutants drawn in the self-test's modules, the
+bench catches the others. A draw with ``--seed 2`` (on the RTL of an
+earlier commit, before the readback slices) put 13 mutants into the
+self-test and left four survivors, which change only which read is recorded
+when two fail in one test, which bit the inversion flips inside a 64-bit
+channel, or the address while no test runs. The aimed inversion makes
+exactly one read fail, so the first two cannot be seen at the ports.
+
 3. The project's own checks
 ===========================
 

@@ -111,13 +111,19 @@ The power classes of the sign-off's instance table are listed below in mW.
 Class            r19     r26i    r20     r25b     r26i
                  133     133     160     160      160
 ===============  ======  ======  ======  =======  ======
-clock tree       4.187   TBD     4.452   4.411    TBD
-flops            8.955   TBD     10.732  10.793   TBD
-buffers and      3.614   TBD     4.408   4.938    TBD
+clock tree       4.187   4.010   4.452   4.411    4.685
+flops            8.955   9.077   10.732  10.793   10.908
+buffers and      3.614   3.776   4.408   4.938    4.578
 inverters
-logic            4.052   TBD     4.999   5.007    TBD
+logic            4.052   4.078   4.999   5.007    5.029
+others           0.791   0.853   0.950   0.942    1.018
 total            21.599  21.793  25.541  26.092   26.217
 ===============  ======  ======  ======  =======  ======
+
+The classes are the sign-off's power of each instance, summed by cell kind
+and name: clock-tree buffers and gates by their names, flops, buffers and
+inverters off the clock, other logic, and the clock gates, delay cells and
+memories as others.
 
 The trials answered the causes in turn. r26e gives the slack beyond the
 setup margin back as smaller cells at the global route, which took 0.28 mW
@@ -137,14 +143,114 @@ changed nothing at 160 MHz.
 4. Closure
 ==========
 
-TBD
+Trial r26i's settings are release 1.3's. Its commit changed a comment in
+the flow's settings, so both grades were built again from synthesis, with
+the same ECO check figures as the trial (+0.307 and +0.299 ns), and r27
+and r28 signed them off on the tree of commit d1c32fc. The sign-off's lines
+and figures of r27 are below, and r28's are the same but for its figures.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1193 s
+            note: survivor 22 (all): rtl/rcu_mbist.sv:248: u_mbist.test_start stuck at 0 as the condition of 'if (test_start) begin', in the logic of u_mbist.operation_element
+    PASS  lvs          11 of 11 items passed, 1313 s
+    figures: ... power_mw=21.793 period_ns=7.5 setup_slack_ns=0.31848 hold_slack_ns=0.077987 ...
+    SIGNOFF PASS rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=26.217 period_ns=6.25 setup_slack_ns=0.28447 hold_slack_ns=0.07024 ...
+    SIGNOFF PASS rcu_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path of both grades runs from a register of the aimed
+inversion (``u_csr.mbist_inject[14]`` at 133 MHz, ``mbist_inject_bit[2]``
+at 160 MHz) through a test port's compare into the enable of its word
+register's gate, at +0.318 and +0.284 ns. These registers change only by a
+register write, but they are timed like every other path. The worst hold
+ends are memory data inputs at the fast corner: ``u_sample.u_ram0`` at
++0.078 ns and ``u_sign.u_ram1`` at +0.070 ns.
+
+The before-and-after figures of the release's targets are listed below.
+
+===================================  ===============  ===============  ===============  ===============
+Figure                               r19 (1.2, 133)   r27 (1.3, 133)   r20 (1.2, 160)   r28 (1.3, 160)
+===================================  ===============  ===============  ===============  ===============
+setup at the slow corner             +0.575 ns        +0.318 ns        +0.259 ns        +0.284 ns
+hold at the fast corner              +0.060 ns        +0.078 ns        +0.067 ns        +0.070 ns
+power on the workload                21.60 mW         21.79 mW         25.54 mW         26.22 mW
+clock tree power (sign-off)          4.50 mW          4.33 mW          4.82 mW          5.07 mW
+synthesized cells                    32,299           35,587           32,361           35,787
+standard-cell area                   659,700 um2      729,968 um2      664,206 um2      737,162 um2
+utilization, floorplan and final     52.56%, 58.02%   55.29%, 61.35%   52.64%, 58.23%   55.31%, 61.69%
+scan flops, chains                   4,624, 16        5,091, 16        4,624, 16        5,091, 16
+static IR drop                       0.82%            0.81%            1.00%            0.96%
+opportunity cycles x lanes           221,850          221,850          221,850          221,850
+mutants, control mutants             29/30, 15/20     28/30, 15/20     29/30, 15/20     28/30, 15/20
+lines, branches covered              100%, 99.2%      100%, 99.3%      100%, 99.2%      100%, 99.3%
+===================================  ===============  ===============  ===============  ===============
+
+The power target of release 1.3 (2% over release 1.2) is met at 133 MHz
+and missed by 0.17 mW at 160 MHz. The self-test's own lines in ``make
+power-report`` take 0.12 mW (133 MHz) and 0.14 mW (160 MHz), against
+19.22 and 23.15 mW in that report. The clock-tree levels before routing
+(``make clock-levels`` at the clock tree stage) are 7 above the plain
+registers and 5.73 on average above the gated ones at 133 MHz (release
+1.2: 7.76 and 6.43 on r19's database), and 7.80 and 6.98 at 160 MHz
+(release 1.2: 7.00 and 5.97), with latencies of 1.436 and 1.531 ns on
+average (1.524 and 1.407 ns). The 160 MHz tree is one level deeper than in
+release 1.2 and takes 0.23 mW more.
 
 5. Findings H1 to H4
 ====================
 
-TBD
+The findings of the reading of release 1.2 are listed below with their
+figures before and after.
+
+=====  ===========================================  ===========================================
+No.    Before                                       After
+=====  ===========================================  ===========================================
+H1     no production test of the memories'          the self-test reaches every bit of the
+       bits but the code table's, by readback       seven memories in 6,660 cycles; 23 of 23
+                                                    injected faults found, the fault-free
+                                                    test passes
+H2     160 MHz layout 3 ps short before the ECO     the hold of the trees that fixed the
+       stage, 96 cells resized; write selects at    cause (r25: depth 3, delay 3.31 ns) took
+       global route: depth 9 and 7 (max), delay     0.58 mW at 160 MHz and was taken out;
+       5.40 and 4.03 ns (133, 160 MHz)              write selects at global route now depth
+                                                    10 and 9, delay 4.89 and 4.12 ns; the
+                                                    160 MHz ECO stage resizes 4 cells and
+                                                    the 133 MHz one 37, both grades met
+                                                    before it (+0.307 and +0.299 ns in the
+                                                    ECO check); open in part
+H3     global route minus sign-off on the 100       +0.033 and +0.547 ns at 133 MHz, -0.007
+       worst ends: mean +0.247, worst +0.669 ns     and -0.423 ns at 160 MHz (``make
+       at 133 MHz                                   compare-slack`` on r27 and r28); closed
+H4     gates held open seen by no committed test    the unit benches catch control mutants 94
+                                                    and 109/110 (``make units-fault``);
+                                                    closed
+=====  ===========================================  ===========================================
+
+The ECO stage's count at 133 MHz rose from 3 in release 1.2 to 37 because
+the global route's power recovery leaves paths at 0.2 ns, which the ECO
+stage takes back to its 0.3 ns margin.
 
 6. Not run and open
 ===================
 
-TBD
+- Power at 160 MHz: 26.22 mW against 26.05 mW, after four trials of the
+  flow. The 160 MHz clock tree's extra level was not traced to its cause.
+  At 160 MHz the global route's power recovery took back every move in
+  r26e and r26i, which was not explained.
+- Mutants: 28 of 30 against release 1.2's 29. Survivor 22 changes the
+  element that the operation registers hold for operation 0, a write, and
+  only a failing read's element is ever recorded, so the mutant changes no
+  output (argued, not proved: the sign-off's proof did not decide it).
+  Survivor 19 is release 1.2's mutant 17, and the control survivors are
+  release 1.2's 93, 94, 102, 103 and 109 (here 93, 98, 103, 104, 110).
+- H2 stays open in part, as section 5 gives.
+- The worst paths of both grades run from the aimed-inversion registers,
+  which hold still during a test, into the word gates' enables. No
+  exception is taken on them.
+- The fault bench models faults in the memory models' storage only, and
+  the self-test does not detect retention, read-disturb, decoder-delay or
+  equal-parity coupling faults (the verification notes, section 2.4).
+- Noise was not analysed beyond the layout tool's estimate, the extraction
+  corners stay nominal x1.12 and x0.88, and equivalence holds ``scan_en``
+  at 0, as in release 1.2.
