@@ -50,7 +50,11 @@ utilization at the floorplan    54.6%     55.29% (133 MHz), 55.31%
 The compares took more cells than estimated: each bit's exclusive-or, the
 or-trees and the word registers' selects. The test takes 6,660 cycles,
 49.9 us at 133 MHz and 41.6 us at 160 MHz (the interface document, section
-10.2).
+10.2). On the release layouts the self-test's controller and ports take
+0.12 mW (133 MHz) and 0.14 mW (160 MHz) of the workload in ``make
+power-report``, while the test is idle. Their worst setup paths are the
+test ports' word gate enables at +0.318 and +0.284 ns, the worst of each
+grade, and the controller's at +1.471 and +1.355 ns (runs r27 and r28).
 
 3. Trials
 =========
