@@ -57,6 +57,21 @@ proc block {} { ord::get_db_block }
 proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
 proc dbu {um} { expr {round($um * [[block] getDbUnitsPerMicron])} }
 
+# The register on each memory output
+proc memory_capture_registers {} {
+    set registers {}
+    foreach memory [[block] getInsts] {
+        if {![[$memory getMaster] isBlock]} continue
+        foreach iterm [$memory getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] ne $memory} { lappend registers [$load getInst] }
+            }
+        }
+    }
+    return $registers
+}
+
 # Clock latency of a register pin at one corner, midway between early and
 # late arrival of the rising edge
 proc clock_latency {pin corner} {

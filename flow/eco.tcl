@@ -102,6 +102,10 @@ if {$needed} {
     global_route -start_incremental
 }
 
+# The ECO's legalization moves a resized cell, so the capture registers are
+# kept at their size and place beside their pins.
+foreach register [memory_capture_registers] { $register setDoNotTouch 1 }
+
 set changed 0
 incr changed [repair "slew, capacitance and fanout" [expr {$electrical > 0}] "no net over a limit" \
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $max_wire_length]

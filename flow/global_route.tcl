@@ -53,6 +53,13 @@ report_slack ""
 # Repair on the global routes
 # ============================================================================
 
+# The capture registers stay in the rows beside their pins while the other
+# cells give way, through the repairs' own moves too. Free, one that the
+# setup repair had sized up was moved a row beyond the capture rows at
+# 160 MHz.
+set capture_registers [memory_capture_registers]
+foreach register $capture_registers { $register setPlacementStatus FIRM }
+
 # Nets from one channel to another detour round the memories, which the
 # placement's estimate did not see; the slew margin buffers them here.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
@@ -81,6 +88,7 @@ report_slack "after repair, "
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
+foreach register $capture_registers { $register setPlacementStatus PLACED }
 check_placement
 connect_supplies
 check_antennas -report_file $out_dir/5_global_route_antennas.rpt
