@@ -221,8 +221,8 @@ H2     The routed 160 MHz layout missed setup by  medium    Holding the data-pat
        96 cells, because placement's first                  0.58 mW at 160 MHz, so it was taken out. The    select-trees-fault``; r25,
        setup repair restrung the lanes' write-              global route's estimate at the corner and its   r26f, r28; open in part
        select trees into ``sg13g2_buf_1``                   repair of failing paths alone leave the 160
-       chains, seven in series.                             MHz layout met before the ECO stage, which
-                                                            resizes 4 cells.
+       chains, seven in series.                             MHz layout met before the ECO stage (+0.049
+                                                            ns), which resizes 172 cells.
 H3     At 133 MHz the global route read the 100   medium    The global route estimates wires from the       ``make compare-slack``; r25,
        worst func ends 0.25 ns better than the              extraction rules scaled to each corner (1.12    r27, r28
        sign-off on average and 0.67 ns on the               slow, 0.88 fast), as the sign-off scales its
@@ -275,12 +275,14 @@ and the worst arc differs by 3.8 ps.
 The figures of H1 to H4 before and after are listed in the records of runs
 r25 and of runs r26 to r32. H1, H3 and H4 are closed. H2 stays open in
 part: the write selects' trees are again strung by placement's repair
-(depth 10 and 9 at global route), but both grades meet setup before the ECO
-stage, which resizes 37 cells at 133 MHz and 4 at 160 MHz (96 in release
-1.2). The self-test of T1 to T5 is covered by runs r27 and r28, whose
+(depth 10 and 9 at global route). The 160 MHz layout meets setup before
+the ECO stage (+0.049 ns) and the 133 MHz one misses by 9 ps, and the ECO
+stage resizes 19 cells at 133 MHz and 172 at 160 MHz (96 in release 1.2),
+since the capture registers stay in place through the global route's
+repairs. The self-test of T1 to T5 is covered by runs r27 and r28, whose
 memory input, read-data and self-test paths all meet setup, and the 160 MHz
 clock tree came out one level deeper than in release 1.2 in spite of T5's
-fix (5.07 mW against 4.82 mW).
+fix (5.08 mW against 4.82 mW).
 
 5. Review of the memory self-test plan
 ======================================

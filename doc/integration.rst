@@ -113,15 +113,15 @@ read data has more of the cycle.
 ==================================  ==============  ==============  ==============  ==============
 Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay to the flops, mean  1.39 ns         0.61 ns         1.56 ns         0.71 ns
-flops' latency range                1.27..1.48 ns   0.55..0.66 ns   1.39..1.62 ns   0.65..0.75 ns
-skew between flops                  0.21 ns         0.11 ns         0.24 ns         0.10 ns
-memories' clock pins                0.83..1.02 ns   0.37..0.46 ns   1.02..1.18 ns   0.49..0.58 ns
+insertion delay to the flops, mean  1.40 ns         0.61 ns         1.56 ns         0.71 ns
+flops' latency range                1.27..1.49 ns   0.55..0.67 ns   1.39..1.63 ns   0.65..0.75 ns
+skew between flops                  0.22 ns         0.11 ns         0.25 ns         0.10 ns
+memories' clock pins                0.83..1.03 ns   0.37..0.46 ns   1.02..1.18 ns   0.49..0.58 ns
 port registers' spread on the mean  0.10 ns         0.06 ns         0.08 ns         0.06 ns
 ==================================  ==============  ==============  ==============  ==============
 
 The tree is built with a slew aim of 0.15 ns at the register clock pins.
-Against release 1.2 the 133 MHz tree's insertion delay fell by 0.09 ns and
+Against release 1.2 the 133 MHz tree's insertion delay fell by 0.08 ns and
 the 160 MHz tree's rose by 0.18 ns, since the 160 MHz tree came out one
 level deeper with the self-test's registers. The top must
 balance its own registers that talk to the block's ports to the insertion
@@ -138,8 +138,8 @@ edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
 memory is cleared. The clear is distributed by a tree of six or seven buffer
 levels to the clear pin of every functional flop. Its recovery slack at the
-slow corner is +4.64 ns at 133 MHz and +3.43 ns at 160 MHz, and its removal
-slack at the fast corner +0.55 ns and +0.55 ns, by the sign-off's
+slow corner is +4.59 ns at 133 MHz and +3.26 ns at 160 MHz, and its removal
+slack at the fast corner +0.59 ns and +0.60 ns, by the sign-off's
 extraction of runs r27 and r28.
 
 6. Test
@@ -197,7 +197,12 @@ follows.
 A start while the block is busy is dropped, so a wafer-sort pattern starts
 the test from reset. ``mbist_start``, ``mbist_done`` and ``mbist_fail`` are
 timed at half the period in both modes, like the scan ports, and the views
-carry their arcs. A reset during the test stops it, and the code table must
+carry their arcs. In the sign-off of runs r27 and r28 ``mbist_start`` keeps
++1.43 ns of setup at the slow corner in both grades and +0.19 ns (133 MHz)
+and +0.24 ns (160 MHz) of hold at the fast corner against a zero input
+delay, and ``mbist_done`` and ``mbist_fail`` keep +1.81 and +1.05 ns of
+setup and +0.45 ns of hold at the fast corner. Each of the three pins
+drives or is driven by one register of the controller. A reset during the test stops it, and the code table must
 then be written again. At the top, ``mbist_start`` can be driven by a pad, a
 test controller or a register of the baseband, and tied 0 where no test is
 wanted.
@@ -235,42 +240,45 @@ block lies in a window, eight windows in all, two across and four up.
 ``make views`` writes each grade's table into
 ``build/views/GRADE/density/density.rst``, with every window's figures
 beside it. The table below gives the densities of the filled GDS of the
-release 1.2 layouts, runs r19 (133 MHz) and r20 (160 MHz), in percent, with
-the names of the kit's rules. GatPoly and the two top metals have global limits
-alone.
+release 1.3 layouts, runs r27 (133 MHz) and r28 (160 MHz), as their fresh
+clones' views (r31, r32) measured them, in percent, with the names of the
+kit's rules. GatPoly and the two top metals have global limits alone.
 
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Layer      Global limit (%)            Window limit (%)             r19 global  r19 windows     r20 global  r20 windows
+Layer      Global limit (%)            Window limit (%)             r27 global  r27 windows     r28 global  r28 windows
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  35.84       35.55 to 37.36  35.86       35.44 to 37.22
-GatPoly    15 or more (GFil.g)         none                         23.63       22.07 to 24.12  23.60       22.23 to 24.23
-Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.45       31.71 to 38.22  36.57       31.34 to 38.36
-Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  38.66       29.53 to 40.32  38.56       29.81 to 40.13
-Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  39.48       30.91 to 39.84  40.10       32.18 to 40.98
-Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  44.29       32.56 to 48.57  44.71       33.77 to 47.93
-Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  39.56       35.32 to 40.83  40.26       35.87 to 42.55
+Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  36.25       35.94 to 37.51  36.30       35.90 to 37.70
+GatPoly    15 or more (GFil.g)         none                         22.90       21.78 to 23.26  22.87       21.85 to 23.11
+Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.01       31.34 to 37.82  36.16       31.78 to 38.05
+Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  35.41       26.82 to 40.00  35.67       26.37 to 39.68
+Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  37.18       29.52 to 40.81  37.26       29.62 to 39.89
+Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  42.63       32.48 to 49.03  41.61       30.37 to 48.18
+Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  38.78       35.12 to 40.85  38.18       33.92 to 40.24
 TopMetal1  25 to 70 (TM1.c, TM1.d)     none                         32.29       31.99 to 33.32  32.29       31.99 to 33.32
 TopMetal2  25 to 70 (TM2.c, TM2.d)     none                         0.00        0.00            0.00        0.00
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
 
 Every layer that the block owns meets the deck's limits in both grades, as
-it did on the release 1.1 layouts (runs r13 and r14, Activ 36.06% and
-36.07% global, the leanest Metal2 window 28.87%). The leanest windows of
-Metal1 to Metal4 are the western ones between 400 um and 1600 um up. The
-kit's own density deck, run alone on the two GDS files of release 1.1, gave
-the same global densities and marked no rule but TM2.c. It was not run on
-those of release 1.2. The block's
-sign-off runs the kit's main deck, which checks the widths and spaces of
-the fill, without the density rules, since TopMetal2 belongs to the chip.
+it did on the release 1.2 layouts (runs r19 and r20, Activ 35.84% and
+35.86% global, Metal2 38.66% and 38.56%). Metal2 is now the leanest layer,
+0.41 points over its global minimum at 133 MHz and its leanest window at
+26.37% against 25%. The leanest windows of Metal1 to Metal4 are the
+western ones between 400 um and 1600 um up. The kit's own density deck, run
+alone on the two GDS files of release 1.1, gave the same global densities
+and marked no rule but TM2.c. It was not run on those of release 1.2 or
+1.3. The block's sign-off runs the kit's main deck, which checks the
+widths and spaces of the fill, without the density rules, since TopMetal2
+belongs to the chip.
 
 TopMetal2 carries the chip's grid and fill over the block, and the block has
 no shape on it, so rules TM2.c and TM2.d are the chip's to meet. The chip's
 density run must take the block with its fill. Its windows that straddle
 the block's edge hold part of the block and part of the chip around it, and
-only the chip's run measures them. Activ is only about one point over its
-global minimum in the block (35.84% at 133 MHz), and the leanest Metal2
-window holds 29.5% against a minimum of 25%, so the chip's fill around the block must not rely
-on the block to raise the density of its windows on those layers.
+only the chip's run measures them. Metal2 is only 0.41 points over its
+global minimum in the block (35.41% at 133 MHz) and Activ 1.25 points
+(36.25%), and the leanest Metal2 window holds 26.37% against a minimum of
+25%, so the chip's fill around the block must not rely on the block to
+raise the density of its windows on those layers.
 
 The abstract blocks TopMetal1 between the straps, so the chip routes no
 TopMetal1 over the block's fill. The sign-off's timing extracts the layout
@@ -289,14 +297,14 @@ glitch power is left out.
 ==================================  ===========================  ===========================
 Figure                              133 MHz                      160 MHz
 ==================================  ===========================  ===========================
-standard cells placed               44,497 cells, 729,968 um2    45,178 cells, 737,162 um2
+standard cells placed               44,714 cells, 731,272 um2    45,179 cells, 735,458 um2
 spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
 spare clock gates, holding flops    33 cells, 1,118 um2          33 cells, 1,118 um2
 and ties
 memories                            7, 562,941 um2               7, 562,941 um2
-utilization of the core             61.4% (cells and memories,   61.7%
+utilization of the core             61.4% (cells and memories,   61.6%
                                     fill excluded)
-accumulator file, placed            7,652 cells, 116,472 um2     7,626 cells, 116,230 um2
+accumulator file, placed            7,670 cells, 116,575 um2     7,626 cells, 116,247 um2
 power on the workload               21.8 mW (21.6 mW in          26.2 mW (25.5 mW in
                                     release 1.2)                 release 1.2)
 clock tree power                    4.3 mW (4.5 mW)              5.1 mW (4.8 mW)
@@ -304,10 +312,9 @@ memory power                        0.44 mW                      0.53 mW
 energy of the workload              18.5 uJ                      18.5 uJ
 ==================================  ===========================  ===========================
 
-Release 1.3 takes 0.19 mW more than release 1.2 at 133 MHz and 0.68 mW more
+Release 1.3 takes 0.19 mW more than release 1.2 at 133 MHz and 0.66 mW more
 at 160 MHz on the workload, with the memory self-test idle. The self-test's
-controller and ports take 0.12 mW and 0.14 mW of it in ``make
-power-report``. The top sees the change as a slightly higher current on the
+controller and ports take 0.12 mW (133 MHz) and 0.14 mW (160 MHz) of it in ``make power-report``. The top sees the change as a slightly higher current on the
 straps (section 3) and as the new insertion delays of section 4. ``make
 power-report`` gives the power of a layout by unit and by class, and ``make
 gating-report`` the registers behind each clock gate (the specification,
@@ -375,26 +382,27 @@ were shifted by 30 ps and on the slow model timed as the fast one.
 
 The table below gives the largest difference, model minus routed block, for
 each kind of arc and corner, in ps, on the layout of release 1.0 (run r10),
-on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at 160 MHz)
-and on those of release 1.2 (runs r19 and r20), as ``make views`` printed
-them. ``make views`` writes the full
+on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at 160 MHz),
+on those of release 1.2 (runs r19 and r20) and on those of release 1.3
+(runs r31 and r32, the fresh clones' views of the layouts of r27 and r28),
+as ``make views`` printed them. ``make views`` writes the full
 table of each grade, with the worst bit of every bus, into
 ``build/views/GRADE/arcs/compare.rst``.
 
-=================================  ======  ======  ======  ======  ======  ======
-Arc                                Corner  r10     r13     r14     r19     r20
-=================================  ======  ======  ======  ======  ======  ======
-setup of the stream inputs         slow    +3.2    +4.5    +2.9    +3.2    +3.4
-hold of the stream inputs          slow    -3.2    -3.8    -2.9    -2.5    -3.3
-clock to output, latest            slow    +3.7    +3.6    +3.8    +3.8    +3.8
-clock to output, earliest          slow    +1.4    +1.4    +1.3    +1.4    +1.4
-setup of the stream inputs         fast    +1.2    +1.5    +1.1    +1.3    +1.2
-hold of the stream inputs          fast    -1.0    -1.2    -1.0    -1.0    -0.9
-clock to output, latest            fast    +1.1    +2.0    +2.0    +2.1    +1.1
-clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7
-=================================  ======  ======  ======  ======  ======  ======
+=================================  ======  ======  ======  ======  ======  ======  ======  ======
+Arc                                Corner  r10     r13     r14     r19     r20     r31     r32
+=================================  ======  ======  ======  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +3.2    +4.5    +2.9    +3.2    +3.4    +2.9    +4.0
+hold of the stream inputs          slow    -3.2    -3.8    -2.9    -2.5    -3.3    -2.4    -4.0
+clock to output, latest            slow    +3.7    +3.6    +3.8    +3.8    +3.8    +3.6    +3.7
+clock to output, earliest          slow    +1.4    +1.4    +1.3    +1.4    +1.4    +1.4    +1.3
+setup of the stream inputs         fast    +1.2    +1.5    +1.1    +1.3    +1.2    +1.1    +1.4
+hold of the stream inputs          fast    -1.0    -1.2    -1.0    -1.0    -0.9    -0.8    -1.1
+clock to output, latest            fast    +1.1    +2.0    +2.0    +2.1    +1.1    +2.0    +1.9
+clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======  ======  ======  ======
 
-Every bit lies within 4.5 ps of the routed block on all five layouts. The
+Every bit lies within 4.5 ps of the routed block on all seven layouts. The
 models are pessimistic on setup and clock-to-output and optimistic by at
 most 3.8 ps on hold, at the slow corner, where the hold times exceed 0.8 ns.
 The comparison on the layout of run r08 was made by hand against the
@@ -420,22 +428,22 @@ from the final DEF, which gives the sign-off's total wire capacitance
 arc and corner, model minus routed block, in ps, with the parasitics of the
 sign-off runs of each layout.
 
-=================================  ======  ======  ======  ======  ======
-Arc                                Corner  r13     r14     r19     r20
-=================================  ======  ======  ======  ======  ======
-setup of the stream inputs         slow    +13.0   +18.7   +3.2    +3.4
-hold of the stream inputs          slow    -9.9    +9.9    -2.5    -3.3
-clock to output, latest            slow    +19.6   +18.1   +3.8    +3.8
-clock to output, earliest          slow    +16.3   +13.8   +1.4    +1.4
-setup of the stream inputs         fast    +3.9    +5.4    +1.3    +1.2
-hold of the stream inputs          fast    -3.0    +3.3    -1.0    -0.9
-clock to output, latest            fast    +6.3    +5.7    +2.1    +1.1
-clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7
-=================================  ======  ======  ======  ======  ======
+=================================  ======  ======  ======  ======  ======  ======  ======
+Arc                                Corner  r13     r14     r19     r20     r31     r32
+=================================  ======  ======  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +13.0   +18.7   +3.2    +3.4    +2.9    +4.0
+hold of the stream inputs          slow    -9.9    +9.9    -2.5    -3.3    -2.4    -4.0
+clock to output, latest            slow    +19.6   +18.1   +3.8    +3.8    +3.6    +3.7
+clock to output, earliest          slow    +16.3   +13.8   +1.4    +1.4    +1.4    +1.3
+setup of the stream inputs         fast    +3.9    +5.4    +1.3    +1.2    +1.1    +1.4
+hold of the stream inputs          fast    -3.0    +3.3    -1.0    -0.9    -0.8    -1.1
+clock to output, latest            fast    +6.3    +5.7    +2.1    +1.1    +2.0    +1.9
+clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======  ======  ======
 
-On the release 1.2 layouts the figures equal those of ``make views``, since
-the views and the sign-off read the same extraction, and every bit lies
-within 3.8 ps of the sign-off's timing. The release 1.1 figures are those
+On the release 1.2 and 1.3 layouts the figures equal those of ``make
+views``, since the views and the sign-off read the same extraction, and
+every bit lies within 4.0 ps of the sign-off's timing. The release 1.1 figures are those
 of the views of release 1.1 with the layout tool's extraction.
 
 10. Not checked or estimated
@@ -450,15 +458,18 @@ estimates.
 - Crosstalk is not analysed by the sign-off. The layout tool's noise
   estimate flagged no net at any stage of run r10, where in run r08 it put
   up to 0.73 of the supply on nets of the clear tree. Its counts were not
-  taken again on the layouts of release 1.1 and 1.2. The estimate's threshold is
+  taken again on the layouts of release 1.1 to 1.3. The estimate's threshold is
   not documented, so the margin below it is not known.
 - Power comes from a simulation without cell delays, so glitch power is not
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.060 ns of slack at 133 MHz and 0.067 ns at
-  160 MHz (runs r19 and r20), and the block's hold within
+- Hold at the fast corner has 0.074 ns of slack at 133 MHz and 0.073 ns at
+  160 MHz (runs r27 and r28), and the block's hold within
   a chip may be a few ps worse than alone.
+- The memory self-test's faults were injected into the kit's behavioural
+  memory models' storage only. Retention, read-disturb and decoder-delay
+  faults are outside what its algorithm detects.
 - The memories' timing comes from the kit's Liberty views at three corners.
   Their BIST and delay pins are not timed.
 - Antennas are checked by the layout tool and the sign-off on the block
@@ -478,19 +489,20 @@ memories, the supply grid and feed points, the port budgets in ns, the test
 protocol and the spare cells. They differ in the layout, which each grade
 builds and closes at its own period, and so in the views. The differences
 that the top level sees are listed below, at the slow corner unless named,
-from runs r19 and r20 and the grades' models of release 1.2.
+from runs r27 and r28 and the grades' models of release 1.3 (the views of
+r31 and r32).
 
 =========================================  ==============  ==============
 Figure                                     133 MHz         160 MHz
 =========================================  ==============  ==============
 func period                                7.5 ns          6.25 ns
-insertion delay to the flops, mean         1.48 ns         1.38 ns
-``out_valid`` clock to output, latest      3.42 ns         2.95 ns
-``in_ready`` clock to output, latest       3.28 ns         2.82 ns
-``in_tag`` setup, worst bit                -0.56 ns        -0.38 ns
-``in_data`` hold, worst bit                0.97 ns         0.92 ns
-power on the workload (typical corner)     21.6 mW         25.5 mW
-static IR drop, worst rail                 0.82%           1.00%
+insertion delay to the flops, mean         1.40 ns         1.56 ns
+``out_valid`` clock to output, latest      3.35 ns         2.94 ns
+``in_ready`` clock to output, latest       3.31 ns         3.36 ns
+``in_tag`` setup, worst bit                -0.27 ns        -0.46 ns
+``in_data`` hold, worst bit                0.76 ns         0.95 ns
+power on the workload (typical corner)     21.8 mW         26.2 mW
+static IR drop, worst rail                 0.81%           0.96%
 =========================================  ==============  ==============
 
 A top built for one grade must take that grade's Liberty models and SPEF

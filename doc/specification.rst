@@ -1489,20 +1489,25 @@ r19 and r20 (release 1.2) and r27 and r28 (release 1.3).
 ==================================  =======  =======  =======  =======
 Paths into                          r19      r27      r20      r28
 ==================================  =======  =======  =======  =======
-memory pins                         +3.271   +2.754   +1.958   +1.886
-capture registers (read data)       +1.678   +1.684   +0.259   +0.532
-launch registers (the select)       +1.665   +0.427   +1.123   +0.772
-self-test controller                n/a      +1.471   n/a      +1.355
-self-test ports                     n/a      +0.318   n/a      +0.284
+memory pins                         +3.271   +2.786   +1.958   +0.980
+capture registers (read data)       +1.678   +1.676   +0.259   +0.534
+launch registers (the select)       +1.665   +0.439   +1.123   +0.672
+self-test controller                n/a      +1.431   n/a      +1.080
+self-test ports                     n/a      +0.325   n/a      +0.299
+register readback                   +1.600   +0.197   +1.107   +0.276
 ==================================  =======  =======  =======  =======
 
 The launch registers lose 0.42 ns (133 MHz) and 0.65 ns (160 MHz) to the
 select on trial r26d, before any slack was given back for power. On the
 release layouts the global route's power recovery (the record of runs r26
 to r32, section 3) takes them nearer the setup margin, at 133 MHz to
-+0.427 ns. The worst path of
-both grades is now a test port's word gate enable, from a capture register
-through the compare to the gate (+0.318 and +0.284 ns). The memory pins'
-paths move with the clock tree alone. The capture report names no cell of
-the self-test in the capture rows at the global route of r27, and the
-foreign cells there are 281 (release 1.2: 370).
++0.439 ns. The worst path of
+both grades is now the register readback of the self-test's failing word,
+whose slice select runs from the register block to each test port and back
+(+0.197 and +0.276 ns), and then a test port's word gate enable, from a
+capture register through the compare to the gate (+0.325 and +0.299 ns).
+The memory pins' paths have no new logic. At 160 MHz their slack fell from
++1.958 to +0.980 ns, on the write mask of ``u_sample.u_ram1``, which was
+not traced further. The capture report names no
+cell of the self-test in the capture rows at the global route of r27, and
+the foreign cells there are 278 (release 1.2: 370).

@@ -422,7 +422,7 @@ gate opens when it must.
 ---------------
 
 The full sign-offs of release 1.3, runs r27 (133 MHz) and r28 (160 MHz),
-ran every check of the function on the RTL and bench of commit d1c32fc,
+ran every check of the function on the RTL and bench of commit 9886f03,
 with the figures below, the same in both grades.
 
 ==========================  ================================================

@@ -42,12 +42,12 @@ r22    release bars on r20             release    +0.259   0.0     +0.067    0  
 r23    make signoff, fresh clone       sign-off   +0.575   0.0     +0.060    0         0      659,700    r17_release_1_2
 r24    the same at 160 MHz             sign-off   +0.259   0.0     +0.067    0         0      664,206    r17_release_1_2
 r25    global-route estimate, trees    timing     +0.617   0.0     +0.078    0         n/a    n/a        r25_flow_h2_h3
-r27    release 1.3, 133 MHz            sign-off   +0.318   0.0     +0.078    0         0      729,968    r26_release_1_3
-r28    release 1.3, 160 MHz            sign-off   +0.284   0.0     +0.070    0         0      737,162    r26_release_1_3
-r29    release bars on r27             release    +0.318   0.0     +0.078    0         0      729,968    r26_release_1_3
-r30    release bars on r28             release    +0.284   0.0     +0.070    0         0      737,162    r26_release_1_3
-r31    make signoff, fresh clone       sign-off   +0.318   0.0     +0.078    0         0      729,968    r26_release_1_3
-r32    the same at 160 MHz             sign-off   +0.284   0.0     +0.070    0         0      737,162    r26_release_1_3
+r27    release 1.3, 133 MHz            sign-off   +0.197   0.0     +0.074    0         0      731,272    r26_release_1_3
+r28    release 1.3, 160 MHz            sign-off   +0.276   0.0     +0.073    0         0      735,458    r26_release_1_3
+r29    release bars on r27             release    +0.197   0.0     +0.074    0         0      731,272    r26_release_1_3
+r30    release bars on r28             release    +0.276   0.0     +0.073    0         0      735,458    r26_release_1_3
+r31    make signoff, fresh clone       sign-off   +0.197   0.0     +0.074    0         0      731,272    r26_release_1_3
+r32    the same at 160 MHz             sign-off   +0.276   0.0     +0.073    0         0      735,458    r26_release_1_3
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -89,7 +89,7 @@ The records give the cause and the fix of each run. They are
   capacitance and the held write-select trees, on release 1.2's RTL (r25,
   133 MHz in the table);
 - ``r26_release_1_3.rst``: the memory self-test, the trial layouts r26a to
-  r26i, the sign-offs of release 1.3 with ``--record`` (r27 at 133 MHz, r28
+  r26k, the sign-offs of release 1.3 with ``--record`` (r27 at 133 MHz, r28
   at 160 MHz), their release runs (r29, r30) and ``make signoff`` in fresh
   clones (r31, r32).
 
@@ -99,7 +99,7 @@ The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
 in runs r27 (rows ``rcu``) and r28 (rows ``rcu_160``), and holds the
 figures that later runs are compared with. The trials r13a to r13c, r18a
-to r18f and r26a to r26i are listed in their records only. The slack and
+to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
 The pictures of r27 and r28 are drawn from their DEF files and scaled
 down with ImageMagick. The

@@ -18,7 +18,8 @@ below. All layouts were built on 8 threads.
 
 - r26a to r26i are trial layouts. Each was taken to global route, and from
   r26d on through the ECO stage and the sign-off's timing and power checks
-  (``signoff run ... --only timing,power``).
+  (``signoff run ... --only timing,power``). r26j and r26k are the full
+  sign-offs of the first release layouts (section 4).
 - r27 (``signoff run signoff/rcu.toml --record``) and r28 (the same with
   ``signoff/rcu_160.toml``) are the full sign-offs of release 1.3. r29 and
   r30 are their release runs (``--release``), and r31 and r32 are ``make
@@ -51,10 +52,11 @@ The compares took more cells than estimated: each bit's exclusive-or, the
 or-trees and the word registers' selects. The test takes 6,660 cycles,
 49.9 us at 133 MHz and 41.6 us at 160 MHz (the interface document, section
 10.2). On the release layouts the self-test's controller and ports take
-0.12 mW (133 MHz) and 0.14 mW (160 MHz) of the workload in ``make
-power-report``, while the test is idle. Their worst setup paths are the
-test ports' word gate enables at +0.318 and +0.284 ns, the worst of each
-grade, and the controller's at +1.471 and +1.355 ns (runs r27 and r28).
+0.12 mW (133 MHz) and 0.14 mW (160 MHz) of the workload in ``make power-report``, while the test is
+idle. Their worst setup paths are the readback of the failing word at
++0.197 and +0.276 ns, the worst of each grade, the test ports' word gate
+enables at +0.325 and +0.299 ns and the controller's at +1.431 and
++1.080 ns (runs r27 and r28).
 
 3. Trials
 =========
@@ -147,42 +149,71 @@ changed nothing at 160 MHz.
 4. Closure
 ==========
 
-Trial r26i's settings are release 1.3's. Its commit changed a comment in
-the flow's settings, so both grades were built again from synthesis, with
-the same ECO check figures as the trial (+0.307 and +0.299 ns), and r27
-and r28 signed them off on the tree of commit d1c32fc. The sign-off's lines
-and figures of r27 are below, and r28's are the same but for its figures.
+Trial r26i's settings were release 1.3's first. Its commit (0aaefe3)
+changed a comment in the flow's settings, so both grades were built again
+from synthesis, with the same ECO check figures as the trial, and their
+full sign-offs with ``--record`` and their release runs all ended with
+``SIGNOFF PASS`` (r26j at 133 MHz: setup +0.318, hold +0.078 ns,
+21.79 mW; r26k at 160 MHz: +0.284, +0.070 ns, 26.22 mW). ``make GRADE=160
+signoff`` in a fresh clone then stopped at the project's final floorplan
+check::
+
+    FAIL  capture: 384 capture registers, 2 outside the rows of their memory, 0 over a channel blockage
+
+``u_cinr.capture[28]`` and ``u_cinr.capture[48]``, sized up to
+``sg13g2_sdfrbpq_2``, stood one row above the statistics memory's capture
+rows: the global route's setup repair had moved the first with its own
+cell moves, and the ECO stage's legalization the second. Commit 9886f03
+holds the capture registers in place through the global route's repairs
+and at their size in the ECO stage. Holding them at the detailed placement
+alone left the first where the repair had put it. Both grades were rebuilt
+from the global route, and r27 and r28 are the full sign-offs of these
+layouts on the tree of commit 9886f03. The 133 MHz sign-off first died when
+the machine ran out of memory with four sign-offs side by side, and was run
+again alone. The sign-off's lines and figures are below.
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 1193 s
+    PASS  mutants      2 of 2 items passed
             note: survivor 22 (all): rtl/rcu_mbist.sv:248: u_mbist.test_start stuck at 0 as the condition of 'if (test_start) begin', in the logic of u_mbist.operation_element
-    PASS  lvs          11 of 11 items passed, 1313 s
-    figures: ... power_mw=21.793 period_ns=7.5 setup_slack_ns=0.31848 hold_slack_ns=0.077987 ...
+    figures: ... power_mw=21.792 period_ns=7.5 setup_slack_ns=0.1967 hold_slack_ns=0.0736 ...
     SIGNOFF PASS rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    figures: ... power_mw=26.217 period_ns=6.25 setup_slack_ns=0.28447 hold_slack_ns=0.07024 ...
+    figures: ... power_mw=26.205 period_ns=6.25 setup_slack_ns=0.27584 hold_slack_ns=0.073472 ...
     SIGNOFF PASS rcu_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The worst setup path of both grades runs from a register of the aimed
-inversion (``u_csr.mbist_inject[14]`` at 133 MHz, ``mbist_inject_bit[2]``
-at 160 MHz) through a test port's compare into the enable of its word
-register's gate, at +0.318 and +0.284 ns. These registers change only by a
-register write, but they are timed like every other path. The worst hold
-ends are memory data inputs at the fast corner: ``u_sample.u_ram0`` at
-+0.078 ns and ``u_sign.u_ram1`` at +0.070 ns.
+r27 and r28 wrote both grades' rows of ``runs/signoff.csv`` (commit
+2de6387). The release runs r29 and r30 ended with ``SIGNOFF PASS``, 30
+checks passed, the record among them. ``make signoff`` and ``make GRADE=160 signoff`` in
+fresh clones of commit 9886f03 (r31, r32), with ``build/`` under
+``/var/cache`` and an empty home, rebuilt both grades from synthesis in 74
+minutes each, side by side with the other runs, gave the same final DEF
+files, passed the project's own checks and ended with ``SIGNOFF PASS``,
+30 checks passed. Their views came within 4.0 ps of the routed block on
+every arc and of the sign-off's timing (``views-compare-signoff``).
+
+The worst setup path of both grades is now the register readback of the
+self-test's failing word, from ``u_csr.request_tag`` through a test port's
+slice select and the controller's memory select to ``u_csr.rb_data``, at
++0.197 ns (133 MHz) and +0.276 ns (160 MHz). The test ports' word gate
+enables follow at +0.325 and +0.299 ns. The worst hold ends are memory
+data inputs at the fast corner, ``u_sample.u_ram0`` at +0.074 ns and
+``u_sample.u_ram2`` at +0.073 ns. Before the ECO stage the routed 133 MHz
+layout missed setup by 9 ps and the 160 MHz one met it by 0.049 ns; the
+ECO stage resized 19 cells and added 2 hold cells at 133 MHz and resized
+172 cells at 160 MHz.
 
 The before-and-after figures of the release's targets are listed below.
 
 ===================================  ===============  ===============  ===============  ===============
 Figure                               r19 (1.2, 133)   r27 (1.3, 133)   r20 (1.2, 160)   r28 (1.3, 160)
 ===================================  ===============  ===============  ===============  ===============
-setup at the slow corner             +0.575 ns        +0.318 ns        +0.259 ns        +0.284 ns
-hold at the fast corner              +0.060 ns        +0.078 ns        +0.067 ns        +0.070 ns
-power on the workload                21.60 mW         21.79 mW         25.54 mW         26.22 mW
-clock tree power (sign-off)          4.50 mW          4.33 mW          4.82 mW          5.07 mW
+setup at the slow corner             +0.575 ns        +0.197 ns        +0.259 ns        +0.276 ns
+hold at the fast corner              +0.060 ns        +0.074 ns        +0.067 ns        +0.073 ns
+power on the workload                21.60 mW         21.79 mW         25.54 mW         26.21 mW
+clock tree power (sign-off)          4.50 mW          4.33 mW          4.82 mW          5.08 mW
 synthesized cells                    32,299           35,587           32,361           35,787
-standard-cell area                   659,700 um2      729,968 um2      664,206 um2      737,162 um2
-utilization, floorplan and final     52.56%, 58.02%   55.29%, 61.35%   52.64%, 58.23%   55.31%, 61.69%
+standard-cell area                   659,700 um2      731,272 um2      664,206 um2      735,458 um2
+utilization, floorplan and final     52.56%, 58.02%   55.29%, 61.41%   52.64%, 58.23%   55.31%, 61.61%
 scan flops, chains                   4,624, 16        5,091, 16        4,624, 16        5,091, 16
 static IR drop                       0.82%            0.81%            1.00%            0.96%
 opportunity cycles x lanes           221,850          221,850          221,850          221,850
@@ -191,15 +222,14 @@ lines, branches covered              100%, 99.2%      100%, 99.3%      100%, 99.
 ===================================  ===============  ===============  ===============  ===============
 
 The power target of release 1.3 (2% over release 1.2) is met at 133 MHz
-and missed by 0.17 mW at 160 MHz. The self-test's own lines in ``make
-power-report`` take 0.12 mW (133 MHz) and 0.14 mW (160 MHz), against
-19.22 and 23.15 mW in that report. The clock-tree levels before routing
-(``make clock-levels`` at the clock tree stage) are 7 above the plain
-registers and 5.73 on average above the gated ones at 133 MHz (release
-1.2: 7.76 and 6.43 on r19's database), and 7.80 and 6.98 at 160 MHz
-(release 1.2: 7.00 and 5.97), with latencies of 1.436 and 1.531 ns on
-average (1.524 and 1.407 ns). The 160 MHz tree is one level deeper than in
-release 1.2 and takes 0.23 mW more.
+and missed by 0.16 mW at 160 MHz. The self-test's own lines in ``make
+power-report`` take 0.12 mW (133 MHz) and 0.14 mW (160 MHz). The clock-tree levels before routing (``make
+clock-levels`` at the clock tree stage) are 7 above the plain registers and
+5.73 on average above the gated ones at 133 MHz (release 1.2: 7.76 and
+6.43), and 7.80 and 6.98 at 160 MHz (release 1.2: 7.00 and 5.97), with
+latencies of 1.436 and 1.531 ns on average (1.524 and 1.407 ns). The
+160 MHz tree is one level deeper than in release 1.2 and takes 0.26 mW
+more.
 
 5. Findings H1 to H4
 ====================
@@ -218,27 +248,31 @@ H2     160 MHz layout 3 ps short before the ECO     the hold of the trees that f
        stage, 96 cells resized; write selects at    cause (r25: depth 3, delay 3.31 ns) took
        global route: depth 9 and 7 (max), delay     0.58 mW at 160 MHz and was taken out;
        5.40 and 4.03 ns (133, 160 MHz)              write selects at global route now depth
-                                                    10 and 9, delay 4.89 and 4.12 ns; the
-                                                    160 MHz ECO stage resizes 4 cells and
-                                                    the 133 MHz one 37, both grades met
-                                                    before it (+0.307 and +0.299 ns in the
-                                                    ECO check); open in part
-H3     global route minus sign-off on the 100       +0.033 and +0.547 ns at 133 MHz, -0.007
-       worst ends: mean +0.247, worst +0.669 ns     and -0.423 ns at 160 MHz (``make
-       at 133 MHz                                   compare-slack`` on r27 and r28); closed
+                                                    10 and 9, delay 4.82 and 4.12 ns; the
+                                                    160 MHz layout meets setup before the
+                                                    ECO stage (+0.049 ns), which resizes
+                                                    172 cells, and the 133 MHz one misses by
+                                                    9 ps (19 cells); open in part
+H3     global route minus sign-off on the 100       +0.072 and +0.646 ns at 133 MHz, -0.058
+       worst ends: mean +0.247, worst +0.669 ns     and -0.234 ns at 160 MHz (``make
+       at 133 MHz                                   compare-slack`` on r31, whose DEF is
+                                                    r27's, and on r28); closed
 H4     gates held open seen by no committed test    the unit benches catch control mutants 94
                                                     and 109/110 (``make units-fault``);
                                                     closed
 =====  ===========================================  ===========================================
 
-The ECO stage's count at 133 MHz rose from 3 in release 1.2 to 37 because
+The ECO stage's count at 133 MHz rose from 3 in release 1.2 to 19 because
 the global route's power recovery leaves paths at 0.2 ns, which the ECO
-stage takes back to its 0.3 ns margin.
+stage takes back to its 0.3 ns margin. At 160 MHz the capture registers,
+held in place through the global route's repairs, leave the repair less to
+work with, and the ECO stage resizes 172 cells where trial r26i's resized
+4.
 
 6. Not run and open
 ===================
 
-- Power at 160 MHz: 26.22 mW against 26.05 mW, after four trials of the
+- Power at 160 MHz: 26.21 mW against 26.05 mW, after four trials of the
   flow. The 160 MHz clock tree's extra level was not traced to its cause.
   At 160 MHz the global route's power recovery took back every move in
   r26e and r26i, which was not explained.
@@ -249,9 +283,12 @@ stage takes back to its 0.3 ns margin.
   Survivor 19 is release 1.2's mutant 17, and the control survivors are
   release 1.2's 93, 94, 102, 103 and 109 (here 93, 98, 103, 104, 110).
 - H2 stays open in part, as section 5 gives.
-- The worst paths of both grades run from the aimed-inversion registers,
-  which hold still during a test, into the word gates' enables. No
-  exception is taken on them.
+- The worst paths of both grades are the readback of the self-test's
+  failing word (+0.197 ns at 133 MHz), whose select comes from the
+  register block's request and runs across the block to each test port,
+  and then the test ports' word gate enables from the aimed-inversion
+  registers, which hold still during a test. No exception is taken on
+  them.
 - The fault bench models faults in the memory models' storage only, and
   the self-test does not detect retention, read-disturb, decoder-delay or
   equal-parity coupling faults (the verification notes, section 2.4).
