@@ -4,6 +4,8 @@
 
 include = ["signoff/rcu.limits.toml", "signoff/rcu_block.toml"]
 
+design = "design.json"
+
 # Layout of the grade, built by make GRADE=133
 [vars]
 build = "build/rcu"

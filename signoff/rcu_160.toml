@@ -4,6 +4,8 @@
 
 include = ["signoff/rcu_160.limits.toml", "signoff/rcu_block.toml"]
 
+design = "design.json"
+
 # Layout of the grade, built by make GRADE=160
 [vars]
 build = "build/rcu_160"

@@ -2,8 +2,6 @@
 # rcu_block.toml                    Sign-off settings shared by the speed grades
 # ============================================================================
 
-design = "design.json"
-
 # ============================================================================
 # Memories
 # ============================================================================
