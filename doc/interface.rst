@@ -240,8 +240,28 @@ opportunity is
     H = (THRESHOLD * E) >> 24
 
 with THRESHOLD and E as latched when its correlation starts. Code c is
-detected when ``M >= H``. Z measures the phase step between adjacent
-subcarriers, from which the MAC derives the timing offset.
+detected when ``M > H``, so a code with ``M = H`` is not detected. An
+opportunity of zero samples therefore reports no code. In one with
+``E < 2^24 / THRESHOLD``, where H is 0, only the codes with ``M > 0`` are
+detected, and with THRESHOLD 0 every code with ``M > 0`` is detected. Z
+measures the phase step between adjacent subcarriers, from which the MAC
+derives the timing offset.
+
+The rule depends on the revision in ``ID[15:8]`` (section 8), as the table
+below gives.
+
+========  ==============  ==============================================
+Revision  Rule            Releases
+========  ==============  ==============================================
+0x01      ``M >= H``      1.0 to 1.3
+0x02      ``M > H``       1.4 and later
+========  ==============  ==============================================
+
+Parts of revision 0x01 detect every code of an opportunity with H = 0, so an
+opportunity of zero samples gives 256 ranging records of magnitude 0 and a
+summary that counts 256. Software that drives such parts can discard ranging
+records of magnitude 0, which removes those codes but not a code with
+``M = H > 0``.
 
 4.5 Level conversion
 --------------------
@@ -519,7 +539,8 @@ ignored, and unlisted addresses read 0. Counters saturate at their maximum.
 =======  ======================  ====  =======  ==================================
 Address  Name                    Kind  Reset    Contents
 =======  ======================  ====  =======  ==================================
-0x00     ``ID``                  RO    see      ``[15:8]`` 0x01, ``[7:0]`` lanes
+0x00     ``ID``                  RO    see      ``[15:8]`` revision 0x02 (section
+                                                4.4), ``[7:0]`` lanes
 0x01     ``THRESHOLD``           RW    0x0400   ``[15:0]`` unsigned (section 4.4)
 0x02     ``RANGING_TARGET``      RW    0x0000   ``[15:0]`` signed, 0.25 dB
 0x03     ``CINR_TARGET``         RW    0x0000   ``[15:0]`` signed, 0.25 dB
