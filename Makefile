@@ -13,7 +13,7 @@ include flow/power.mk
 include tests/scan/scan.mk
 include flow/metal_eco.mk
 
-.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
+.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff signoff-base area clean
 
 all: place
 
@@ -79,9 +79,15 @@ ci:
 # by more.
 OWN_CHECKS     := check-final route-clocks views scan-sim scan-sim-faults area mbist-faults
 
-signoff: route gds final-picture route-timing $(OWN_CHECKS)
+# Release 1.3's layout of the grade, signed off as it was built
+signoff-base: route gds final-picture route-timing $(OWN_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory views-compare-signoff SIGNOFF_DIR=$(SIGNOFF_OUT)/full
+
+# Release 1.4: the base layout, revision 0x02's metal change on it, the same
+# own checks on the changed layout, its masks against the base, and the
+# change's sign-off configuration
+signoff: eco-signoff
 
 area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
