@@ -36,12 +36,13 @@ synth = "$build/synth/rcu.v"
 def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
-# Only the metal and via layers that the change routes on may differ from
-# release 1.3's final layout: every cell, the clock tree, the ports and their
-# pins stay where they are.
+# Every cell, the clock tree, the ports and their pins stay as in release
+# 1.3's final layout. The change routes on Metal2 and Metal3 with Via1 to
+# the cells' pins, so the layers above stay unchanged too.
 [frozen]
 start  = "$base/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "revision 0x02 is wired from the spare cells in the metal layers alone"
 
 # ============================================================================
