@@ -259,9 +259,10 @@ Revision  Rule            Releases
 
 Parts of revision 0x01 detect every code of an opportunity with H = 0, so an
 opportunity of zero samples gives 256 ranging records of magnitude 0 and a
-summary that counts 256. Software that drives such parts can discard ranging
-records of magnitude 0, which removes those codes but not a code with
-``M = H > 0``.
+summary that counts 256. Software that drives such parts can compute H from
+the summary's E (section 5.2) and recognise such an opportunity, but cannot
+tell its codes apart exactly, because a ranging record holds ``M[23:8]``
+alone. The same holds for a code with ``M = H > 0``.
 
 4.5 Level conversion
 --------------------
