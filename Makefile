@@ -12,6 +12,7 @@ include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
 include flow/metal_eco.mk
+include tests/eco/eco.mk
 
 .PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
 
