@@ -3,9 +3,11 @@
 # ============================================================================
 # Included from the top Makefile after flow/metal_eco.mk.
 
-ECO_TESTS      := tests/eco/cases_diff.py tests/eco/cases_faults.py tests/eco/cases_fault.sh
+ECO_TESTS      := tests/eco/cases_diff.py tests/eco/cases_faults.py tests/eco/cases_fault.sh \
+                  tests/eco/bench_fault.py tests/eco/bench_fault.sh
+ECO_FAULT_SRC  := build/eco/fault/src
 
-.PHONY: eco-model-test eco-cases-diff eco-cases-diff-fault
+.PHONY: eco-model-test eco-cases-diff eco-cases-diff-fault eco-bench-fault
 
 eco-model-test: $(ECO_DESIGN)
 	python3 $(ECO_SRC)/tests/model/test_model.py
@@ -23,3 +25,9 @@ eco-cases-diff: $(ECO_DESIGN) $(ECO_TESTS)
 eco-cases-diff-fault: $(ECO_DESIGN) $(ECO_TESTS)
 	mkdir -p build/eco
 	sh tests/eco/cases_fault.sh $(ECO_SRC) build/eco/cases_fault
+
+# The patched bench on a copy without the RTL's patch must fail in every run,
+# on the new checks alone
+eco-bench-fault: $(ECO_TESTS)
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/eco/bench_fault.sh $(ECO_FAULT_SRC) build/signoff/eco-bench-fault \
+	    $(filter-out eco/rtl.patch,$(ECO_PATCHES))
