@@ -452,6 +452,182 @@ when two fail in one test, which bit the inversion flips inside a 64-bit
 channel, or the address while no test runs. The aimed inversion makes
 exactly one read fail, so the first two cannot be seen at the ports.
 
+2.6 Revision 0x02
+-----------------
+
+Release 1.4 is revision 0x02, which detects code c when ``M > H`` and reads
+0x02 in ``ID[15:8]`` (the interface document, sections 4.4 and 8). Release
+1.3's RTL, testbench, model and cases stay in the repository unchanged, and
+the change of the tests is one patch, ``eco/tests.patch``. ``make
+eco-source`` applies it after the RTL's patch to a copy of the sources in
+``build/eco/src``, whose design file the sign-off configuration of the change
+names. The bench keeps its twelve runs, and every check of release 1.3 stays
+in. The patch against release 1.3 is listed by part in the table below.
+
+=======================  =====  =====  ======================================
+Part                     Added  Taken  Content
+=======================  =====  =====  ======================================
+``rcu_model.py``         12     5      ID revision 0x02; ``detected()``, which
+                                       the correlation uses, with ``M > H``;
+                                       ``highest_threshold`` for the new rule,
+                                       -1 for a code with M = 0
+``gen_cases.py``         110    3      magnitudes, the search for a THRESHOLD
+                                       that puts one code at M = H and another
+                                       at M = H + 1, sparse samples, the cases
+                                       ``quiet`` and ``threshold_edge``, the
+                                       folder's README text; a margin kept
+                                       finite where no THRESHOLD detects a
+                                       code
+``test_model.py``        89     6      the replaced start now detects no code;
+                                       tests of the zero and quiet
+                                       opportunities, M = H, THRESHOLD 0,
+                                       ``highest_threshold`` and the ID
+                                       register
+generated cases          2,434  4      two ID records of ``config`` changed,
+                                       the two new cases and the README
+``rcu_bench.sv``         93     10     the reference with ``M > H`` and
+                                       revision 0x02, the ID check, the
+                                       magnitudes and H of every opportunity,
+                                       the rule check of an excess ranging
+                                       record, two runs' new steps
+``design.json``          0      0      unchanged, twelve runs
+=======================  =====  =====  ======================================
+
+The ten lines of the bench that the patch replaces are the reference's
+compare (``>=`` to ``>``), its ID value (0x01 to ``REVISION``), the
+reference's declaration and comment, which gain an argument that keeps the
+magnitudes of a case's opportunity without expecting its records, four
+lines of the reference that this argument guards (the start edge, the test
+and message of an unwritten table word, and the summary record), and the two
+places in ``receive_record`` where an unexpected ranging record now meets
+the rule check first. The test of the model's replaced start expected every
+code of an opportunity with M = 0 and H = 0, and now expects none. Of the
+model tests, 7 of 32 fail on release 1.3's model.
+
+``make eco-cases-diff`` regenerates the patched copy's cases and finds them
+current, then compares release 1.3's cases with them record by record. It
+runs the model on each case's stimulus, which must be the same file in both,
+recomputes M and H of every opportunity, and accepts a difference only for a
+ranging record at M = H, the summary count that loses it, or an ID record
+whose ``[15:8]`` goes from 0x01 to 0x02. Any other difference fails it, as
+does a record whose magnitude field is not the model's M >> 8. Its result is
+listed in the table below.
+
+================  =======  ======  ============================================
+Case              Records  Differ  Differences
+================  =======  ======  ============================================
+workload          73       0       detected codes at M - H of 4,629 and more
+config            289      2       lines 2 and 29, ID 0x0106 to 0x0206
+cinr_users        21       0       no opportunity
+cinr_saturation   10       0       no opportunity
+broken            268      0       detected codes at M - H of 194 and more
+table_midway      9        0       detected codes at M - H of 18,878 and more
+================  =======  ======  ============================================
+
+No record of release 1.3's cases is at M = H, so only the two ID records
+change. The new cases hold 104 and 134 records. Under revision 0x01's rule
+the patched generator writes release 1.3's six cases byte for byte, and the
+comparison of its records of all eight cases with the patched copy explains
+540 ranging records at M = H, four summary counts and three ID records.
+``make
+eco-cases-diff-fault`` checks both of these and fails the comparison on
+three bad copies (section 3).
+
+The new checks are listed below by run. Each run plays its case after a
+reset of its own, once its release 1.3 steps are done, so the case starts at
+the reset THRESHOLD of 0x0400.
+
+=======================  ===================================================
+Run                      New check
+=======================  ===================================================
+``test=extremes``,       an all-zero opportunity after reset: no ranging
+case ``quiet``           record, a summary with count 0 and E = 0; a quiet
+                         opportunity of three samples of 46, E = 6,348 and
+                         H = 0, in which the 100 codes with M = 17 are
+                         detected and the 156 with M = 0 are not; the ID and
+                         THRESHOLD read back after the reset
+``test=table_midway``,   THRESHOLD 1,741 with E = 22,570,352 gives H =
+case ``threshold_edge``  2,342, so code 201 at M = H is not detected and code
+                         21 at M = H + 1 is, with code 150 above it; then
+                         THRESHOLD 0 with E = 2,415,259,744 (H = 147,415 at
+                         the reset THRESHOLD), in which the 129 codes with
+                         M > 0 are detected and the 127 with M = 0 are not
+every run                every ID readback, the bench's and the cases', must
+                         read 0x02 in ``[15:8]``; the lane count in ``[7:0]``
+                         is learned at the first reset and then held, and
+                         the cases' ID records are exact at 0x0206
+=======================  ===================================================
+
+Every record of the new cases is compared exactly, as before. The bench also
+keeps M and H of each complete opportunity. A ranging record that differs
+from the one due and is for a code with ``M <= H`` fails with its code, M and
+H, or with the all-zero opportunity when E = 0. The record due stays due,
+and only the first such record of an opportunity counts as an error, so that
+the run reaches its later checks. These steps add 150,386 cycles to the
+runs (1,558,498 to 1,708,884), and the twelve runs took 21.4 s of simulation
+in run bench-eco, against 18.5 s for release 1.3's bench in run bench-base.
+
+``make eco-bench-fault`` builds a second copy with the test patch alone, on
+release 1.3's RTL, and runs the sign-off's design and bench checks on it.
+It passes only if all twelve runs fail, every failure is one of the new
+checks or a record compare that fails with them, the ID check fails in every
+run, ``test=extremes`` fails on the all-zero and quiet opportunities, and
+``test=table_midway`` on M = H and on THRESHOLD 0. Its result is given
+below.
+
+::
+
+   test=workload: BENCH FAIL (2 errors): 1 ID record, 1 ID revision
+   test=config: BENCH FAIL (12 errors): 6 ID record, 6 ID revision
+   test=table_midway: BENCH FAIL (8 errors): 2 ID record, 2 ID revision,
+       1 M = H = 0, 1 M = H > 0, 2 summary count
+   test=extremes: BENCH FAIL (10 errors): 3 ID record, 3 ID revision,
+       1 M = H = 0, 1 all-zero opportunity, 2 summary count
+   BENCH FAULT PASS: 12 runs on release 1.3's RTL, 0 misses
+
+The other eight runs fail on the ID alone. The failures of the new cases
+read as follows.
+
+::
+
+   ranging record 1000000047060000 for code 0 of an all-zero opportunity:
+       with E = 0, H = 0 and every M = 0, no code may be detected (section 4.4)
+   summary record 0 of the ranging and summary stream (expect line 4 of
+       quiet): detected codes expected 0 got 100
+   ranging record 10c9fef25a360009 for code 201 at M = H = 2342
+       (E 22570352): revision 0x02 detects a code only when M > H (section 4.4)
+   ID register reads revision 01 in bits 15:8, not 02 (section 8)
+
+The count is printed in hexadecimal, so 0x100 is release 1.3's 256 codes of
+magnitude 0 and angle 18,182. On a copy of the patched RTL whose product
+starts at 2^25, which detects only ``M > H + 1``, ``test=table_midway``
+fails on code 21 at M = H + 1 and every other run passes.
+
+The bench, coverage and mutant checks of the sign-off command ran on the
+patched copy with four cores (run bench-eco, ``--only
+lock,design,bench,coverage,mutants``), with the figures below. Release
+1.3's bench passed all twelve runs unchanged on its own RTL in run
+bench-base (``--only lock,design,bench``).
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+bench runs passed           12 of 12, and 3 more of the sign-off
+RTL lines covered           100% (1,336 of 1,336)
+RTL branches covered        99.31% (576 of 580), the four branches of
+                            release 1.2 not reached
+mutants caught              29 of 30, 2 more proved equivalent
+control mutants caught      15 of 20, 3 more proved equivalent
+rtl_simulation_s            21.4
+==========================  ================================================
+
+The survivors are mutant 19 of the reset pipeline and the control mutants
+93, 98, 103, 104 and 110 of section 2.5, and mutant 22 of section 2.5 was
+proved equivalent this time. No mutant of this draw lies on the lines that
+the RTL's patch changes, so the change itself is tested by the failing
+demonstration above. The gate-level runs, the lane test and the four-state
+run were not repeated with the patched bench.
+
 3. The project's own checks
 ===========================
 
@@ -552,6 +728,16 @@ bench                       without element 14 and ending one edge early
                             (``make mbist-faults-fault``)
 four-state run              a testbench whose ``rcu`` instance was altered,
                             so that ``mbist_start`` could not be tied
+cases of revision 0x02      a CINR record of ``workload`` altered, a ranging
+                            record at M > H left out of ``broken`` with its
+                            summary count lowered, an ID record of revision
+                            0x03 (``make eco-cases-diff-fault``), each
+                            failing on its own case alone
+patched bench               release 1.3's RTL, on which all twelve runs fail
+                            on the new checks (``make eco-bench-fault``); a
+                            product started at 2^25, which
+                            ``test=table_midway`` fails
+bench failure check         the passing runs of run bench-eco, 28 misses
 ==========================  ====================================================
 
 4. Not covered
@@ -576,3 +762,8 @@ These are not tested by the bench, and the reason is given with each.
 - Scan and the capture of test patterns are covered by the scan shift
   simulation alone, which checks every chain but has no fault model.
 - The equivalence of the final netlist with the RTL holds ``scan_en`` at 0.
+- Revision 0x02's rule at M = H > 0 is tested with one code at one THRESHOLD
+  and energy (code 201, H = 2,342), and at H = 0 with the quiet and
+  THRESHOLD 0 opportunities. The bench names M and H only for a ranging
+  record too many. A code at M > H that is not reported fails the record
+  compare, which does not give its M and H.
