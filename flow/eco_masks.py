@@ -38,21 +38,40 @@ failures = []
 # Cells
 # ============================================================================
 
+# The routed DEF's vias arrive as cells of their own, drawn on metal and cut
+# layers alone. They count as wiring; every other cell must keep its place.
+wiring_layers = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
+
+
+via_cells = {}
+
+
+def is_via(layout, cell):
+    key = (id(layout), cell.cell_index())
+    if key not in via_cells:
+        drawn = [info.layer for info in layout.layer_infos() if not cell.bbox(layout.layer(info)).empty()]
+        via_cells[key] = bool(drawn) and all(number in wiring_layers for number in drawn)
+    return via_cells[key]
+
 
 def placements(layout, top):
-    found = []
+    cells = []
+    vias = []
     for instance in top.each_inst():
-        found.append((instance.cell.name, str(instance.dcplx_trans)))
-    return sorted(found)
+        if is_via(layout, instance.cell):
+            vias.append(instance)
+        else:
+            cells.append((instance.cell.name, str(instance.dcplx_trans)))
+    return sorted(cells), vias
 
 
-start_cells = placements(start, start_top)
-final_cells = placements(final, final_top)
+start_cells, start_vias = placements(start, start_top)
+final_cells, final_vias = placements(final, final_top)
 if start_cells != final_cells:
     moved = len(set(start_cells) ^ set(final_cells))
     failures.append("%d cell placements differ (%d before, %d after)" % (moved, len(start_cells), len(final_cells)))
 for cell in start.each_cell():
-    if cell.cell_index() == start_top.cell_index():
+    if cell.cell_index() == start_top.cell_index() or is_via(start, cell):
         continue
     other = final.cell_by_name(cell.name)
     if other is None:
@@ -65,23 +84,38 @@ for cell in start.each_cell():
         if not (mine ^ theirs).is_empty():
             failures.append("cell %s differs on layer %d/%d" % (cell.name, info.layer, info.datatype))
 
+
+def wiring(layout, top, vias, number, datatype):
+    """The top cell's shapes of a layer with those of its vias."""
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region(), 0
+    region = db.Region(top.shapes(index))
+    count = region.count()
+    for instance in vias:
+        shapes = db.Region(instance.cell.begin_shapes_rec(index))
+        if not shapes.is_empty():
+            region.insert(shapes.transformed(instance.cplx_trans))
+            count += 1
+    return region, count
+
+
 # ============================================================================
 # Top-level shapes by layer
 # ============================================================================
 
 layers = sorted({(info.layer, info.datatype) for info in start.layer_infos()}
                 | {(info.layer, info.datatype) for info in final.layer_infos()})
-print("eco_masks: %d cell placements compared, %d layers" % (len(final_cells), len(layers)))
+print("eco_masks: %d cell placements and %d vias before, %d after, %d layers" % (len(start_cells), len(start_vias), len(final_vias), len(layers)))
 print("%-10s %-8s %10s %10s %14s  %s" % ("layer", "purpose", "before", "after", "changed um2", "changed area"))
 changed_masks = set()
 unit = start.dbu
 for number, datatype in layers:
     regions = []
     counts = []
-    for layout, top in ((start, start_top), (final, final_top)):
-        index = layout.find_layer(number, datatype)
-        region = db.Region(top.shapes(index)) if index is not None else db.Region()
-        counts.append(region.count())
+    for layout, top, vias in ((start, start_top, start_vias), (final, final_top, final_vias)):
+        region, count = wiring(layout, top, vias, number, datatype)
+        counts.append(count)
         regions.append(region.merged())
     difference = regions[0] ^ regions[1]
     name = names.get(number, "%d" % number)
