@@ -48,8 +48,11 @@ if changes.is_empty():
 areas = changes.sized(round(30 / final.dbu)).merged()
 boxes = sorted((polygon.bbox() for polygon in areas.each()), key=lambda box: (box.left, box.bottom))
 
-top.shapes(final.layer(*added_layer)).insert(added)
-top.shapes(final.layer(*removed_layer)).insert(removed)
+# The changed wires are drawn widened by 0.6 um, to show at the scale of an
+# area of change.
+widen = round(0.6 / final.dbu)
+top.shapes(final.layer(*added_layer)).insert(added.sized(widen))
+top.shapes(final.layer(*removed_layer)).insert(removed.sized(widen))
 for box in boxes:
     frame = db.Polygon(box.enlarged(round(40 / final.dbu), round(40 / final.dbu)))
     frame.insert_hole(box.enlarged(round(25 / final.dbu), round(25 / final.dbu)))
@@ -95,7 +98,12 @@ die = top.dbbox()
 view.zoom_box(die.enlarged(5, 5))
 view.save_image(whole_png, 640, round(640 * die.height() / die.width()))
 
-# Each area of change
+# Each area of change, with the held wiring in grey
+for properties in view.each_layer():
+    if (properties.source_layer, properties.source_datatype) in wiring:
+        properties.fill_color = 0x303030
+        properties.frame_color = 0x404040
+        properties.dither_pattern = 1
 show(set(wiring) | {added_layer, removed_layer})
 for index, box in enumerate(boxes):
     area = box.to_dtype(final.dbu).enlarged(10, 10)
