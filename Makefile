@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
+include tests/mbist/proof.mk
 include flow/metal_eco.mk
 
 .PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
