@@ -63,6 +63,8 @@ step units          make --no-print-directory units
 step units-fault    make --no-print-directory units-fault
 step mbist-faults   make --no-print-directory mbist-faults
 step mbist-fault    make --no-print-directory mbist-faults-fault
+step mbist-proof    make --no-print-directory mbist-mutant-proof
+step mbist-refute   make --no-print-directory mbist-mutant-proof-fault
 
 # ============================================================================
 # Flow through placement
