@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
+include tests/mbist/proof.mk
 include flow/metal_eco.mk
 include tests/eco/eco.mk
 
