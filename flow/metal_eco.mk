@@ -62,7 +62,7 @@ ECO_SCRATCH    := $(ECO_BUILD)/scratch
 ECO_MARGIN_UM  := 40
 TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-.PHONY: eco-layout eco-gds eco-picture eco-checks eco-masks eco-masks-fault eco-signoff
+.PHONY: eco-layout eco-gds eco-picture eco-checks eco-lef eco-masks eco-masks-fault eco-signoff
 
 $(ECO_BUILD)/metal_eco.stamp: $(GRADE_FILE) $(FINAL_ODB) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(FINAL_DEF) $(ECO_GATES) $(ECO_SCRIPTS) $(SDC_FILES) $(FLOW_COMMON) tools/tools.mk
@@ -149,6 +149,18 @@ eco-checks: $(ECO_ODB) $(ECO_GDS)
 	ODB=$(ECO_ODB) $(TIMEOUT) 600 $(PNR) flow/eco_spares.tcl 2>&1 | grep -E "^eco spares:|Error" | tee $(ECO_BUILD)/eco_spares.log
 	grep -q "^eco spares: [0-9]* used" $(ECO_BUILD)/eco_spares.log
 
+# The changed layout's abstract must equal release 1.3's, so that the chip
+# needs no new view of the block's outline, pins or obstructions. The
+# comparison must also fail on a copy with one supply pin shape moved.
+eco-lef: eco-checks
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/rcu.lef
+	$(PYTHON_EXE) flow/compare_lef.py $(VIEWS_DIR)/rcu.lef $(ECO_VIEWS)/rcu.lef
+	mkdir -p $(ECO_BUILD)/lef_fault
+	sed '0,/RECT  \([0-9.]*\) /s//RECT  1.0 /' $(ECO_VIEWS)/rcu.lef > $(ECO_BUILD)/lef_fault/moved.lef
+	! $(PYTHON_EXE) flow/compare_lef.py $(VIEWS_DIR)/rcu.lef $(ECO_BUILD)/lef_fault/moved.lef > $(ECO_BUILD)/lef_fault/compare.log
+	grep -q "^FAIL  compare_lef: .* differs" $(ECO_BUILD)/lef_fault/compare.log
+	@echo "eco-lef: PASS, the abstracts are equal and a moved shape is found"
+
 # Layers of the top cell that the change may alter: the routing layers it
 # uses, their vias and the fill that follows them
 ECO_ALLOWED_MASKS := Metal1,Via1,Metal2,Via2,Metal3
@@ -183,6 +195,6 @@ $(ECO_PICTURE): $(ECO_GDS) $(FINAL_GDS) flow/eco_picture.py
 # checks on the changed layout, its masks against the base, and the change's
 # sign-off configuration. After the sign-off run the changed layout's timing
 # views are compared with it on that run's extraction, as for the base.
-eco-signoff: route gds eco-source eco-synth eco-layout eco-gds eco-picture eco-checks eco-masks eco-masks-fault mbist-faults
+eco-signoff: route gds eco-source eco-synth eco-layout eco-gds eco-picture eco-checks eco-lef eco-masks eco-masks-fault mbist-faults
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF)/full
 	$(ECO_MAKE) views-compare-signoff SIGNOFF_DIR=$(ECO_SIGNOFF)/full
