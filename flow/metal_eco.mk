@@ -198,3 +198,12 @@ $(ECO_PICTURE): $(ECO_GDS) $(FINAL_GDS) flow/eco_picture.py
 eco-signoff: route gds eco-source eco-synth eco-layout eco-gds eco-picture eco-checks eco-lef eco-masks eco-masks-fault mbist-faults
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF)/full
 	$(ECO_MAKE) views-compare-signoff SIGNOFF_DIR=$(ECO_SIGNOFF)/full
+
+# The changed layout's netlist proved equal to the patched RTL by the
+# equivalence checker, as make equiv-final does for the grade's own layout
+ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_NETLIST) $(ECO_DESIGN)
+	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(ECO_BUILD)/equiv-final $(ECO_NETLIST) \
+	    $(ECO_BUILD)/synth/stages $(ECO_RTL_FILES)
