@@ -62,7 +62,7 @@ ECO_SCRATCH    := $(ECO_BUILD)/scratch
 ECO_MARGIN_UM  := 40
 TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-.PHONY: eco-layout eco-gds eco-picture eco-checks eco-lef eco-masks eco-masks-fault eco-signoff
+.PHONY: eco-layout eco-gds eco-picture eco-checks eco-lef eco-liberty eco-masks eco-masks-fault eco-signoff
 
 $(ECO_BUILD)/metal_eco.stamp: $(GRADE_FILE) $(FINAL_ODB) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(FINAL_DEF) $(ECO_GATES) $(ECO_SCRIPTS) $(SDC_FILES) $(FLOW_COMMON) tools/tools.mk
@@ -161,6 +161,16 @@ eco-lef: eco-checks
 	grep -q "^FAIL  compare_lef: .* differs" $(ECO_BUILD)/lef_fault/compare.log
 	@echo "eco-lef: PASS, the abstracts are equal and a moved shape is found"
 
+# The changed layout's timing models against release 1.3's, within 2 ps (and
+# 0.002 pF), at both corners; the comparison must fail at a limit of 0
+eco-liberty: eco-checks
+	$(MAKE) --no-print-directory $(SLOW_LIB) $(FAST_LIB)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(PYTHON_EXE) flow/compare_liberty.py $(VIEWS_DIR)/rcu_$$corner.lib $(ECO_VIEWS)/rcu_$$corner.lib 0.002 || exit 1; \
+	done
+	! $(PYTHON_EXE) flow/compare_liberty.py $(SLOW_LIB) $(ECO_VIEWS)/rcu_slow_1p08V_125C.lib 0 > $(ECO_BUILD)/liberty_fault.log
+	grep -q "^FAIL  compare_liberty:" $(ECO_BUILD)/liberty_fault.log
+
 # Layers of the top cell that the change may alter: the routing layers it
 # uses, their vias and the fill that follows them
 ECO_ALLOWED_MASKS := Metal1,Via1,Metal2,Via2,Metal3
@@ -195,7 +205,7 @@ $(ECO_PICTURE): $(ECO_GDS) $(FINAL_GDS) flow/eco_picture.py
 # checks on the changed layout, its masks against the base, and the change's
 # sign-off configuration. After the sign-off run the changed layout's timing
 # views are compared with it on that run's extraction, as for the base.
-eco-signoff: route gds eco-source eco-synth eco-layout eco-gds eco-picture eco-checks eco-lef eco-masks eco-masks-fault mbist-faults
+eco-signoff: route gds eco-source eco-synth eco-layout eco-gds eco-picture eco-checks eco-lef eco-liberty eco-masks eco-masks-fault mbist-faults
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF)/full
 	$(ECO_MAKE) views-compare-signoff SIGNOFF_DIR=$(ECO_SIGNOFF)/full
 
