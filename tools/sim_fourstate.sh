@@ -3,23 +3,27 @@
 # sim_fourstate.sh                 Four-state bench runs with Poppy
 # ============================================================================
 # Arguments: the bench runs (default test=reset_phase test=config test=extremes).
-# FOURSTATE_OUT sets the output folder. A run passes when Poppy exits 0, the
-# bench's last line is BENCH PASS and no control output was unknown after reset.
+# FOURSTATE_OUT sets the output folder, FOURSTATE_DESIGN the design file
+# (default design.json) and FOURSTATE_ARGS plusargs added to every run. A run
+# passes when Poppy exits 0, the bench's last line is BENCH PASS and no
+# control output was unknown after reset.
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 out=${FOURSTATE_OUT:-build/fourstate}
+design_file=${FOURSTATE_DESIGN:-design.json}
+extra=${FOURSTATE_ARGS:-}
 runs=${*:-"test=reset_phase test=config test=extremes"}
 mkdir -p "$out"
 
 # Design sources, with the kit's memory and cell models. A bench that leaves
 # the self-test ports out is run from a copy that holds mbist_start at 0.
-python3 - "$out" >"$out/files.f" <<'PY'
+python3 - "$out" "$design_file" >"$out/files.f" <<'PY'
 import json, os, sys
 out = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
 listed = [os.path.expandvars(name) for name in design["files"]]
 models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x48", "256x64")]
@@ -45,7 +49,7 @@ for run in $runs; do
     log="$out/$(echo "$run" | tr '=+ ' '__,').log"
     status=0
     poppy sim -f "$out/files.f" --top rcu_tb --seed 1 -DFUNCTIONAL -nospecify \
-        "+$run" +period_ns=7.5 >"$log" 2>&1 || status=$?
+        "+$run" $extra +period_ns=7.5 >"$log" 2>&1 || status=$?
     verdict=$(grep -v -e '^FIGURE ' -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e "unknown at edge" -e "unknown after reset" -e "unknown while out_valid" "$log"; then
         echo "$run: four-state run passes"
