@@ -217,3 +217,9 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open(
 eco-equiv: $(ECO_NETLIST) $(ECO_DESIGN)
 	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(ECO_BUILD)/equiv-final $(ECO_NETLIST) \
 	    $(ECO_BUILD)/synth/stages $(ECO_RTL_FILES)
+
+# The four-state runs of the patched copy, with its bench and cases
+.PHONY: eco-fourstate
+eco-fourstate: $(ECO_DESIGN)
+	FOURSTATE_OUT=build/eco/fourstate FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_ARGS=+cases=$(ECO_SRC)/tests/cases \
+	    sh tools/sim_fourstate.sh
