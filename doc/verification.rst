@@ -625,8 +625,34 @@ The survivors are mutant 19 of the reset pipeline and the control mutants
 93, 98, 103, 104 and 110 of section 2.5, and mutant 22 of section 2.5 was
 proved equivalent this time. No mutant of this draw lies on the lines that
 the RTL's patch changes, so the change itself is tested by the failing
-demonstration above. The gate-level runs, the lane test and the four-state
-run were not repeated with the patched bench.
+demonstration above.
+
+The full sign-offs of the changed layouts, runs r33 and r34, ran the
+patched bench on the synthesized patched RTL and on each final netlist
+from three random starts and from all ones (24 of 24 gate-level runs each),
+and drew the same mutants, with 29 of 30 and 15 of 20 caught in both.
+``make eco-fourstate`` runs the four-state runs of section 1 on the patched
+copy, and its three runs pass, ``test=extremes`` with the quiet case among
+them. The lane test was not repeated with the patched bench, since it
+compares the RTL at two to six lanes with release 1.3's model.
+
+2.7 Mutant 22 of release 1.3
+----------------------------
+
+Release 1.3's mutant 22 makes a test start load ``element`` into
+``operation_element`` instead of 0, and survived the sign-off's mutants in
+runs r27 and r28. ``make mbist-mutant-proof`` proves it changes no output:
+a miter of the self-test controller and its four ports against a copy with
+the mutant, all inputs free after a reset, is proved equal on every output
+by k-induction in SymbiYosys, with invariants that are proved with it (the
+memory self-test fault bench and mutant proof notes, section 6). The controller alone is not enough, since
+a free mismatch at the compare of operation 0 records element 15 in the
+mutant. ``make mbist-mutant-proof-fault`` runs the same proof on two
+mutants that do change an output and passes only on a counterexample for
+both. The proof takes about a minute and runs in CI. The sign-off's own
+proof settled mutant 22 as equivalent in runs r33 and r34. The proof is on
+the RTL and starts from reset, while the sign-off proves its mutants from a
+start of zeros.
 
 3. The project's own checks
 ===========================

@@ -48,6 +48,12 @@ r29    release bars on r27             release    +0.197   0.0     +0.074    0  
 r30    release bars on r28             release    +0.276   0.0     +0.073    0         0      735,458    r26_release_1_3
 r31    make signoff, fresh clone       sign-off   +0.197   0.0     +0.074    0         0      731,272    r26_release_1_3
 r32    the same at 160 MHz             sign-off   +0.276   0.0     +0.073    0         0      735,458    r26_release_1_3
+r33    revision 0x02, 133 MHz          sign-off   +0.197   0.0     +0.074    0         0      731,272    r33_release_1_4
+r34    revision 0x02, 160 MHz          sign-off   +0.276   0.0     +0.073    0         0      735,458    r33_release_1_4
+r35    release bars on r33             release    +0.197   0.0     +0.074    0         0      731,272    r33_release_1_4
+r36    release bars on r34             release    +0.276   0.0     +0.073    0         0      735,458    r33_release_1_4
+r37    make signoff, fresh clone       sign-off   +0.197   0.0     +0.074    0         0      731,272    r33_release_1_4
+r38    the same at 160 MHz             sign-off   +0.276   0.0     +0.073    0         0      735,458    r33_release_1_4
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -91,14 +97,22 @@ The records give the cause and the fix of each run. They are
 - ``r26_release_1_3.rst``: the memory self-test, the trial layouts r26a to
   r26k, the sign-offs of release 1.3 with ``--record`` (r27 at 133 MHz, r28
   at 160 MHz), their release runs (r29, r30) and ``make signoff`` in fresh
-  clones (r31, r32).
+  clones (r31, r32);
+- ``r33_release_1_4.rst``: revision 0x02 as a metal change on release 1.3's
+  layouts, the spare cells and windows, the masks, the trials on fewer
+  layers, the sign-offs of the changed layouts with ``--record`` (r33 at 133
+  MHz, r34 at 160 MHz), their release runs (r35, r36) and ``make signoff``
+  in fresh clones (r37, r38).
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in runs r27 (rows ``rcu``) and r28 (rows ``rcu_160``), and holds the
-figures that later runs are compared with. The trials r13a to r13c, r18a
+in runs r27 (rows ``rcu``), r28 (rows ``rcu_160``), r33 (rows ``rcu_eco``)
+and r34 (rows ``rcu_160_eco``), and holds the figures that later runs are
+compared with. The area of r33 to r38 is that of release 1.3's cells, which
+the change leaves as they are, and their pictures are drawn from the filled
+GDS by ``flow/eco_picture.py``. The trials r13a to r13c, r18a
 to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
 The pictures of r27 and r28 are drawn from their DEF files and scaled
