@@ -1028,6 +1028,13 @@ a common part with the memories' views, the scan insertion and the supply
 feed points. Each names the modes func and shift, the clock port ``clk``, the
 port prefixes of the interface document, its grade's layout and a workload
 at its grade's period. The sign-off record holds the figures of both.
+From release 1.4 on, the configurations ``rcu_eco`` and ``rcu_160_eco``
+sign off each grade's layout with revision 0x02's metal change (section 16).
+Each includes the locked limits file of its name, which holds the same
+limits as its grade's, and the common part, and adds the patched copy of
+the sources, the resynthesized netlist as the equivalence reference, a
+frozen table with release 1.3's final DEF as its start, and the change's
+targets of timing and power as goals.
 
 14. Power
 =========

@@ -645,9 +645,9 @@ runs r27 and r28. ``make mbist-mutant-proof`` proves it changes no output:
 a miter of the self-test controller and its four ports against a copy with
 the mutant, all inputs free after a reset, is proved equal on every output
 by k-induction in SymbiYosys, with invariants that are proved with it (the
-memory self-test fault bench and mutant proof notes, section 6). The controller alone is not enough, since
-a free mismatch at the compare of operation 0 records element 15 in the
-mutant. ``make mbist-mutant-proof-fault`` runs the same proof on two
+memory self-test fault bench and mutant proof notes, section 6). The
+controller alone is not enough, since a free mismatch at the compare of
+operation 0 records element 15 in the mutant. ``make mbist-mutant-proof-fault`` runs the same proof on two
 mutants that do change an output and passes only on a counterexample for
 both. The proof takes about a minute and runs in CI. The sign-off's own
 proof settled mutant 22 as equivalent in runs r33 and r34. The proof is on
