@@ -78,6 +78,21 @@ Via2       1.99       n/a        2.45       n/a
 Metal3     90.20      108.89     75.75      0
 =========  =========  =========  =========  =========
 
+The pictures below show the 133 MHz grade's changed layout with its two
+areas of change boxed, and each area with the added wires in red and the
+removed ones in cyan (r33). The 160 MHz grade's are
+``images/r34_change.png``, ``images/r34_change_0.png`` and
+``images/r34_change_1.png``.
+
+.. image:: images/r33_change.png
+   :width: 320
+
+.. image:: images/r33_change_0.png
+   :width: 320
+
+.. image:: images/r33_change_1.png
+   :width: 320
+
 Five masks change in each grade, Metal1 (the new vias' enclosures), Via1,
 Metal2, Via2 and Metal3. The fill changes only round the new wires, within
 (130.1, 538.5) to (644.2, 763.6) um at 133 MHz. The sign-off's frozen check
@@ -145,7 +160,8 @@ equal to release 1.3's pin by pin, with its pins in another order (the
 tools' notes, section 5), and ``make eco-liberty`` found the timing models
 within 0.4 ps (133 MHz, slow corner, ``mbist_fail``) and 0.1 ps (fast
 corner) of release 1.3's, and within 0.05 ps at 160 MHz. ``make
-eco-equiv`` proved the 133 MHz changed netlist equal to the patched RTL. The
+eco-equiv`` proved the changed netlists of both grades equal to the
+patched RTL. The
 spare count leaves 728 of the 730 spare gates and flops.
 
 6. Release runs and rebuilds
