@@ -31,6 +31,7 @@ cat >"$config" <<TOML
 include = ["signoff/rcu_eco.limits.toml", "signoff/rcu_block.toml"]
 design  = "$copy/design.json"
 TOML
+mkdir -p "$(dirname "$out")"
 signoff run "$config" --only design,bench --out "$out" >"$out.log" 2>&1 || true
 verdict=$(tail -n 1 "$out.log")
 case $verdict in
