@@ -168,10 +168,32 @@ spare count leaves 728 of the 730 spare gates and flops.
 ============================
 
 Runs r35 and r36 are the release runs (``--release``) of the two
-configurations, and r37 and r38 ``make signoff`` and ``make GRADE=160
-signoff`` in fresh clones of commit 7087a85, with ``build`` linked under
-``/var/cache`` and an empty ``HOME``. Their results are given in the run
-table and the README.
+configurations on the tree of commit a5b701f. Both ended with ``SIGNOFF
+PASS``, 31 checks passed, the run record 17 of 17 among them::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rcu_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rcu_160_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Runs r37 and r38 are ``make signoff`` and ``make GRADE=160 signoff`` in
+fresh clones of commit 7087a85, with ``build`` linked under ``/var/cache``
+and an empty ``HOME``. Each rebuilt release 1.3's layout from synthesis,
+with a final DEF equal to release 1.3's, and the change on it, with a final
+DEF equal to r33's or r34's. Each passed the project's own checks on the
+changed layout (the final floorplan check, the clock report, the views with
+their densities and the model-against-block comparison, the scan shift
+simulation and its bad netlists, the areas, the spare count, the abstract
+and the timing models against release 1.3's, the masks and their bad input,
+and the self-test's fault bench), ended with ``SIGNOFF PASS``, 31 checks
+passed, and passed the views' comparison with the sign-off's extraction,
+720 arcs within 20 ps, the largest 3.6 ps (133 MHz) and 3.7 ps (160 MHz).
+Each took about 110 minutes beside the other and the release runs.
+
+The continuous integration (``.ci/run`` in a clean clone of commit 7d77813
+with an empty ``HOME``) passed 25 of 25 steps in 33 minutes, beside the
+fresh clones, against 14.7 minutes in release 1.3. The lane test took 11 of
+them, and the new steps (the mutant proof, the patched copy's model, cases,
+bench, its failing run on release 1.3's RTL and its four-state runs) 9.
 
 7. Not checked
 ==============
@@ -180,4 +202,8 @@ The fill's change was measured only as the GDS comparison above; the
 kit's density deck was not run on the changed layouts beyond the project's
 own density check. Crosstalk on the new wires was not analysed. The first
 fresh clones of commit a5b701f were stopped at the base's GDS to take the
-abstract and model comparisons into ``make signoff``.
+abstract and model comparisons into ``make signoff``. The commits after
+7087a85 change documents, the continuous integration's steps, the
+four-state script's inputs and a folder of the failing bench run, none of
+which ``make signoff`` reads for the layouts; ``make eco-fourstate``, added
+after it, ran in the main checkout and in the integration run.
