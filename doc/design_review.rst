@@ -333,29 +333,28 @@ full sign-offs of the changed layouts.
 No.    Failing case                               Severity  Fix                                             Covered by
 =====  =========================================  ========  ==============================================  ===============================
 K1     After reset (THRESHOLD 0x0400) one         high      Code c is detected when M > H. The threshold    the patched bench: an all-zero
-       opportunity of zero samples gives E = 0             product starts at 2^24 at ``opp_start`` and      and a quiet opportunity, codes
-       and H = 0, so ``M >= H`` detects all 256            ends at H + 1, so the existing compare           at M = H and M = H + 1, and
-       codes: 256 ranging records of magnitude             detects M > H (an exclusive OR from a spare      THRESHOLD 0 (``extremes``,
-       0 and a summary that counts 256. Every              group drives the product's bit 24).              ``table_midway``); ``make
+       opportunity of zero samples gives E = 0              product starts at 2^24 at ``opp_start`` and     and a quiet opportunity, codes
+       and H = 0, so ``M >= H`` detects all 256             ends at H + 1, so the existing compare detects  at M = H and M = H + 1, and
+       codes: 256 ranging records of magnitude 0            M > H (an exclusive OR from a spare group       THRESHOLD 0 (``extremes``,
+       and a summary that counts 256. Every                 drives the product's bit 24).                   ``table_midway``); ``make
        opportunity with ``E < 2^24 / THRESHOLD``                                                            eco-bench-fault``; r33, r34
        detects every code.
 K2     A part cannot tell software which          medium    ``ID[15:8]`` reads 0x02. A spare multiplexer    the patched bench's ID check in
        detection rule it applies: release 1.3               ORs the register 0x00 decode into bit 9, and    every run; the sign-off's
        and earlier read 0x01.                               the decode's bit-8 input is tied low.           equivalence and gate-level runs
                                                                                                             in r33, r34
-K3     Release 1.3's mutant 22 (a start loads     low       A proof: a miter of the self-test controller    ``make mbist-mutant-proof``
-       ``element`` into ``operation_element``               and its four ports against the mutated copy,    and its bad-input check in CI;
-       instead of 0) survived the sign-off's                proved equal on every output from reset by      the sign-off's mutants, which
-       mutants in r27 and r28 and was argued,               k-induction (65 s). The controller alone is     in r33 and r34 also settle
-       not proved, to change no output.                     not enough: with a free mismatch its record     mutant 22 as equivalent (29 of
-                                                            differs.                                        30 drawn mutants caught)
+K3     Release 1.3's mutant 22 (a start loads     low       A proof: a miter of the self-test controller    ``make mbist-mutant-proof`` and
+       ``element`` into ``operation_element``               and its four ports against the mutated copy,    its bad-input check in CI; the
+       instead of 0) survived the sign-off's                proved equal on every output from reset by      sign-off's mutants, which in
+       mutants in r27 and r28 and was argued,               k-induction (65 s). The controller alone is     r33 and r34 also settle mutant
+       not proved, to change no output.                     not enough: with a free mismatch its record     22 as equivalent (29 of 30
+                                                            differs.                                        drawn mutants caught)
 K4     The 160 MHz grade's power is 26.21 mW      medium    None in a metal change. The change adds no      r34: 26.2053 mW against r28's
-       against release 1.3's target of 26.05                cell and moves no wire of the clock tree, and   26.2053 mW; clock tree 5.0766
-       mW, with its clock tree one level                    its power stays within 0.5 % of release 1.3.    mW in both
-       deeper than release 1.2's (0.26 mW) and              The miss stays listed with its figures.
-       the global route's power recovery
-       taking back every move at 160 MHz, both
-       untraced.
+       against release 1.3's target of 26.05 mW,            cell and moves no wire of the clock tree, and   26.2053 mW; clock tree 5.0766
+       with its clock tree one level deeper than            its power stays within 0.5 % of release 1.3.    mW in both
+       release 1.2's (0.26 mW) and the global               The miss stays listed with its figures.
+       route's power recovery taking back every
+       move at 160 MHz, both untraced.
 =====  =========================================  ========  ==============================================  ===============================
 
 K1, K2 and K3 are closed. K4 stays open, as in release 1.3: the tree's depth

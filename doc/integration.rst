@@ -524,12 +524,12 @@ Release 1.4 is revision 0x02 of both grades. Its function differs from
 release 1.3's in two points, given in the table below (the interface
 document, sections 4.4 and 8).
 
-=====================  ==================================  ==================================
-Point                  Revision 0x01 (releases 1.0 to 1.3)  Revision 0x02 (release 1.4)
-=====================  ==================================  ==================================
-detection of code c    ``M >= H``                          ``M > H``
-``ID[15:8]``           0x01                                0x02
-=====================  ==================================  ==================================
+=====================  ====================================  ============================
+Point                  Revision 0x01 (releases 1.0 to 1.3)   Revision 0x02 (release 1.4)
+=====================  ====================================  ============================
+detection of code c    ``M >= H``                            ``M > H``
+``ID[15:8]``           0x01                                  0x02
+=====================  ====================================  ============================
 
 Software reads ``ID`` to learn which rule a part applies. An opportunity of
 zero samples, or any with H = 0 and magnitudes of 0, reports 256 codes on

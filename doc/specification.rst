@@ -1567,27 +1567,29 @@ whose sum of Manhattan distances to the drivers of its inputs and to its
 loads is least, and the tie is the nearest spare tie net with room under
 the fanout limit of eight.
 
-=====  ======  ======================  ==============================  =====================================
-Grade  Edit    Spare cell              Inputs                          Output
-=====  ======  ======================  ==============================  =====================================
-133    1       ``spare_g09_xor2_1_0``  A ``_20948_``, B                ``u_det.product[24]/D``
-                                       ``fanout_164_tree_0_2_net``
-133    2       tie                     ``_26495_/C1`` from ``_04958_``  to ``spare_g12_tielo_1_low``
-133    3       ``spare_g12_mux2_1_0``  A0 ``_04993_``, A1 and S        ``_26537_/B1``
-                                       ``_04958_``
-160    1       ``spare_g09_xor2_1_0``  A ``_21264_``, B ``net13722``     ``u_det.product[24]/D``
-160    2       tie                     ``_27231_/C1`` from ``_05287_``  to ``spare_g12_tielo_0_low``
-160    3       ``spare_g12_mux2_1_0``  A0 ``_05303_``, A1 and S        ``_27261_/B1``
-                                       ``_05287_``
-=====  ======  ======================  ==============================  =====================================
+=====  ====  ======================  ================================  ==========================
+Grade  Edit  Spare cell              Inputs                            Output
+=====  ====  ======================  ================================  ==========================
+133    1     ``spare_g09_xor2_1_0``  A ``_20948_``, B                  ``u_det.product[24]/D``
+                                     ``fanout_164_tree_0_2_net``
+133    2     tie                     ``_26495_/C1``, from ``_04958_``  ``spare_g12_tielo_1_low``
+133    3     ``spare_g12_mux2_1_0``  A0 ``_04993_``, A1 and S          ``_26537_/B1``
+                                     ``_04958_``
+160    1     ``spare_g09_xor2_1_0``  A ``_21264_``, B ``net13722``     ``u_det.product[24]/D``
+160    2     tie                     ``_27231_/C1``, from ``_05287_``  ``spare_g12_tielo_0_low``
+160    3     ``spare_g12_mux2_1_0``  A0 ``_05303_``, A1 and S          ``_27261_/B1``
+                                     ``_05287_``
+=====  ====  ======================  ================================  ==========================
 
-The opp_start net of each grade is a buffered copy that had seven loads, so
-the new load keeps it within the fanout limit, and its wires ran on Metal2
-and Metal3 alone. Group g09 stands at (565.0, 572.7) um and g12 at (140.6, 712.5) um
-in both grades. The patched netlists were proved equal to the patched RTL
-by the equivalence checker before routing, and the sign-off's equivalence
-check proves each final netlist equal to its grade's synthesized patched
-RTL.
+For a tie, the Inputs column gives the pin and the net that it leaves, and
+the Output column the spare tie net that it joins. The opp_start net of
+each grade is a buffered copy that had seven loads, so the new load keeps
+it within the fanout limit, and its wires ran on Metal2 and Metal3 alone.
+Group g09 stands at (565.0, 572.7) um and g12 at (140.6, 712.5) um in both
+grades. The patched netlists were proved equal to the patched RTL
+by the equivalence checker before routing and after it (``make
+eco-equiv``), and the sign-off's equivalence check proves each final
+netlist equal to its grade's synthesized patched RTL.
 
 16.3 Routing and masks
 ----------------------
