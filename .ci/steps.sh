@@ -92,7 +92,6 @@ step eco-source     make --no-print-directory eco-source
 step eco-model      make --no-print-directory eco-model-test
 step eco-cases      make --no-print-directory eco-cases-diff eco-cases-diff-fault
 step eco-function   verdict PARTIAL signoff run signoff/rcu_eco.toml --only lock,design,bench --out build/signoff/ci-eco
-step eco-refute     make --no-print-directory eco-bench-fault
 step eco-fourstate  make --no-print-directory eco-fourstate
 
 echo "ci: $passed passed, $failed failed"

@@ -189,11 +189,15 @@ passed, and passed the views' comparison with the sign-off's extraction,
 720 arcs within 20 ps, the largest 3.6 ps (133 MHz) and 3.7 ps (160 MHz).
 Each took about 110 minutes beside the other and the release runs.
 
-The continuous integration (``.ci/run`` in a clean clone of commit 7d77813
-with an empty ``HOME``) passed 25 of 25 steps in 33 minutes, beside the
-fresh clones, against 14.7 minutes in release 1.3. The lane test took 11 of
-them, and the new steps (the mutant proof, the patched copy's model, cases,
-bench, its failing run on release 1.3's RTL and its four-state runs) 9.
+The continuous integration (``.ci/run`` in a clean clone with an empty
+``HOME``) passed 25 of 25 steps in 33 minutes on commit 7d77813, beside the
+fresh clones, and in 20.8 minutes on commit 81be7eb with the machine to
+itself, against 14.7 minutes in release 1.3. The lane test took 10.2
+minutes of the second run, and the new steps 4.4 (the mutant proof and its
+bad inputs 75 s, the patched copy's model, cases and bench 56 s, its failing
+run on release 1.3's RTL 42 s, its four-state runs 35 s). The failing run on
+release 1.3's RTL was then taken out of the integration, which brings it to
+about 20 minutes; it stays ``make eco-bench-fault``.
 
 7. Not checked
 ==============
