@@ -42,6 +42,8 @@ module rcu_bench #(
   localparam logic [3:0] KIND_CINR     = 4'h3;
   localparam logic [3:0] KIND_READBACK = 4'h4;
 
+  localparam logic [7:0] REVISION           = 8'h02;
+
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_THRESHOLD      = 8'h01;
   localparam logic [7:0] REG_RANGING_TARGET = 8'h02;
@@ -194,6 +196,16 @@ module rcu_bench #(
   int           next_position = 0;
   bit           ranging_reference = 0;
   logic [95:0]  opportunity_samples [288];
+
+  // Magnitudes and H of the opportunities whose records are due
+  localparam int HELD_OPPORTUNITIES = 4;
+  int              held_magnitude [HELD_OPPORTUNITIES][256];
+  longint unsigned held_limit     [HELD_OPPORTUNITIES];
+  longint unsigned held_energy    [HELD_OPPORTUNITIES];
+  bit              held_known     [HELD_OPPORTUNITIES];
+  int              held_excess    [HELD_OPPORTUNITIES];
+  int              held_first = 0;
+  int              held_count = 0;
 
   // Correlation start of the bench reference
   register_write_t register_log [$];
@@ -510,6 +522,8 @@ module rcu_bench #(
         last_complete_edge = edge_now;
         if (ranging_reference)
           reference_start(edge_now);
+        else
+          reference_correlation(edge_now + 4, 0);
       end
     end else if (loading) begin
       loading = 0;
@@ -570,8 +584,9 @@ module rcu_bench #(
   endfunction
 
   // Records of a whole opportunity whose correlation starts at edge start_edge, with the registers
-  // written at edge start_edge - 4 or before and the table as it stands
-  function automatic void reference_correlation(int start_edge);
+  // written at edge start_edge - 4 or before and the table as it stands. Without push_records only
+  // the magnitudes and H are kept, for the messages of a case's records.
+  function automatic void reference_correlation(int start_edge, bit push_records = 1);
     int              product_re [4][2][108];
     int              product_im [4][2][108];
     longint signed   wide_re;
@@ -590,6 +605,8 @@ module rcu_bench #(
     logic [15:0]     threshold      = register_at(REG_THRESHOLD, 16'h0400, start_edge - 4);
     logic [15:0]     ranging_target = register_at(REG_RANGING_TARGET, 16'h0000, start_edge - 4);
     bit              flag = 0;
+    bit              known = 1;
+    int              slot;
 
     // Differential products
     for (int p = 0; p < 288; p++)
@@ -611,7 +628,14 @@ module rcu_bench #(
     foreach (table_write_edges[i])
       if (table_write_edges[i] >= start_edge - 1)
         flag = 1;
-    last_start_edge = start_edge;
+    if (push_records)
+      last_start_edge = start_edge;
+    if (held_count == HELD_OPPORTUNITIES) begin
+      held_first = (held_first + 1) % HELD_OPPORTUNITIES;
+      held_count--;
+    end
+    slot = (held_first + held_count) % HELD_OPPORTUNITIES;
+    held_count++;
 
     // Correlation, vectoring and detection of every code
     for (int c = 0; c < 256; c++) begin
@@ -619,8 +643,11 @@ module rcu_bench #(
       sum_im = 0;
       for (int j = 0; j < 108; j++) begin
         word = 8'(108 * ((c % 128) / 64) + j);
-        if (!table_known[c / 128][word])
-          fail($sformatf("bench: table word %0d of memory %0d was never written", word, c / 128));
+        if (!table_known[c / 128][word]) begin
+          known = 0;
+          if (push_records)
+            fail($sformatf("bench: table word %0d of memory %0d was never written", word, c / 128));
+        end
         sign = table_word[c / 128][word][c % 64];
         for (int a = 0; a < 4; a++)
           for (int s = 0; s < 2; s++) begin
@@ -649,13 +676,21 @@ module rcu_bench #(
         x = x_next;
         y = y_next;
       end
-      if (longint'(x) >= longint'(threshold_level)) begin
+      held_magnitude[slot][c] = x;
+
+      // Revision 0x02 detects a code when M > H (section 4.4)
+      if (push_records && longint'(x) > longint'(threshold_level)) begin
         adjustment = saturate16(int'($signed(ranging_target)) - 2 * int'(level(longint'(x))));
         expect_detector.push_back('{{KIND_RANGING, flag, 3'h0, 8'(c), adjustment, 16'(z), 16'(x >>> 8)}, c, 0, 0, start_edge});
         detected++;
       end
     end
-    expect_detector.push_back('{{KIND_SUMMARY, flag, 9'(detected), 16'h0, 34'(total_energy)}, 256, 0, 0, start_edge});
+    held_limit[slot]  = threshold_level;
+    held_energy[slot] = total_energy;
+    held_known[slot]  = known;
+    held_excess[slot] = 0;
+    if (push_records)
+      expect_detector.push_back('{{KIND_SUMMARY, flag, 9'(detected), 16'h0, 34'(total_energy)}, 256, 0, 0, start_edge});
   endfunction
 
   function automatic void reference_config(logic [15:0] tag, logic [95:0] data, bit from_case, int edge_now);
@@ -708,7 +743,7 @@ module rcu_bench #(
       SPACE_REGISTERS: begin
         case (address)
           REG_ID: begin
-            value = {16'h0, 8'h01, 8'(lanes)};
+            value = {16'h0, REVISION, 8'(lanes)};
             if (lanes == 0) begin
               care               = 32'hFFFF_FF00;
               result.learn_lanes = 1;
@@ -1050,6 +1085,7 @@ module rcu_bench #(
     table_write_edges.delete();
     table_access_edges.delete();
     flag_previous = 0;
+    held_count    = 0;
     reference_reset(edge_k);
     held_ranging_cycles = 0;
   endfunction
@@ -1245,6 +1281,31 @@ module rcu_bench #(
                      cycles, lanes, cycles * lanes, THROUGHPUT_LIMIT));
   endfunction
 
+  // A ranging record that is not the one due, for a code with M <= H, fails with the rule it breaks.
+  // The record due stays due, and only the first such record of an opportunity counts as an error,
+  // so that the run goes on to the checks after it.
+  function automatic bit excess_record(logic [63:0] record, bit due, expected_t want);
+    int              code      = int'(record[55:48]);
+    int              magnitude = held_magnitude[held_first][code];
+    longint unsigned limit     = held_limit[held_first];
+    if (record[63:60] != KIND_RANGING || held_count == 0 || !held_known[held_first])
+      return 0;
+    if (longint'(magnitude) > longint'(limit) || (due && want.value[63:60] == KIND_RANGING && want.value[55:48] == 8'(code)))
+      return 0;
+    if (held_excess[held_first]++ != 0)
+      return 1;
+    if (held_energy[held_first] == 0)
+      fail($sformatf("ranging record %016h for code %0d of an all-zero opportunity: with E = 0, H = 0 and every M = 0, no code may be detected (section 4.4)",
+                     record, code));
+    else if (longint'(magnitude) == longint'(limit))
+      fail($sformatf("ranging record %016h for code %0d at M = H = %0d (E %0d): revision 0x02 detects a code only when M > H (section 4.4)",
+                     record, code, magnitude, held_energy[held_first]));
+    else
+      fail($sformatf("ranging record %016h for code %0d with M = %0d below H = %0d (section 4.4)",
+                     record, code, magnitude, limit));
+    return 1;
+  endfunction
+
   function automatic void receive_record(logic [63:0] record);
     expected_t   want;
     readback_t   owner;
@@ -1254,18 +1315,28 @@ module rcu_bench #(
     case (record[63:60])
       KIND_RANGING, KIND_SUMMARY: begin
         if (expect_detector.size() == 0) begin
-          fail($sformatf("unexpected %s record %016h at edge %0d: none is due", kind_name(record[63:60]), record, edge_number));
+          if (!excess_record(record, 0, want))
+            fail($sformatf("unexpected %s record %016h at edge %0d: none is due", kind_name(record[63:60]), record, edge_number));
         end else begin
           want = expect_detector.pop_front();
           if (want.flag == 2)
             care[59] = 0;
-          compare_record("ranging and summary", want.index, want.line, want.value, record, care);
+          if (((want.value ^ record) & care) != 0 && excess_record(record, 1, want))
+            expect_detector.push_front(want);
+          else
+            compare_record("ranging and summary", want.index, want.line, want.value, record, care);
         end
         check_flag(record);
         if (record[63:60] == KIND_SUMMARY) begin
           if (complete_edges.size() != 0)
             check_throughput(complete_edges.pop_front());
           last_summary_edge = edge_number;
+          if (held_count != 0) begin
+            if (held_excess[held_first] > 1)
+              $display("note: %0d ranging records of the opportunity were for codes at M <= H", held_excess[held_first]);
+            held_first = (held_first + 1) % HELD_OPPORTUNITIES;
+            held_count--;
+          end
           if (start_deferred)
             resolve_start(edge_number);
         end
@@ -1281,6 +1352,8 @@ module rcu_bench #(
       KIND_READBACK: begin
         last_readback_edge = edge_number;
         last_readback = record;
+        if (record[59:58] == SPACE_REGISTERS && record[55:48] == REG_ID && record[15:8] != REVISION)
+          fail($sformatf("ID register reads revision %02h in bits 15:8, not %02h (section 8)", record[15:8], REVISION));
         if (readback_owner.size() == 0) begin
           fail($sformatf("unexpected readback record %016h at edge %0d: none is due", record, edge_number));
         end else begin
@@ -2067,6 +2140,11 @@ module rcu_bench #(
     // Memory 2 failing in element 10, then memory 6 in element 1
     self_test("memory 2 in element 10", inject_at(2, 10, 3), 6'd5);
     self_test("memory 6 in element 1", inject_at(6, 1, 0), 6'd63);
+
+    // Codes at M = H and M = H + 1, then THRESHOLD 0, from reset
+    apply_reset(2, 0.3, 0.3);
+    ranging_reference = 0;
+    run_case("threshold_edge", 1000000);
   endtask
 
   // out_ready low until the next opportunity is loaded and three passes past
@@ -2581,6 +2659,11 @@ module rcu_bench #(
 
     // Memory 0 failing in element 11 under a second request and a held start, then a restart
     self_test_held();
+
+    // An all-zero opportunity and a quiet one at the reset THRESHOLD
+    apply_reset(2, 0.3, 0.3);
+    ranging_reference = 0;
+    run_case("quiet", 1000000);
   endtask
 
   // ==========================================================================
