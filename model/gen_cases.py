@@ -77,7 +77,7 @@ def choose_threshold(samples, words, present):
         highest.append(rcu.highest_threshold(magnitude, received_energy))
     upper = min(highest[code] for code in present)
     lower = max(highest[code] for code in range(rcu.CODES) if code not in present)
-    margin = upper / (lower + 1)
+    margin = upper / max(lower + 1, 1)
     value = max(lower + 1, min(upper, round(math.sqrt((lower + 1) * upper))))
     return value, margin
 
@@ -92,6 +92,37 @@ def detected_opportunity(random_source, words, signals, noise):
         if margin >= MINIMUM_MARGIN:
             return samples, value, margin
     raise RuntimeError(f"no threshold separates codes {sorted(present)}")
+
+
+# ============================================================================
+# Opportunities at the detection limit
+# ============================================================================
+
+
+def code_magnitudes(samples, words):
+    return [rcu.cordic(real, imaginary)[0] for real, imaginary in rcu.correlation(samples, words)]
+
+
+def edge_threshold(magnitudes, received_energy):
+    """Highest THRESHOLD at which one code has M = H and another M = H + 1, or None."""
+    present = set(magnitudes)
+    best = None
+    for magnitude in present:
+        if magnitude + 1 not in present:
+            continue
+        lowest = rcu.highest_threshold(magnitude, received_energy) + 1
+        highest = rcu.highest_threshold(magnitude + 1, received_energy)
+        if lowest <= highest and (best is None or highest > best):
+            best = highest
+    return best
+
+
+def sparse_samples(points):
+    """points: (antenna, symbol, index, sample); every other sample is 0."""
+    samples = [[[(0, 0)] * rcu.INDICES for _ in range(rcu.SYMBOLS)] for _ in range(rcu.ANTENNAS)]
+    for antenna, symbol, index, value in points:
+        samples[antenna][symbol][index] = value
+    return samples
 
 
 # ============================================================================
@@ -444,6 +475,79 @@ def case_table_midway(random_source):
                     f"(margin {margin_b:.2f})"]
 
 
+def case_quiet(random_source):
+    codes, words = default_table(random_source)
+    stream = [register_read(rcu.REGISTER_ID), register_read(rcu.REGISTER_THRESHOLD)]
+    stream += table_load(words)
+
+    # All-zero opportunity at the reset THRESHOLD
+    zero = sparse_samples([])
+    if any(code_magnitudes(zero, words)):
+        raise RuntimeError("quiet: the zero opportunity has a code with M > 0")
+    stream += rcu.opportunity_transfers(zero)
+
+    # Three samples of 46 give products of +1 and -1 on pairs 0 and 1, so
+    # M = 0 for every code whose two signs are equal, and E = 6,348 gives H = 0.
+    quiet = sparse_samples([(2, 0, 0, (46, 0)), (2, 0, 1, (46, 0)), (2, 0, 2, (-46, 0))])
+    received = rcu.opportunity_energy(quiet)
+    detected = sum(magnitude > 0 for magnitude in code_magnitudes(quiet, words))
+    if rcu.threshold(rcu.THRESHOLD_RESET, received) != 0 or detected in (0, rcu.CODES):
+        raise RuntimeError("quiet: the quiet opportunity needs H = 0 and codes with M = 0 and M > 0")
+    stream += rcu.opportunity_transfers(quiet)
+    return stream, ["zero opportunity after reset: E 0, H 0, no code detected",
+                    f"quiet opportunity: E {received}, H 0 at THRESHOLD 1024, "
+                    f"{detected} codes with M > 0 detected, {rcu.CODES - detected} with M = 0 not"]
+
+
+def case_threshold_edge(random_source):
+    codes, words = default_table(random_source)
+    stream = table_load(words)
+
+    # Codes at M = H and M = H + 1, among the signal codes alone
+    plan = [(21, 80, 0.10), (150, 80, -0.30), (201, 80, 0.37)]
+    signals = [(codes[code], amplitude, step) for code, amplitude, step in plan]
+    for _ in range(400):
+        samples = rcu.opportunity_samples(random_source, signals, 10.0)
+        received = rcu.opportunity_energy(samples)
+        magnitudes = code_magnitudes(samples, words)
+        value = edge_threshold(magnitudes, received)
+        if value is None:
+            continue
+        limit = rcu.threshold(value, received)
+        reached = {code for code, magnitude in enumerate(magnitudes) if magnitude >= limit}
+        if reached <= {code for code, _, _ in plan}:
+            break
+    else:
+        raise RuntimeError("threshold_edge: no draw puts two signal codes at M = H and M = H + 1")
+    equal = [code for code, magnitude in enumerate(magnitudes) if magnitude == limit]
+    above = [code for code, magnitude in enumerate(magnitudes) if magnitude == limit + 1]
+    stream.append(rcu.register_write(rcu.REGISTER_THRESHOLD, value))
+    stream += rcu.opportunity_transfers(samples)
+
+    # THRESHOLD 0: pairs 6 and 15 carry equal products, so half the codes
+    # cancel to M = 0. Full-scale samples at index 3 of every tile meet only
+    # zeros in their pair and raise E far above the products.
+    points = [(1, 1, index, (300, 200)) for index in (8, 9, 20, 21)]
+    points += [(antenna, symbol, 4 * tile + 3, (2047, -2048))
+               for antenna in range(rcu.ANTENNAS) for symbol in range(rcu.SYMBOLS) for tile in range(36)]
+    sparse = sparse_samples(points)
+    sparse_energy = rcu.opportunity_energy(sparse)
+    sparse_magnitudes = code_magnitudes(sparse, words)
+    detected = sum(magnitude > 0 for magnitude in sparse_magnitudes)
+    if detected in (0, rcu.CODES) or max(sparse_magnitudes) > rcu.threshold(rcu.THRESHOLD_RESET, sparse_energy):
+        raise RuntimeError("threshold_edge: the THRESHOLD 0 opportunity needs codes with M = 0 and M > 0")
+    transfers = rcu.opportunity_transfers(sparse)
+    stream.append(transfers[0])
+    stream.append(rcu.register_write(rcu.REGISTER_THRESHOLD, 0))
+    stream += transfers[1:]
+    stream.append(register_read(rcu.REGISTER_THRESHOLD))
+    return stream, [f"first opportunity: THRESHOLD {value}, E {received}, H {limit}, codes {equal} at "
+                    f"M = H not detected, {above} at M = H + 1 detected, "
+                    f"{sum(magnitude > limit for magnitude in magnitudes)} detected in all",
+                    f"second opportunity: THRESHOLD 0, E {sparse_energy}, "
+                    f"{detected} codes with M > 0 detected, {rcu.CODES - detected} with M = 0 not"]
+
+
 CASES = [
     ("workload",        case_workload,        11),
     ("config",          case_config,          12),
@@ -451,6 +555,8 @@ CASES = [
     ("cinr_saturation", case_cinr_saturation, 14),
     ("broken",          case_broken,          15),
     ("table_midway",    case_table_midway,    16),
+    ("quiet",           case_quiet,           17),
+    ("threshold_edge",  case_threshold_edge,  18),
 ]
 
 # ============================================================================
@@ -521,8 +627,9 @@ def write_readme(folder, rows, lanes):
         "The model's order is correct within each kind of record. Ranging and summary",
         "records form one ordered stream, and CINR and readback records one stream each.",
         "A flag file exists only where some table flag depends on timing, and bit 59 of",
-        "such a record is written as 0 in NAME.expect.hex. Records of the ID register",
-        f"assume {lanes} lanes (``gen_cases.py --lanes``).",
+        "such a record is written as 0 in NAME.expect.hex. The records are those of",
+        "revision 0x02, which detects a code when M > H. Records of the ID register",
+        f"assume revision 0x02 and {lanes} lanes (``gen_cases.py --lanes``).",
         "",
         "2. Cases",
         "--------",

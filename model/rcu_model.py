@@ -49,7 +49,7 @@ REGISTER_OPPORTUNITIES  = 0x0A
 REGISTER_STATUS         = 0x0B
 
 THRESHOLD_RESET = 0x0400
-ID_VERSION      = 0x01
+ID_VERSION      = 0x02
 
 ANTENNAS       = 4
 SYMBOLS        = 2
@@ -318,11 +318,19 @@ def correlation(samples, words):
     return sums
 
 
+# Revision 0x02. Parts of revision 0x01 detect M >= H, so every code of an
+# opportunity with H = 0, zero samples included.
+def detected(magnitude, threshold_register, received_energy):
+    return magnitude > threshold(threshold_register, received_energy)
+
+
 def highest_threshold(magnitude, received_energy):
-    """Largest THRESHOLD at which a code of this magnitude is detected."""
+    """Largest THRESHOLD at which a code of this magnitude is detected, -1 if none."""
+    if magnitude == 0:
+        return -1
     if received_energy == 0:
         return 0xFFFF
-    return min(0xFFFF, (((magnitude + 1) << 24) - 1) // received_energy)
+    return min(0xFFFF, ((magnitude << 24) - 1) // received_energy)
 
 
 # ============================================================================
@@ -499,11 +507,10 @@ class RcuModel:
             words=[list(memory) for memory in self.words])
         self.opportunities.append(opportunity)
 
-        limit = threshold(opportunity.threshold, opportunity.received_energy)
         for code, (real, imaginary) in enumerate(correlation(self.samples, self.words)):
             magnitude, angle = cordic(real, imaginary)
             opportunity.magnitudes.append(magnitude)
-            if magnitude < limit:
+            if not detected(magnitude, opportunity.threshold, opportunity.received_energy):
                 continue
             adjustment = sat_signed(opportunity.ranging_target - 2 * level(magnitude), 16)
             record = Record(RECORD_RANGING, ranging_record(0, code, adjustment, angle, magnitude),

@@ -71,6 +71,7 @@ module rcu_csr #(
 );
 
   localparam logic [3:0] RecordReadback = 4'b0100;
+  localparam logic [7:0] Revision       = 8'h02;
 
   // ==========================================================================
   // Table requests
@@ -311,7 +312,7 @@ module rcu_csr #(
 
   always_comb begin
     case (request_tag[7:0])
-      8'h00:   register_value = {16'd0, 8'h01, 8'(LANES)};
+      8'h00:   register_value = {16'd0, Revision, 8'(LANES)};
       8'h01:   register_value = {16'd0, threshold};
       8'h02:   register_value = {16'd0, ranging_target};
       8'h03:   register_value = {16'd0, cinr_target};

@@ -219,19 +219,102 @@ def test_index_past_143_is_not_position_144():
 
 def test_start_replaces_then_completes():
     # Samples (1, 1) give e = 8, E = 2,304, products of 0, M = 0 and H = 0,
-    # so every code is detected with Z = 18,182 and adjustment 0.
+    # so no code is detected.
     model = rcu.RcuModel()
     transfers = constant_opportunity(1)
     for tag, data in transfers[:50] + transfers:
         model.step(tag, data)
     model.finish()
     assert model.broken == 1
-    ranging = [record for record in model.records if record.kind == rcu.RECORD_RANGING]
-    summary = [record for record in model.records if record.kind == rcu.RECORD_SUMMARY]
-    assert len(ranging) == 256
-    assert ranging[200].value == (1 << 60) | (200 << 48) | (18182 << 16)
-    assert summary[0].value == (2 << 60) | (256 << 50) | 2304
+    assert [record.value for record in model.records] == [(2 << 60) | 2304]
     assert model.opportunity_count == 1
+
+
+# ============================================================================
+# Detection rule of revision 0x02
+# ============================================================================
+
+
+def sparse_opportunity(points):
+    samples = [[(0, 0)] * rcu.ANTENNAS for _ in range(rcu.POSITIONS)]
+    for position, antenna, value in points:
+        samples[position][antenna] = value
+    return [(rcu.ranging_tag(*divmod(position, rcu.INDICES)), rcu.pack_samples(samples[position]))
+            for position in range(rcu.POSITIONS)]
+
+
+def detected_codes(model):
+    return [record.code for record in model.records if record.kind == rcu.RECORD_RANGING]
+
+
+def quiet_model(threshold_register, loud):
+    # Indices 0 to 2 hold 46, 46 and -46, so pair 0 gives +1 and pair 1 gives
+    # -1. Word 0 of memory 0 sets the pair 0 sign of codes 0 to 63, whose C is
+    # then -2 with M = 17 and Z = 30,970; every other code has C = 0 and M = 0.
+    # A loud opportunity adds (2047, -2048) at index 3, which meets a zero in
+    # pair 2, so only E grows, to 8,392,661.
+    points = [(0, 0, (46, 0)), (1, 0, (46, 0)), (2, 0, (-46, 0))]
+    if loud:
+        points.append((3, 3, (2047, -2048)))
+    model = rcu.RcuModel()
+    model.step(*rcu.table_write(0, 0, (1 << 64) - 1))
+    model.step(*rcu.register_write(rcu.REGISTER_THRESHOLD, threshold_register))
+    for tag, data in sparse_opportunity(points):
+        model.step(tag, data)
+    model.finish()
+    return model
+
+
+def test_zero_opportunity_detects_nothing():
+    model = rcu.RcuModel()
+    for tag, data in constant_opportunity(0):
+        model.step(tag, data)
+    model.finish()
+    assert model.threshold == 0x0400
+    assert [record.value for record in model.records] == [2 << 60]
+
+
+def test_quiet_opportunity_detects_only_m_above_0():
+    # E = 6,348 < 2^24 / 1,024, so H = 0 at the reset THRESHOLD
+    model = quiet_model(0x0400, loud=False)
+    assert model.opportunities[0].received_energy == 6348
+    assert detected_codes(model) == list(range(64))
+    # adjustment 0 - 2 * level(17) = -98
+    assert model.records[0].value == (1 << 60) | (0xFF9E << 32) | (30970 << 16)
+    assert model.records[-1].value == (2 << 60) | (64 << 50) | 6348
+
+
+def test_code_at_m_equal_h_is_not_detected():
+    # THRESHOLD 35 gives H = 293,743,135 >> 24 = 17 = M, THRESHOLD 33 gives
+    # H = 276,957,813 >> 24 = 16 = M - 1
+    assert rcu.threshold(35, 8392661) == 17 and rcu.threshold(33, 8392661) == 16
+    assert detected_codes(quiet_model(35, loud=True)) == []
+    assert detected_codes(quiet_model(34, loud=True)) == []
+    assert detected_codes(quiet_model(33, loud=True)) == list(range(64))
+
+
+def test_threshold_0_detects_every_m_above_0():
+    assert detected_codes(quiet_model(0x0400, loud=True)) == []
+    assert detected_codes(quiet_model(0, loud=True)) == list(range(64))
+
+
+def test_highest_threshold_at_the_rule():
+    # M = 10 and E = 2^24 give H = THRESHOLD, so 9 is the highest
+    assert rcu.highest_threshold(10, 1 << 24) == 9
+    assert rcu.detected(10, 9, 1 << 24) and not rcu.detected(10, 10, 1 << 24)
+    assert rcu.highest_threshold(0, 1 << 24) == -1
+    assert rcu.highest_threshold(0, 0) == -1
+    assert rcu.highest_threshold(1, 0) == 0xFFFF
+    assert rcu.highest_threshold(1 << 20, 1 << 24) == 0xFFFF
+    for magnitude, received_energy in ((17, 8392661), (2342, 22570352), (5000, 123456789)):
+        highest = rcu.highest_threshold(magnitude, received_energy)
+        assert rcu.detected(magnitude, highest, received_energy)
+        assert not rcu.detected(magnitude, highest + 1, received_energy)
+
+
+def test_id_gives_revision_and_lanes():
+    assert rcu.RcuModel(lanes=6).read_register(rcu.REGISTER_ID) == 0x0206
+    assert rcu.RcuModel(lanes=2).read_register(rcu.REGISTER_ID) == 0x0202
 
 
 # ============================================================================
