@@ -14,6 +14,7 @@ include tests/scan/scan.mk
 include tests/mbist/proof.mk
 include flow/metal_eco.mk
 include tests/eco/eco.mk
+include tests/release/release.mk
 
 .PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff signoff-base area clean
 

@@ -1,0 +1,37 @@
+# ============================================================================
+# release.mk                        Revision 0x02's cases against release 1.4
+# ============================================================================
+# Included from the top Makefile. Release 1.4 (commit 0953d4b) held
+# revision 0x02 as a patch; its make eco-source writes the patched cases.
+# make cases-release builds that commit's patched copy in a folder of its own
+# and compares the committed cases with it record by record; make
+# cases-release-fault shows the comparison failing on a copy of the
+# committed cases with one record changed. Both need the repository's history.
+
+RELEASE_1_4    := 0953d4b
+RELEASE_DIR    := build/release
+RELEASE_TREE   := $(RELEASE_DIR)/tree-1.4
+RELEASE_CASES  := $(RELEASE_TREE)/build/eco/src/tests/cases
+
+.PHONY: cases-release cases-release-fault
+
+$(RELEASE_CASES):
+	rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_1_4) | tar -x -C $(RELEASE_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE_TREE) eco-source > $(RELEASE_DIR)/eco-source.log 2>&1 \
+	    || { tail -5 $(RELEASE_DIR)/eco-source.log; exit 1; }
+	test -s $(RELEASE_CASES)/workload.expect.hex
+
+cases-release: $(RELEASE_CASES)
+	python3 tests/release/compare_cases.py $(RELEASE_CASES) tests/cases
+
+# A copy of the committed cases whose second record of threshold_edge has
+# its lowest bit inverted must fail the comparison
+cases-release-fault: $(RELEASE_CASES)
+	rm -rf $(RELEASE_DIR)/cases_fault && cp -r tests/cases $(RELEASE_DIR)/cases_fault
+	python3 -c "import sys; p = sys.argv[1]; lines = open(p).read().split(); \
+	    lines[2] = '%016x' % (int(lines[2], 16) ^ 1); open(p, 'w').write('\n'.join(lines) + '\n')" \
+	    $(RELEASE_DIR)/cases_fault/threshold_edge.expect.hex
+	! python3 tests/release/compare_cases.py $(RELEASE_CASES) $(RELEASE_DIR)/cases_fault > $(RELEASE_DIR)/cases_fault.log
+	grep -E "^compare_cases: threshold_edge.expect.hex: .* 1 differ, first at record 1" $(RELEASE_DIR)/cases_fault.log
+	@echo "cases-release-fault: PASS, the comparison failed on the changed record"
