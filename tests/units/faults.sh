@@ -37,7 +37,7 @@ faults = [
      ".enable      (opp_start | sign_issue),", ".enable      (sign_issue),",
      "sign bytes"),
     ("detect_strict", "rcu_detector",
-     "hit0 <= {2'b00, magnitude0} >= threshold;", "hit0 <= {2'b00, magnitude0} > threshold;",
+     "            product      <= 34'd1 << 24;\n", "            product      <= '0;\n",
      "item of code"),
     ("select_bank_swapped", "rcu_detector",
      "8'd1 << {select_bank, select_pair}", "8'd1 << {~select_bank, select_pair}",

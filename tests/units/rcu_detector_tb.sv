@@ -398,13 +398,13 @@ module rcu_detector_tb;
     logic [15:0] angle;
     int     waited;
 
-    // Expected items: codes with M >= H, in code order
+    // Expected items: codes with M > H, in code order (revision 0x02)
     level = (longint'(threshold) * longint'(energy)) >>> 24;
     expected_codes.delete();
     for (int c = 0; c < CODES; c++) begin
       code_sum(opportunities, c, re, im);
       vectoring(re, im, magnitude, angle);
-      if (magnitude >= level)
+      if (magnitude > level)
         expected_codes.push_back(c);
     end
     detected_count      = expected_codes.size();
@@ -470,7 +470,7 @@ module rcu_detector_tb;
     reset_unit();
     repeat (20) @(negedge clk);
 
-    // H equal to the median M, whose code is detected
+    // H equal to the median M, whose code is not detected, since M > H
     for (int c = 0; c < CODES; c++) begin
       code_sum(0, c, re, im);
       vectoring(re, im, magnitude[c], angle);
