@@ -35,3 +35,27 @@ cases-release-fault: $(RELEASE_CASES)
 	! python3 tests/release/compare_cases.py $(RELEASE_CASES) $(RELEASE_DIR)/cases_fault > $(RELEASE_DIR)/cases_fault.log
 	grep -E "^compare_cases: threshold_edge.expect.hex: .* 1 differ, first at record 1" $(RELEASE_DIR)/cases_fault.log
 	@echo "cases-release-fault: PASS, the comparison failed on the changed record"
+
+# ============================================================================
+# Abstract against release 1.4's
+# ============================================================================
+
+# The grade's abstract must keep release 1.4's pins shape for shape, so that
+# the top level keeps its routing to the block. Obstructions that move are
+# listed. The table was written from release 1.4's abstract.
+ABSTRACT_1_4   := tests/release/abstract_1_4.tsv
+
+.PHONY: abstract-release abstract-release-fault
+
+abstract-release: $(VIEWS_DIR)/rcu.lef flow/abstract_pins.py $(ABSTRACT_1_4)
+	$(PYTHON_EXE) flow/abstract_pins.py compare $(ABSTRACT_1_4) $(VIEWS_DIR)/rcu.lef | tee $(VIEWS_DIR)/abstract_release.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# A copy of the abstract with the first pin shape moved must fail
+abstract-release-fault: $(VIEWS_DIR)/rcu.lef flow/abstract_pins.py $(ABSTRACT_1_4)
+	mkdir -p $(RELEASE_DIR)
+	sed '0,/RECT  \([0-9.]*\) /s//RECT  1.0 /' $(VIEWS_DIR)/rcu.lef > $(RELEASE_DIR)/moved.lef
+	! cmp -s $(VIEWS_DIR)/rcu.lef $(RELEASE_DIR)/moved.lef
+	! $(PYTHON_EXE) flow/abstract_pins.py compare $(ABSTRACT_1_4) $(RELEASE_DIR)/moved.lef > $(RELEASE_DIR)/moved.log
+	grep -E "^FAIL  abstract_pins: pin .* differs" $(RELEASE_DIR)/moved.log
+	@echo "abstract-release-fault: PASS, the moved pin shape was found"
