@@ -112,15 +112,16 @@ proc remove_idle_chain {net} {
 # The memory's buffer moves to the chosen net and beside its driver. A
 # buffer first hung on a memory's old chain leaves that chain without a
 # load when it moves, and the chain goes too, or it stays in the tree and
-# switches for nothing.
-proc hang_buffer {buffer choice} {
+# switches for nothing. While the nets of least cost are tried in turn, the
+# chain is kept, since a later try may come back to it.
+proc hang_buffer {buffer choice {keep_chain 0}} {
     lassign $choice net x y
     set input [$buffer findITerm A]
     set old_net [$input getNet]
     if {$old_net ne $net} {
         if {$old_net ne "NULL"} { $input disconnect }
         $input connect $net
-        if {$old_net ne "NULL"} { remove_idle_chain $old_net }
+        if {$old_net ne "NULL" && !$keep_chain} { remove_idle_chain $old_net }
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -149,14 +150,16 @@ foreach memory $memories {
     set clock_pin [$memory findITerm A_CLK]
     set buffer    [[net_driver [$clock_pin getNet]] getInst]
     set pin       [get_pins [$memory getName]/A_CLK]
+    set start     [[$buffer findITerm A] getNet]
     set best      {}
     foreach choice [nearest_nets $buffer $clock_pin $target $macro_clock_candidates] {
-        hang_buffer $buffer $choice
+        hang_buffer $buffer $choice 1
         estimate_parasitics -placement
         set miss [expr {abs([clock_latency $pin slow] - $target)}]
         if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $choice] }
     }
-    hang_buffer $buffer [lindex $best 1]
+    hang_buffer $buffer [lindex $best 1] 1
+    remove_idle_chain $start
 }
 
 estimate_parasitics -placement
