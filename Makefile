@@ -12,11 +12,10 @@ include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
 include tests/mbist/proof.mk
-include flow/metal_eco.mk
-include tests/eco/eco.mk
+include flow/masks.mk
 include tests/release/release.mk
 
-.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff signoff-base area clean
+.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
 
 all: place
 
@@ -75,22 +74,17 @@ ci:
 
 # The project's own checks run first: the final layout against the floorplan
 # and scan targets, the clock report with its port window, the hand-off
-# views with their densities, the scan shift simulation and its bad-netlist
-# check, the areas, and the memory self-test against injected faults. After
+# views with their densities, the abstract's pins against release 1.4's,
+# the scan shift simulation and its bad-netlist check, the areas, and the
+# memory self-test against injected faults. After
 # the sign-off run the timing views are compared with the routed block on
 # that run's own extraction, within 20 ps, and make fails when they differ
 # by more.
-OWN_CHECKS     := check-final route-clocks views scan-sim scan-sim-faults area mbist-faults
+OWN_CHECKS     := check-final route-clocks views abstract-release scan-sim scan-sim-faults area mbist-faults
 
-# Release 1.3's layout of the grade, signed off as it was built
-signoff-base: route gds final-picture route-timing $(OWN_CHECKS)
+signoff: route gds final-picture route-timing $(OWN_CHECKS)
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory views-compare-signoff SIGNOFF_DIR=$(SIGNOFF_OUT)/full
-
-# Release 1.4: the base layout, revision 0x02's metal change on it, the same
-# own checks on the changed layout, its masks against the base, and the
-# change's sign-off configuration
-signoff: eco-signoff
 
 area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"

@@ -84,15 +84,5 @@ step early          verdict PARTIAL make --no-print-directory early
 step place-160      make GRADE=160 place place-timing
 step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
 
-# ============================================================================
-# Revision 0x02 on the patched copy of the sources
-# ============================================================================
-
-step eco-source     make --no-print-directory eco-source
-step eco-model      make --no-print-directory eco-model-test
-step eco-cases      make --no-print-directory eco-cases-diff eco-cases-diff-fault
-step eco-function   verdict PARTIAL signoff run signoff/rcu_eco.toml --only lock,design,bench --out build/signoff/ci-eco
-step eco-fourstate  make --no-print-directory eco-fourstate
-
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,7 @@
 # ============================================================================
-# eco_masks.py                      Masks that a metal change alters
+# compare_masks.py                  Masks that differ between two layouts
 # ============================================================================
-# Usage: eco_masks.py START.gds FINAL.gds ALLOWED
+# Usage: compare_masks.py START.gds FINAL.gds ALLOWED
 #
 # Run with a Python that has the klayout module. The cells of both layouts
 # must stand in the same places with the same views, so the drawn layers
@@ -106,7 +106,7 @@ def wiring(layout, top, vias, number, datatype):
 
 layers = sorted({(info.layer, info.datatype) for info in start.layer_infos()}
                 | {(info.layer, info.datatype) for info in final.layer_infos()})
-print("eco_masks: %d cell placements and %d vias before, %d after, %d layers" % (len(start_cells), len(start_vias), len(final_vias), len(layers)))
+print("compare_masks: %d cell placements and %d vias before, %d after, %d layers" % (len(start_cells), len(start_vias), len(final_vias), len(layers)))
 print("%-10s %-8s %10s %10s %14s  %s" % ("layer", "purpose", "before", "after", "changed um2", "changed area"))
 changed_masks = set()
 unit = start.dbu
@@ -133,9 +133,9 @@ for number, datatype in layers:
         failures.append("layer %s (%d/%d) changed, %.2f um2, and is not among %s" % (name, number, datatype, area,
                         ", ".join(sorted(allowed))))
 
-print("eco_masks: masks changed: %s" % (", ".join(sorted(changed_masks, key=lambda layer: [k for k, v in names.items() if v == layer][0])) or "none"))
+print("compare_masks: masks changed: %s" % (", ".join(sorted(changed_masks, key=lambda layer: [k for k, v in names.items() if v == layer][0])) or "none"))
 for failure in failures:
-    print("FAIL  eco_masks: " + failure)
+    print("FAIL  compare_masks: " + failure)
 if failures:
     sys.exit(1)
-print("eco_masks: PASS, only %s may differ and the cells are unchanged" % ", ".join(sorted(allowed)))
+print("compare_masks: PASS, only %s may differ and the cells are unchanged" % ", ".join(sorted(allowed)))
