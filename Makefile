@@ -12,6 +12,7 @@ include flow/views.mk
 include flow/power.mk
 include tests/scan/scan.mk
 include tests/mbist/proof.mk
+include tests/reset/proof.mk
 include flow/metal_eco.mk
 include tests/eco/eco.mk
 include tests/release/release.mk
@@ -96,4 +97,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units build/mbist
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units build/mbist build/reset
