@@ -126,16 +126,58 @@ faults = [
      "assign launch_step = op_valid || ram_enable || 1'b1;",
      "launch_gate_closed:"),
 
-    # A bench whose idle state never occurs
+    # Reset pipeline and the early reset at its loads in test mode
+    ("reset_bypass_held", "rcu_reset_sync",
+     "assign rst_early_n = test_mode ? rst_n : stage_early;",
+     "assign rst_early_n = test_mode ? 1'b1 : stage_early;",
+     "rst_early_n in test mode"),
+    ("early_held", "rcu_reset_sync",
+     "    stage_early <= rst_n;\n", "    stage_early <= 1'b1;\n",
+     "rst_early_n in function"),
+    ("clear_bypass_held", "rcu_reset_sync",
+     "assign clear_n     = test_mode ? rst_n : stage_clear;",
+     "assign clear_n     = test_mode ? 1'b1 : stage_clear;",
+     "clear_n in test mode"),
+    ("gate_reset_dropped", "rcu_reset_sync",
+     ".SCE  (test_enable | ~rst_early_n),", ".SCE  (test_enable),",
+     "block: head gate clock rose 0 times"),
+    ("gate_held_open", "rcu_reset_sync",
+     ".SCE  (test_enable | ~rst_early_n),", ".SCE  (1'b1),",
+     "after the release"),
+    ("head_load_in_reset", "rcu_reset_sync",
+     "(accept & (head_pop | ~head_valid));", "(accept & (head_pop | ~head_valid)) | ~ready_reg;",
+     "block: head gate enable is 1 in reset"),
+    ("head_clear_dropped", "rcu_reset_sync",
+     "      head_data <= '0;\n", "      head_data <= '1;\n",
+     "block: head registers not cleared"),
+    ("out_data_set", "rcu_reset_sync",
+     "      out_data <= '0;\n", "      out_data <= '1;\n",
+     "block: out_data is"),
+    ("out_valid_in_reset", "rcu_reset_sync",
+     "assign out_valid = main_valid & rst_early_n;", "assign out_valid = main_valid | ~rst_early_n;",
+     "out_valid 1 in reset"),
+
+    # Benches whose checks never run
     ("idle_never_seen", "rcu_result",
      "!(dut.state inside {NORMALIZE, LEVEL})", "1'b0",
      "level_gate_closed: no idle edge was checked"),
+    ("bypass_never_run", "rcu_reset_sync",
+     "    test_mode = 1'b1;\n", "    test_mode = 1'b0;\n",
+     "a part of the bench made no check"),
 ]
 
-# The engines' gate sits in the CORDIC module, which the detector bench runs
+# The engines' gate sits in the CORDIC module, which the detector bench runs.
+# The reset bench's checks at the block change its clock gate, ingress or egress
 files = {
-    "engine_gate_open": "rtl/rcu_cordic.sv",
-    "idle_never_seen": "tests/units/rcu_result_tb.sv",
+    "engine_gate_open":   "rtl/rcu_cordic.sv",
+    "idle_never_seen":    "tests/units/rcu_result_tb.sv",
+    "gate_reset_dropped": "rtl/rcu_clock_gate.sv",
+    "gate_held_open":     "rtl/rcu_clock_gate.sv",
+    "head_load_in_reset": "rtl/rcu_ingress.sv",
+    "head_clear_dropped": "rtl/rcu_ingress.sv",
+    "out_data_set":       "rtl/rcu_egress.sv",
+    "out_valid_in_reset": "rtl/rcu_egress.sv",
+    "bypass_never_run":   "tests/units/rcu_reset_sync_tb.sv",
 }
 
 with open(out / "list.txt", "w") as listing:
