@@ -65,6 +65,8 @@ step mbist-faults   make --no-print-directory mbist-faults
 step mbist-fault    make --no-print-directory mbist-faults-fault
 step mbist-proof    make --no-print-directory mbist-mutant-proof
 step mbist-refute   make --no-print-directory mbist-mutant-proof-fault
+step reset-proof    make --no-print-directory reset-mutant-proof
+step reset-refute   make --no-print-directory reset-mutant-proof-fault
 
 # ============================================================================
 # Flow through placement
