@@ -9,7 +9,7 @@ set odb_file   $::env(ODB)
 set out_stem   $::env(OUT)
 set port_name  [expr {[info exists ::env(CLOCK_PORT)] ? $::env(CLOCK_PORT) : "clk"}]
 set power_file [expr {[info exists ::env(POWER_TABLE)] ? $::env(POWER_TABLE) : ""}]
-foreach suffix {.txt _levels.tsv _depths.tsv _gates.tsv _shapes.tsv} { file delete ${out_stem}$suffix }
+foreach suffix {.txt _levels.tsv _cells.tsv _depths.tsv _gates.tsv _shapes.tsv} { file delete ${out_stem}$suffix }
 read_db $odb_file
 
 set failures {}
@@ -80,8 +80,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Trace
 # ============================================================================
 
-# Nets as {net level}, tree cells by name as {inst kind level}, and the
-# loads of each net by kind. The port drives the net of level 0.
+# Nets as {net level gated driver}, tree cells by name as {inst kind level gated}, and
+# the loads of each net by kind. The port drives the net of level 0. A cell
+# is gated where a clock gate stands between it and the port, and
+# free-running otherwise, clock gates included.
 set nets     {}
 array set cell_of {}
 array set loads {}
@@ -89,17 +91,17 @@ set sinks    {}
 array set traced {}
 array set visited {}
 
-set queue [list [list [$clock_port getNet] 0 0]]
+set queue [list [list [$clock_port getNet] 0 0 $port_name]]
 while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net level gates
+    lassign $entry net level gates driver
     if {[info exists visited([$net getId])]} {
         fail "net [$net getName] is reached twice, the tree has a loop"
         continue
     }
     set visited([$net getId]) 1
     set index [llength $nets]
-    lappend nets [list $net $level]
+    lappend nets [list $net $level [expr {$gates > 0}] $driver]
     set counts [dict create buffer 0 inverter 0 gate 0 flop 0 memory 0 diode 0]
 
     foreach iterm [$net getITerms] {
@@ -127,8 +129,8 @@ while {[llength $queue]} {
                     fail "$name ([$master getName]) at level [expr {$level + 1}] drives no net"
                     continue
                 }
-                set cell_of($name) [list $inst $cell [expr {$level + 1}]]
-                lappend queue [list $below [expr {$level + 1}] [expr {$gates + ($cell eq "gate")}]]
+                set cell_of($name) [list $inst $cell [expr {$level + 1}] [expr {$gates > 0}]]
+                lappend queue [list $below [expr {$level + 1}] [expr {$gates + ($cell eq "gate")}] $name]
                 dict incr counts $cell
             }
             diode {
@@ -267,29 +269,41 @@ foreach name [array names cell_of] { set depth [expr {max($depth, [lindex $cell_
 for {set level 0} {$level <= $depth} {incr level} {
     set row($level) [dict create buffer 0 inverter 0 gate 0 \
         load_buffer 0 load_inverter 0 load_gate 0 load_flop 0 load_memory 0 load_diode 0 \
-        fanouts {} wire 0.0 internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+        fanouts {} wire 0.0 internal 0.0 switching 0.0 leakage 0.0 total 0.0 free 0 free_total 0.0 free_wire 0.0]
     set masters($level) [dict create]
 }
 foreach name [array names cell_of] {
-    lassign $cell_of($name) inst cell level
+    lassign $cell_of($name) inst cell level gated
     dict incr row($level) $cell
     dict incr masters($level) [[$inst getMaster] getName]
+    if {!$gated} { dict incr row($level) free }
     if {[info exists power($name)]} {
         foreach key {internal switching leakage total} value $power($name) {
             dict set row($level) $key [expr {[dict get $row($level) $key] + $value}]
         }
+        if {!$gated} { dict set row($level) free_total [expr {[dict get $row($level) free_total] + [lindex $power($name) 3]}] }
     }
 }
+set table [open ${out_stem}_cells.tsv w]
+puts $table [join {cell master kind level gated fanout wire_um internal_mw switching_mw leakage_mw total_mw} \t]
 foreach entry $nets length $lengths index [lsort -integer [array names loads]] {
-    set level [lindex $entry 1]
+    lassign $entry net level gated driver
     set fanout 0
     dict for {load count} $loads($index) {
         dict incr row($level) load_$load $count
         incr fanout $count
     }
+    if {$level} {
+        lassign $cell_of($driver) inst cell cell_level cell_gated
+        set values [lrepeat 4 -]
+        if {[info exists power($driver)]} { set values [lmap value $power($driver) { format %.6f [expr {1000.0 * $value}] }] }
+        puts $table [join [list $driver [[$inst getMaster] getName] $cell $level $cell_gated $fanout [format %.1f $length] {*}$values] \t]
+    }
     dict lappend row($level) fanouts $fanout
     dict set row($level) wire [expr {[dict get $row($level) wire] + $length}]
+    if {!$gated} { dict set row($level) free_wire [expr {[dict get $row($level) free_wire] + $length}] }
 }
+close $table
 
 proc summary {values} {
     set sorted [lsort -real $values]
@@ -298,31 +312,38 @@ proc summary {values} {
 
 set columns {level drivers buffers inverters gates masters \
     driven_repeaters driven_gates driven_flops driven_memories driven_diodes \
-    fanout_min fanout_mean fanout_max wire_um internal_mw switching_mw leakage_mw total_mw}
+    fanout_min fanout_mean fanout_max wire_um free_wire_um free_cells internal_mw switching_mw leakage_mw total_mw free_mw}
 set table [open ${out_stem}_levels.tsv w]
 puts $table [join $columns \t]
 set lines {}
-set totals [dict create wire 0.0 total 0.0 cells 0]
+set totals [dict create wire 0.0 free_wire 0.0 total 0.0 cells 0 free 0 free_total 0.0]
 for {set level 0} {$level <= $depth} {incr level} {
     set r $row($level)
     set drivers [expr {$level ? [dict get $r buffer] + [dict get $r inverter] + [dict get $r gate] : 1}]
     lassign [summary [dict get $r fanouts]] fanout_min fanout_mean fanout_max
     set master_text [join [lmap {master count} [lsort -stride 2 -index 0 -dictionary [dict get $masters($level)]] { string cat [string map {sg13g2_ {}} $master] :$count }] { }]
     if {$level == 0} { set master_text port }
-    set power_values [lmap key {internal switching leakage total} {
-        expr {$power_file eq "" || $level == 0 ? "" : [format %.4f [expr {1000.0 * [dict get $r $key]}]]}
-    }]
+    set power_values {}
+    foreach key {internal switching leakage total free_total} {
+        lappend power_values [expr {$power_file eq "" || $level == 0 ? "-" : [format %.4f [expr {1000.0 * [dict get $r $key]}]]}]
+    }
     puts $table [join [list $level $drivers [dict get $r buffer] [dict get $r inverter] [dict get $r gate] $master_text \
         [expr {[dict get $r load_buffer] + [dict get $r load_inverter]}] [dict get $r load_gate] \
         [dict get $r load_flop] [dict get $r load_memory] [dict get $r load_diode] \
-        $fanout_min [format %.2f $fanout_mean] $fanout_max [format %.1f [dict get $r wire]] {*}$power_values] \t]
+        $fanout_min [format %.2f $fanout_mean] $fanout_max [format %.1f [dict get $r wire]] [format %.1f [dict get $r free_wire]] \
+        [expr {$level ? [dict get $r free] : 1}] {*}$power_values] \t]
     lappend lines [list $level $drivers $master_text \
         [expr {[dict get $r load_buffer] + [dict get $r load_inverter]}] [dict get $r load_gate] \
         [dict get $r load_flop] [dict get $r load_memory] $fanout_min $fanout_mean $fanout_max \
-        [dict get $r wire] [lindex $power_values 3]]
+        [dict get $r wire] [lindex $power_values 3] [expr {$level ? [dict get $r free] : 1}] [lindex $power_values 4]]
     dict set totals wire  [expr {[dict get $totals wire] + [dict get $r wire]}]
+    dict set totals free_wire [expr {[dict get $totals free_wire] + [dict get $r free_wire]}]
     dict set totals total [expr {[dict get $totals total] + [dict get $r total]}]
-    if {$level} { dict incr totals cells $drivers }
+    dict set totals free_total [expr {[dict get $totals free_total] + [dict get $r free_total]}]
+    if {$level} {
+        dict incr totals cells $drivers
+        dict incr totals free [dict get $r free]
+    }
 }
 close $table
 
@@ -474,23 +495,32 @@ proc say {channel line} {
     puts "clock tree: $line"
 }
 
+proc milliwatts {value} {
+    if {$value eq "-"} { return - }
+    format %.3f $value
+}
+
 set sink_total [llength $sinks]
 say $text "[file normalize $odb_file], port $port_name"
 say $text "[dict get $totals cells] tree cells, $sink_total sinks, depth [lindex [lindex $depth_lines 0] 0] to [lindex [lindex $depth_lines end] 0]"
-say $text [format "wire %.1f um, %d nets routed, %d by half-perimeter" [dict get $totals wire] $length_method(routed) $length_method(estimated)]
+say $text [format "wire %.1f um, %.1f um of it on free-running nets, %d nets routed, %d by half-perimeter" \
+    [dict get $totals wire] [dict get $totals free_wire] $length_method(routed) $length_method(estimated)]
 if {$power_file ne ""} {
-    say $text [format "power %.3f mW in the tree cells, from %s; the port net's own switching is not in the table" \
-        [expr {1000.0 * [dict get $totals total]}] [file normalize $power_file]]
+    say $text [format "power %.3f mW in the tree cells, %.3f mW of it in the %d free-running ones, from %s" \
+        [expr {1000.0 * [dict get $totals total]}] [expr {1000.0 * [dict get $totals free_total]}] [dict get $totals free] \
+        [file normalize $power_file]]
+    say $text "The port net's switching is not in the table, since no cell drives it."
 }
 say $text ""
-say $text "Levels: cells of each level, the loads on their nets, fanout per driver"
-say $text [format "%5s %7s %8s %6s %7s %7s %7s %7s %7s %10s %8s  %s" \
-    level drivers repeat gates flops memory fan_min mean max wire_um mW masters]
+say $text "Levels: cells of each level, free-running ones among them, the loads on their nets, fanout per driver"
+say $text [format "%5s %7s %5s %7s %6s %6s %6s %7s %6s %6s %9s %7s %7s  %s" \
+    level drivers free repeat gates flops memory fan_min mean max wire_um mW free_mW masters]
 foreach line $lines {
-    lassign $line level drivers master_text repeaters gates flops memories fanout_min fanout_mean fanout_max wire power_mw
-    say $text [format "%5d %7d %8d %6d %7d %7d %7d %7.2f %7d %10.1f %8s  %s" \
-        $level $drivers $repeaters $gates $flops $memories $fanout_min $fanout_mean $fanout_max $wire \
-        [expr {$power_mw eq "" ? "-" : [format %.3f $power_mw]}] $master_text]
+    lassign $line level drivers master_text repeaters gates flops memories fanout_min fanout_mean fanout_max wire \
+        power_mw free free_mw
+    say $text [format "%5d %7d %5d %7d %6d %6d %6d %7d %6.2f %6d %9.1f %7s %7s  %s" \
+        $level $drivers $free $repeaters $gates $flops $memories $fanout_min $fanout_mean $fanout_max $wire \
+        [milliwatts $power_mw] [milliwatts $free_mw] $master_text]
 }
 say $text ""
 say $text "Sink depth: buffers, inverters and clock gates from the port to the pin"
