@@ -18,7 +18,7 @@ CLOCK_FAULT    := $(CLOCK_DIR)/fault
 # set on the command line.
 CLOCK_POWER    := $(if $(filter command line,$(origin POWER_TABLE)),$(POWER_TABLE))
 
-.PHONY: clock-tree-report clock-tree-picture clock-tree-report-fault
+.PHONY: clock-tree-report clock-tree-picture clock-tree-compare clock-tree-report-fault
 
 # ============================================================================
 # Report
@@ -43,6 +43,18 @@ clock-tree-report:
 clock-tree-picture: clock-tree-report
 	$(TIMEOUT) 300 $(PYTHON_EXE) flow/clock_tree_picture.py $(CLOCK_STEM)_shapes.tsv $(CLOCK_STEM).png \
 	    "$(CLOCK_ODB)"
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+# Two reports level by level, each named by its stem, such as
+# make clock-tree-compare BEFORE=build/clock_tree/r12/6_final_clock_tree AFTER=build/clock_tree/rcu_160/6_final_clock_tree
+COMPARE_OUT    ?= $(AFTER)_compare.txt
+
+clock-tree-compare:
+	@test -n "$(BEFORE)" -a -n "$(AFTER)" || { echo "clock_tree.mk: BEFORE and AFTER must name two reports' stems"; exit 1; }
+	$(TIMEOUT) 120 $(PYTHON_EXE) flow/compare_clock_trees.py $(BEFORE) $(AFTER) $(COMPARE_OUT)
 
 # ============================================================================
 # Bad inputs
