@@ -674,6 +674,10 @@ spare-cell report           the release 1.0 placement, which has no spare
 slack comparison            a sign-off table cut to 60 setup rows, a missing
                             sign-off folder, a row whose slack is not a number
 clock report                an ingress register clocked straight from the port
+clock tree report           a copy of the final layout with one leaf buffer's
+                            input cut, a power table without the root buffer
+                            and a clock port that the layout lacks (``make
+                            clock-tree-report-fault``)
 scan shift simulation       two chains crossed and one cut, named exactly
 LEF view check              a changed outline and a removed obstruction, a
                             TopMetal1 obstruction with one space between
