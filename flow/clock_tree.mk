@@ -61,8 +61,10 @@ clock-tree-compare:
 # ============================================================================
 
 # Three bad inputs, each of which must fail with its own message: a copy of
-# the stage whose first leaf buffer has its input cut, a copy of the power
-# table without one tree cell, and a clock port that the stage lacks.
+# the stage in which the buffer ahead of the first register by name has its
+# input cut, a copy of the power table without the root buffer, and a clock
+# port that the stage lacks. Without POWER_TABLE the table is made from the
+# stage, every instance at no power.
 CLOCK_FAULT_TABLE := $(if $(CLOCK_POWER),$(CLOCK_POWER),$(CLOCK_FAULT)/made.tsv)
 
 clock-tree-report-fault:
