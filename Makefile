@@ -10,6 +10,7 @@ include flow/grades.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/power.mk
+include flow/clock_tree.mk
 include tests/scan/scan.mk
 include tests/mbist/proof.mk
 include flow/metal_eco.mk
