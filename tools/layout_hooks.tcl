@@ -40,3 +40,14 @@ proc write_path_table {file args} {
 proc estimate_by_extraction_rules {rules_file} {
     set_extraction_rules_file -flow $rules_file
 }
+
+# Placement and the repairs give the slack beyond their targets back for
+# area and power, and price power by the workload's port trace, which the
+# steps simulate through the netlist, rather than by a default activity.
+# An area share of 1 % for 1 % of power also prices the registers' clock
+# pins by their clock, and placement then lines registers up for it.
+proc price_workload_power {vcd} {
+    set_opt_config -spend_slack 1
+    set_power_test -input_vcd $vcd -scope rcu_tb/dut
+    set_opt_config -area_per_power 1
+}
