@@ -30,9 +30,13 @@ FINAL_DEF      := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/6_final.v
 FINAL_GDS      := $(BUILD_DIR)/6_final.gds
 FINAL_PICTURE  := $(BUILD_DIR)/6_final.png
+PORT_VCD       := $(BUILD_DIR)/ports.vcd
 
 FLOW_COMMON    := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
+PORTS_FILES    := tools/sim_ports.sh flow/rcu_port_dump.sv tests/scan/sg13g2_slgcp_1.v $(RTL_FILES) \
+                  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null) \
+                  tests/cases/workload.stim.hex tests/cases/workload.expect.hex
 PLACE_TCL      := flow/place.tcl flow/capture.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/fanout_trees.tcl
 CTS_TCL        := flow/cts.tcl flow/macro_clock.tcl flow/cts_shift.tcl
 GROUTE_TCL     := flow/global_route.tcl
@@ -48,7 +52,7 @@ GDS_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
-.PHONY: synth floorplan place place-timing place-pictures cts cts-timing cts-clocks global-route route eco route-timing \
+.PHONY: synth floorplan ports place place-timing place-pictures cts cts-timing cts-clocks global-route route eco route-timing \
         route-clocks gds gds-pictures final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
 FORCE:
 
@@ -62,14 +66,17 @@ $(BUILD_DIR)/synth.stamp: $(GRADE_FILE) FORCE
 $(BUILD_DIR)/floorplan.stamp: $(GRADE_FILE) $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/tools.mk
 
-$(BUILD_DIR)/place.stamp: $(GRADE_FILE) $(FLOORPLAN_ODB) FORCE
-	@$(STAMP) $@ $(GRADE_FILE) $(FLOORPLAN_ODB) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
+$(BUILD_DIR)/ports.stamp: $(GRADE_FILE) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(PORTS_FILES)
 
-$(BUILD_DIR)/cts.stamp: $(GRADE_FILE) $(PLACE_ODB) FORCE
-	@$(STAMP) $@ $(GRADE_FILE) $(PLACE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) tools/tools.mk
+$(BUILD_DIR)/place.stamp: $(GRADE_FILE) $(FLOORPLAN_ODB) $(PORT_VCD) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(FLOORPLAN_ODB) $(PORT_VCD) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
 
-$(BUILD_DIR)/global_route.stamp: $(GRADE_FILE) $(CTS_ODB) FORCE
-	@$(STAMP) $@ $(GRADE_FILE) $(CTS_ODB) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) tools/tools.mk
+$(BUILD_DIR)/cts.stamp: $(GRADE_FILE) $(PLACE_ODB) $(PORT_VCD) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(PLACE_ODB) $(PORT_VCD) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) tools/tools.mk
+
+$(BUILD_DIR)/global_route.stamp: $(GRADE_FILE) $(CTS_ODB) $(PORT_VCD) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(CTS_ODB) $(PORT_VCD) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) tools/tools.mk
 
 $(BUILD_DIR)/route.stamp: $(GRADE_FILE) $(GROUTE_ODB) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(GROUTE_ODB) $(SDC_FILES) $(FLOW_COMMON) $(ROUTE_TCL) tools/tools.mk
@@ -102,13 +109,25 @@ $(FLOORPLAN_ODB): $(BUILD_DIR)/floorplan.stamp
 	@grep -E "^(floorplan|macros: [nc]|pins|scan swap):" $(BUILD_DIR)/floorplan.log
 
 # ============================================================================
+# Workload port trace
+# ============================================================================
+
+# Placement, the clock tree stage and the global route's repairs price power
+# by the workload's activity, simulated from this trace of the block's ports
+# at the grade's period.
+ports: $(PORT_VCD)
+
+$(PORT_VCD): $(BUILD_DIR)/ports.stamp
+	bash tools/sim_ports.sh $@ $(FUNC_PERIOD)
+
+# ============================================================================
 # Placement
 # ============================================================================
 
 place: $(PLACE_ODB)
 
 $(PLACE_ODB): $(BUILD_DIR)/place.stamp
-	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl \
+	PORT_VCD=$(PORT_VCD) IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/place.log; exit 1; }
 	@grep -E "^(scan stitch|wns|tns)" $(BUILD_DIR)/place.log
 
@@ -127,7 +146,7 @@ place-pictures: $(PLACE_ODB)
 cts: $(CTS_ODB)
 
 $(CTS_ODB): $(BUILD_DIR)/cts.stamp
-	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl \
+	PORT_VCD=$(PORT_VCD) IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
 	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/cts_shift.log flow/cts_shift.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/cts_shift.log; exit 1; }
@@ -153,7 +172,7 @@ cts-clocks: $(CTS_ODB)
 global-route: $(GROUTE_ODB)
 
 $(GROUTE_ODB): $(BUILD_DIR)/global_route.stamp
-	IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl \
+	PORT_VCD=$(PORT_VCD) IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route.log; exit 1; }
 	@grep -E "^global route:|$(GROUTE_NOTES)" $(BUILD_DIR)/global_route.log
 

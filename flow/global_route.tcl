@@ -23,6 +23,7 @@ set setup_rules [corner_rules slow $out_dir]
 set hold_rules  [corner_rules fast $out_dir]
 estimate_by_extraction_rules $setup_rules
 set_dont_use $dont_use_cells
+price_workload_power $::env(PORT_VCD)
 set_routing_layers -signal $signal_layers
 hold_clock_tree
 

@@ -12,6 +12,7 @@ read_db $in_dir/2_floorplan.odb
 read_sdc $sdc_file
 load_layer_rc
 set_dont_use $dont_use_cells
+price_workload_power $::env(PORT_VCD)
 set_routing_layers -signal $signal_layers
 
 # ============================================================================
