@@ -45,3 +45,21 @@ gds   = "$build/6_final.gds"
 # testbench's period_ns argument.
 [power]
 workload = "+test=workload +period_ns=6.25 +verilator+error+limit+100"
+
+# ============================================================================
+# Targets of release 1.5
+# ============================================================================
+
+# Timing as releases 1.3 and 1.4 signed off
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.15
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.05
+
+# Power on the workload: release 1.2 (r20, 25.54 mW) plus 2 %
+[[goal]]
+figure = "power_mw"
+max    = 26.05
