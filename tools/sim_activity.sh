@@ -2,7 +2,7 @@
 # ============================================================================
 # sim_activity.sh                  Workload activity of a netlist with Poppy
 # ============================================================================
-# Usage: tools/sim_activity.sh NETLIST OUTDIR PERIOD_NS [THREADS]
+# Usage: [BENCH_DIR=DIR] tools/sim_activity.sh NETLIST OUTDIR PERIOD_NS [THREADS]
 
 set -euo pipefail
 
@@ -15,6 +15,7 @@ out=$2
 period=$3
 threads=${4:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
+bench_dir=$(realpath "${BENCH_DIR:-$root}")
 liberty=${FLOW_HOME:?}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 memories=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -30,16 +31,17 @@ if grep -q "^module sg13g2_slgcp_1\b" "$out/cells.v"; then
     exit 1
 fi
 
-# Bench files from the design description
+# Bench files from the design description of the bench's checkout, which
+# also holds the cases that the bench reads
+cd "$bench_dir"
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # Workload from reset, four states, activity of every net and pin below dut
-cd "$root"
 status=0
 /usr/bin/time -f "activity: simulation took %e s, peak memory %M kB" -o "$out/time.txt" \
     timeout 3600 poppy sim --threads "$threads" --build-threads "$threads" --top rcu_tb --seed 1 \
     -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
-    "$out/cells.v" tests/scan/sg13g2_slgcp_1.v \
+    "$out/cells.v" "$root/tests/scan/sg13g2_slgcp_1.v" \
     "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
@@ -58,4 +60,4 @@ if [ ! -s "$out/activity.saif" ]; then
     echo "activity: FAIL, no activity file written"
     exit 1
 fi
-echo "activity: $out/activity.saif, workload at $period ns"
+echo "activity: $out/activity.saif, workload at $period ns, bench of $bench_dir"
