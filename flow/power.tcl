@@ -3,24 +3,70 @@
 # ============================================================================
 
 source flow/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memories $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set timing_corners typical
-array set cell_corner   {typical typ_1p20V_25C}
-array set memory_corner {typical typ_1p20V_25C}
-source flow/common.tcl
-source flow/extraction.tcl
 
-set odb_file $::env(ODB)
-set saif     $::env(SAIF)
-set out_dir  $::env(OUT_DIR)
-set stage    [file rootname [file tail $odb_file]]
+set def_file       $::env(DEF)
+set activity_table $::env(ACTIVITY)
+set out_dir        $::env(OUT_DIR)
+set stage          [file rootname [file tail $def_file]]
 file mkdir $out_dir
 
-read_db $odb_file
-set tree_built [expr {![string match {[123]_*} $stage]}]
-set ::clock_tree_built $tree_built
-read_sdc $sdc_file
-if {$tree_built} { set_propagated_clock [all_clocks] }
-load_layer_rc
+# ============================================================================
+# Views
+# ============================================================================
+
+# The power engine carries activities forward from the inputs and never
+# across a clock-to-output arc, and the memories hold no register group
+# from which it could start again. Each memory output and the register that
+# it loads would keep an activity of 0 whatever is set on them, so the
+# memories are read with their A_DOUT arc combinational. Its delay and slew
+# tables stay as they are.
+proc memory_liberty {memory} {
+    set kit_file $::memories/lib/${memory}_typ_1p20V_25C.lib
+    if {[info exists ::env(MEMORY_LIBERTY)] && $::env(MEMORY_LIBERTY) eq "kit"} { return $kit_file }
+    set file [open $kit_file]
+    set text [read $file]
+    close $file
+    set bus [string first "bus(A_DOUT)" $text]
+    if {$bus < 0 || ![regexp -indices -start $bus {timing_type\s*:\s*rising_edge\s*;} $text arc]} {
+        error "power: no clock arc of A_DOUT in $kit_file"
+    }
+    set copy $::out_dir/${memory}_typ_1p20V_25C.lib
+    set file [open $copy w]
+    puts -nonewline $file [string replace $text {*}$arc "timing_type : combinational ;"]
+    close $file
+    return $copy
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach memory [list $sample_memory $table_memory] {
+    read_lef $memories/lef/$memory.lef
+    read_liberty [memory_liberty $memory]
+}
+read_def $def_file
+source flow/extraction.tcl
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+# Under a clock the engine gives each pin of the clock network the clock's
+# full rate wherever its propagation has not been, and it never starts from
+# a clock, so the memory outputs behind their combinational arc took that
+# rate. No clock is defined here, and clk is an input like the others. The
+# ports take their drive and load from the constraints' own lines, since
+# deleting the clock after reading the constraints crashed the timer.
+set period $func_period
+set constraints [file join [file dirname $sdc_file] rcu_common.sdc]
+set file [open $constraints]
+set port_lines [regexp -all -inline -line {^set_(?:driving_cell|load)\s.*$} [read $file]]
+close $file
+if {![llength $port_lines]} { error "power: no drive or load of the ports in $constraints" }
+foreach line $port_lines { eval $line }
 
 # ============================================================================
 # Parasitics
@@ -30,76 +76,123 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
     set parasitics $::env(PARASITICS)
 } elseif {[string match 6_* $stage]} {
     set parasitics extracted
-} elseif {[string match 5_* $stage]} {
-    set parasitics global_routing
 } else {
     set parasitics placement
 }
 switch $parasitics {
-    placement      { estimate_parasitics -placement }
-    global_routing {
-        estimate_by_extraction_rules $platform/rcx_patterns.rules
-        estimate_parasitics -global_routing
+    placement {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
     }
-    extracted      { read_extraction $out_dir/${stage}_power }
-    default        { error "power: PARASITICS must be placement, global_routing or extracted" }
+    extracted {
+        define_process_corner -ext_model_index 0 typical
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $out_dir/$stage.spef
+        read_at_corners $out_dir/$stage.spef typical
+        file delete $out_dir/$stage.spef
+    }
+    default { error "power: PARASITICS must be placement or extracted" }
 }
-puts "power: $odb_file, $parasitics parasitics, typical corner"
+puts "power: $def_file, $parasitics parasitics, typical corner"
 
 # ============================================================================
 # Activity
 # ============================================================================
 
-read_saif -scope rcu_tb/dut $saif
+# Each pin takes its own line of the table, else its net's line, as the
+# memory pins do, for which the simulation writes no scope.
+proc plain {name} { string map {\\ {}} $name }
 
-# The simulation writes no scope for the memories, so each memory pin takes
-# the activity of an annotated pin on its net.
-proc annotated {pin} { expr {[lindex [get_property $pin activity] 2] in {saif clock user}} }
-set copies {}
-foreach inst [sta::network_leaf_instances] {
-    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-    foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [annotated $pin]} continue
-        foreach other [get_pins -quiet -of_objects [$pin net]] {
-            if {$other ne $pin && [annotated $other]} {
-                lappend copies $pin {*}[lrange [get_property $other activity] 0 1]
-                break
-            }
-        }
-    }
+array set saif {}
+set file [open $activity_table]
+if {[gets $file] ne "kind\tname\trate\tduty"} { error "power: $activity_table has no header line" }
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] kind name rate duty
+    set saif($kind:$name) [list $rate $duty]
 }
-set period [get_property [lindex [all_clocks] 0] period]
-foreach {pin rate duty} $copies {
-    set_power_activity -pins $pin -activity [expr {$rate * $period * 1e-9}] -duty $duty
-}
-puts "power: [expr {[llength $copies] / 3}] memory pins take their nets' activity"
+close $file
 
-# Pins of the clock network take the clock's activity, the rest the file's.
-set pins       0
-set annotated  0
+set pins        0
+set annotated   0
+set from_nets   0
+set given       {}
 set unannotated [open $out_dir/unannotated.txt w]
 foreach inst [sta::network_leaf_instances] {
     if {[$inst liberty_cell] eq "NULL"} continue
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
         incr pins
-        if {[annotated $pin]} {
-            incr annotated
+        set name [plain [get_full_name $pin]]
+        set net  [plain [get_full_name [$pin net]]]
+        if {[info exists saif(pin:$name)]} {
+            set activity $saif(pin:$name)
+        } elseif {[info exists saif(net:$net)]} {
+            set activity $saif(net:$net)
+            incr from_nets
         } else {
-            puts $unannotated [get_full_name $pin]
+            puts $unannotated $name
+            continue
         }
+        sta::set_power_pin_activity $pin {*}$activity
+        lappend given $pin $activity
+        incr annotated
     }
 }
 close $unannotated
+foreach port [get_ports *] {
+    set name [plain [get_full_name $port]]
+    if {[info exists saif(net:$name)]} { sta::set_power_input_port_activity $port {*}$saif(net:$name) }
+}
+array unset saif
 
-set clock_port  [get_ports clk]
-set clock_rate  [lindex [get_property $clock_port activity] 0]
-puts [format "power: %d of %d pins annotated, clock %.4g transitions a period" \
-    $annotated $pins [expr {$clock_rate * $period * 1e-9}]]
+set clock_rate [lindex [get_property [get_ports clk] activity] 0]
+puts [format "power: %d of %d pins annotated, %d from their nets, clock %.4g transitions a period" \
+    $annotated $pins $from_nets [expr {$clock_rate * $period * 1e-9}]]
+
+# The engine keeps a set activity only on pins that its propagation
+# reaches, and reports any other pin with the activity it found there.
+set dropped 0
+set dropped_file [open $out_dir/dropped.txt w]
+foreach {pin activity} $given {
+    lassign $activity rate duty
+    lassign [get_property $pin activity] engine_rate engine_duty
+    if {abs($engine_rate - $rate) > 1e-4 * $rate + 1.0 || abs($engine_duty - $duty) > 2e-3} {
+        puts $dropped_file "[plain [get_full_name $pin]]\t$rate\t$duty\t$engine_rate\t$engine_duty"
+        incr dropped
+    }
+}
+close $dropped_file
+puts "power: $dropped annotated pins keep another activity in the power engine"
 
 # ============================================================================
 # Clock network
 # ============================================================================
+
+# Registers are cells with a register clock pin, clock gates cells with
+# a clock input that is not one.
+array set cell_class {}
+proc cell_class {master} {
+    set name [$master getName]
+    if {[info exists ::cell_class($name)]} { return $::cell_class($name) }
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set class other
+    if {[$master isBlock]} {
+        set class memory
+    } elseif {$cell eq ""} {
+        set class none
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set class buffer
+    } else {
+        foreach port [get_lib_pins -quiet -of_objects $cell] {
+            if {[get_property $port is_register_clock]} {
+                set class register
+                break
+            }
+            if {[get_property $port is_clock] && [get_property $port direction] eq "input"} { set class gate }
+        }
+    }
+    set ::cell_class($name) $class
+}
 
 # From the clock port through buffers, inverters and clock gates to the
 # clock pins of registers and memories. Each sink keeps the gate nearest
@@ -107,7 +200,6 @@ puts [format "power: %d of %d pins annotated, clock %.4g transitions a period" \
 array set clock_cell {}
 array set sink_gate  {}
 set strays {}
-proc bare {name} { string map {\\ {}} $name }
 
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -119,32 +211,27 @@ proc output_net {inst} {
 proc walk_clock {net gate} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        set name   [bare [$inst getName]]
-        set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
-        if {[$master isBlock] || ($cell ne "" && [get_property $cell is_sequential] && ![get_property $cell is_clock_gate])} {
+        set inst  [$iterm getInst]
+        set name  [plain [$inst getName]]
+        set class [cell_class [$inst getMaster]]
+        if {$class in {memory register}} {
             set ::sink_gate($name) $gate
             continue
         }
         set below [output_net $inst]
-        if {$cell eq "" || $below eq "NULL"} {
+        if {$class ni {gate buffer} || $below eq "NULL"} {
             lappend ::strays "$name/[[$iterm getMTerm] getName]"
-            continue
-        }
-        if {[get_property $cell is_clock_gate]} {
+        } elseif {$class eq "gate"} {
             set ::clock_cell($name) gate
             walk_clock $below $name
-        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        } else {
             set ::clock_cell($name) buffer
             walk_clock $below $gate
-        } else {
-            lappend ::strays "$name/[[$iterm getMTerm] getName]"
         }
     }
 }
 
-set clock_net [[[block] findBTerm clk] getNet]
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 walk_clock $clock_net -
 foreach stray $strays { puts "power: clock reaches $stray, neither buffer, gate nor register" }
 
@@ -157,10 +244,9 @@ foreach stray $strays { puts "power: clock reaches $stray, neither buffer, gate 
 proc instance_kind {inst name} {
     if {[info exists ::clock_cell($name)]} { return $::clock_cell($name) }
     set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$master isBlock]} { return memory }
-    set cell [$inst liberty_cell]
-    if {$cell eq "NULL" || [$master getName] in $::fill_cells} { return none }
-    if {[get_property $cell is_sequential]} { return register }
+    set class  [cell_class $master]
+    if {$class eq "none" || [$master getName] in $::fill_cells} { return none }
+    if {$class in {memory register}} { return $class }
     return logic
 }
 
@@ -170,7 +256,7 @@ proc loads_of {inst} {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         foreach load [$net getITerms] {
-            if {[$load getIoType] eq "INPUT"} { lappend loads [bare [[$load getInst] getName]] }
+            if {[$load getIoType] eq "INPUT"} { lappend loads [plain [[$load getInst] getName]] }
         }
         foreach port [$net getBTerms] {
             if {[$port getIoType] eq "OUTPUT"} { lappend loads port:[$port getName] }
@@ -184,7 +270,7 @@ set records   {}
 set registers {}
 set gate_rate {}
 foreach inst [sta::network_leaf_instances] {
-    set name [get_full_name $inst]
+    set name [plain [get_full_name $inst]]
     set kind [instance_kind $inst $name]
     lassign [sta::instance_power $inst $scene] internal switching leakage
     set gate ""
@@ -204,22 +290,19 @@ foreach inst [sta::network_leaf_instances] {
 }
 
 # A register's clock-pin power is its internal power once every pin but the
-# clock pin is held still, each at its own duty. The activities are all read
-# before any is set, since each change sends the next read through the whole
-# propagation again.
-set still {}
+# clock pin is held still, each at its own duty.
+array set duty_of {}
+foreach {pin activity} $given { set duty_of($pin) [lindex $activity 1] }
 foreach inst $registers {
     foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[$pin is_pwr_gnd] || [get_property $pin is_clock]} continue
-        lappend still $pin [lindex [get_property $pin activity] 1]
+        if {[$pin is_pwr_gnd] || ![info exists duty_of($pin)]} continue
+        if {[get_property [$pin liberty_port] is_register_clock]} continue
+        sta::set_power_pin_activity $pin 0 $duty_of($pin)
     }
-}
-foreach {pin duty} $still {
-    set_power_activity -pins $pin -activity 0 -duty $duty
 }
 array set clock_pin {}
 foreach inst $registers {
-    set clock_pin([get_full_name $inst]) [lindex [sta::instance_power $inst $scene] 0]
+    set clock_pin([plain [get_full_name $inst]]) [lindex [sta::instance_power $inst $scene] 0]
 }
 
 # ============================================================================
@@ -246,18 +329,20 @@ close $gates
 # Loads of each input port
 set ports [open $out_dir/ports.tsv w]
 puts $ports "port\tloads"
-foreach port [[block] getBTerms] {
+foreach port [[ord::get_db_block] getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
     set loads {}
-    foreach load [[$port getNet] getITerms] { lappend loads [bare [[$load getInst] getName]] }
+    foreach load [[$port getNet] getITerms] { lappend loads [plain [[$load getInst] getName]] }
     puts $ports "[$port getName]\t[join [lsort -unique $loads] " "]"
 }
 close $ports
 
+set memory_views [expr {[info exists ::env(MEMORY_LIBERTY)] && $::env(MEMORY_LIBERTY) eq "kit" ? "kit" : "combinational A_DOUT"}]
 set summary [open $out_dir/summary.tsv w]
-foreach {key value} [list stage $stage odb [file normalize $odb_file] saif [file normalize $saif] \
-                         parasitics $parasitics period_ns $period pins $pins annotated $annotated \
-                         clock_rate $clock_rate strays [llength $strays]] {
+foreach {key value} [list stage $stage def [file normalize $def_file] activity [file normalize $activity_table] \
+                         parasitics $parasitics memory_views $memory_views period_ns $period pins $pins \
+                         annotated $annotated from_nets $from_nets dropped $dropped clock_rate $clock_rate \
+                         strays [llength $strays]] {
     puts $summary "$key\t$value"
 }
 close $summary

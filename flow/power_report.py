@@ -8,9 +8,10 @@ import hashlib
 import json
 import os
 import re
-import statistics
 import sys
 from collections import defaultdict
+
+import power_compare
 
 UNITS = ["u_reset", "u_ingress", "u_csr", "u_sample", "u_diff", "u_sign", "u_seq"] \
     + [f"g_lane[{lane}]" for lane in range(6)] \
@@ -37,11 +38,20 @@ def read_table(path):
         return list(csv.DictReader(file, delimiter="\t"))
 
 
+SUMMARY_KEYS = ["stage", "parasitics", "memory_views", "period_ns", "pins", "annotated", "from_nets", "dropped",
+                "clock_rate", "strays"]
+
+
 def read_summary(path):
+    if not os.path.isfile(path):
+        fail(f"no {path}")
     summary = {}
     for line in open(path):
         key, _, value = line.rstrip("\n").partition("\t")
         summary[key] = value
+    missing = [key for key in SUMMARY_KEYS if key not in summary]
+    if missing:
+        fail(f"{path} gives no {missing[0]}")
     return summary
 
 
@@ -231,7 +241,7 @@ def mw(watts):
 # Comparison with the sign-off
 # ============================================================================
 
-def compare(cells, total, report_path, def_path):
+def compare(total, power_dir, report_path, def_path):
     if not os.path.isfile(report_path):
         fail(f"no sign-off report {report_path}")
     report = json.load(open(report_path))
@@ -239,50 +249,23 @@ def compare(cells, total, report_path, def_path):
     if not digest or digest not in report.get("inputs", {}).values():
         fail(f"{report_path} is not a sign-off run of {def_path}")
     signoff = report.get("figures", {}).get("power_mw")
-    if signoff is None:
+    if not isinstance(signoff, (int, float)) or signoff <= 0:
         fail(f"{report_path} has no power_mw")
+
+    # The sign-off's own instance table lies beside its report.
+    instances = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    if os.path.isfile(instances):
+        power_compare.compare(power_compare.read_report(power_dir), power_compare.read_signoff(instances))
+    else:
+        print(f"power: no instance table {instances}, totals compared alone")
+
     ours = total * 1e3
     difference = 100.0 * (ours - signoff) / signoff
-    print(f"power: total {ours:.3f} mW, sign-off {signoff:.3f} mW, {difference:+.1f} %")
-    if abs(difference) <= COMPARE_LIMIT:
-        print(f"power: within {COMPARE_LIMIT} % of the sign-off")
-        return
-
-    # Beyond the limit, the sign-off's own instance table beside its report
-    # shows where the two differ.
-    instances = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
-    if not os.path.isfile(instances):
-        fail(f"{difference:+.1f} % from the sign-off, and no {instances} to explain it")
-    theirs = {row["instance"]: row for row in read_table(instances)}
-    ours_by_name = {cell["instance"]: cell for cell in cells}
-    missing = [name for name in ours_by_name if name not in theirs]
-    extra = [name for name, row in theirs.items() if name not in ours_by_name and float(row["total_w"]) != 0.0]
-    if missing or extra:
-        fail(f"{difference:+.1f} % from the sign-off, whose instances differ from these "
-             f"({len(missing)} here alone, {len(extra)} there alone)")
-    parts = defaultdict(float)
-    for name, cell in ours_by_name.items():
-        row = theirs[name]
-        kind = cell["kind"] if cell["kind"] in ("register", "memory", "logic") else "clock tree"
-        for part in ("internal", "switching", "leakage"):
-            parts[(kind, part)] += float(row[f"{part}_w"]) - cell[part]
-    gap = signoff * 1e-3 - total
-    rows = sorted(parts.items(), key=lambda item: -abs(item[1]))
-    print(table(["Kind", "Part", "Sign-off less this (mW)", "Share of the gap"],
-                [[kind, part, mw(value), f"{100.0 * value / gap:.0f} %"] for (kind, part), value in rows[:6]]))
-    (kind, part), value = rows[0]
-    if abs(value) < 0.8 * abs(gap):
-        fail(f"{difference:+.1f} % from the sign-off, spread over several kinds of cell; no single cause found")
-
-    # On free-running registers whose data pins stay still, the internal
-    # power is the clock pin's alone, which gives the two engines' ratio.
-    quiet = [float(theirs[cell["instance"]]["internal_w"]) / cell["internal"]
-             for cell in cells if cell["kind"] == "register" and cell["gate"] == "-"
-             and cell["internal"] > 0 and cell["internal"] - cell["clock_pin"] < 1e-3 * cell["internal"]]
-    ratio = f", and {statistics.median(quiet):.2f} times this report's clock-pin power on the {len(quiet)} " \
-            f"free-running registers whose data pins stay still" if quiet else ""
-    print(f"power: explained, {100.0 * value / gap:.0f} % of the difference is the {part} power of {kind} cells "
-          f"on the same instances and activity; the sign-off takes {mw(value)} mW more there{ratio}")
+    print(f"power: total {ours:.4f} mW, sign-off {signoff:.4f} mW ({report.get('name', '?')}), "
+          f"{ours - signoff:+.4f} mW, {difference:+.3f} %")
+    if abs(difference) > COMPARE_LIMIT:
+        fail(f"{difference:+.3f} % from the sign-off's power, more than {COMPARE_LIMIT} %")
+    print(f"power: within {COMPARE_LIMIT} % of the sign-off")
 
 
 # ============================================================================
@@ -316,10 +299,15 @@ def main():
     pins, annotated = int(summary["pins"]), int(summary["annotated"])
     clock_rate = float(summary["clock_rate"])
     share = 100.0 * annotated / pins if pins else 0.0
-    print(f"power: {summary['stage']}, {summary['parasitics']} parasitics, typical corner, period {summary['period_ns']} ns")
-    print(f"power: {annotated} of {pins} pins annotated ({share:.2f} %)")
+    print(f"power: {summary['stage']}, {summary['parasitics']} parasitics, typical corner, period {summary['period_ns']} ns, "
+          f"memories with {summary['memory_views']}")
+    print(f"power: {annotated} of {pins} pins annotated ({share:.2f} %), {summary['from_nets']} of them from their nets")
     if annotated == 0 or share < args.min_annotated:
         fail(f"no activity: {annotated} of {pins} pins annotated, under {args.min_annotated} %")
+    dropped = int(summary["dropped"])
+    if dropped:
+        first = open(os.path.join(args.power_dir, "dropped.txt")).readline().split("\t")[0]
+        fail(f"the power engine took another activity than the file's on {dropped} annotated pins, such as {first}")
     check_clock(args.saif, float(summary["period_ns"]))
     registers = [cell for cell in cells if cell["kind"] == "register"]
     if not any(cell["internal"] + cell["switching"] > 0 for cell in registers):
@@ -391,7 +379,7 @@ def main():
 
     print(f"power: total {mw(total)} mW on the workload")
     if args.signoff_report:
-        compare(cells, total, args.signoff_report, args.def_path)
+        compare(total, args.power_dir, args.signoff_report, args.def_path)
 
 
 if __name__ == "__main__":
