@@ -1047,21 +1047,42 @@ The block's power is measured on the workload run of the testbench
 with the clock at the grade's func period. ``make power-report`` takes the
 netlist of a saved layout stage and runs the workload on it at gate level
 from reset, with the cells' functions from their Liberty views, and writes
-the activity of every cell pin. The stage is then timed at the typical
-corner (1.20 V, 25 C) with the func constraints, propagated clocks and the
-parasitics of its stage: extracted wires for a routed layout, the global
-route's estimate at global route, and the placement estimate before. The
-memory pins, for which the simulation writes no activity of their own,
-take that of their nets. Every instance's power is computed from that
-activity, and each report fails where no pin is annotated or fewer than
-99% are, where the clock does not toggle, or where a unit of section 2 has
-no cell. ``make power-report-fault`` shows each of these failures on a bad
-input.
+the activity of every cell pin. The stage's DEF is then read with the cells'
+and memories' views at the typical corner (1.20 V, 25 C). A routed layout is
+extracted with the platform's rules at the typical corner's capacitance, as
+the sign-off extracts it, and an earlier stage takes the placement
+estimate. Every pin is set to its own activity from the simulation, or to
+its net's where the simulation writes none, as on the memory pins, and
+every instance's power is computed from those activities. The power runs
+in OpenROAD, whose engine gives the sign-off's figures (section 14.7).
 
-The workload's run takes about 4.8 minutes on four threads with 1.5 GB of
-memory, on the final and on the global route stages alike, and the timing
-and power session 5 to 8 s with 0.3 to 0.6 GB. Glitches are not simulated,
-since the cells have no delay in the simulation, as in the sign-off.
+The power engine keeps a set activity only where its own propagation
+reaches, which starts from the inputs and never crosses a clock-to-output
+arc. The memories' A_DOUT arc is therefore read as combinational, since
+the memory outputs and the registers that capture them would otherwise
+keep an activity of 0. No clock is defined in the power session, because
+the engine gives the clock's own rate to any pin of a clock network that it
+does not reach, and the ports take their drive and load from the func
+constraints.
+
+Each report fails where no pin is annotated or fewer than 99% are, where
+the engine holds another activity than the simulation's on an annotated
+pin, where the clock does not toggle, or where a unit of section 2 has no
+cell. ``make power-report-fault`` shows each of these failures on a bad
+input, and the activity table failing on a file without the block's scope
+and on a line it cannot read.
+
+A layout of an older commit is run with the testbench and cases of its own
+commit, from a checkout named by ``BENCH_DIR``. The locked bench of
+revision 0x02 fails release 1.3's netlist on the ID register, and its
+activity file is then not taken, although it equals the one from release
+1.3's own bench byte for byte.
+
+On the final layouts of release 1.3, with two reports running at once, the
+workload's run took 8.0 to 9.9 minutes on four threads with 1.6 GB of
+memory, and the extraction and power session 60 to 69 s with 1.1 GB.
+Glitches are not simulated, since the cells have no delay in the
+simulation, as in the sign-off.
 
 14.2 Attribution and classes
 ----------------------------
@@ -1269,27 +1290,78 @@ the other eight functional gates           8      16 to 112       0.07 at most
 ---------------------------------
 
 Given the sign-off's report of the same layout (``SIGNOFF_REPORT``), the
-power report checks that the report was made from the layout's DEF, by its
-SHA-256, and compares the totals. A difference of more than 2% fails the
-report unless the sign-off's own table of instances, matched to this
-report's instance by instance, puts at least 80% of it in one part (such
-as internal power) of one kind of cell, and the report then prints that
-cause. The totals are compared below.
+power report checks by SHA-256 that the report was made from the layout's
+DEF, prints both totals and their difference, and fails where they differ
+by more than 2%. Where the sign-off's table of instances lies beside its
+report, ``flow/power_compare.py`` joins it to this report's table instance
+by instance and prints the differences by class, by cell and by instance.
+``make power-compare-fault`` shows the report failing on a sign-off report
+whose power lies 5% above this report's, on one made from another layout,
+and on an instance table with a line it cannot read.
 
-============  ================  =============  ==========  ===================================
-Layout        This report (mW)  Sign-off (mW)  Difference  Flops, internal, sign-off less this
-============  ================  =============  ==========  ===================================
-r13, 133 MHz  22.522            26.692         -15.6 %     4.250 mW, 102 % of it
-r14, 160 MHz  27.400            32.387         -15.4 %     5.106 mW, 102 % of it
-============  ================  =============  ==========  ===================================
+The totals of ``make power-report`` are compared below with the sign-off
+runs r35 (133 MHz) and r36 (160 MHz). The layouts of release 1.3 ran the
+bench of commit 9886f03 (``BENCH_DIR``) and the layouts with revision
+0x02's metal change ran the locked bench. Runs r35 and r36 signed off the
+changed layouts, and their inputs hold release 1.3's DEF beside the changed
+one. Their power equals that of runs r27 and r28, the sign-offs of release
+1.3, to four decimals.
 
-Both differences lie in the flops' internal power, on the same instances
-and the same activity. The sign-off's power engine takes about twice the
-clock-pin power of this report on the free-running flops whose data pins
-stay still, where this report takes one rising and one falling energy of
-the cell's Liberty table per cycle. No other part differs by more than
-0.09 mW. Figures of this report are therefore compared with figures of
-this report, and the sign-off's power stays the figure of record.
+==============================  ================  =============  ==========
+Layout                          This report (mW)  Sign-off (mW)  Difference
+==============================  ================  =============  ==========
+``rcu``, release 1.3            21.7919           21.7922 (r35)  -0.001 %
+``rcu_eco``, 0x02 change        21.7919           21.7922 (r35)  -0.001 %
+``rcu_160``, release 1.3        26.2050           26.2053 (r36)  -0.001 %
+``rcu_160_eco``, 0x02 change    26.2050           26.2053 (r36)  -0.001 %
+==============================  ================  =============  ==========
+
+Every instance of each layout is found in the sign-off's table, and no
+class differs by more than 0.0005 mW. The largest differences of single
+instances lie on the ingress data flops, up to 0.02 uW each, since the
+bench drives random data between transfers and the two simulations draw it
+differently. ``in_data[14]``, for example, toggles 2.336e7 times a second
+here and 2.294e7 times in the sign-off's count.
+
+Before this change the power was computed by the router's power engine,
+which gave 19.225 mW at 133 MHz and 23.137 mW at 160 MHz on the same
+layouts and activity, 11.8% and 11.7% below the sign-off. The table below
+splits the 133 MHz difference between that report and this one by kind of
+cell and part of the power.
+
+=================================  =================
+Kind and part                      This less earlier
+                                   report (mW)
+=================================  =================
+flops, internal at the clock pins  +1.595
+flops, internal at the other pins  +1.035
+logic, switching                   -0.052
+clock buffers, switching           -0.043
+logic, internal                    +0.030
+clock gates, internal              +0.012
+all others                         -0.010
+total                              +2.567
+=================================  =================
+
+Nearly all of the difference lies in the flops' internal power, on the same
+instances and activity. On the median free-running flop this report takes
+1.64 times the earlier clock-pin power. The switching power of the logic
+and of the clock buffers is lower here, since OpenROAD's extraction gives
+about 2% less wire capacitance than the router's with the same rules.
+
+Two further causes were found on the new engine and fixed before these
+runs. A session on the 133 MHz layout with the memories' own Liberty gave
+21.706 mW (-0.40%), since the memory outputs and their 384 capture
+registers kept an activity of 0. With the func clock defined, the same pins
+took the clock's rate once the memories' arc was read as combinational.
+The report was not run on a global route stage or on a layout older than
+release 1.3.
+
+The figures of sections 14.3 to 14.6 and 14.8 were made with the router's
+engine and lie 12 to 16% below the sign-off's power. They are compared
+with each other only. The global route's estimate of section 14.4 is no
+longer made, since a global route stage is now computed on placement
+estimates.
 
 14.8 Release 1.2
 ----------------

@@ -721,9 +721,16 @@ grade setting               ``GRADE=150``, which make refuses; the flow's
                             settings and the func constraints read without
                             ``FUNC_PERIOD``, which both stop with an error
 power report                an activity file without the block's scope, one
-                            with the scope but no net, a clock that never
-                            toggles, an instance table without a cell of
-                            ``u_csr`` (``make power-report-fault``)
+                            with an unreadable line, one with the scope but
+                            no net, a clock that never toggles, an instance
+                            table without a cell of ``u_csr``, and a session
+                            on the kit's memory views, in which the engine
+                            keeps no activity on the memory outputs
+                            (``make power-report-fault``)
+power comparison            a sign-off report with a power 5% above the
+                            report's, one of another layout, and a sign-off
+                            instance table with an unreadable line (``make
+                            power-compare-fault``)
 clock-gating report         a table of free-running groups without the
                             release 1.2 select registers, and one with
                             patterns that match no group
