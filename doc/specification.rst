@@ -1354,7 +1354,9 @@ runs. A session on the 133 MHz layout with the memories' own Liberty gave
 21.706 mW (-0.40%), since the memory outputs and their 384 capture
 registers kept an activity of 0. With the func clock defined, the same pins
 took the clock's rate once the memories' arc was read as combinational.
-The report was not run on a global route stage or on a layout older than
+On the global route stage of the 133 MHz layout of release 1.3, whose DEF
+the router writes for the report, the placement estimates give 22.096 mW,
+1.4% above the final layout. The report was not run on a layout older than
 release 1.3.
 
 The figures of sections 14.3 to 14.6 and 14.8 were made with the router's
