@@ -14,6 +14,9 @@ POWER_DIR      ?= build/power/$(notdir $(BUILD_DIR))/$(POWER_STAGE)
 SIGNOFF_REPORT ?=
 POWER_THREADS  ?= 4
 BENCH_DIR      ?= .
+# Units that an older commit's layout does not have, such as the self-test's
+# for a layout of release 1.2: POWER_ABSENT=u_mbist,u_mbist_a,...
+POWER_ABSENT   ?=
 
 POWER_ODB      := $(BUILD_DIR)/$(POWER_STAGE).odb
 POWER_ACTIVITY := $(POWER_DIR)/activity/activity.saif
@@ -110,6 +113,7 @@ POWER_COMPARE  := $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT) --de
 
 power-report: $(POWER_TABLE) flow/power_report.py flow/power_compare.py
 	$(TIMEOUT) 300 $(PYTHON_EXE) flow/power_report.py $(POWER_DIR) --saif $(POWER_ACTIVITY) $(POWER_COMPARE) \
+	    $(if $(POWER_ABSENT),--absent $(POWER_ABSENT)) \
 	    | tee $(POWER_DIR)/power_report.txt; test $${PIPESTATUS[0]} -eq 0
 
 gating-report: $(POWER_TABLE) flow/power_gating.py flow/power_report.py $(POWER_REASONS)

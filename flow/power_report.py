@@ -280,6 +280,8 @@ def main():
     parser.add_argument("--def", dest="def_path", default="")
     parser.add_argument("--groups", type=int, default=12)
     parser.add_argument("--min-annotated", type=float, default=99.0)
+    parser.add_argument("--absent", default="",
+                        help="units that the layout's own commit does not have, comma-separated")
     args = parser.parse_args()
 
     summary = read_summary(os.path.join(args.power_dir, "summary.tsv"))
@@ -329,7 +331,13 @@ def main():
         counts[cell["line"]][0] += 1
         if cell["kind"] == "register":
             counts[cell["line"]][1] += 1
-    empty = [line_label(line) for line in LINES if counts[line][0] == 0]
+    absent = [unit for unit in args.absent.split(",") if unit]
+    for unit in absent:
+        if unit not in UNITS:
+            fail(f"no unit {unit} to leave out")
+        if counts[unit][0]:
+            fail(f"unit {unit} is given as absent but holds {counts[unit][0]} cells")
+    empty = [line_label(line) for line in LINES if counts[line][0] == 0 and line not in absent]
     if empty:
         fail(f"units without cells: {', '.join(empty)}")
     total = sum(sum(parts.values()) for parts in by_line.values())
