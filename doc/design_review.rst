@@ -360,3 +360,82 @@ K4     The 160 MHz grade's power is 26.21 mW      medium    None in a metal chan
 K1, K2 and K3 are closed. K4 stays open, as in release 1.3: the tree's depth
 and the recovery's result at 160 MHz were not traced further, since no
 change of the metal layers can alter them.
+
+7. Findings of the release 1.5 work
+===================================
+
+Release 1.5 moves revision 0x02 into the RTL and lays both grades out anew
+(the specification, section 16). The findings below are those of the
+reading of release 1.4 (L1, L2) and of the review of the release 1.5 plan
+(U1 to U5), each with the test or run that covers it. Runs r39 (133 MHz)
+and r40 (160 MHz) are the full sign-offs of the new layouts, and the trace
+of K4 with its trials is in the record of runs r39 to r44.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+L1     The reset pipeline's mutant (``rst_n``     low       A proof of the reset pipeline against the       ``make reset-mutant-proof`` and
+       held at 1 in the test-mode arm of the                mutated copy that both outputs stay equal       its three bad inputs in CI; the
+       first stage, mutant 19 of r33 and r34)               while ``test_mode`` is 0, with a cover that     unit bench
+       was settled as equivalent by the                     takes a reset through both stages, and a unit   ``rcu_reset_sync_tb`` in ``make
+       sign-off in r13 and r14 and left                     bench in test mode whose bypass checks catch    units`` with the fault
+       undecided from then on.                              the mutant.                                     ``reset_bypass_held`` in ``make
+                                                                                                            units-fault``; r39, r40
+L2     The project's power report read 12 %       medium    The report computes each instance's power in    ``make power-report`` with
+       below the sign-off on the same layout,               OpenROAD from the stage's DEF at the typical    ``SIGNOFF_REPORT``, which fails
+       so it could not apportion the 160 MHz                corner's extraction, with every pin set from    beyond 2 %; ``make
+       difference between releases 1.2 and 1.4.             the activity file, the memories' outputs read   power-compare-fault``; the
+                                                            as the sign-off reads them and no clock         reports of release 1.2, r25b,
+                                                            defined. It agrees with the sign-off within     release 1.4 and release 1.5 in
+                                                            0.001 % on all eight layouts compared.          the record of runs r39 to r44
+U1     The detector's unit bench kept revision    high      The bench takes ``M > H`` (127 codes at the     ``make units`` and ``make
+       0x01's rule and would fail on the new                median threshold), and its ``detect_strict``    units-fault`` in CI
+       RTL.                                                 fault is revision 0x01's rule.
+U2     The metal change cannot stay working at    high      The metal-change path is taken out of the       ``make signoff`` and ``make
+       the tip: its gate edits name release                 tip, ``make signoff`` signs off the grade's     GRADE=160 signoff`` from fresh
+       1.3's cells and its configurations                   own layout, and commit 0953d4b builds release   clones (r43, r44)
+       include limits that the lock no longer               1.4. The mask comparison stays as ``make
+       holds.                                               masks-compare``.
+U3     Old commits cannot pass today's lock.      medium    The README names each release's sign-off runs   the README's table of releases
+                                                            of its time and the commit that rebuilds it.
+U4     A listed miss cannot end in SIGNOFF        medium    A goal missed after three attempts would be     the ``--record`` and
+       PASS.                                                listed in ``signoff/pending`` and end the run   ``--release`` runs r39 to r42
+                                                            SIGNOFF OPEN on that row alone. No goal is
+                                                            missed in release 1.5, so none is listed.
+U5     The 160 MHz power difference was laid to   medium    Trial r25b stands beside releases 1.2 and 1.4   the power and clock-tree trace
+       the self-test, while release 1.2's RTL               in every comparison of the trace, and the       in the record of runs r39 to
+       on release 1.3's flow (r25b) already                 flow's repairs are traced by the stage that     r44
+       took 26.09 mW.                                       placed each buffer.
+=====  =========================================  ========  ==============================================  ===============================
+
+K4 is closed on its power bar, and open in part on the clock tree. The
+power report of L2 split the 160 MHz difference between
+release 1.2 (25.54 mW) and release 1.4 (26.21 mW) by class: clock tree
++0.24 mW, flops +0.16 mW, buffers and inverters off the clock +0.17 mW,
+logic +0.03 mW and clock gates with the memories +0.07 mW. Against release
+1.2, trial r25b's buffers and inverters took +0.53 mW, of which +0.40 mW
+were placed by placement's repair around the held data-path trees (the fix
+of H2 in r25, taken out in release 1.3) and +0.27 mW were cells of the
+netlist sized up by the global route's repair on the corner's estimate
+(limited to the failing paths in release 1.3). In release 1.5 placement,
+the clock tree stage and the global route's repairs give the slack beyond
+their targets back for area and power and price power by the workload's
+port trace, and the 160 MHz layout takes 26.03 mW (r40) with buffers and
+inverters off the clock at 4.23 mW, 0.18 mW under release 1.2's. The 160
+MHz clock tree, the part that stays open, is still one level deeper than
+release 1.2's (5.09 mW against
+4.82 mW in the tree's cells). Its depth is a step of the tree builder's
+balancing, which keeps back about 120 ps of the 100 ps skew limit for later
+changes and pads the free-running part of the tree; the twelve gates of the
+self-test tip it, and three trials at the tree's settings (a cluster
+diameter of 150 um, a slew aim of 0.16 ns and a skew limit of 0.18 ns)
+cost power or skew and were not kept. The global route's power recovery
+gives nothing in either grade under the pricing. It stays, since a trial
+without it gave another layout and a 160 MHz ECO check of 0.113 ns.
+
+H2 is closed as traced: the ECO stage resizes 11 cells at 133 MHz and 100
+at 160 MHz (172 in release 1.4), adding none. On other placements drawn
+with other seeds its setup repair buffered whole cones of the write-select
+trees (up to 2,052 buffers), which a draw of the release's own placement
+does not meet, and which stays listed in the record.
+

@@ -1599,12 +1599,10 @@ the foreign cells there are 278 (release 1.2: 370).
 16.1 Change
 -----------
 
-Revision 0x02 (release 1.4) detects a code when ``M > H`` and reads 0x02 in
-``ID[15:8]`` (the interface document, sections 4.4 and 8). It is made as a
-change of the metal layers alone on release 1.3's final layouts of both
-grades, whose cells, clock tree, ports and base layers stay as they are.
-The RTL and the tests of release 1.3 stay in the repository, and the change
-is a patch of a copy of them (``eco/rtl.patch`` and ``eco/tests.patch``).
+Revision 0x02 detects a code when ``M > H`` and reads 0x02 in ``ID[15:8]``
+(the interface document, sections 4.4 and 8). From release 1.5 on it is the
+RTL, the model, the cases and the testbench of the repository. Parts built
+from release 1.3 or earlier read 0x01 and keep the rule ``M >= H``.
 
 The RTL change is two lines. The threshold product starts at 2^24 instead of
 0 at ``opp_start``. Its sixteen halvings take the start to exactly 2^8, so
@@ -1612,109 +1610,32 @@ the product ends at ``(THRESHOLD x E) >> 16`` plus 2^8, and its bits 33:8,
 which the compare reads, hold H + 1. The existing compare ``M >= H + 1`` is
 then ``M > H``. The product cannot overflow, since ``E < 2^33.2`` and the
 product stays below 2^34. Register 0x00 returns the revision 0x02 in bits
-15:8. In gates the first change is bit 24 of ``u_det.product``, which takes
-1 at ``opp_start``, and the second is bits 8 and 9 of the readback register
-``u_csr.rb_data`` at register 0x00.
+15:8. The committed cases equal, record by record, those that release
+1.4's patch wrote (``make cases-release``), and the cycle count of an
+opportunity, the lane count and every latency at a port stay as in release
+1.3.
 
-16.2 Gate-level patch
----------------------
+16.2 Release 1.4's metal change
+-------------------------------
 
-Each grade has its own synthesized netlist, so each has its own patch
-(``eco/gates_133.tcl``, ``eco/gates_160.tcl``), written against the names
-of its release 1.3 database. The three edits are the same in both.
+Release 1.4 made the same change on release 1.3's final layouts of both
+grades as a change of the metal layers alone. An exclusive OR and a
+multiplexer of the spare groups and one spare tie net were wired into each
+grade's netlist by edits that named release 1.3's cells and nets, and nine
+nets were routed on Metal2 and Metal3, which changed the masks Metal1 (via
+enclosures), Via1, Metal2, Via2 and Metal3. Its sign-offs are runs r33 to
+r38, and commit 0953d4b rebuilds it with ``make signoff``. The edits fit no
+database but release 1.3's, so release 1.5 leaves them out. The comparison
+of two layouts' masks, layer by layer, stays as ``make masks-compare`` for
+a later change of the metal layers.
 
-1. The data net of ``u_det.product[24]`` is the output of a NOR with
-   ``opp_start`` as one input, so it is 0 whenever ``opp_start`` is 1. An
-   exclusive OR of it with ``opp_start`` is therefore their OR, and drives
-   the flop's D pin.
-2. The register block's decode of ``request_tag[7:0] == 0`` has one load in
-   each grade, an input of an AND-OR-invert of the bit-8 terms. That input
-   is cut from the decode and tied low, so bit 8 reads 0 at register 0x00.
-3. The decode drives a multiplexer with its select and its 1 input, which
-   makes the OR of the decode and the 0 input. The 0 input takes the NAND
-   of the other registers' bit-9 terms, and the output drives the pin that
-   the NAND drove, an input of an AND-OR-invert whose other term is the
-   self-test's word slices. Bit 9 then reads 1 at register 0x00.
+16.3 Release 1.5's layouts
+--------------------------
 
-The cells and nets are listed below. Each spare is the free one of its kind
-whose sum of Manhattan distances to the drivers of its inputs and to its
-loads is least, and the tie is the nearest spare tie net with room under
-the fanout limit of eight.
-
-=====  ====  ======================  ================================  ==========================
-Grade  Edit  Spare cell              Inputs                            Output
-=====  ====  ======================  ================================  ==========================
-133    1     ``spare_g09_xor2_1_0``  A ``_20948_``, B                  ``u_det.product[24]/D``
-                                     ``fanout_164_tree_0_2_net``
-133    2     tie                     ``_26495_/C1``, from ``_04958_``  ``spare_g12_tielo_1_low``
-133    3     ``spare_g12_mux2_1_0``  A0 ``_04993_``, A1 and S          ``_26537_/B1``
-                                     ``_04958_``
-160    1     ``spare_g09_xor2_1_0``  A ``_21264_``, B ``net13722``     ``u_det.product[24]/D``
-160    2     tie                     ``_27231_/C1``, from ``_05287_``  ``spare_g12_tielo_0_low``
-160    3     ``spare_g12_mux2_1_0``  A0 ``_05303_``, A1 and S          ``_27261_/B1``
-                                     ``_05287_``
-=====  ====  ======================  ================================  ==========================
-
-For a tie, the Inputs column gives the pin and the net that it leaves, and
-the Output column the spare tie net that it joins. The opp_start net of
-each grade is a buffered copy that had seven loads, so the new load keeps
-it within the fanout limit, and its wires ran on Metal2 and Metal3 alone.
-Group g09 stands at (565.0, 572.7) um and g12 at (140.6, 712.5) um in both
-grades. The patched netlists were proved equal to the patched RTL
-by the equivalence checker before routing and after it (``make
-eco-equiv``), and the sign-off's equivalence check proves each final
-netlist equal to its grade's synthesized patched RTL.
-
-16.3 Routing and masks
-----------------------
-
-The router rips up and moves neighbouring wires in an incremental route,
-whatever their wire type. The changed nets are therefore routed in scratch
-designs (``flow/metal_eco_scratch.py``), one for each group of nets whose
-pins lie within 80 um of each other, each holding the cells of a window 40
-um round the pins, the supply wiring, every other net's wires in the window
-as routing blockages (grown by a non-default rule's extra spacing where the
-net has one) and blockages over the rest of the die. The routed nets are
-spliced into release 1.3's DEF in place of their old statements, so every
-other line of the DEF stays as it was. Nine nets are rerouted in each grade:
-the four nets whose loads change, the two new nets and three tie nets of
-the two groups used.
-
-The change routes on Metal2 and Metal3 with Via1 to the cells' pins, so it
-changes five masks, Metal1 (the vias' enclosures), Via1, Metal2, Via2 and
-Metal3, and leaves Via3 and every layer above it as they were. Metal2 alone
-cannot route it, since the global router needs a layer in each direction.
-A trial on Metal1 and Metal2, which would have left Via2 and Metal3 alone,
-routed one of the four windows clean and left a short or a spacing
-violation against a held wire, or global-route congestion, in the other
-three. The fill of Metal2 and Metal3 is redone by the grade's own fill
-step, which fills each layer from its own shapes, so it changes only near
-the new wires.
-
-16.4 Timing of the new paths
-----------------------------
-
-The new paths are those through the two spare cells' outputs. The table
-below gives their slack in the flow's own timing of the final layouts on
-their extraction, in the func mode.
-
-=====  ===========================================  ===========  ==========
-Grade  Path                                         Setup, slow  Hold, fast
-=====  ===========================================  ===========  ==========
-133    ``spare_g09_xor2_1_0`` to product bit 24      +0.707       +0.499
-133    ``spare_g12_mux2_1_0`` to ``rb_data[9]``      +2.192       +0.605
-160    ``spare_g09_xor2_1_0`` to product bit 24      +0.631       +0.469
-160    ``spare_g12_mux2_1_0`` to ``rb_data[9]``      +1.921       +0.478
-=====  ===========================================  ===========  ==========
-
-Before the change the data pin of product bit 24 had +1.338 ns (133 MHz)
-and +1.173 ns (160 MHz) on the same extraction, and the pin that the
-multiplexer now drives +2.800 and +2.083 ns. The block's worst paths are
-the same as in release 1.3.
-
-16.5 Spare cells left
----------------------
-
-Each grade uses one exclusive OR and one multiplexer of the 73 groups and
-one input of a spare tie net. The groups keep 728 spare gates and flops
-(72 multiplexers, 72 exclusive ORs and all other kinds whole).
+Release 1.5 lays both grades out anew from the revision 0x02 RTL, so every
+mask changes. The outline, the pins with their order and positions, the
+layers, the power grid, the 16 scan chains, the 73 spare groups and the 11
+spare clock gates are those of release 1.3. The abstract's pins equal
+release 1.4's shape for shape in both grades (``make abstract-release``),
+and its obstructions are unchanged. The power pricing of the layout steps
+and its figures are given in section 14.9.

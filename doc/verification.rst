@@ -455,6 +455,9 @@ exactly one read fail, so the first two cannot be seen at the ports.
 2.6 Revision 0x02
 -----------------
 
+This section describes release 1.4, which carried revision 0x02 as a
+patch. Release 1.5 has applied the patch to the sources (section 2.8).
+
 Release 1.4 is revision 0x02, which detects code c when ``M > H`` and reads
 0x02 in ``ID[15:8]`` (the interface document, sections 4.4 and 8). Release
 1.3's RTL, testbench, model and cases stay in the repository unchanged, and
@@ -654,6 +657,43 @@ proof settled mutant 22 as equivalent in runs r33 and r34. The proof is on
 the RTL and starts from reset, while the sign-off proves its mutants from a
 start of zeros.
 
+2.8 Release 1.5
+---------------
+
+Release 1.5 holds revision 0x02 in ``rtl/``, ``model/``, ``tests/cases``
+and ``tests/model``, which take release 1.4's two patches, and the locked
+testbench is release 1.4's patched bench. ``make cases-release`` writes
+release 1.4's patched cases from commit 0953d4b and compares the
+committed cases with them record by record: all 17 files are equal, and
+``make cases-release-fault`` shows the comparison failing on a copy with
+one record of ``threshold_edge`` changed. The detector's unit bench takes
+the rule ``M > H`` (127 codes at the median threshold, 255 at H = 0, since
+one code has M = 0), and its ``detect_strict`` fault is revision 0x01's
+rule, a product that starts at 0, which the bench fails on the median
+code's item. The RTL beyond the patch is unchanged.
+
+The sign-off's function checks on the revision 0x02 RTL (runs r39 and r40,
+and the same draw in CI's function step) give lines 100%, branches
+99.31%, 29 of 30 drawn mutants and 15 of 20 control mutants caught, as in
+release 1.4. The mutants are drawn anew with each RTL, and the survivor of
+the first draw is again the reset pipeline's (``rst_n`` held at 1 in the
+test-mode arm of the first stage, mutant 19). ``make reset-mutant-proof``
+proves with SymbiYosys on z3 that the pipeline's two outputs stay equal to
+the mutant's while ``test_mode`` is 0, which the interface document,
+section 2, requires in function, and ``make reset-mutant-proof-fault``
+shows the proof failing with a counterexample on two mutants that do change
+an output and on mutant 19 with that assumption left out (the reset
+pipeline proof notes). The unit bench ``rcu_reset_sync_tb`` catches the
+mutant in test mode, where the bypass must follow ``rst_n`` in the same
+cycle, as the fault ``reset_bypass_held`` of ``make units-fault`` shows.
+The sign-off's bench keeps ``test_mode`` at 0, so its mutant check still
+counts mutant 19 as a survivor.
+
+The checks of release 1.4's patch (``eco-cases-diff``, ``eco-bench-fault``,
+``eco-fourstate``, ``eco-masks`` and the others) are gone with the patch.
+The four-state runs, the lane test and the self-test fault bench run on
+the revision 0x02 sources in CI.
+
 3. The project's own checks
 ===========================
 
@@ -765,16 +805,24 @@ bench                       without element 14 and ending one edge early
                             (``make mbist-faults-fault``)
 four-state run              a testbench whose ``rcu`` instance was altered,
                             so that ``mbist_start`` could not be tied
-cases of revision 0x02      a CINR record of ``workload`` altered, a ranging
-                            record at M > H left out of ``broken`` with its
-                            summary count lowered, an ID record of revision
-                            0x03 (``make eco-cases-diff-fault``), each
-                            failing on its own case alone
-patched bench               release 1.3's RTL, on which all twelve runs fail
-                            on the new checks (``make eco-bench-fault``); a
-                            product started at 2^25, which
-                            ``test=table_midway`` fails
-bench failure check         the passing runs of run bench-eco, 28 misses
+cases against release 1.4   a copy of the committed cases with one record of
+                            ``threshold_edge`` changed (``make
+                            cases-release-fault``)
+abstract against release    a copy of the abstract with its first pin shape
+1.4                         moved (``make abstract-release-fault``)
+views comparison waivers    a waiver of an arc within the tolerance and one
+                            whose bound is under the arc's shift (``make
+                            views-compare-fault``)
+power report, absent units  a unit given as absent that holds cells (``make
+                            power-report-fault``)
+reset pipeline proof        two mutants that change an output and mutant 19
+                            with ``test_mode`` left free, each ending in a
+                            counterexample (``make
+                            reset-mutant-proof-fault``)
+reset pipeline unit bench   ten faulty copies, mutant 19 among them (``make
+                            units-fault``)
+mask comparison             a copy of a layout with a GatPoly and a Metal4
+                            box added (``make masks-compare-fault``)
 ==========================  ====================================================
 
 4. Not covered
