@@ -12,13 +12,11 @@ Lubango-RCU integration notes
 The block comes in two speed grades, 133 MHz and 160 MHz, with the same
 function, outline, pins, memories and supply. Each grade has its own layout
 and views, so the top level takes the views of the grade that it is built
-for. The views are listed below. ``make signoff`` writes release 1.4's
-views of the 133 MHz grade into ``build/views/rcu_eco`` from its changed
-final layout, on a clean checkout, and ``make GRADE=160 signoff`` the 160
-MHz grade's into ``build/views/rcu_160_eco``. ``make views`` and ``make
-GRADE=160 views`` write release 1.3's into ``build/views/rcu`` and
+for. The views are listed below. ``make views`` (or ``make signoff``) on a
+clean checkout writes release 1.5's views of the 133 MHz grade into
+``build/views/rcu``, and ``make GRADE=160 views`` the 160 MHz grade's into
 ``build/views/rcu_160``. Section 11 lists what differs between the grades,
-and section 12 what differs between releases 1.3 and 1.4.
+and section 12 what differs between releases 1.4 and 1.5.
 
 =============================  ===============================================
 File                           Contents
@@ -517,15 +515,15 @@ constraints at 6.25 ns are tighter in mode func and the same in mode shift,
 but the top must then take the 160 MHz views, and the block's power is that
 of its own cells at the lower rate.
 
-12. Revision 0x02
-=================
+12. Revision 0x02 and release 1.5
+=================================
 
-Release 1.4 is revision 0x02 of both grades. Its function differs from
-release 1.3's in two points, given in the table below (the interface
+Releases 1.4 and 1.5 are revision 0x02 of both grades. Its function differs
+from release 1.3's in two points, given in the table below (the interface
 document, sections 4.4 and 8).
 
 =====================  ====================================  ============================
-Point                  Revision 0x01 (releases 1.0 to 1.3)   Revision 0x02 (release 1.4)
+Point                  Revision 0x01 (releases 1.0 to 1.3)   Revision 0x02 (1.4 and 1.5)
 =====================  ====================================  ============================
 detection of code c    ``M >= H``                            ``M > H``
 ``ID[15:8]``           0x01                                  0x02
@@ -536,24 +534,26 @@ zero samples, or any with H = 0 and magnitudes of 0, reports 256 codes on
 revision 0x01 and none on revision 0x02. Every other record of release
 1.3's test cases is unchanged, since none of their codes lies at M = H.
 
-The change is made in the metal layers alone, from two spare cells and one
-spare tie of each grade (the specification, section 16). Five masks
-change in each grade: Metal1, where the new vias' enclosures lie, Via1,
-Metal2, Via2 and Metal3, with the fill of Metal2 and Metal3 round the new
-wires. Activ, GatPoly and every layer up to Cont, and Via3 to TopMetal2,
-are release 1.3's, as are the cells, their places, the clock tree, the
-ports and the outline. The abstract (``rcu.lef``) holds release 1.3's
-pins and obstructions line for line, in another order of the pins, and the
-pin-order file is unchanged.
+Release 1.4 made the change in the metal layers alone on release 1.3's
+layouts (the specification, section 16.2). Release 1.5 lays both grades out
+anew from the revision 0x02 RTL, so every mask of the block changes, while
+its function, revision, pins and outline are release 1.4's. The abstract
+(``rcu.lef``) holds release 1.4's pins shape for shape in both grades and
+the same obstructions (``make abstract-release``), and the pin-order file
+is unchanged. The antenna figures of the pins follow the new wiring. The
+timing models, the SPEF files and the power are new, with the figures of
+sections 8, 9 and 11.
 
-A top that holds release 1.3 takes release 1.4 as follows.
+A top that holds release 1.4 takes release 1.5 as follows.
 
-1. Replace the block's GDS, netlist, SPEF and timing models with those of
-   the grade from ``build/views/rcu_eco`` or ``build/views/rcu_160_eco``.
-   The LEF, the pin order and the supply feed points stay as they were.
-2. Redo the top's GDS merge, its fill of Metal1 to Metal3 over the block,
-   its DRC, LVS and antenna checks, and its timing with the new models and
-   SPEF. The models differ from release 1.3's by at most 0.4 ps, and the
-   top's floorplan, placement and routing need no change.
-3. Redo the top's own equivalence and gate-level runs with the new netlist,
-   and its tests of the ranging results with the new rule and revision.
+1. Replace the block's GDS, netlist, SPEF files and timing models with
+   those of the grade from ``build/views/rcu`` or ``build/views/rcu_160``,
+   and the LEF, whose pins and obstructions are unchanged but whose antenna
+   figures are new. The pin order and the supply feed points stay.
+2. Redo the top's GDS merge and fill over the block, its DRC, LVS and
+   antenna checks, and its timing with the new models and SPEF files,
+   since the insertion delays and the port arcs have changed (section 11).
+   The top's floorplan and its routing to the block's pins need no change.
+3. Redo the top's equivalence and gate-level runs with the new netlist and
+   its power budget with the new figures. The ranging tests of release 1.4
+   stand, since the rule and the revision are unchanged.

@@ -164,6 +164,8 @@ power-report-fault: $(POWER_TABLE) $(POWER_ACTIVITY) flow/power_report.py flow/s
 	sed 's/\bu_csr\./x_csr./g' $(POWER_DIR)/ports.tsv > $(POWER_FAULT)/unit/ports.tsv
 	! $(POWER_REPORT) $(POWER_FAULT)/unit --saif $(POWER_ACTIVITY) > $(POWER_FAULT)/unit.log 2>&1
 	grep -E "FAIL, units without cells: u_csr$$" $(POWER_FAULT)/unit.log
+	! $(POWER_REPORT) $(POWER_DIR) --saif $(POWER_ACTIVITY) --absent u_csr > $(POWER_FAULT)/absent.log 2>&1
+	grep -E "FAIL, unit u_csr is given as absent but holds [0-9]+ cells" $(POWER_FAULT)/absent.log
 	$(call power_fault_session,kit,$(POWER_PINS),MEMORY_LIBERTY=kit) || { tail -20 $(POWER_FAULT)/kit.log; exit 1; }
 	grep -E "^power: [1-9][0-9]* annotated pins keep another activity" $(POWER_FAULT)/kit.log
 	! $(POWER_REPORT) $(POWER_FAULT)/kit --saif $(POWER_ACTIVITY) > $(POWER_FAULT)/kit_report.log 2>&1
