@@ -89,10 +89,10 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (runs r27, r28)
+Share                               Limit          Measured (runs r39, r40)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.81% (9.8 mV) at 133 MHz,
-                                                   0.96% (11.5 mV) at 160 MHz
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.78% (9.4 mV) at 133 MHz,
+                                                   1.01% (12.1 mV) at 160 MHz
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -106,25 +106,25 @@ lowers the block's drop below this figure.
 mode func and at 25 MHz at most in mode shift. The block's tree starts at a
 root buffer beside the pin, so the pin drives one buffer input (0.019 pF in
 the slow model). The insertion delay and skew on the final layouts of
-release 1.3 are listed below, from the flow's clock report on the layout
-tool's extraction (runs r27 and r28). The memories' clock pins are fed
+release 1.5 are listed below, from the flow's clock report on the layout
+tool's extraction (runs r39 and r40). The memories' clock pins are fed
 about 0.4 to 0.5 ns ahead of the flops at the slow corner, so that their
 read data has more of the cycle.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay to the flops, mean  1.40 ns         0.61 ns         1.56 ns         0.71 ns
-flops' latency range                1.27..1.49 ns   0.55..0.67 ns   1.39..1.63 ns   0.65..0.75 ns
-skew between flops                  0.22 ns         0.11 ns         0.25 ns         0.10 ns
-memories' clock pins                0.83..1.03 ns   0.37..0.46 ns   1.02..1.18 ns   0.49..0.58 ns
-port registers' spread on the mean  0.10 ns         0.06 ns         0.08 ns         0.06 ns
+insertion delay to the flops, mean  1.54 ns         0.67 ns         1.45 ns         0.64 ns
+flops' latency range                1.39..1.67 ns   0.59..0.72 ns   1.32..1.53 ns   0.58..0.70 ns
+skew between flops                  0.28 ns         0.13 ns         0.22 ns         0.12 ns
+memories' clock pins                0.99..1.18 ns   0.44..0.51 ns   0.90..1.08 ns   0.41..0.48 ns
+port registers' spread on the mean  0.12 ns         0.08 ns         0.13 ns         0.06 ns
 ==================================  ==============  ==============  ==============  ==============
 
 The tree is built with a slew aim of 0.15 ns at the register clock pins.
-Against release 1.2 the 133 MHz tree's insertion delay fell by 0.08 ns and
-the 160 MHz tree's rose by 0.18 ns, since the 160 MHz tree came out one
-level deeper with the self-test's registers. The top must
+Against release 1.4 the 133 MHz tree's insertion delay rose by 0.14 ns and
+the 160 MHz tree's fell by 0.11 ns, with new placements of the same
+settings. The top must
 balance its own registers that talk to the block's ports to the insertion
 delay of the grade that it takes. The Liberty models carry it
 in every arc.
@@ -139,9 +139,9 @@ edges after the pin (the interface document, section 7), and after its
 release ``in_ready`` rises at most 300 cycles later, once the statistics
 memory is cleared. The clear is distributed by a tree of six or seven buffer
 levels to the clear pin of every functional flop. Its recovery slack at the
-slow corner is +4.59 ns at 133 MHz and +3.26 ns at 160 MHz, and its removal
-slack at the fast corner +0.59 ns and +0.60 ns, by the sign-off's
-extraction of runs r27 and r28.
+slow corner is +4.65 ns at 133 MHz and +3.62 ns at 160 MHz, and its removal
+slack at the fast corner +0.61 ns and +0.55 ns, by the sign-off's
+extraction of runs r39 and r40.
 
 6. Test
 =======
@@ -241,45 +241,44 @@ block lies in a window, eight windows in all, two across and four up.
 ``make views`` writes each grade's table into
 ``build/views/GRADE/density/density.rst``, with every window's figures
 beside it. The table below gives the densities of the filled GDS of the
-release 1.3 layouts, runs r27 (133 MHz) and r28 (160 MHz), as their fresh
-clones' views (r31, r32) measured them, in percent, with the names of the
-kit's rules. GatPoly and the two top metals have global limits alone.
+release 1.5 layouts, runs r39 (133 MHz) and r40 (160 MHz), as ``make views``
+measured them, in percent, with the names of the kit's rules. GatPoly and the two top metals have global limits alone.
 
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Layer      Global limit (%)            Window limit (%)             r27 global  r27 windows     r28 global  r28 windows
+Layer      Global limit (%)            Window limit (%)             r39 global  r39 windows     r40 global  r40 windows
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
-Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  36.25       35.94 to 37.51  36.30       35.90 to 37.70
-GatPoly    15 or more (GFil.g)         none                         22.90       21.78 to 23.26  22.87       21.85 to 23.11
-Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  36.01       31.34 to 37.82  36.16       31.78 to 38.05
-Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  35.41       26.82 to 40.00  35.67       26.37 to 39.68
-Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  37.18       29.52 to 40.81  37.26       29.62 to 39.89
-Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  42.63       32.48 to 49.03  41.61       30.37 to 48.18
-Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  38.78       35.12 to 40.85  38.18       33.92 to 40.24
+Activ      35 to 55 (AFil.g, AFil.g1)  25 to 65 (AFil.g2, AFil.g3)  36.28       36.06 to 37.48  36.31       35.59 to 37.56
+GatPoly    15 or more (GFil.g)         none                         22.96       21.75 to 23.37  22.93       21.89 to 23.35
+Metal1     35 to 60 (M1.j, M1.k)       25 to 75 (M1Fil.h, M1Fil.k)  35.65       31.04 to 37.31  36.04       31.67 to 38.46
+Metal2     35 to 60 (M2.j, M2.k)       25 to 75 (M2Fil.h, M2Fil.k)  35.74       27.41 to 39.23  35.61       26.69 to 39.15
+Metal3     35 to 60 (M3.j, M3.k)       25 to 75 (M3Fil.h, M3Fil.k)  37.01       29.62 to 39.93  37.21       29.78 to 40.23
+Metal4     35 to 60 (M4.j, M4.k)       25 to 75 (M4Fil.h, M4Fil.k)  41.68       30.39 to 48.08  41.35       30.89 to 47.12
+Metal5     35 to 60 (M5.j, M5.k)       25 to 75 (M5Fil.h, M5Fil.k)  38.88       34.64 to 40.28  37.71       33.02 to 41.14
 TopMetal1  25 to 70 (TM1.c, TM1.d)     none                         32.29       31.99 to 33.32  32.29       31.99 to 33.32
 TopMetal2  25 to 70 (TM2.c, TM2.d)     none                         0.00        0.00            0.00        0.00
 =========  ==========================  ===========================  ==========  ==============  ==========  ==============
 
 Every layer that the block owns meets the deck's limits in both grades, as
-it did on the release 1.2 layouts (runs r19 and r20, Activ 35.84% and
-35.86% global, Metal2 38.66% and 38.56%). Metal2 is now the leanest layer,
-0.41 points over its global minimum at 133 MHz and its leanest window at
-26.37% against 25%. The leanest windows of Metal1 to Metal4 are the
-western ones between 400 um and 1600 um up. The kit's own density deck, run
-alone on the two GDS files of release 1.1, gave the same global densities
-and marked no rule but TM2.c. It was not run on those of release 1.2 or
-1.3. The block's sign-off runs the kit's main deck, which checks the
-widths and spaces of the fill, without the density rules, since TopMetal2
-belongs to the chip.
+it did on the release 1.3 layouts (runs r27 and r28, Activ 36.25% and
+36.30% global, Metal2 35.41% and 35.67%). Metal1 is now the leanest layer
+at 133 MHz, 0.65 points over its global minimum, and Metal2 at 160 MHz,
+0.61 points over, with the leanest window of either at 26.69% against 25%
+(Metal2 at 160 MHz). The kit's own density deck, run alone on the two GDS
+files of release 1.1, gave the same global densities and marked no rule but
+TM2.c. It was not run on those of releases 1.2 to 1.5. The block's
+sign-off runs the kit's main deck, which checks the widths and spaces of
+the fill, without the density rules, since TopMetal2 belongs to the chip.
 
 TopMetal2 carries the chip's grid and fill over the block, and the block has
 no shape on it, so rules TM2.c and TM2.d are the chip's to meet. The chip's
 density run must take the block with its fill. Its windows that straddle
 the block's edge hold part of the block and part of the chip around it, and
-only the chip's run measures them. Metal2 is only 0.41 points over its
-global minimum in the block (35.41% at 133 MHz) and Activ 1.25 points
-(36.25%), and the leanest Metal2 window holds 26.37% against a minimum of
-25%, so the chip's fill around the block must not rely on the block to
-raise the density of its windows on those layers.
+only the chip's run measures them. Metal1 is only 0.65 points over its
+global minimum in the block (35.65% at 133 MHz), Metal2 0.61 points
+(35.61% at 160 MHz) and Activ 1.28 points (36.28%), and the leanest Metal2
+window holds 26.69% against a minimum of 25%, so the chip's fill around the
+block must not rely on the block to raise the density of its windows on
+those layers.
 
 The abstract blocks TopMetal1 between the straps, so the chip routes no
 TopMetal1 over the block's fill. The sign-off's timing extracts the layout
@@ -289,8 +288,8 @@ the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layouts and the sign-offs of runs r27
-(133 MHz) and r28 (160 MHz) of release 1.3. Power is that of the sustained
+The figures below come from the final layouts and the sign-offs of runs r39
+(133 MHz) and r40 (160 MHz) of release 1.5. Power is that of the sustained
 workload of the testbench at the typical corner, with the clock at the
 grade's period and activity from a simulation without cell delays, so
 glitch power is left out.
@@ -298,24 +297,27 @@ glitch power is left out.
 ==================================  ===========================  ===========================
 Figure                              133 MHz                      160 MHz
 ==================================  ===========================  ===========================
-standard cells placed               44,714 cells, 731,272 um2    45,179 cells, 735,458 um2
+standard cells placed               44,433 cells, 729,233 um2    44,805 cells, 733,087 um2
 spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
 spare clock gates, holding flops    33 cells, 1,118 um2          33 cells, 1,118 um2
 and ties
 memories                            7, 562,941 um2               7, 562,941 um2
-utilization of the core             61.4% (cells and memories,   61.6%
+utilization of the core             61.3% (cells and memories,   61.5%
                                     fill excluded)
-accumulator file, placed            7,670 cells, 116,575 um2     7,626 cells, 116,247 um2
-power on the workload               21.8 mW (21.6 mW in          26.2 mW (25.5 mW in
-                                    release 1.2)                 release 1.2)
-clock tree power                    4.3 mW (4.5 mW)              5.1 mW (4.8 mW)
+accumulator file, placed            7,736 cells, 117,288 um2     7,698 cells, 117,058 um2
+power on the workload               21.3 mW (21.8 mW in          26.0 mW (26.2 mW in
+                                    release 1.4)                 release 1.4)
+clock tree power                    4.3 mW (4.3 mW)              5.1 mW (5.1 mW)
 memory power                        0.44 mW                      0.53 mW
-energy of the workload              18.5 uJ                      18.5 uJ
+energy of the workload              18.1 uJ                      18.4 uJ
 ==================================  ===========================  ===========================
 
-Release 1.3 takes 0.19 mW more than release 1.2 at 133 MHz and 0.66 mW more
-at 160 MHz on the workload, with the memory self-test idle. The self-test's
-controller and ports take 0.12 mW (133 MHz) and 0.14 mW (160 MHz) of it in ``make power-report``. The top sees the change as a slightly higher current on the
+Release 1.5 takes 0.48 mW less than release 1.4 at 133 MHz and 0.17 mW
+less at 160 MHz on the workload, with the memory self-test idle, since the
+layout steps price power by the workload (the specification, section 14.9).
+The self-test's controller and ports take 0.16 mW (133 MHz) and 0.19 mW
+(160 MHz) of it in ``make power-report``, which agrees with the sign-off
+within 0.001%. The top sees the change as a slightly higher current on the
 straps (section 3) and as the new insertion delays of section 4. ``make
 power-report`` gives the power of a layout by unit and by class, and ``make
 gating-report`` the registers behind each clock gate (the specification,
@@ -385,27 +387,35 @@ The table below gives the largest difference, model minus routed block, for
 each kind of arc and corner, in ps, on the layout of release 1.0 (run r10),
 on the two layouts of release 1.1 (runs r13 at 133 MHz and r14 at 160 MHz),
 on those of release 1.2 (runs r19 and r20) and on those of release 1.3
-(runs r31 and r32, the fresh clones' views of the layouts of r27 and r28),
-as ``make views`` printed them. ``make views`` writes the full
+(runs r31 and r32, the fresh clones' views of the layouts of r27 and r28)
+and on those of release 1.5 (runs r39 and r40), as ``make views`` printed
+them. ``make views`` writes the full
 table of each grade, with the worst bit of every bus, into
 ``build/views/GRADE/arcs/compare.rst``.
 
-=================================  ======  ======  ======  ======  ======  ======  ======  ======
-Arc                                Corner  r10     r13     r14     r19     r20     r31     r32
-=================================  ======  ======  ======  ======  ======  ======  ======  ======
-setup of the stream inputs         slow    +3.2    +4.5    +2.9    +3.2    +3.4    +2.9    +4.0
-hold of the stream inputs          slow    -3.2    -3.8    -2.9    -2.5    -3.3    -2.4    -4.0
-clock to output, latest            slow    +3.7    +3.6    +3.8    +3.8    +3.8    +3.6    +3.7
-clock to output, earliest          slow    +1.4    +1.4    +1.3    +1.4    +1.4    +1.4    +1.3
-setup of the stream inputs         fast    +1.2    +1.5    +1.1    +1.3    +1.2    +1.1    +1.4
-hold of the stream inputs          fast    -1.0    -1.2    -1.0    -1.0    -0.9    -0.8    -1.1
-clock to output, latest            fast    +1.1    +2.0    +2.0    +2.1    +1.1    +2.0    +1.9
-clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7
-=================================  ======  ======  ======  ======  ======  ======  ======  ======
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Arc                                Corner  r10     r13     r14     r19     r20     r31     r32     r39     r40
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +3.2    +4.5    +2.9    +3.2    +3.4    +2.9    +4.0    +13.4   +8.3
+hold of the stream inputs          slow    -3.2    -3.8    -2.9    -2.5    -3.3    -2.4    -4.0    -11.8   -7.3
+clock to output, latest            slow    +3.7    +3.6    +3.8    +3.8    +3.8    +3.6    +3.7    +3.7    +3.6
+clock to output, earliest          slow    +1.4    +1.4    +1.3    +1.4    +1.4    +1.4    +1.3    +1.4    +1.4
+setup of the stream inputs         fast    +1.2    +1.5    +1.1    +1.3    +1.2    +1.1    +1.4    +4.4    +2.8
+hold of the stream inputs          fast    -1.0    -1.2    -1.0    -1.0    -0.9    -0.8    -1.1    -3.8    -2.5
+clock to output, latest            fast    +1.1    +2.0    +2.0    +2.1    +1.1    +2.0    +1.9    +2.0    +1.9
+clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-Every bit lies within 4.5 ps of the routed block on all seven layouts. The
-models are pessimistic on setup and clock-to-output and optimistic by at
-most 3.8 ps on hold, at the slow corner, where the hold times exceed 0.8 ns.
+Every bit lies within 4.5 ps of the routed block on the seven layouts up to
+release 1.3 and within 8.3 ps on release 1.5's 160 MHz layout. On release
+1.5's 133 MHz layout four arcs at the slow corner lie beyond the tolerance
+of 10 ps: the setup and hold of ``in_data[94]`` (+13.4 and -11.8 ps) and of
+``in_data[95]`` (+12.3 and -10.8 ps), inputs that reach their registers
+through a chain of weak buffers, a hold buffer and a delay cell. They are
+waived with their bounds in ``flow/views_arc_waivers.tsv``, and a top that
+times these two bits from the model must allow 14 ps more on their setup
+and hold. The models are pessimistic on setup and clock-to-output and
+optimistic on hold, at the slow corner, where the hold times exceed 0.8 ns.
 The comparison on the layout of run r08 was made by hand against the
 sign-off's timing session and is replaced by this one.
 
@@ -465,8 +475,8 @@ estimates.
   included. Dynamic drop is not analysed.
 - The static drop assumes feeds at the north ends of the straps. The chip's
   own grid and bumps are not modelled.
-- Hold at the fast corner has 0.074 ns of slack at 133 MHz and 0.073 ns at
-  160 MHz (runs r27 and r28), and the block's hold within
+- Hold at the fast corner has 0.095 ns of slack at 133 MHz and 0.076 ns at
+  160 MHz (runs r39 and r40), and the block's hold within
   a chip may be a few ps worse than alone.
 - The memory self-test's faults were injected into the kit's behavioural
   memory models' storage only. Retention, read-disturb and decoder-delay
@@ -490,20 +500,19 @@ memories, the supply grid and feed points, the port budgets in ns, the test
 protocol and the spare cells. They differ in the layout, which each grade
 builds and closes at its own period, and so in the views. The differences
 that the top level sees are listed below, at the slow corner unless named,
-from runs r27 and r28 and the grades' models of release 1.3 (the views of
-r31 and r32).
+from runs r39 and r40 and the grades' models of release 1.5.
 
 =========================================  ==============  ==============
 Figure                                     133 MHz         160 MHz
 =========================================  ==============  ==============
 func period                                7.5 ns          6.25 ns
-insertion delay to the flops, mean         1.40 ns         1.56 ns
-``out_valid`` clock to output, latest      3.35 ns         2.94 ns
-``in_ready`` clock to output, latest       3.31 ns         3.36 ns
-``in_tag`` setup, worst bit                -0.27 ns        -0.46 ns
-``in_data`` hold, worst bit                0.76 ns         0.95 ns
-power on the workload (typical corner)     21.8 mW         26.2 mW
-static IR drop, worst rail                 0.81%           0.96%
+insertion delay to the flops, mean         1.54 ns         1.45 ns
+``out_valid`` clock to output, latest      3.54 ns         3.00 ns
+``in_ready`` clock to output, latest       3.48 ns         3.08 ns
+``in_tag`` setup, worst bit                -0.35 ns        -0.14 ns
+``in_data`` hold, worst bit                0.97 ns         0.96 ns
+power on the workload (typical corner)     21.3 mW         26.0 mW
+static IR drop, worst rail                 0.78%           1.01%
 =========================================  ==============  ==============
 
 A top built for one grade must take that grade's Liberty models and SPEF

@@ -989,6 +989,15 @@ farther than 800 um from the driver gets a repeater halfway, to keep the
 crosstalk on the clears low. Clock gates take ``scan_en`` on their test
 enable.
 
+Release 1.5's trees were built with the same settings on the new
+placements. At 160 MHz the tree still has nine levels of buffers and gates,
+one more than release 1.2's, and its cells take 5.09 mW against 4.82 mW.
+The builder keeps back about 120 ps of the 0.1 ns skew limit for later
+changes, so it balances with no room and pads the free-running part of the
+tree, and its depth steps with small changes of the sinks, such as the
+self-test's twelve gates. The probes and trials are in the record of runs
+r39 to r44.
+
 11. Timing budget
 =================
 
@@ -1417,6 +1426,40 @@ fetch's read stages (37%) and queue (18%). The sign-off's power of the same
 layouts is 21.60 mW (r19) and 25.54 mW (r20), 11.7% and 11.9% above this
 report, and 103% of each difference again lies in the flops' internal
 power.
+
+14.9 Release 1.5
+----------------
+
+Release 1.5 prices power in the layout steps. Placement, the clock tree
+stage and the global route's repairs give the slack beyond their targets
+back for area and power, and weigh power by the workload's activity, which
+they simulate through the netlist from a trace of the block's ports in the
+RTL's workload run at the grade's period (``make ports``). The same pricing
+counts the registers' clock pins by their clock, so that placement lines
+registers up for it. The report's classes of release 1.4's layouts (those
+of release 1.3) and release 1.5's are listed below in mW (runs r27, r28,
+r39 and r40).
+
+===================  =======  =======  =======  =======
+Class                1.4,     1.5,     1.4,     1.5,
+                     133 MHz  133 MHz  160 MHz  160 MHz
+===================  =======  =======  =======  =======
+clock tree           4.334    4.265    5.076    5.090
+register clock pins  4.389    4.392    5.268    5.270
+register data        4.680    4.697    5.622    5.746
+logic                7.936    7.502    9.699    9.387
+memories             0.441    0.441    0.530    0.530
+leakage              0.011    0.011    0.011    0.011
+total                21.792   21.308   26.205   26.033
+===================  =======  =======  =======  =======
+
+The logic class, which holds the buffers and inverters off the clock,
+gains the most. Of the buffers and inverters off the clock at 160 MHz,
+those that the global route's repair placed take 0.144 mW (0.352 mW in
+release 1.4) and those of the clock tree stage's repair 0.486 mW (0.627
+mW). The clock tree keeps its depth at 160 MHz (section 10). The trace
+of the difference to release 1.2 and the trials are in the record of runs
+r39 to r44.
 
 15. Memory self-test
 ====================
