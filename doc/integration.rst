@@ -437,20 +437,21 @@ from the final DEF, which gives the sign-off's total wire capacitance
 (390.0 pF nominal on the 133 MHz layout, where the layout tool gave
 397.7 pF). The table below gives the largest difference for each kind of
 arc and corner, model minus routed block, in ps, with the parasitics of the
-sign-off runs of each layout.
+sign-off runs of each layout, release 1.5's from the fresh clones' runs r43
+and r44.
 
-=================================  ======  ======  ======  ======  ======  ======  ======
-Arc                                Corner  r13     r14     r19     r20     r31     r32
-=================================  ======  ======  ======  ======  ======  ======  ======
-setup of the stream inputs         slow    +13.0   +18.7   +3.2    +3.4    +2.9    +4.0
-hold of the stream inputs          slow    -9.9    +9.9    -2.5    -3.3    -2.4    -4.0
-clock to output, latest            slow    +19.6   +18.1   +3.8    +3.8    +3.6    +3.7
-clock to output, earliest          slow    +16.3   +13.8   +1.4    +1.4    +1.4    +1.3
-setup of the stream inputs         fast    +3.9    +5.4    +1.3    +1.2    +1.1    +1.4
-hold of the stream inputs          fast    -3.0    +3.3    -1.0    -0.9    -0.8    -1.1
-clock to output, latest            fast    +6.3    +5.7    +2.1    +1.1    +2.0    +1.9
-clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7    +0.7    +0.7
-=================================  ======  ======  ======  ======  ======  ======  ======
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Arc                                Corner  r13     r14     r19     r20     r31     r32     r43     r44
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+setup of the stream inputs         slow    +13.0   +18.7   +3.2    +3.4    +2.9    +4.0    +13.4   +8.3
+hold of the stream inputs          slow    -9.9    +9.9    -2.5    -3.3    -2.4    -4.0    -11.8   -7.3
+clock to output, latest            slow    +19.6   +18.1   +3.8    +3.8    +3.6    +3.7    +3.7    +3.6
+clock to output, earliest          slow    +16.3   +13.8   +1.4    +1.4    +1.4    +1.3    +1.4    +1.4
+setup of the stream inputs         fast    +3.9    +5.4    +1.3    +1.2    +1.1    +1.4    +4.4    +2.8
+hold of the stream inputs          fast    -3.0    +3.3    -1.0    -0.9    -0.8    -1.1    -3.8    -2.5
+clock to output, latest            fast    +6.3    +5.7    +2.1    +1.1    +2.0    +1.9    +2.0    +1.9
+clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7    +0.7    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 On the release 1.2 and 1.3 layouts the figures equal those of ``make
 views``, since the views and the sign-off read the same extraction, and

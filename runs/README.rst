@@ -54,6 +54,12 @@ r35    release bars on r33             release    +0.197   0.0     +0.074    0  
 r36    release bars on r34             release    +0.276   0.0     +0.073    0         0      735,458    r33_release_1_4
 r37    make signoff, fresh clone       sign-off   +0.197   0.0     +0.074    0         0      731,272    r33_release_1_4
 r38    the same at 160 MHz             sign-off   +0.276   0.0     +0.073    0         0      735,458    r33_release_1_4
+r39    release 1.5, 133 MHz            sign-off   +0.334   0.0     +0.095    0         0      729,233    r39_release_1_5
+r40    release 1.5, 160 MHz            sign-off   +0.202   0.0     +0.076    0         0      733,087    r39_release_1_5
+r41    release bars on r39             release    +0.334   0.0     +0.095    0         0      729,233    r39_release_1_5
+r42    release bars on r40             release    +0.202   0.0     +0.076    0         0      733,087    r39_release_1_5
+r43    make signoff, fresh clone       sign-off   +0.334   0.0     +0.095      0         0      729,233    r39_release_1_5
+r44    the same at 160 MHz             sign-off   +0.202   0.0     +0.076      0         0      733,087    r39_release_1_5
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -102,21 +108,28 @@ The records give the cause and the fix of each run. They are
   layouts, the spare cells and windows, the masks, the trials on fewer
   layers, the sign-offs of the changed layouts with ``--record`` (r33 at 133
   MHz, r34 at 160 MHz), their release runs (r35, r36) and ``make signoff``
-  in fresh clones (r37, r38).
+  in fresh clones (r37, r38);
+- ``r39_release_1_5.rst``: revision 0x02 in the RTL and both grades laid
+  out anew, the trace of the 160 MHz power against release 1.2, trial r25b
+  and release 1.4, the trials r39a to r39r, the sign-offs with
+  ``--record`` (r39 at 133 MHz, r40 at 160 MHz), their release runs (r41,
+  r42) and ``make signoff`` in fresh clones (r43, r44).
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in runs r27 (rows ``rcu``), r28 (rows ``rcu_160``), r33 (rows ``rcu_eco``)
-and r34 (rows ``rcu_160_eco``), and holds the figures that later runs are
-compared with. The area of r33 to r38 is that of release 1.3's cells, which
+in runs r39 (rows ``rcu``) and r40 (rows ``rcu_160``), and holds the
+figures that later runs are compared with. Runs r27, r28, r33 and r34
+wrote its earlier rows, which its history keeps. The area of r33 to r38 is that of release 1.3's cells, which
 the change leaves as they are, and their pictures are drawn from the filled
 GDS by ``flow/eco_picture.py``. The trials r13a to r13c, r18a
 to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
-The pictures of r27 and r28 are drawn from their DEF files and scaled
-down with ImageMagick. The
+The pictures of r27, r28, r39 and r40 are drawn from their DEF files and
+scaled down with ImageMagick, and the clock trees of r39, r40 and r20 by
+``make clock-tree-picture``. The trials r39a to r39r are listed in their
+record only. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
 because only the timing, routing and antenna checks ran on it. The DRC
 marker of r08 and r09 is the TopMetal2 density rule, which the block's

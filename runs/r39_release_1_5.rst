@@ -396,9 +396,34 @@ and release 1.2's 160 MHz tree (r20) beside them.
 5. Release runs and rebuilds
 ============================
 
-The release runs r41 (133 MHz) and r42 (160 MHz) and the fresh-clone
-rebuilds r43 and r44 are given in the README and section 7 below once
-they have run.
+The release runs on the rows of r39 and r40, r41 (133 MHz) and r42 (160
+MHz), ran ``signoff run ... --release`` on the tree of commit 3025f8c and
+each ended with ``SIGNOFF PASS``, 29 checks passed, the run record (17 of
+17 figures within 2%) among them. ``make signoff`` and ``make GRADE=160
+signoff`` ran in fresh clones of commit 39b88d4 (r43, r44), with ``build/``
+under ``/var/cache`` and an empty home, side by side on 8 threads each.
+Each rebuilt its layout from synthesis with the same final DEF file as r39
+or r40, byte for byte, passed the project's own checks and ended with
+``SIGNOFF PASS``, 29 checks passed, the run record among them, in 67
+minutes. The views' comparison with the sign-off's extraction that follows
+it passed, with the same largest differences as on the views' own
+extraction (13.4 ps at 133 MHz, 8.3 ps at 160 MHz, against 20 ps). The
+lock check had no lock beside these checkouts and was not applicable in
+them, and ``signoff lock`` passes in the project's own checkout.
+
+====  =========================  ===========  ============  =========  ===========
+Run   What                       Grade        Verdict       Checks     Time
+====  =========================  ===========  ============  =========  ===========
+r39   ``--record``               133 MHz      SIGNOFF PASS  28         35 min
+r40   ``--record``               160 MHz      SIGNOFF PASS  28         38 min
+r41   ``--release``              133 MHz      SIGNOFF PASS  29         23 min
+r42   ``--release``              160 MHz      SIGNOFF PASS  29         24 min
+r43   ``make signoff``, fresh    133 MHz      SIGNOFF PASS  29         67 min
+r44   the same                   160 MHz      SIGNOFF PASS  29         67 min
+====  =========================  ===========  ============  =========  ===========
+
+The times were taken with other runs beside them. The run record is not
+applicable in the ``--record`` runs, which write it.
 
 6. Views
 ========
