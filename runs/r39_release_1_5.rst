@@ -459,5 +459,6 @@ integration notes, section 9, name them for the top level.
 - CI ran in a clean clone of commit bf75e13 with an empty home beside two
   sign-offs and two power runs (a load of about 30 on 15 cores): 21 passed,
   0 failed, 31.7 minutes, of which the lane test took 18.7 and the bench
-  7.6. Release 1.4's idle run took 20.8 minutes with 4.4 minutes of steps
-  that release 1.5 no longer has.
+  7.6. On an idle machine, in a clean clone of commit d7599ec with an empty
+  home, it passed 21 of 21 steps in 18.0 minutes (lane test 9.8, bench
+  3.1), against 20.8 minutes for release 1.4.
