@@ -1037,13 +1037,11 @@ a common part with the memories' views, the scan insertion and the supply
 feed points. Each names the modes func and shift, the clock port ``clk``, the
 port prefixes of the interface document, its grade's layout and a workload
 at its grade's period. The sign-off record holds the figures of both.
-From release 1.4 on, the configurations ``rcu_eco`` and ``rcu_160_eco``
-sign off each grade's layout with revision 0x02's metal change (section 16).
-Each includes the locked limits file of its name, which holds the same
-limits as its grade's, and the common part, and adds the patched copy of
-the sources, the resynthesized netlist as the equivalence reference, a
-frozen table with release 1.3's final DEF as its start, and the change's
-targets of timing and power as goals.
+Each configuration adds release 1.5's goals: setup of 0.15 ns at the slow
+corner, hold of 0.05 ns at the fast corner and the power on the workload
+(21.90 mW at 133 MHz, 26.05 mW at 160 MHz). Release 1.4 signed off its
+metal change with the configurations ``rcu_eco`` and ``rcu_160_eco`` of
+commit 0953d4b (section 16.2), which release 1.5 no longer holds.
 
 14. Power
 =========
@@ -1324,6 +1322,11 @@ Layout                          This report (mW)  Sign-off (mW)  Difference
 ``rcu_160``, release 1.3        26.2050           26.2053 (r36)  -0.001 %
 ``rcu_160_eco``, 0x02 change    26.2050           26.2053 (r36)  -0.001 %
 ==============================  ================  =============  ==========
+
+On release 1.5's layouts the report gives 21.3084 mW against the
+sign-off's 21.3087 mW (r39) and 26.0331 mW against 26.0334 mW (r40), and
+on release 1.2's and trial r25b's the same -0.001% (the record of runs r39
+to r44).
 
 Every instance of each layout is found in the sign-off's table, and no
 class differs by more than 0.0005 mW. The largest differences of single
