@@ -51,3 +51,11 @@ proc price_workload_power {vcd} {
     set_power_test -input_vcd $vcd -scope rcu_tb/dut
     set_opt_config -area_per_power 1
 }
+
+# Placement draw: the placer's default unless PLACE_SEED names another seed
+proc placement_seed {} {
+    if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+        return [list -random_seed $::env(PLACE_SEED)]
+    }
+    return {}
+}
