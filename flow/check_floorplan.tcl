@@ -29,9 +29,20 @@ proc near {a b {tolerance 0.005}} { expr {abs($a - $b) <= $tolerance} }
 # Settings
 # ============================================================================
 
-check [near $target_utilization 0.52 1e-9]  "setting: utilization target $target_utilization is 0.52"
+# Frozen figures of each outline: sizing target, die, core, and the
+# utilization allowed at the floorplan and once placed
+array set frozen {
+    standard {0.52 1164.96 1863.54 10.08 11.34 1154.88 1852.20 51.5 56.0 51.5 62.0}
+    compact  {0.62 1100.16 1761.48 10.08 11.34 1090.08 1750.14 61.5 63.0 61.5 69.0}
+}
+if {![info exists frozen($outline)]} { error "check_floorplan: no frozen figures for outline $outline" }
+lassign $frozen($outline) frozen_target frozen_die_w frozen_die_h frozen_lx frozen_ly frozen_ux frozen_uy \
+    floorplan_low floorplan_high placed_low placed_high
+puts "outline: $outline"
+
+check [near $target_utilization $frozen_target 1e-9]  "setting: utilization target $target_utilization is $frozen_target"
 check [near $die_aspect 1.6 1e-9]           "setting: die aspect $die_aspect is 1.6"
-check [expr {[near $die_width 1164.96 1e-6] && [near $die_height 1863.54 1e-6]}] \
+check [expr {[near $die_width $frozen_die_w 1e-6] && [near $die_height $frozen_die_h 1e-6]}] \
     "setting: die $die_width x $die_height um is the frozen outline"
 foreach {name width} [array get channel_widths] {
     check [expr {$width >= 70.0 && $channel_width >= 70.0}] "setting: channel $name $width um, 70 um or more"
@@ -57,10 +68,11 @@ set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 # The outline was frozen at RTL freeze and is never grown.
 set die_lx   [microns [$die xMin]]
 set die_ly   [microns [$die yMin]]
-check [expr {[near $die_lx 0.0 1e-6] && [near $die_ly 0.0 1e-6] && [near $die_w 1164.96 1e-6] && [near $die_h 1863.54 1e-6]}] \
-    [format "outline: die %.3f x %.3f um at (%.3f, %.3f), frozen at 1164.960 x 1863.540 um at the origin" $die_w $die_h $die_lx $die_ly]
-check [expr {[near $core_lx 10.08 1e-6] && [near $core_ly 11.34 1e-6] && [near $core_ux 1154.88 1e-6] && [near $core_uy 1852.20 1e-6]}] \
-    [format "outline: core (%.3f, %.3f) to (%.3f, %.3f) um, frozen at (10.080, 11.340) to (1154.880, 1852.200)" $core_lx $core_ly $core_ux $core_uy]
+check [expr {[near $die_lx 0.0 1e-6] && [near $die_ly 0.0 1e-6] && [near $die_w $frozen_die_w 1e-6] && [near $die_h $frozen_die_h 1e-6]}] \
+    [format "outline: die %.3f x %.3f um at (%.3f, %.3f), frozen at %.3f x %.3f um at the origin" $die_w $die_h $die_lx $die_ly $frozen_die_w $frozen_die_h]
+check [expr {[near $core_lx $frozen_lx 1e-6] && [near $core_ly $frozen_ly 1e-6] && [near $core_ux $frozen_ux 1e-6] && [near $core_uy $frozen_uy 1e-6]}] \
+    [format "outline: core (%.3f, %.3f) to (%.3f, %.3f) um, frozen at (%.3f, %.3f) to (%.3f, %.3f)" $core_lx $core_ly $core_ux $core_uy \
+        $frozen_lx $frozen_ly $frozen_ux $frozen_uy]
 check [expr {abs($die_h / $die_w - 1.6) <= 0.005}] [format "outline: %.2f x %.2f um, ratio %.4f, long edge west" $die_w $die_h [expr {$die_h / $die_w}]]
 
 set macros     {}
@@ -82,6 +94,13 @@ foreach inst [[block] getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set row_area 0.0
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+puts [format "utilization: %.2f %% of the core, standard cells %.2f %% of the placeable rows (%.0f um2 of cells, %.0f um2 of rows)" \
+    $utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}] [expr {$cell_area + $spare_area}] $row_area]
 # The outline was sized for 52 % of the scan-inserted netlist at RTL freeze.
 # The read-select copies and the detector's multiplier register add 1.1 to
 # 1.2 points in the frozen outline, and the memory self-test 2.7 points more
@@ -89,10 +108,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # repairs may add up to 6 points. The spare cells come on top and are
 # counted apart.
 if {$placed_cells > 0} {
-    check [expr {$utilization >= 51.5 && $utilization <= 62.0}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, 51.5 to 62.0 %% allowed" \
-        $utilization [expr {100.0 * $spare_area / $core_area}]]
+    check [expr {$utilization >= $placed_low && $utilization <= $placed_high}] [format "utilization: %.2f %% placed without the spare cells, which take %.2f points more, %.1f to %.1f %% allowed" \
+        $utilization [expr {100.0 * $spare_area / $core_area}] $placed_low $placed_high]
 } else {
-    check [expr {$utilization >= 51.5 && $utilization <= 56.0}] [format "utilization: %.2f %% at the floorplan, 51.5 to 56.0 %% allowed" $utilization]
+    check [expr {$utilization >= $floorplan_low && $utilization <= $floorplan_high}] [format "utilization: %.2f %% at the floorplan, %.1f to %.1f %% allowed" $utilization $floorplan_low $floorplan_high]
 }
 
 # ============================================================================

@@ -16,7 +16,7 @@ PYTHON_EXE     ?= python3
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES      := constraints/rcu_func.sdc constraints/rcu_shift.sdc constraints/rcu_common.sdc
 
-SYNTH_DIR      := $(BUILD_DIR)/synth
+SYNTH_DIR      := $(SOURCE_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/rcu.v
 FLOORPLAN_ODB  := $(BUILD_DIR)/2_floorplan.odb
 PLACE_ODB      := $(BUILD_DIR)/3_place.odb
@@ -30,9 +30,9 @@ FINAL_DEF      := $(BUILD_DIR)/6_final.def
 FINAL_NETLIST  := $(BUILD_DIR)/6_final.v
 FINAL_GDS      := $(BUILD_DIR)/6_final.gds
 FINAL_PICTURE  := $(BUILD_DIR)/6_final.png
-PORT_VCD       := $(BUILD_DIR)/ports.vcd
+PORT_VCD       := $(SOURCE_DIR)/ports.vcd
 
-FLOW_COMMON    := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(OUTLINE_TCL)
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PORTS_FILES    := tools/sim_ports.sh flow/rcu_port_dump.sv tests/scan/sg13g2_slgcp_1.v $(RTL_FILES) \
                   $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null) \
@@ -60,14 +60,8 @@ FORCE:
 # Stamps
 # ============================================================================
 
-$(BUILD_DIR)/synth.stamp: $(GRADE_FILE) FORCE
-	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
-
 $(BUILD_DIR)/floorplan.stamp: $(GRADE_FILE) $(SYNTH_NETLIST) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOORPLAN_TCL) tools/tools.mk
-
-$(BUILD_DIR)/ports.stamp: $(GRADE_FILE) FORCE
-	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(PORTS_FILES)
 
 $(BUILD_DIR)/place.stamp: $(GRADE_FILE) $(FLOORPLAN_ODB) $(PORT_VCD) FORCE
 	@$(STAMP) $@ $(GRADE_FILE) $(FLOORPLAN_ODB) $(PORT_VCD) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) tools/tools.mk
@@ -90,12 +84,33 @@ $(BUILD_DIR)/eco.stamp: $(GRADE_FILE) $(ROUTE_ODB) FORCE
 
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(SOURCE_DIR),$(BUILD_DIR))
+
+$(BUILD_DIR)/synth.stamp: $(GRADE_FILE) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(BUILD_DIR)/ports.stamp: $(GRADE_FILE) FORCE
+	@$(STAMP) $@ $(GRADE_FILE) $(DESIGN_JSON) $(PORTS_FILES)
+
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "flow.mk: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	THREADS=$(THREADS) $(TIMEOUT) 1800 $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) constraints/rcu_func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "$(SYNTH_NOTES)" $(SYNTH_DIR)/synth.log || true
+
+$(PORT_VCD): $(BUILD_DIR)/ports.stamp
+	bash tools/sim_ports.sh $@ $(FUNC_PERIOD)
+
+else
+
+# A derivative layout or another draw takes its grade's netlist and port
+# trace, which that grade's own build makes and keeps up to date.
+$(SYNTH_NETLIST) $(PORT_VCD): FORCE
+	$(MAKE) --no-print-directory GRADE=$(GRADE) OUTLINE=standard PLACE_SEED= BUILD_DIR=$(SOURCE_DIR) \
+	    $(SOURCE_DIR)/synth/rcu.v $(SOURCE_DIR)/ports.vcd
+
+endif
 
 # ============================================================================
 # Floorplan
@@ -117,8 +132,6 @@ $(FLOORPLAN_ODB): $(BUILD_DIR)/floorplan.stamp
 # at the grade's period.
 ports: $(PORT_VCD)
 
-$(PORT_VCD): $(BUILD_DIR)/ports.stamp
-	bash tools/sim_ports.sh $@ $(FUNC_PERIOD)
 
 # ============================================================================
 # Placement

@@ -3,6 +3,9 @@
 # ============================================================================
 
 GRADE          ?= 133
+# Outline: standard (the requirements' frozen outline of both grades) or
+# compact (the derivative rcu_compact of the 133 MHz grade)
+OUTLINE        ?= standard
 
 ifeq ($(GRADE),133)
 FUNC_PERIOD    := 7.5
@@ -14,14 +17,38 @@ else
 $(error grades.mk: GRADE is 133 or 160, not "$(GRADE)")
 endif
 
-BUILD_DIR      ?= build/$(GRADE_NAME)
-VIEWS_DIR      ?= build/views/$(GRADE_NAME)
-SCAN_DIR       ?= build/scan/$(GRADE_NAME)
-SIGNOFF_OUT    ?= build/signoff/$(GRADE_NAME)
-CONFIG         := signoff/$(GRADE_NAME).toml
+ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),133)
+$(error grades.mk: the compact outline is a derivative of the 133 MHz grade, not of GRADE=$(GRADE))
+endif
+GRADE_NAME     := rcu_compact
+# Same RTL at the same period: the compact takes the 133 MHz grade's
+# netlist and port trace.
+SOURCE_DIR     := build/rcu
+OUTLINE_TCL    := flow/outline_compact.tcl
+else ifneq ($(OUTLINE),standard)
+$(error grades.mk: OUTLINE is standard or compact, not "$(OUTLINE)")
+endif
 
-# The func constraints read the period from the environment.
-export FUNC_PERIOD
+# A placement drawn with another seed than the placer's default, for
+# measuring how far a result moves with the draw, such as PLACE_SEED=2. Such
+# a layout gets build folders of its own.
+PLACE_SEED     ?=
+LAYOUT_NAME    := $(GRADE_NAME)$(if $(PLACE_SEED),_seed$(PLACE_SEED))
+
+BUILD_DIR      ?= build/$(LAYOUT_NAME)
+VIEWS_DIR      ?= build/views/$(LAYOUT_NAME)
+SCAN_DIR       ?= build/scan/$(LAYOUT_NAME)
+SIGNOFF_OUT    ?= build/signoff/$(LAYOUT_NAME)
+CONFIG         := signoff/$(GRADE_NAME).toml
+ifneq ($(PLACE_SEED),)
+SOURCE_DIR     ?= build/$(GRADE_NAME)
+endif
+SOURCE_DIR     ?= $(BUILD_DIR)
+
+# The func constraints read the period from the environment, the layout
+# settings the outline and the seed.
+export FUNC_PERIOD OUTLINE PLACE_SEED
 
 # The grade's settings that the stages read besides their files, kept as a
 # file whose content changes only with them, so that a stage's stamp
@@ -31,4 +58,6 @@ GRADE_FILE     := $(BUILD_DIR)/grade.txt
 $(GRADE_FILE): FORCE
 	@mkdir -p $(dir $@)
 	@printf 'GRADE=%s\nFUNC_PERIOD=%s\n' '$(GRADE)' '$(FUNC_PERIOD)' > $@.new
+	@$(if $(OUTLINE_TCL),printf 'OUTLINE=%s\n' '$(OUTLINE)' >> $@.new)
+	@$(if $(PLACE_SEED),printf 'PLACE_SEED=%s\n' '$(PLACE_SEED)' >> $@.new)
 	@if [ -f $@ ] && cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi

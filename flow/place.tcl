@@ -192,7 +192,7 @@ hold_in_stripes statistics_port [dict values [unit_cells u_mbist_d.*]] \
 # First placement
 # ============================================================================
 
-global_placement -density $place_density
+global_placement -density $place_density {*}[placement_seed]
 source flow/capture.tcl
 write_db $out_dir/3_1_global.odb
 
@@ -215,7 +215,7 @@ source flow/fanout_trees.tcl
 set fanout_nets [high_fanout_nets $fanout_limit]
 puts "place: [llength $fanout_nets] nets of more than $fanout_limit loads"
 foreach name $fanout_nets { set_dont_touch [get_nets $name] }
-global_placement -skip_initial_place -timing_driven -density $place_density
+global_placement -skip_initial_place -timing_driven -density $place_density {*}[placement_seed]
 foreach name $fanout_nets { unset_dont_touch [get_nets $name] }
 buffer_ports
 write_db $out_dir/3_3_global_timing.odb

@@ -17,7 +17,9 @@ set func_period       $::env(FUNC_PERIOD)
 # ============================================================================
 
 # Outline frozen at RTL freeze, 1.6:1 with the long edge west, sized for
-# 52 % of the scan-inserted netlist (derived in the specification)
+# 52 % of the scan-inserted netlist (derived in the specification). The
+# compact derivative's own outline and settings follow at the end.
+set outline            standard
 set die_width          1164.96
 set die_height         1863.54
 set target_utilization 0.52
@@ -247,3 +249,12 @@ set eco_setup_margin   0.3
 set eco_hold_margin    0.065
 # Share of the slew and capacitance limits kept in hand where a net breaks one
 set eco_slew_margin    10
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "standard"} {
+    if {$::env(OUTLINE) ne "compact"} { error "settings.tcl: OUTLINE is standard or compact, not $::env(OUTLINE)" }
+    source flow/outline_compact.tcl
+}
