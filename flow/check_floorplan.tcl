@@ -99,8 +99,25 @@ foreach row [[block] getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-puts [format "utilization: %.2f %% of the core, standard cells %.2f %% of the placeable rows (%.0f um2 of cells, %.0f um2 of rows)" \
+# Rows under the channels' hard blockages take no cell.
+set blocked_area 0.0
+foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row [[block] getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min([$box xMax], [$row_box xMax]) - max([$box xMin], [$row_box xMin])}]
+        set dy [expr {min([$box yMax], [$row_box yMax]) - max([$box yMin], [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} { set blocked_area [expr {$blocked_area + [microns $dx] * [microns $dy]}] }
+    }
+}
+set placeable_area [expr {$row_area - $blocked_area}]
+puts [format "utilization: %.2f %% of the core, standard cells %.2f %% of the rows (%.0f um2 of cells in %.0f um2 of rows)" \
     $utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}] [expr {$cell_area + $spare_area}] $row_area]
+if {$blocked_area > 0} {
+    puts [format "utilization: standard cells %.2f %% of the %.0f um2 of rows outside the channel blockages" \
+        [expr {100.0 * ($cell_area + $spare_area) / $placeable_area}] $placeable_area]
+}
 # The outline was sized for 52 % of the scan-inserted netlist at RTL freeze.
 # The read-select copies and the detector's multiplier register add 1.1 to
 # 1.2 points in the frozen outline, and the memory self-test 2.7 points more

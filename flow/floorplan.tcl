@@ -77,6 +77,22 @@ write_db $out_dir/2_2_scan_swap.odb
 source flow/macros.tcl
 write_db $out_dir/2_3_macros.odb
 
+# Rows that take cells: all rows but those under the channels' blockages
+set row_area 0.0
+set blocked_area 0.0
+foreach row [[block] getRows] {
+    set row_box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$row_box dx]] * [microns [$row_box dy]]}]
+    foreach blockage [[block] getBlockages] {
+        set box [$blockage getBBox]
+        set dx [expr {min([$box xMax], [$row_box xMax]) - max([$box xMin], [$row_box xMin])}]
+        set dy [expr {min([$box yMax], [$row_box yMax]) - max([$box yMin], [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} { set blocked_area [expr {$blocked_area + [microns $dx] * [microns $dy]}] }
+    }
+}
+puts [format "floorplan: rows %.0f um2, %.0f um2 under channel blockages, %.0f um2 placeable, cells %.2f %% of it" \
+    $row_area $blocked_area [expr {$row_area - $blocked_area}] [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]]
+
 # ============================================================================
 # Pins
 # ============================================================================

@@ -16,3 +16,9 @@ set target_utilization 0.62
 # Release 1.5's final cells fill about 63 % of the placeable rows here,
 # against 53 % in the standard outline.
 set place_density      0.70
+
+# The differential unit's region west of the sample memories is 64.8 um
+# narrower, and channel D's rows west of its mouth hold the statistics
+# port: at the standard 50 % both regions would reach past the core's west
+# edge.
+set diff_density       0.62

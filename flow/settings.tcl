@@ -139,6 +139,10 @@ set spare_reach        150.0
 set spare_search       70.0
 # Largest step between the groups along the middle of a channel
 set spare_channel_step 250.0
+# Least number of groups: the standard outline's lattice, capture rows,
+# channels and gaps make 73, and a smaller outline tops its groups up to
+# that at the points farthest from a group.
+set spare_groups       73
 # Clock gate held shut ahead of the spare flops, and its loads: seven
 # spare flops and the flop that holds its enable low
 set spare_clock_gate   sg13g2_slgcp_1

@@ -339,8 +339,9 @@ set channel_groups [expr {[llength $groups] - $lattice_groups - $band_groups}]
 
 # Points along every free row outside the capture rows, one in each sample
 # step, with the distance to their nearest group. A group goes to the
-# farthest point as long as that lies beyond the reach; these serve the
-# edges of the lattice and the channel mouths.
+# farthest point as long as that lies beyond the reach, or the groups are
+# fewer than spare_groups; these serve the edges of the lattice and the
+# channel mouths.
 set step  [dbu 5.0]
 set reach [dbu $spare_reach]
 set samples {}
@@ -374,7 +375,7 @@ while {1} {
         if {$distance > $worst} { set worst $distance; set worst_index $index }
         incr index
     }
-    if {$worst <= $reach} break
+    if {$worst <= $reach && [llength $::groups] >= $spare_groups} break
     lassign [lindex $samples $worst_index] x y
     set spot ""
     for {set radius $search} {$spot eq "" && $radius <= $reach} {incr radius $search} {
