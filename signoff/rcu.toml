@@ -2,7 +2,7 @@
 # rcu.toml                          Sign-off configuration of the 133 MHz grade
 # ============================================================================
 
-include = ["signoff/rcu.limits.toml", "signoff/rcu_block.toml"]
+include = ["signoff/rcu.limits.toml", "signoff/rcu_block.toml", "signoff/rcu_supply.toml"]
 
 design = "design.json"
 

@@ -2,7 +2,7 @@
 # rcu_160.toml                      Sign-off configuration of the 160 MHz grade
 # ============================================================================
 
-include = ["signoff/rcu_160.limits.toml", "signoff/rcu_block.toml"]
+include = ["signoff/rcu_160.limits.toml", "signoff/rcu_block.toml", "signoff/rcu_supply.toml"]
 
 design = "design.json"
 
