@@ -80,33 +80,8 @@ def figure(value, form="%.3f"):
     return "0.000" if text in ("+0.000", "-0.000") else text
 
 
-def read_waivers(path, layout):
-    """Arcs of one layout that may differ by more than the tolerance, each
-    with its own bound and reason: layout, corner, arc, port, bound in ns."""
-    waivers = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail("cannot read %s (%s)" % (path, error.strerror))
-    for number, line in enumerate(lines, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 6 or fields[2] not in INPUT_ARCS + OUTPUT_ARCS:
-            fail("%s:%d: unparsed line '%s'" % (path, number, line))
-        if fields[0] == layout:
-            waivers[(fields[1], fields[2], fields[3])] = float(fields[4])
-    return waivers
-
-
-waivers = {}
-waiver_count = 0
-if len(sys.argv) > 3 and sys.argv[1] == "--waivers":
-    waivers = read_waivers(sys.argv[2], sys.argv[3])
-    del sys.argv[1:4]
 if len(sys.argv) < 6 or (len(sys.argv) - 3) % 3:
-    sys.exit("usage: compare_arcs.py [--waivers FILE LAYOUT] TOLERANCE TABLE CORNER MODEL_LOG BLOCK_LOG "
-             "[CORNER MODEL_LOG BLOCK_LOG ...]")
+    sys.exit("usage: compare_arcs.py TOLERANCE TABLE CORNER MODEL_LOG BLOCK_LOG [CORNER MODEL_LOG BLOCK_LOG ...]")
 tolerance = float(sys.argv[1])
 table = sys.argv[2]
 runs = [sys.argv[index:index + 3] for index in range(3, len(sys.argv), 3)]
@@ -127,16 +102,7 @@ for corner, model_log, block_log in runs:
     for arc, port in block:
         difference = model[(arc, port)] - block[(arc, port)]
         rows.append((corner, arc, port, model[(arc, port)], block[(arc, port)], difference))
-        bound = waivers.pop((corner, arc, port), None)
-        if bound is not None:
-            if abs(difference) <= tolerance or abs(difference) > bound:
-                misses.append("%s %s %s: difference %+.4f ns against a waiver of %.4f ns, which %s"
-                              % (corner, arc, port, difference, bound,
-                                 "it no longer needs" if abs(difference) <= tolerance else "it exceeds"))
-            else:
-                print("compare_arcs: waived: %s %s %s, difference %+.4f ns within %.4f ns"
-                      % (corner, arc, port, difference, bound))
-        elif abs(difference) > tolerance:
+        if abs(difference) > tolerance:
             misses.append("%s %s %s: model %.4f, layout %.4f, difference %+.4f ns"
                           % (corner, arc, port, model[(arc, port)], block[(arc, port)], difference))
 
@@ -184,13 +150,8 @@ def cells(line):
 with open(table, "w") as channel:
     channel.write("\n".join([rule, cells(header), rule] + [cells(line) for line in lines] + [rule]) + "\n")
 
-for corner, arc, port in sorted(waivers):
-    if corner in [run[0] for run in runs]:
-        misses.append("%s %s %s: waived, but not timed" % (corner, arc, port))
 for miss in misses:
     print("compare_arcs: beyond %.3f ns: %s" % (tolerance, miss))
 if misses:
     fail("%d of %d arcs differ from the routed block by more than %.3f ns" % (len(misses), len(rows), tolerance))
-waived = sum(1 for row in rows if abs(row[5]) > tolerance)
-print("compare_arcs: PASS, %d arcs within %.3f ns of the routed block and %d within their waivers, table %s"
-      % (len(rows) - waived, tolerance, waived, table))
+print("compare_arcs: PASS, %d arcs within %.3f ns of the routed block, table %s" % (len(rows), tolerance, table))

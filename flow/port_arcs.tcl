@@ -3,11 +3,15 @@
 # ============================================================================
 # Prints one line a port and arc in ns: the setup and hold time of each
 # stream input and the latest and earliest clock-to-output of each stream
-# output, all at the clk pin. Input times count from the port's arrival, so
-# that the driver's own delay drops out, and the clock's uncertainty is left
-# out, since the top adds its own.
+# output, all at the clk pin. Input times count from the arrival at the
+# block's own pin, after the driving cell, so that the driver's delay drops
+# out, and the clock's uncertainty is left out, since the top adds its own.
+# The router's timer puts the driving cell's delay on the port of the flat
+# block, and OpenSTA puts it on the net from the top's port to the model's
+# pin, so a model timed in a top names its instance, whose pin is then the
+# start.
 
-proc report_port_arcs {corner period} {
+proc report_port_arcs {corner period {instance ""}} {
     set inputs  [get_ports {in_data* in_tag* in_valid out_ready}]
     set outputs [get_ports {out_data* out_valid in_ready}]
     set_clock_uncertainty 0 [all_clocks]
@@ -18,7 +22,12 @@ proc report_port_arcs {corner period} {
             set path [find_timing_paths -from $port -path_delay $side]
             if {[llength $path] != 1} { error "port_arcs: no $side path from $name" }
             set points [get_property $path points]
-            set start  [get_property [lindex $points 0] arrival]
+            set pin    [expr {$instance eq "" ? $name : "$instance/$name"}]
+            set start  {}
+            foreach point $points {
+                if {[get_full_name [get_property $point pin]] eq $pin} { set start [get_property $point arrival] }
+            }
+            if {$start eq ""} { error "port_arcs: the $side path from $name does not pass $pin" }
             set end    [get_property [lindex $points end] arrival]
             set slack  [get_property $path slack]
             if {$side eq "max"} {

@@ -133,9 +133,6 @@ FAST_CELL_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # of 10 ps leaves room for another layout and still finds a model of the
 # wrong corner or with a table off by a buffer's delay.
 ARCS_TOLERANCE := 0.010
-# Arcs of one grade's layout that are allowed more, each with its bound and
-# reason (four input arcs of the 133 MHz layout of release 1.5)
-ARCS_WAIVERS   := flow/views_arc_waivers.tsv
 
 # The arc lines are taken from a session's log only when it ends with its
 # count line, so that a failed session leaves no arc file behind.
@@ -169,8 +166,8 @@ ARCS_FILES     := $(foreach corner,slow fast,$(ARCS_DIR)/model_$(corner).arcs $(
 
 views-arcs: $(ARCS_FILES)
 
-views-compare: $(ARCS_FILES) flow/compare_arcs.py $(ARCS_WAIVERS)
-	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py --waivers $(ARCS_WAIVERS) $(GRADE_NAME) $(ARCS_TOLERANCE) $(ARCS_TABLE) \
+views-compare: $(ARCS_FILES) flow/compare_arcs.py
+	$(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(ARCS_TABLE) \
 	    slow $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/block_slow.arcs \
 	    fast $(ARCS_DIR)/model_fast.arcs $(ARCS_DIR)/block_fast.arcs
 
@@ -209,7 +206,7 @@ views-compare-signoff: $(ARCS_DIR)/model_slow.arcs $(ARCS_DIR)/model_fast.arcs \
 FAULT_DIR      := $(ARCS_DIR)/fault
 FAULT_SHIFT    := 0.030
 FAULT_PINS     := 'in_data[7]' out_valid
-COMPARE_ARCS   := $(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py --waivers $(ARCS_WAIVERS) $(GRADE_NAME) $(ARCS_TOLERANCE) $(FAULT_DIR)/compare.rst
+COMPARE_ARCS   := $(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py $(ARCS_TOLERANCE) $(FAULT_DIR)/compare.rst
 
 views-compare-fault: $(ARCS_FILES) $(SLOW_LIB) flow/compare_arcs.py flow/shift_liberty.py $(ARCS_SCRIPTS)
 	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
@@ -237,14 +234,6 @@ views-compare-fault: $(ARCS_FILES) $(SLOW_LIB) flow/compare_arcs.py flow/shift_l
 	! $(COMPARE_ARCS) slow $(FAULT_DIR)/no_port.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/no_port.log 2>&1
 	grep -E "alone|FAIL" $(FAULT_DIR)/no_port.log
 	grep -q "in_data\[7\] is timed in the block alone" $(FAULT_DIR)/no_port.log
-	printf 'rcu\tslow\tsetup\tin_data[7]\t0.015\tbad input: an arc within the tolerance\n' > $(FAULT_DIR)/stale.tsv
-	! $(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py --waivers $(FAULT_DIR)/stale.tsv rcu $(ARCS_TOLERANCE) \
-	    $(FAULT_DIR)/compare.rst slow $(ARCS_DIR)/block_slow.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/stale.log 2>&1
-	grep -q "slow setup in_data\[7\]: .* which it no longer needs" $(FAULT_DIR)/stale.log
-	printf 'rcu\tslow\tsetup\tin_data[7]\t0.020\tbad input: a bound under the shift\n' > $(FAULT_DIR)/exceeded.tsv
-	! $(TIMEOUT) 60 $(PYTHON_EXE) flow/compare_arcs.py --waivers $(FAULT_DIR)/exceeded.tsv rcu $(ARCS_TOLERANCE) \
-	    $(FAULT_DIR)/compare.rst slow $(FAULT_DIR)/shifted.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/exceeded.log 2>&1
-	grep -q "slow setup in_data\[7\]: .* which it exceeds" $(FAULT_DIR)/exceeded.log
 	sed '/ setup .*in_data\[7\] /s/ -\?[0-9.]*$$/ nan/' $(ARCS_DIR)/model_slow.arcs > $(FAULT_DIR)/unread.arcs
 	! $(COMPARE_ARCS) slow $(FAULT_DIR)/unread.arcs $(ARCS_DIR)/block_slow.arcs > $(FAULT_DIR)/unread.log 2>&1
 	grep -E "FAIL, .*unparsed line" $(FAULT_DIR)/unread.log

@@ -54,4 +54,4 @@ set_input_delay  0.0 -clock core_clk [get_ports {in_data* in_tag* in_valid out_r
 set_output_delay 0.0 -clock core_clk [get_ports {out_data* out_valid in_ready}]
 
 source flow/port_arcs.tcl
-report_port_arcs $corner $period
+report_port_arcs $corner $period u_block
