@@ -77,6 +77,7 @@ step constraints    constraints_match
 step floorplan      make check-floorplan
 step select-trees   make --no-print-directory select-trees select-trees-fault STAGE=3_place
 step equivalence    make equiv-place
+step pin-order      make --no-print-directory pin-order-placed pin-order-release-fault
 step early          verdict PARTIAL make --no-print-directory early
 
 # ============================================================================
@@ -84,6 +85,7 @@ step early          verdict PARTIAL make --no-print-directory early
 # ============================================================================
 
 step place-160      make GRADE=160 place place-timing
+step pin-order-160  make --no-print-directory GRADE=160 pin-order-placed
 step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
 
 echo "ci: $passed passed, $failed failed"
