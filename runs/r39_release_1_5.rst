@@ -441,6 +441,19 @@ is not the cause, which was not found further. The four arcs are waived in
 fails once an arc comes back within 10 ps or goes past its bound. The
 integration notes, section 9, name them for the top level.
 
+The four arcs were later traced to the comparison and not to the model.
+The model's top is timed in OpenSTA, which puts the delay of the ports'
+driving cell on the net from the top's port to the model's pin, and the
+flat block's timer puts it on the port itself, so the model's input arcs
+held that delay and the block's did not. The delay grows with the pin's
+load. The port nets of ``in_data[94]`` and ``in_data[95]`` run about 75 um
+from the pin to their first cell, and their pins load the driver with 12.3
+and 11.3 fF against a median of 3.2 fF, which gave 14.3 and 13.2 ps at the
+slow corner. From commit 8533f56 on, the model is timed from its own pin and
+the waivers are gone. The largest difference is then 3.7 ps at 133 MHz and
+3.6 ps at 160 MHz, on the views' own extraction and on that of r39 and r40,
+with the views unchanged byte for byte.
+
 7. Not run or not checked
 =========================
 
