@@ -88,5 +88,13 @@ step place-160      make GRADE=160 place place-timing
 step pin-order-160  make --no-print-directory GRADE=160 pin-order-placed
 step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
 
+# ============================================================================
+# Compact outline through placement, from the 133 MHz grade's netlist
+# ============================================================================
+
+step place-compact  make OUTLINE=compact place place-timing
+step floorplan-compact make OUTLINE=compact check-floorplan
+step pin-order-compact make --no-print-directory OUTLINE=compact pin-order-placed pin-order-release-fault
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
