@@ -3,7 +3,8 @@
 # ============================================================================
 # Run with a Python that has the klayout module, as
 #   fill_gds.py frame IN.gds OUT.gds     before the kit's filler.py
-#   fill_gds.py finish IN.gds OUT.gds    after it
+#   fill_gds.py finish IN.gds OUT.gds [PLAN]    after it, PLAN standard
+#                                               or compact
 
 import sys
 import time
@@ -11,6 +12,9 @@ import time
 import klayout.db as db
 
 mode, in_file, out_file = sys.argv[1:4]
+plan = sys.argv[4] if len(sys.argv) > 4 else "standard"
+if plan not in ("standard", "compact"):
+    sys.exit("fill_gds: unknown fill plan " + plan)
 
 # The kit's filler fills only the holes of EdgeSeal, which a block has
 # none of, so a frame on EdgeSeal is drawn round the die for the run and
@@ -118,6 +122,15 @@ spacing_um    = {1: 0.5, 8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 1.5}
 box_sizes     = [(4.5, 4.5), (4.5, 2.0), (2.0, 4.5), (4.5, 1.0), (1.0, 4.5), (2.0, 2.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)]
 inner         = db.Region(die.enlarged(-units(edge_margin_um), -units(edge_margin_um)))
 
+# The compact outline's memories take 29 % of the die, where Metal1 to
+# Metal4 get no fill, and the standard plan left its Metal2 at 34.3 %. Its
+# Metal2 boxes therefore stand at the kit's least fill spacing, 0.42 um,
+# and after the large boxes the passes go on in steps of 2.5 and 1.5 um,
+# which fit the gaps between the vertical routes better.
+dense_layers  = {"standard": (), "compact": (10,)}[plan]
+dense_spacing_um = 0.42
+dense_box_sizes  = [(4.5, 4.5), (2.5, 2.5), (2.5, 1.0), (1.0, 2.5), (1.5, 1.5), (1.5, 1.0), (1.0, 1.5), (1.0, 1.0)]
+
 
 def shapes(number, purpose, near=None):
     layer = layout.find_layer(number, purpose)
@@ -128,7 +141,7 @@ def shapes(number, purpose, near=None):
     return db.Region(db.RecursiveShapeIterator(layout, top, layer, near, True)) & near
 
 
-def boxes(free, spacing):
+def boxes(free, spacing, sizes=None):
     """Fill boxes in free, in passes from large to small."""
     scale = round(grid_um / dbu)
     grid = db.Layout()
@@ -136,7 +149,7 @@ def boxes(free, spacing):
     holder = grid.create_cell("holder")
     rest = free.scaled_and_snapped(1, 1, scale, 1, 1, scale)
     step = units(spacing) // scale
-    for width, height in box_sizes:
+    for width, height in sizes or box_sizes:
         box = db.Box(0, 0, round(width / grid_um), round(height / grid_um))
         piece = grid.create_cell("box_%g_%g" % (width, height))
         piece.shapes(grid.layer(1, 0)).insert(box)
@@ -177,11 +190,14 @@ for number in (8, 10, 30, 50, 67):
     blocked = (shapes(number, 0) | shapes(number, 2) | shapes(number, 22)).sized(units(0.42)) | shapes(26, 0).sized(units(1.0))
     if number != 67:
         blocked |= memories
-    add_fill(number, boxes(inner - blocked, spacing_um[number]))
+    if number in dense_layers:
+        add_fill(number, boxes(inner - blocked, dense_spacing_um, dense_box_sizes))
+    else:
+        add_fill(number, boxes(inner - blocked, spacing_um[number]))
 
 # ============================================================================
 # Result
 # ============================================================================
 
 layout.write(out_file)
-print("fill_gds: %s written to %s in %.0f s" % (top.name, out_file, time.time() - start))
+print("fill_gds: %s written to %s with the %s plan in %.0f s" % (top.name, out_file, plan, time.time() - start))

@@ -252,8 +252,8 @@ KIT_FILL_MACROS := $(KIT_KLAYOUT)/tech/macros/sg13g2_filler_ActGatP.lym $(KIT_KL
 $(BUILD_DIR)/gds.stamp: $(FINAL_DEF) FORCE
 	@$(STAMP) $@ $(FINAL_DEF) flow/merge_gds.py $(GDS_LEF) $(GDS_CELLS)
 
-$(BUILD_DIR)/fill.stamp: $(MERGED_GDS) FORCE
-	@$(STAMP) $@ $(MERGED_GDS) flow/fill_gds.py $(KIT_FILLER) $(KIT_FILL_MACROS)
+$(BUILD_DIR)/fill.stamp: $(MERGED_GDS) $(GRADE_FILE) FORCE
+	@$(STAMP) $@ $(MERGED_GDS) $(GRADE_FILE) flow/fill_gds.py $(KIT_FILLER) $(KIT_FILL_MACROS)
 
 $(MERGED_GDS): $(BUILD_DIR)/gds.stamp
 	DEF=$(FINAL_DEF) GDS=$@ LEF="$(GDS_LEF)" $(TIMEOUT) 1200 $(PYTHON_EXE) flow/merge_gds.py $(GDS_CELLS)
@@ -266,7 +266,7 @@ $(FINAL_GDS): $(BUILD_DIR)/fill.stamp
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(TIMEOUT) 1800 klayout -n sg13g2 -zz -r $(KIT_FILLER) \
 	    -rd output_file=$(FILL_DIR)/kit_filled.gds -rd no_metal $(FILL_DIR)/framed.gds \
 	    > $(FILL_DIR)/kit_filler.log 2>&1 || { tail -20 $(FILL_DIR)/kit_filler.log; exit 1; }
-	$(TIMEOUT) 1800 $(PYTHON_EXE) flow/fill_gds.py finish $(FILL_DIR)/kit_filled.gds $@ > $(FILL_DIR)/fill.log 2>&1 \
+	$(TIMEOUT) 1800 $(PYTHON_EXE) flow/fill_gds.py finish $(FILL_DIR)/kit_filled.gds $@ $(FILL_PLAN) > $(FILL_DIR)/fill.log 2>&1 \
 	    || { tail -20 $(FILL_DIR)/fill.log; exit 1; }
 	@grep -E "^fill_gds:" $(FILL_DIR)/fill.log
 

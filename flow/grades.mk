@@ -26,6 +26,7 @@ GRADE_NAME     := rcu_compact
 # netlist and port trace.
 SOURCE_DIR     := build/rcu
 OUTLINE_TCL    := flow/outline_compact.tcl
+FILL_PLAN      := compact
 else ifneq ($(OUTLINE),standard)
 $(error grades.mk: OUTLINE is standard or compact, not "$(OUTLINE)")
 endif
@@ -45,6 +46,7 @@ ifneq ($(PLACE_SEED),)
 SOURCE_DIR     ?= build/$(GRADE_NAME)
 endif
 SOURCE_DIR     ?= $(BUILD_DIR)
+FILL_PLAN      ?= standard
 
 # The func constraints read the period from the environment, the layout
 # settings the outline and the seed.
