@@ -53,7 +53,7 @@ GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdc
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/gds/$(memory).gds)
 
 .PHONY: synth floorplan ports place place-timing place-pictures cts cts-timing cts-clocks global-route route eco route-timing \
-        route-clocks gds gds-pictures final-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
+        route-clocks gds gds-pictures final-picture congestion-picture check-floorplan check-final equiv-synth equiv-place equiv-final FORCE
 FORCE:
 
 # ============================================================================
@@ -281,6 +281,16 @@ final-picture: $(FINAL_PICTURE)
 
 $(FINAL_PICTURE): $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PNG=$@ $(TIMEOUT) 600 $(VIEW) flow/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1
+
+# Map of the gcells that the global route's first pass left over capacity,
+# against the die and the memories
+CONGESTION_PNG := $(BUILD_DIR)/5_1_congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: $(GROUTE_ODB) flow/congestion_picture.py
+	$(TIMEOUT) 60 python3 flow/congestion_picture.py $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/5_1_congestion.rpt \
+	    $(BUILD_DIR)/5_1_congestion.svg $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
+	convert $(BUILD_DIR)/5_1_congestion.svg $(CONGESTION_PNG)
 
 # ============================================================================
 # Capture rows
