@@ -656,7 +656,9 @@ The floorplan's settings hold these figures as fixed values, so a later
 netlist change moves neither the die nor the rows, straps, pins and supply
 sources that follow from it. The floorplan reports the utilization that the
 netlist reaches in the frozen core, and the floorplan check fails on any
-other die or core. The outline's figures are listed below.
+other die or core. The outline's figures are listed below. The compact
+derivative of release 1.6 has an outline of its own, sized alike at 62%
+(section 17.2); this outline stays the one of both grades.
 
 ==============================  ==========================
 Figure                          Value
@@ -1042,6 +1044,15 @@ corner, hold of 0.05 ns at the fast corner and the power on the workload
 (21.90 mW at 133 MHz, 26.05 mW at 160 MHz). Release 1.4 signed off its
 metal change with the configurations ``rcu_eco`` and ``rcu_160_eco`` of
 commit 0953d4b (section 16.2), which release 1.5 no longer holds.
+
+Release 1.6 adds the level ``rcu_compact``, the compact derivative of the
+133 MHz grade (section 17). Its configuration includes its own locked
+limits file, the 133 MHz grade's limits with the die area at most
+1,940,000 um2, and the common part without the supply feed points, which
+it names for its own outline. Its goals are setup of 0.15 ns at the slow
+corner, hold of 0.05 ns at the fast corner and the power on the workload
+at most 21.52 mW (release 1.5's 21.31 mW plus 1%). The standard outline's
+feed points stand in a file that both grades include.
 
 14. Power
 =========
@@ -1685,3 +1696,124 @@ spare clock gates are those of release 1.3. The abstract's pins equal
 release 1.4's shape for shape in both grades (``make abstract-release``),
 and its obstructions are unchanged. The power pricing of the layout steps
 and its figures are given in section 14.9.
+
+17. Compact derivative
+======================
+
+17.1 Purpose
+------------
+
+Three blocks sit in each baseband, so a smaller outline gives area back to
+the top level three times over. The compact derivative ``rcu_compact`` is
+the 133 MHz grade laid out in an outline of its own: the same RTL,
+function, revision, pins and pin order, clocks, modes, port budgets,
+workload, layers, IR share, 16 scan chains, memory self-test, 73 spare
+groups and 11 spare clock gates. The requirements' outline of section 8.1
+(1.6:1 at 52%, frozen) stays the outline of both grades of release 1.5,
+which remain the product; the compact outline is the derivative's own.
+``make OUTLINE=compact`` builds it into ``build/rcu_compact`` from the 133
+MHz grade's netlist and port trace, which are the same RTL at the same
+period, and ``signoff/rcu_compact.toml`` signs it off.
+
+17.2 Outline
+------------
+
+The compact outline is sized as section 8.1 sizes release 1.0's, at 62%
+instead of 52%: release 1.5's scan-inserted cells (600,820 um2 at its
+floorplan) and macros (562,941 um2) need a core of 1,877,034 um2. With the
+same core margins of 10.08 um and 11.34 um, a core width of w keeps the die
+at 1.6:1 when w (1.6 (w + 20.16) - 22.68) equals that area, which gives w =
+1,080.13 um. Rounded to the nearest whole site (2,250 of 0.48 um) and the
+nearest whole row (460 of 3.78 um), as release 1.0's figures were, this
+gives the outline below. The settings hold these figures as fixed values,
+and the floorplan check fails on any other die or core.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+die                             1100.16 x 1761.48 um
+die area                        1,937,910 um2 (locked goal:
+                                1,940,000 um2 at most)
+aspect                          1.6011, long edge west
+core                            1080.00 x 1738.80 um, from
+                                (10.08, 11.34) um
+utilization at the floorplan    61.97%
+rows                            1,258,771 um2, of which
+                                114,718 um2 under the
+                                channels' blockages
+==============================  ==========================
+
+17.3 Floorplan
+--------------
+
+The data flow sets the floorplan as it sets the standard one (section 8.2).
+The streams enter on the west edge; the ingress writes the four sample
+memories, whose words the differential unit joins across their two
+channels; the lanes and the accumulator file take the products and the
+code signs, the detector drains the file, and the result unit and egress
+return to the lower west edge. The code-table memories feed the lanes and
+the statistics memory serves the CINR unit. The sample memories therefore
+stay in the north band with the differential unit west of them, the lanes
+and the file in the middle band, and the code-table and statistics
+memories in the south band, each strip flush with the east core edge so
+that every channel's mouth faces west, towards the logic and the pins.
+
+The seven memories stay horizontal strips, R0 or MX, since their Metal4
+supply pins run upright and are crossed by the Metal5 straps of the macro
+grid, and their signal pins lie on one long edge. Rotated, their Metal4
+stripes would run parallel to the Metal5 straps. The strips with their
+channels keep their 1,135.5 um of the height (north band 625.1 um, south
+band 510.3 um), so the 102 um that the core loses fall on the middle band
+of lanes and file, 603.3 um against 705.4 um. The core is 64.8 um
+narrower: the sample memories (596.48 um wide) leave 483.5 um of the
+core's width beside them (548.3 um in the standard outline), and the
+code-table and statistics memories (784.48 um) leave 295.5 um (360.3 um).
+
+The channels keep release 1.0's widths: A, B and D 70 um and C 84 um. The
+first congestion map of the compact outline with channel C at 70 um, as
+release 1.0 started (trial r45c), had 183 gcells over capacity along C's
+pin edges and at its mouth, 312 gcell edges over the adjusted capacity and
+a global-route setup slack of -0.041 ns after repair. At 84 um (the kept
+floorplan, r45b) 18 gcells at C's mouth and west of it lack one or two
+tracks, 24 edges are over the adjusted capacity with free tracks left, and
+the detailed route ends with no violation.
+
+The regions of section 8.2 keep their places west of the memories. At the
+standard 50% the differential unit's region would have reached 7 um past
+the core's west edge and the statistics port's 56 um (trial r45a), so both
+regions, and the two self-test ports' and sign registers' regions, are
+filled to 62%: the differential unit stands from x 88.8 um to 488.6 um
+(57.6 um to 553.4 um in the standard outline), the statistics port from
+13.1 um to 300.6 um. Release 1.5's final cells fill 63.7% of the rows
+outside the channels' blockages in this outline, against 53% in the
+standard one, above the standard placement density of 0.60, so the
+compact placement aims at 0.70.
+
+The 182 west pins keep their order and Metal3, 40 um clear of each end,
+at a pitch of 9.24 um (9.66 um in the standard outline). The 37 test pins
+stand on the east edge at a pitch of 10.08 um, centred on the middle band
+(from y 989.52 um down). The lattice of spare groups (section 8.4) yields
+64 groups in the smaller core, so groups are added at the points farthest
+from a group until there are 73, as in the standard outline: 39 on the
+lattice, 5 in capture rows, 14 in channels and 15 in gaps, the farthest
+sampled point outside the capture rows 143.6 um from a group. The clock
+tree stage puts the 73 spare flops behind 11 spare clock gates.
+
+17.4 Power grid and fill
+------------------------
+
+The grid is that of section 9 in the new outline: 14 VDD and 15 VSS
+TopMetal1 straps at the standard pitch and offset, from x 23.68 um (VSS)
+and 61.48 um (VDD), and the Metal5 straps over each memory. The chip grid
+feeds each strap at its north end, 1.1 um inside the die edge (y 1760.38
+um), and ``signoff/rcu_compact.toml`` names these sources, since the
+standard outline's lie outside this die.
+
+The memories take 29% of the die against 26%, and Metal1 to Metal4 carry
+no fill over them. The standard fill left the compact's Metal2 at 34.26%
+against its 35% minimum on the first routed layout. The compact's fill
+plan therefore places its Metal2 boxes at the kit's least fill spacing of
+0.42 um, and after the 4.5 um boxes goes on in steps of 2.5 and 1.5 um,
+which fit the gaps between the vertical routes: Metal2 then reaches
+36.02%. Larger boxes of 5 um or more intermediate sizes gave less (33.2%
+to 34.4%). The other layers keep the standard plan.
