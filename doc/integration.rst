@@ -567,3 +567,64 @@ A top that holds release 1.4 takes release 1.5 as follows.
 3. Redo the top's equivalence and gate-level runs with the new netlist and
    its power budget with the new figures. The ranging tests of release 1.4
    stand, since the rule and the revision are unchanged.
+
+13. Compact derivative (release 1.6)
+====================================
+
+Release 1.6 adds ``rcu_compact``, the 133 MHz grade in an outline of 1100.16
+um by 1761.48 um (1,937,910 um2, 10.7% less than the standard 2,170,950
+um2), built by ``make OUTLINE=compact signoff`` with its views in
+``build/views/rcu_compact`` (the specification, section 17). The two
+grades of release 1.5 stay in the standard outline and remain the product;
+a top takes either the standard 133 MHz grade or the compact one, which
+share the RTL, the netlist of synthesis and the port trace.
+
+What stays is listed below.
+
+- The function, the revision 0x02 and ``ID``, the registers and the
+  streams' protocols (the interface document).
+- The pins, their names, directions, layer (Metal3) and their order on
+  each edge: ``make pin-order-release`` compares the abstract with release
+  1.5's order pin by pin and fails on an exchanged pair.
+- The test protocols: 16 scan chains of 318 or 319 flops with the same
+  ports, the shift mode at 25 MHz and the memory self-test of section 6.1.
+- The clock, reset and port budgets of the 133 MHz grade (sections 4, 5 and
+  11), and the block's share of the static drop (1.5%).
+
+What is new is listed below.
+
+==================  ==========================================================
+Item                Compact outline
+==================  ==========================================================
+outline             1100.16 x 1761.48 um, core inset by 10.08 um east and
+                    west and 11.34 um north and south
+west pins           182, at a pitch of 9.24 um from y 1721.16 um
+                    (``in_data[95]``) down to y 48.72 um (``out_data[0]``);
+                    ``clk`` at y 649.32 um and ``rst_n`` at y 640.08 um
+east pins           37, at a pitch of 10.08 um from y 989.52 um
+                    (``test_mode``) down to y 626.64 um (``mbist_fail``)
+supply straps       TopMetal1, 2.2 um at a pitch of 75.6 um, the full
+                    height: 15 VSS from x 23.68 um to 1082.08 um and 14 VDD
+                    from x 61.48 um to 1044.28 um; fed at their north ends,
+                    1.1 um inside the die edge, for the block's drop figure
+memories            flush with the east core edge at x 1090.08 um; the sample
+                    memories from x 493.60 um, y 1125.02 to 1750.14 um; the
+                    code-table and statistics memories from x 305.60 um, y
+                    11.34 to 521.68 um
+==================  ==========================================================
+
+Each position is listed in ``build/views/rcu_compact/rcu_pin_order.txt``,
+and the table ``runs/r45_pin_positions.tsv`` holds the abstract's pins of
+run r45 as ``make OUTLINE=compact pin-order-release`` wrote them.
+
+A top that changes from the standard 133 MHz grade to the compact one must
+redo every mask of the block, the abstract and its place in the top's
+floorplan (the outline, the pin positions and the supply straps move), the
+routing to the block's pins and the chip grid's drops onto the straps, its
+timing with the compact's models and SPEF files, and its power budget. The
+compact's figures come from run r45: setup +0.356 ns and hold +0.086 ns at
+the sign-off's corners, 21.14 mW on the workload with 4.42 mW in the clock
+tree, and a static drop of 0.81% (9.7 mV). Its timing views compare with
+the routed block within 3.6 ps at each corner (``make OUTLINE=compact
+views-compare``), with no arc waived. The ranging tests, the software and
+the test programs need no change.
