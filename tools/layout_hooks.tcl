@@ -25,6 +25,12 @@ proc repair_hold_in_place {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 
+# The same setup repair cut to laypnr's few-cell steps, which size and swap
+# cells along the late paths and never buffer the nets of their cones
+proc size_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves -skip_placing_again
+}
+
 # Slew and load repair that also buffers nets under case analysis
 proc repair_design_case_ports {} {
     repair_design -case_ports
