@@ -111,7 +111,14 @@ incr changed [repair "slew, capacitance and fanout" [expr {$electrical > 0}] "no
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $max_wire_length]
 incr changed [repair setup [expr {$setup_slack < $eco_setup_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $setup_slack $eco_setup_margin] \
-    repair_setup_in_place $eco_setup_margin]
+    size_setup_in_place $eco_setup_margin]
+
+# Buffering only where sizing leaves setup under the floor
+set sized_slack [sta::worst_slack -max]
+incr changed [repair "setup floor" [expr {$sized_slack < $eco_setup_floor}] \
+    [format "worst slack %.3f ns against a floor of %.3f ns" $sized_slack $eco_setup_floor] \
+    repair_setup_in_place $eco_setup_floor]
+
 incr changed [repair hold [expr {$hold_slack < $eco_hold_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $hold_slack $eco_hold_margin] \
     repair_hold_in_place $eco_hold_margin]

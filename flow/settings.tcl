@@ -245,6 +245,17 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # meets these margins at the extracted corners is left as it stands, and the
 # repairs aim at them.
 set eco_setup_margin   0.3
+# The margin is restored by sizing cells along the late paths alone. Where
+# sizing stops short, those paths run through cells at their largest size,
+# among them the accumulator file's read and write muxes, which the kit has
+# as a22oi_1, nand4_1 and nand3_1 alone. The router's buffering pass then
+# buffered nets across their whole fan-in cones: 1,258 to 2,240 buffers
+# for 0.02 to 0.07 ns on 160 MHz placements drawn with other seeds, which
+# met setup before it. The full repair, with buffering, runs only where
+# setup stays under this floor, and aims at it. The router read setup at
+# most 0.02 ns better than sign-off, which the floor covers with 0.03 ns to
+# spare.
+set eco_setup_floor    0.05
 # The global route's wire estimate follows the extraction rules and reads
 # the sign memories' input nets up to half again heavier than routed, so
 # hold that the global route repaired to 0.1 ns came out at 0.035 ns once
