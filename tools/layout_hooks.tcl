@@ -31,6 +31,15 @@ proc size_setup_in_place {margin} {
     repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves -skip_placing_again
 }
 
+# A trial of layout changes, kept or taken back with their wires
+proc begin_layout_trial {} {
+    begin_trial
+}
+
+proc end_layout_trial {outcome} {
+    end_trial -$outcome
+}
+
 # Slew and load repair that also buffers nets under case analysis
 proc repair_design_case_ports {} {
     repair_design -case_ports
