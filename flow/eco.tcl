@@ -113,11 +113,26 @@ incr changed [repair setup [expr {$setup_slack < $eco_setup_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $setup_slack $eco_setup_margin] \
     size_setup_in_place $eco_setup_margin]
 
-# Buffering only where sizing leaves setup under the floor
+# Buffering only where sizing leaves setup under the floor, taken back where
+# it adds more cells than an ECO may
 set sized_slack [sta::worst_slack -max]
-incr changed [repair "setup floor" [expr {$sized_slack < $eco_setup_floor}] \
-    [format "worst slack %.3f ns against a floor of %.3f ns" $sized_slack $eco_setup_floor] \
-    repair_setup_in_place $eco_setup_floor]
+set floor_state [format "worst slack %.3f ns against a floor of %.3f ns" $sized_slack $eco_setup_floor]
+if {$sized_slack < $eco_setup_floor} {
+    begin_layout_trial
+    set trial_before [cell_state]
+    repair_setup_in_place $eco_setup_floor
+    lassign [changes $trial_before [cell_state]] added removed resized
+    if {$added > $eco_cell_limit} {
+        end_layout_trial undo
+        puts "eco: $mode: setup floor: $floor_state, $added cells added over the limit of $eco_cell_limit, taken back"
+    } else {
+        end_layout_trial keep
+        puts "eco: $mode: setup floor: $floor_state, $added cells added, $removed removed, $resized resized"
+        incr changed [expr {$added + $removed + $resized}]
+    }
+} else {
+    puts "eco: $mode: setup floor: $floor_state, no repair"
+}
 
 incr changed [repair hold [expr {$hold_slack < $eco_hold_margin}] \
     [format "worst slack %.3f ns against a margin of %.3f ns" $hold_slack $eco_hold_margin] \

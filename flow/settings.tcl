@@ -256,6 +256,11 @@ set eco_setup_margin   0.3
 # most 0.02 ns better than sign-off, which the floor covers with 0.03 ns to
 # spare.
 set eco_setup_floor    0.05
+# Cells that the repair under the floor may add. On draws whose sizing
+# stopped at 0.05 and 0.15 ns, the repair aimed at 0.1 to 0.2 ns added
+# 1,815 to 1,962 buffers, so a repair over this count is taken back and the
+# layout goes to its check as sized.
+set eco_cell_limit     300
 # The global route's wire estimate follows the extraction rules and reads
 # the sign memories' input nets up to half again heavier than routed, so
 # hold that the global route repaired to 0.1 ns came out at 0.035 ns once
