@@ -439,3 +439,74 @@ with other seeds its setup repair buffered whole cones of the write-select
 trees (up to 2,052 buffers), which a draw of the release's own placement
 does not meet, and which stays listed in the record.
 
+
+8. Findings of the release 1.6 work
+===================================
+
+Release 1.6 adds the compact derivative ``rcu_compact`` of the 133 MHz
+grade (the specification, section 17) and mends the ECO stage on other
+placements. The findings V1 to V5 are those of the review of the release
+1.6 plan, W1 to W4 those of the work, each with the test or run that covers
+it. Run r45 is the compact's full sign-off, and the record of runs r45 to
+r49 holds the floorplans tried, the draws and the release runs.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+V1     A fix of the ECO stage moves the signed-   high      The fix acts only where the repair stalls:      both grades rebuilt from
+       off grades: r40 meets the 160 MHz power              sizing alone restores the margin, and the       synthesis on the flow of
+       goal by 0.017 mW, while other draws took             full repair runs under a floor and is taken     commit da968d8, final DEF
+       26.38 to 26.48 mW.                                   back beyond 300 cells. The power goal binds     files byte-equal to r39's and
+                                                            the default draw; the others are reported       r40's; the draws' table of the
+                                                            with their spread.                              record (three per
+                                                                                                            configuration, at most 16
+                                                                                                            cells added)
+V2     The shared sign-off include fixes the      high      The standard outline's sources stand in a       r45's static drop (0.81%) at
+       drop check's supply sources at the                   file of their own, and the compact's            its 29 sources;
+       standard die's strap ends, outside the               configuration names its own; the abstract's     ``make OUTLINE=compact
+       compact die, and the abstract check                  pins are compared for order with release        pin-order-release`` and
+       compares shape for shape with release                1.5's in place of shape.                        ``make pin-order-release-fault``
+       1.4.                                                                                                 in CI
+V3     Metal1 and Metal2 global densities fall    medium    Fill and densities ran on the first compact     ``make OUTLINE=compact
+       under their minimum: the memories take               floorplan that routed. Metal2 came to           views-density`` on r45's GDS:
+       29% of the compact die.                              34.26%, and the compact's fill plan places      Metal1 37.64%, Metal2 36.02%,
+                                                            its Metal2 boxes 0.42 um apart in 4.5, 2.5      every window within limits
+                                                            and 1.5 um steps.
+V4     A third placed configuration may take CI   medium    The compact takes the 133 MHz grade's netlist   CI's idle time in the record
+       past 20 minutes.                                     and port trace; CI adds its placement, its      of runs r45 to r49
+                                                            floorplan check and the pin-order check.
+V5     The outline at 64% left too little room    high      Sized at 62% (1100.16 x 1761.48 um), the        the floorplan record of r45a
+       for the standard cells.                              cells budgeted over the placeable rows (63.7%   to r45c; r45: 63.3% of the
+                                                            of them for release 1.5's final cells), a       rows outside the channel
+                                                            placement density of 0.70, the memories kept    blockages at the end
+                                                            as horizontal strips.
+W1     At the standard 50% the compact's stripe   high      The compact fills its stripe regions to 62%.    trials r45a and r45b; the
+       regions need more width than the                                                                     final floorplan check of r45
+       narrower core leaves: the differential
+       unit's reached x -7.2 um and the
+       statistics port's x -55.6 um (r45a).
+W2     The spare lattice gives 64 groups in the   medium    Groups are added at the points farthest from    r45b and r45: 73 groups, 11
+       compact core, where 73 stay fixed.                   a group until there are 73; the standard        spare clock gates; the
+                                                            outline makes 73 before and is unchanged.       standard grades' DEF files
+                                                                                                            unchanged
+W3     Release 1.5's four waived view arcs came   medium    The comparison times the model from the         ``make views-compare`` in all
+       from the comparison: the model's top put             model's own pin; the waivers, their file and    three configurations, within
+       the port's driving cell delay into the               their bad inputs are dropped.                   3.7 ps; ``make
+       arc, which grows with the 12 fF load of                                                              views-compare-fault``
+       these two port nets.
+W4     On other placements the ECO stage's        high      As V1: the margin is restored by the repair's   the 160 MHz draws of seeds 5,
+       setup repair worked towards its 0.3 ns               few-cell sizing steps, and buffering runs only  8, 11 and 13 before and after
+       margin on layouts that met setup, stalled            under a 0.05 ns floor, taken back beyond 300    the fix in the record of runs
+       on cells at their largest size (the                  cells.                                          r45 to r49
+       file's one-size multiplexers) and
+       buffered the ends' fan-in cones, 1,258 to
+       2,240 buffers and up to 1.35 mW.
+=====  =========================================  ========  ==============================================  ===============================
+
+K4 is unchanged by this work: both grades keep release 1.5's layouts, so
+the 160 MHz clock tree stays one level deeper than release 1.2's. The draws
+of section 4 of the record show that the tree's power follows its upper
+levels' wide buffers and wire rather than its depth (4.93 to 5.71 mW over
+seven draws, the default the deepest and among the cheapest). H2 is closed
+on other placements too: no draw's ECO stage added more than 16 cells after
+the fix.

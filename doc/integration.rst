@@ -408,13 +408,34 @@ clock to output, earliest          fast    +0.6    +0.7    +0.7    +0.7    +0.7 
 
 Every bit lies within 4.5 ps of the routed block on the seven layouts up to
 release 1.3 and within 8.3 ps on release 1.5's 160 MHz layout. On release
-1.5's 133 MHz layout four arcs at the slow corner lie beyond the tolerance
+1.5's 133 MHz layout four arcs at the slow corner lay beyond the tolerance
 of 10 ps: the setup and hold of ``in_data[94]`` (+13.4 and -11.8 ps) and of
-``in_data[95]`` (+12.3 and -10.8 ps), inputs that reach their registers
-through a chain of weak buffers, a hold buffer and a delay cell. They are
-waived with their bounds in ``flow/views_arc_waivers.tsv``, and a top that
-times these two bits from the model must allow 14 ps more on their setup
-and hold. The models are pessimistic on setup and clock-to-output and
+``in_data[95]`` (+12.3 and -10.8 ps). Release 1.5 waived them. Release 1.6
+found the cause in the comparison, not in the models: the model's top, timed
+in OpenSTA, put the port's driving cell delay on its net to the model's pin
+and the comparison started there, while the flat block's timer puts that
+delay on the port itself. The delay grows with the pin's load, and these
+two port nets of about 12 fF are the block's heaviest. The comparison now
+times the model from the model's own pin, and every arc of all three
+configurations lies within 3.7 ps with no waiver, as the table below gives
+for the views of release 1.6 (the same files as release 1.5's for both
+grades), model minus routed block, in ps.
+
+=================================  ======  ======  ======  ===========
+Arc                                Corner  r39     r40     r45
+                                                           (compact)
+=================================  ======  ======  ======  ===========
+setup of the stream inputs         slow    -1.5    -1.6    -1.5
+hold of the stream inputs          slow    +1.7    +1.7    +1.7
+clock to output, latest            slow    +3.7    +3.6    +3.6
+clock to output, earliest          slow    +1.4    +1.4    +1.4
+setup of the stream inputs         fast    -0.9    -0.8    -0.9
+hold of the stream inputs          fast    +1.0    +1.0    +1.0
+clock to output, latest            fast    +2.0    +1.9    +1.1
+clock to output, earliest          fast    +0.7    +0.7    +0.7
+=================================  ======  ======  ======  ===========
+
+The models are pessimistic on setup and clock-to-output and
 optimistic on hold, at the slow corner, where the hold times exceed 0.8 ns.
 The comparison on the layout of run r08 was made by hand against the
 sign-off's timing session and is replaced by this one.

@@ -1817,3 +1817,52 @@ plan therefore places its Metal2 boxes at the kit's least fill spacing of
 which fit the gaps between the vertical routes: Metal2 then reaches
 36.02%. Larger boxes of 5 um or more intermediate sizes gave less (33.2%
 to 34.4%). The other layers keep the standard plan.
+
+17.5 ECO stage
+--------------
+
+The ECO stage of every configuration restores its setup margin of 0.3 ns
+with the repair's few-cell steps, which size cells along the late paths and
+add no buffer. The full repair, which also buffers, runs only where setup
+stays under a floor of 0.05 ns after sizing, aims at that floor, and is
+taken back where it adds more than 300 cells. On placements drawn with
+other seeds, the full repair had worked towards the margin on layouts that
+already met setup, stalled on cells at their largest size (the accumulator
+file's multiplexers, which the kit has in one size only) and buffered the
+endpoints' whole fan-in cones, 1,258 to 2,240 buffers and up to 1.35 mW at
+160 MHz. After the change no draw's ECO stage adds more than 16 cells, and
+the default layouts of both grades and of the compact derivative are
+unchanged, byte for byte. The draws are given in the record of runs r45 to
+r49, section 4.
+
+17.6 Targets and results
+------------------------
+
+The compact's targets are those of the 133 MHz grade of release 1.5, with
+its own outline and power bar. The figures come from its full sign-off with
+``--record`` (run r45, ``SIGNOFF PASS``).
+
+=====================================  ======================  ====================
+Target                                 Bar                     r45
+=====================================  ======================  ====================
+die area                               1,940,000 um2 at most   1,937,910 um2
+                                       (locked), 1.6:1
+utilization                            62% at the floorplan    61.97% at the
+                                                               floorplan, 68.54% at
+                                                               the end (63.3% of
+                                                               the rows outside the
+                                                               channel blockages)
+setup, func, slow corner with OCV      +0.15 ns                +0.356 ns
+hold, fast corner                      +0.05 ns                +0.086 ns
+scan shift at 25 MHz                   met                     +15.212 ns
+power on the workload                  21.52 mW at most        21.136 mW, clock
+                                       (release 1.5's 21.31    tree 4.421 mW
+                                       mW plus 1%)
+static IR drop                         1.5%, the block's       0.81% (9.7 mV)
+                                       share
+DRC, LVS, antennas, router             clean                   pass, pass, 0, 0
+fill and densities                     every layer within the  pass, Metal2 36.02%
+                                       kit's limits
+memory self-test                       23 of 23 injected       23 of 23
+                                       faults
+=====================================  ======================  ====================

@@ -810,9 +810,12 @@ cases against release 1.4   a copy of the committed cases with one record of
                             cases-release-fault``)
 abstract against release    a copy of the abstract with its first pin shape
 1.4                         moved (``make abstract-release-fault``)
-views comparison waivers    a waiver of an arc within the tolerance and one
-                            whose bound is under the arc's shift (``make
-                            views-compare-fault``)
+pin order against release   the placed DEF and the abstract with
+1.5                         ``in_data[3]`` and ``in_data[2]`` exchanged, a
+                            table without ``out_data[0]`` and the full table
+                            against it, an unreadable pin line and an empty
+                            layout (``make pin-order-release-fault``, in CI
+                            for the 133 MHz grade and the compact outline)
 power report, absent units  a unit given as absent that holds cells (``make
                             power-report-fault``)
 reset pipeline proof        two mutants that change an output and mutant 19
