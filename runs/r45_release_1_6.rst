@@ -307,7 +307,8 @@ r46 (``signoff run signoff/rcu_compact.toml --release``, started on the
 tree of commit 0051ef7) ended with ``SIGNOFF PASS``, 30 checks passed, the run
 record among them.
 
-RELEASE-RUNS-PLACEHOLDER
+The release runs of both grades (r47, r48) and the compact's rebuild in a
+fresh clone (r49) were started on the tree of commit da968d8.
 
 8. Weaknesses
 =============
