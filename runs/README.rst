@@ -60,6 +60,11 @@ r41    release bars on r39             release    +0.334   0.0     +0.095    0  
 r42    release bars on r40             release    +0.202   0.0     +0.076    0         0      733,087    r39_release_1_5
 r43    make signoff, fresh clone       sign-off   +0.334   0.0     +0.095      0         0      729,233    r39_release_1_5
 r44    the same at 160 MHz             sign-off   +0.202   0.0     +0.076      0         0      733,087    r39_release_1_5
+r45    compact outline, record         sign-off   +0.356   0.0     +0.086    0         0      724,209    r45_release_1_6
+r46    release bars on r45             release    +0.356   0.0     +0.086    0         0      724,209    r45_release_1_6
+r47    release bars on r39, 1.6        release    +0.334   0.0     +0.095    0         0      729,233    r45_release_1_6
+r48    release bars on r40, 1.6        release    +0.202   0.0     +0.076    0         0      733,087    r45_release_1_6
+r49    compact, fresh clone            sign-off   +0.356   0.0     +0.086    0         0      724,209    r45_release_1_6
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -114,12 +119,18 @@ The records give the cause and the fix of each run. They are
   and release 1.4, the trials r39a to r39r, the sign-offs with
   ``--record`` (r39 at 133 MHz, r40 at 160 MHz), their release runs (r41,
   r42) and ``make signoff`` in fresh clones (r43, r44).
+- ``r45_release_1_6.rst``: the compact derivative, its floorplans r45a to
+  r45c, the fill plan, the ECO stage's cause, fix and draws, the traced
+  view arcs, the sign-off with ``--record`` (r45), its release run (r46),
+  the grades' release runs (r47, r48) and ``make OUTLINE=compact signoff``
+  in a fresh clone (r49).
 
 From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in runs r39 (rows ``rcu``) and r40 (rows ``rcu_160``), and holds the
+in runs r39 (rows ``rcu``), r40 (rows ``rcu_160``) and r45 (rows
+``rcu_compact``), and holds the
 figures that later runs are compared with. Runs r27, r28, r33 and r34
 wrote its earlier rows, which its history keeps. The area of r33 to r38 is that of release 1.3's cells, which
 the change leaves as they are, and their pictures are drawn from the filled
@@ -128,8 +139,10 @@ to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
 The pictures of r27, r28, r39 and r40 are drawn from their DEF files and
 scaled down with ImageMagick, and the clock trees of r39, r40 and r20 by
-``make clock-tree-picture``. The trials r39a to r39r are listed in their
-record only. The
+``make clock-tree-picture``. The trials r39a to r39r and r45a to r45c, and
+the placement draws of release 1.6, are listed in their records only. The
+pictures of r45 are drawn from its DEF file, its clock tree by ``make
+clock-tree-picture`` and the congestion maps by ``make congestion-picture``. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
 because only the timing, routing and antenna checks ran on it. The DRC
 marker of r08 and r09 is the TopMetal2 density rule, which the block's
