@@ -307,8 +307,34 @@ r46 (``signoff run signoff/rcu_compact.toml --release``, started on the
 tree of commit 0051ef7) ended with ``SIGNOFF PASS``, 30 checks passed, the run
 record among them.
 
-The release runs of both grades (r47, r48) and the compact's rebuild in a
-fresh clone (r49) were started on the tree of commit da968d8.
+r47 and r48 (``signoff run signoff/rcu.toml --release`` and
+``signoff/rcu_160.toml``, on the tree of commit da968d8, on release 1.5's
+layouts) ended with ``SIGNOFF PASS``, 30 checks passed each, the lock (3 of
+3) and the run record (17 of 17) among them.
+
+Both grades were rebuilt from their synthesized netlists through the ECO
+stage on the tree of commit 1455ed1 (the flow of da968d8), on 8 threads in
+a worktree of its own, and ``cmp`` found their final DEF files byte-equal
+to r39's and r40's (SHA-256 c9742547... and 134af407...); the same held on
+the flow of commit d80a8eb, before the ECO change, and on the ECO change's
+own branch. Their ECO stages now print the floor's line and change nothing
+more: "setup floor: worst slack 0.305 ns (133 MHz) and 0.163 ns (160 MHz)
+against a floor of 0.050 ns, no repair". Neither grade's layout moved, so
+neither was signed off again from a fresh clone; release 1.5's r43 and r44
+stand for them.
+
+r49 is ``make OUTLINE=compact signoff`` in a fresh clone of commit
+da968d8, with ``build/`` linked to a folder under ``/var/cache`` and an
+empty home, on 8 threads beside the release runs r47 and r48. It rebuilt
+the 133 MHz grade's netlist and port trace and the compact layout from
+synthesis in 49 minutes, with a final DEF file byte-equal to r45's, passed
+the project's own checks (the final floorplan check, the clock report, the
+views with their densities and comparisons, the pin order against release
+1.5's, the scan shift simulation with its bad netlist, the areas and the
+self-test's fault bench) and ended with ``SIGNOFF PASS``, 29 checks passed,
+the run record among them, and the views' comparison with the sign-off's
+extraction within 3.6 ps. The lock check found no lock beside the clone and
+was not applicable there.
 
 8. Weaknesses
 =============
