@@ -694,6 +694,28 @@ The checks of release 1.4's patch (``eco-cases-diff``, ``eco-bench-fault``,
 The four-state runs, the lane test and the self-test fault bench run on
 the revision 0x02 sources in CI.
 
+2.9 Release 1.6
+---------------
+
+Release 1.6 keeps release 1.5's RTL, model, cases and locked testbench, so
+the function checks are release 1.5's. The compact derivative's full
+sign-off (r45) ran the bench on the RTL and on its routed netlist (24 of 24
+gate-level runs), coverage and mutants with the same figures: lines 100%,
+branches 99.31%, 29 of 30 mutants and 15 of 20 control mutants, the
+survivor again mutant 19 of the reset pipeline, which ``make
+reset-mutant-proof`` covers. Its equivalence check proved the routed
+netlist equal to the RTL with ``scan_en`` held at 0, the scan shift
+simulation flushed its 16 chains and failed on the bad netlist, and the
+self-test found 23 of 23 injected faults.
+
+CI adds the compact's placement from the 133 MHz grade's netlist, its
+floorplan check on the placed layout and the pin-order comparison with
+release 1.5's on its placed DEF with its bad inputs (``make
+pin-order-release-fault``). The pin-order comparison also runs on both
+grades' placements. The views comparison's waivers and their two bad
+inputs are gone, since the cause of the four waived arcs was found in the
+comparison itself (the integration notes, section 9.2).
+
 3. The project's own checks
 ===========================
 
