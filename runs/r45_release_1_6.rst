@@ -336,6 +336,12 @@ the run record among them, and the views' comparison with the sign-off's
 extraction within 3.6 ps. The lock check found no lock beside the clone and
 was not applicable there.
 
+The integration run (``.ci/run``) in a clean clone of commit 611b784,
+with an empty home, on an idle machine, passed 26 of 26 steps in 13.8
+minutes (828 s): the function step 151 s, the lane test 439 s, the compact's
+placement 14 s, its floorplan check 1 s and its pin-order comparison with
+the bad inputs 2 s. Later commits change only documents.
+
 8. Weaknesses
 =============
 
