@@ -751,3 +751,111 @@ read, when memories 4 to 6 are named in elements 12 to 14, or when the bit
 or the memory number lies beyond the memory. The two registers are written
 by register writes, keep their values through a test and are cleared by
 reset.
+
+11. The one-table derivative
+============================
+
+11.1 Differences
+----------------
+
+The one-table derivative (design level ``rcu_ct512``, selected by the
+define ``RCU_CT512``) holds the code table of section 4.3 in one memory of
+512 words of 64 bits instead of two of 256. Table memory m of section 3.3
+(``tag[8]``) is address bit 8 of that memory, so word w of table memory m
+is its word ``256 m + w``. Everything that this document defines outside
+section 10 holds for the derivative unchanged: the ports, the records,
+the register map but for the fields that section 11.4 gives, the table's
+software view, the one-cycle stall of a sign read by a table access
+(section 9) and every cycle count. The memory self-test differs as this
+section gives; all that it does not name is as section 10 gives.
+
+11.2 Memories
+-------------
+
+The derivative has six memories. They keep the numbers of section 10.1,
+so that number 5 names no memory and ``MBIST_STATUS[13]`` is always 0.
+
+======  ===============================  =====  =====  ==========================
+Memory  Contents                         Words  Width  Write mask
+======  ===============================  =====  =====  ==========================
+0 to 3  samples of antenna 0 to 3        256    48     upper and lower 24 bits
+4       code table, both table memories  512    64     none
+6       statistics words                 256    64     none
+======  ===============================  =====  =====  ==========================
+
+11.3 Operations and length
+--------------------------
+
+The test runs the elements of section 10.3 in the same order, with the same
+operations at each address and the same data words, over a 9-bit address
+a. Elements 0 to 11 take the addresses 0 to 511 (up) or 511 to 0 (down);
+elements 12 to 14 take 0 to 255 (up), as in section 10.3. Memory 4 is
+accessed at every address of elements 0 to 11, so that it is marched over
+all 512 words as one memory. Memories 0 to 3 and 6 are accessed only at
+addresses 0 to 255, at word a, and make no access while a is 256 or more,
+so that each of them sees the March C- of section 10.3 with an idle cycle
+for each operation at the upper addresses. Memories 4 and 6 are not
+accessed in elements 12 to 14. The checkerboard word C of address a is as
+in section 10.3 (bit i is ``i[0] XOR a[0]``).
+
+=======  =====  =========  ==============================  ========  ==============
+Element  Order  Addresses  Operations at each address      First op  Operations
+=======  =====  =========  ==============================  ========  ==============
+0        up     0 to 511   write 0                         0         512
+1        up     0 to 511   read 0, write 1                 512       1,024
+2        up     0 to 511   read 1, write 0                 1,536     1,024
+3        down   511 to 0   read 0, write 1                 2,560     1,024
+4        down   511 to 0   read 1, write 0                 3,584     1,024
+5        up     0 to 511   read 0                          4,608     512
+6        up     0 to 511   write C                         5,120     512
+7        up     0 to 511   read C, write ~C                5,632     1,024
+8        up     0 to 511   read ~C, write C                6,656     1,024
+9        down   511 to 0   read C, write ~C                7,680     1,024
+10       down   511 to 0   read ~C, write C                8,704     1,024
+11       up     0 to 511   read C                          9,728     512
+12       up     0 to 255   write ~C upper, read ~C/C       10,240    512
+13       up     0 to 255   write C lower, read ~C/C        10,752    512
+14       up     0 to 255   write ~C lower, read ~C         11,264    512
+=======  =====  =========  ==============================  ========  ==============
+
+The 11,776 operations are numbered from 0 in this order, by the rule of
+section 10.3 with n from 0 to 511 in elements 0 to 11 (n is a in an up
+element and 511 - a in a down element) and from 0 to 255 in elements 12
+to 14. Operation j is made by the memories at edge s + 3 + j, so the last
+one at edge s + 11,778, and its read is checked two edges later.
+``mbist_done`` rises just after edge s + 1 + T with T = 11,780 cycles
+(88.4 us at 133 MHz). The statistics words are cleared while elements 12
+to 14 run, as in section 10.2.
+
+11.4 Diagnosis and aimed inversion
+----------------------------------
+
+The address field of the registers below is 9 bits wide, and the
+operation field 14 bits, since the operation numbers reach 11,775. The
+address of a read of memory 4 is its word ``256 m + w``, so the failing
+word of either table memory is named without ambiguity. Every other field
+and register is as section 8 gives.
+
+=======  ======================  ====  =======  ==================================
+Address  Name                    Kind  Reset    Contents in the derivative
+=======  ======================  ====  =======  ==================================
+0x11     ``MBIST_STATUS``        RO    0        ``[0]`` running, ``[1]`` done,
+                                                ``[2]`` fail, ``[14:8]`` fail of
+                                                memory 0 to 6 (``[13]`` 0)
+0x12     ``MBIST_FAIL_AT``       RO    0        ``[8:0]`` address, ``[12:9]``
+                                                element, ``[15:13]`` memory of
+                                                the first failing read
+0x13     ``MBIST_FAIL_OP``       RO    0        ``[13:0]`` operation number of
+                                                the first failing read
+0x18     ``MBIST_INJECT``        RW    0x0000   ``[8:0]`` address, ``[12:9]``
+                                                element, ``[15:13]`` memory
+0x19     ``MBIST_INJECT_BIT``    RW    0x0000   ``[5:0]`` bit, ``[15]`` enable
+=======  ======================  ====  =======  ==================================
+
+``MBIST_INJECT`` holds the read that it aims at in the layout of
+``MBIST_FAIL_AT``, in the derivative as in section 8, so that an aimed read
+is recorded with ``MBIST_FAIL_AT`` equal to it. The enable moves to
+``MBIST_INJECT_BIT[15]``, since ``MBIST_INJECT`` has no bit left for it;
+bits 14 to 6 of ``MBIST_INJECT_BIT`` read 0. The rules of section 10.6
+hold, with one more: nothing is inverted when a memory of 256 words is
+named at an address of 256 or more, since that read is not made.

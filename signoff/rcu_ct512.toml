@@ -1,0 +1,70 @@
+# ============================================================================
+# rcu_ct512.toml                    Sign-off configuration of the one-table derivative
+# ============================================================================
+
+include = ["signoff/rcu_ct512.limits.toml", "signoff/rcu_block.toml"]
+
+design = "designs/rcu_ct512.json"
+
+# Derivative of the 133 MHz grade with the code table in one memory, built
+# by make OUTLINE=ct512 from its own netlist
+[vars]
+build = "build/rcu_ct512"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The func constraints take the grade's period from FUNC_PERIOD.
+[[mode]]
+name = "func"
+sdc  = ["constraints/rcu_func.sdc"]
+vars = { FUNC_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rcu_shift.sdc"]
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# The code table's memory, besides the two of the speed grades
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+[files]
+synth = "$build/synth/rcu.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs the clock at the grade's func period, the testbench's
+# default of 7.5 ns.
+[power]
+workload = "test=workload,verilator+error+limit+100"
+
+# ============================================================================
+# Targets of the one-table derivative
+# ============================================================================
+
+# Timing as the 133 MHz grade of release 1.5
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.15
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.05
