@@ -3,8 +3,9 @@
 # ============================================================================
 
 GRADE          ?= 133
-# Outline: standard (the requirements' frozen outline of both grades) or
-# compact (the derivative rcu_compact of the 133 MHz grade)
+# Outline: standard (the requirements' frozen outline of both grades),
+# compact (the derivative rcu_compact of the 133 MHz grade) or ct512 (the
+# one-table derivative rcu_ct512, which also has a design of its own)
 OUTLINE        ?= standard
 
 ifeq ($(GRADE),133)
@@ -27,8 +28,18 @@ GRADE_NAME     := rcu_compact
 SOURCE_DIR     := build/rcu
 OUTLINE_TCL    := flow/outline_compact.tcl
 FILL_PLAN      := compact
+else ifeq ($(OUTLINE),ct512)
+ifneq ($(GRADE),133)
+$(error grades.mk: the one-table derivative runs at the 133 MHz grade's period, not at GRADE=$(GRADE))
+endif
+GRADE_NAME     := rcu_ct512
+# The code table in one memory of 512 words, selected by the design
+# description's define, so the derivative has a netlist of its own.
+DESIGN_JSON    := designs/rcu_ct512.json
+OUTLINE_TCL    := flow/outline_ct512.tcl
+FILL_PLAN      := compact
 else ifneq ($(OUTLINE),standard)
-$(error grades.mk: OUTLINE is standard or compact, not "$(OUTLINE)")
+$(error grades.mk: OUTLINE is standard, compact or ct512, not "$(OUTLINE)")
 endif
 
 # A placement drawn with another seed than the placer's default, for
