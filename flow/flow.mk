@@ -14,6 +14,12 @@ TIMEOUT        := timeout
 PYTHON_EXE     ?= python3
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+# Defines and memory macros of the design description, which synthesis and
+# the equivalence check read from the environment. The released description
+# has no defines.
+RTL_DEFINES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))' 2>/dev/null)
+RTL_MACROS     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))' 2>/dev/null)
+RTL_ENV        := RTL_DEFINES="$(RTL_DEFINES)" RTL_MACROS="$(RTL_MACROS)"
 SDC_FILES      := constraints/rcu_func.sdc constraints/rcu_shift.sdc constraints/rcu_common.sdc
 
 SYNTH_DIR      := $(SOURCE_DIR)/synth
@@ -94,13 +100,14 @@ $(BUILD_DIR)/ports.stamp: $(GRADE_FILE) FORCE
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "flow.mk: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(RTL_MACROS)" || { echo "flow.mk: no memory macros in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	THREADS=$(THREADS) $(TIMEOUT) 1800 $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) constraints/rcu_func.sdc $(RTL_FILES) \
+	$(RTL_ENV) THREADS=$(THREADS) $(TIMEOUT) 1800 $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) constraints/rcu_func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "$(SYNTH_NOTES)" $(SYNTH_DIR)/synth.log || true
 
 $(PORT_VCD): $(BUILD_DIR)/ports.stamp
-	bash tools/sim_ports.sh $@ $(FUNC_PERIOD)
+	DESIGN_JSON=$(DESIGN_JSON) bash tools/sim_ports.sh $@ $(FUNC_PERIOD)
 
 else
 
@@ -373,16 +380,16 @@ check-floorplan: $(PLACE_ODB)
 	ODB=$(PLACE_ODB) $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl
 
 equiv-synth: $(SYNTH_NETLIST)
-	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	$(RTL_ENV) $(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 equiv-place: $(PLACE_ODB)
-	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-place $(PLACE_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	$(RTL_ENV) $(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-place $(PLACE_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 check-final: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl
 
 equiv-final: $(FINAL_ODB)
-	$(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
+	$(RTL_ENV) $(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-final $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # Depth, buffers and timing of the clear and scan_en trees at a saved stage
 STAGE          ?= 6_final

@@ -25,8 +25,8 @@ POWER_TABLE    := $(POWER_DIR)/instances.tsv
 POWER_SCRIPTS  := flow/power.tcl flow/extraction.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 POWER_REASONS  := flow/power_free_running.tsv
 POWER_VIEW     := $(subst -threads $(THREADS) ,-threads $(POWER_THREADS) ,$(VIEW))
-BENCH_FILES    := $(addprefix $(BENCH_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DIR)/design.json"))["bench"]["files"]))' 2>/dev/null))
-ACTIVITY_FILES := tools/sim_activity.sh tests/scan/sg13g2_slgcp_1.v $(BENCH_DIR)/design.json $(BENCH_FILES) \
+BENCH_FILES    := $(addprefix $(BENCH_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DIR)/$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null))
+ACTIVITY_FILES := tools/sim_activity.sh tests/scan/sg13g2_slgcp_1.v $(BENCH_DIR)/$(DESIGN_JSON) $(BENCH_FILES) \
                   $(BENCH_DIR)/tests/cases/workload.stim.hex $(BENCH_DIR)/tests/cases/workload.expect.hex
 
 # The stage's own netlist and DEF where the flow wrote them, else ones
@@ -84,7 +84,7 @@ $(POWER_DIR)/$(POWER_STAGE).def: $(POWER_DIR)/netlist.stamp
 power-activity: $(POWER_ACTIVITY)
 
 $(POWER_ACTIVITY): $(POWER_DIR)/activity.stamp
-	BENCH_DIR=$(BENCH_DIR) bash tools/sim_activity.sh $(POWER_NETLIST) $(POWER_DIR)/activity $(FUNC_PERIOD) $(POWER_THREADS)
+	BENCH_DIR=$(BENCH_DIR) DESIGN_JSON=$(DESIGN_JSON) bash tools/sim_activity.sh $(POWER_NETLIST) $(POWER_DIR)/activity $(FUNC_PERIOD) $(POWER_THREADS)
 
 $(POWER_PINS): $(POWER_ACTIVITY) flow/saif_activity.py
 	rm -f $@

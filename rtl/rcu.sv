@@ -279,7 +279,11 @@ module rcu #(
   logic                   sign_valid;
   logic                   sign_ready;
   logic [7:0]             sign_byte;
+`ifdef RCU_CT512
+  logic [63:0]            code_capture;
+`else
   logic [1:0][63:0]       code_capture;
+`endif
 
   rcu_sign_fetch u_sign (
     .clk             (clk),
@@ -299,7 +303,11 @@ module rcu #(
     .sign_byte       (sign_byte),
     .test_select     (table_select),
     .test_write      (table_write),
+`ifdef RCU_CT512
+    .test_address    ({1'b0, test_address}),
+`else
     .test_address    (test_address),
+`endif
     .test_pattern    (pattern_low),
     .test_capture    (table_capture),
     .capture_data    (code_capture)
@@ -681,6 +689,34 @@ module rcu #(
     .word_slice     (word_b)
   );
 
+`ifdef RCU_CT512
+  // Channel C, the code table as memory 4. Number 5 names no memory.
+  assign mismatch[5] = 1'b0;
+
+  rcu_mbist_port #(
+    .WIDTH    (64),
+    .MEMORIES (1),
+    .FIRST    (4)
+  ) u_mbist_c (
+    .clk            (clk),
+    .clear_n        (clear_n),
+    .rst_early_n    (rst_early_n),
+    .scan_en        (scan_en),
+    .test_step      (test_step),
+    .test_start     (test_start),
+    .read           (table_read),
+    .pattern_low    (pattern_low),
+    .pattern_high   (pattern_high),
+    .inject_hit     (inject_hit),
+    .inject_memory  (mbist_inject[14:12]),
+    .inject_bit     (mbist_inject_bit),
+    .capture        (code_capture),
+    .capture_strobe (table_capture),
+    .mismatch       (mismatch[4]),
+    .word_select    (mbist_word_select),
+    .word_slice     (word_c)
+  );
+`else
   // Channel C, C0 and C1
   rcu_mbist_port #(
     .WIDTH    (64),
@@ -705,6 +741,7 @@ module rcu #(
     .word_select    (mbist_word_select),
     .word_slice     (word_c)
   );
+`endif
 
   // Channel D, T0. Its reads open the capture gate through the CINR
   // unit's own capture enable.

@@ -26,10 +26,18 @@ module rcu_sign_fetch (
   // Memory self-test
   input  logic             test_select,
   input  logic             test_write,
+`ifdef RCU_CT512
+  input  logic [8:0]       test_address,
+`else
   input  logic [7:0]       test_address,
+`endif
   input  logic [1:0]       test_pattern,
   input  logic             test_capture,
+`ifdef RCU_CT512
+  output logic [63:0]      capture_data
+`else
   output logic [1:0][63:0] capture_data
+`endif
 );
 
   // ==========================================================================
@@ -91,9 +99,15 @@ module rcu_sign_fetch (
   // Memory launch
   // ==========================================================================
 
+`ifdef RCU_CT512
+  logic        memory_enable;
+  logic        memory_write;
+  logic [8:0]  memory_address;
+`else
   logic [1:0]  memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
+`endif
   logic [63:0] memory_data;
   logic        address_clk;
   logic        data_clk;
@@ -102,6 +116,17 @@ module rcu_sign_fetch (
   assign access_memory = code_valid ? code_memory : pass[4];
 
   // Enables stop from the first edge of a reset on
+`ifdef RCU_CT512
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      memory_enable <= 1'b0;
+      memory_write  <= 1'b0;
+    end else begin
+      memory_enable <= rst_early_n & (code_valid | sign_issue | test_select);
+      memory_write  <= rst_early_n & ((code_valid & code_write) | test_write);
+    end
+  end
+`else
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       memory_enable <= '0;
@@ -112,6 +137,7 @@ module rcu_sign_fetch (
       memory_write     <= rst_early_n & ((code_valid & code_write) | test_write);
     end
   end
+`endif
 
   rcu_clock_gate u_address_gate (
     .clk         (clk),
@@ -127,7 +153,12 @@ module rcu_sign_fetch (
     end else if (test_select) begin
       memory_address <= test_address;
     end else begin
+`ifdef RCU_CT512
+      // Table memory m is the upper half of the address space
+      memory_address <= {access_memory, code_valid ? code_word : sign_word};
+`else
       memory_address <= code_valid ? code_word : sign_word;
+`endif
     end
   end
 
@@ -157,7 +188,9 @@ module rcu_sign_fetch (
   // word in the capture register
   logic [2:0]       stage_valid;
   logic [2:0]       stage_table;
+`ifndef RCU_CT512
   logic [2:0]       stage_memory;
+`endif
   logic [2:0][2:0]  stage_byte;
   logic             stage_clk;
 
@@ -170,6 +203,22 @@ module rcu_sign_fetch (
     .gated_clk   (stage_clk)
   );
 
+`ifdef RCU_CT512
+  always_ff @(posedge stage_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage_valid <= '0;
+      stage_table <= '0;
+      stage_byte  <= '0;
+    end else begin
+      stage_valid[0]   <= rst_early_n & ((code_valid & ~code_write) | sign_issue);
+      stage_table[0]   <= code_valid;
+      stage_byte[0]    <= pass[2:0];
+      stage_valid[2:1] <= stage_valid[1:0];
+      stage_table[2:1] <= stage_table[1:0];
+      stage_byte[2:1]  <= stage_byte[1:0];
+    end
+  end
+`else
   always_ff @(posedge stage_clk or negedge clear_n) begin
     if (!clear_n) begin
       stage_valid  <= '0;
@@ -187,11 +236,48 @@ module rcu_sign_fetch (
       stage_byte[2:1]   <= stage_byte[1:0];
     end
   end
+`endif
 
   // ==========================================================================
   // Memories and capture registers
   // ==========================================================================
 
+`ifdef RCU_CT512
+  logic [63:0] macro_data;
+  logic [63:0] captured;
+  logic        capture_clk;
+  logic [63:0] landed;
+
+  rcu_sram_512x64 u_ram (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_data),
+    .read_data  (macro_data)
+  );
+
+  // Both table memories share one capture register, so no select stands
+  // between the macro and the sign byte or the readback.
+  rcu_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1] | test_capture),
+    .test_enable (scan_en),
+    .rst_early_n (rst_early_n),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      captured <= '0;
+    end else begin
+      captured <= macro_data;
+    end
+  end
+
+  assign landed       = captured;
+  assign capture_data = captured;
+`else
   logic [1:0][63:0] macro_data;
   logic [1:0][63:0] captured;
   logic [1:0]       capture_clk;
@@ -239,6 +325,7 @@ module rcu_sign_fetch (
 
   assign landed       = captured[stage_memory[2]];
   assign capture_data = captured;
+`endif
 
   // Table readback
   assign code_resp_valid = stage_valid[2] & stage_table[2];
