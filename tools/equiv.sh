@@ -3,6 +3,8 @@
 # equiv.sh                          Equivalence of a netlist with the RTL
 # ============================================================================
 # Usage: equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_FILE...
+# RTL_MACROS names the memory macros and RTL_DEFINES the defines of the
+# design description.
 # Proves NETLIST equal to the RTL with eqcheck, guided by the stages that
 # synthesis wrote. The scan outputs are taken off both sides and scan_en is
 # held at 0, so a scan-stitched netlist is compared in functional mode. test_mode
@@ -20,6 +22,8 @@ memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 cells_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 wall_s=${EQUIV_WALL_S:-3600}
 threads=${THREADS:-8}
+macros=${RTL_MACROS:?equiv.sh: RTL_MACROS names no memory macro}
+defines=${RTL_DEFINES:-}
 
 # eqcheck refuses paths through links and inputs in its working folder.
 rm -rf "$work"
@@ -28,9 +32,18 @@ work=$(realpath "$work")
 root=$(pwd)
 
 # Reference from the RTL, without the scan outputs
-gatesyn ref --top rcu --lib "$cells_lib" \
-    --lib $memories/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
-    --lib $memories/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+options=""
+liberty_files="'in/cells.lib'"
+cp "$cells_lib" "$work/in/cells.lib"
+for macro in $macros; do
+    options="$options --lib $memories/lib/${macro}_slow_1p08V_125C.lib"
+    cp $memories/lib/${macro}_slow_1p08V_125C.lib "$work/in/$macro.lib"
+    liberty_files="$liberty_files, 'in/$macro.lib'"
+done
+for name in $defines; do
+    options="$options -D $name"
+done
+gatesyn ref --top rcu --lib "$cells_lib" $options \
     --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 5; }
 
@@ -50,9 +63,6 @@ open(sys.argv[2], 'w').write(header + body)
 PYTHON
 
 cp -r "$stages" "$work/in/stages"
-cp "$cells_lib" "$work/in/cells.lib"
-cp $memories/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib "$work/in/sample_memory.lib"
-cp $memories/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib "$work/in/table_memory.lib"
 
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -60,7 +70,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'rcu'
 verilog_design2_top: 'rcu'
-liberty_files: ['in/cells.lib', 'in/sample_memory.lib', 'in/table_memory.lib']
+liberty_files: [$liberty_files]
 mode: replace
 golden_x: free
 coarse_cells: true

@@ -2,7 +2,7 @@
 # ============================================================================
 # sim_activity.sh                  Workload activity of a netlist with Poppy
 # ============================================================================
-# Usage: [BENCH_DIR=DIR] tools/sim_activity.sh NETLIST OUTDIR PERIOD_NS [THREADS]
+# Usage: [BENCH_DIR=DIR] [DESIGN_JSON=FILE] tools/sim_activity.sh NETLIST OUTDIR PERIOD_NS [THREADS]
 
 set -euo pipefail
 
@@ -31,20 +31,23 @@ if grep -q "^module sg13g2_slgcp_1\b" "$out/cells.v"; then
     exit 1
 fi
 
-# Bench files from the design description of the bench's checkout, which
-# also holds the cases that the bench reads
+# Bench files, defines and memory models from the design description of
+# the bench's checkout, which also holds the cases that the bench reads
 cd "$bench_dir"
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+test -f "$design" || { echo "activity: FAIL, no design description $design in $bench_dir"; exit 1; }
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t models < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories")
+mapfile -t defines < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design")
 
 # Workload from reset, four states, activity of every net and pin below dut
 status=0
 /usr/bin/time -f "activity: simulation took %e s, peak memory %M kB" -o "$out/time.txt" \
     timeout 3600 poppy sim --threads "$threads" --build-threads "$threads" --top rcu_tb --seed 1 \
-    -DFUNCTIONAL -nospecify --timescale 1ns/1ps \
+    -DFUNCTIONAL -nospecify --timescale 1ns/1ps ${defines[@]+"${defines[@]}"} \
     "$out/cells.v" "$root/tests/scan/sg13g2_slgcp_1.v" \
     "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "${models[@]}" \
     "$netlist" "${bench[@]}" \
     +test=workload "+period_ns=$period" \
     --activity "$out/activity.saif" --activity-scope rcu_tb.dut \

@@ -7,6 +7,8 @@
 # Runs the locked bench's workload on the RTL at the grade's period and
 # writes the block's ports, clock included, as a VCD for the layout steps'
 # power pricing. Passes only on exit 0 with the bench's BENCH PASS verdict.
+# Files, defines and memory models come from the design description
+# DESIGN_JSON (default design.json).
 
 set -euo pipefail
 
@@ -24,14 +26,18 @@ log=${vcd%.vcd}.log
 rm -f "$vcd"
 
 cd "$root"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+test -f "$design" || { echo "ports: FAIL, no design description $design"; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t models < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories")
+mapfile -t defines < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design")
 status=0
 timeout 900 poppy sim --threads 2 --top rcu_tb --top rcu_port_dump --seed 1 --timescale 1ns/1ps \
+    ${defines[@]+"${defines[@]}"} \
     tests/scan/sg13g2_slgcp_1.v \
     "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "${models[@]}" \
     "${rtl[@]}" "${bench[@]}" flow/rcu_port_dump.sv \
     +test=workload "+period_ns=$period" "+port_vcd=$vcd" >"$log" 2>&1 || status=$?
 verdict=$(grep -v -e '^poppy: ' -e 'warning:' -e '^$' "$log" | grep -v '^- ' | tail -n 1)

@@ -2,6 +2,8 @@
 # synth.tcl                         Synthesis of the block netlist
 # ============================================================================
 # Words: output folder, constraints file, then the RTL files in order.
+# RTL_MACROS names the memory macros, RTL_DEFINES the defines, both from
+# the design description.
 
 set out_dir   [lindex $argv 0]
 set sdc_file  [lindex $argv 1]
@@ -18,17 +20,24 @@ set threads   [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 # the library's unit.
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set memories $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros   [expr {[info exists env(RTL_MACROS)] ? $env(RTL_MACROS) : ""}]
+set defines  [expr {[info exists env(RTL_DEFINES)] ? $env(RTL_DEFINES) : ""}]
+if {[llength $macros] == 0} {
+    error "synth.tcl: RTL_MACROS names no memory macro"
+}
 
 set_thread_count $threads
 
 # The cell library comes first because it sets the time unit.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $memories/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $memories/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $memories/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $memories/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
-read_lef $memories/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+foreach macro $macros {
+    read_lef $memories/lef/$macro.lef
+}
 
 # Scan twins are added by the floorplan's swap, so synthesis maps to plain flops only.
 # The plain clock gate has no test enable, and latches are not part of the design.
@@ -44,7 +53,11 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 # Design
 # ============================================================================
 
-read_rtl -top $top {*}$rtl_files
+set define_options {}
+foreach name $defines {
+    lappend define_options -define $name
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 
 # Registers keep their names and stored polarity so that the RTL comparison pairs them.
 set_register_policy keep
