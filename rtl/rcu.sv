@@ -63,7 +63,14 @@ module rcu #(
   logic        table_select;
   logic        table_write;
   logic        table_read;
+`ifdef RCU_CT512
+  logic        stat_select;
+  logic        stat_write;
+  logic        stat_read;
+  logic [8:0]  test_address;
+`else
   logic [7:0]  test_address;
+`endif
   logic [1:0]  pattern_low;
   logic [1:0]  pattern_high;
   logic        test_mask_high;
@@ -85,6 +92,9 @@ module rcu #(
   logic        slice_busy;
   logic [15:0] mbist_inject;
   logic [5:0]  mbist_inject_bit;
+`ifdef RCU_CT512
+  logic        mbist_inject_enable;
+`endif
   logic        clear_busy;
   logic        readback_busy;
   logic        table_valid;
@@ -205,6 +215,9 @@ module rcu #(
     .mbist_word_select (mbist_word_select),
     .mbist_inject     (mbist_inject),
     .mbist_inject_bit (mbist_inject_bit),
+`ifdef RCU_CT512
+    .mbist_inject_enable (mbist_inject_enable),
+`endif
     .rb_valid         (rb_valid),
     .rb_ready         (rb_ready),
     .rb_data          (rb_data)
@@ -247,7 +260,11 @@ module rcu #(
     .broken         (broken),
     .test_select    (sample_select),
     .test_write     (sample_write),
+`ifdef RCU_CT512
+    .test_address   (test_address[7:0]),
+`else
     .test_address   (test_address),
+`endif
     .test_pattern   (pattern_low),
     .test_mask_high (test_mask_high),
     .test_mask_low  (test_mask_low),
@@ -303,11 +320,7 @@ module rcu #(
     .sign_byte       (sign_byte),
     .test_select     (table_select),
     .test_write      (table_write),
-`ifdef RCU_CT512
-    .test_address    ({1'b0, test_address}),
-`else
     .test_address    (test_address),
-`endif
     .test_pattern    (pattern_low),
     .test_capture    (table_capture),
     .capture_data    (code_capture)
@@ -524,9 +537,15 @@ module rcu #(
     .cinr_residual   (cinr_residual),
     .cinr_target     (cinr_target),
     .pilots_busy     (pilots_busy),
+`ifdef RCU_CT512
+    .test_select     (stat_select),
+    .test_write      (stat_write),
+    .test_address    (test_address[7:0]),
+`else
     .test_select     (table_select),
     .test_write      (table_write),
     .test_address    (test_address),
+`endif
     .test_pattern    (pattern_low),
     .stat_clear      (stat_clear),
     .capture_data    (stat_capture)
@@ -619,6 +638,11 @@ module rcu #(
     .table_select   (table_select),
     .table_write    (table_write),
     .table_read     (table_read),
+`ifdef RCU_CT512
+    .stat_select    (stat_select),
+    .stat_write     (stat_write),
+    .stat_read      (stat_read),
+`endif
     .test_address   (test_address),
     .pattern_low    (pattern_low),
     .pattern_high   (pattern_high),
@@ -632,6 +656,9 @@ module rcu #(
     .word_c         (word_c),
     .word_d         (word_d),
     .mbist_inject   (mbist_inject),
+`ifdef RCU_CT512
+    .mbist_inject_enable (mbist_inject_enable),
+`endif
     .mbist_status   (mbist_status),
     .mbist_fail_at  (mbist_fail_at),
     .mbist_fail_op  (mbist_fail_op),
@@ -655,7 +682,11 @@ module rcu #(
     .pattern_low    (pattern_low),
     .pattern_high   (pattern_high),
     .inject_hit     (inject_hit),
+`ifdef RCU_CT512
+    .inject_memory  (mbist_inject[15:13]),
+`else
     .inject_memory  (mbist_inject[14:12]),
+`endif
     .inject_bit     (mbist_inject_bit),
     .capture        (read_data[1:0]),
     .capture_strobe (sample_capture),
@@ -680,7 +711,11 @@ module rcu #(
     .pattern_low    (pattern_low),
     .pattern_high   (pattern_high),
     .inject_hit     (inject_hit),
+`ifdef RCU_CT512
+    .inject_memory  (mbist_inject[15:13]),
+`else
     .inject_memory  (mbist_inject[14:12]),
+`endif
     .inject_bit     (mbist_inject_bit),
     .capture        (read_data[3:2]),
     .capture_strobe (),
@@ -708,7 +743,7 @@ module rcu #(
     .pattern_low    (pattern_low),
     .pattern_high   (pattern_high),
     .inject_hit     (inject_hit),
-    .inject_memory  (mbist_inject[14:12]),
+    .inject_memory  (mbist_inject[15:13]),
     .inject_bit     (mbist_inject_bit),
     .capture        (code_capture),
     .capture_strobe (table_capture),
@@ -756,11 +791,19 @@ module rcu #(
     .scan_en        (scan_en),
     .test_step      (test_step),
     .test_start     (test_start),
+`ifdef RCU_CT512
+    .read           (stat_read),
+`else
     .read           (table_read),
+`endif
     .pattern_low    (pattern_low),
     .pattern_high   (pattern_high),
     .inject_hit     (inject_hit),
+`ifdef RCU_CT512
+    .inject_memory  (mbist_inject[15:13]),
+`else
     .inject_memory  (mbist_inject[14:12]),
+`endif
     .inject_bit     (mbist_inject_bit),
     .capture        (stat_capture),
     .capture_strobe (),

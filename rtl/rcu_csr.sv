@@ -63,6 +63,9 @@ module rcu_csr #(
   output logic [1:0]  mbist_word_select,
   output logic [15:0] mbist_inject,
   output logic [5:0]  mbist_inject_bit,
+`ifdef RCU_CT512
+  output logic        mbist_inject_enable,
+`endif
 
   // Readback records
   output logic        rb_valid,
@@ -240,6 +243,18 @@ module rcu_csr #(
     .gated_clk   (inject_bit_clk)
   );
 
+`ifdef RCU_CT512
+  // MBIST_INJECT holds a whole read address, so its enable moves here
+  always_ff @(posedge inject_bit_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      mbist_inject_bit    <= '0;
+      mbist_inject_enable <= 1'b0;
+    end else begin
+      mbist_inject_bit    <= config_data[5:0];
+      mbist_inject_enable <= config_data[15];
+    end
+  end
+`else
   always_ff @(posedge inject_bit_clk or negedge clear_n) begin
     if (!clear_n) begin
       mbist_inject_bit <= '0;
@@ -247,6 +262,7 @@ module rcu_csr #(
       mbist_inject_bit <= config_data[5:0];
     end
   end
+`endif
 
   // Counters
   logic [15:0] lone_pilots;
@@ -328,7 +344,11 @@ module rcu_csr #(
       8'h16,
       8'h17:   register_value = {16'd0, mbist_word};
       8'h18:   register_value = {16'd0, mbist_inject};
+`ifdef RCU_CT512
+      8'h19:   register_value = {16'd0, mbist_inject_enable, 9'd0, mbist_inject_bit};
+`else
       8'h19:   register_value = {26'd0, mbist_inject_bit};
+`endif
       default: register_value = '0;
     endcase
   end

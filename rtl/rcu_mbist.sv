@@ -37,7 +37,14 @@ module rcu_mbist (
   output logic        table_select,
   output logic        table_write,
   output logic        table_read,
+`ifdef RCU_CT512
+  output logic        stat_select,
+  output logic        stat_write,
+  output logic        stat_read,
+  output logic [8:0]  test_address,
+`else
   output logic [7:0]  test_address,
+`endif
   output logic [1:0]  pattern_low,
   output logic [1:0]  pattern_high,
   output logic        mask_high,
@@ -54,15 +61,24 @@ module rcu_mbist (
 
   // Register values
   input  logic [15:0] mbist_inject,
+`ifdef RCU_CT512
+  input  logic        mbist_inject_enable,
+`endif
   output logic [15:0] mbist_status,
   output logic [15:0] mbist_fail_at,
   output logic [15:0] mbist_fail_op,
   output logic [15:0] mbist_word
 );
 
+`ifdef RCU_CT512
+  // Operations 0 to 11775 are presented after edges s + 1 to s + 11776, and
+  // the compare of the last one is registered at edge s + 11780.
+  localparam logic [13:0] LastCount   = 14'd11779;
+`else
   // Operations 0 to 6655 are presented after edges s + 1 to s + 6656, and
   // the compare of the last one is registered at edge s + 6660.
   localparam logic [12:0] LastCount   = 13'd6659;
+`endif
   localparam logic [3:0]  ElementNone = 4'd15;
 
   // ==========================================================================
@@ -110,10 +126,17 @@ module rcu_mbist (
   // that each operation is decoded from registers alone. A start loads
   // operation 0 into the operation registers and operation 1 here.
   logic [3:0]  element;
+`ifdef RCU_CT512
+  logic [8:0]  address;
+  logic        place;
+  logic [3:0]  next_element;
+  logic [8:0]  next_address;
+`else
   logic [7:0]  address;
   logic        place;
   logic [3:0]  next_element;
   logic [7:0]  next_address;
+`endif
   logic        next_place;
   logic        two_places;
   logic        down;
@@ -121,6 +144,39 @@ module rcu_mbist (
   logic        last_address;
   logic        sequence_clk;
 
+`ifdef RCU_CT512
+  // Elements 0 to 11 take all 512 addresses, the write-mask elements the
+  // lower 256 alone.
+  always_comb begin
+    two_places   = ~((element == 4'd0) | (element == 4'd5) | (element == 4'd6) | (element == 4'd11));
+    down         = (element == 4'd3) | (element == 4'd4) | (element == 4'd9) | (element == 4'd10);
+    next_down    = (element == 4'd2) | (element == 4'd3) | (element == 4'd8) | (element == 4'd9);
+    last_address = down ? (address == 9'd0) : (address == ((element < 4'd12) ? 9'd511 : 9'd255));
+
+    next_element = element;
+    next_address = address;
+    next_place   = place;
+    if (test_start) begin
+      next_element = 4'd0;
+      next_address = 9'd1;
+      next_place   = 1'b0;
+    end else if (element == ElementNone) begin
+      next_place = 1'b0;
+    end else if (two_places && !place) begin
+      next_place = 1'b1;
+    end else begin
+      next_place = 1'b0;
+      if (last_address) begin
+        next_element = element + 4'd1;
+        next_address = next_down ? 9'd511 : 9'd0;
+      end else if (down) begin
+        next_address = address - 9'd1;
+      end else begin
+        next_address = address + 9'd1;
+      end
+    end
+  end
+`else
   always_comb begin
     two_places   = ~((element == 4'd0) | (element == 4'd5) | (element == 4'd6) | (element == 4'd11));
     down         = (element == 4'd3) | (element == 4'd4) | (element == 4'd9) | (element == 4'd10);
@@ -150,6 +206,7 @@ module rcu_mbist (
       end
     end
   end
+`endif
 
   // Operation decode
   logic       valid;
@@ -214,13 +271,90 @@ module rcu_mbist (
 
   logic            operation_sample;
   logic            operation_table;
+`ifdef RCU_CT512
+  logic            operation_stat;
+  logic            operation_write;
+  logic            operation_inject;
+  logic [3:0]      operation_element;
+  logic [8:0]      operation_address;
+  logic [3:0][3:0] tag_element;
+  logic [3:0][8:0] tag_address;
+`else
   logic            operation_write;
   logic            operation_inject;
   logic [3:0]      operation_element;
   logic [7:0]      operation_address;
   logic [3:0][3:0] tag_element;
   logic [3:0][7:0] tag_address;
+`endif
 
+`ifdef RCU_CT512
+  always_ff @(posedge sequence_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      element           <= ElementNone;
+      address           <= '0;
+      place             <= 1'b0;
+      operation_sample  <= 1'b0;
+      operation_table   <= 1'b0;
+      operation_stat    <= 1'b0;
+      operation_write   <= 1'b0;
+      operation_inject  <= 1'b0;
+      operation_element <= '0;
+      operation_address <= '0;
+      pattern_low       <= '0;
+      pattern_high      <= '0;
+      mask_high         <= 1'b0;
+      mask_low          <= 1'b0;
+      stat_clear        <= 1'b0;
+      tag_element       <= '0;
+      tag_address       <= '0;
+    end else begin
+      element <= next_element;
+      address <= next_address;
+      place   <= next_place;
+
+      // Operation as the launch registers take it at the next edge
+      if (test_start) begin
+        operation_sample  <= 1'b1;
+        operation_table   <= 1'b1;
+        operation_stat    <= 1'b1;
+        operation_write   <= 1'b1;
+        operation_inject  <= 1'b0;
+        operation_element <= 4'd0;
+        operation_address <= 9'd0;
+        pattern_low       <= 2'b00;
+        pattern_high      <= 2'b00;
+        mask_high         <= 1'b1;
+        mask_low          <= 1'b1;
+        stat_clear        <= 1'b0;
+      end else begin
+        // The memories of 256 words make no access at the upper addresses.
+        // Their selects are gated here, so that every memory input stays
+        // launched from a register.
+        operation_sample  <= valid & ~address[8];
+        operation_table   <= valid & (element < 4'd12);
+        operation_stat    <= valid & (element < 4'd12) & ~address[8];
+        operation_write   <= valid & ~read;
+        operation_inject  <= valid & read & mbist_inject_enable & (element == mbist_inject[12:9]) & (address == mbist_inject[8:0]);
+        operation_element <= element;
+        operation_address <= address;
+        pattern_low       <= value_low;
+        pattern_high      <= value_high;
+        mask_high         <= (element != 4'd13) & (element != 4'd14);
+        mask_low          <= element != 4'd12;
+        stat_clear        <= (element == 4'd12) & (address == 9'd0) & ~place;
+      end
+
+      // Element and address of each read, up to its compare result
+      tag_element[0] <= operation_element;
+      tag_address[0] <= operation_address;
+      for (int n = 1; n < 4; n++) begin
+        tag_element[n] <= tag_element[n - 1];
+        tag_address[n] <= tag_address[n - 1];
+      end
+    end
+  end
+`else
   always_ff @(posedge sequence_clk or negedge clear_n) begin
     if (!clear_n) begin
       element           <= ElementNone;
@@ -280,6 +414,7 @@ module rcu_mbist (
       end
     end
   end
+`endif
 
   // No test access from the first edge of a reset on, or while scan_en is 1
   logic access;
@@ -291,6 +426,11 @@ module rcu_mbist (
   assign table_select  = operation_table & access;
   assign table_write   = operation_table & operation_write & access;
   assign table_read    = operation_table & ~operation_write & access;
+`ifdef RCU_CT512
+  assign stat_select   = operation_stat & access;
+  assign stat_write    = operation_stat & operation_write & access;
+  assign stat_read     = operation_stat & ~operation_write & access;
+`endif
   assign test_address  = operation_address;
   assign inject_hit    = operation_inject;
 
@@ -298,15 +438,24 @@ module rcu_mbist (
   // Test time, verdict and first failing read
   // ==========================================================================
 
+`ifdef RCU_CT512
+  logic [13:0] count;
+`else
   logic [12:0] count;
+`endif
   logic        done;
   logic        fail;
   logic [6:0]  fail_memories;
   logic        recorded;
   logic [2:0]  record_memory;
   logic [3:0]  record_element;
+`ifdef RCU_CT512
+  logic [8:0]  record_address;
+  logic [13:0] record_op;
+`else
   logic [7:0]  record_address;
   logic [12:0] record_op;
+`endif
   logic [2:0]  lowest;
   logic        any_mismatch;
   logic        record_clk;
@@ -355,7 +504,11 @@ module rcu_mbist (
       record_address <= '0;
       record_op      <= '0;
     end else begin
+`ifdef RCU_CT512
+      count         <= count + 14'd1;
+`else
       count         <= count + 13'd1;
+`endif
       fail_memories <= fail_memories | mismatch;
 
       if (count == LastCount) begin
@@ -369,7 +522,11 @@ module rcu_mbist (
         record_memory  <= lowest;
         record_element <= tag_element[3];
         record_address <= tag_address[3];
+`ifdef RCU_CT512
+        record_op      <= count - 14'd4;
+`else
         record_op      <= count - 13'd4;
+`endif
       end
     end
   end
@@ -393,8 +550,13 @@ module rcu_mbist (
   end
 
   assign mbist_status  = {1'b0, fail_memories, 5'd0, fail, done, running};
+`ifdef RCU_CT512
+  assign mbist_fail_at = {record_memory, record_element, record_address};
+  assign mbist_fail_op = {2'd0, record_op};
+`else
   assign mbist_fail_at = {1'b0, record_memory, record_element, record_address};
   assign mbist_fail_op = {3'd0, record_op};
+`endif
   assign mbist_word    = recorded ? word : 16'd0;
 
 endmodule
