@@ -1,5 +1,5 @@
 # ============================================================================
-# release.mk                        Revision 0x02's cases against release 1.4
+# release.mk                        Cases, abstract and netlists against releases
 # ============================================================================
 # Included from the top Makefile. Release 1.4 (commit 0953d4b) held
 # revision 0x02 as a patch; its make eco-source writes the patched cases.
@@ -59,3 +59,37 @@ abstract-release-fault: $(VIEWS_DIR)/rcu.lef flow/abstract_pins.py $(ABSTRACT_1_
 	! $(PYTHON_EXE) flow/abstract_pins.py compare $(ABSTRACT_1_4) $(RELEASE_DIR)/moved.lef > $(RELEASE_DIR)/moved.log
 	grep -E "^FAIL  abstract_pins: pin .* differs" $(RELEASE_DIR)/moved.log
 	@echo "abstract-release-fault: PASS, the moved pin shape was found"
+
+# ============================================================================
+# Netlists against release 1.6's
+# ============================================================================
+
+# Both grades' synthesized netlists must stay byte-equal to release 1.6's,
+# so that a change made for a derivative leaves the released grades alone.
+# The sums were taken from release 1.6's netlists.
+NETLISTS_1_6   := tests/release/netlists_1_6.sha256
+NETLIST_FILES  := build/rcu/synth/rcu.v build/rcu_160/synth/rcu.v
+NETLIST_FAULT  := $(RELEASE_DIR)/netlists_fault
+
+.PHONY: netlists-release netlists-release-fault netlists-release-synth
+
+netlists-release-synth:
+	$(MAKE) --no-print-directory GRADE=133 OUTLINE=standard PLACE_SEED= BUILD_DIR=build/rcu build/rcu/synth/rcu.v
+	$(MAKE) --no-print-directory GRADE=160 OUTLINE=standard PLACE_SEED= BUILD_DIR=build/rcu_160 build/rcu_160/synth/rcu.v
+
+netlists-release: netlists-release-synth
+	test $$(grep -cE '^[0-9a-f]{64}  build/' $(NETLISTS_1_6)) -eq 2
+	sha256sum --check --strict $(NETLISTS_1_6)
+
+# A copy of the 133 MHz netlist with one byte changed must fail the check,
+# while the 160 MHz netlist beside it still passes
+netlists-release-fault: netlists-release-synth
+	rm -rf $(NETLIST_FAULT) && mkdir -p $(NETLIST_FAULT)/build/rcu/synth $(NETLIST_FAULT)/build/rcu_160/synth
+	cp build/rcu_160/synth/rcu.v $(NETLIST_FAULT)/build/rcu_160/synth/rcu.v
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
+	    open(sys.argv[2], 'wb').write(data)" build/rcu/synth/rcu.v $(NETLIST_FAULT)/build/rcu/synth/rcu.v
+	! cmp -s build/rcu/synth/rcu.v $(NETLIST_FAULT)/build/rcu/synth/rcu.v
+	! (cd $(NETLIST_FAULT) && sha256sum --check --strict $(abspath $(NETLISTS_1_6))) > $(NETLIST_FAULT)/check.log 2>&1
+	grep -x "build/rcu/synth/rcu.v: FAILED" $(NETLIST_FAULT)/check.log
+	grep -x "build/rcu_160/synth/rcu.v: OK" $(NETLIST_FAULT)/check.log
+	@echo "netlists-release-fault: PASS, the check failed on the changed netlist"
