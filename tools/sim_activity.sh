@@ -36,9 +36,15 @@ fi
 cd "$bench_dir"
 design=${DESIGN_JSON:-design.json}
 test -f "$design" || { echo "activity: FAIL, no design description $design in $bench_dir"; exit 1; }
-mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-mapfile -t models < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories")
-mapfile -t defines < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design")
+bench_text=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || { echo "activity: FAIL, no bench list in $design"; exit 1; }
+mapfile -t bench < <(printf '%s' "$bench_text")
+models_text=$(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories") \
+    || { echo "activity: FAIL, no models list in $design"; exit 1; }
+mapfile -t models < <(printf '%s' "$models_text")
+defines_text=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design") \
+    || { echo "activity: FAIL, no defines list in $design"; exit 1; }
+mapfile -t defines < <(printf '%s' "$defines_text")
 
 # Workload from reset, four states, activity of every net and pin below dut
 status=0

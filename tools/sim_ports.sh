@@ -28,10 +28,18 @@ rm -f "$vcd"
 cd "$root"
 design=${DESIGN_JSON:-design.json}
 test -f "$design" || { echo "ports: FAIL, no design description $design"; exit 1; }
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
-mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-mapfile -t models < <(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories")
-mapfile -t defines < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design")
+rtl_text=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || { echo "ports: FAIL, no rtl list in $design"; exit 1; }
+mapfile -t rtl < <(printf '%s' "$rtl_text")
+bench_text=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || { echo "ports: FAIL, no bench list in $design"; exit 1; }
+mapfile -t bench < <(printf '%s' "$bench_text")
+models_text=$(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories") \
+    || { echo "ports: FAIL, no models list in $design"; exit 1; }
+mapfile -t models < <(printf '%s' "$models_text")
+defines_text=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); sys.stdout.write("".join("-D" + name + "\n" for name in d.get("defines", []) + d["bench"].get("defines", [])))' "$design") \
+    || { echo "ports: FAIL, no defines list in $design"; exit 1; }
+mapfile -t defines < <(printf '%s' "$defines_text")
 status=0
 timeout 900 poppy sim --threads 2 --top rcu_tb --top rcu_port_dump --seed 1 --timescale 1ns/1ps \
     ${defines[@]+"${defines[@]}"} \
