@@ -35,6 +35,17 @@ array set frozen {
     standard {0.52 1164.96 1863.54 10.08 11.34 1154.88 1852.20 51.5 56.0 51.5 62.0}
     compact  {0.62 1100.16 1761.48 10.08 11.34 1090.08 1750.14 61.5 63.0 61.5 69.0}
 }
+# Memories of each outline: master, count and the unit that holds them
+set two_tables {
+    RM_IHPSG13_1P_256x48_c2_bm_bist 4 u_sample
+    RM_IHPSG13_1P_256x64_c2_bm_bist 2 u_sign
+    RM_IHPSG13_1P_256x64_c2_bm_bist 1 u_cinr
+}
+array set memory_plan [list standard $two_tables compact $two_tables ct512 {
+    RM_IHPSG13_1P_256x48_c2_bm_bist 4 u_sample
+    RM_IHPSG13_1P_512x64_c2_bm_bist 1 u_sign
+    RM_IHPSG13_1P_256x64_c2_bm_bist 1 u_cinr
+}]
 if {![info exists frozen($outline)]} { error "check_floorplan: no frozen figures for outline $outline" }
 lassign $frozen($outline) frozen_target frozen_die_w frozen_die_h frozen_lx frozen_ly frozen_ux frozen_uy \
     floorplan_low floorplan_high placed_low placed_high
@@ -135,7 +146,25 @@ if {$placed_cells > 0} {
 # Macros
 # ============================================================================
 
-check [expr {[llength $macros] == 7}] "macros: [llength $macros] memories"
+# Each unit holds exactly its count of memories of its master, and no
+# memory stands outside these units.
+set planned 0
+foreach {master_name count unit} $memory_plan($outline) {
+    set found 0
+    set other {}
+    foreach inst $macros {
+        if {![string match $unit.* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] eq $master_name} {
+            incr found
+        } else {
+            lappend other "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    check [expr {$found == $count && ![llength $other]}] \
+        "macros: $found of $count $master_name in $unit[expr {[llength $other] ? ", others [join $other {, }]" : ""}]"
+    incr planned $count
+}
+check [expr {[llength $macros] == $planned}] "macros: [llength $macros] memories, $planned planned"
 
 # Pin edge of each strip from its signal pins
 proc pin_edge {inst} {

@@ -15,8 +15,10 @@ source tools/layout_hooks.tcl
 # Physical views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $memories/lef/${sample_memory}.lef
-read_lef $memories/lef/${table_memory}.lef
+set memory_masters [lsort -unique [list $sample_memory $table_memory $statistics_memory]]
+foreach master $memory_masters {
+    read_lef $memories/lef/$master.lef
+}
 
 # Timing corners: the slow one alone, or slow and fast where a stage repairs
 # hold. The fast corner's memory views are characterized at -55 C.
@@ -27,8 +29,9 @@ if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
 foreach corner $timing_corners {
     set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
     read_liberty {*}$scene $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
-    read_liberty {*}$scene $memories/lib/${sample_memory}_$memory_corner($corner).lib
-    read_liberty {*}$scene $memories/lib/${table_memory}_$memory_corner($corner).lib
+    foreach master $memory_masters {
+        read_liberty {*}$scene $memories/lib/${master}_$memory_corner($corner).lib
+    }
 }
 
 proc load_layer_rc {} {

@@ -1,15 +1,17 @@
 # ============================================================================
 # macros.tcl                        Memory strips along the east edge
 # ============================================================================
-# Seven strips flush with the east core edge, in facing pairs, so that each
+# Memory strips flush with the east core edge, in facing pairs, so that each
 # pin edge opens onto a channel whose mouth faces west. The kit's memories
 # have all signal pins on their south edge in R0, so a strip with pins north
 # is placed MX.
 #
 #   north band, from the core's north edge:
 #     S0 R0 | channel A | S1 MX, S2 R0 back to back | channel B | S3 MX
-#   south band, from the core's south edge:
+#   south band, from the core's south edge, two code-table memories:
 #     T0 MX | channel D | C1 MX | channel C | C0 R0
+#   or one code-table memory, facing the statistics memory:
+#     T0 MX | channel C | C0 R0
 
 set core       [[block] getCoreArea]
 set core_lx    [microns [$core xMin]]
@@ -17,27 +19,30 @@ set core_ly    [microns [$core yMin]]
 set core_ux    [microns [$core xMax]]
 set core_uy    [microns [$core yMax]]
 
-proc memories_of {master_name} {
+# Memories of one unit and master, by name
+proc memories_of {unit master_name} {
     set found {}
     foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+        if {![[$inst getMaster] isBlock] || ![string match $unit.* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $master_name} {
+            error "macros: [$inst getName] is a [[$inst getMaster] getName], not a $master_name"
+        }
+        lappend found $inst
     }
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
-set samples    [memories_of $sample_memory]
-set tables     {}
-set statistics {}
-foreach inst [memories_of $table_memory] {
-    if {[string match $statistics_pattern [$inst getName]]} {
-        lappend statistics $inst
-    } else {
-        lappend tables $inst
-    }
+set samples    [memories_of u_sample $sample_memory]
+set tables     [memories_of u_sign $table_memory]
+set statistics [memories_of u_cinr $statistics_memory]
+set memory_count 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr memory_count }
 }
-if {[llength $samples] != 4 || [llength $tables] != 2 || [llength $statistics] != 1} {
-    error "macros: expected 4 sample, 2 code-table and 1 statistics memories,\
-           found [llength $samples], [llength $tables] and [llength $statistics]"
+if {[llength $samples] != 4 || [llength $tables] != $table_memories || [llength $statistics] != 1
+    || $memory_count != 5 + $table_memories} {
+    error "macros: expected 4 sample, $table_memories code-table and 1 statistics memories,\
+           found [llength $samples], [llength $tables] and [llength $statistics] of $memory_count"
 }
 
 # Place one strip with its top or bottom edge at y
@@ -68,8 +73,12 @@ lassign [place_strip $s3 [expr {$s2_bottom - $channel_widths(B)}] top MX] s3_bot
 lassign $tables c0 c1
 set t0 [lindex $statistics 0]
 lassign [place_strip $t0 $core_ly                               bottom MX] t0_bottom t0_top
-lassign [place_strip $c1 [expr {$t0_top + $channel_widths(D)}]    bottom MX] c1_bottom c1_top
-lassign [place_strip $c0 [expr {$c1_top + $channel_widths(C)}]    bottom R0] c0_bottom c0_top
+if {$table_memories == 2} {
+    lassign [place_strip $c1 [expr {$t0_top + $channel_widths(D)}] bottom MX] c1_bottom c1_top
+    lassign [place_strip $c0 [expr {$c1_top + $channel_widths(C)}] bottom R0] c0_bottom c0_top
+} else {
+    lassign [place_strip $c0 [expr {$t0_top + $channel_widths(C)}] bottom R0] c0_bottom c0_top
+}
 
 puts [format "macros: north band %.2f um, middle band %.2f um, south band %.2f um" \
     [expr {$core_uy - $s3_bottom}] [expr {$s3_bottom - $c0_top}] [expr {$c0_top - $core_ly}]]
@@ -115,5 +124,9 @@ proc channel {name lower upper} {
 }
 channel A $s1 $s0
 channel B $s3 $s2
-channel C $c1 $c0
-channel D $t0 $c1
+if {$table_memories == 2} {
+    channel C $c1 $c0
+    channel D $t0 $c1
+} else {
+    channel C $t0 $c0
+}

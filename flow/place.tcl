@@ -157,10 +157,28 @@ foreach memory $sign_memories {
         if {$driver ne "" && [[$driver getMaster] isSequential]} { dict set sign_registers [$driver getName] $driver }
     }
 }
+
+# Edges of the channel that a memory's pins open onto: from its top to the
+# next memory above where its pins face north, from the next memory below
+# to its bottom where they face south
+proc pin_channel {memory} {
+    set box [$memory getBBox]
+    set south [[[block] getCoreArea] yMin]
+    set north [[[block] getCoreArea] yMax]
+    foreach other [[block] getInsts] {
+        if {![[$other getMaster] isBlock] || $other eq $memory} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] >= [$box yMax]} { set north [expr {min($north, [$other_box yMin])}] }
+        if {[$other_box yMax] <= [$box yMin]} { set south [expr {max($south, [$other_box yMax])}] }
+    }
+    if {[$memory getOrient] eq "MX"} { return [list [$box yMax] $north] }
+    return [list $south [$box yMin]]
+}
+lassign [pin_channel [lindex $sign_memories 0]] sign_south sign_north
 hold_in_stripes sign_inputs [dict values $sign_registers] \
     [expr {[tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] xMin }]] - [dbu $macro_halo]}] \
-    [expr {int(ceil(double([tcl::mathfunc::min {*}[lmap inst $sign_memories { [$inst getBBox] yMax }]] - $row_origin) / $row_height))}] \
-    [expr {int(floor(double([tcl::mathfunc::max {*}[lmap inst $sign_memories { [$inst getBBox] yMin }]] - $row_origin) / $row_height))}]
+    [expr {int(ceil(double($sign_south - $row_origin) / $row_height))}] \
+    [expr {int(floor(double($sign_north - $row_origin) / $row_height))}]
 
 # ============================================================================
 # Self-test ports of the code-table and statistics memories
@@ -177,16 +195,23 @@ hold_in_stripes table_port [dict values [unit_cells u_mbist_c.*]] \
 
 # Port D compares the statistics memory's capture registers, which face
 # channel D, and is held in stripes of that channel's rows west of its mouth.
+# Where the statistics memory faces the code table across one channel, the
+# sign memory's input registers take those rows, and the port is held in the
+# rows beside the statistics memory, just south of the mouth.
 set statistics_memory [[block] findInst u_cinr.u_ram.u_macro]
-set above_statistics {}
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock] || $inst eq $statistics_memory} continue
-    if {[[$inst getBBox] yMin] >= [[$statistics_memory getBBox] yMax]} { lappend above_statistics [[$inst getBBox] yMin] }
+lassign [pin_channel $statistics_memory] statistics_south statistics_north
+if {$statistics_south == $sign_south} {
+    set statistics_box [$statistics_memory getBBox]
+    set statistics_south [$statistics_box yMin]
+    set statistics_north [$statistics_box yMax]
+} else {
+    set statistics_south [expr {$statistics_south + [dbu $macro_halo]}]
+    set statistics_north [expr {$statistics_north - [dbu $macro_halo]}]
 }
 hold_in_stripes statistics_port [dict values [unit_cells u_mbist_d.*]] \
     [expr {[[$statistics_memory getBBox] xMin] - [dbu $macro_halo]}] \
-    [expr {int(ceil(double([[$statistics_memory getBBox] yMax] + [dbu $macro_halo] - $row_origin) / $row_height))}] \
-    [expr {int(floor(double([tcl::mathfunc::min {*}$above_statistics] - [dbu $macro_halo] - $row_origin) / $row_height))}]
+    [expr {int(ceil(double($statistics_south - $row_origin) / $row_height))}] \
+    [expr {int(floor(double($statistics_north - $row_origin) / $row_height))}]
 
 # ============================================================================
 # First placement

@@ -43,7 +43,7 @@ proc memory_liberty {memory} {
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach memory [list $sample_memory $table_memory] {
+foreach memory [lsort -unique [list $sample_memory $table_memory $statistics_memory]] {
     read_lef $memories/lef/$memory.lef
     read_liberty [memory_liberty $memory]
 }

@@ -18,7 +18,7 @@ set func_period       $::env(FUNC_PERIOD)
 
 # Outline frozen at RTL freeze, 1.6:1 with the long edge west, sized for
 # 52 % of the scan-inserted netlist (derived in the specification). The
-# compact derivative's own outline and settings follow at the end.
+# derivatives' own outlines and settings follow at the end.
 set outline            standard
 set die_width          1164.96
 set die_height         1863.54
@@ -48,8 +48,9 @@ set scan_chains        16
 
 set sample_memory      RM_IHPSG13_1P_256x48_c2_bm_bist
 set table_memory       RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_memories     2
 # The statistics memory shares its master with the code table.
-set statistics_pattern *u_cinr*
+set statistics_memory  RM_IHPSG13_1P_256x64_c2_bm_bist
 # Least channel between two pin edges, or a pin edge and a back edge
 set channel_width      70.0
 # Width of each channel, from the trial route of the placement. Channel C
@@ -275,6 +276,6 @@ set eco_slew_margin    10
 # ============================================================================
 
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "standard"} {
-    if {$::env(OUTLINE) ne "compact"} { error "settings.tcl: OUTLINE is standard or compact, not $::env(OUTLINE)" }
-    source flow/outline_compact.tcl
+    if {$::env(OUTLINE) ni {compact ct512}} { error "settings.tcl: OUTLINE is standard, compact or ct512, not $::env(OUTLINE)" }
+    source flow/outline_$::env(OUTLINE).tcl
 }
