@@ -11,8 +11,8 @@
 # ("shared" where they differ). A detour is a net of up to nine pins whose
 # global route is at least twice the half-perimeter of its pins' box and
 # 200 um longer; a database without routes gets a trial route, which is not
-# saved. A crossing net has pins in two channels. Exits 1 where a figure
-# cannot be made.
+# saved. A crossing net has pins in two channels. The paths of each memory
+# follow. Exits 1 where a figure cannot be made.
 
 source flow/settings.tcl
 set timing_corners {slow fast}
@@ -372,4 +372,48 @@ foreach corner $timing_corners {
     }
     puts [format "paths: %-4s worst of the run, setup %.3f ns, hold %.3f ns" $corner \
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+
+# ============================================================================
+# Each memory
+# ============================================================================
+
+# Each memory's read into its capture registers, and setup and hold at its
+# inputs, with the lead of its clock pin over the flops' mean latency once
+# the tree is built
+proc memory_path {memory label delay corner args} {
+    set ends [find_timing_paths {*}$args -path_delay $delay -scene $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "report_capture: no $delay path $label of $memory at the $corner corner" }
+    set worst [lindex $ends 0]
+    foreach end $ends {
+        if {[get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    puts [format "memory: %-4s %-5s %-6s %-26s %7.3f ns  %s -> %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+        $label $memory [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]]]
+}
+
+if {$::clock_tree_built} {
+    set flop_latencies {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+        lappend flop_latencies [clock_latency $pin slow]
+    }
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
+}
+foreach name [lsort [lmap memory $memories { $memory getName }]] {
+    set cell    [get_cells $name]
+    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach corner $timing_corners {
+        foreach delay {max min} {
+            memory_path $name read $delay $corner -through $outputs
+            memory_path $name inputs $delay $corner -to $inputs
+        }
+    }
+    if {$::clock_tree_built} {
+        set latency [clock_latency [get_pins $name/A_CLK] slow]
+        puts [format "memory: slow clock  %-33s %7.3f ns at the pin, lead %.3f ns over the flops' mean %.3f ns" \
+            $name $latency [expr {$flop_mean - $latency}] $flop_mean]
+    }
 }
