@@ -46,7 +46,7 @@ ECO_TCL        := flow/eco.tcl flow/eco_check.tcl flow/extraction.tcl
 # Views streamed into the GDS
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 MEMORY_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES       := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MEMORIES       := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist $(TABLE_MEMORY)
 GDS_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
 GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -296,15 +296,16 @@ congestion-picture: $(GROUTE_ODB) flow/congestion_picture.py
 # Capture rows
 # ============================================================================
 
-# Foreign cells in the capture rows, detours and memory-pin paths of one
-# stage, such as make capture-report CAPTURE_STAGE=3_place
+# Foreign cells in the capture rows, detours, memory-pin paths and each
+# memory's read, input and clock figures of one stage, such as
+# make capture-report CAPTURE_STAGE=3_place
 CAPTURE_STAGE  ?= 5_global_route
 
 .PHONY: capture-report
 capture-report: $(BUILD_DIR)/$(CAPTURE_STAGE).odb
 	ODB=$(BUILD_DIR)/$(CAPTURE_STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_capture.tcl \
 	    > $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log 2>&1; status=$$?; \
-	    grep -E "^(capture|detour|paths):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
+	    grep -E "^(capture|detour|paths|memory):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
 	    test $$status -eq 0 || { tail -5 $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; exit 1; }
 
 # ============================================================================

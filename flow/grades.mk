@@ -36,6 +36,7 @@ GRADE_NAME     := rcu_ct512
 # The code table in one memory of 512 words, selected by the design
 # description's define, so the derivative has a netlist of its own.
 DESIGN_JSON    := designs/rcu_ct512.json
+TABLE_MEMORY   := RM_IHPSG13_1P_512x64_c2_bm_bist
 OUTLINE_TCL    := flow/outline_ct512.tcl
 FILL_PLAN      := compact
 else ifneq ($(OUTLINE),standard)
