@@ -23,7 +23,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend flop_latencies [clock_latency $pin slow]
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
-set target    [expr {$flop_mean - $macro_clock_lead}]
+
+# Aim of each memory's clock pin, by the lead of its master
+foreach memory $memories {
+    set master [[$memory getMaster] getName]
+    set lead [expr {[info exists macro_clock_leads($master)] ? $macro_clock_leads($master) : $macro_clock_lead}]
+    set target($memory) [expr {$flop_mean - $lead}]
+}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -138,7 +144,7 @@ foreach memory $memories {
     $clock_pin disconnect
     $clock_pin connect $net
     [$buffer findITerm X] connect $net
-    hang_buffer $buffer [nearest_net $buffer $clock_pin $target]
+    hang_buffer $buffer [nearest_net $buffer $clock_pin $target($memory)]
     remove_idle_chain $old_net
 }
 
@@ -152,10 +158,10 @@ foreach memory $memories {
     set pin       [get_pins [$memory getName]/A_CLK]
     set start     [[$buffer findITerm A] getNet]
     set best      {}
-    foreach choice [nearest_nets $buffer $clock_pin $target $macro_clock_candidates] {
+    foreach choice [nearest_nets $buffer $clock_pin $target($memory) $macro_clock_candidates] {
         hang_buffer $buffer $choice 1
         estimate_parasitics -placement
-        set miss [expr {abs([clock_latency $pin slow] - $target)}]
+        set miss [expr {abs([clock_latency $pin slow] - $target($memory))}]
         if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $choice] }
     }
     hang_buffer $buffer [lindex $best 1] 1
@@ -166,5 +172,11 @@ estimate_parasitics -placement
 set macro_latencies [lmap memory $memories {
     clock_latency [get_pins [$memory getName]/A_CLK] slow
 }]
-puts [format "macro clock: flops' mean %.3f ns, aim %.3f ns, memory pins %.3f .. %.3f ns, %d buffers removed" \
-    $flop_mean $target [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies] $removed]
+set aims [lsort -real -unique [lmap memory $memories { format %.3f $target($memory) }]]
+puts [format "macro clock: flops' mean %.3f ns, aim %s ns, memory pins %.3f .. %.3f ns, %d buffers removed" \
+    $flop_mean [join $aims ", "] [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies] $removed]
+if {[llength $aims] > 1} {
+    foreach memory $memories latency $macro_latencies {
+        puts [format "macro clock: %s aimed at %.3f ns, %.3f ns" [$memory getName] $target($memory) $latency]
+    }
+}

@@ -172,6 +172,8 @@ set clock_max_slew     0.15
 # keep over 2 ns of setup, so the memories are clocked 0.45 ns ahead here,
 # about 0.5 ns once extracted.
 set macro_clock_lead   0.45
+# Lead of a memory master whose own lead differs from that
+array set macro_clock_leads {}
 set macro_clock_buffer sg13g2_buf_8
 
 # Nets of least cost on which each memory's clock buffer is tried
