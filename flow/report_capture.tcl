@@ -396,7 +396,7 @@ proc memory_path {memory label delay corner args} {
 if {$::clock_tree_built} {
     set flop_latencies {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+        if {[[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
         lappend flop_latencies [clock_latency $pin slow]
     }
     set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
