@@ -380,7 +380,8 @@ foreach corner $timing_corners {
 
 # Each memory's read into its capture registers, and setup and hold at its
 # inputs, with the lead of its clock pin over the flops' mean latency once
-# the tree is built
+# the tree is built. Global routes are read at each corner on that corner's
+# wire capacitance, as the global route's repairs read them.
 proc memory_path {memory label delay corner args} {
     set ends [find_timing_paths {*}$args -path_delay $delay -scene $corner -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} { error "report_capture: no $delay path $label of $memory at the $corner corner" }
@@ -393,25 +394,29 @@ proc memory_path {memory label delay corner args} {
         [get_full_name [get_property $worst endpoint]]]
 }
 
-if {$::clock_tree_built} {
+set memory_names [lsort [lmap memory $memories { $memory getName }]]
+foreach corner $timing_corners {
+    if {$parasitics eq "global_routing"} {
+        estimate_by_extraction_rules [corner_rules $corner [file dirname $odb_file]]
+        estimate_parasitics -global_routing
+    }
+    foreach name $memory_names {
+        set cell    [get_cells $name]
+        set inputs  [get_pins -of_objects $cell -filter "direction == input"]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach delay {max min} {
+            memory_path $name read $delay $corner -through $outputs
+            memory_path $name inputs $delay $corner -to $inputs
+        }
+    }
+    if {!$::clock_tree_built || $corner ne "slow"} continue
     set flop_latencies {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[[[[block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
         lappend flop_latencies [clock_latency $pin slow]
     }
     set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
-}
-foreach name [lsort [lmap memory $memories { $memory getName }]] {
-    set cell    [get_cells $name]
-    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    foreach corner $timing_corners {
-        foreach delay {max min} {
-            memory_path $name read $delay $corner -through $outputs
-            memory_path $name inputs $delay $corner -to $inputs
-        }
-    }
-    if {$::clock_tree_built} {
+    foreach name $memory_names {
         set latency [clock_latency [get_pins $name/A_CLK] slow]
         puts [format "memory: slow clock  %-33s %7.3f ns at the pin, lead %.3f ns over the flops' mean %.3f ns" \
             $name $latency [expr {$flop_mean - $latency}] $flop_mean]
