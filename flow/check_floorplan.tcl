@@ -34,6 +34,7 @@ proc near {a b {tolerance 0.005}} { expr {abs($a - $b) <= $tolerance} }
 array set frozen {
     standard {0.52 1164.96 1863.54 10.08 11.34 1154.88 1852.20 51.5 56.0 51.5 62.0}
     compact  {0.62 1100.16 1761.48 10.08 11.34 1090.08 1750.14 61.5 63.0 61.5 69.0}
+    ct512    {0.62 1079.04 1727.46 10.08 11.34 1068.96 1716.12 61.5 63.0 61.5 69.0}
 }
 # Memories of each outline: master, count and the unit that holds them
 set two_tables {
