@@ -380,6 +380,33 @@ spare-report-fault: $(FINAL_ODB) flow/break_spares.tcl flow/report_spares.tcl
 check-floorplan: $(PLACE_ODB)
 	ODB=$(PLACE_ODB) $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl
 
+# The floorplan check must fail, and name the miss, on copies of the placed
+# layout with the die one site wider, with a second memory of the code
+# table's master in the sign fetch, and with the code table's memory renamed
+# out of the sign fetch.
+FLOORPLAN_FAULT_DIR := $(BUILD_DIR)/floorplan_fault
+
+define floorplan_fault
+	FAULT=$(1) ODB=$(PLACE_ODB) OUT=$(FLOORPLAN_FAULT_DIR)/$(1).odb $(TIMEOUT) 600 $(PNR) flow/break_floorplan.tcl \
+	    > $(FLOORPLAN_FAULT_DIR)/break_$(1).log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/break_$(1).log; exit 1; }
+	! ODB=$(FLOORPLAN_FAULT_DIR)/$(1).odb $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1
+	rm -f $(FLOORPLAN_FAULT_DIR)/$(1).odb
+	grep -E "^FAIL " $(FLOORPLAN_FAULT_DIR)/$(1).log
+endef
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(PLACE_ODB) flow/break_floorplan.tcl flow/check_floorplan.tcl
+	rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR)
+	$(call floorplan_fault,die)
+	grep -q "^FAIL  outline: die " $(FLOORPLAN_FAULT_DIR)/die.log
+	$(call floorplan_fault,second)
+	grep -qE "^FAIL  macros: ([0-9]+) of (1|2) RM_IHPSG13_1P_[0-9x]+_c2_bm_bist in u_sign$$" $(FLOORPLAN_FAULT_DIR)/second.log
+	grep -qE "^FAIL  macros: [0-9]+ memories, [0-9]+ planned" $(FLOORPLAN_FAULT_DIR)/second.log
+	$(call floorplan_fault,moved)
+	grep -qE "^FAIL  macros: (0 of 1|1 of 2) RM_IHPSG13_1P_[0-9x]+_c2_bm_bist in u_sign$$" $(FLOORPLAN_FAULT_DIR)/moved.log
+	grep -qE "^FAIL  macros: .* in u_cinr" $(FLOORPLAN_FAULT_DIR)/moved.log
+	@echo "check-floorplan-fault: PASS, the check failed on every bad input"
+
 equiv-synth: $(SYNTH_NETLIST)
 	$(RTL_ENV) $(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
