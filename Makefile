@@ -79,12 +79,13 @@ ci:
 # and scan targets, the clock report with its port window, the hand-off
 # views with their densities, the abstract's pins against release 1.4's,
 # the scan shift simulation and its bad-netlist check, the areas, and the
-# memory self-test against injected faults (the compact outline compares
-# its abstract's pin order with release 1.5's instead). After
+# memory self-test against injected faults (the compact outline and the
+# one-table derivative compare their abstract's pin order with release
+# 1.5's instead). After
 # the sign-off run the timing views are compared with the routed block on
 # that run's own extraction, within 20 ps, and make fails when they differ
 # by more.
-ifeq ($(OUTLINE),compact)
+ifneq ($(filter compact ct512,$(OUTLINE)),)
 OWN_CHECKS     := check-final route-clocks views pin-order-release scan-sim scan-sim-faults area mbist-faults
 else
 OWN_CHECKS     := check-final route-clocks views abstract-release scan-sim scan-sim-faults area mbist-faults

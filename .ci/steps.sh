@@ -74,7 +74,7 @@ step reset-refute   make --no-print-directory reset-mutant-proof-fault
 
 step place          make place place-timing
 step constraints    constraints_match
-step floorplan      make check-floorplan
+step floorplan      make --no-print-directory check-floorplan check-floorplan-fault
 step select-trees   make --no-print-directory select-trees select-trees-fault STAGE=3_place
 step equivalence    make equiv-place
 step pin-order      make --no-print-directory pin-order-placed pin-order-release-fault
@@ -95,6 +95,14 @@ step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
 step place-compact  make OUTLINE=compact place place-timing
 step floorplan-compact make OUTLINE=compact check-floorplan
 step pin-order-compact make --no-print-directory OUTLINE=compact pin-order-placed pin-order-release-fault
+
+# ============================================================================
+# One-table derivative through placement, from its own netlist
+# ============================================================================
+
+step place-ct512    make OUTLINE=ct512 place place-timing
+step floorplan-ct512 make --no-print-directory OUTLINE=ct512 check-floorplan check-floorplan-fault
+step pin-order-ct512 make --no-print-directory OUTLINE=ct512 pin-order-placed pin-order-release-fault
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
