@@ -114,7 +114,7 @@ else
 # A derivative layout or another draw takes its grade's netlist and port
 # trace, which that grade's own build makes and keeps up to date.
 $(SYNTH_NETLIST) $(PORT_VCD): FORCE
-	$(MAKE) --no-print-directory GRADE=$(GRADE) OUTLINE=standard PLACE_SEED= BUILD_DIR=$(SOURCE_DIR) \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) OUTLINE=$(SOURCE_OUTLINE) PLACE_SEED= BUILD_DIR=$(SOURCE_DIR) \
 	    $(SOURCE_DIR)/synth/rcu.v $(SOURCE_DIR)/ports.vcd
 
 endif

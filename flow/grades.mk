@@ -36,6 +36,7 @@ GRADE_NAME     := rcu_ct512
 # The code table in one memory of 512 words, selected by the design
 # description's define, so the derivative has a netlist of its own.
 DESIGN_JSON    := designs/rcu_ct512.json
+SOURCE_OUTLINE := ct512
 TABLE_MEMORY   := RM_IHPSG13_1P_512x64_c2_bm_bist
 OUTLINE_TCL    := flow/outline_ct512.tcl
 FILL_PLAN      := compact
@@ -58,6 +59,9 @@ ifneq ($(PLACE_SEED),)
 SOURCE_DIR     ?= build/$(GRADE_NAME)
 endif
 SOURCE_DIR     ?= $(BUILD_DIR)
+# The outline whose build makes the netlist and port trace: the standard
+# one's for the compact outline, each design's own for another draw
+SOURCE_OUTLINE ?= standard
 FILL_PLAN      ?= standard
 
 # The func constraints read the period from the environment, the layout
