@@ -37,7 +37,11 @@ set diff_density       0.62
 
 # The code table's read leaves about 0.2 ns at the slow corner without a
 # clock lead, while its inputs keep over 5 ns of setup, so its clock pin
-# leads the flops by more than the other memories' do.
+# leads the flops by more than the other memories' do. Aimed at 0.9 ns,
+# the lead was met only by a net across the memory, whose clock wire ran
+# 1.56 mm round its west end with 0.31 ns of slew; at 0.6 ns the buffer
+# hangs on a net 38 um from the pin, and the pin leads by 0.69 ns on the
+# global route.
 array set macro_clock_leads {
-    RM_IHPSG13_1P_512x64_c2_bm_bist 0.9
+    RM_IHPSG13_1P_512x64_c2_bm_bist 0.6
 }
