@@ -39,9 +39,9 @@ set diff_density       0.62
 # clock lead, while its inputs keep over 5 ns of setup, so its clock pin
 # leads the flops by more than the other memories' do. Aimed at 0.9 ns,
 # the lead was met only by a net across the memory, whose clock wire ran
-# 1.56 mm round its west end with 0.31 ns of slew; at 0.6 ns the buffer
-# hangs on a net 38 um from the pin, and the pin leads by 0.69 ns on the
-# global route.
+# 1.56 mm round its west end, with 0.22 ns of slew at the typical corner
+# where sign-off allows 0.15 ns. At 0.6 ns the buffer hangs on a net 38 um
+# from the pin, and the pin leads by 0.69 ns on the global route.
 array set macro_clock_leads {
     RM_IHPSG13_1P_512x64_c2_bm_bist 0.6
 }
