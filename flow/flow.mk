@@ -52,7 +52,7 @@ ECO_TCL        := flow/eco.tcl flow/eco_check.tcl flow/extraction.tcl
 # Views streamed into the GDS
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 MEMORY_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MEMORIES       := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+MEMORIES       := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist $(TABLE_MEMORY)
 GDS_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach memory,$(MEMORIES),$(MEMORY_DIR)/lef/$(memory).lef)
 GDS_CELLS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -114,7 +114,7 @@ else
 # A derivative layout or another draw takes its grade's netlist and port
 # trace, which that grade's own build makes and keeps up to date.
 $(SYNTH_NETLIST) $(PORT_VCD): FORCE
-	$(MAKE) --no-print-directory GRADE=$(GRADE) OUTLINE=standard PLACE_SEED= BUILD_DIR=$(SOURCE_DIR) \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) OUTLINE=$(SOURCE_OUTLINE) PLACE_SEED= BUILD_DIR=$(SOURCE_DIR) \
 	    $(SOURCE_DIR)/synth/rcu.v $(SOURCE_DIR)/ports.vcd
 
 endif
@@ -303,15 +303,16 @@ congestion-picture: $(GROUTE_ODB) flow/congestion_picture.py
 # Capture rows
 # ============================================================================
 
-# Foreign cells in the capture rows, detours and memory-pin paths of one
-# stage, such as make capture-report CAPTURE_STAGE=3_place
+# Foreign cells in the capture rows, detours, memory-pin paths and each
+# memory's read, input and clock figures of one stage, such as
+# make capture-report CAPTURE_STAGE=3_place
 CAPTURE_STAGE  ?= 5_global_route
 
 .PHONY: capture-report
 capture-report: $(BUILD_DIR)/$(CAPTURE_STAGE).odb
 	ODB=$(BUILD_DIR)/$(CAPTURE_STAGE).odb $(TIMEOUT) 900 $(PNR) flow/report_capture.tcl \
 	    > $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log 2>&1; status=$$?; \
-	    grep -E "^(capture|detour|paths):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
+	    grep -E "^(capture|detour|paths|memory):" $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; \
 	    test $$status -eq 0 || { tail -5 $(BUILD_DIR)/$(CAPTURE_STAGE)_capture.log; exit 1; }
 
 # ============================================================================
@@ -378,6 +379,33 @@ spare-report-fault: $(FINAL_ODB) flow/break_spares.tcl flow/report_spares.tcl
 
 check-floorplan: $(PLACE_ODB)
 	ODB=$(PLACE_ODB) $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl
+
+# The floorplan check must fail, and name the miss, on copies of the placed
+# layout with the die one site wider, with a second memory of the code
+# table's master in the sign fetch, and with the code table's memory renamed
+# out of the sign fetch.
+FLOORPLAN_FAULT_DIR := $(BUILD_DIR)/floorplan_fault
+
+define floorplan_fault
+	FAULT=$(1) ODB=$(PLACE_ODB) OUT=$(FLOORPLAN_FAULT_DIR)/$(1).odb $(TIMEOUT) 600 $(PNR) flow/break_floorplan.tcl \
+	    > $(FLOORPLAN_FAULT_DIR)/break_$(1).log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/break_$(1).log; exit 1; }
+	! ODB=$(FLOORPLAN_FAULT_DIR)/$(1).odb $(TIMEOUT) 600 $(PNR) flow/check_floorplan.tcl > $(FLOORPLAN_FAULT_DIR)/$(1).log 2>&1
+	rm -f $(FLOORPLAN_FAULT_DIR)/$(1).odb
+	grep -E "^FAIL " $(FLOORPLAN_FAULT_DIR)/$(1).log
+endef
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(PLACE_ODB) flow/break_floorplan.tcl flow/check_floorplan.tcl
+	rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR)
+	$(call floorplan_fault,die)
+	grep -q "^FAIL  outline: die " $(FLOORPLAN_FAULT_DIR)/die.log
+	$(call floorplan_fault,second)
+	grep -qE "^FAIL  macros: ([0-9]+) of (1|2) RM_IHPSG13_1P_[0-9x]+_c2_bm_bist in u_sign$$" $(FLOORPLAN_FAULT_DIR)/second.log
+	grep -qE "^FAIL  macros: [0-9]+ memories, [0-9]+ planned" $(FLOORPLAN_FAULT_DIR)/second.log
+	$(call floorplan_fault,moved)
+	grep -qE "^FAIL  macros: (0 of 1|1 of 2) RM_IHPSG13_1P_[0-9x]+_c2_bm_bist in u_sign$$" $(FLOORPLAN_FAULT_DIR)/moved.log
+	grep -qE "^FAIL  macros: .* in u_cinr" $(FLOORPLAN_FAULT_DIR)/moved.log
+	@echo "check-floorplan-fault: PASS, the check failed on every bad input"
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(RTL_ENV) $(TIMEOUT) $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_JOB) $(BUILD_DIR)/equiv-synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
