@@ -3,7 +3,8 @@
 # ============================================================================
 # Words: output folder, constraints file, then the RTL files in order.
 # RTL_MACROS names the memory macros, RTL_DEFINES the defines, both from
-# the design description.
+# the design description, and RTL_KEEP_MODULES the modules whose border a
+# configuration keeps besides the accumulator file's.
 
 set out_dir   [lindex $argv 0]
 set sdc_file  [lindex $argv 1]
@@ -67,6 +68,10 @@ set_design_rules -same_polarity
 # The accumulator file keeps its border, so its placed area can be read
 # from its cells' names; the netlist is still written flat.
 set_keep_hierarchy -in_place rcu_acc_file
+set keep_modules [expr {[info exists env(RTL_KEEP_MODULES)] ? $env(RTL_KEEP_MODULES) : ""}]
+foreach module $keep_modules {
+    set_keep_hierarchy -in_place $module
+}
 
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
