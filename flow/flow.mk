@@ -19,7 +19,7 @@ RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # has no defines.
 RTL_DEFINES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))' 2>/dev/null)
 RTL_MACROS     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))' 2>/dev/null)
-RTL_ENV        := RTL_DEFINES="$(RTL_DEFINES)" RTL_MACROS="$(RTL_MACROS)"
+RTL_ENV        := RTL_DEFINES="$(RTL_DEFINES)" RTL_MACROS="$(RTL_MACROS)" RTL_KEEP_MODULES="$(KEEP_MODULES)"
 SDC_FILES      := constraints/rcu_func.sdc constraints/rcu_shift.sdc constraints/rcu_common.sdc
 
 SYNTH_DIR      := $(SOURCE_DIR)/synth

@@ -40,6 +40,11 @@ SOURCE_OUTLINE := ct512
 TABLE_MEMORY   := RM_IHPSG13_1P_512x64_c2_bm_bist
 OUTLINE_TCL    := flow/outline_ct512.tcl
 FILL_PLAN      := compact
+# Synthesis keeps the reset pipeline's border. Without it the derivative's
+# netlist merged the test-mode bypass into the loads of rst_early_n, past
+# the case analysis on test_mode, and timed rst_n into out_valid and
+# in_ready at the port's budget.
+KEEP_MODULES   := rcu_reset_sync
 else ifneq ($(OUTLINE),standard)
 $(error grades.mk: OUTLINE is standard, compact or ct512, not "$(OUTLINE)")
 endif
@@ -63,6 +68,7 @@ SOURCE_DIR     ?= $(BUILD_DIR)
 # one's for the compact outline, each design's own for another draw
 SOURCE_OUTLINE ?= standard
 FILL_PLAN      ?= standard
+KEEP_MODULES   ?=
 
 # The func constraints read the period from the environment, the layout
 # settings the outline and the seed.
@@ -77,5 +83,6 @@ $(GRADE_FILE): FORCE
 	@mkdir -p $(dir $@)
 	@printf 'GRADE=%s\nFUNC_PERIOD=%s\n' '$(GRADE)' '$(FUNC_PERIOD)' > $@.new
 	@$(if $(OUTLINE_TCL),printf 'OUTLINE=%s\n' '$(OUTLINE)' >> $@.new)
+	@$(if $(KEEP_MODULES),printf 'KEEP_MODULES=%s\n' '$(KEEP_MODULES)' >> $@.new)
 	@$(if $(PLACE_SEED),printf 'PLACE_SEED=%s\n' '$(PLACE_SEED)' >> $@.new)
 	@if [ -f $@ ] && cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi
