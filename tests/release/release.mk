@@ -59,3 +59,41 @@ abstract-release-fault: $(VIEWS_DIR)/rcu.lef flow/abstract_pins.py $(ABSTRACT_1_
 	! $(PYTHON_EXE) flow/abstract_pins.py compare $(ABSTRACT_1_4) $(RELEASE_DIR)/moved.lef > $(RELEASE_DIR)/moved.log
 	grep -E "^FAIL  abstract_pins: pin .* differs" $(RELEASE_DIR)/moved.log
 	@echo "abstract-release-fault: PASS, the moved pin shape was found"
+
+# ============================================================================
+# Testbench logs against release 1.6's
+# ============================================================================
+
+# Without its derivative's define the testbench must print, on the released
+# RTL, the same lines in all twelve runs as release 1.6's testbench, and
+# preprocess to the same text. Both benches are built in Verilator as the
+# sign-off's bench check builds them.
+RELEASE_1_6    := fb30656
+BENCH_1_6      := $(RELEASE_DIR)/bench-1.6
+BENCH_COMPARE  := $(RELEASE_DIR)/bench-compare
+BENCH_THREADS  := 4
+
+.PHONY: bench-release-compare bench-release-compare-fault
+
+$(BENCH_1_6)/rcu_bench.sv:
+	rm -rf $(BENCH_1_6) && mkdir -p $(BENCH_1_6)
+	git archive $(RELEASE_1_6) tb | tar -x -C $(BENCH_1_6) --strip-components=1
+	test -s $@
+
+bench-release-compare: $(BENCH_1_6)/rcu_bench.sv
+	python3 tests/release/compare_bench_logs.py $(BENCH_1_6) tb --design design.json \
+	    --out $(BENCH_COMPARE) --threads $(BENCH_THREADS)
+
+# A copy of the bench with one printed line changed must fail, in the ten
+# runs that start a self-test, and in its preprocessed text
+bench-release-compare-fault: $(BENCH_1_6)/rcu_bench.sv
+	rm -rf $(RELEASE_DIR)/bench-fault && cp -r tb $(RELEASE_DIR)/bench-fault
+	sed -i 's/memory self-tests started and/memory self-tests run and/' $(RELEASE_DIR)/bench-fault/rcu_bench.sv
+	! cmp -s tb/rcu_bench.sv $(RELEASE_DIR)/bench-fault/rcu_bench.sv
+	! python3 tests/release/compare_bench_logs.py $(BENCH_1_6) $(RELEASE_DIR)/bench-fault --design design.json \
+	    --out $(BENCH_COMPARE) --label fault --threads $(BENCH_THREADS) > $(RELEASE_DIR)/bench-fault.log
+	cat $(RELEASE_DIR)/bench-fault.log
+	test $$(grep -c -E "^compare_bench_logs: test=[^ ]*: [0-9]+ and [0-9]+ lines, 2 differ" $(RELEASE_DIR)/bench-fault.log) -eq 10
+	grep -E "^compare_bench_logs: rcu_bench.sv: preprocessed without defines, 2 lines differ" $(RELEASE_DIR)/bench-fault.log
+	grep -E "^compare_bench_logs: FAIL, 2 of 12 runs print the same lines" $(RELEASE_DIR)/bench-fault.log
+	@echo "bench-release-compare-fault: PASS, the changed line was found in 10 runs and in the text"
