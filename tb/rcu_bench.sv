@@ -81,9 +81,22 @@ module rcu_bench #(
   };
 
   // Self-test length T and the elements' operations at each address and order (section 10.3)
+`ifdef RCU_CT512_BENCH
+  // One-table derivative: elements 0 to 11 take 512 addresses (section 11.3)
+  localparam int MBIST_LENGTH = 11780;
+  localparam int MBIST_WORDS [15] = '{512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 512, 256, 256, 256};
+`else
   localparam int MBIST_LENGTH = 6660;
+`endif
   localparam int MBIST_STEPS [15] = '{1, 2, 2, 2, 2, 1, 1, 2, 2, 2, 2, 1, 2, 2, 2};
   localparam bit MBIST_DOWN  [15] = '{0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0};
+
+  // An aimed read as the bench steps carry it, with its enable on top
+`ifdef RCU_CT512_BENCH
+  `define RCU_BENCH_INJECT logic [16:0]
+`else
+  `define RCU_BENCH_INJECT logic [15:0]
+`endif
 
   typedef struct {
     logic [111:0] word;
@@ -257,6 +270,18 @@ module rcu_bench #(
   int           mbist_dropped        = 0;
   int           mbist_cycles         = 0;
   bit           mbist_result_fail    = 0;
+`ifdef RCU_CT512_BENCH
+  logic [15:0]  mbist_result_status  = '0;
+  logic [15:0]  mbist_result_at      = '0;
+  logic [13:0]  mbist_result_op      = '0;
+  logic [63:0]  mbist_result_word    = '0;
+  logic [15:0]  mbist_status         = '0;
+  logic [15:0]  mbist_fail_at        = '0;
+  logic [13:0]  mbist_fail_op        = '0;
+  logic [63:0]  mbist_word           = '0;
+  logic [15:0]  reg_mbist_inject     = '0;
+  logic [15:0]  reg_mbist_inject_bit = '0;
+`else
   logic [15:0]  mbist_result_status  = '0;
   logic [14:0]  mbist_result_at      = '0;
   logic [12:0]  mbist_result_op      = '0;
@@ -267,6 +292,7 @@ module rcu_bench #(
   logic [63:0]  mbist_word           = '0;
   logic [15:0]  reg_mbist_inject     = '0;
   logic [5:0]   reg_mbist_inject_bit = '0;
+`endif
   bit           run_open             = 0;
   logic [63:0]  last_readback        = '0;
 
@@ -702,7 +728,11 @@ module rcu_bench #(
           REG_CINR_TARGET:    reg_cinr_target    = data[15:0];
           REG_REPORT:         reference_report(from_case);
           REG_MBIST_INJECT:     reg_mbist_inject     = data[15:0];
+`ifdef RCU_CT512_BENCH
+          REG_MBIST_INJECT_BIT: reg_mbist_inject_bit = {data[15], 9'h0, data[5:0]};
+`else
           REG_MBIST_INJECT_BIT: reg_mbist_inject_bit = data[5:0];
+`endif
           default: ;
         endcase
         if (tag[7:0] == REG_THRESHOLD || tag[7:0] == REG_RANGING_TARGET)
@@ -765,14 +795,23 @@ module rcu_bench #(
               care = 32'hFFFF_FFF9;
           end
           REG_MBIST_STATUS:     value = {16'h0, mbist_status};
+`ifdef RCU_CT512_BENCH
+          REG_MBIST_FAIL_AT:    value = {16'h0, mbist_fail_at};
+          REG_MBIST_FAIL_OP:    value = {18'h0, mbist_fail_op};
+`else
           REG_MBIST_FAIL_AT:    value = {17'h0, mbist_fail_at};
           REG_MBIST_FAIL_OP:    value = {19'h0, mbist_fail_op};
+`endif
           REG_MBIST_WORD0:      value = {16'h0, mbist_word[15:0]};
           REG_MBIST_WORD1:      value = {16'h0, mbist_word[31:16]};
           REG_MBIST_WORD2:      value = {16'h0, mbist_word[47:32]};
           REG_MBIST_WORD3:      value = {16'h0, mbist_word[63:48]};
           REG_MBIST_INJECT:     value = {16'h0, reg_mbist_inject};
+`ifdef RCU_CT512_BENCH
+          REG_MBIST_INJECT_BIT: value = {16'h0, reg_mbist_inject_bit};
+`else
           REG_MBIST_INJECT_BIT: value = {26'h0, reg_mbist_inject_bit};
+`endif
           default: value = '0;
         endcase
       end
@@ -797,7 +836,11 @@ module rcu_bench #(
   function automatic int mbist_first_operation(int element);
     int first = 0;
     for (int e = 0; e < element; e++)
+`ifdef RCU_CT512_BENCH
+      first += MBIST_WORDS[e] * MBIST_STEPS[e];
+`else
       first += 256 * MBIST_STEPS[e];
+`endif
     return first;
   endfunction
 
@@ -820,6 +863,31 @@ module rcu_bench #(
   endfunction
 
   // Verdict and diagnosis of a test under the aimed inversion (sections 10.3, 10.5 and 10.6)
+`ifdef RCU_CT512_BENCH
+  // The derivative has no memory 5, and its memories of 256 words make no read from address
+  // 256 on (sections 11.2 to 11.4)
+  function automatic void mbist_expect(`RCU_BENCH_INJECT inject, logic [5:0] bit_index);
+    int memory  = int'(inject[15:13]);
+    int element = int'(inject[12:9]);
+    int address = int'(inject[8:0]);
+    int words   = memory == 4 ? 512 : 256;
+    int position;
+    bit aimed   = inject[16] && memory <= 6 && memory != 5 && element <= 14 && element != 0 && element != 6 &&
+                  !(memory >= 4 && element >= 12) && !(memory < 4 && bit_index >= 48) && address < words;
+    mbist_result_fail   = aimed;
+    mbist_result_status = 16'h0002;
+    mbist_result_at     = '0;
+    mbist_result_op     = '0;
+    mbist_result_word   = '0;
+    if (!aimed)
+      return;
+    position = MBIST_DOWN[element] ? MBIST_WORDS[element] - 1 - address : address;
+    mbist_result_status = 16'h0006 | (16'h0100 << memory);
+    mbist_result_at     = inject[15:0];
+    mbist_result_op     = 14'(mbist_first_operation(element) + position * MBIST_STEPS[element] + (element >= 12 ? 1 : 0));
+    mbist_result_word   = mbist_read_word(element, inject[7:0], memory);
+  endfunction
+`else
   function automatic void mbist_expect(logic [15:0] inject, logic [5:0] bit_index);
     int memory  = int'(inject[14:12]);
     int element = int'(inject[11:8]);
@@ -840,6 +908,7 @@ module rcu_bench #(
     mbist_result_op     = 13'(mbist_first_operation(element) + position * MBIST_STEPS[element] + (element >= 12 ? 1 : 0));
     mbist_result_word   = mbist_read_word(element, inject[7:0], memory);
   endfunction
+`endif
 
   function automatic void clear_self_test_reference();
     mbist_status  = '0;
@@ -1172,7 +1241,11 @@ module rcu_bench #(
       mbist_end_ready  = 0;
       mbist_end_edge   = edge_now + MBIST_LENGTH;
       mbist_started++;
+`ifdef RCU_CT512_BENCH
+      mbist_expect({reg_mbist_inject_bit[15], reg_mbist_inject}, reg_mbist_inject_bit[5:0]);
+`else
       mbist_expect(reg_mbist_inject, reg_mbist_inject_bit);
+`endif
       reference_self_test_start();
     end else if (mbist_running && edge_now == mbist_end_edge) begin
       mbist_running   = 0;
@@ -1687,9 +1760,15 @@ module rcu_bench #(
   // Memory self-test steps
   // ==========================================================================
 
+`ifdef RCU_CT512_BENCH
+  function automatic `RCU_BENCH_INJECT inject_at(int memory, int element, int address);
+    return {1'b1, 3'(memory), 4'(element), 9'(address)};
+  endfunction
+`else
   function automatic logic [15:0] inject_at(int memory, int element, int address);
     return {1'b1, 3'(memory), 4'(element), 8'(address)};
   endfunction
+`endif
 
   // MBIST_STATUS to MBIST_INJECT_BIT and the unlisted address after them
   task automatic read_self_test_registers();
@@ -1725,13 +1804,21 @@ module rcu_bench #(
     mbist_start = 0;
   endtask
 
+`ifdef RCU_CT512_BENCH
+  // The enable sits in MBIST_INJECT_BIT[15], and the bits around it are written 1
+  task automatic write_inject(`RCU_BENCH_INJECT inject, logic [5:0] bit_index);
+    write_register(REG_MBIST_INJECT, {16'h5A5A, inject[15:0]});
+    write_register(REG_MBIST_INJECT_BIT, {16'hFFFF, inject[16], 9'h1FF, bit_index});
+  endtask
+`else
   task automatic write_inject(logic [15:0] inject, logic [5:0] bit_index);
     write_register(REG_MBIST_INJECT, {16'h5A5A, inject});
     write_register(REG_MBIST_INJECT_BIT, {26'h3FF_FFFF, bit_index});
   endtask
+`endif
 
   // A test from idle to its end under an inversion, then its registers
-  task automatic self_test(string what, logic [15:0] inject, logic [5:0] bit_index);
+  task automatic self_test(string what, `RCU_BENCH_INJECT inject, logic [5:0] bit_index);
     int request;
     write_inject(inject, bit_index);
     wait_block_idle(what);
@@ -1775,7 +1862,7 @@ module rcu_bench #(
   endtask
 
   // A test stopped by a reset whose edge k is s + offset
-  task automatic self_test_reset(string what, logic [15:0] inject, logic [5:0] bit_index, int offset,
+  task automatic self_test_reset(string what, `RCU_BENCH_INJECT inject, logic [5:0] bit_index, int offset,
                                  real fall_phase, real rise_phase);
     int request;
     write_inject(inject, bit_index);
@@ -1866,7 +1953,12 @@ module rcu_bench #(
     ready_hold_low = 0;
     wait_idle("record after the request", 5000);
     self_test("memory 3 at the last operation", inject_at(3, 14, 255), 6'd0);
+`ifdef RCU_CT512_BENCH
+    // The derivative's table memory 1 is memory 4 from word 256
+    self_test("memory 4 in element 8 at word 355", inject_at(4, 8, 355), 6'd1);
+`else
     self_test("memory 5 in element 8", inject_at(5, 8, 99), 6'd1);
+`endif
   endtask
 
   // Registers alone, then the configuration case
@@ -1901,7 +1993,11 @@ module rcu_bench #(
     send(table_tag(0, 8'd0), {32'h0, 64'hFFFF_FFFF_FFFF_FFFF});
     send(table_tag(1, 8'd0), {32'h0, 64'hFFFF_FFFF_FFFF_FFFF});
     wait_idle("table word 0 written", 2000);
+`ifdef RCU_CT512_BENCH
+    self_test("fault-free test", 17'h0_6A2A, 6'd9);
+`else
     self_test("fault-free test", 16'h352A, 6'd9);
+`endif
     read_registers();
     check_contents_after_test("contents after the fault-free test");
 
@@ -1929,6 +2025,10 @@ module rcu_bench #(
     self_test("memory 6 in element 9", inject_at(6, 9, 77), 6'd17);
     check_contents_after_test("contents after a failing test");
     self_test("memory 4 in element 13", inject_at(4, 13, 5), 6'd3);
+`ifdef RCU_CT512_BENCH
+    // A memory of 256 words named at an address it never reads
+    self_test("memory 6 at word 300, which it does not read", inject_at(6, 9, 300), 6'd17);
+`endif
   endtask
 
   // Pilot pairing, report contents and saturation against the bench reference
@@ -2051,7 +2151,11 @@ module rcu_bench #(
 
     // Memory 4 failing in element 7, then element 0, which has no read, and the saturated
     // LONE_PILOTS kept through both
+`ifdef RCU_CT512_BENCH
+    self_test("memory 4 in element 7 at word 384", inject_at(4, 7, 384), 6'd63);
+`else
     self_test("memory 4 in element 7", inject_at(4, 7, 128), 6'd63);
+`endif
     self_test("element 0", inject_at(0, 0, 10), 6'd4);
     read_registers();
     wait_idle("registers after the tests", 2000);
@@ -2062,7 +2166,13 @@ module rcu_bench #(
 
     // Memory 5 failing in element 4 and memory 7, which inverts nothing, then the contents that
     // the tests leave and the whole case, which writes the code table again
+`ifdef RCU_CT512_BENCH
+    // Word 256 of memory 4 instead, and memory 5, which names no memory and inverts nothing
+    self_test("memory 4 in element 4 at word 256", inject_at(4, 4, 256), 6'd32);
+    self_test("memory 5, which the derivative lacks", inject_at(5, 4, 0), 6'd32);
+`else
     self_test("memory 5 in element 4", inject_at(5, 4, 0), 6'd32);
+`endif
     self_test("memory 7", inject_at(7, 1, 0), 6'd0);
     check_contents_after_test("contents after the tests");
     run_case(chosen("broken"), 3000000);
@@ -2140,6 +2250,10 @@ module rcu_bench #(
     // Memory 2 failing in element 10, then memory 6 in element 1
     self_test("memory 2 in element 10", inject_at(2, 10, 3), 6'd5);
     self_test("memory 6 in element 1", inject_at(6, 1, 0), 6'd63);
+`ifdef RCU_CT512_BENCH
+    // The first address that a sample memory leaves out
+    self_test("memory 0 at word 256, which it does not read", inject_at(0, 1, 256), 6'd2);
+`endif
 
     // Codes at M = H and M = H + 1, then THRESHOLD 0, from reset
     apply_reset(2, 0.3, 0.3);
@@ -2519,6 +2633,11 @@ module rcu_bench #(
     self_test("memory 1 in element 3", inject_at(1, 3, 200), 6'd47);
     self_test("memory 2 in element 13", inject_at(2, 13, 1), 6'd23);
     self_test("bit 63 of memory 3", inject_at(3, 7, 20), 6'd63);
+`ifdef RCU_CT512_BENCH
+    // The first operation number that needs bit 13, and the last word of memory 4
+    self_test("memory 4 at operation 8,192", inject_at(4, 9, 255), 6'd13);
+    self_test("memory 4 at word 511 in element 11", inject_at(4, 11, 511), 6'd50);
+`endif
   endtask
 
   // The run starts in test mode with scan_en 0 and rst_n 0 from time zero. The clear then follows
