@@ -36,6 +36,11 @@ model-test:
 # Testbench
 # ============================================================================
 
+# The runs below take the design description DESIGN_JSON, which OUTLINE=ct512
+# sets to the one-table derivative's. Any description but design.json writes
+# to folders of its own.
+DESIGN_TAG     := $(if $(filter design.json,$(DESIGN_JSON)),,_$(basename $(notdir $(DESIGN_JSON))))
+
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
@@ -52,10 +57,10 @@ units-fault:
 	UNITS_OUT=build/units sh tests/units/faults.sh
 
 mbist-faults:
-	MBIST_OUT=build/mbist sh $(SIM_MBIST)
+	DESIGN_JSON=$(DESIGN_JSON) MBIST_OUT=build/mbist$(DESIGN_TAG) sh $(SIM_MBIST)
 
 mbist-faults-fault:
-	MBIST_OUT=build/mbist sh tests/mbist/faults.sh
+	DESIGN_JSON=$(DESIGN_JSON) MBIST_OUT=build/mbist$(DESIGN_TAG) sh tests/mbist/faults.sh
 
 # ============================================================================
 # Early sign-off on the placed layout

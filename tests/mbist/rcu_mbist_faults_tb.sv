@@ -4,13 +4,18 @@
 
 `timescale 1ns/1ps
 
-// Storage of each memory's kit model
+// Storage of each memory's kit model. The one-table derivative holds both
+// table memories in memory 4 and has no memory 5.
 `define CORE_0 dut.u_sample.u_ram0.u_macro.i_SRAM_1P_behavioral_bm_bist
 `define CORE_1 dut.u_sample.u_ram1.u_macro.i_SRAM_1P_behavioral_bm_bist
 `define CORE_2 dut.u_sample.u_ram2.u_macro.i_SRAM_1P_behavioral_bm_bist
 `define CORE_3 dut.u_sample.u_ram3.u_macro.i_SRAM_1P_behavioral_bm_bist
+`ifdef RCU_CT512_BENCH
+`define CORE_4 dut.u_sign.u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist
+`else
 `define CORE_4 dut.u_sign.u_ram0.u_macro.i_SRAM_1P_behavioral_bm_bist
 `define CORE_5 dut.u_sign.u_ram1.u_macro.i_SRAM_1P_behavioral_bm_bist
+`endif
 `define CORE_6 dut.u_cinr.u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist
 
 module rcu_mbist_faults_tb;
@@ -19,15 +24,27 @@ module rcu_mbist_faults_tb;
   localparam real         PATCH_DELAY_NS  = 1.0;
   localparam int          MEMORIES        = 7;
   localparam int          REFERENCE       = 7;
-  localparam int          WORDS           = 256;
   localparam int          ELEMENTS        = 15;
+`ifdef RCU_CT512_BENCH
+  localparam int          WORDS           = 512;
+  localparam int          ADDRESS_BITS    = 9;
+  localparam int          OPERATIONS      = 11776;
+  localparam int          TEST_CYCLES     = 11780;
+`else
+  localparam int          WORDS           = 256;
+  localparam int          ADDRESS_BITS    = 8;
   localparam int          OPERATIONS      = 6656;
   localparam int          TEST_CYCLES     = 6660;
+`endif
   localparam int          ACCESS_DELAY    = 3;
   localparam int          READY_WAIT      = 400;
   localparam int          RECORD_WAIT     = 32;
   localparam int          DONE_WAIT       = 20_000;
+`ifdef RCU_CT512_BENCH
+  localparam int          WATCHDOG_CYCLES = 700_000;
+`else
   localparam int          WATCHDOG_CYCLES = 400_000;
+`endif
   localparam int          REPORT_LIMIT    = 4;
   localparam logic [3:0]  KIND_READBACK   = 4'b0100;
   localparam logic [7:0]  REG_STATUS      = 8'h11;
@@ -36,13 +53,20 @@ module rcu_mbist_faults_tb;
   localparam logic [7:0]  REG_WORD0       = 8'h14;
 
   // First operation of each element, as the interface specification lists it
+`ifdef RCU_CT512_BENCH
+  localparam int FIRST_OPERATION [ELEMENTS] = '{
+    0, 512, 1536, 2560, 3584, 4608, 5120, 5632, 6656, 7680, 8704, 9728, 10240, 10752, 11264
+  };
+`else
   localparam int FIRST_OPERATION [ELEMENTS] = '{
     0, 256, 768, 1280, 1792, 2304, 2560, 2816, 3328, 3840, 4352, 4864, 5120, 5632, 6144
   };
+`endif
 
   typedef enum int {
     FAULT_FREE, STUCK_AT_0, STUCK_AT_1, NO_RISE, NO_FALL,
-    SHARED_WORD, NO_WORD, COUPLING, WORD_COUPLING, MASK_WRITTEN, MASK_HELD
+    SHARED_WORD, NO_WORD, COUPLING, WORD_COUPLING, MASK_WRITTEN, MASK_HELD,
+    ADDRESS_BIT, PATTERN_COUPLING
   } fault_kind;
 
   typedef struct {
@@ -63,7 +87,7 @@ module rcu_mbist_faults_tb;
   typedef struct packed {
     logic        enable;
     logic        write;
-    logic [7:0]  address;
+    logic [ADDRESS_BITS-1:0] address;
     logic [63:0] data;
     logic [63:0] mask;
   } memory_access;
@@ -143,8 +167,14 @@ module rcu_mbist_faults_tb;
     $error("%s", text);
   endfunction
 
+  // Test length T as mbist_done shows it, over every case
+  int    length_lowest  = 0;
+  int    length_highest = 0;
+
   function automatic void end_run();
     $display("note: %0d cases in %0d cycles", cases_run, edge_count);
+    $display("note: T measured as %0d to %0d cycles, with mbist_done first 1 after edge s + 1 + T, %0d specified",
+             length_lowest, length_highest, TEST_CYCLES);
     if (error_count == 0 && cases_run > 0)
       $display("FAULTS PASS (%0d cases)", cases_run);
     else
@@ -196,6 +226,38 @@ module rcu_mbist_faults_tb;
     return x;
   endfunction
 
+  // Addresses of an element and words of a memory (interface specification,
+  // sections 10.3, 11.2 and 11.3)
+  function automatic int element_words(int element);
+`ifdef RCU_CT512_BENCH
+    return (element < 12) ? 512 : 256;
+`else
+    return 256;
+`endif
+  endfunction
+
+  function automatic int memory_words(int memory);
+`ifdef RCU_CT512_BENCH
+    return (memory == 4) ? 512 : 256;
+`else
+    return 256;
+`endif
+  endfunction
+
+  function automatic bit memory_present(int memory);
+`ifdef RCU_CT512_BENCH
+    return memory != 5;
+`else
+    return 1;
+`endif
+  endfunction
+
+  // Memories 4 to 6 sit out elements 12 to 14, and a memory makes no access
+  // at an address beyond its words
+  function automatic bit accessed(int memory, int element, int address);
+    return memory_present(memory) && address < memory_words(memory) && !(memory >= 4 && element >= 12);
+  endfunction
+
   function automatic logic [63:0] width_mask(int memory);
     return (memory < 4) ? {16'd0, {48{1'b1}}} : {64{1'b1}};
   endfunction
@@ -223,7 +285,7 @@ module rcu_mbist_faults_tb;
     x = element_at(element);
     access.enable  = 1'b1;
     access.write   = (x.kind[place] != READ);
-    access.address = address[7:0];
+    access.address = address[ADDRESS_BITS-1:0];
     access.data    = background_word(x.data[place], address, memory);
     case (x.kind[place])
       WRITE_UPPER: access.mask = {16'd0, {24{1'b1}}, 24'd0};
@@ -242,11 +304,11 @@ module rcu_mbist_faults_tb;
     address = 0;
     for (int e = 0; e < ELEMENTS; e++) begin
       x = element_at(e);
-      if (operation >= FIRST_OPERATION[e] && operation < FIRST_OPERATION[e] + x.count * WORDS) begin
+      if (operation >= FIRST_OPERATION[e] && operation < FIRST_OPERATION[e] + x.count * element_words(e)) begin
         position = (operation - FIRST_OPERATION[e]) / x.count;
         element  = e;
         place    = (operation - FIRST_OPERATION[e]) % x.count;
-        address  = x.down ? WORDS - 1 - position : position;
+        address  = x.down ? element_words(e) - 1 - position : position;
       end
     end
   endfunction
@@ -258,7 +320,7 @@ module rcu_mbist_faults_tb;
     for (int e = 0; e < ELEMENTS; e++) begin
       if (first != FIRST_OPERATION[e])
         fail($sformatf("element table: element %0d starts at %0d, listed %0d", e, first, FIRST_OPERATION[e]));
-      first += element_at(e).count * WORDS;
+      first += element_at(e).count * element_words(e);
     end
     if (first != OPERATIONS)
       fail($sformatf("element table: %0d operations, listed %0d", first, OPERATIONS));
@@ -277,7 +339,9 @@ module rcu_mbist_faults_tb;
       2:       return {16'd0, `CORE_2.memory[address]};
       3:       return {16'd0, `CORE_3.memory[address]};
       4:       return `CORE_4.memory[address];
+`ifndef RCU_CT512_BENCH
       5:       return `CORE_5.memory[address];
+`endif
       6:       return `CORE_6.memory[address];
       default: return reference_words[address];
     endcase
@@ -290,7 +354,9 @@ module rcu_mbist_faults_tb;
       2:       `CORE_2.memory[address] = word[47:0];
       3:       `CORE_3.memory[address] = word[47:0];
       4:       `CORE_4.memory[address] = word;
+`ifndef RCU_CT512_BENCH
       5:       `CORE_5.memory[address] = word;
+`endif
       6:       `CORE_6.memory[address] = word;
       default: reference_words[address] = word;
     endcase
@@ -300,13 +366,18 @@ module rcu_mbist_faults_tb;
   function automatic memory_access model_access(int memory);
     memory_access access;
     case (memory)
-      0:       access = '{`CORE_0.MEN_MUX, `CORE_0.WEN_MUX, `CORE_0.ADDR_MUX, {16'd0, `CORE_0.DIN_MUX}, {16'd0, `CORE_0.BM_MUX}};
-      1:       access = '{`CORE_1.MEN_MUX, `CORE_1.WEN_MUX, `CORE_1.ADDR_MUX, {16'd0, `CORE_1.DIN_MUX}, {16'd0, `CORE_1.BM_MUX}};
-      2:       access = '{`CORE_2.MEN_MUX, `CORE_2.WEN_MUX, `CORE_2.ADDR_MUX, {16'd0, `CORE_2.DIN_MUX}, {16'd0, `CORE_2.BM_MUX}};
-      3:       access = '{`CORE_3.MEN_MUX, `CORE_3.WEN_MUX, `CORE_3.ADDR_MUX, {16'd0, `CORE_3.DIN_MUX}, {16'd0, `CORE_3.BM_MUX}};
+      0:       access = '{`CORE_0.MEN_MUX, `CORE_0.WEN_MUX, ADDRESS_BITS'(`CORE_0.ADDR_MUX), {16'd0, `CORE_0.DIN_MUX}, {16'd0, `CORE_0.BM_MUX}};
+      1:       access = '{`CORE_1.MEN_MUX, `CORE_1.WEN_MUX, ADDRESS_BITS'(`CORE_1.ADDR_MUX), {16'd0, `CORE_1.DIN_MUX}, {16'd0, `CORE_1.BM_MUX}};
+      2:       access = '{`CORE_2.MEN_MUX, `CORE_2.WEN_MUX, ADDRESS_BITS'(`CORE_2.ADDR_MUX), {16'd0, `CORE_2.DIN_MUX}, {16'd0, `CORE_2.BM_MUX}};
+      3:       access = '{`CORE_3.MEN_MUX, `CORE_3.WEN_MUX, ADDRESS_BITS'(`CORE_3.ADDR_MUX), {16'd0, `CORE_3.DIN_MUX}, {16'd0, `CORE_3.BM_MUX}};
       4:       access = '{`CORE_4.MEN_MUX, `CORE_4.WEN_MUX, `CORE_4.ADDR_MUX, `CORE_4.DIN_MUX, `CORE_4.BM_MUX};
+`ifdef RCU_CT512_BENCH
+      6:       access = '{`CORE_6.MEN_MUX, `CORE_6.WEN_MUX, ADDRESS_BITS'(`CORE_6.ADDR_MUX), `CORE_6.DIN_MUX, `CORE_6.BM_MUX};
+      default: access = '{1'b0, 1'b0, '0, '0, '0};
+`else
       5:       access = '{`CORE_5.MEN_MUX, `CORE_5.WEN_MUX, `CORE_5.ADDR_MUX, `CORE_5.DIN_MUX, `CORE_5.BM_MUX};
       default: access = '{`CORE_6.MEN_MUX, `CORE_6.WEN_MUX, `CORE_6.ADDR_MUX, `CORE_6.DIN_MUX, `CORE_6.BM_MUX};
+`endif
     endcase
     return access;
   endfunction
@@ -330,19 +401,30 @@ module rcu_mbist_faults_tb;
     bit          here;
     if (access.enable !== 1'b1 || access.write !== 1'b1)
       return;
+
+    // A decoder that ignores address bit b: both words of a pair hold what
+    // was last written to either
+    if (f.kind == ADDRESS_BIT) begin
+      store(memory, int'(access.address) ^ (1 << f.bit_index), stored(memory, int'(access.address)));
+      return;
+    end
     word      = stored(memory, f.word);
     aggressor = stored(memory, f.aggressor);
     b         = f.bit_index;
-    here      = (access.address == f.word[7:0]);
+    here      = (access.address == f.word[ADDRESS_BITS-1:0]);
     case (f.kind)
       STUCK_AT_0:    if (here) word[b] = 1'b0;
       STUCK_AT_1:    if (here) word[b] = 1'b1;
       NO_RISE:       if (here && prior[b] == 1'b0) word[b] = 1'b0;
       NO_FALL:       if (here && prior[b] == 1'b1) word[b] = 1'b1;
-      SHARED_WORD:   if (access.address == f.aggressor[7:0]) word = (prior & ~access.mask) | (access.data & access.mask);
+      SHARED_WORD:   if (access.address == f.aggressor[ADDRESS_BITS-1:0]) word = (prior & ~access.mask) | (access.data & access.mask);
       NO_WORD:       if (here) word = prior;
       COUPLING:      if (here && prior[b] != word[b]) word[b + 1] = ~word[b + 1];
-      WORD_COUPLING: if (access.address == f.aggressor[7:0] && prior_aggressor[f.aggressor_bit] && !aggressor[f.aggressor_bit])
+      WORD_COUPLING: if (access.address == f.aggressor[ADDRESS_BITS-1:0] && prior_aggressor[f.aggressor_bit] && !aggressor[f.aggressor_bit])
+                       word[b] = 1'b1;
+      PATTERN_COUPLING:
+                     if (access.address == f.aggressor[ADDRESS_BITS-1:0] && prior_aggressor[f.aggressor_bit] && !aggressor[f.aggressor_bit] &&
+                         !prior_aggressor[f.aggressor_bit + 1] && aggressor[f.aggressor_bit + 1])
                        word[b] = 1'b1;
       MASK_WRITTEN:  if (here && !access.mask[b] && access.mask[partner_bit(b)]) word[b] = access.data[b];
       MASK_HELD:     if (here && access.mask[b] && !access.mask[partner_bit(b)]) word[b] = prior[b];
@@ -357,7 +439,7 @@ module rcu_mbist_faults_tb;
     logic [63:0] word;
     if (f.kind == FAULT_FREE)
       return;
-    for (int address = 0; address < WORDS; address++) begin
+    for (int address = 0; address < memory_words(f.memory); address++) begin
       word = '0;
       if (address == f.word && f.kind == STUCK_AT_1)
         word[f.bit_index] = 1'b1;
@@ -415,11 +497,10 @@ module rcu_mbist_faults_tb;
     operation = 0;
     for (int e = 0; e < ELEMENTS; e++) begin
       x = element_at(e);
-      for (int n = 0; n < WORDS; n++) begin
-        address = x.down ? WORDS - 1 - n : n;
+      for (int n = 0; n < element_words(e); n++) begin
+        address = x.down ? element_words(e) - 1 - n : n;
         for (int p = 0; p < x.count; p++) begin
-          // Memories 4 to 6 sit out elements 12 to 14
-          if (!(f.memory >= 4 && e >= 12)) begin
+          if (accessed(f.memory, e, address)) begin
             access = planned_access(f.memory, e, p, address);
             if (!access.write) begin
               word = reference_words[address];
@@ -465,18 +546,19 @@ module rcu_mbist_faults_tb;
     bit           wrong;
     locate(operation, element, place, address);
     for (int m = 0; m < MEMORIES; m++) begin
+      if (!memory_present(m))
+        continue;
       got   = model_access(m);
       wrong = 0;
-      // The statistics clear owns memory 6 in elements 12 to 14
-      if (m >= 4 && element >= 12) begin
-        if (m < 6 && got.enable !== 1'b0)
-          wrong = 1;
-      end else begin
+      if (accessed(m, element, address)) begin
         want = planned_access(m, element, place, address);
         if (got.enable !== 1'b1 || got.write !== want.write || got.address !== want.address)
           wrong = 1;
         if (want.write && ((got.data & width_mask(m)) !== want.data || (got.mask & width_mask(m)) !== want.mask))
           wrong = 1;
+      end else if (!(m == 6 && element >= 12) && got.enable !== 1'b0) begin
+        // The statistics clear owns memory 6 in elements 12 to 14
+        wrong = 1;
       end
       if (wrong) begin
         access_errors++;
@@ -578,6 +660,10 @@ module rcu_mbist_faults_tb;
       end
       after++;
     end
+    if (mbist_done === 1'b1) begin
+      length_lowest  = (length_lowest == 0 || after - 1 < length_lowest) ? after - 1 : length_lowest;
+      length_highest = (after - 1 > length_highest) ? after - 1 : length_highest;
+    end
     if (mbist_done !== 1'b1)
       fail($sformatf("%s: mbist_done not set %0d cycles after the start", case_name, after));
     else if (after != 1 + TEST_CYCLES)
@@ -620,9 +706,57 @@ module rcu_mbist_faults_tb;
       SHARED_WORD:   return $sformatf("memory %0d word %0d from %0d", f.memory, f.word, f.aggressor);
       NO_WORD:       return $sformatf("memory %0d word %0d", f.memory, f.word);
       WORD_COUPLING: return $sformatf("memory %0d word %0d bit %0d from %0d.%0d", f.memory, f.word, f.bit_index, f.aggressor, f.aggressor_bit);
+      ADDRESS_BIT:   return $sformatf("memory %0d address bit %0d ignored", f.memory, f.bit_index);
+      PATTERN_COUPLING:
+                     return $sformatf("memory %0d word %0d bit %0d from %0d.%0d falling as %0d.%0d rises", f.memory, f.word,
+                                      f.bit_index, f.aggressor, f.aggressor_bit, f.aggressor, f.aggressor_bit + 1);
       default:       return $sformatf("memory %0d word %0d bit %0d", f.memory, f.word, f.bit_index);
     endcase
   endfunction
+
+  // Fields of MBIST_FAIL_AT and MBIST_FAIL_OP (interface specification,
+  // sections 8 and 11.4)
+`ifdef RCU_CT512_BENCH
+  function automatic logic [31:0] fail_at(int memory, int element, int address);
+    return {16'd0, 3'(memory), 4'(element), 9'(address)};
+  endfunction
+
+  function automatic int at_memory(logic [31:0] value);
+    return int'(value[15:13]);
+  endfunction
+
+  function automatic int at_element(logic [31:0] value);
+    return int'(value[12:9]);
+  endfunction
+
+  function automatic int at_address(logic [31:0] value);
+    return int'(value[8:0]);
+  endfunction
+
+  function automatic int operation_of(logic [31:0] value);
+    return int'(value[13:0]);
+  endfunction
+`else
+  function automatic logic [31:0] fail_at(int memory, int element, int address);
+    return {17'd0, 3'(memory), 4'(element), 8'(address)};
+  endfunction
+
+  function automatic int at_memory(logic [31:0] value);
+    return int'(value[14:12]);
+  endfunction
+
+  function automatic int at_element(logic [31:0] value);
+    return int'(value[11:8]);
+  endfunction
+
+  function automatic int at_address(logic [31:0] value);
+    return int'(value[7:0]);
+  endfunction
+
+  function automatic int operation_of(logic [31:0] value);
+    return int'(value[12:0]);
+  endfunction
+`endif
 
   // Two faulty memories: the earlier failing read is recorded, the lower memory on a tie
   function automatic outcome merge(outcome first, outcome second);
@@ -672,7 +806,7 @@ module rcu_mbist_faults_tb;
 
     // Diagnosis registers against the reference run
     expected[0] = {17'd0, want.memories, 5'd0, want.failed, 1'b1, 1'b0};
-    expected[1] = want.failed ? {17'd0, want.memory[2:0], want.element[3:0], want.address[7:0]} : 32'd0;
+    expected[1] = want.failed ? fail_at(want.memory, want.element, want.address) : 32'd0;
     expected[2] = want.failed ? want.operation : 0;
     for (int i = 0; i < 4; i++)
       expected[3 + i] = {16'd0, want.word[16 * i +: 16]};
@@ -688,16 +822,16 @@ module rcu_mbist_faults_tb;
     if (seen[0][2] === 1'b1) begin
       locate(seen[2], element, place, address);
       x = element_at(element);
-      if (element != seen[1][11:8] || address != seen[1][7:0] || x.kind[place] != READ)
+      if (element != at_element(seen[1]) || address != at_address(seen[1]) || x.kind[place] != READ)
         fail($sformatf("%s: recorded operation %0d is element %0d address %0d place %0d, recorded element %0d address %0d",
-                       c.name, seen[2], element, address, place, seen[1][11:8], seen[1][7:0]), 1);
+                       c.name, seen[2], element, address, place, at_element(seen[1]), at_address(seen[1])), 1);
     end
 
     fault_text = describe(c.first);
     if (c.second.kind != FAULT_FREE)
       fault_text = {fault_text, " and ", describe(c.second)};
     $display("CASE %s, %s: fail %b, memories 6-0 %b, memory %0d element %0d address %0d operation %0d word 0x%h; %0d errors, %0d in the diagnosis, %0d accesses off the table",
-             c.name, fault_text, seen[0][2], seen[0][14:8], seen[1][14:12], seen[1][11:8], seen[1][7:0], seen[2][12:0],
+             c.name, fault_text, seen[0][2], seen[0][14:8], at_memory(seen[1]), at_element(seen[1]), at_address(seen[1]), operation_of(seen[2]),
              word, case_errors, diagnosis_errors, access_errors);
     cases_run++;
   endtask
@@ -717,16 +851,42 @@ module rcu_mbist_faults_tb;
     add("mask_held_upper",     make_fault(MASK_HELD,     2, 250, 30));
     add("mask_held_lower",     make_fault(MASK_HELD,     0,  64, 20));
     add("stuck0_table",        make_fault(STUCK_AT_0,    4, 128, 63));
+`ifdef RCU_CT512_BENCH
+    // Table memory 1 is memory 4 from word 256
+    add("stuck1_table",        make_fault(STUCK_AT_1,    4, 257,  0));
+`else
     add("stuck1_table",        make_fault(STUCK_AT_1,    5,   1,  0));
+`endif
     add("no_rise_stats",       make_fault(NO_RISE,       6,  77, 32));
     add("no_fall_table",       make_fault(NO_FALL,       4,   3, 47));
+`ifdef RCU_CT512_BENCH
+    add("shared_table",        make_fault(SHARED_WORD,   4, 277,  0, 276));
+`else
     add("shared_table",        make_fault(SHARED_WORD,   5,  21,  0,  20));
+`endif
     add("no_word_stats",       make_fault(NO_WORD,       6, 128,  0));
     add("coupling_table",      make_fault(COUPLING,      4, 222, 62));
+`ifdef RCU_CT512_BENCH
+    add("word_coupling_table", make_fault(WORD_COUPLING, 4, 297, 17, 296,   9));
+    add("same_read_ports",     make_fault(STUCK_AT_0,    4,  17,  5), make_fault(STUCK_AT_0,    2,  17,  9));
+`else
     add("word_coupling_table", make_fault(WORD_COUPLING, 5,  41, 17,  40,   9));
     add("same_read_ports",     make_fault(STUCK_AT_0,    5,  17,  5), make_fault(STUCK_AT_0,    2,  17,  9));
+`endif
     add("same_read_group",     make_fault(STUCK_AT_1,    1,  90, 44), make_fault(STUCK_AT_1,    0,  90,  2));
     add("earlier_higher",      make_fault(STUCK_AT_1,    6,   1,  7), make_fault(STUCK_AT_0,    3,   0,  0));
+`ifdef RCU_CT512_BENCH
+
+    // Both halves of memory 4: words w and w + 256 on one decoder line, a
+    // write across the halves, the last word, and a coupling from the upper
+    // half that only the checkerboard's falling and rising neighbours set
+    // off, first seen in element 9 at operation 8,622
+    add("decoder_bit8_table",  make_fault(ADDRESS_BIT,   4,   0,  8));
+    add("shared_halves_table", make_fault(SHARED_WORD,   4,  20,  0, 276));
+    add("stuck0_last_table",   make_fault(STUCK_AT_0,    4, 511, 31));
+    add("pattern_table",       make_fault(PATTERN_COUPLING, 4, 40, 16, 300, 9));
+    add("no_rise_upper_table", make_fault(NO_RISE,       4, 384, 40), make_fault(NO_RISE, 6, 128, 40));
+`endif
 
     check_element_table();
     foreach (cases[i])
