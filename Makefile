@@ -51,10 +51,10 @@ fourstate:
 	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
 
 units:
-	UNITS_OUT=build/units sh $(SIM_UNIT)
+	DESIGN_JSON=$(DESIGN_JSON) UNITS_OUT=build/units$(DESIGN_TAG) sh $(SIM_UNIT)
 
 units-fault:
-	UNITS_OUT=build/units sh tests/units/faults.sh
+	DESIGN_JSON=$(DESIGN_JSON) UNITS_OUT=build/units$(DESIGN_TAG) sh tests/units/faults.sh
 
 mbist-faults:
 	DESIGN_JSON=$(DESIGN_JSON) MBIST_OUT=build/mbist$(DESIGN_TAG) sh $(SIM_MBIST)

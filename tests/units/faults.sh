@@ -13,11 +13,15 @@ mkdir -p "$out"
 
 # Each fault: a name, the unit, the text that it replaces and its new text,
 # and the text that the bench's first error must hold. A fault changes the
-# unit's own RTL file unless the table of files below names another.
-python3 - "$out" <<'PY'
-import pathlib, shutil, sys
+# unit's own RTL file unless the table of files below names another. The
+# one-table derivative adds faults of its own table addressing and inject
+# enable.
+design=${DESIGN_JSON:-design.json}
+python3 - "$out" "$design" <<'PY'
+import json, pathlib, shutil, sys
 
 out = pathlib.Path(sys.argv[1])
+defines = json.load(open(sys.argv[2])).get("defines", [])
 faults = [
     # Function
     ("started_stuck", "rcu_sample_buf",
@@ -165,6 +169,20 @@ faults = [
      "    test_mode = 1'b1;\n", "    test_mode = 1'b0;\n",
      "a part of the bench made no check"),
 ]
+
+if "RCU_CT512" in defines:
+    faults += [
+        ("table_bit8_dropped", "rcu_sign_fetch",
+         "      memory_address <= {access_memory, code_valid ? code_word : sign_word};\n",
+         "      memory_address <= {1'b0, code_valid ? code_word : sign_word};\n",
+         "word 5 of memory 0 read"),
+        ("test_bit8_dropped", "rcu_sign_fetch",
+         "      memory_address <= test_address;\n", "      memory_address <= {1'b0, test_address[7:0]};\n",
+         "word 0 of memory 0 read"),
+        ("inject_enable_bit14", "rcu_csr",
+         "      mbist_inject_enable <= config_data[15];\n", "      mbist_inject_enable <= config_data[14];\n",
+         "enable alone: inject ports"),
+    ]
 
 # The engines' gate sits in the CORDIC module, which the detector bench runs.
 # The reset bench's checks at the block change its clock gate, ingress or egress

@@ -53,6 +53,11 @@ module rcu_csr_tb;
   logic        stat_half;
   logic [15:0] threshold;
   logic [15:0] ranging_target;
+`ifdef RCU_CT512_BENCH
+  logic [15:0] inject;
+  logic [5:0]  inject_bit;
+  logic        inject_enable;
+`endif
 
   rcu_csr #(
     .LANES (LANES)
@@ -94,6 +99,11 @@ module rcu_csr_tb;
     .opp_start       (opp_start),
     .threshold       (threshold),
     .ranging_target  (ranging_target),
+`ifdef RCU_CT512_BENCH
+    .mbist_inject        (inject),
+    .mbist_inject_bit    (inject_bit),
+    .mbist_inject_enable (inject_enable),
+`endif
     .rb_valid        (rb_valid),
     .rb_ready        (rb_ready),
     .rb_data         (rb_data),
@@ -278,6 +288,41 @@ module rcu_csr_tb;
     value = rb_data[31:0];
   endtask
 
+`ifdef RCU_CT512_BENCH
+  // Register write through the configuration port
+  task automatic write_register(logic [7:0] address, logic [15:0] data);
+    int waited;
+    @(negedge clk);
+    config_valid = 1'b1;
+    config_tag   = {2'b00, 4'h0, address};
+    config_data  = data;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (config_ready !== 1'b1 && waited < RECORD_WAIT);
+    @(negedge clk);
+    config_valid = 1'b0;
+    config_tag   = '0;
+    config_data  = '0;
+    if (waited >= RECORD_WAIT)
+      fail($sformatf("write of 0x%02h not taken in %0d cycles", address, RECORD_WAIT));
+  endtask
+
+  // The derivative's MBIST_INJECT holds a 9-bit address, so the enable is
+  // MBIST_INJECT_BIT[15] and reaches the self-test on a port of its own
+  // (interface specification, section 11.4)
+  task automatic check_inject(string step, logic [15:0] want_inject, logic [15:0] want_bit);
+    logic [31:0] value;
+    repeat (4) @(negedge clk);
+    if (inject !== want_inject || inject_bit !== want_bit[5:0] || inject_enable !== want_bit[15])
+      fail($sformatf("%s: inject ports 0x%04h, bit %0d, enable %b, expected 0x%04h, bit %0d, enable %b", step,
+                     inject, inject_bit, inject_enable, want_inject, want_bit[5:0], want_bit[15]));
+    check_register(step, "MBIST_INJECT", 8'h18, {16'd0, want_inject}, value);
+    check_register(step, "MBIST_INJECT_BIT", 8'h19, {16'd0, want_bit}, value);
+  endtask
+`endif
+
   // Table write and table readback from the slice head; the bench answers
   // the readback at the code-table port as the sign fetch does
   task automatic table_access(logic [13:0] tag, logic [63:0] data);
@@ -360,6 +405,22 @@ module rcu_csr_tb;
     read_table(8'd200, 1'b0, 1'b0, 64'hfedc_ba98_7654_3210);
     repeat (10) @(negedge clk);
 
+`ifdef RCU_CT512_BENCH
+    // Inject registers: every bit written 1, then the enable alone, then
+    // everything but the enable
+    check_inject("reset", 16'h0000, 16'h0000);
+    write_register(8'h18, 16'hFFFF);
+    write_register(8'h19, 16'hFFFF);
+    check_inject("all ones", 16'hFFFF, 16'h803F);
+    write_register(8'h18, 16'h92FF);
+    write_register(8'h19, 16'h8000);
+    check_inject("enable alone", 16'h92FF, 16'h8000);
+    write_register(8'h19, 16'h7FFF);
+    check_inject("all but the enable", 16'h92FF, 16'h003F);
+    write_register(8'h19, 16'h8025);
+    check_inject("enable and bit 37", 16'h92FF, 16'h8025);
+`endif
+
     // Starts to the wrap, one step at a time around it
     send(START, 65533, 1);
     check_counters("65533 starts");
@@ -401,6 +462,9 @@ module rcu_csr_tb;
     check_counters("135730 starts");
     reset_unit();
     check_counters("the second reset");
+`ifdef RCU_CT512_BENCH
+    check_inject("the second reset", 16'h0000, 16'h0000);
+`endif
     send(START, 1, 1);
     send(BROKEN, 1, 1);
     send(LONE, 1, 1, 2'd1);

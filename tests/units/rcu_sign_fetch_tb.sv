@@ -28,6 +28,14 @@ module rcu_sign_fetch_tb;
   logic        sign_valid;
   logic        sign_ready = 1'b0;
   logic [7:0]  sign_byte;
+  logic        test_select = 1'b0;
+  logic        test_write = 1'b0;
+`ifdef RCU_CT512_BENCH
+  logic [8:0]  test_address = '0;
+`else
+  logic [7:0]  test_address = '0;
+`endif
+  logic [1:0]  test_pattern = '0;
 
   rcu_sign_fetch dut (
     .clk             (clk),
@@ -45,10 +53,10 @@ module rcu_sign_fetch_tb;
     .sign_valid      (sign_valid),
     .sign_ready      (sign_ready),
     .sign_byte       (sign_byte),
-    .test_select     (1'b0),
-    .test_write      (1'b0),
-    .test_address    (8'd0),
-    .test_pattern    (2'd0),
+    .test_select     (test_select),
+    .test_write      (test_write),
+    .test_address    (test_address),
+    .test_pattern    (test_pattern),
     .test_capture    (1'b0)
   );
 
@@ -108,7 +116,8 @@ module rcu_sign_fetch_tb;
   // The unit is idle outside an opportunity, from reset to opp_start and
   // from the last sign byte taken to the next opp_start. A table access
   // opens the stage gate for the access's edge and the three stages behind
-  // it, the address gate for its own edge, and neither of the others.
+  // it, the address gate for its own edge, and neither of the others. A
+  // self-test access opens the address gate alone.
   typedef enum int {ORDER_GATE, STAGE_GATE, QUEUE_GATE, ADDRESS_GATE, GATES} gate_kind;
 
   logic       in_opportunity;
@@ -126,7 +135,7 @@ module rcu_sign_fetch_tb;
         queue_gate_closed: assert (dut.u_queue_gate.enable === 1'b0)
           else fail($sformatf("queue_gate_closed: u_queue_gate enable %b at cycle %0d, outside an opportunity",
                               dut.u_queue_gate.enable, cycle_count));
-        if (code_valid === 1'b0) begin
+        if (code_valid === 1'b0 && test_select === 1'b0) begin
           idle_edges[ADDRESS_GATE]++;
           address_gate_closed: assert (dut.u_address_gate.enable === 1'b0)
             else fail($sformatf("address_gate_closed: u_address_gate enable %b at cycle %0d, no table access",
@@ -190,6 +199,10 @@ module rcu_sign_fetch_tb;
 
   // A readback and its response
   task automatic read_word(int m, int w);
+    read_expect(m, w, table_word(m, w));
+  endtask
+
+  task automatic read_expect(int m, int w, logic [63:0] expected);
     int waited;
     @(negedge clk);
     code_valid  = 1'b1;
@@ -208,9 +221,25 @@ module rcu_sign_fetch_tb;
       return;
     end
     responses++;
-    if (code_resp_data !== table_word(m, w))
-      fail($sformatf("word %0d of memory %0d read 0x%h", w, m, code_resp_data));
+    if (code_resp_data !== expected)
+      fail($sformatf("word %0d of memory %0d read 0x%h, expected 0x%h", w, m, code_resp_data, expected));
   endtask
+
+`ifdef RCU_CT512_BENCH
+  // The self-test port writes the pattern into all 64 bits at a 9-bit
+  // address, and table memory m word w is word 256 m + w of the one memory
+  task automatic test_write_word(int address, logic [1:0] pattern);
+    @(negedge clk);
+    test_select  = 1'b1;
+    test_write   = 1'b1;
+    test_address = 9'(address);
+    test_pattern = pattern;
+    @(negedge clk);
+    test_select  = 1'b0;
+    test_write   = 1'b0;
+    test_pattern = '0;
+  endtask
+`endif
 
   // Sign bytes in pass and pair order; ready on two edges of three
   always @(posedge clk) begin
@@ -262,6 +291,29 @@ module rcu_sign_fetch_tb;
     repeat (20) @(negedge clk);
     if (sign_valid !== 1'b0)
       fail("sign bytes offered after the last pass");
+
+`ifdef RCU_CT512_BENCH
+    // Unused words of both table memories, then self-test writes on both
+    // sides of address 256, each read back through the table port
+    write_word(0, 255);
+    write_word(1, 216);
+    write_word(1, 255);
+    read_word(0, 255);
+    read_word(1, 216);
+    read_word(1, 255);
+    test_write_word(0, 2'b01);
+    test_write_word(255, 2'b10);
+    test_write_word(256, 2'b11);
+    test_write_word(383, 2'b10);
+    test_write_word(511, 2'b01);
+    read_expect(0, 0, {32{2'b01}});
+    read_expect(0, 255, {32{2'b10}});
+    read_expect(1, 0, {32{2'b11}});
+    read_expect(1, 127, {32{2'b10}});
+    read_expect(1, 255, {32{2'b01}});
+    read_word(0, 1);
+    read_word(1, 1);
+`endif
 
     end_run();
   end
