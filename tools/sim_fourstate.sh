@@ -18,15 +18,18 @@ extra=${FOURSTATE_ARGS:-}
 runs=${*:-"test=reset_phase test=config test=extremes"}
 mkdir -p "$out"
 
-# Design sources, with the kit's memory and cell models. A bench that leaves
-# the self-test ports out is run from a copy that holds mbist_start at 0.
+# Design sources, with the kit's memory and cell models and the defines of
+# the design and its bench. A bench that leaves the self-test ports out is
+# run from a copy that holds mbist_start at 0.
 python3 - "$out" "$design_file" >"$out/files.f" <<'PY'
 import json, os, sys
 out = sys.argv[1]
 design = json.load(open(sys.argv[2]))
+defines = design.get("defines", []) + design["bench"].get("defines", [])
+open(os.path.join(out, "defines.txt"), "w").write("".join(f"-D{name}\n" for name in defines))
 kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
 listed = [os.path.expandvars(name) for name in design["files"]]
-models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x48", "256x64")]
+models = [f"{kit}/sg13g2_sram/verilog/{macro}.v" for macro in design["macros"]]
 models += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
            f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
            f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
@@ -48,7 +51,7 @@ failed=0
 for run in $runs; do
     log="$out/$(echo "$run" | tr '=+ ' '__,').log"
     status=0
-    poppy sim -f "$out/files.f" --top rcu_tb --seed 1 -DFUNCTIONAL -nospecify \
+    poppy sim -f "$out/files.f" --top rcu_tb --seed 1 -DFUNCTIONAL $(cat "$out/defines.txt") -nospecify \
         "+$run" $extra +period_ns=7.5 >"$log" 2>&1 || status=$?
     verdict=$(grep -v -e '^FIGURE ' -e '^poppy: ' -e 'warning:' -e '^$' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e "unknown at edge" -e "unknown after reset" -e "unknown while out_valid" "$log"; then
