@@ -45,10 +45,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 lanes:
-	LANES_OUT=build/lanes sh tests/lanes/run.sh
+	DESIGN_JSON=$(DESIGN_JSON) LANES_OUT=build/lanes$(DESIGN_TAG) sh tests/lanes/run.sh
 
 fourstate:
-	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+	FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=build/fourstate$(DESIGN_TAG) sh tools/sim_fourstate.sh
 
 units:
 	DESIGN_JSON=$(DESIGN_JSON) UNITS_OUT=build/units$(DESIGN_TAG) sh $(SIM_UNIT)
@@ -103,4 +103,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units build/mbist build/reset
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes* build/fourstate* build/units* build/mbist* build/reset

@@ -4,7 +4,9 @@
 # ============================================================================
 # Arguments: bench runs, each as plusargs joined by commas (default: the
 # workload and table_midway cases and the extremes run). LANES_OUT sets the
-# build folder and LANES_LIST the lane counts.
+# build folder, LANES_LIST the lane counts and DESIGN_JSON the design
+# description (default design.json), whose files, memories and defines the
+# build takes.
 
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,12 +19,15 @@ jobs=${LANES_JOBS:-4}
 mkdir -p "$out"
 
 # Design sources, with the kit's memory and cell models
-python3 - >"$out/files.f" <<'PY'
-import json, os
-design = json.load(open("design.json"))
+design=${DESIGN_JSON:-design.json}
+python3 - "$design" "$out/defines.txt" >"$out/files.f" <<'PY'
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+defines = design.get("defines", []) + design["bench"].get("defines", [])
+open(sys.argv[2], "w").write("".join(f"+define+{name}\n" for name in defines))
 kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
 listed = [os.path.expandvars(name) for name in design["files"]]
-models = [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x48", "256x64")]
+models = [f"{kit}/sg13g2_sram/verilog/{macro}.v" for macro in design["macros"]]
 models += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
            f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
            f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
@@ -36,7 +41,7 @@ failed=0
 for lanes in $lanes_list; do
     build="$out/lanes$lanes"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
-            +define+FUNCTIONAL -GLANES="$lanes" --top-module rcu_lanes_tb \
+            +define+FUNCTIONAL $(cat "$out/defines.txt") -GLANES="$lanes" --top-module rcu_lanes_tb \
             -Mdir "$build" -o rcu_lanes_tb -f "$out/files.f" >"$build.build.log" 2>&1; then
         echo "lanes $lanes: build failed, see $build.build.log"
         failed=1
