@@ -716,6 +716,186 @@ grades' placements. The views comparison's waivers and their two bad
 inputs are gone, since the cause of the four waived arcs was found in the
 comparison itself (the integration notes, section 9.2).
 
+2.10 One-table derivative
+-------------------------
+
+The one-table derivative ``rcu_ct512`` (the interface document, section
+11) has a design description of its own, ``designs/rcu_ct512.json``. Its
+define ``RCU_CT512`` selects the derivative's RTL, and its bench define
+``RCU_CT512_BENCH`` selects the testbench's derivative text. Every change
+of the testbench stands behind that define, and without it the testbench
+is release 1.6's, as section 2.11 shows. The bench takes the derivative's
+self-test from the interface document, sections 11.2 to 11.4, as the table
+below lists. The table's software view and every cycle count outside the
+self-test are those of the released block, so the reference of the records
+is unchanged.
+
+=========================  ===================================  ===================================
+Item                       Released block                       Derivative
+=========================  ===================================  ===================================
+T                          6,660 cycles                         11,780 cycles
+addresses, elements 0-11   0 to 255                             0 to 511
+addresses, elements 12-14  0 to 255                             0 to 255
+operations                 6,656, numbered by section 10.3      11,776, numbered by section 11.3
+``MBIST_FAIL_AT``          ``[14:12]`` memory, ``[11:8]``       ``[15:13]`` memory, ``[12:9]``
+                           element, ``[7:0]`` address           element, ``[8:0]`` address
+``MBIST_FAIL_OP``          ``[12:0]``                           ``[13:0]``
+aimed read                 ``MBIST_INJECT`` in the layout of    ``MBIST_INJECT`` in the layout of
+                           ``MBIST_FAIL_AT``, enable in its     ``MBIST_FAIL_AT``, enable in
+                           ``[15]``                             ``MBIST_INJECT_BIT[15]``
+memories                   0 to 6                               0 to 4 and 6, those of 256 words
+                                                                not read from address 256 on
+=========================  ===================================  ===================================
+
+In the derivative the aimed inversion inverts nothing when memory 5 or 7
+is named or when a memory of 256 words is named at an address of 256 or
+more, besides the cases of section 10.6. The bench writes
+``MBIST_INJECT_BIT`` with bits 31 to 16 and 14 to 6 at 1 and bit 15 as the
+enable, so that each readback also checks that bits 14 to 6 read 0. Every
+self-test step of section 2.4 runs on the derivative. The steps whose aim
+differs, and those added, are listed below.
+
+=======================  ================================  ===========================================  =============
+Run                      Released block                    Derivative                                   Operation
+=======================  ================================  ===========================================  =============
+``test=backpressure``    memory 5 in element 8, word 99    memory 4 in element 8, word 355              7,366
+``test=config``          fault-free, ``MBIST_INJECT``      fault-free, memory 3, element 5, address 42  none
+                         0x352A                            set but not enabled
+``test=cinr``                                              memory 6 at word 300, which it does not      none
+                                                           read
+``test=pilots``          memory 4 in element 7, word 128   memory 4 in element 7, word 384              6,400
+``test=broken``          memory 5 in element 4, word 0     memory 4 in element 4, word 256, then        4,094, none
+                                                           memory 5, which names no memory
+``test=table_midway``                                      memory 0 at word 256, which it does not      none
+                                                           read
+``test=reset_phase``                                       memory 4 in element 9 at word 255, the       8,192,
+                                                           first operation that needs bit 13, and at    10,239
+                                                           word 511 in element 11
+=======================  ================================  ===========================================  =============
+
+The other aims are those of section 2.4, at the operation numbers of
+section 11.3. Eight aimed reads lie above operation 8,191: memory 6 in
+element 9 (8,548), memory 2 in element 10 (9,720), memory 0 in element 11
+(9,982), memory 0 in element 12 (10,329), memory 2 in element 13
+(10,755), memory 3 at the last operation (11,775) and the two of
+``test=reset_phase``. Memory 4 fails at four words of its upper half. The
+reset one edge before the last read is checked comes at edge s + 11,779.
+
+The sign-off command's bench, coverage and mutant checks ran on both
+configurations on the same sources, with the results below. Run
+b-rcu-function used ``signoff/rcu.toml``, and run b-ct512-function
+``signoff/rcu_ct512.toml``, each with ``--only
+lock,design,bench,coverage,mutants``.
+
+==========================  ==================================  ==================================
+Figure                      b-rcu-function (released block)     b-ct512-function (derivative)
+==========================  ==================================  ==================================
+bench runs passed           12 of 12                            12 of 12
+self-tests started          19                                  24
+cycles of the twelve runs   1,708,884                           1,860,176
+``rtl_simulation_s``        15.1                                17.8
+RTL lines covered           100% (1,336 of 1,336)               100% (1,336 of 1,336)
+RTL branches covered        99.31% (576 of 580)                 99.31% (574 of 578)
+mutants caught              29 of 30, 2 more proved             29 of 30, 2 more proved
+                            equivalent                          equivalent
+control mutants caught      15 of 20, 3 more proved             15 of 20, 3 more proved
+                            equivalent                          equivalent, 1 set aside
+==========================  ==================================  ==================================
+
+Both runs leave out the four branches of release 1.2. The survivors of the
+derivative's draw are the reset pipeline's mutant 20 (mutant 19 of release
+1.5's draw) and the control mutants 93, 94, 104, 105 and 111, the same
+changes as the released block's 93, 98, 103, 104 and 110 of run
+b-rcu-function (sections 2.1, 2.2 and 2.8). The draw put four mutants
+into the derivative's own lines. The bench caught two, the enable of the
+512-word macro and the statistics memory's write select of the self-test.
+The other two were proved equivalent: mutant 23, the self-test start's
+element of release 1.3's mutant 22 (section 2.7), and control mutant 96,
+which drops the sequencer's test for no element when it chooses the next
+place. Control mutant 108 (the sign fetch's address gate held open) was
+set aside.
+
+The derivative's checks were seen to fail on faulty copies of its RTL,
+each built in Verilator with the derivative bench and run twelve times
+outside the make targets. With ``MBIST_FAIL_OP`` cut to 13 bits six runs
+failed, in the readback of an operation above 8,191 (0x0a03 for 0x2a03).
+With the aim compared on eight address bits five runs failed, the aim at
+word 300 of memory 6 inverting word 44. With the inject enable taken from
+bit 14 ``test=config`` failed in its fault-free test, and the other runs
+passed, since their writes set bit 14 with the enable. On the released RTL
+every run with a self-test failed at edge s + 6,662, where ``mbist_done``
+rose early.
+
+The other checks of the derivative were run as listed below, each on the
+same sources.
+
+===========================================  ======================================================
+Check                                        Result on the derivative
+===========================================  ======================================================
+self-test fault bench,                       28 of 28 faults found, in both halves of memory 4,
+``make mbist-faults OUTLINE=ct512``          among them a decoder that ignores address bit 8 and a
+                                             coupling first seen at operation 8,622; T measured at
+                                             11,780 cycles in every case (the self-test fault bench
+                                             notes, section 7)
+its faulty copies,                           all seven copies fail, among them the sample and
+``make mbist-faults-fault OUTLINE=ct512``    statistics memories taking the upper addresses and
+                                             ``MBIST_FAIL_OP`` cut to 13 bits
+unit benches,                                all nine benches pass; the sign fetch bench reads the
+``make units OUTLINE=ct512``                 derivative's words ``256 m + w`` through the table and
+                                             self-test ports, the register block bench its inject
+                                             registers (the unit bench notes, section 7)
+their faulty copies,                         47 of 47 copies fail with their named errors, three of
+``make units-fault OUTLINE=ct512``           them the derivative's own
+lane test,                                   15 of 15 runs pass at two to six lanes, with the cycle
+``make lanes OUTLINE=ct512``                 counts of the released block (36,975 and 37,479 at
+                                             six lanes, 110,703 and 111,207 at two), in 7.0 minutes
+four-state runs,                             ``test=reset_phase``, ``test=config`` and
+``make fourstate OUTLINE=ct512``             ``test=extremes`` pass, with their self-tests
+===========================================  ======================================================
+
+On the released block the same targets give their earlier results: the
+self-test fault bench finds 23 of 23 faults with the records of section
+2.4 and T measured at 6,660, its three faulty copies fail, the unit
+benches pass and 44 faulty copies fail, and the four-state runs pass.
+
+2.11 Testbench logs against release 1.6
+---------------------------------------
+
+``make bench-release-compare`` shows that without the derivative's define
+the testbench is release 1.6's on the released RTL. It takes release 1.6's
+testbench from commit fb30656 and builds both benches with the RTL of
+``design.json`` and the kit's memory and cell models in Verilator, with
+``--binary --timing`` as the sign-off's bench check builds a bench. It runs
+the twelve runs of ``design.json`` from the project's root, with their
+plusargs and ``+period_ns=7.5`` last, and compares the two logs of each run
+line by line. Source line numbers and the simulator's closing lines of
+wall time, speed and CPU time are taken out of both logs first. The target
+also compares the benches' text as the preprocessor gives it without
+defines, blank lines left out, so that every check of release 1.6's bench
+is shown to stand in the revised one.
+
+The run on the merged sources gave the results below, in 2 minutes 28 s
+with both builds.
+
+================================  ================================================
+Comparison                        Result
+================================  ================================================
+``rcu_bench.sv`` text             2,285 lines equal to release 1.6's
+``rcu_handshake_checks.sv`` text  63 lines equal
+``rcu_tb.sv`` text                74 lines equal
+run logs                          12 of 12 equal, 11 to 18 lines each, every run
+                                  ending ``BENCH PASS``
+================================  ================================================
+
+``make bench-release-compare-fault`` runs the comparison on a copy of the
+bench in which one printed line reads "memory self-tests run" in place of
+"memory self-tests started". It passes only when ten runs differ in that
+line, the two runs without a self-test (``test=workload`` and
+``test=pass_end``) stay equal, and the text comparison finds the two
+changed lines. It passed in 1 minute 26 s, with the verdict ``FAIL, 2 of 12
+runs print the same lines, 1 bench files differ in their preprocessed
+text``.
+
 3. The project's own checks
 ===========================
 
@@ -848,12 +1028,38 @@ reset pipeline unit bench   ten faulty copies, mutant 19 among them (``make
                             units-fault``)
 mask comparison             a copy of a layout with a GatPoly and a Metal4
                             box added (``make masks-compare-fault``)
+testbench logs against      a copy of the bench with one printed line
+release 1.6                 changed, found in ten runs and in the
+                            preprocessed text (``make
+                            bench-release-compare-fault``)
+derivative testbench        copies of the derivative's RTL with
+                            ``MBIST_FAIL_OP`` cut to 13 bits, with the aim
+                            compared on eight address bits and with the
+                            inject enable taken from bit 14, and the
+                            released RTL (section 2.10)
+derivative self-test fault  seven faulty copies, among them the sample and
+bench                       statistics memories taking the upper addresses
+                            (``make mbist-faults-fault OUTLINE=ct512``)
+derivative unit benches     the table or self-test address without bit 8
+                            and the inject enable from bit 14 (``make
+                            units-fault OUTLINE=ct512``)
 ==========================  ====================================================
 
 4. Not covered
 ==============
 
 These are not tested by the bench, and the reason is given with each.
+
+- For the one-table derivative only the function checks of section 2.10
+  were run. Its gate-level runs and the rest of its sign-off were not. The
+  proof of the self-test's mutant (``make mbist-mutant-proof``) and the
+  scan shift simulation are made on the released block alone.
+- In the derivative, a fault that takes the inject enable from bit 14 of
+  ``MBIST_INJECT_BIT`` is seen only by the fault-free test of
+  ``test=config``, since the bench writes bits 14 to 6 as 1 with every
+  enabled aim.
+- The comparison with release 1.6's bench leaves out source line numbers
+  and the simulator's timing lines, and is made on the released RTL alone.
 
 - The count of correlation starts up to and past the wrap of
   ``OPPORTUNITIES`` at the block's ports: 65,536 starts of about 37,000
