@@ -761,14 +761,14 @@ Run                      Released block                    Derivative           
 ``test=backpressure``    memory 5 in element 8, word 99    memory 4 in element 8, word 355              7,366
 ``test=config``          fault-free, ``MBIST_INJECT``      fault-free, memory 3, element 5, address 42  none
                          0x352A                            set but not enabled
-``test=cinr``                                              memory 6 at word 300, which it does not      none
+``test=cinr``            added                             memory 6 at word 300, which it does not      none
                                                            read
 ``test=pilots``          memory 4 in element 7, word 128   memory 4 in element 7, word 384              6,400
 ``test=broken``          memory 5 in element 4, word 0     memory 4 in element 4, word 256, then        4,094, none
                                                            memory 5, which names no memory
-``test=table_midway``                                      memory 0 at word 256, which it does not      none
+``test=table_midway``    added                             memory 0 at word 256, which it does not      none
                                                            read
-``test=reset_phase``                                       memory 4 in element 9 at word 255, the       8,192,
+``test=reset_phase``     added                             memory 4 in element 9 at word 255, the       8,192,
                                                            first operation that needs bit 13, and at    10,239
                                                            word 511 in element 11
 =======================  ================================  ===========================================  =============
