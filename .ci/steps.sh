@@ -67,6 +67,20 @@ step mbist-proof    make --no-print-directory mbist-mutant-proof
 step mbist-refute   make --no-print-directory mbist-mutant-proof-fault
 step reset-proof    make --no-print-directory reset-mutant-proof
 step reset-refute   make --no-print-directory reset-mutant-proof-fault
+step bench-release  make --no-print-directory bench-release-compare
+step bench-refute   make --no-print-directory bench-release-compare-fault
+
+# ============================================================================
+# One-table derivative's function
+# ============================================================================
+
+step function-ct512 verdict PARTIAL signoff run signoff/rcu_ct512.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-ct512
+step lanes-ct512    make --no-print-directory OUTLINE=ct512 lanes
+step fourstate-ct512 make --no-print-directory OUTLINE=ct512 fourstate
+step units-ct512    make --no-print-directory OUTLINE=ct512 units
+step units-fault-ct512 make --no-print-directory OUTLINE=ct512 units-fault
+step mbist-faults-ct512 make --no-print-directory OUTLINE=ct512 mbist-faults
+step mbist-fault-ct512 make --no-print-directory OUTLINE=ct512 mbist-faults-fault
 
 # ============================================================================
 # Flow through placement
