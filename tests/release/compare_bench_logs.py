@@ -173,7 +173,8 @@ def preprocessed(names):
     command = ["verilator", "-E", "-P", *names]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
-        raise RuntimeError("preprocessing failed: " + result.stderr.strip().splitlines()[-1:][0])
+        last = result.stderr.strip().splitlines()[-1:] or [f"exit {result.returncode}"]
+        raise RuntimeError(f"preprocessing {' '.join(names)} failed: {last[0]}")
     return [line.rstrip() for line in result.stdout.splitlines() if line.strip()]
 
 
