@@ -1805,10 +1805,11 @@ module rcu_bench #(
   endtask
 
 `ifdef RCU_CT512_BENCH
-  // The enable sits in MBIST_INJECT_BIT[15], and the bits around it are written 1
+  // The enable sits in MBIST_INJECT_BIT[15]. Bits 14 to 6 are written as its complement, so
+  // that an enable taken from one of them shows in every test.
   task automatic write_inject(`RCU_BENCH_INJECT inject, logic [5:0] bit_index);
     write_register(REG_MBIST_INJECT, {16'h5A5A, inject[15:0]});
-    write_register(REG_MBIST_INJECT_BIT, {16'hFFFF, inject[16], 9'h1FF, bit_index});
+    write_register(REG_MBIST_INJECT_BIT, {16'hFFFF, inject[16], {9{~inject[16]}}, bit_index});
   endtask
 `else
   task automatic write_inject(logic [15:0] inject, logic [5:0] bit_index);
