@@ -750,8 +750,10 @@ memories                   0 to 6                               0 to 4 and 6, th
 In the derivative the aimed inversion inverts nothing when memory 5 or 7
 is named or when a memory of 256 words is named at an address of 256 or
 more, besides the cases of section 10.6. The bench writes
-``MBIST_INJECT_BIT`` with bits 31 to 16 and 14 to 6 at 1 and bit 15 as the
-enable, so that each readback also checks that bits 14 to 6 read 0. Every
+``MBIST_INJECT_BIT`` with bits 31 to 16 at 1, bit 15 as the enable and bits
+14 to 6 as its complement, so that the readback of a test without the
+enable checks that bits 14 to 6 read 0, and an enable taken from one of
+them shows in every test. Every
 self-test step of section 2.4 runs on the derivative. The steps whose aim
 differs, and those added, are listed below.
 
@@ -793,7 +795,7 @@ Figure                      b-rcu-function (released block)     b-ct512-function
 bench runs passed           12 of 12                            12 of 12
 self-tests started          19                                  24
 cycles of the twelve runs   1,708,884                           1,860,176
-``rtl_simulation_s``        15.1                                17.8
+``rtl_simulation_s``        15.1                                17.3
 RTL lines covered           100% (1,336 of 1,336)               100% (1,336 of 1,336)
 RTL branches covered        99.31% (576 of 580)                 99.31% (574 of 578)
 mutants caught              29 of 30, 2 more proved             29 of 30, 2 more proved
@@ -804,7 +806,7 @@ control mutants caught      15 of 20, 3 more proved             15 of 20, 3 more
 
 Both runs leave out the four branches of release 1.2. The survivors of the
 derivative's draw are the reset pipeline's mutant 20 (mutant 19 of release
-1.5's draw) and the control mutants 93, 94, 104, 105 and 111, the same
+1.5's draw) and the control mutants 93, 94, 104, 105 and 112, the same
 changes as the released block's 93, 98, 103, 104 and 110 of run
 b-rcu-function (sections 2.1, 2.2 and 2.8). The draw put four mutants
 into the derivative's own lines. The bench caught two, the enable of the
@@ -821,8 +823,9 @@ outside the make targets. With ``MBIST_FAIL_OP`` cut to 13 bits six runs
 failed, in the readback of an operation above 8,191 (0x0a03 for 0x2a03).
 With the aim compared on eight address bits five runs failed, the aim at
 word 300 of memory 6 inverting word 44. With the inject enable taken from
-bit 14 ``test=config`` failed in its fault-free test, and the other runs
-passed, since their writes set bit 14 with the enable. On the released RTL
+bit 14 nine runs failed, all but the workload, ``test=pass_end`` and
+``test=reset_ranging``, whose only test is stopped by a reset. On the
+released RTL
 every run with a self-test failed at edge s + 6,662, where ``mbist_done``
 rose early.
 
@@ -1054,10 +1057,9 @@ These are not tested by the bench, and the reason is given with each.
   were run. Its gate-level runs and the rest of its sign-off were not. The
   proof of the self-test's mutant (``make mbist-mutant-proof``) and the
   scan shift simulation are made on the released block alone.
-- In the derivative, a fault that takes the inject enable from bit 14 of
-  ``MBIST_INJECT_BIT`` is seen only by the fault-free test of
-  ``test=config``, since the bench writes bits 14 to 6 as 1 with every
-  enabled aim.
+- In the derivative, bits 14 to 6 of ``MBIST_INJECT_BIT`` are read back
+  as 0 only after writes of 1 in the fault-free test of ``test=config``
+  and in its writes of all ones, since every enabled aim writes them 0.
 - The comparison with release 1.6's bench leaves out source line numbers
   and the simulator's timing lines, and is made on the released RTL alone.
 
