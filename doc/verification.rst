@@ -795,7 +795,7 @@ Figure                      b-rcu-function (released block)     b-ct512-function
 bench runs passed           12 of 12                            12 of 12
 self-tests started          19                                  24
 cycles of the twelve runs   1,708,884                           1,860,176
-``rtl_simulation_s``        15.1                                17.3
+``rtl_simulation_s``        11.9                                17.3
 RTL lines covered           100% (1,336 of 1,336)               100% (1,336 of 1,336)
 RTL branches covered        99.31% (576 of 580)                 99.31% (574 of 578)
 mutants caught              29 of 30, 2 more proved             29 of 30, 2 more proved
@@ -807,7 +807,7 @@ control mutants caught      15 of 20, 3 more proved             15 of 20, 3 more
 Both runs leave out the four branches of release 1.2. The survivors of the
 derivative's draw are the reset pipeline's mutant 20 (mutant 19 of release
 1.5's draw) and the control mutants 93, 94, 104, 105 and 112, the same
-changes as the released block's 93, 98, 103, 104 and 110 of run
+changes as the released block's 93, 98, 103, 104 and 109 of run
 b-rcu-function (sections 2.1, 2.2 and 2.8). The draw put four mutants
 into the derivative's own lines. The bench caught two, the enable of the
 512-word macro and the statistics memory's write select of the self-test.
