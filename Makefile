@@ -36,26 +36,31 @@ model-test:
 # Testbench
 # ============================================================================
 
+# The runs below take the design description DESIGN_JSON, which OUTLINE=ct512
+# sets to the one-table derivative's. Any description but design.json writes
+# to folders of its own.
+DESIGN_TAG     := $(if $(filter design.json,$(DESIGN_JSON)),,_$(basename $(notdir $(DESIGN_JSON))))
+
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 lanes:
-	LANES_OUT=build/lanes sh tests/lanes/run.sh
+	DESIGN_JSON=$(DESIGN_JSON) LANES_OUT=build/lanes$(DESIGN_TAG) sh tests/lanes/run.sh
 
 fourstate:
-	FOURSTATE_OUT=build/fourstate sh tools/sim_fourstate.sh
+	FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=build/fourstate$(DESIGN_TAG) sh tools/sim_fourstate.sh
 
 units:
-	UNITS_OUT=build/units sh $(SIM_UNIT)
+	DESIGN_JSON=$(DESIGN_JSON) UNITS_OUT=build/units$(DESIGN_TAG) sh $(SIM_UNIT)
 
 units-fault:
-	UNITS_OUT=build/units sh tests/units/faults.sh
+	DESIGN_JSON=$(DESIGN_JSON) UNITS_OUT=build/units$(DESIGN_TAG) sh tests/units/faults.sh
 
 mbist-faults:
-	MBIST_OUT=build/mbist sh $(SIM_MBIST)
+	DESIGN_JSON=$(DESIGN_JSON) MBIST_OUT=build/mbist$(DESIGN_TAG) sh $(SIM_MBIST)
 
 mbist-faults-fault:
-	MBIST_OUT=build/mbist sh tests/mbist/faults.sh
+	DESIGN_JSON=$(DESIGN_JSON) MBIST_OUT=build/mbist$(DESIGN_TAG) sh tests/mbist/faults.sh
 
 # ============================================================================
 # Early sign-off on the placed layout
@@ -99,4 +104,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes build/fourstate build/units build/mbist build/reset
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes* build/fourstate* build/units* build/mbist* build/reset
