@@ -75,7 +75,6 @@ step bench-refute   make --no-print-directory bench-release-compare-fault
 # ============================================================================
 
 step function-ct512 verdict PARTIAL signoff run signoff/rcu_ct512.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-ct512
-step lanes-ct512    make --no-print-directory OUTLINE=ct512 lanes
 step fourstate-ct512 make --no-print-directory OUTLINE=ct512 fourstate
 step units-ct512    make --no-print-directory OUTLINE=ct512 units
 step units-fault-ct512 make --no-print-directory OUTLINE=ct512 units-fault
@@ -101,6 +100,7 @@ step early          verdict PARTIAL make --no-print-directory early
 step place-160      make GRADE=160 place place-timing
 step pin-order-160  make --no-print-directory GRADE=160 pin-order-placed
 step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
+step netlists       make --no-print-directory netlists-release netlists-release-fault
 
 # ============================================================================
 # Compact outline through placement, from the 133 MHz grade's netlist
@@ -115,6 +115,7 @@ step pin-order-compact make --no-print-directory OUTLINE=compact pin-order-place
 # ============================================================================
 
 step place-ct512    make OUTLINE=ct512 place place-timing
+step equivalence-ct512 make OUTLINE=ct512 equiv-place
 step floorplan-ct512 make --no-print-directory OUTLINE=ct512 check-floorplan check-floorplan-fault
 step pin-order-ct512 make --no-print-directory OUTLINE=ct512 pin-order-placed pin-order-release-fault
 

@@ -191,6 +191,16 @@ cts-clocks: $(CTS_ODB)
 
 global-route: $(GROUTE_ODB)
 
+# The global route's layout as DEF, for the sign-off's logic checks of a
+# configuration that is not routed yet (signoff/rcu_ct512.toml, layout)
+GROUTE_DEF     := $(BUILD_DIR)/5_global_route.def
+.PHONY: global-route-def
+global-route-def: $(GROUTE_DEF)
+
+$(GROUTE_DEF): $(GROUTE_ODB) flow/power_netlist.tcl
+	ODB=$(GROUTE_ODB) DEF=$@ $(TIMEOUT) 600 $(PNR) -log $(BUILD_DIR)/global_route_def.log flow/power_netlist.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route_def.log; exit 1; }
+
 $(GROUTE_ODB): $(BUILD_DIR)/global_route.stamp
 	PORT_VCD=$(PORT_VCD) IN_DIR=$(BUILD_DIR) OUT_DIR=$(BUILD_DIR) $(TIMEOUT) 3600 $(PNR) -log $(BUILD_DIR)/global_route.log flow/global_route.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/global_route.log; exit 1; }

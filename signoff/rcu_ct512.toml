@@ -10,6 +10,9 @@ design = "designs/rcu_ct512.json"
 # by make OUTLINE=ct512 from its own netlist
 [vars]
 build = "build/rcu_ct512"
+# Until the derivative is routed, its logic checks take the global route's
+# layout: -D layout=5_global_route (make OUTLINE=ct512 global-route-def).
+layout = "6_final"
 
 # ============================================================================
 # Modes
@@ -44,7 +47,7 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2
 
 [files]
 synth = "$build/synth/rcu.v"
-def   = "$build/6_final.def"
+def   = "$build/$layout.def"
 gds   = "$build/6_final.gds"
 
 # ============================================================================
