@@ -15,7 +15,7 @@ cd "$root"
 out=${LANES_OUT:-build/lanes}
 lanes_list=${LANES_LIST:-"2 3 4 5 6"}
 runs=${*:-"test=workload test=workload,case=table_midway test=extremes"}
-jobs=${LANES_JOBS:-4}
+jobs=${LANES_JOBS:-2}
 mkdir -p "$out"
 
 # Design sources, with the kit's memory and cell models
@@ -37,15 +37,16 @@ for name in ("tb/rcu_handshake_checks.sv", "tb/rcu_bench.sv", "tests/lanes/rcu_l
     print(name)
 PY
 
-failed=0
-for lanes in $lanes_list; do
+# Each lane count builds and runs in a job of its own, and the summaries are
+# printed in the order of the list.
+lane_count() {
+    lanes=$1
     build="$out/lanes$lanes"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
             +define+FUNCTIONAL $(cat "$out/defines.txt") -GLANES="$lanes" --top-module rcu_lanes_tb \
             -Mdir "$build" -o rcu_lanes_tb -f "$out/files.f" >"$build.build.log" 2>&1; then
         echo "lanes $lanes: build failed, see $build.build.log"
-        failed=1
-        continue
+        return
     fi
     for run in $runs; do
         log="$out/lanes$lanes.$(echo "$run" | tr '=,' '_.').log"
@@ -56,8 +57,30 @@ for lanes in $lanes_list; do
             echo "lanes $lanes: $run passes${cycles:+, worst opportunity $cycles cycles}"
         else
             echo "lanes $lanes: $run FAILS: $verdict, see $log"
-            failed=1
         fi
     done
+}
+
+for lanes in $lanes_list; do
+    rm -f "$out/lanes$lanes.summary"
+    lane_count "$lanes" >"$out/lanes$lanes.summary" 2>&1 &
+done
+wait
+
+failed=0
+for lanes in $lanes_list; do
+    summary="$out/lanes$lanes.summary"
+    if [ ! -s "$summary" ]; then
+        echo "lanes $lanes: no result"
+        failed=1
+        continue
+    fi
+    cat "$summary"
+    if grep -q -e "FAILS" -e "build failed" "$summary"; then
+        failed=1
+    fi
+    if [ "$(grep -c " passes" "$summary")" -ne "$(echo $runs | wc -w)" ]; then
+        failed=1
+    fi
 done
 exit $failed
