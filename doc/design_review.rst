@@ -510,3 +510,76 @@ levels' wide buffers and wire rather than its depth (4.93 to 5.71 mW over
 seven draws, the default the deepest and among the cheapest). H2 is closed
 on other placements too: no draw's ECO stage added more than 16 cells after
 the fix.
+
+
+9. Findings of the release 1.7 preparation
+==========================================
+
+This work adds the one-table derivative ``rcu_ct512`` (the specification,
+section 18) through its function sign-off and a first placement and global
+route. The findings X1 to X4 are those of the review of the release 1.7
+plan, Y1 to Y7 those of the work, each with the test or run that covers
+it. The record of runs r50 to r54 holds the floorplans tried, the function
+sign-off and the release runs.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+X1     A 512-word self-test cannot pass the       high      The bench takes T, the element table, the       ``make bench-release-compare``
+       locked testbench: its length of 6,660                operation numbering and the field widths from   (12 of 12 logs and the
+       cycles and 13-bit operation numbers are              its define RCU_CT512_BENCH; without it the      preprocessed text equal) and
+       fixed, while the derivative's march takes            bench's text and logs are release 1.6's. It is  its fault; r51 bench 12 of 12;
+       11,780 cycles and numbers up to 11,775.              locked again as this work leaves it.            fault bench 28 of 28 with T =
+                                                                                                            11,780, the alias of words w
+                                                                                                            and w + 256 and failures above
+                                                                                                            operation 8,191
+X2     The plan hung the 512x64's clock pin on a  high      The 512x64 stays on the early memory branch,    ``make OUTLINE=ct512 capture-
+       common branch near the leaves and gave up            its lead raised for it alone to an aim of 0.6   report`` at placement and
+       the memories' 0.45 ns lead: the read                 ns, since its inputs keep over 4.5 ns of        global route of r50a to r50f:
+       leaves about +0.19 ns without it.                    setup; its input hold cells are counted         read +0.187 and +0.776 ns, lead
+                                                            against one for each input.                     0.661 ns, inputs' setup and
+                                                                                                            hold at both corners, 10 hold
+                                                                                                            cells in r50e; the tree and
+                                                                                                            sign-off figures follow at
+                                                                                                            closure
+X3     A moved released configuration could miss  medium    Define-selected RTL, and the released netlists  ``make netlists-release`` and
+       its goals, among them the 160 MHz power              compared byte for byte before any layout of     its fault, in CI; r52 to r54,
+       goal met by 0.017 mW.                                the derivative (commit 7dae03f) and at the      ``--release`` of the three
+                                                            tip.                                            configurations at the tip
+X4     A parameter cannot select the derivative:  medium    One define, named in                            r51 design 14 of 14 and equiv;
+       the sign-off's description takes no                  ``designs/rcu_ct512.json`` and read by          ``make OUTLINE=ct512 check-
+       parameters and the bench overrides none.             synthesis, equivalence, the port trace, the     floorplan`` and its three bad
+                                                            activity and every own simulation; the          inputs; the fault bench from
+                                                            floorplan check requires exactly one 512x64 in  the derivative's description
+                                                            the sign fetch.
+Y1     Synthesis of the derivative merged the     high      The derivative's synthesis keeps the border of  r50f: worst path from rst_n
+       reset pipeline's test-mode bypass into               ``rcu_reset_sync``, as it keeps the             +2.70 ns on the global route
+       the loads of rst_early_n, so rst_n was               accumulator file's; the released grades name    (compact +2.73 ns); ``make
+       timed into out_valid, in_ready and launch            no module.                                      netlists-release``
+       registers at the port's budget: -0.70 ns
+       at out_valid (r50b).
+Y2     A shared channel C at the compact's 84 um  high      Channel C is 112 um, from the mouth's           r50b to r50f: 12 to 47 edges
+       lacked 72 tracks at its mouth and sent 39            shortfall at 2.85 tracks per um.                over, all with free tracks
+       nets round the code table's east end,
+       where 27 fit (r50a, 358 edges over
+       capacity, setup -1.06 ns).
+Y3     An aim of 0.9 ns for the code table's      medium    The lead is aimed at 0.6 ns: the buffer hangs   r50e and r50f: 0.69 and 0.66 ns
+       lead hung its clock buffer on a net on               38 um from the pin.                             of lead, read +0.837 and +0.776
+       the far side of the memory: a 1.56 mm                                                                ns on the global route
+       clock wire with 0.22 ns of slew at the
+       typical corner, against 0.15 ns (r50c).
+Y4     The global route's setup after repair      high      Open: the closure of the derivative starts      r50e draws and r50f, in the
+       stays under the 0.15 ns goal on every                from here.                                      record
+       draw of the kept floorplan (+0.006 to
+       +0.092 ns).
+Y5     Another draw of the derivative             medium    The draw takes its netlist and port trace from  the draws of r50c to r50e
+       (PLACE_SEED) ran the standard synthesis              its own design's build.
+       into the derivative's folder.
+Y6     The sign-off's logic checks read the       low       Its configuration takes the global route's      r51
+       final layout, which the derivative has               layout for them (``-D layout=5_global_route``,
+       not reached.                                         ``make global-route-def``); the closure takes
+                                                            the final one.
+Y7     The port-trace and activity scripts went   low       Each list must be read, or the script stops.    a description without its bench
+       on without the description's defines when                                                            files: the script stops with
+       a list could not be read.                                                                            its message
+=====  =========================================  ========  ==============================================  ===============================

@@ -1866,3 +1866,448 @@ fill and densities                     every layer within the  pass, Metal2 36.0
 memory self-test                       23 of 23 injected       23 of 23
                                        faults
 =====================================  ======================  ====================
+
+
+18. One-table derivative
+========================
+
+18.1 Structure
+--------------
+
+The compact's memories take 29% of its die, and its two code-table
+memories fill two of the seven strips, although each pass reads only one of
+them and 216 of the 256 words of each are used. The one-table derivative
+``rcu_ct512`` holds the code table in one RM_IHPSG13_1P_512x64_c2_bm_bist
+(784.48 x 191.34 um) instead of two RM_IHPSG13_1P_256x64_c2_bm_bist, in an
+outline of its own sized as the compact's was. It is the 133 MHz grade in
+function, revision 0x02, with six memories. Its function is signed off and
+its layout is taken through placement and global route. Its closure and
+release 1.7 follow as work of their own. Design level ``rcu_ct512`` has the
+locked limits of the compact but for a die of 1,890,000 um2 at most.
+
+The derivative's RTL is that of the grades, with branches under the define ``RCU_CT512`` where the table or the
+self-test differs, and it has a design description of its own that names the
+define and the 512x64 macro. No parameter selects it, and no module is
+duplicated. The released grades are built from the same files without the
+define, and their synthesized netlists stay byte-equal to release 1.6's.
+
+The table below lists what the define changes in each module.
+
+==========================  ==================================================
+Module                      Change under ``RCU_CT512``
+==========================  ==================================================
+``rcu_sram_512x64`` (new)   wrapper of the 512x64 macro, as the 256x64 one,
+                            with a 9-bit address
+``rcu_sign_fetch``          one memory ``u_sign/u_ram``, one enable, a 9-bit
+                            address register, one capture register, no
+                            memory stage in the read tracking, a 9-bit test
+                            address and one 64-bit capture word to the test
+                            port
+``rcu_mbist``               9-bit address, 14-bit count and operation
+                            number, sample and statistics selects gated
+                            above address 255, statistics select of its own,
+                            new register layouts
+``rcu_csr``                 aim enable in ``MBIST_INJECT_BIT[15]``
+``rcu``                     wiring of the above, test port C with one memory
+``rcu_mbist_port``          none (port C is built with one memory, first
+                            number 4)
+==========================  ==================================================
+
+The memories are listed below.
+
+============================  ================================  ==========================
+Instance                      Macro                             Contents
+============================  ================================  ==========================
+``u_sample/u_ram0`` .. ``3``  RM_IHPSG13_1P_256x48_c2_bm_bist   samples of one antenna
+``u_sign/u_ram``              RM_IHPSG13_1P_512x64_c2_bm_bist   code table, codes 0-255
+``u_cinr/u_ram``              RM_IHPSG13_1P_256x64_c2_bm_bist   per-user statistics
+============================  ================================  ==========================
+
+The memory rules of section 4 hold unchanged. The macro's read data is
+captured by a register at its pins with no logic in between, every input is
+launched from a register, ``A_BM`` is tied to ones and the BIST inputs are
+tied inactive.
+
+18.2 Code table and sign fetch
+------------------------------
+
+Table memory m of a table access (``tag[8]``) is address bit 8 of the
+macro, so word w of table memory m is macro word ``256 m + w``. The address
+register takes ``{m, w}`` for a table write or readback and
+``{n / 16, 108 h + j}`` for the sign read of pass n and pair j, with
+``h = (n mod 16) / 8``. Bit 8 comes from the same select as the enable of
+the two memories did in the grades, and is registered with the word, so the
+macro's address is launched from one register as before.
+
+Both table memories are now one macro, so every read returns one word. One
+capture register takes it at the read edge, opened by the read tracking's
+stage 1 or by the self-test's capture strobe. The grades' select between two
+capture registers, by the memory bit carried along the read tracking, has
+nothing left to choose, so it and the memory bit's three registers are
+removed. The sign byte and the table readback are taken from the one
+register. The table's software view, the one-cycle stall of a sign read by
+a table access and every cycle count are the grades'.
+
+At the slow corner the 512x64 macro's clock-to-output is 6.42 to 6.73 ns,
+against 5.15 to 5.46 ns for the 256x64 macro. After synthesis at 7.5 ns,
+with ideal clocks and before the memory clock's lead of section 10, the
+read into the capture register keeps 0.309 ns of setup slack. The
+derivative is therefore built for the 133 MHz period alone.
+
+18.3 Memory self-test
+---------------------
+
+The self-test runs the elements of section 15.2 over a 9-bit address a.
+Elements 0 to 11 take the addresses 0 to 511 (up) or 511 to 0 (down), and
+elements 12 to 14 take 0 to 255. The test has 11,776 operations and takes
+T = 11,780 cycles from its start to ``mbist_done`` (88.4 us at 133 MHz), the
+operations and the pipeline of four stages. The sequencer's count and the
+recorded operation number are 14 bits wide.
+
+Memory 4, the code table, is accessed at every address of elements 0 to 11,
+so it is marched over all 512 words as one memory, with test address a
+equal to its word ``256 m + w``. The sample memories (0 to 3) and the
+statistics memory (6) are accessed only while a is below 256, at word
+``a[7:0]``. Each of them therefore sees the March C- of section 15.2 with an
+idle cycle for each operation at the upper addresses. The gating is made in
+the sequencer's operation registers (the sample and statistics operation
+flags are loaded with ``~a[8]``), so the selects ahead of the launch
+registers gain no logic and every memory input stays launched from a
+register. The statistics memory takes its own select, write and read from
+these flags, and no longer shares the code table's. Memories 4 and 6 are
+not accessed in elements 12 to 14, and the statistics words are cleared by
+the CINR unit's clear sweep during those elements, as in the grades.
+
+Test port C compares the one capture word of memory 4. Memory number 5
+names no memory, and its mismatch bit is tied to 0, so ``MBIST_STATUS[13]``
+reads 0. The other ports are the grades', with port D read by the
+statistics read.
+
+The register fields that differ from section 8 are listed below.
+
+=======  ======================  =============================================
+Address  Name                    Fields in the derivative
+=======  ======================  =============================================
+0x12     ``MBIST_FAIL_AT``       ``[8:0]`` address, ``[12:9]`` element,
+                                 ``[15:13]`` memory
+0x13     ``MBIST_FAIL_OP``       ``[13:0]`` operation number
+0x18     ``MBIST_INJECT``        ``[8:0]`` address, ``[12:9]`` element,
+                                 ``[15:13]`` memory
+0x19     ``MBIST_INJECT_BIT``    ``[5:0]`` bit, ``[15]`` enable, ``[14:6]``
+                                 read 0
+=======  ======================  =============================================
+
+An aimed read of a 256-word memory at an address of 256 or more is not
+made, so nothing is inverted. This needs no logic of its own, since a test
+port compares only the reads that its memories make.
+
+18.4 Synthesis and size
+-----------------------
+
+The derivative was synthesized at 133 MHz from its design description, on
+the RTL of commit 1c41991, with the 133 MHz grade
+of release 1.6 synthesized the same way, before the reset pipeline's border
+described below was kept. The table below gives the counts.
+Standard cells exclude the memory macros.
+
+==============================  ==============  ==============  ==========
+Figure                          133 MHz grade   Derivative      Change
+==============================  ==============  ==============  ==========
+standard cells                  35,372          34,835          -537
+registers                       5,091           5,034           -57
+standard-cell area (um2)        545,469.0       537,805.8       -7,663.2
+memory macros                   7               6               -1
+memory area (um2)               562,941.2       526,682.5       -36,258.7
+total area (um2)                1,108,410.1     1,064,488.3     -43,921.8
+==============================  ==============  ==============  ==========
+
+The sign fetch loses 67 registers (the second 64-bit capture register, the
+memory bit of its three read stages and one enable, less the address
+bit 8) and one clock gate. The self-test controller gains 10 registers (one
+address bit in the sequencer, the operation register and each of the four
+read tags, one in the recorded address and in the recorded operation
+number, one count bit and the statistics operation flag), the register
+block gains the aim enable, and test port C loses one mismatch register.
+The other 479 cells fewer are logic cells, among them the 64-bit select
+between the two capture registers. The flat netlist does not name logic
+cells by unit, so they are not split further. The synthesized netlist was
+proved equal to the RTL with the define.
+
+Synthesis keeps the border of the reset pipeline ``rcu_reset_sync`` in the
+derivative, as it keeps the accumulator file's, and the grades' synthesis
+is unchanged. Without it the derivative's netlist merged the test-mode
+bypass of the pipeline into the loads of ``rst_early_n`` (a NAND of
+``rst_n`` and the first stage feeding gates whose other input carries
+``test_mode``), so that the case analysis on ``test_mode`` no longer cut
+``rst_n`` from them. The timer then timed ``rst_n`` into ``out_valid``,
+``in_ready`` and the memory launch registers at the port's 3.75 ns budget:
+-0.70 ns at ``out_valid`` on the global route of trial r50b, and 38 ends
+within 0.5 ns of ``rst_n`` in trial r50e. With the border kept (trial
+r50f), the worst path from ``rst_n`` on the global route is +2.70 ns, to
+the pipeline's own first stage, as in the compact (+2.73 ns). The netlist
+then has 34,845 cells with the macros, and the released grades' netlists
+stay byte-equal to release 1.6's (``make netlists-release``).
+
+18.5 Outline
+------------
+
+The outline of ``rcu_ct512`` is sized as section 17.2 sizes the compact's,
+at 62%. The derivative's scan-inserted cells at its floorplan (591,683 um2,
+on the netlist of the sign fetch's change, section 18.2) and its six macros
+(526,683 um2) need a core of 1,803,816 um2. With the same core margins of
+10.08 um and 11.34 um, a core width of w keeps the die at 1.6:1 when
+w (1.6 (w + 20.16) - 22.68) equals that area, which gives w = 1,058.80 um
+and a core height of 1,703.65 um. Rounded to the nearest whole site (2,206
+of 0.48 um) and the nearest whole row (451 of 3.78 um), as the compact's
+figures were, this gives the outline below. The self-test's change of
+section 18.3 leaves the cells at 591,565 um2, and the reset pipeline's
+border of section 18.4 at 591,384 um2. Both round to the same sites and
+rows, so the outline holds for the final netlist as well. The
+settings hold these figures as fixed values, and the floorplan check fails
+on any other die or core and on any memory plan other than four sample
+memories in ``u_sample``, exactly one RM_IHPSG13_1P_512x64_c2_bm_bist in
+``u_sign`` and one statistics memory in ``u_cinr``.
+
+The outline's figures are listed below.
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+die                             1079.04 x 1727.46 um
+die area                        1,863,998 um2 (locked goal:
+                                1,890,000 um2 at most),
+                                3.8% under the compact's
+aspect                          1.6009, long edge west
+core                            1058.88 x 1704.78 um, from
+                                (10.08, 11.34) um, 2,206
+                                sites by 451 rows
+macros                          526,683 um2 in six strips
+utilization at the floorplan    61.95% (r50e)
+rows                            1,233,779 um2, of which
+                                99,891 um2 under the
+                                channels' blockages
+==============================  ==========================
+
+18.6 Floorplan
+--------------
+
+The data flow sets the floorplan as in sections 8.2 and 17.3. The streams
+enter on the west edge, the ingress writes the four sample memories, the
+differential unit joins their words across channels A and B, and the lanes
+and the accumulator file take the products and the code signs in the middle
+band. The code table feeds the lanes through the sign fetch, and the
+statistics memory serves the CINR unit. The sample memories therefore keep
+the north band as in the compact, and the code table and the statistics
+memory form the south band. Both are horizontal strips flush with the east
+core edge, since their Metal4 supply pins run upright under the Metal5
+straps of the macro grid, and they face each other across one channel whose
+mouth faces west, towards the logic and the pins. The statistics memory T0
+stands at the core's south edge in MX with its pins north, and the code
+table C0 above it in R0 with its pins south.
+
+The bands are listed below, with their heights in trial r50e.
+
+======  ========  =========================================================
+Band    Height    Contents, from the north
+======  ========  =========================================================
+north   625.1 um  S0 (pins south), channel A, S1 (pins north), S2 (pins
+                  south), channel B, S3 (pins north); ingress and
+                  differential unit west
+middle  657.5 um  lanes and accumulator file at the centre, detector east of
+                  the file, sequencer and sign registers beside the lanes,
+                  result unit and egress south-west
+south   422.1 um  C0 (pins south), channel C, T0 (pins north); the sign
+                  memory's input registers, self-test ports C and D and the
+                  CINR unit west of the strips
+======  ========  =========================================================
+
+The channels and the nets on the pins that open onto them are listed below.
+The nets are counted on the memories' signal pins, tie and clock nets aside.
+The capture registers' outputs leave each channel through its mouth as well,
+128 of them from channel C.
+
+=======  ========  =========  ===================  ========
+Channel  Width     Length     Pins that open onto  Pin nets
+                              it
+=======  ========  =========  ===================  ========
+A        70 um     596.5 um   S0 and S1            157
+B        70 um     596.5 um   S2 and S3            157
+C        112 um    784.5 um   C0 and T0            279
+=======  ========  =========  ===================  ========
+
+Channel C carries the code table's 140 pin nets and the statistics memory's
+139, where the compact's channel C carried 205 and its channel D 139. It
+started at 84 um, the width of the compact's channel C (trial r50a). Its
+first global route lacked 72 tracks in the gcells at the mouth, which hold
+246 tracks across the channel, or 2.85 tracks per um of channel, and 39 nets
+from the channel's east part went round the code table's east end through
+the 10 um die margin, where 27 fit. 298 gcell edges were then over the
+adjusted capacity and setup missed by 1.06 ns after the global route's
+repair. The mouth's shortfall and the nets at the east end need about 28 um
+more, so channel C is 112 um wide. The first global routes of trials
+r50b, r50c and r50e have 20 to 36 gcell edges over the adjusted capacity,
+all with free tracks and none at the east end, and their tightest areas
+stand at 105% to 110% of what the detailed router can fill. The middle band gains 54.2 um over the compact's
+603.3 um, less than the 116 um that one strip and one channel fewer would
+free, since channel C is 28 um wider than the compact's. Channels A and B
+show no congestion at 70 um in any map.
+
+The regions of section 8.2 are filled to 62%, as in the compact. The
+differential unit stands from x 68.1 um to 467.5 um. The registers that
+drive the code table's inputs stand in channel C's rows west of its mouth
+(x 186.8 um to 279.5 um), self-test port C in the rows beside the code table
+just north of the mouth, and self-test port D in the rows beside the
+statistics memory just south of it, since the sign inputs take the
+channel's rows that hold port D in the compact. The CINR unit's logic stands
+west and north of these regions.
+
+A floorplan with the code table in MX, its pins facing the middle band, and
+the statistics memory keeping a channel D of 70 um of its own (trial r50d)
+gave a middle band of 699.5 um and 9 to 21 gcell edges over the adjusted
+capacity after repair, against 15 to 47 here. It is not kept. 71 nets then
+ran between the middle band and channel D round the code table's west end
+(53.8 mm of route, against 4 nets and 2.4 mm here), the code table's capture
+rows took 288 foreign cells in the middle band, and self-test port D's
+region in channel D's rows reached 16 um past the core's west edge at 62%.
+Its global-route setup after repair spread over +0.07 to +0.28 ns on three
+placement draws.
+
+The derivative's cells fill 52.17% of the 1,133,888 um2 of rows outside the
+channels' blockages at the floorplan, 60.3% once placed and 62.9% at the
+global route (713,640 um2 with the spare cells, trial r50e), against 63.3%
+for the compact at the end of run r45. On the final netlist (trial r50f)
+they fill 52.16%, 60.5% and 63.3% (718,069 um2). The compact's cells grew by a factor
+of 1.205 from its floorplan to its end and by less than 0.01% from its
+global route to its end, so the derivative's budget is about 713,000 um2,
+62.9% of the placeable rows, which the global route already reaches. The
+placement therefore aims at the compact's density of 0.70.
+
+The 182 west pins keep release 1.5's order and Metal3, 40 um clear of each
+end, at a pitch of 8.82 um. The 37 test pins stand on the east edge at a
+pitch of 10.08 um, centred on the middle band, from y 928.62 um down. The
+spare lattice of section 8.4 yields 40 groups in this core, and groups are
+added at the points farthest from a group until there are 73: 40 on the
+lattice, 3 in capture rows, 10 in channels and 20 in gaps. They hold
+12,583 um2, 1.83% of the other cells, and the farthest point of a row lies
+142.4 um from a group outside the channels and 145.4 um inside them. The
+clock tree stage puts the 73 spare flops behind 11 spare clock gates.
+
+18.7 Power grid and supply
+--------------------------
+
+The grid is that of section 9 in this outline: 14 VDD and 14 VSS TopMetal1
+straps at the standard pitch of 75.6 um and offset, from x 23.68 um (VSS)
+and 61.48 um (VDD) to 1044.28 um, and the Metal5 straps over each memory.
+The compact's fifteenth VSS strap at x 1082.08 um lies outside this core.
+The chip grid feeds each strap at its north end, 1.1 um inside the die edge
+(y 1726.36 um), and ``signoff/rcu_ct512.toml`` names these 28 sources. The
+fill follows the compact's plan (section 17.4).
+
+18.8 Code-table read and clock
+------------------------------
+
+The 512x64 macro's clock-to-output is 6.31 to 6.73 ns at the slow corner,
+against 5.04 to 5.46 ns for the 256x64, so the code table's read into its
+capture registers is the derivative's tightest memory path. With ideal
+clocks it leaves +0.187 ns at placement (trial r50e), which the 0.3 ns
+setup margin of the repairs does not cover. The memories' clock pins hang
+on the early branch of section 10, which leads the flops' mean latency by
+0.45 ns on placement estimates. The code table's inputs keep 5.72 ns of
+setup at placement and 4.53 ns on the global route, so its lead is raised
+for this macro alone, with a setting of its own (``macro_clock_leads``), to
+an aim of 0.6 ns. The clock buffer then hangs on a net 38 um from the pin,
+and on the global route the pin leads the flops' mean by 0.69 ns at the
+slow corner and 0.28 ns at the fast one. The aim of 0.9 ns of trials r50b
+and r50c was met only by a net on the far side of the memory. In trial r50c
+that clock wire ran 1.56 mm round the memory's west end, with 0.22 ns of
+slew at the typical corner, where sign-off allows 0.15 ns, and the read
+gained nothing by it (+0.817 ns). The capture registers stand in the three rows along the
+memory's pin edge, each at its pin (section 8.2).
+
+The read's budget on the global route of trial r50e, at the slow corner on
+the slow corner's wire estimate, is given below.
+
+==================================  ==========
+Item                                Time (ns)
+==================================  ==========
+period                              7.500
+memory clock pin latency            0.769
+clock-to-output, with 5% derate     6.764
+capture register clock latency      1.396
+uncertainty                         0.225
+clock reconvergence pessimism       +0.017
+capture register setup              0.318
+slack                               +0.837
+==================================  ==========
+
+The lead also serves the code table's input hold. Each input is budgeted
+one hold delay cell at most, as section 4 gives, 76 in all. The hold
+requirements of the macro's Liberty and the cells that the repairs added
+on the global route of trial r50e are listed below.
+
+==============  =====  ====================  ====================  ===========
+Pins            Count  Hold, slow corner     Hold, fast corner     Delay cells
+                       (ns, at the layout's  (ns, at the layout's
+                       slews in brackets)    slews in brackets)
+==============  =====  ====================  ====================  ===========
+A_ADDR          9      0.17 to 1.38 (0.77)   -0.01 to 0.64 (0.31)  0
+A_DIN           64     0.41 to 1.22 (0.98)   0.07 to 0.48 (0.38)   10
+A_MEN, A_WEN,   3      up to 0.94 (0.39)     up to 0.49 (0.16)     0
+A_REN
+==============  =====  ====================  ====================  ===========
+
+After the repairs the inputs keep +0.391 ns of hold at the slow corner and
++0.122 ns at the fast one, and the read keeps +1.885 ns of hold at the fast
+corner. ``make OUTLINE=ct512 capture-report CAPTURE_STAGE=STAGE`` gives
+each memory's read, its input setup and hold at both corners and its clock
+lead at any saved stage.
+
+The figures of the kept floorplan (trial r50e) at placement and on the
+global route are given below. Setup is read at the slow corner, hold at the
+fast one, the global route on each corner's wire estimate.
+
+=====================================  ============  ============
+Figure                                 Placement     Global route
+=====================================  ============  ============
+worst setup, func                      +0.187 ns     +0.092 ns
+                                                     after repair
+worst hold, func                       -0.629 ns,    +0.099 ns
+                                       not repaired
+code-table read                        +0.187 ns     +0.837 ns
+code-table inputs, setup slow, fast    +5.720,       +4.534,
+                                       +6.596 ns     +6.262 ns
+code-table inputs, hold slow, fast     -0.544,       +0.391,
+                                       -0.227 ns     +0.122 ns
+gcell edges over adjusted capacity     none          15 (16 tracks)
+cells over the placeable rows          60.3%         62.9%
+=====================================  ============  ============
+
+Trial r50f is r50e's floorplan and settings on the final netlist, with the
+reset pipeline's border kept. Its figures, read by the same reports, are
+given below.
+
+=====================================  ============  ============
+Figure                                 Placement     Global route
+=====================================  ============  ============
+worst setup, func                      +0.187 ns     -0.330 ns,
+                                                     +0.006 ns
+                                                     after repair
+worst hold, func                       -0.652 ns,    +0.100 ns
+                                       not repaired
+code-table read                        +0.187 ns     +0.776 ns
+code-table clock lead                  none          0.661 ns
+code-table inputs, setup slow, fast    +4.754 ns     +4.838,
+                                       (all memory   +6.323 ns
+                                       inputs)
+code-table inputs, hold slow, fast     -0.652 ns     +0.357,
+                                       (all memory   +0.126 ns
+                                       inputs)
+gcell edges over adjusted capacity     none          14 (first
+                                                     pass), 18
+                                                     after repair
+worst path from ``rst_n``              n/a           +2.70 ns
+=====================================  ============  ============
+
+The global route's setup after repair is under the 0.15 ns goal on every
+draw of r50e and in r50f. The closure of the derivative starts from this
+floorplan.

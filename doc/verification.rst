@@ -861,6 +861,22 @@ self-test fault bench finds 23 of 23 faults with the records of section
 2.4 and T measured at 6,660, its three faulty copies fail, the unit
 benches pass and 44 faulty copies fail, and the four-state runs pass.
 
+The sign-off's function and logic groups then ran on the derivative at
+commit 1fe7b9f (run r51, ``--only function,logic -D
+layout=5_global_route``), with the derivative's synthesized netlist
+(34,839 cells) and, in place of the final layout that the derivative does
+not have yet, the global route of trial r50f. All ten checks that ran
+passed: the design description, size, structure, crossings, the bench (12
+of 12 runs), equivalence of the netlists with ``scan_en`` held at 0, the
+RTL check, coverage (lines 100%, branches 99.31%), mutants (29 of 30, 15
+of 20 control) and the gate-level runs (24 of 24, on the synthesized
+netlist and on the global route's). Its survivors are those of run
+b-ct512-function. The surviving reset pipeline mutant lies in
+``rcu_reset_sync``, which the derivative does not change, so ``make
+reset-mutant-proof`` and the reset pipeline's unit bench cover it in the
+derivative as in the grades. The self-test controller's mutant proof
+(``make mbist-mutant-proof``) is built on the released controller only.
+
 2.11 Testbench logs against release 1.6
 ---------------------------------------
 
