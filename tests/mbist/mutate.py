@@ -32,6 +32,36 @@ CHANGES = {
 }
 
 
+def released(text):
+    """The text of the released configurations: the branches of the
+    one-table derivative's define taken out, as the RTL reads without it."""
+    lines = []
+    stack = []
+    for number, line in enumerate(text.splitlines(keepends=True), 1):
+        word = line.split()
+        directive = word[0] if word else ""
+        if directive in ("`ifdef", "`ifndef"):
+            if len(word) != 2 or word[1] != "RCU_CT512":
+                sys.exit(f"mutate.py: line {number}: a condition other than RCU_CT512")
+            stack.append(directive == "`ifndef")
+            continue
+        if directive == "`else":
+            if not stack:
+                sys.exit(f"mutate.py: line {number}: `else without a condition")
+            stack[-1] = not stack[-1]
+            continue
+        if directive == "`endif":
+            if not stack:
+                sys.exit(f"mutate.py: line {number}: `endif without a condition")
+            stack.pop()
+            continue
+        if all(stack):
+            lines.append(line)
+    if stack:
+        sys.exit("mutate.py: a condition is not closed")
+    return "".join(lines)
+
+
 def mutate(text, anchor, branch_end, old, new):
     if text.count(anchor) != 1:
         sys.exit("mutate.py: the anchor is not found once in rcu_mbist.sv")
@@ -55,7 +85,7 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    text = pathlib.Path(args.source).read_text()
+    text = released(pathlib.Path(args.source).read_text())
     anchor, branch_end, old, new = CHANGES[args.change]
     output = pathlib.Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
