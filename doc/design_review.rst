@@ -518,7 +518,7 @@ the fix.
 This work adds the one-table derivative ``rcu_ct512`` (the specification,
 section 18) through its function sign-off and a first placement and global
 route. The findings X1 to X4 are those of the review of the release 1.7
-plan, Y1 to Y7 those of the work, each with the test or run that covers
+plan, Y1 to Y8 those of the work, each with the test or run that covers
 it. The record of runs r50 to r54 holds the floorplans tried, the function
 sign-off and the release runs.
 
@@ -582,4 +582,9 @@ Y6     The sign-off's logic checks read the       low       Its configuration ta
 Y7     The port-trace and activity scripts went   low       Each list must be read, or the script stops.    a description without its bench
        on without the description's defines when                                                            files: the script stops with
        a list could not be read.                                                                            its message
+Y8     The self-test controller's mutant proof    medium    The mutated copy is written from the released   ``make mbist-mutant-proof`` and
+       stopped with no proof: the derivative's              text, with the derivative's branches taken      ``make mbist-mutant-proof-
+       branches doubled the lines that its                  out; any other condition in the file stops it.  fault``, in CI
+       mutated copy is anchored on (integration
+       run of commit 27217a5).
 =====  =========================================  ========  ==============================================  ===============================
