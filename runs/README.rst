@@ -65,6 +65,11 @@ r46    release bars on r45             release    +0.356   0.0     +0.086    0  
 r47    release bars on r39, 1.6        release    +0.334   0.0     +0.095    0         0      729,233    r45_release_1_6
 r48    release bars on r40, 1.6        release    +0.202   0.0     +0.076    0         0      733,087    r45_release_1_6
 r49    compact, fresh clone            sign-off   +0.356   0.0     +0.086    0         0      724,209    r45_release_1_6
+r50    one-table derivative, r50f      gl. route  +0.006   0.0     +0.100    0         n/a    718,069    r50_ct512_placement
+r51    derivative function, logic      function   n/a      n/a     n/a       n/a       n/a    n/a        r50_ct512_placement
+r52    release bars on r39, tip        release    +0.334   0.0     +0.095    0         0      729,233    r50_ct512_placement
+r53    release bars on r40, tip        release    +0.202   0.0     +0.076    0         0      733,087    r50_ct512_placement
+r54    release bars on r45, tip        release    +0.356   0.0     +0.086    0         0      724,209    r50_ct512_placement
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -139,8 +144,10 @@ to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
 The pictures of r27, r28, r39 and r40 are drawn from their DEF files and
 scaled down with ImageMagick, and the clock trees of r39, r40 and r20 by
-``make clock-tree-picture``. The trials r39a to r39r and r45a to r45c, and
-the placement draws of release 1.6, are listed in their records only. The
+``make clock-tree-picture``. The trials r39a to r39r, r45a to r45c and r50a to r50f, and
+the placement draws of release 1.6, are listed in their records only. The pictures of r50a to r50f put the placement drawn by
+``flow/picture.tcl`` beside the congestion map of ``make
+congestion-picture``, scaled down with ImageMagick. The
 pictures of r45 are drawn from its DEF file, its clock tree by ``make
 clock-tree-picture`` and the congestion maps by ``make congestion-picture``. The
 hold of r07 is the sign-off's after the ECO, and its DRC column is empty
