@@ -313,7 +313,9 @@ pipeline's border kept (section 6), built in the project's build folder by
 ``make OUTLINE=ct512 global-route`` on commit 8467139 in 42 s, on 8
 threads. Its first pass had 14 gcell edges over the adjusted capacity, 2.0%
 of the die above 100%, and a wire length of 3.739 m. Its picture is
-``r50f_place_congestion.png``.
+``r50f_place_congestion.png``. In the integration run's clean clone of
+commit 3464d9c, ``make OUTLINE=ct512 global-route global-route-def`` gave
+placement and global-route DEF files byte-equal to r50f's.
 
 6. Paths from rst_n
 ===================
