@@ -94,8 +94,9 @@ copy whose one printed line differs (the verification notes, section
 
 The release runs at the tip ran on commit 1fe7b9f's RTL, testbench and
 configurations, with the layouts of r39, r40 and r45 (unchanged; later
-commits change documents, CI, the lane test's script and the tools'
-notes). Their function figures stand beside release 1.6's below.
+commits change documents, CI, the lane test's script, the self-test mutant
+proof's copy script and the tools' notes, none of which the sign-off
+reads). Their function figures stand beside release 1.6's below.
 
 ======================  ======================  ======================  ======================
 Figure                  r52, 133 MHz            r53, 160 MHz            r54, compact
