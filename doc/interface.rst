@@ -247,15 +247,17 @@ detected, and with THRESHOLD 0 every code with ``M > 0`` is detected. Z
 measures the phase step between adjacent subcarriers, from which the MAC
 derives the timing offset.
 
-The rule depends on the revision in ``ID[15:8]`` (section 8), as the table
-below gives.
+The rules depend on the revision in ``ID[15:8]`` (section 8), as the table
+below gives for detection, the power adjustment (section 4.5) and the CINR
+(section 4.6).
 
-========  ==============  ==============================================
-Revision  Rule            Releases
-========  ==============  ==============================================
-0x01      ``M >= H``      1.0 to 1.3
-0x02      ``M > H``       1.4 and later
-========  ==============  ==============================================
+========  ==========  =============================  ===============  =============
+Revision  Detection   Power adjustment               cinr             Releases
+========  ==========  =============================  ===============  =============
+0x01      ``M >= H``  ``RANGING_TARGET - 2 * L(M)``  ``L(P) - L(R)``  1.0 to 1.3
+0x02      ``M > H``   ``RANGING_TARGET - 2 * L(M)``  ``L(P) - L(R)``  1.4 to 1.6
+0x03      ``M > H``   ``RANGING_TARGET - L(M)``      ``L(S) - L(R)``  1.7 and later
+========  ==========  =============================  ===============  =============
 
 Parts of revision 0x01 detect every code of an opportunity with H = 0, so an
 opportunity of zero samples gives 256 ranging records of magnitude 0 and a
@@ -289,8 +291,12 @@ f     T[f]    f     T[f]    f     T[f]    f     T[f]
 ====  ======  ====  ======  ====  ======  ====  ======
 
 The power adjustment of a detected code is
-``sat_16(RANGING_TARGET - 2 * L(M))``, with RANGING_TARGET as latched when
-its correlation starts.
+``sat_16(RANGING_TARGET - L(M))``, with RANGING_TARGET as latched when its
+correlation starts. M is the magnitude of a sum of products of two samples,
+so it grows in proportion to the received power, and a code received x
+units of 0.25 dB stronger gets an adjustment x units lower. Parts of
+revisions 0x01 and 0x02 subtract ``2 * L(M)`` (section 4.4), so their
+adjustment moves twice as far as the received power.
 
 4.6 Pilots and CINR
 -------------------
@@ -323,12 +329,19 @@ power or residual field is not zero it sends one CINR record and clears the
 word. A report contains exactly the pairs completed before the ``REPORT``
 write in stream order. While a report runs, pilots are held.
 
-With ``P`` and ``R`` the power and residual fields of a user,
+With ``P`` and ``R`` the power and residual fields of a user, and the
+signal ``S = P - R`` when ``P > R`` and ``S = 0`` otherwise,
 
-    cinr       = L(P) - L(R)
+    cinr       = L(S) - L(R)
     adjustment = sat_16(CINR_TARGET - cinr)
 
-with CINR_TARGET as latched when the ``REPORT`` write takes effect.
+with CINR_TARGET as latched when the ``REPORT`` write takes effect. A pair
+whose two pilots carry one signal of energy C, each with noise of energy N,
+adds about ``(2 * (C + N)) >> 8`` to P and ``(2 * N) >> 8`` to R, so S
+estimates the carrier and cinr measures C / N, the carrier over
+interference and noise, below 0 dB too. When ``P <= R``, cinr is
+``-L(R)``. Parts of revisions 0x01 and 0x02 report ``L(P) - L(R)``
+(section 4.4), which measures 1 + C / N and is never below 0.
 
 After every reset the statistics words of all users are cleared before
 ``in_ready`` rises.
@@ -540,7 +553,7 @@ ignored, and unlisted addresses read 0. Counters saturate at their maximum.
 =======  ======================  ====  =======  ==================================
 Address  Name                    Kind  Reset    Contents
 =======  ======================  ====  =======  ==================================
-0x00     ``ID``                  RO    see      ``[15:8]`` revision 0x02 (section
+0x00     ``ID``                  RO    see      ``[15:8]`` revision 0x03 (section
                                                 4.4), ``[7:0]`` lanes
 0x01     ``THRESHOLD``           RW    0x0400   ``[15:0]`` unsigned (section 4.4)
 0x02     ``RANGING_TARGET``      RW    0x0000   ``[15:0]`` signed, 0.25 dB

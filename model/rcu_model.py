@@ -49,7 +49,7 @@ REGISTER_OPPORTUNITIES  = 0x0A
 REGISTER_STATUS         = 0x0B
 
 THRESHOLD_RESET = 0x0400
-ID_VERSION      = 0x02
+ID_VERSION      = 0x03
 
 ANTENNAS       = 4
 SYMBOLS        = 2
@@ -512,7 +512,8 @@ class RcuModel:
             opportunity.magnitudes.append(magnitude)
             if not detected(magnitude, opportunity.threshold, opportunity.received_energy):
                 continue
-            adjustment = sat_signed(opportunity.ranging_target - 2 * level(magnitude), 16)
+            # Revision 0x03. Parts of revisions 0x01 and 0x02 subtract 2 L(M).
+            adjustment = sat_signed(opportunity.ranging_target - level(magnitude), 16)
             record = Record(RECORD_RANGING, ranging_record(0, code, adjustment, angle, magnitude),
                             self.transfer, flag=FLAG_ZERO, opportunity=opportunity.number, code=code)
             opportunity.detected.append(code)
@@ -572,7 +573,10 @@ class RcuModel:
             if power == 0 and residual == 0:
                 continue
             power_level = level(power)
-            cinr = power_level - level(residual)
+            # Revision 0x03: the signal is P - R, and 0 when P <= R. Parts of
+            # revisions 0x01 and 0x02 report L(P) - L(R).
+            signal = power - residual if power > residual else 0
+            cinr = level(signal) - level(residual)
             adjustment = sat_signed(target - cinr, 16)
             self.records.append(Record(RECORD_CINR, cinr_record(user, adjustment, cinr, power_level),
                                        self.transfer))

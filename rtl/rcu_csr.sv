@@ -74,7 +74,7 @@ module rcu_csr #(
 );
 
   localparam logic [3:0] RecordReadback = 4'b0100;
-  localparam logic [7:0] Revision       = 8'h02;
+  localparam logic [7:0] Revision       = 8'h03;
 
   // ==========================================================================
   // Table requests

@@ -50,6 +50,9 @@ module rcu_result (
     logic [31:0]  value_a;
     logic [8:0]   level_a;
     logic [8:0]   level_b;
+    logic [32:0]  signal_difference;
+    logic [31:0]  signal;
+    logic [8:0]   level_s;
     logic signed [16:0] ranging_difference;
     logic signed [9:0]  cinr;
     logic signed [16:0] cinr_difference;
@@ -94,10 +97,13 @@ module rcu_result (
         end
     end
 
-    // Levels of M, or of P and R
+    // Levels of M, or of P, R and the signal P - R
     // The level units are clocked in the two cycles that form a level. The
-    // item holds until it is taken, so each level holds through PACK.
-    assign value_a = source_cinr ? cinr_power : {8'd0, det_magnitude};
+    // item holds until it is taken, so each level holds through PACK. The
+    // signal is 0 when P <= R.
+    assign value_a           = source_cinr ? cinr_power : {8'd0, det_magnitude};
+    assign signal_difference = {1'b0, cinr_power} - {1'b0, cinr_residual};
+    assign signal            = signal_difference[32] ? 32'd0 : signal_difference[31:0];
 
     rcu_clock_gate u_level_gate (
         .clk         (clk),
@@ -121,9 +127,16 @@ module rcu_result (
         .level   (level_b)
     );
 
+    rcu_log u_log_s (
+        .clk     (level_clk),
+        .clear_n (clear_n),
+        .value   (signal),
+        .level   (level_s)
+    );
+
     // Adjustments
-    assign ranging_difference = {det_target[15], det_target} - {7'd0, level_a, 1'b0};
-    assign cinr               = {1'b0, level_a} - {1'b0, level_b};
+    assign ranging_difference = {det_target[15], det_target} - {8'd0, level_a};
+    assign cinr               = {1'b0, level_s} - {1'b0, level_b};
     assign cinr_difference    = {cinr_target[15], cinr_target} - {{7{cinr[9]}}, cinr};
 
     always_comb begin
