@@ -42,7 +42,7 @@ module rcu_bench #(
   localparam logic [3:0] KIND_CINR     = 4'h3;
   localparam logic [3:0] KIND_READBACK = 4'h4;
 
-  localparam logic [7:0] REVISION           = 8'h02;
+  localparam logic [7:0] REVISION           = 8'h03;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_THRESHOLD      = 8'h01;
@@ -491,6 +491,7 @@ module rcu_bench #(
   function automatic void reference_report(bit from_case);
     logic [15:0] power_level;
     logic [15:0] residual_level;
+    logic [15:0] signal_level;
     logic [15:0] cinr;
     logic [15:0] adjustment;
     run_open = 0;
@@ -498,7 +499,13 @@ module rcu_bench #(
       if (stat_power[u] != 0 || stat_residual[u] != 0) begin
         power_level    = level(stat_power[u]);
         residual_level = level(stat_residual[u]);
-        cinr           = power_level - residual_level;
+
+        // Signal S = P - R, or 0 when P <= R (section 4.6)
+        if (stat_power[u] > stat_residual[u])
+          signal_level = level(stat_power[u] - stat_residual[u]);
+        else
+          signal_level = 16'h0;
+        cinr           = signal_level - residual_level;
         adjustment     = saturate16(int'($signed(reg_cinr_target)) - int'($signed(cinr)));
         if (!from_case)
           expect_cinr.push_back('{{KIND_CINR, 4'h0, u[7:0], adjustment, cinr, power_level}, u, 0, 0, 0});
@@ -704,9 +711,9 @@ module rcu_bench #(
       end
       held_magnitude[slot][c] = x;
 
-      // Revision 0x02 detects a code when M > H (section 4.4)
+      // Detection when M > H, adjustment RANGING_TARGET - L(M) (sections 4.4, 4.5)
       if (push_records && longint'(x) > longint'(threshold_level)) begin
-        adjustment = saturate16(int'($signed(ranging_target)) - 2 * int'(level(longint'(x))));
+        adjustment = saturate16(int'($signed(ranging_target)) - int'(level(longint'(x))));
         expect_detector.push_back('{{KIND_RANGING, flag, 3'h0, 8'(c), adjustment, 16'(z), 16'(x >>> 8)}, c, 0, 0, start_edge});
         detected++;
       end
@@ -1371,7 +1378,7 @@ module rcu_bench #(
       fail($sformatf("ranging record %016h for code %0d of an all-zero opportunity: with E = 0, H = 0 and every M = 0, no code may be detected (section 4.4)",
                      record, code));
     else if (longint'(magnitude) == longint'(limit))
-      fail($sformatf("ranging record %016h for code %0d at M = H = %0d (E %0d): revision 0x02 detects a code only when M > H (section 4.4)",
+      fail($sformatf("ranging record %016h for code %0d at M = H = %0d (E %0d): a code is detected only when M > H (section 4.4)",
                      record, code, magnitude, held_energy[held_first]));
     else
       fail($sformatf("ranging record %016h for code %0d with M = %0d below H = %0d (section 4.4)",
