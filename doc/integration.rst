@@ -183,7 +183,8 @@ mode, with ``test_mode`` and ``scan_en`` at 0. The top level runs it as
 follows.
 
 1. Reset the block and wait for ``in_ready``, or let any traffic drain so
-   that the block is idle (the interface document, section 10.2).
+   that the block is idle (the interface document, section 10.2). After
+   pilot traffic, write ``REPORT`` and wait until ``STATUS[2]`` reads 0.
 2. Drive ``mbist_start`` from 0 to 1 for at least one clock edge and keep
    ``in_valid`` at 0.
 3. Wait for ``mbist_done``, which rises 6,661 edges after the first edge at
@@ -202,11 +203,14 @@ carry their arcs. In the sign-off of runs r27 and r28 ``mbist_start`` keeps
 +1.43 ns of setup at the slow corner in both grades and +0.19 ns (133 MHz)
 and +0.24 ns (160 MHz) of hold at the fast corner against a zero input
 delay, and ``mbist_done`` and ``mbist_fail`` keep +1.81 and +1.05 ns of
-setup and +0.45 ns of hold at the fast corner. Each of the three pins
-drives or is driven by one register of the controller. A reset during the test stops it, and the code table must
-then be written again. At the top, ``mbist_start`` can be driven by a pad, a
-test controller or a register of the baseband, and tied 0 where no test is
-wanted.
+setup and +0.45 ns of hold at the fast corner. ``mbist_done`` and
+``mbist_fail`` are each driven by one register of the controller, and
+``mbist_start`` is sampled by two of its registers. A reset during the test
+stops it, and the code table must then be written again. ``mbist_start``
+must come from a register clocked by ``clk``, like ``rst_n``, and is tied 0
+where no test is wanted. Driven from another clock, such as a test access
+port's, the two registers can disagree, and the start is then lost or the
+sequencer is loaded in part.
 
 7. Memories and fill
 ====================

@@ -52,10 +52,9 @@ Port                    Width  Dir  Function
 
 Both streams use the usual valid/ready handshake. A transfer takes place at a
 rising edge of ``clk`` at which valid and ready are both 1. Once ``out_valid``
-is 1 the record on ``out_data`` is held until it is taken. ``in_ready`` does
-not depend on ``in_valid`` in the same cycle, and ``out_valid`` does not
-depend on ``out_ready`` in the same cycle. ``out_data`` is undefined while
-``out_valid`` is 0.
+is 1 the record on ``out_data`` is held until it is taken. In function,
+``in_ready`` and ``out_valid`` depend on no input in the same cycle.
+``out_data`` is undefined while ``out_valid`` is 0.
 
 In function ``test_mode`` and ``scan_en`` are held at 0. ``scan_out`` is
 undefined in function. ``mbist_start`` is held at 0 in function unless a
@@ -137,10 +136,15 @@ is read, as the table below shows.
 Configuration packets take effect in stream order. A readback returns the
 state after every earlier transfer of the stream has taken effect. The bits
 of ``STATUS`` and the count ``OPPORTUNITIES`` also follow internal events (a
-correlation start, the end of a correlation or of a report), so a readback
-close to such an event may return the value before or after it. A
-statistics readback includes the open pilot run (section 4.6), so it
-returns every pair accepted before it.
+correlation start, the end of a correlation or of a report). A register
+readback accepted at edge a that nothing holds samples the registers at edge
+a + 4, so it returns an event that takes effect at edge a + 3 or earlier and
+not one at edge a + 4 or later. A statistics readback includes the open
+pilot run (section 4.6), so it returns every pair accepted before it.
+
+With ``out_ready`` held 1 and nothing holding the readback, its record is
+transferred 6 cycles after the readback's acceptance for the registers and
+space ``11``, 7 for the code table and 9 for the statistics.
 
 4. Processing
 =============
@@ -156,17 +160,19 @@ is the start of an opportunity.
 The opportunity assembler has three states. In idle, a start begins a new
 opportunity and every other ranging transfer is accepted and dropped. While
 loading, the transfer with the next expected position is written, and the
-opportunity is complete after position 287. A start while loading begins a
-new opportunity. Any other transfer while loading breaks the opportunity,
+opportunity is complete after position 287. A start while loading begins a new
+opportunity. Any other ranging transfer while loading breaks the opportunity,
 which is dropped with that transfer, and the assembler returns to idle. Every
 broken opportunity, and every one that a start replaces, is counted in
-``BROKEN``. Only symbol 0 with index 0 is a start, and a transfer with an
-index above 143 matches no position. After reset the assembler is idle.
+``BROKEN``. Only symbol 0 with index 0 is a start, and a transfer with an index
+above 143 matches no position. After reset the assembler is idle.
 
 While a complete opportunity waits for correlation or is being correlated,
 ranging transfers are held (``in_ready`` low at the head of the stream, section
 6.1). The assembler returns to idle once the correlator has read the last
-samples of the opportunity, which is before its last results leave.
+samples of the opportunity, which is before its last results leave. With
+``out_ready`` held 1 this release, at which ``STATUS[1]`` falls, comes 108 to
+132 cycles before the summary record.
 
 The received energy of an opportunity is ``E``, the sum of ``e`` over its 288
 transfers. Since ``E < 2^34`` it is kept in 34 bits.
@@ -327,7 +333,12 @@ A write of the ``REPORT`` register starts a report. The report first writes
 back the open run, then takes the users 0 to 255 in turn. For every user whose
 power or residual field is not zero it sends one CINR record and clears the
 word. A report contains exactly the pairs completed before the ``REPORT``
-write in stream order. While a report runs, pilots are held.
+write in stream order. While a report runs, pilots are held. A report takes
+about three cycles for each user and five more for each CINR record. With
+``out_ready`` held 1 and no detector result waiting, the record of a
+statistics readback sent right behind the ``REPORT`` write is taken at most
+781 + 5 r cycles after the write's acceptance, r being the number of CINR
+records.
 
 With ``P`` and ``R`` the power and residual fields of a user, and the
 signal ``S = P - R`` when ``P > R`` and ``S = 0`` otherwise,
@@ -389,7 +400,11 @@ An opportunity is being correlated from its correlation start until the
 last product of its last pass has been issued to the lanes, after which the
 code table can no longer change its results. Any table write applied in that
 time, to a used or an unused word, sets the opportunity's table flag, which is
-cleared when the next correlation starts. The flag in a ranging record is the flag's value
+cleared when the next correlation starts. With L lanes (``ID[7:0]``) and
+nothing delaying the correlation, a table write that is not held and is
+accepted at edge ``B <= S + 9 + 32 * ceil(6912 / L)`` sets the flag, and one
+accepted at edge ``S + 10 + 32 * ceil(6912 / L)`` or later does not. Each
+cycle added to the correlation (section 9) moves that edge one cycle later. The flag in a ranging record is the flag's value
 when the detector begins its pass (pass n is detected during pass n + 1). The
 summary record carries the value that the flag has when the summary is
 formed. A table write or table readback that meets a sign read of the correlator is
@@ -474,7 +489,8 @@ records in code order, each opportunity's summary after its last ranging
 record, CINR records in user order, and readback records in request order.
 Between kinds the order is set by two fixed priorities. The result unit
 converts a detector result before a CINR result, and the egress sends a
-readback record before a converted result.
+readback record before every converted result that has not yet entered the
+output slice, which holds two records.
 
 6. Flow control
 ===============
@@ -491,11 +507,15 @@ order, so a transfer that must wait holds every transfer behind it.
 - A ranging transfer while a complete opportunity waits for correlation or is
   being correlated (section 4.1).
 - A pilot transfer while a report runs (section 4.6).
-- A pilot that starts a run of another user, for at most two cycles, while the
-  previous run is written back and the new user's word is read.
+- A pilot that starts a run while a run of another user is open, for at most
+  two cycles, while the previous run is written back and the new user's word
+  is read.
 - A ``REPORT`` write while a report runs.
-- A readback while an earlier readback record is still waiting to leave, and a
-  statistics readback while a report runs or a run is being written back.
+- A ``REPORT`` write while a statistics readback is being answered, for at
+  most three cycles.
+- A readback while an earlier readback is being answered or its record is
+  still waiting to leave, and a statistics readback while a report runs or,
+  for one cycle, while a run is written back.
 - In the cycle after a memory self-test start request, and from the start
   of a memory self-test until ``mbist_done`` rises (section 10).
 - The input slice is full because of one of the cases above.
@@ -646,10 +666,11 @@ s + 1. The block is idle when every condition below holds.
 - The opportunity assembler is idle, no opportunity is held or being
   correlated, and the detector has sent the summary of the last one
   (``STATUS[1:0]`` = 0).
-- No report runs, no pilot is held and no pilot run is open or being
-  written back (``STATUS[3:2]`` = 0).
-- No transfer is inside the input slice, no table access or readback is
-  waiting, and no record is waiting to leave (``out_valid`` = 0).
+- No report runs and no pilot is held (``STATUS[3:2]`` = 0), and no pilot
+  run is open, which holds from a pair until the next report ends.
+- No transfer is inside the input slice (a transfer that nothing holds
+  leaves it within three cycles of its acceptance), no table access or
+  readback is waiting, and no record is waiting to leave (``out_valid`` = 0).
 - The statistics words have been cleared after reset.
 - No test runs.
 

@@ -613,7 +613,7 @@ Table accesses after position 287                Meeting   Added  N       N x 6
 13 writes after 10,000 idle transfers            8         0      36,974  221,844
 20 writes after 10,000 idle transfers            15        7      36,981  221,886
 runs of 5 writes and 1 idle, 40,000 transfers    8,066     0      36,974  221,844
-runs of 10 writes and 1 idle, 40,000 transfers   28,801    1,152  38,128  228,768
+runs of 10 writes and 1 idle, 40,000 transfers   28,801    1,154  38,128  228,768
 ===============================================  ========  =====  ======  ========
 
 The first sign read of a correlation has a lead of five cycles, and the sign
