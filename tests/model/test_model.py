@@ -4,6 +4,7 @@
 
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
@@ -231,7 +232,7 @@ def test_start_replaces_then_completes():
 
 
 # ============================================================================
-# Detection rule of revision 0x02
+# Detection rule
 # ============================================================================
 
 
@@ -247,7 +248,7 @@ def detected_codes(model):
     return [record.code for record in model.records if record.kind == rcu.RECORD_RANGING]
 
 
-def quiet_model(threshold_register, loud):
+def quiet_model(threshold_register, loud, ranging_target=0):
     # Indices 0 to 2 hold 46, 46 and -46, so pair 0 gives +1 and pair 1 gives
     # -1. Word 0 of memory 0 sets the pair 0 sign of codes 0 to 63, whose C is
     # then -2 with M = 17 and Z = 30,970; every other code has C = 0 and M = 0.
@@ -259,6 +260,7 @@ def quiet_model(threshold_register, loud):
     model = rcu.RcuModel()
     model.step(*rcu.table_write(0, 0, (1 << 64) - 1))
     model.step(*rcu.register_write(rcu.REGISTER_THRESHOLD, threshold_register))
+    model.step(*rcu.register_write(rcu.REGISTER_RANGING_TARGET, ranging_target & 0xFFFF))
     for tag, data in sparse_opportunity(points):
         model.step(tag, data)
     model.finish()
@@ -279,8 +281,8 @@ def test_quiet_opportunity_detects_only_m_above_0():
     model = quiet_model(0x0400, loud=False)
     assert model.opportunities[0].received_energy == 6348
     assert detected_codes(model) == list(range(64))
-    # adjustment 0 - 2 * level(17) = -98
-    assert model.records[0].value == (1 << 60) | (0xFF9E << 32) | (30970 << 16)
+    # adjustment 0 - level(17) = -49
+    assert model.records[0].value == (1 << 60) | (0xFFCF << 32) | (30970 << 16)
     assert model.records[-1].value == (2 << 60) | (64 << 50) | 6348
 
 
@@ -313,8 +315,173 @@ def test_highest_threshold_at_the_rule():
 
 
 def test_id_gives_revision_and_lanes():
-    assert rcu.RcuModel(lanes=6).read_register(rcu.REGISTER_ID) == 0x0206
-    assert rcu.RcuModel(lanes=2).read_register(rcu.REGISTER_ID) == 0x0202
+    assert rcu.RcuModel(lanes=6).read_register(rcu.REGISTER_ID) == 0x0306
+    assert rcu.RcuModel(lanes=2).read_register(rcu.REGISTER_ID) == 0x0302
+
+
+# ============================================================================
+# Power adjustment
+# ============================================================================
+
+
+def ranging_fields(record):
+    return (record.value >> 48) & 0xFF, rcu.wrap_signed(record.value >> 32, 16)
+
+
+def code_opportunity(code, amplitude, ranging_target=0):
+    # Every sample is (+-amplitude, 0) by the code's chips, so each product
+    # is amplitude^2 / 4096 with the table's sign and C[code] is real.
+    chips = rcu.ranging_codes()
+    words = rcu.table_words([rcu.sign_bits(code_chips) for code_chips in chips])
+    model = rcu.RcuModel()
+    for memory in range(2):
+        for word in range(rcu.USED_WORDS):
+            model.step(*rcu.table_write(memory, word, words[memory][word]))
+    model.step(*rcu.register_write(rcu.REGISTER_RANGING_TARGET, ranging_target & 0xFFFF))
+    samples = [[[(amplitude * (1 - 2 * chips[code][index]), 0) for index in range(rcu.INDICES)]
+                for _ in range(rcu.SYMBOLS)] for _ in range(rcu.ANTENNAS)]
+    for tag, data in rcu.opportunity_transfers(samples):
+        model.step(tag, data)
+    model.finish()
+    records = {ranging_fields(record)[0]: record for record in model.records
+               if record.kind == rcu.RECORD_RANGING}
+    return model, records[code]
+
+
+def test_adjustment_follows_level_one_for_one():
+    # Amplitudes 128, 256 and 512 give C = 3,456, 13,824 and 55,296, so M grows
+    # fourfold with each doubling and the adjustment falls by 24 (6 dB).
+    adjustments = []
+    for amplitude in (128, 256, 512):
+        model, record = code_opportunity(77, amplitude)
+        magnitude = model.opportunities[0].magnitudes[77]
+        assert record.value & 0xFFFF == magnitude >> 8
+        adjustments.append(ranging_fields(record)[1])
+    assert adjustments == [-150, -174, -198]
+    assert abs((adjustments[0] - adjustments[1]) - 24) <= 1
+    assert abs((adjustments[0] - adjustments[2]) - 48) <= 1
+
+
+def test_adjustment_is_target_minus_level():
+    model, record = code_opportunity(200, 256, ranging_target=400)
+    magnitude = model.opportunities[0].magnitudes[200]
+    assert rcu.level(magnitude) == 174
+    assert ranging_fields(record) == (200, 226)
+
+
+def test_ranging_adjustment_saturates_low():
+    # The quiet opportunity's codes have M = 17 and level 49. The adjustment
+    # cannot exceed RANGING_TARGET, so only its low end saturates.
+    for offset, adjustment in ((-1, -32768), (0, -32768), (1, -32767), (2, -32766)):
+        model = quiet_model(0x0400, loud=False, ranging_target=-32768 + 49 + offset)
+        assert ranging_fields(model.records[0]) == (0, adjustment)
+    model = quiet_model(0x0400, loud=False, ranging_target=-32768)
+    assert ranging_fields(model.records[0]) == (0, -32768)
+    model = quiet_model(0x0400, loud=False, ranging_target=32767)
+    assert ranging_fields(model.records[0]) == (0, 32718)
+
+
+# ============================================================================
+# CINR
+# ============================================================================
+
+
+def cinr_fields(record):
+    value = record.value
+    return ((value >> 48) & 0xFF, rcu.wrap_signed(value >> 32, 16), rcu.wrap_signed(value >> 16, 16),
+            value & 0xFFFF)
+
+
+def report(model, cinr_target=0):
+    model.step(*rcu.register_write(rcu.REGISTER_CINR_TARGET, cinr_target & 0xFFFF))
+    model.step(*rcu.register_write(rcu.REGISTER_REPORT, 0))
+    return [cinr_fields(record) for record in model.records if record.kind == rcu.RECORD_CINR]
+
+
+def report_of_fields(power, residual, cinr_target=0, user=7):
+    model = rcu.RcuModel()
+    model.power[user] = power
+    model.residual[user] = residual
+    return report(model, cinr_target)
+
+
+def send_noisy_pairs(model, user, ratio_db, pairs, random_source):
+    # Both pilots of a pair carry one carrier, each with its own noise of
+    # sigma 100 in every I and Q, so the noise energy of a pilot is 80,000.
+    noise_sigma = 100.0
+    carrier_energy = 8 * noise_sigma ** 2 * 10 ** (ratio_db / 10)
+    amplitude = math.sqrt(carrier_energy / rcu.ANTENNAS)
+    for _ in range(pairs):
+        carrier = [amplitude * complex(math.cos(phase), math.sin(phase))
+                   for phase in (2 * math.pi * random_source.random() for _ in range(rcu.ANTENNAS))]
+        for second in (0, 1):
+            samples = []
+            for value in carrier:
+                in_phase = value.real + random_source.gauss(0.0, noise_sigma)
+                quadrature = value.imag + random_source.gauss(0.0, noise_sigma)
+                samples.append((rcu.sat_signed(round(in_phase), 12), rcu.sat_signed(round(quadrature), 12)))
+            model.step(rcu.pilot_tag(user, second), rcu.pack_samples(samples))
+
+
+def test_cinr_of_known_carrier_to_noise():
+    # cinr is in units of 0.25 dB, so a ratio of x dB reads about 4x
+    random_source = random.Random(5)
+    ratios = (-3, 0, 7, 17)
+    model = rcu.RcuModel()
+    for user, ratio_db in enumerate(ratios):
+        send_noisy_pairs(model, user, ratio_db, 400, random_source)
+    powers = list(model.power[:len(ratios)])
+    records = report(model, cinr_target=40)
+    assert [record[0] for record in records] == list(range(len(ratios)))
+    for (user, adjustment, cinr, power_level), ratio_db, power in zip(records, ratios, powers):
+        assert abs(cinr - 4 * ratio_db) <= 4, (ratio_db, cinr)
+        assert adjustment == 40 - cinr
+        assert power_level == rcu.level(power)
+
+
+def test_cinr_when_power_at_most_residual():
+    # level(5,000) = 148 and level(1,000) = 120
+    assert report_of_fields(1000, 5000) == [(7, 148, -148, 120)]
+    assert report_of_fields(5000, 5000) == [(7, 148, -148, 148)]
+    assert report_of_fields(0, 5000) == [(7, 148, -148, 0)]
+    assert report_of_fields(0, 0xFFFFFFFF) == [(7, 385, -385, 0)]
+    # Opposite pilots: (300, -200) then (-300, 200) on every antenna add
+    # 4,062 to P (level 144) and 8,125 to R (level 156)
+    model = rcu.RcuModel()
+    model.step(rcu.pilot_tag(3, 0), rcu.pack_samples([(300, -200)] * 4))
+    model.step(rcu.pilot_tag(3, 1), rcu.pack_samples([(-300, 200)] * 4))
+    assert (model.power[3], model.residual[3]) == (4062, 8125)
+    assert report(model) == [(3, 156, -156, 144)]
+
+
+def test_cinr_with_residual_0_is_level_of_power():
+    # Two equal pilots leave R at 0, so S = P. Revisions 0x02 and 0x03 agree
+    # here. P at full scale also shows that the difference is taken on 33 bits.
+    model = rcu.RcuModel()
+    model.step(rcu.pilot_tag(4, 0), rcu.pack_samples([(300, -200)] * 4))
+    model.step(rcu.pilot_tag(4, 1), rcu.pack_samples([(300, -200)] * 4))
+    assert (model.power[4], model.residual[4]) == (4062, 0)
+    assert report(model) == [(4, -144, 144, 144)]
+    assert report_of_fields(0xFFFFFFFF, 0) == [(7, -385, 385, 385)]
+    assert report_of_fields(1, 0) == [(7, 0, 0, 0)]
+
+
+def test_cinr_record_keeps_level_of_power():
+    # S = 4,000 with level 144, so cinr = 144 - 120 = 24, and the low field is
+    # level(P) = 148, not level(S)
+    assert report_of_fields(5000, 1000, cinr_target=100) == [(7, 76, 24, 148)]
+    assert report_of_fields(0xFFFFFFFF, 1) == [(7, -385, 385, 385)]
+
+
+def test_cinr_adjustment_saturates_at_both_ends():
+    # P = 1,000 and R = 5,000 give cinr = -148, so the adjustment reaches
+    # 32,767 at CINR_TARGET 32,619. P = 5,000 and R = 1,000 give cinr = 24.
+    for offset, adjustment in ((-1, 32766), (0, 32767), (1, 32767), (2, 32767)):
+        assert report_of_fields(1000, 5000, cinr_target=32619 + offset)[0][1] == adjustment
+    assert report_of_fields(1000, 5000, cinr_target=32767)[0][1] == 32767
+    for offset, adjustment in ((-1, -32768), (0, -32768), (1, -32767), (2, -32766)):
+        assert report_of_fields(5000, 1000, cinr_target=-32768 + 24 + offset)[0][1] == adjustment
+    assert report_of_fields(5000, 1000, cinr_target=-32768)[0][1] == -32768
 
 
 # ============================================================================
