@@ -18,7 +18,7 @@ include flow/masks.mk
 include tests/release/release.mk
 include flow/pin_order.mk
 
-.PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
+.PHONY: all cases model-test model-test-fault bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
 
 all: place
 
@@ -31,6 +31,9 @@ cases:
 
 model-test:
 	python3 tests/model/test_model.py
+
+model-test-fault:
+	MODEL_FAULTS_OUT=build/model-faults python3 tests/model/faults.py
 
 # ============================================================================
 # Testbench
@@ -104,4 +107,4 @@ area: $(FINAL_ODB)
 	ODB=$(FINAL_ODB) $(TIMEOUT) 600 $(PNR) flow/report_area.tcl | grep -E "^area:"
 
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes* build/fourstate* build/units* build/mbist* build/reset
+	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT) $(VIEWS_DIR) $(SCAN_DIR) build/lanes* build/fourstate* build/units* build/mbist* build/reset build/model-faults

@@ -55,6 +55,7 @@ constraints_match() {
 # ============================================================================
 
 step model          python3 tests/model/test_model.py
+step model-fault    make --no-print-directory model-test-fault
 step cases          cases_current
 step function       verdict PARTIAL signoff run signoff/rcu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step lanes          env LANES_OUT=build/lanes sh tests/lanes/run.sh
