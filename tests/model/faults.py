@@ -49,7 +49,7 @@ FAULTS = [
      {"test_cinr_when_power_at_most_residual", "test_cinr_adjustment_saturates_at_both_ends"}),
     ("signal_signed_32", [(CLAMP, "signal = max(0, wrap_signed(power - residual, 32))")],
      {"test_cinr_with_residual_0_is_level_of_power", "test_cinr_record_keeps_level_of_power"}),
-    ("power_field_from_signal", [("RECORD_CINR, cinr_record(user, adjustment, cinr, power_level)",
+    ("power_level_of_signal", [("RECORD_CINR, cinr_record(user, adjustment, cinr, power_level)",
                                   "RECORD_CINR, cinr_record(user, adjustment, cinr, level(signal))")],
      {"test_cinr_when_power_at_most_residual", "test_cinr_record_keeps_level_of_power",
       "test_cinr_of_known_carrier_to_noise"}),
