@@ -398,7 +398,7 @@ module rcu_detector_tb;
     logic [15:0] angle;
     int     waited;
 
-    // Expected items: codes with M > H, in code order (revision 0x02)
+    // Expected items: codes with M > H, in code order (revisions 0x02 and 0x03)
     level = (longint'(threshold) * longint'(energy)) >>> 24;
     expected_codes.delete();
     for (int c = 0; c < CODES; c++) begin

@@ -10,6 +10,8 @@ module rcu_result_tb;
   localparam int  ERRORS_SHOWN     = 20;
   localparam int  RANGING_ITEMS    = 40;
   localparam int  CINR_ITEMS       = 40;
+  localparam int  RANGING_DIRECTED = 13;
+  localparam int  CINR_DIRECTED    = 18;
   localparam int  WATCHDOG_CYCLES  = 20_000;
 
   // Conversion states of the RTL, for the checks that name them
@@ -92,7 +94,9 @@ module rcu_result_tb;
     check_gates_seen();
     if (both_offered == 0)
       fail("no edge offered both items in IDLE");
-    if (error_count == 0 && records == RANGING_ITEMS + 2 + CINR_ITEMS)
+    if (records != RANGING_DIRECTED + CINR_DIRECTED + RANGING_ITEMS + 2 + CINR_ITEMS)
+      fail($sformatf("%0d records sent", records));
+    if (error_count == 0)
       $display("UNIT PASS");
     else
       $display("UNIT FAIL (%0d errors) %s", error_count, first_error);
@@ -133,21 +137,30 @@ module rcu_result_tb;
     return 16'(value);
   endfunction
 
+  function automatic logic [15:0] ranging_adjustment(logic [15:0] target, logic [23:0] magnitude);
+    return saturate_16(int'($signed(target)) - level(magnitude));
+  endfunction
+
   function automatic logic [63:0] ranging_record(logic flag, logic [7:0] code, logic [15:0] target,
                                                  logic [15:0] angle, logic [23:0] magnitude);
-    logic [15:0] adjustment;
-    adjustment = saturate_16(int'($signed(target)) - 2 * level(magnitude));
-    return {4'b0001, flag, 3'd0, code, adjustment, angle, magnitude[23:8]};
+    return {4'b0001, flag, 3'd0, code, ranging_adjustment(target, magnitude), angle, magnitude[23:8]};
   endfunction
 
   function automatic logic [63:0] summary_record(logic flag, logic [8:0] count, logic [33:0] energy);
     return {4'b0010, flag, count, 16'd0, energy};
   endfunction
 
+  // The signal S is P - R, and 0 when P <= R
+  function automatic int cinr_value(logic [31:0] power, logic [31:0] residual);
+    longint unsigned signal;
+    signal = (power > residual) ? longint'(power) - longint'(residual) : 0;
+    return level(signal) - level(residual);
+  endfunction
+
   function automatic logic [63:0] cinr_record(logic [7:0] user, logic [31:0] power, logic [31:0] residual,
                                               logic [15:0] target);
     int cinr;
-    cinr = level(power) - level(residual);
+    cinr = cinr_value(power, residual);
     return {4'b0011, 4'd0, user, saturate_16(int'($signed(target)) - cinr), 16'(cinr), 16'(level(power))};
   endfunction
 
@@ -155,24 +168,37 @@ module rcu_result_tb;
   // Records in the order in which items are taken
   // ==========================================================================
 
-  logic [63:0] expected [$];
+  typedef struct {
+    logic [63:0] record;
+    string       label;
+  } expected_record;
+
+  expected_record expected [$];
+  expected_record next;
+  string          det_label;
+  string          cinr_label;
 
   always @(posedge clk) begin
     cycle_count++;
     if (clear_n === 1'b1) begin
       if (det_valid && det_ready === 1'b1)
-        expected.push_back(det_summary ? summary_record(det_flag, det_count, det_energy)
-                                       : ranging_record(det_flag, det_code, det_target, det_angle, det_magnitude));
+        expected.push_back('{det_summary ? summary_record(det_flag, det_count, det_energy)
+                                         : ranging_record(det_flag, det_code, det_target, det_angle, det_magnitude),
+                             det_label});
       if (cinr_valid && cinr_ready === 1'b1)
-        expected.push_back(cinr_record(cinr_user, cinr_power, cinr_residual, cinr_target));
+        expected.push_back('{cinr_record(cinr_user, cinr_power, cinr_residual, cinr_target), cinr_label});
       if (det_ready === 1'b1 && cinr_ready === 1'b1)
         fail("both sources taken at one edge");
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
         records++;
         if (expected.size() == 0)
           fail($sformatf("record 0x%016h without an item", res_data));
-        else if (res_data !== expected.pop_front())
-          fail($sformatf("record %0d: 0x%016h", records, res_data));
+        else begin
+          next = expected.pop_front();
+          if (res_data !== next.record)
+            fail($sformatf("%s: record %0d is 0x%016h, expected 0x%016h", next.label, records, res_data,
+                           next.record));
+        end
       end
     end
   end
@@ -244,6 +270,7 @@ module rcu_result_tb;
 
   // Magnitudes from 0 to 2^23 - 1 and targets at both limits
   task automatic send_ranging(int i);
+    det_label     = $sformatf("ranging item %0d", i);
     det_valid     = 1'b1;
     det_summary   = 1'b0;
     det_code      = 8'(i * 37);
@@ -258,6 +285,7 @@ module rcu_result_tb;
   endtask
 
   task automatic send_summary(logic [8:0] count, logic flag);
+    det_label   = $sformatf("summary of %0d codes", count);
     det_valid   = 1'b1;
     det_summary = 1'b1;
     det_flag    = flag;
@@ -271,6 +299,7 @@ module rcu_result_tb;
 
   // Powers and residuals from 0 to 2^32 - 1, targets at both limits
   task automatic send_cinr(int i);
+    cinr_label    = $sformatf("CINR item %0d", i);
     cinr_valid    = 1'b1;
     cinr_user     = 8'(i * 13);
     cinr_power    = (i == 0) ? 32'd0 : (i == 1) ? 32'hffff_ffff : 32'(64'd1 << (i % 32)) + 32'(i * 104_729);
@@ -281,12 +310,134 @@ module rcu_result_tb;
   endtask
 
   // ==========================================================================
+  // Directed items of revision 0x03
+  // ==========================================================================
+
+  // Each directed item carries the fields that the interface specification
+  // gives for it, worked by hand, and the reference must agree with them.
+  // level(4,096) = 145, level(16,384) = 169, level(65,536) = 193,
+  // level(2^23 - 1) = 277, level(17) = 49, level(1,000) = 120,
+  // level(5,000) = 148, level(4,000) = 144, level(2^31) = 374 and
+  // level(2^32 - 2) = level(2^32 - 1) = 385.
+  typedef struct {
+    logic [23:0] magnitude;
+    int          target;
+    int          adjustment;
+    string       label;
+  } ranging_case;
+
+  typedef struct {
+    logic [31:0] power;
+    logic [31:0] residual;
+    int          target;
+    int          adjustment;
+    int          cinr;
+    int          power_level;
+    string       label;
+  } cinr_case;
+
+  ranging_case ranging_cases [$];
+  cinr_case    cinr_cases [$];
+
+  task automatic list_cases();
+    // Adjustment one for one with L(M), 24 lower for each fourfold M
+    ranging_cases.push_back('{24'd4_096, 0, -145, "ranging M = 4096, target 0"});
+    ranging_cases.push_back('{24'd16_384, 0, -169, "ranging M = 16384, target 0"});
+    ranging_cases.push_back('{24'd65_536, 0, -193, "ranging M = 65536, target 0"});
+    ranging_cases.push_back('{24'h7f_ffff, 1_000, 723, "ranging M = 2^23 - 1, target 1000"});
+    ranging_cases.push_back('{24'd17, -400, -449, "ranging M = 17, target -400"});
+
+    // Top: L(M) >= 0, so the adjustment never exceeds the target
+    ranging_cases.push_back('{24'd0, 32_767, 32_767, "ranging top, M = 0"});
+    ranging_cases.push_back('{24'd1, 32_767, 32_767, "ranging top, M = 1"});
+    ranging_cases.push_back('{24'h7f_ffff, 32_767, 32_490, "ranging top, M = 2^23 - 1"});
+
+    // Low limit
+    ranging_cases.push_back('{24'h7f_ffff, -32_768 + 278, -32_767, "ranging one above the low limit"});
+    ranging_cases.push_back('{24'h7f_ffff, -32_768 + 277, -32_768, "ranging at the low limit"});
+    ranging_cases.push_back('{24'h7f_ffff, -32_768 + 276, -32_768, "ranging saturated, one below the low limit"});
+    ranging_cases.push_back('{24'h7f_ffff, -32_768, -32_768, "ranging saturated, target -32768"});
+    ranging_cases.push_back('{24'd1, -32_768, -32_768, "ranging M = 1, target -32768"});
+
+    // Signal S = P - R, 0 when P <= R
+    cinr_cases.push_back('{32'd5_000, 32'd1_000, 100, 76, 24, 148, "cinr P > R"});
+    cinr_cases.push_back('{32'd5_000, 32'd5_000, 0, 148, -148, 148, "cinr P = R"});
+    cinr_cases.push_back('{32'd1_000, 32'd5_000, 0, 148, -148, 120, "cinr P < R"});
+    cinr_cases.push_back('{32'd5_000, 32'd0, 0, -148, 148, 148, "cinr R = 0"});
+    cinr_cases.push_back('{32'd0, 32'd5_000, 0, 148, -148, 0, "cinr P = 0"});
+    cinr_cases.push_back('{32'd5_001, 32'd5_000, 0, 148, -148, 148, "cinr P one above R"});
+    cinr_cases.push_back('{32'hffff_ffff, 32'd0, 0, -385, 385, 385, "cinr R = 0, P full scale"});
+    cinr_cases.push_back('{32'hffff_ffff, 32'd1, 0, -385, 385, 385, "cinr P full scale, R = 1"});
+    cinr_cases.push_back('{32'h8000_03e8, 32'd1_000, 0, -254, 254, 374, "cinr P - R = 2^31"});
+    cinr_cases.push_back('{32'd1, 32'hffff_ffff, 0, 385, -385, 0, "cinr P = 1, R full scale"});
+
+    // Adjustment at both limits, cinr -148 and 24
+    cinr_cases.push_back('{32'd1_000, 32'd5_000, 32_618, 32_766, -148, 120, "cinr adjustment one below the top"});
+    cinr_cases.push_back('{32'd1_000, 32'd5_000, 32_619, 32_767, -148, 120, "cinr adjustment at the top"});
+    cinr_cases.push_back('{32'd1_000, 32'd5_000, 32_620, 32_767, -148, 120, "cinr adjustment saturated high"});
+    cinr_cases.push_back('{32'd1_000, 32'd5_000, 32_767, 32_767, -148, 120, "cinr adjustment saturated high, target 32767"});
+    cinr_cases.push_back('{32'd5_000, 32'd1_000, -32_768 + 25, -32_767, 24, 148, "cinr adjustment one above the bottom"});
+    cinr_cases.push_back('{32'd5_000, 32'd1_000, -32_768 + 24, -32_768, 24, 148, "cinr adjustment at the bottom"});
+    cinr_cases.push_back('{32'd5_000, 32'd1_000, -32_768 + 23, -32_768, 24, 148, "cinr adjustment saturated low"});
+    cinr_cases.push_back('{32'd5_000, 32'd1_000, -32_768, -32_768, 24, 148, "cinr adjustment saturated low, target -32768"});
+
+    if (ranging_cases.size() != RANGING_DIRECTED || cinr_cases.size() != CINR_DIRECTED)
+      fail($sformatf("%0d ranging and %0d CINR cases listed", ranging_cases.size(), cinr_cases.size()));
+  endtask
+
+  task automatic send_ranging_case(ranging_case item, int i);
+    if (ranging_adjustment(16'(item.target), item.magnitude) !== 16'(item.adjustment))
+      fail($sformatf("reference: %s gives adjustment %0d", item.label,
+                     $signed(ranging_adjustment(16'(item.target), item.magnitude))));
+    det_label     = item.label;
+    det_valid     = 1'b1;
+    det_summary   = 1'b0;
+    det_code      = 8'(200 + i);
+    det_flag      = 1'(i % 2);
+    det_magnitude = item.magnitude;
+    det_angle     = 16'(i * 5_003);
+    det_target    = 16'(item.target);
+    det_count     = 9'(i);
+    det_energy    = 34'(i);
+    do @(posedge clk); while (det_ready !== 1'b1);
+    @(negedge clk);
+    det_valid     = 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic send_cinr_case(cinr_case item, int i);
+    logic [63:0] record;
+    record = cinr_record(8'(i), item.power, item.residual, 16'(item.target));
+    if (record[47:32] !== 16'(item.adjustment) || record[31:16] !== 16'(item.cinr)
+        || record[15:0] !== 16'(item.power_level))
+      fail($sformatf("reference: %s gives adjustment %0d, cinr %0d and level %0d", item.label,
+                     $signed(record[47:32]), $signed(record[31:16]), record[15:0]));
+    cinr_label    = item.label;
+    cinr_valid    = 1'b1;
+    cinr_user     = 8'(i);
+    cinr_power    = item.power;
+    cinr_residual = item.residual;
+    cinr_target   = 16'(item.target);
+    do @(posedge clk); while (cinr_ready !== 1'b1);
+    @(negedge clk);
+    cinr_valid    = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     reset_unit();
     repeat (20) @(negedge clk);
+
+    // Directed items, each alone
+    list_cases();
+    foreach (ranging_cases[i])
+      send_ranging_case(ranging_cases[i], i);
+    foreach (cinr_cases[i])
+      send_cinr_case(cinr_cases[i], i);
 
     // Each source alone, with an idle edge between items
     @(negedge clk);
