@@ -954,7 +954,13 @@ ECO check                   the routed layout built without the hold repair
 area report                 a database without the file's cells
 constraint match in CI      a warning of a port that is not found
 generated cases in CI       one expected record edited by hand
-model test                  24 wrong copies of the model, each caught
+model test                  24 wrong copies of the model, each caught, and
+                            nine copies that restore revision 0x02's ID,
+                            ``2 * L(M)`` or ``L(P) - L(R)``, wrap the signal
+                            or take it as a signed 32-bit difference, put
+                            ``L(S)`` in the power field or wrap an
+                            adjustment, each failing exactly its listed
+                            tests (``make model-test-fault``)
 start window                a copy of the RTL that latches the registers one
                             edge after the start; bench copies that take the
                             last write used at S - 3 and the first flag write
