@@ -68,8 +68,6 @@ step mbist-proof    make --no-print-directory mbist-mutant-proof
 step mbist-refute   make --no-print-directory mbist-mutant-proof-fault
 step reset-proof    make --no-print-directory reset-mutant-proof
 step reset-refute   make --no-print-directory reset-mutant-proof-fault
-step bench-release  make --no-print-directory bench-release-compare
-step bench-refute   make --no-print-directory bench-release-compare-fault
 
 # ============================================================================
 # One-table derivative's function
@@ -101,7 +99,6 @@ step early          verdict PARTIAL make --no-print-directory early
 step place-160      make GRADE=160 place place-timing
 step pin-order-160  make --no-print-directory GRADE=160 pin-order-placed
 step early-160      verdict PARTIAL make --no-print-directory GRADE=160 early
-step netlists       make --no-print-directory netlists-release netlists-release-fault
 
 # ============================================================================
 # Compact outline through placement, from the 133 MHz grade's netlist

@@ -7,6 +7,13 @@
 # and compares the committed cases with it record by record; make
 # cases-release-fault shows the comparison failing on a copy of the
 # committed cases with one record changed. Both need the repository's history.
+#
+# Revision 0x03 changes the power adjustment, the CINR and the ID register,
+# so the cases, the netlists and the testbench's logs no longer match
+# releases 1.4 and 1.6. The comparisons against them (cases-release,
+# netlists-release, bench-release-compare and their faults) hold at commit
+# d03a329, the last of revision 0x02, where they ran, and are left out of
+# the integration run.
 
 RELEASE_1_4    := 0953d4b
 RELEASE_DIR    := build/release
