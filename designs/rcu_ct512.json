@@ -39,7 +39,7 @@
       "+test=workload +verilator+error+limit+100",
       "+test=backpressure +seed=3 +verilator+error+limit+100",
       "+test=config +verilator+error+limit+100",
-      "+test=cinr +verilator+error+limit+100",
+      "+test=cinr,cinr_snr +verilator+error+limit+100",
       "+test=pilots +verilator+error+limit+100",
       "+test=broken +verilator+error+limit+100",
       "+test=table_midway +verilator+error+limit+100",
@@ -47,7 +47,7 @@
       "+test=reset_ranging +seed=5 +verilator+error+limit+100",
       "+test=reset_pilots +seed=7 +verilator+error+limit+100",
       "+test=reset_phase +verilator+error+limit+100",
-      "+test=extremes +seed=11 +verilator+error+limit+100"
+      "+test=extremes,ranging_steps +seed=11 +verilator+error+limit+100"
     ]
   },
   "spec": "doc/interface.rst",

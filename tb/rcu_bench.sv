@@ -80,6 +80,8 @@ module rcu_bench #(
     8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
   };
 
+  localparam real TURN = 6.283185307179586;
+
   // Self-test length T and the elements' operations at each address and order (section 10.3)
 `ifdef RCU_CT512_BENCH
   // One-table derivative: elements 0 to 11 take 512 addresses (section 11.3)
@@ -295,6 +297,12 @@ module rcu_bench #(
 `endif
   bit           run_open             = 0;
   logic [63:0]  last_readback        = '0;
+
+  // Fields taken from the records for the scale tests
+  int           watched_code         = -1;
+  int           watched_adjustments [$];
+  int           reported_cinr       [256];
+  bit           cinr_reported       [256];
 
   // ==========================================================================
   // Messages and verdict
@@ -1407,6 +1415,8 @@ module rcu_bench #(
             compare_record("ranging and summary", want.index, want.line, want.value, record, care);
         end
         check_flag(record);
+        if (record[63:60] == KIND_RANGING && int'(record[55:48]) == watched_code)
+          watched_adjustments.push_back(int'($signed(record[47:32])));
         if (record[63:60] == KIND_SUMMARY) begin
           if (complete_edges.size() != 0)
             check_throughput(complete_edges.pop_front());
@@ -1428,6 +1438,8 @@ module rcu_bench #(
           want = expect_cinr.pop_front();
           compare_record("CINR", want.index, want.line, want.value, record, care);
         end
+        reported_cinr[record[55:48]] = int'($signed(record[31:16]));
+        cinr_reported[record[55:48]] = 1;
       end
       KIND_READBACK: begin
         last_readback_edge = edge_number;
@@ -2794,20 +2806,186 @@ module rcu_bench #(
   endtask
 
   // ==========================================================================
+  // Scale of the power adjustment and the CINR
+  // ==========================================================================
+
+  function automatic int round_real(real value);
+    return value >= 0.0 ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+  endfunction
+
+  function automatic real uniform();
+    return real'(longint'($urandom)) / 4294967296.0;
+  endfunction
+
+  function automatic real gaussian();
+    real radius = $sqrt(-2.0 * $ln(1.0 - uniform()));
+    return radius * $cos(TURN * uniform());
+  endfunction
+
+  // One code at amplitudes 400, 800 and 1,600, whose power adjustment must fall as far as the
+  // received power rises (section 4.5)
+  task automatic run_ranging_steps();
+    int              amplitudes [3] = '{400, 800, 1600};
+    bit              chips [256][144];
+    longint unsigned energies [3];
+    logic [63:0]     word;
+    logic [95:0]     data;
+    logic [11:0]     in_phase;
+    logic [11:0]     quadrature;
+    real             sign;
+    real             angle;
+    real             rise;
+    int              fall;
+    int              code;
+    int              agree;
+    int              pair;
+    int              k1;
+    int              first_code;
+    ranging_reference = 1;
+    ready_hold_low    = 0;
+    set_traffic(0, 100, 0);
+
+    // Random codes and the sign bits of their pairs (section 4.3). Every other code is drawn
+    // again while its signs agree with those of the sent code in fewer than 46 or more than 62
+    // of the 108 pairs. Its M then stays below 0.15 times the sent code's, against H at about
+    // 0.2 times, so each opportunity reports the sent code alone.
+    code = $urandom_range(255);
+    for (int k = 0; k < 144; k++)
+      chips[code][k] = 1'($urandom_range(1));
+    for (int c = 0; c < 256; c++) begin
+      if (c == code)
+        continue;
+      do begin
+        agree = 0;
+        for (int k = 0; k < 144; k++)
+          chips[c][k] = 1'($urandom_range(1));
+        for (int j = 0; j < 108; j++) begin
+          k1 = 4 * (j / 3) + j % 3;
+          if ((chips[c][k1] ^ chips[c][k1 + 1]) == (chips[code][k1] ^ chips[code][k1 + 1]))
+            agree++;
+        end
+      end while (agree < 46 || agree > 62);
+    end
+    for (int m = 0; m < 2; m++)
+      for (int w = 0; w < 256; w++) begin
+        word = {$urandom, $urandom};
+        if (w < 216) begin
+          pair       = w % 108;
+          k1         = 4 * (pair / 3) + pair % 3;
+          first_code = 128 * m + 64 * (w / 108);
+          for (int b = 0; b < 64; b++)
+            word[b] = chips[first_code + b][k1] ^ chips[first_code + b][k1 + 1];
+        end
+        send(table_tag(m[0], 8'(w)), {32'h0, word});
+      end
+    wait_idle("ranging steps: code table", 5000);
+
+    // Each opportunity sent once the summary of the one before has been taken
+    watched_code = code;
+    watched_adjustments.delete();
+    foreach (amplitudes[i]) begin
+      energies[i] = 0;
+      for (int p = 0; p < 288; p++) begin
+        sign        = chips[code][p % 144] ? -1.0 : 1.0;
+        angle       = TURN * (p % 144) / 256.0;
+        in_phase    = 12'(round_real(sign * amplitudes[i] * $cos(angle)));
+        quadrature  = 12'(round_real(sign * amplitudes[i] * $sin(angle)));
+        data        = {4{in_phase, quadrature}};
+        energies[i] += energy(data);
+        send({2'b01, 5'b00000, p >= 144, 8'(p % 144)}, data);
+      end
+      wait_idle("ranging steps: opportunity", 400000);
+    end
+    watched_code = -1;
+
+    // Falls against the rise of E
+    if (watched_adjustments.size() != 3) begin
+      fail($sformatf("ranging steps: %0d ranging records of code %0d in three opportunities, where each must detect it once (section 4.4)",
+                     watched_adjustments.size(), code));
+      return;
+    end
+    $display("note: ranging steps: code %0d at amplitudes 400, 800 and 1,600 has power adjustments %0d, %0d and %0d",
+             code, watched_adjustments[0], watched_adjustments[1], watched_adjustments[2]);
+    for (int i = 1; i < 3; i++) begin
+      rise = 40.0 * $log10(real'(energies[i]) / real'(energies[0]));
+      fall = watched_adjustments[0] - watched_adjustments[i];
+      $display("note: ranging steps: from opportunity 0 to %0d E rose %.2f units of 0.25 dB and the adjustment fell by %0d",
+               i, rise, fall);
+      if (real'(fall) - rise > 1.0 || rise - real'(fall) > 1.0)
+        fail($sformatf("ranging steps: the power adjustment of code %0d fell by %0d from opportunity 0 to %0d, where the received power rose %.2f units of 0.25 dB; it must fall as far within one unit (section 4.5)",
+                       code, fall, i, rise));
+    end
+  endtask
+
+  // Users 11 to 14 near -3, 0, 7 and 17 dB, each cinr within 1 dB of 40 log10(C / N) of the
+  // pairs sent (section 4.6)
+  task automatic run_cinr_snr();
+    real             ratios_db [4] = '{-3.0, 0.0, 7.0, 17.0};
+    real             wanted [4];
+    real             deviation;
+    real             phase;
+    longint unsigned signal_energy;
+    longint unsigned noise_energy;
+    int              signal_i [4];
+    int              signal_q [4];
+    int              signal;
+    int              value;
+    logic [95:0]     pilots [2];
+    logic [7:0]      user;
+    ready_hold_low = 0;
+    set_traffic(0, 100, 0);
+    for (int u = 0; u < 256; u++)
+      cinr_reported[u] = 0;
+
+    // Signal of 4 x 600^2 in each pilot, over eight samples
+    foreach (ratios_db[u]) begin
+      user          = 8'(11 + u);
+      deviation     = $sqrt(4.0 * 600.0 * 600.0 / (8.0 * 10.0 ** (ratios_db[u] / 10.0)));
+      signal_energy = 0;
+      noise_energy  = 0;
+      for (int n = 0; n < 400; n++) begin
+        for (int a = 0; a < 4; a++) begin
+          phase       = TURN * uniform();
+          signal_i[a] = round_real(600.0 * $cos(phase));
+          signal_q[a] = round_real(600.0 * $sin(phase));
+        end
+        for (int t = 0; t < 2; t++)
+          for (int a = 0; a < 4; a++)
+            for (int q = 0; q < 2; q++) begin
+              signal         = q == 0 ? signal_i[a] : signal_q[a];
+              value          = saturate(signal + round_real(deviation * gaussian()), 12);
+              signal_energy += longint'(signal * signal);
+              noise_energy  += longint'((value - signal) * (value - signal));
+              pilots[t][95 - 24 * a - 12 * q -: 12] = 12'(value);
+            end
+        send_pair(user, pilots[0], pilots[1]);
+      end
+      wanted[u] = 40.0 * $log10(real'(signal_energy) / real'(noise_energy));
+      $display("note: cinr snr: user %0d sent C / N = %.2f dB, 40 log10(C / N) = %.2f", user, wanted[u] / 4.0, wanted[u]);
+    end
+    write_register(REG_REPORT, 0);
+    wait_idle("cinr snr: report", 20000);
+
+    // Each cinr against the ratio sent
+    foreach (wanted[u]) begin
+      user = 8'(11 + u);
+      if (!cinr_reported[user]) begin
+        fail($sformatf("cinr snr: no CINR record for user %0d (section 4.6)", user));
+        continue;
+      end
+      $display("note: cinr snr: user %0d reports cinr %0d", user, reported_cinr[user]);
+      if (real'(reported_cinr[user]) - wanted[u] > 4.0 || wanted[u] - real'(reported_cinr[user]) > 4.0)
+        fail($sformatf("cinr snr: user %0d reports cinr %0d, where 40 log10(C / N) of the pairs sent is %.2f; it must be within 4 units of 0.25 dB (section 4.6)",
+                       user, reported_cinr[user], wanted[u]));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
-  initial begin
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("case=%s", case_override));
-    void'($value$plusargs("max_cycles=%d", cycle_limit));
-    ranging_reference = $test$plusargs("own_ranging");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    start_run();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":      run_workload();
       "backpressure":  run_backpressure();
       "config":        run_config();
@@ -2820,8 +2998,33 @@ module rcu_bench #(
       "reset_pilots":  run_reset_pilots();
       "reset_phase":   run_reset_phase();
       "extremes":      run_extremes();
-      default: fail($sformatf("no run named %s", test_name));
+      "ranging_steps": run_ranging_steps();
+      "cinr_snr":      run_cinr_snr();
+      default: fail($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  initial begin
+    int seed;
+    int first_letter = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("case=%s", case_override));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    ranging_reference = $test$plusargs("own_ranging");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start_run();
+
+    // Runs named in a list separated by commas, each after the first from a reset of two edges
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != ",")
+        continue;
+      if (first_letter != 0)
+        apply_reset(2, 0.3, 0.3);
+      run_test(test_name.substr(first_letter, i - 1));
+      first_letter = i + 1;
+    end
 
     // Nothing further may arrive
     ready_hold_low = 0;
