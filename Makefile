@@ -16,6 +16,7 @@ include tests/mbist/proof.mk
 include tests/reset/proof.mk
 include flow/masks.mk
 include tests/release/release.mk
+include tests/revision/revision.mk
 include flow/pin_order.mk
 
 .PHONY: all cases model-test bench lanes fourstate units units-fault mbist-faults mbist-faults-fault early ci signoff area clean
