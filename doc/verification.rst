@@ -18,30 +18,32 @@ run starts with a reset of the minimum length from whatever state the
 simulator gives. The runs are listed below, with the sections of the
 interface document that each one covers.
 
-=======================  ===================================================
-Run                      Covers
-=======================  ===================================================
-``test=workload``        sections 4 and 9: three back-to-back opportunities,
-                         48 users, a report; the activity for power
-``test=backpressure``    sections 2 and 6.2: random gaps and ``out_ready``
-``test=config``          sections 3.3 and 8: every register, table readback
-``test=cinr``            section 4.6: user changes, full scale, saturation
-``test=pilots``          section 4.6: lone pilots, runs, the CINR target;
-                         section 8: ``LONE_PILOTS`` past 65,535
-``test=broken``          section 4.1: broken and replaced opportunities;
-                         section 8: ``BROKEN`` past 65,535
-``test=table_midway``    section 4.7: table writes during a correlation,
-                         table readbacks that meet its sign reads
-``test=pass_end``        sections 4.7 and 6.2: the last pass stalled,
-                         writes at every edge around a correlation start
-``test=reset_ranging``   section 7: reset while correlating, 188 of 288
-``test=reset_pilots``    section 7: reset in a run and in a stalled report
-``test=reset_phase``     section 7: power-up reset and traffic in test
-                         mode, reset by cycle phase, table writes at
-                         k - 3 to k, minimum length, test-mode bypass
-``test=extremes``        sections 4.2 to 4.5: saturation and rounding steps,
-                         every code detected, a start held behind results
-=======================  ===================================================
+================================  ===================================================
+Run                               Covers
+================================  ===================================================
+``test=workload``                 sections 4 and 9: three back-to-back opportunities,
+                                  48 users, a report; the activity for power
+``test=backpressure``             sections 2 and 6.2: random gaps and ``out_ready``
+``test=config``                   sections 3.3 and 8: every register, table readback
+``test=cinr,cinr_snr``            section 4.6: user changes, full scale, saturation,
+                                  then cinr against the C / N sent
+``test=pilots``                   section 4.6: lone pilots, runs, the CINR target;
+                                  section 8: ``LONE_PILOTS`` past 65,535
+``test=broken``                   section 4.1: broken and replaced opportunities;
+                                  section 8: ``BROKEN`` past 65,535
+``test=table_midway``             section 4.7: table writes during a correlation,
+                                  table readbacks that meet its sign reads
+``test=pass_end``                 sections 4.7 and 6.2: the last pass stalled,
+                                  writes at every edge around a correlation start
+``test=reset_ranging``            section 7: reset while correlating, 188 of 288
+``test=reset_pilots``             section 7: reset in a run and in a stalled report
+``test=reset_phase``              section 7: power-up reset and traffic in test
+                                  mode, reset by cycle phase, table writes at
+                                  k - 3 to k, minimum length, test-mode bypass
+``test=extremes,ranging_steps``   sections 4.2 to 4.5: saturation and rounding steps,
+                                  every code detected, a start held behind results;
+                                  section 4.5: the adjustment against the rise of E
+================================  ===================================================
 
 Every run checks the throughput limit of section 9 for each opportunity
 measured with ``out_ready`` held at 1, and the handshake assertions (stable
@@ -915,6 +917,122 @@ changed lines. It passed in 1 minute 26 s, with the verdict ``FAIL, 2 of 12
 runs print the same lines, 1 bench files differ in their preprocessed
 text``.
 
+2.12 Revision 0x03
+------------------
+
+Revision 0x03 takes the power adjustment as ``RANGING_TARGET - L(M)`` and
+the cinr as ``L(S) - L(R)`` (the interface document, sections 4.4 to 4.6).
+The bench's reference follows both, and every ID readback must read 0x03 in
+``ID[15:8]``. Two tests check the scale of both results against the
+received power and the signal-to-noise ratio of the samples that the bench
+sent, independently of the reference, and every record of both is also
+compared with the reference. The sign-off allows a bench twelve runs, so
+each test follows an existing run. A run named ``test=A,B`` runs A, resets
+the block for two edges, waits for ``in_ready`` and then runs B. Each test
+can also be run alone by its own name. The two tests are listed below.
+
+=====================  ====================================================
+Test                   Stimulus and expected result
+=====================  ====================================================
+``ranging_steps``,     512 table writes of 256 random codes, then three
+after ``extremes``     opportunities of one code c at the reset THRESHOLD
+                       and RANGING_TARGET, each sent once the summary
+                       before it has been taken, with ``out_ready`` held
+                       1. Each sample carries the chip of c as +1 or -1 at
+                       amplitude 400, 800 and 1,600 on every antenna, with
+                       a phase step of 1/256 turn between subcarriers and
+                       no noise. Each opportunity must detect c alone, and
+                       its adjustment must fall from the first opportunity
+                       by 40 log10 of the rise of E, within one unit
+                       (section 4.5). E rises 24.08 units per doubling.
+``cinr_snr``,          400 pairs for each of users 11 to 14 in turn, then
+after ``cinr``         a ``REPORT`` write, with ``out_ready`` held 1. Both
+                       pilots of a pair carry one value of amplitude 600
+                       at a random phase on each antenna, and each pilot
+                       adds Gaussian noise of its own, at signal-to-noise
+                       ratios near -3, 0, 7 and 17 dB. Each cinr must lie
+                       within 4 units (1 dB) of 40 log10(C / N), with C
+                       and N the signal and noise energies of the samples
+                       sent after saturation (section 4.6).
+=====================  ====================================================
+
+In ``ranging_steps`` every code but c is drawn again while its sign bits
+agree with those of c in fewer than 46 or more than 62 of the 108 pairs.
+Its M then stays below 0.15 times that of c, while H is about 0.2 times, so
+that c alone is detected. A draft of the test without the redraw detected 3
+to 16 other codes an opportunity with seeds 1 to 6. On the RTL before the
+mend each of their records would fail its compare, and the run could reach
+the bench's limit of 12 errors before its own checks.
+
+``make formulas-before`` runs both tests alone on the RTL of commit
+d03a329, the last before the mend, with only its ID revision raised to
+0x03, and on the checkout's RTL. Both builds take the checkout's testbench
+and are made as in section 2.11. The target passes only when both tests
+fail on the older RTL and every error there follows from revision 0x02's
+formulas. Each fall must be within 2 units of twice the rise of E, each
+cinr outside its window within 4 units of 40 log10(1 + C / N), and each
+failed record compare must differ in the adjustment or the cinr alone. Both
+tests must pass on the checkout's RTL. The run on commit 2c66fc9 gave the
+results below, in 5 minutes with both builds.
+
+========================  ===========================  ==================  ==================
+Figure                    Expected                     RTL of d03a329      Revision 0x03
+========================  ===========================  ==================  ==================
+adjustment of code 39     falls of 24.08 and 48.16     -380, -428, -476    -190, -214, -238
+cinr of users 11 to 14    -12.07, 0.29, 27.95, 67.81   6, 12, 31, 68       -14, 0, 28, 68
+``ranging_steps``         pass                         BENCH FAIL (5)      BENCH PASS
+``cinr_snr``              pass                         BENCH FAIL (5)      BENCH PASS
+========================  ===========================  ==================  ==================
+
+On the older RTL the adjustment fell by 48 and 96, and the cinr of users
+11 and 12 failed the window. Those of users 13 and 14 lie within it,
+because 40 log10(1 + C / N) is less than 4 units above 40 log10(C / N)
+from about 6 dB on, so the test rests on users 11 and 12. The
+other errors are the record compares of code 39 in all three opportunities
+and of users 11 to 13. ``make formulas-before-fault`` gives the check the
+checkout's RTL as the RTL before, where both tests pass and the check
+fails, and the commit's RTL with its ID left at 0x02, where the ID errors
+are not explained by the formulas and the check fails.
+
+In 40 runs of ``test=cinr_snr`` alone, with seeds 1 to 40 on the
+checkout's build of that run, the cinr of users 11 to 14 lay within 2.86,
+1.77, 1.09 and 0.97 units of 40 log10(C / N). At -3 dB the products of the
+two pilots' noise spread the estimate, so the window of 4 units leaves
+little margin there. The runs of the make target drew code 39 and the same
+noise in each repeat. ``test=ranging_steps`` with seeds 1 to 8 gave -190,
+-214 and -238 in every run.
+
+The sign-off's bench, coverage and mutant checks ran on commit c166af8 with
+four cores (``--only lock,design,bench,coverage,mutants``). Their figures
+are listed below.
+
+==========================  ================================================
+Figure                      Value
+==========================  ================================================
+bench runs passed           12 of 12, and 3 more of the sign-off
+RTL lines covered           100% (1,337 of 1,337)
+RTL branches covered        99.31% (578 of 582)
+mutants caught              29 of 30, 2 more proved equivalent
+control mutants caught      15 of 20, 3 more proved equivalent
+rtl_simulation_s            24.4
+==========================  ================================================
+
+The survivors are mutant 19 of the reset pipeline and the control mutants
+93, 98, 103, 104 and 109. No mutant of this draw lies in the result unit's
+new signal path, so the change itself is tested by the failing runs above.
+The positive saturation of the ranging adjustment is one of the four
+branches not reached, since ``RANGING_TARGET - L(M)`` cannot exceed 32,767.
+In that check's runs ``test=extremes,ranging_steps`` drew code 145 and gave
+-190, -214 and -238, and ``test=cinr,cinr_snr`` gave -12, -1, 27 and 68
+against -12.10, -0.19, 27.61 and 67.79. The bench check of the one-table
+derivative passed its twelve runs on commit 2c66fc9, with code 153 and
+cinr -11, 1, 28 and 68 against -12.05, 0.08, 28.04 and 67.72.
+
+``make bench-release-compare`` (section 2.11) fails from revision 0x03 on.
+Release 1.6's testbench expects revision 0x02 in every ID readback and has
+no run of the two new tests, so none of the twelve runs printed the same
+lines in its run on commit 2c66fc9.
+
 3. The project's own checks
 ===========================
 
@@ -1059,6 +1177,9 @@ derivative testbench        copies of the derivative's RTL with
 derivative self-test fault  seven faulty copies, among them the sample and
 bench                       statistics memories taking the upper addresses
                             (``make mbist-faults-fault OUTLINE=ct512``)
+scale tests before          the revised RTL given as the RTL before, and the
+revision 0x03               RTL of commit d03a329 with its ID left at 0x02
+                            (``make formulas-before-fault``)
 derivative unit benches     the table or self-test address without bit 8
                             and the inject enable from bit 14 (``make
                             units-fault OUTLINE=ct512``)
@@ -1096,8 +1217,17 @@ These are not tested by the bench, and the reason is given with each.
 - Scan and the capture of test patterns are covered by the scan shift
   simulation alone, which checks every chain but has no fault model.
 - The equivalence of the final netlist with the RTL holds ``scan_en`` at 0.
-- Revision 0x02's rule at M = H > 0 is tested with one code at one THRESHOLD
+- The rule ``M > H`` of revisions 0x02 and 0x03 at M = H > 0 is tested with one code at one THRESHOLD
   and energy (code 201, H = 2,342), and at H = 0 with the quiet and
   THRESHOLD 0 opportunities. The bench names M and H only for a ranging
   record too many. A code at M > H that is not reported fails the record
   compare, which does not give its M and H.
+- The scale tests of section 2.12 send one code over one table, and four
+  users, in each run. The fall window of one unit is as wide as the
+  rounding of L, so an adjustment one unit off in one opportunity is found
+  by the record compare alone. ``test=cinr_snr`` has no user with
+  ``P <= R``, where cinr is ``-L(R)``. Both arms of the signal select are
+  reached in the sign-off's coverage, and those records are checked by the
+  compare with the bench reference alone.
+- The two scale tests were not run at the gate level, in the lane test or
+  in the four-state runs, whose run lists are unchanged.
