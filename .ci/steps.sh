@@ -69,6 +69,8 @@ step reset-proof    make --no-print-directory reset-mutant-proof
 step reset-refute   make --no-print-directory reset-mutant-proof-fault
 step bench-release  make --no-print-directory bench-release-compare
 step bench-refute   make --no-print-directory bench-release-compare-fault
+step formulas-before make --no-print-directory formulas-before
+step formulas-refute make --no-print-directory formulas-before-fault
 
 # ============================================================================
 # One-table derivative's function
