@@ -68,6 +68,8 @@ step mbist-proof    make --no-print-directory mbist-mutant-proof
 step mbist-refute   make --no-print-directory mbist-mutant-proof-fault
 step reset-proof    make --no-print-directory reset-mutant-proof
 step reset-refute   make --no-print-directory reset-mutant-proof-fault
+step formulas-before make --no-print-directory formulas-before
+step formulas-refute make --no-print-directory formulas-before-fault
 
 # ============================================================================
 # One-table derivative's function
