@@ -139,7 +139,9 @@ of ``STATUS`` and the count ``OPPORTUNITIES`` also follow internal events (a
 correlation start, the end of a correlation or of a report). A register
 readback accepted at edge a that nothing holds samples the registers at edge
 a + 4, so it returns an event that takes effect at edge a + 3 or earlier and
-not one at edge a + 4 or later. A statistics readback includes the open
+not one at edge a + 4 or later. ``OPPORTUNITIES`` counts a correlation that
+starts at edge S (section 4.7) at edge S + 1, so a readback accepted at edge
+S - 3 or earlier returns the count before it. A statistics readback includes the open
 pilot run (section 4.6), so it returns every pair accepted before it.
 
 With ``out_ready`` held 1 and nothing holding the readback, its record is
@@ -171,8 +173,9 @@ While a complete opportunity waits for correlation or is being correlated,
 ranging transfers are held (``in_ready`` low at the head of the stream, section
 6.1). The assembler returns to idle once the correlator has read the last
 samples of the opportunity, which is before its last results leave. With
-``out_ready`` held 1 this release, at which ``STATUS[1]`` falls, comes 108 to
-132 cycles before the summary record.
+``out_ready`` held 1 this release, at which ``STATUS[1]`` falls, comes
+110 + 3 n cycles before the summary record is transferred, n being the
+number of codes detected in pass 31, so 110 to 134 cycles.
 
 The received energy of an opportunity is ``E``, the sum of ``e`` over its 288
 transfers. Since ``E < 2^34`` it is kept in 34 bits.
@@ -337,8 +340,9 @@ write in stream order. While a report runs, pilots are held. A report takes
 about three cycles for each user and five more for each CINR record. With
 ``out_ready`` held 1 and no detector result waiting, the record of a
 statistics readback sent right behind the ``REPORT`` write is taken at most
-781 + 5 r cycles after the write's acceptance, r being the number of CINR
-records.
+785 + 5 r cycles after the write's acceptance, r being the number of CINR
+records, and at most 781 + 5 r cycles when no pilot was accepted in the four
+cycles before the write.
 
 With ``P`` and ``R`` the power and residual fields of a user, and the
 signal ``S = P - R`` when ``P > R`` and ``S = 0`` otherwise,
@@ -352,7 +356,9 @@ adds about ``(2 * (C + N)) >> 8`` to P and ``(2 * N) >> 8`` to R, so S
 estimates the carrier and cinr measures C / N, the carrier over
 interference and noise, below 0 dB too. When ``P <= R``, cinr is
 ``-L(R)``. Parts of revisions 0x01 and 0x02 report ``L(P) - L(R)``
-(section 4.4), which measures 1 + C / N and is never below 0.
+(section 4.4), which for one signal with independent noise measures
+1 + C / N, so it reads no lower than about 0 dB however far the carrier lies
+below the noise.
 
 After every reset the statistics words of all users are cleared before
 ``in_ready`` rises.
