@@ -157,7 +157,14 @@ set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer  sg13g2_buf_16
 # Liberty's fanout limit of 8 binds the clock nets too.
 set clock_cluster_size 8
-set clock_max_skew     0.1
+# Skew limit of the tree builder. The builder keeps about 0.12 ns of its
+# limit in reserve for routing (CTS-0911), so a limit of 0.1 ns has it
+# balance the branches tighter than the routing leaves them, padding the
+# free-running levels above the clock gates. At 6.25 ns that took nine
+# levels and 5.17 mW in the tree's buffers on the workload (run r56), and a
+# limit of 0.2 ns eight levels and 4.55 mW on the same placement (run r59).
+# The 133 MHz grade and its outlines meet their power bars at 0.1 ns.
+set clock_max_skew     [expr {$func_period < 7.0 ? 0.2 : 0.1}]
 # Slew aim at the register clock pins, slow corner. With the libraries' own
 # aim of 84 ps the builder's depth moved with the period alone: the same
 # placement took 7 to 9 levels at 6.6 to 7.5 ns and 9 to 11 at 6.2 to
