@@ -39,12 +39,18 @@ proc report_port_arcs {corner period {instance ""}} {
         }
     }
 
+    # An output's arc is its latest (earliest) arrival over the registers that
+    # launch to it. The path of least slack can arrive earlier than another,
+    # since the pessimism removed on the clock's common path differs by
+    # register, and a model holds the arrival alone.
     foreach port $outputs {
         set name [get_full_name $port]
         foreach {side arc} {max output_max min output_min} {
-            set path [find_timing_paths -to $port -path_delay $side]
-            if {[llength $path] != 1} { error "port_arcs: no $side path to $name" }
-            set value [get_property [lindex [get_property $path points] end] arrival]
+            set paths [find_timing_paths -to $port -path_delay $side -group_path_count 50 \
+                -endpoint_path_count 50 -unique_paths_to_endpoint]
+            if {[llength $paths] == 0} { error "port_arcs: no $side path to $name" }
+            set arrivals [lmap path $paths { get_property [lindex [get_property $path points] end] arrival }]
+            set value [tcl::mathfunc::$side {*}$arrivals]
             puts [format "port_arc: %s %-6s %-14s %8.4f" $corner $arc $name $value]
         }
     }
