@@ -17,6 +17,12 @@ liberty=${FLOW_HOME:?}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 memories=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
+# Memory models of the design description (default design.json)
+design=${DESIGN_JSON:-design.json}
+models_text=$(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name + ".v" for name in json.load(open(sys.argv[1]))["macros"]))' "$design" "$memories") \
+    || { echo "scan: FAIL, no macros list in $design"; exit 1; }
+mapfile -t models < <(printf '%s' "$models_text")
+
 # Cell models from the Liberty functions
 yosys -q -l "$out/cells.log" \
     -p "read_liberty -ignore_miss_func -ignore_miss_dir -ignore_miss_data_latch $liberty" \
@@ -41,8 +47,7 @@ timeout 900 verilator --binary --timing -j 6 --Mdir "$out/obj" --top-module scan
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -o scan_tb \
     "$out/cells.v" "$here/sg13g2_slgcp_1.v" \
     "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-    "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "${models[@]}" \
     "$netlist" "$here/scan_tb.sv" >"$out/build.log" 2>&1 || {
     tail -20 "$out/build.log"
     echo "scan: FAIL, the build stopped"
