@@ -167,7 +167,8 @@ Instance                      Registers                           Flops  Enable 
                               broken
 ``u_diff/u_tile_gate``        prologue, tile, pass                12     opp_start, or advance at step 25    3.06%
 ``u_result/u_level_gate``     position_q, fraction_q, zero_q and  40     state NORMALIZE or LEVEL            0.11%
-                              level of u_log_a and u_log_b
+                              level of u_log_a and u_log_b, 60
+                              with u_log_s of revision 0x03
 ============================  ==================================  =====  ==================================  =======
 
 The 316 flops took 1.64 mW on the workload in the sign-off of run r13, 5.2
@@ -490,9 +491,12 @@ word is read and no read can meet a pending write-back. A statistics
 readback of the user of the open run is answered from the run register. A
 report first writes back the open run, then sweeps all users.
 
-The result unit computes ``L(v)`` from the leading one and a 32-entry table,
-subtracts it from the target that came with the result, and packs the record.
-It serves the detector first and the CINR unit second. The egress sends a
+The result unit computes ``L(v)`` in three level units, each from the leading
+one and a 32-entry table: ``u_log_a`` takes M or P, ``u_log_b`` takes R, and
+``u_log_s`` takes the signal ``S = P - R``, which a 33-bit subtraction holds
+at 0 when ``P <= R``. The power adjustment is the target less ``L(M)``, and
+cinr is ``L(S) - L(R)`` (revision 0x03, section 19). The unit packs the
+record, and serves the detector first and the CINR unit second. The egress sends a
 readback record before a result record.
 
 7. Throughput
