@@ -588,3 +588,56 @@ Y8     The self-test controller's mutant proof    medium    The mutated copy is 
        mutated copy is anchored on (integration
        run of commit 27217a5).
 =====  =========================================  ========  ==============================================  ===============================
+
+10. Findings of revision 0x03 and release 1.7
+=============================================
+
+Revision 0x03 mends the power adjustment and the CINR (the interface
+document, sections 4.4 to 4.6), and release 1.7 lays every configuration
+out anew from it. The findings below are those of the change and of its
+layouts, each with the test or run that covers it. The record of runs r55
+to r63 holds the layouts, the trials and the sign-offs.
+
+=====  =========================================  ========  ==============================================  ===============================
+No.    Failing case                               Severity  Fix                                             Covered by
+=====  =========================================  ========  ==============================================  ===============================
+Z1     A code received x units of 0.25 dB         high      The adjustment is sat_16(RANGING_TARGET -       bench ranging_steps (-190,
+       stronger got an adjustment 2x units                  L(M)) (the interface document, section 4.5),    -214, -238); make formulas-
+       lower: M is a sum of products of two                 in the RTL, the model, the cases and the        before and its fault; model
+       samples and already follows the power,               testbench.                                      tests; unit bench fault
+       and the adjustment subtracted 2 L(M) (A,                                                             ranging_double_level
+       2A, 4A gave -380, -428, -476).
+Z2     The CINR was L(P) - L(R), which measures   high      The signal S = P - R, held at 0 when P <= R,    bench cinr_snr (-14, 0, 28, 68
+       1 + C/N: pilots at -2.99 and -0.14 dB of             gets a level unit of its own and cinr is L(S)   against -12, 0, 28, 68); make
+       C/N read 1.75 and 3.00 dB, and no CINR               - L(R) (section 4.6); the record's low field    formulas-before; unit bench
+       below 0 dB could be reported.                        stays L(P).                                     faults cinr_from_power,
+                                                                                                            signal_wrapped,
+                                                                                                            signal_borrow_bit31
+Z3     Parts built before the mend keep the old   medium    ID[15:8] reads 0x03; the interface document's   bench ID check on every run;
+       formulas, and software had no way to tell            table in section 4.4 gives each revision's      model test of ID
+       them apart.                                          three rules.
+Z4     The 160 MHz grade laid out anew from       high      The tree builder's skew limit is 0.2 ns at      r59 and its sign-off; other
+       revision 0x03 built a tree of nine                   6.25 ns: the builder keeps about 0.12 ns of     draws (PLACE_SEED 5 and 8) took
+       levels, 5.17 mW in its buffers, and took             its limit for routing, and within 0.1 ns it     26.62 and 26.13 mW, so the bar
+       26.44 mW on the workload against the                 padded the free-running levels. Eight levels,   holds on the released draw
+       26.05 mW bar; its setup stayed at +0.084             4.55 mW, 25.83 mW, setup +0.171 ns.             alone
+       ns with 0.27 ns of skew against the
+       detector's path into u_log_a (r56).
+Z5     The views comparison took an output's arc  medium    The arc is the latest (earliest) arrival over   make views-compare on the four
+       from its path of least slack, which                  the launching registers.                        layouts (3.7 ps at most) and
+       carried 0.04 ns less common-path                                                                     make views-compare-fault
+       pessimism removal than the latest path:
+       in_ready of the compact outline read 17
+       ps early at the fast corner against the
+       10 ps tolerance.
+Z6     The scan shift simulation named the two    low       It reads the models from the design             make OUTLINE=ct512 scan-sim and
+       256-word memories' models alone and                  description.                                    scan-sim-faults (r58)
+       stopped on the one-table derivative's
+       final netlist.
+Z7     The sign-off's bench takes at most 12      low       A run may list tests separated by commas, each  sign-off bench 12 of 12 on both
+       runs, and two more tests made 14.                    after a reset of two edges: test=cinr,cinr_snr  descriptions
+                                                            and test=extremes,ranging_steps.
+Z8     The comparisons with releases 1.4 and 1.6  low       They are left out of the integration run and    the record of runs r55 to r63
+       (cases, netlists, testbench logs) fail by            hold at commit d03a329, where they ran.
+       design on revision 0x03.
+=====  =========================================  ========  ==============================================  ===============================
