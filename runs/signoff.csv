@@ -1,34 +1,34 @@
 name,figure,value
 rcu,bench_lanes,6
 rcu,bench_opportunity_cycles,36975
-rcu,cell_area_um2,729233
+rcu,cell_area_um2,739009
 rcu,core_area_um2,2.10742e+06
 rcu,die_area_um2,2.17095e+06
 rcu,excepted_endpoints,0
 rcu,exceptions,4
-rcu,hold_slack_ns,0.095253
+rcu,hold_slack_ns,0.092098
 rcu,opportunity_lane_cycles,221850
 rcu,period_ns,7.5
-rcu,power_mw,21.3087
-rcu,setup_slack_ns,0.333795
-rcu,synth_cells,35372
-rcu,timed_endpoints,32206
-rcu,wire_length_um,2.99182e+06
+rcu,power_mw,21.7271
+rcu,setup_slack_ns,0.253181
+rcu,synth_cells,36133
+rcu,timed_endpoints,32326
+rcu,wire_length_um,3.05551e+06
 rcu_160,bench_lanes,6
 rcu_160,bench_opportunity_cycles,36975
-rcu_160,cell_area_um2,733087
+rcu_160,cell_area_um2,747861
 rcu_160,core_area_um2,2.10742e+06
 rcu_160,die_area_um2,2.17095e+06
 rcu_160,excepted_endpoints,0
 rcu_160,exceptions,4
-rcu_160,hold_slack_ns,0.075725
+rcu_160,hold_slack_ns,0.074344
 rcu_160,opportunity_lane_cycles,221850
 rcu_160,period_ns,6.25
-rcu_160,power_mw,26.0334
-rcu_160,setup_slack_ns,0.201857
-rcu_160,synth_cells,35798
-rcu_160,timed_endpoints,32206
-rcu_160,wire_length_um,2.9827e+06
+rcu_160,power_mw,25.8328
+rcu_160,setup_slack_ns,0.220638
+rcu_160,synth_cells,36982
+rcu_160,timed_endpoints,32326
+rcu_160,wire_length_um,3.03649e+06
 rcu_compact,bench_lanes,6
 rcu_compact,bench_opportunity_cycles,36975
 rcu_compact,cell_area_um2,724209
