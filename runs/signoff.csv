@@ -31,16 +31,16 @@ rcu_160,timed_endpoints,32326
 rcu_160,wire_length_um,3.03649e+06
 rcu_compact,bench_lanes,6
 rcu_compact,bench_opportunity_cycles,36975
-rcu_compact,cell_area_um2,724209
+rcu_compact,cell_area_um2,732517
 rcu_compact,core_area_um2,1.8779e+06
 rcu_compact,die_area_um2,1.93791e+06
 rcu_compact,excepted_endpoints,0
 rcu_compact,exceptions,4
-rcu_compact,hold_slack_ns,0.085895
+rcu_compact,hold_slack_ns,0.091062
 rcu_compact,opportunity_lane_cycles,221850
 rcu_compact,period_ns,7.5
-rcu_compact,power_mw,21.1363
-rcu_compact,setup_slack_ns,0.356136
-rcu_compact,synth_cells,35372
-rcu_compact,timed_endpoints,32206
-rcu_compact,wire_length_um,2.7848e+06
+rcu_compact,power_mw,21.0925
+rcu_compact,setup_slack_ns,0.176669
+rcu_compact,synth_cells,36133
+rcu_compact,timed_endpoints,32326
+rcu_compact,wire_length_um,2.85659e+06
