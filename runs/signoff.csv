@@ -44,3 +44,18 @@ rcu_compact,setup_slack_ns,0.176669
 rcu_compact,synth_cells,36133
 rcu_compact,timed_endpoints,32326
 rcu_compact,wire_length_um,2.85659e+06
+rcu_ct512,bench_lanes,6
+rcu_ct512,bench_opportunity_cycles,36975
+rcu_ct512,cell_area_um2,722654
+rcu_ct512,core_area_um2,1.80516e+06
+rcu_ct512,die_area_um2,1.864e+06
+rcu_ct512,excepted_endpoints,0
+rcu_ct512,exceptions,4
+rcu_ct512,hold_slack_ns,0.078797
+rcu_ct512,opportunity_lane_cycles,221850
+rcu_ct512,period_ns,7.5
+rcu_ct512,power_mw,21.3392
+rcu_ct512,setup_slack_ns,0.302001
+rcu_ct512,synth_cells,35451
+rcu_ct512,timed_endpoints,31833
+rcu_ct512,wire_length_um,2.76057e+06
