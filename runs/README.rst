@@ -70,6 +70,15 @@ r51    derivative function, logic      function   n/a      n/a     n/a       n/a
 r52    release bars on r39, tip        release    +0.334   0.0     +0.095    0         0      729,233    r50_ct512_placement
 r53    release bars on r40, tip        release    +0.202   0.0     +0.076    0         0      733,087    r50_ct512_placement
 r54    release bars on r45, tip        release    +0.356   0.0     +0.086    0         0      724,209    r50_ct512_placement
+r55    rev. 0x03, 133 MHz, record      sign-off   +0.253   0.0     +0.092    0         0      739,009    r55_release_1_7
+r56    rev. 0x03, 160 MHz, skew 0.1    ECO check  +0.084   0.0     +0.068    0         0      750,135    r55_release_1_7
+r57    rev. 0x03, compact, record      sign-off   +0.177   0.0     +0.091    0         0      732,517    r55_release_1_7
+r58    rev. 0x03, ct512, record        sign-off   R58S     0.0     R58H      0         0      R58A       r55_release_1_7
+r59    rev. 0x03, 160 MHz, skew 0.2    sign-off   +0.221   0.0     +0.074    0         0      747,861    r55_release_1_7
+r60    release bars on r55             release    +0.253   0.0     +0.092    0         0      739,009    r55_release_1_7
+r61    release bars on r59             release    +0.221   0.0     +0.074    0         0      747,861    r55_release_1_7
+r62    release bars on r57             release    +0.177   0.0     +0.091    0         0      732,517    r55_release_1_7
+r63    release bars on r58             release    R58S     0.0     R58H      0         0      R58A       r55_release_1_7
 =====  ==============================  =========  =======  ======  ========  ========  =====  =========  ==============
 
 2. Records
@@ -134,9 +143,9 @@ From r04 on, the slack is the sign-off's own, hold is at the fast corner,
 and overflow is that of the router's global route over the real tracks.
 The slack of r12 and later of the 160 MHz grade is against 6.25 ns.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option
-in runs r39 (rows ``rcu``), r40 (rows ``rcu_160``) and r45 (rows
-``rcu_compact``), and holds the
-figures that later runs are compared with. Runs r27, r28, r33 and r34
+in runs r55 (rows ``rcu``), r59 (rows ``rcu_160``), r57 (rows
+``rcu_compact``) and r58 (rows ``rcu_ct512``), and holds the figures that
+later runs are compared with. Runs r27, r28, r33, r34, r39, r40 and r45
 wrote its earlier rows, which its history keeps. The area of r33 to r38 is that of release 1.3's cells, which
 the change leaves as they are, and their pictures are drawn from the filled
 GDS by ``flow/eco_picture.py``. The trials r13a to r13c, r18a
@@ -144,8 +153,13 @@ to r18f and r26a to r26k are listed in their records only. The slack and
 hold of r25 are the sign-off's timing groups alone on its 133 MHz layout.
 The pictures of r27, r28, r39 and r40 are drawn from their DEF files and
 scaled down with ImageMagick, and the clock trees of r39, r40 and r20 by
-``make clock-tree-picture``. The trials r39a to r39r, r45a to r45c and r50a to r50f, and
-the placement draws of release 1.6, are listed in their records only. The pictures of r50a to r50f put the placement drawn by
+``make clock-tree-picture``. The trials r39a to r39r, r45a to r45c, r50a to r50f, r56a to r56c and
+the draws r59a and r59b, and the placement draws of release 1.6, are listed
+in their records only. Run r56 reached the ECO stage's check alone, whose
+slack and hold are the router's extraction at the slow and fast corners,
+and its area is that of its final layout. The final pictures of r55 and
+later are drawn by ``make final-picture`` and reduced to 800 pixels and 128
+colours with ImageMagick. The pictures of r50a to r50f put the placement drawn by
 ``flow/picture.tcl`` beside the congestion map of ``make
 congestion-picture``, scaled down with ImageMagick. The
 pictures of r45 are drawn from its DEF file, its clock tree by ``make
