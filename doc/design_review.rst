@@ -568,9 +568,9 @@ Y3     An aim of 0.9 ns for the code table's      medium    The lead is aimed at
        the far side of the memory: a 1.56 mm                                                                ns on the global route
        clock wire with 0.22 ns of slew at the
        typical corner, against 0.15 ns (r50c).
-Y4     The global route's setup after repair      high      Open: the closure of the derivative starts      r50e draws and r50f, in the
-       stays under the 0.15 ns goal on every                from here.                                      record
-       draw of the kept floorplan (+0.006 to
+Y4     The global route's setup after repair      high      Closed on revision 0x03's netlist and r50f's    r58: global route +0.079 ns,
+       stays under the 0.15 ns goal on every                floorplan: the ECO stage sizes 41 cells on      ECO check +0.311 ns, sign-off
+       draw of the kept floorplan (+0.006 to                the routed layout.                              SIGNOFF PASS
        +0.092 ns).
 Y5     Another draw of the derivative             medium    The draw takes its netlist and port trace from  the draws of r50c to r50e
        (PLACE_SEED) ran the standard synthesis              its own design's build.
@@ -624,7 +624,7 @@ Z4     The 160 MHz grade laid out anew from       high      The tree builder's s
        ns with 0.27 ns of skew against the
        detector's path into u_log_a (r56).
 Z5     The views comparison took an output's arc  medium    The arc is the latest (earliest) arrival over   make views-compare on the four
-       from its path of least slack, which                  the launching registers.                        layouts (3.7 ps at most) and
+       from its path of least slack, which                  the launching registers.                        layouts (3.8 ps at most) and
        carried 0.04 ns less common-path                                                                     make views-compare-fault
        pessimism removal than the latest path:
        in_ready of the compact outline read 17

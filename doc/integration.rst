@@ -89,10 +89,10 @@ die edge, at the workload's activity, and the sign-off holds it to the
 block's share.
 
 ==================================  =============  ============================
-Share                               Limit          Measured (runs r39, r40)
+Share                               Limit          Measured (runs r55, r59)
 ==================================  =============  ============================
-block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.78% (9.4 mV) at 133 MHz,
-                                                   1.01% (12.1 mV) at 160 MHz
+block, TopMetal1 strap to cell pin  1.5% (18 mV)   0.80% (9.6 mV) at 133 MHz,
+                                                   0.99% (11.9 mV) at 160 MHz
 chip, bump to TopMetal1 strap       1.5% (18 mV)   the chip's to measure
 ==================================  =============  ============================
 
@@ -106,25 +106,25 @@ lowers the block's drop below this figure.
 mode func and at 25 MHz at most in mode shift. The block's tree starts at a
 root buffer beside the pin, so the pin drives one buffer input (0.019 pF in
 the slow model). The insertion delay and skew on the final layouts of
-release 1.5 are listed below, from the flow's clock report on the layout
-tool's extraction (runs r39 and r40). The memories' clock pins are fed
+release 1.7 are listed below, from the flow's clock report on the layout
+tool's extraction (runs r55 and r59). The memories' clock pins are fed
 about 0.4 to 0.5 ns ahead of the flops at the slow corner, so that their
 read data has more of the cycle.
 
 ==================================  ==============  ==============  ==============  ==============
 Figure                              133 MHz, slow   133 MHz, fast   160 MHz, slow   160 MHz, fast
 ==================================  ==============  ==============  ==============  ==============
-insertion delay to the flops, mean  1.54 ns         0.67 ns         1.45 ns         0.64 ns
-flops' latency range                1.39..1.67 ns   0.59..0.72 ns   1.32..1.53 ns   0.58..0.70 ns
-skew between flops                  0.28 ns         0.13 ns         0.22 ns         0.12 ns
-memories' clock pins                0.99..1.18 ns   0.44..0.51 ns   0.90..1.08 ns   0.41..0.48 ns
-port registers' spread on the mean  0.12 ns         0.08 ns         0.13 ns         0.06 ns
+insertion delay to the flops, mean  1.46 ns         0.66 ns         1.42 ns         0.63 ns
+flops' latency range                1.33..1.56 ns   0.59..0.75 ns   1.29..1.70 ns   0.55..0.85 ns
+skew between flops                  0.23 ns         0.16 ns         0.41 ns         0.30 ns
+memories' clock pins                1.00..1.11 ns   0.45..0.52 ns   0.93..1.03 ns   0.43..0.45 ns
+port registers' spread on the mean  0.08 ns         0.06 ns         0.27 ns         0.21 ns
 ==================================  ==============  ==============  ==============  ==============
 
-The tree is built with a slew aim of 0.15 ns at the register clock pins.
-Against release 1.4 the 133 MHz tree's insertion delay rose by 0.14 ns and
-the 160 MHz tree's fell by 0.11 ns, with new placements of the same
-settings. The top must
+The tree is built with a slew aim of 0.15 ns at the register clock pins,
+and with a skew limit of 0.1 ns at 133 MHz and 0.2 ns at 160 MHz (the
+specification, section 10), so the 160 MHz tree spreads its flops and
+port registers about twice as wide as release 1.6's. The top must
 balance its own registers that talk to the block's ports to the insertion
 delay of the grade that it takes. The Liberty models carry it
 in every arc.
@@ -292,8 +292,8 @@ the timing figures.
 8. Area and power
 =================
 
-The figures below come from the final layouts and the sign-offs of runs r39
-(133 MHz) and r40 (160 MHz) of release 1.5. Power is that of the sustained
+The figures below come from the final layouts and the sign-offs of runs r55
+(133 MHz) and r59 (160 MHz) of release 1.7. Power is that of the sustained
 workload of the testbench at the typical corner, with the clock at the
 grade's period and activity from a simulation without cell delays, so
 glitch power is left out.
@@ -301,27 +301,27 @@ glitch power is left out.
 ==================================  ===========================  ===========================
 Figure                              133 MHz                      160 MHz
 ==================================  ===========================  ===========================
-standard cells placed               44,433 cells, 729,233 um2    44,805 cells, 733,087 um2
+standard cells placed               45,259 cells, 739,009 um2    46,460 cells, 747,861 um2
 spare and tie cells                 949 cells, 12,583 um2        949 cells, 12,583 um2
 spare clock gates, holding flops    33 cells, 1,118 um2          33 cells, 1,118 um2
 and ties
 memories                            7, 562,941 um2               7, 562,941 um2
-utilization of the core             61.3% (cells and memories,   61.5%
+utilization of the core             61.8% (cells and memories,   62.2%
                                     fill excluded)
-accumulator file, placed            7,736 cells, 117,288 um2     7,698 cells, 117,058 um2
-power on the workload               21.3 mW (21.8 mW in          26.0 mW (26.2 mW in
-                                    release 1.4)                 release 1.4)
-clock tree power                    4.3 mW (4.3 mW)              5.1 mW (5.1 mW)
+accumulator file, placed            7,739 cells, 117,403 um2     7,720 cells, 117,555 um2
+power on the workload               21.7 mW (21.3 mW in          25.8 mW (26.0 mW in
+                                    release 1.6)                 release 1.6)
+clock tree power                    4.4 mW (4.3 mW)              4.9 mW (5.1 mW)
 memory power                        0.44 mW                      0.53 mW
-energy of the workload              18.1 uJ                      18.4 uJ
+energy of the workload              18.4 uJ                      18.3 uJ
 ==================================  ===========================  ===========================
 
-Release 1.5 takes 0.48 mW less than release 1.4 at 133 MHz and 0.17 mW
-less at 160 MHz on the workload, with the memory self-test idle, since the
-layout steps price power by the workload (the specification, section 14.9).
-The self-test's controller and ports take 0.16 mW (133 MHz) and 0.19 mW
-(160 MHz) of it in ``make power-report``, which agrees with the sign-off
-within 0.001%. The top sees the change as a slightly higher current on the
+Release 1.7's layouts are new placements of both grades. At 133 MHz the
+workload takes 0.42 mW more than release 1.6's layout, 0.09 mW of it in the
+clock tree and the rest in the registers and logic. At 160 MHz it takes 0.20
+mW less, since the tree's skew limit of 0.2 ns takes one level out of the
+tree. The result unit takes 0.041 mW at 160 MHz with its third level unit,
+as much as release 1.6's. The top sees the change as another current on the
 straps (section 3) and as the new insertion delays of section 4. ``make
 power-report`` gives the power of a layout by unit and by class, and ``make
 gating-report`` the registers behind each clock gate (the specification,
@@ -420,24 +420,28 @@ in OpenSTA, put the port's driving cell delay on its net to the model's pin
 and the comparison started there, while the flat block's timer puts that
 delay on the port itself. The delay grows with the pin's load, and these
 two port nets of about 12 fF are the block's heaviest. The comparison now
-times the model from the model's own pin, and every arc of all three
-configurations lies within 3.7 ps with no waiver, as the table below gives
-for the views of release 1.6 (the same files as release 1.5's for both
-grades), model minus routed block, in ps.
+times the model from the model's own pin, and an output's arc on the
+routed block is its latest or earliest arrival over the registers that
+launch to it, which a model holds, rather than the arrival of its path of
+least slack, which can be earlier where the removed common-path pessimism
+differs (17 ps on ``in_ready`` of the compact outline's first layout of
+release 1.7). Every arc of the four configurations of release 1.7 lies
+within 3.8 ps with no waiver, as the table below gives, model minus routed
+block, in ps.
 
-=================================  ======  ======  ======  ===========
-Arc                                Corner  r39     r40     r45
-                                                           (compact)
-=================================  ======  ======  ======  ===========
-setup of the stream inputs         slow    -1.5    -1.6    -1.5
-hold of the stream inputs          slow    +1.7    +1.7    +1.7
-clock to output, latest            slow    +3.7    +3.6    +3.6
-clock to output, earliest          slow    +1.4    +1.4    +1.4
-setup of the stream inputs         fast    -0.9    -0.8    -0.9
-hold of the stream inputs          fast    +1.0    +1.0    +1.0
-clock to output, latest            fast    +2.0    +1.9    +1.1
-clock to output, earliest          fast    +0.7    +0.7    +0.7
-=================================  ======  ======  ======  ===========
+=================================  ======  ======  ======  =========  =========
+Arc                                Corner  r55     r59     r57        r58
+                                                           (compact)  (ct512)
+=================================  ======  ======  ======  =========  =========
+setup of the stream inputs         slow    -1.5    -1.5    -1.6       -1.5
+hold of the stream inputs          slow    +1.7    +1.7    +1.7       +1.7
+clock to output, latest            slow    +3.8    +3.7    +3.7       +3.6
+clock to output, earliest          slow    +1.4    +1.4    +1.4       +1.4
+setup of the stream inputs         fast    -0.9    -0.9    -0.9       -0.9
+hold of the stream inputs          fast    +0.9    +0.9    +1.0       +1.0
+clock to output, latest            fast    +1.9    +1.2    +1.9       +1.9
+clock to output, earliest          fast    +0.7    +0.7    +0.7       +0.7
+=================================  ======  ======  ======  =========  =========
 
 The models are pessimistic on setup and clock-to-output and
 optimistic on hold, at the slow corner, where the hold times exceed 0.8 ns.
@@ -480,7 +484,9 @@ clock to output, earliest          fast    +5.0    +4.3    +0.7    +0.7    +0.7 
 
 On the release 1.2 and 1.3 layouts the figures equal those of ``make
 views``, since the views and the sign-off read the same extraction, and
-every bit lies within 4.0 ps of the sign-off's timing. The release 1.1 figures are those
+every bit lies within 4.0 ps of the sign-off's timing. On release 1.7's
+grades, with the parasitics of the sign-off runs r55 and r59, every arc
+lies within 3.8 ps, the same figures as those of ``make views``. The release 1.1 figures are those
 of the views of release 1.1 with the layout tool's extraction.
 
 10. Not checked or estimated
@@ -526,19 +532,19 @@ memories, the supply grid and feed points, the port budgets in ns, the test
 protocol and the spare cells. They differ in the layout, which each grade
 builds and closes at its own period, and so in the views. The differences
 that the top level sees are listed below, at the slow corner unless named,
-from runs r39 and r40 and the grades' models of release 1.5.
+from runs r55 and r59 and the grades' models of release 1.7.
 
 =========================================  ==============  ==============
 Figure                                     133 MHz         160 MHz
 =========================================  ==============  ==============
 func period                                7.5 ns          6.25 ns
-insertion delay to the flops, mean         1.54 ns         1.45 ns
-``out_valid`` clock to output, latest      3.54 ns         3.00 ns
-``in_ready`` clock to output, latest       3.48 ns         3.08 ns
-``in_tag`` setup, worst bit                -0.35 ns        -0.14 ns
-``in_data`` hold, worst bit                0.97 ns         0.96 ns
-power on the workload (typical corner)     21.3 mW         26.0 mW
-static IR drop, worst rail                 0.78%           1.01%
+insertion delay to the flops, mean         1.46 ns         1.42 ns
+``out_valid`` clock to output, latest      3.61 ns         2.92 ns
+``in_ready`` clock to output, latest       3.55 ns         2.95 ns
+``in_tag`` setup, worst bit                -0.09 ns        -0.02 ns
+``in_data`` hold, worst bit                0.95 ns         0.87 ns
+power on the workload (typical corner)     21.7 mW         25.8 mW
+static IR drop, worst rail                 0.80%           0.99%
 =========================================  ==============  ==============
 
 A top built for one grade must take that grade's Liberty models and SPEF
@@ -653,3 +659,70 @@ tree, and a static drop of 0.81% (9.7 mV). Its timing views compare with
 the routed block within 3.6 ps at each corner (``make OUTLINE=compact
 views-compare``), with no arc waived. The ranging tests, the software and
 the test programs need no change.
+
+14. Revision 0x03 and release 1.7
+=================================
+
+Release 1.7 is revision 0x03 of every configuration. Its function differs
+from release 1.6's in the points of the table below (the interface
+document, sections 4.4 to 4.6 and 8).
+
+=====================  ==============================  ============================
+Point                  Revision 0x02 (1.4 to 1.6)      Revision 0x03 (1.7)
+=====================  ==============================  ============================
+power adjustment       ``RANGING_TARGET - 2 * L(M)``   ``RANGING_TARGET - L(M)``
+cinr                   ``L(P) - L(R)``                 ``L(S) - L(R)``, with
+                                                       ``S = P - R``, 0 when
+                                                       ``P <= R``
+``ID[15:8]``           0x02                            0x03
+=====================  ==============================  ============================
+
+Software reads ``ID`` to learn which formulas a part applies. On revision
+0x03 a subscriber received x units of 0.25 dB too strong is told to lower
+its power by x units, where revision 0x02 told it 2x, so a power loop
+written for revision 0x02 that halved the adjustment must apply it as it
+stands. The cinr reads below 0 dB where the carrier lies below the noise,
+and ``-L(R)`` where the pairs' P does not exceed R. The detection rule,
+the records' layouts, the registers, the cycle counts and the streams'
+protocols are release 1.6's.
+
+Every configuration is laid out anew from the revision 0x03 RTL, so every
+mask changes, while the outlines, the pins, their order and positions, the
+supply straps and feed points, the memories' places and the test protocols
+are those of release 1.6. The grades' abstracts hold release 1.4's pins
+shape for shape (``make abstract-release``), and the compact outline's and
+the one-table derivative's keep release 1.5's pin order (``make
+OUTLINE=compact pin-order-release``, ``make OUTLINE=ct512
+pin-order-release``). The timing models, the SPEF files and the power are
+new, with the figures below, from the sign-offs of each configuration.
+
+======================  ============  ============  ============  ============
+Figure                  133 MHz       160 MHz       compact       ct512
+======================  ============  ============  ============  ============
+run                     r55           r59           r57           r58
+setup, slow corner      +0.253 ns     +0.221 ns     +0.177 ns     +0.302 ns
+hold, fast corner       +0.092 ns     +0.074 ns     +0.091 ns     +0.079 ns
+power on the workload   21.73 mW      25.83 mW      21.09 mW      21.34 mW
+clock tree and gates    4.35 mW       4.94 mW       4.12 mW       4.39 mW
+static IR drop          0.80%         0.99%         0.81%         0.85%
+flops' skew, slow       0.23 ns       0.41 ns       0.28 ns       0.24 ns
+views against block     3.8 ps        3.7 ps        3.7 ps        3.6 ps
+======================  ============  ============  ============  ============
+
+A top that holds release 1.6 takes release 1.7 as follows.
+
+1. Replace the block's GDS, netlist, SPEF files, timing models and LEF
+   with those of the configuration from ``build/views/NAME``. The pins and
+   obstructions are unchanged, and the antenna figures are new.
+2. Redo the top's GDS merge and fill over the block, its DRC, LVS and
+   antenna checks, and its timing with the new models and SPEF files, since
+   the insertion delays and the port arcs have changed (sections 4 and 11).
+   The 160 MHz grade's port registers spread up to 0.27 ns from the mean
+   insertion delay at the slow corner, against 0.13 ns in release 1.6.
+3. Redo the top's equivalence and gate-level runs with the new netlist, its
+   power budget with the new figures, and the ranging and CINR tests of the
+   software with the formulas of revision 0x03.
+
+The one-table derivative ``rcu_ct512`` is signed off on its first routed
+layout (run r58) with the outline, pins and memories of the specification,
+section 18; it has no power bar yet.

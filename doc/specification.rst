@@ -862,8 +862,14 @@ workload's activity.
 
 The tree is rooted at a buffer beside the ``clk`` pin and built within the
 Liberty fanout limit of 8, in clusters of eight with the skew bounded at
-0.1 ns and the slew at the register clock pins aimed at 0.15 ns at the slow
-corner. The seven macro clock pins hang on an early branch, about 0.5 ns
+0.1 ns (0.2 ns at 6.25 ns) and the slew at the register clock pins aimed at
+0.15 ns at the slow corner. The builder keeps about 0.12 ns of its skew
+limit in reserve for routing, so at 0.1 ns it padded the free-running
+levels above the clock gates. On revision 0x03's 160 MHz placement the
+limit of 0.2 ns took the tree from nine levels and 5.17 mW in its buffers
+to eight and 4.55 mW on the workload (runs r56 and r59). The skew between
+the flops is then 0.41 ns at the slow corner, against 0.22 ns in release
+1.6's 160 MHz layout. The seven macro clock pins hang on an early branch, about 0.5 ns
 ahead of the flops' mean at the slow corner (0.45 ns aimed on placement
 estimates), which helps both the memories' read path and their input hold.
 At 6.25 ns the read data into the capture registers binds setup, while the
@@ -2315,3 +2321,70 @@ worst path from ``rst_n``              n/a           +2.70 ns
 The global route's setup after repair is under the 0.15 ns goal on every
 draw of r50e and in r50f. The closure of the derivative starts from this
 floorplan.
+
+19. Revision 0x03
+=================
+
+19.1 Change
+-----------
+
+Revision 0x03 takes the power adjustment of a detected code as
+``sat_16(RANGING_TARGET - L(M))`` and the CINR as ``L(S) - L(R)``, with the
+signal ``S = P - R`` held at 0 when ``P <= R``, and reads 0x03 in
+``ID[15:8]`` (the interface document, sections 4.4 to 4.6 and 8). M is the
+magnitude of a sum of products of two samples, so L(M) is already the level
+of the received power, and a pair of pilots adds about twice the carrier
+and noise energy to P and twice the noise energy to R. Parts built from
+releases 1.0 to 1.6 keep ``RANGING_TARGET - 2 * L(M)`` and ``L(P) - L(R)``.
+
+The result unit's third level unit ``u_log_s`` takes S from a 33-bit
+subtraction of the CINR item's fields, whose borrow selects 0. It is
+clocked by the level gate with the other two, in NORMALIZE and LEVEL, so
+the conversion keeps its four cycles, and the CINR record keeps ``L(P)`` in
+its low field. The subtraction and the leading-one search lie between the
+CINR unit's capture register and the level unit's first stage, a path that
+keeps +0.23 ns at 160 MHz on the ECO stage's check of run r59. The change
+adds 20 flops and 761 cells after synthesis at 133 MHz (36,133 against
+35,372).
+
+19.2 Layouts
+------------
+
+Release 1.7 lays every configuration out anew from the revision 0x03 RTL,
+so every mask changes. Outlines, pins and their order and positions, the
+power grid, the 16 scan chains, the spare groups and the memories' places
+are those of release 1.6 in each configuration; the abstract's pins equal
+release 1.4's shape for shape in both grades, and the compact outline and
+the one-table derivative keep release 1.5's pin order. The tree builder's
+skew limit is 0.2 ns at 6.25 ns (section 10): within 0.1 ns it padded the
+free-running levels above the clock gates to keep its routing reserve, and
+the 160 MHz grade's tree took nine levels and 5.17 mW in its buffers,
+against eight and 4.55 mW. The one-table derivative reaches its first
+routed layout, with the floorplan of trial r50f.
+
+19.3 Results
+------------
+
+Each configuration is signed off on its new layout with ``--record``
+(``SIGNOFF PASS``, 29 checks each) and with ``--release`` (runs r60 to
+r63). The figures of the record runs are given below. The power bars are
+21.90 mW at 133 MHz, 26.05 mW at 160 MHz and 21.52 mW for the compact
+outline; the one-table derivative has none yet.
+
+==============================  =============  =============  =============  =============
+Figure                          r55            r59            r57            r58
+                                133 MHz        160 MHz        compact        ct512
+==============================  =============  =============  =============  =============
+setup, func, slow               +0.253 ns      +0.221 ns      +0.177 ns      +0.302 ns
+hold, func, fast                +0.092 ns      +0.074 ns      +0.091 ns      +0.079 ns
+setup, shift, slow              +14.311 ns     +14.602 ns     +14.524 ns     +14.681 ns
+power on the workload           21.727 mW      25.833 mW      21.092 mW      21.339 mW
+clock tree and gates            4.355 mW       4.942 mW       4.122 mW       4.392 mW
+static IR drop                  0.80%          0.99%          0.81%          0.85%
+clock skew                      0.236 ns       0.408 ns       0.275 ns       0.240 ns
+utilization at the end          61.78%         62.20%         68.98%         69.21%
+cell area                       739,009 um2    747,861 um2    732,517 um2    722,654 um2
+mutants, control                29/30, 15/20   29/30, 15/20   29/30, 15/20   29/30, 15/20
+lines, branches                 100%, 99.31%   100%, 99.31%   100%, 99.31%   100%, 99.31%
+DRC, router                     0, 0           0, 0           0, 0           0, 0
+==============================  =============  =============  =============  =============
