@@ -1849,8 +1849,9 @@ r49, section 4.
 ------------------------
 
 The compact's targets are those of the 133 MHz grade of release 1.5, with
-its own outline and power bar. The figures come from its full sign-off with
-``--record`` (run r45, ``SIGNOFF PASS``).
+its own outline and power bar. The figures below come from release 1.6's
+full sign-off with ``--record`` (run r45, ``SIGNOFF PASS``); release 1.7's
+layout of revision 0x03 has those of section 19.3 (run r57).
 
 =====================================  ======================  ====================
 Target                                 Bar                     r45
@@ -2319,8 +2320,9 @@ worst path from ``rst_n``              n/a           +2.70 ns
 =====================================  ============  ============
 
 The global route's setup after repair is under the 0.15 ns goal on every
-draw of r50e and in r50f. The closure of the derivative starts from this
-floorplan.
+draw of r50e and in r50f. On revision 0x03's netlist the same floorplan
+reads +0.079 ns after the repair, and the routed layout is signed off with
+the figures of section 19.3 (run r58).
 
 19. Revision 0x03
 =================
