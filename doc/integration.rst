@@ -653,7 +653,8 @@ redo every mask of the block, the abstract and its place in the top's
 floorplan (the outline, the pin positions and the supply straps move), the
 routing to the block's pins and the chip grid's drops onto the straps, its
 timing with the compact's models and SPEF files, and its power budget. The
-compact's figures come from run r45: setup +0.356 ns and hold +0.086 ns at
+compact's figures of release 1.6 come from run r45 (release 1.7's are given in section
+14): setup +0.356 ns and hold +0.086 ns at
 the sign-off's corners, 21.14 mW on the workload with 4.42 mW in the clock
 tree, and a static drop of 0.81% (9.7 mV). Its timing views compare with
 the routed block within 3.6 ps at each corner (``make OUTLINE=compact
