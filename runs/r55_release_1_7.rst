@@ -220,8 +220,9 @@ and for r57::
 ``.ci/run`` in a clean clone of commit c21828d, with an empty home, on a
 machine that ran four sign-offs beside it, passed 39 of 39 steps in about
 50 minutes (the lane test took 432 s of it, against 78 s on an idle
-machine in the record of runs r50 to r54). Later commits change documents, run records, pictures and
-``runs/signoff.csv`` alone.
+machine in the record of runs r50 to r54). In a clean clone of commit
+e5e7297, beside the release run r63, it passed 39 of 39 steps in 1,683 s.
+Later commits change documents alone.
 
 7. Not run, and weaknesses
 ==========================
