@@ -174,8 +174,9 @@ ranging transfers are held (``in_ready`` low at the head of the stream, section
 6.1). The assembler returns to idle once the correlator has read the last
 samples of the opportunity, which is before its last results leave. With
 ``out_ready`` held 1 this release, at which ``STATUS[1]`` falls, comes
-110 + 3 n cycles before the summary record is transferred, n being the
-number of codes detected in pass 31, so 110 to 134 cycles.
+148, 129, 120, 115 or 110 cycles plus 3 n before the summary record is
+transferred at 2, 3, 4, 5 or 6 lanes, n being the number of codes detected
+in pass 31, so 110 to 172 cycles.
 
 The received energy of an opportunity is ``E``, the sum of ``e`` over its 288
 transfers. Since ``E < 2^34`` it is kept in 34 bits.
@@ -342,7 +343,8 @@ about three cycles for each user and five more for each CINR record. With
 statistics readback sent right behind the ``REPORT`` write is taken at most
 785 + 5 r cycles after the write's acceptance, r being the number of CINR
 records, and at most 781 + 5 r cycles when no pilot was accepted in the four
-cycles before the write.
+cycles before the write, and up to three cycles more when the write waits
+behind a statistics readback (section 6.1).
 
 With ``P`` and ``R`` the power and residual fields of a user, and the
 signal ``S = P - R`` when ``P > R`` and ``S = 0`` otherwise,
